@@ -1,0 +1,406 @@
+Interface
+=========
+
+Narwhal-BPR takes four 8-bit ADC samples per ``sclk`` cycle, reconstructs the
+profile of each of the ring's 512 bunch slots, and sends one two-beat record
+per slot and window on a 64-bit AXI4-Stream in the ``cclk`` domain.
+A host sets it up through a request and acknowledge register port on ``cclk``.
+This page gives what is seen at the ports and in the registers.
+The unit pages of the specification give the inside.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``sclk``
+     - in
+     - 1
+     - \-
+     - ADC sample clock, 133.33 MHz (7.5 ns), forwarded by the ADC
+   * - ``adc_data``
+     - in
+     - 32
+     - ``sclk``
+     - four samples per cycle, sample k in bits [8k+7:8k], k = 0 first in time, two's complement
+   * - ``adc_rev``
+     - in
+     - 1
+     - ``sclk``
+     - revolution marker, high in the cycle that carries bins 0-3 of slot 0
+   * - ``cclk``
+     - in
+     - 1
+     - \-
+     - chip system clock, 100 MHz (10.0 ns), asynchronous to ``sclk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of both domains, active low, asynchronous assert
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``cclk``
+     - record beat
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``cclk``
+     - beat valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``cclk``
+     - high on beat 1 of each record
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``cclk``
+     - sink ready
+   * - ``reg_req``
+     - in
+     - 1
+     - ``cclk``
+     - register request, held until ``reg_ack``
+   * - ``reg_we``
+     - in
+     - 1
+     - ``cclk``
+     - 1 write, 0 read
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``cclk``
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``cclk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``cclk``
+     - one-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``cclk``
+     - read data, valid with ``reg_ack``
+   * - ``tclk``
+     - in
+     - 1
+     - \-
+     - scan shift clock, 25 MHz (40.0 ns)
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in function, 1 in shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - ``tclk``
+     - 1 in shift
+   * - ``test_dom``
+     - in
+     - 1
+     - ``tclk``
+     - domain of the next capture: 0 ``sclk``, 1 ``cclk``
+   * - ``scan_in``
+     - in
+     - 8
+     - ``tclk``
+     - chain inputs; chains 0-6 in the ``sclk`` domain, chain 7 in ``cclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - ``tclk``
+     - chain outputs, ``scan_en`` AND the chain's tail, so 0 outside shift
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``sclk`` and ``cclk`` reach their domains unchanged
+   * - ``shift``
+     - 1
+     - 1
+     - both domains run on ``tclk``
+   * - ``capture``
+     - 1
+     - 0
+     - the domain named by ``test_dom`` gets exactly two functional pulses after ``scan_en`` falls; the other gets none
+
+In ``shift`` and ``capture`` the domain resets are held released.
+The test protocol gives one ``tclk`` cycle after each change of ``scan_en``,
+and holds ``scan_en`` low for at least four ``tclk`` cycles in each capture.
+``test_dom`` is set at least one ``tclk`` cycle before ``scan_en`` falls.
+``test_mode`` changes only while ``scan_en`` is 0 and after one more
+``tclk`` cycle, and ``rst_n`` stays high in ``shift`` and ``capture``.
+
+Resets
+------
+
+``rst_n`` clears both domains at once when it falls.
+Each domain leaves reset two edges of its own clock after ``rst_n`` rises.
+``rst_n`` must stay low for at least 40 ns, four ``cclk`` cycles.
+A domain whose clock is stopped stays in reset until its clock runs.
+The tap banks and accumulator banks keep their contents through a reset.
+The taps in force after a reset are those last written.
+
+While ``cclk`` is in reset, ``reg_ack`` and ``m_axis_tvalid`` stay 0.
+While ``sclk`` is in reset, the ADC inputs are ignored, and a ``TAP_CMD``
+is acknowledged at once with ``STATUS.cmd_error`` set.
+A reset of either side empties the record FIFO.
+A request on the register port is taken in the first ``cclk`` cycle after
+its reset ends.
+
+ADC stream and slots
+--------------------
+
+A turn is 2048 ``sclk`` cycles: 512 slots of four cycles, 16 samples a slot.
+Bins 0-3 of a slot arrive in its cycle 0 (phase 0), bins 12-15 in cycle 3.
+``adc_rev`` is expected in phase 0 of slot 0.
+The first marker after reset locks the slot counter without an error.
+Before it, no turn starts and no window opens.
+Each turn start (a marker, or the counter's wrap where a marker is missing)
+adds one to the turn count, so the first turn after reset is turn 1.
+After that, a marker in any other cycle resynchronizes the counter, so that
+cycle becomes phase 0 of slot 0, and is a revolution error.
+A missing marker is a revolution error, and the counter runs on.
+A marker one cycle late therefore gives two errors (the missing one and the
+resynchronizing one), and a marker held for two cycles gives one.
+Each error sets ``STATUS.slip``.
+
+Records are formed only while a window is open.
+A window opens at a marker when ``CTRL.run`` is 1, and lasts ``win_len``
+turns.
+Windows follow each other without a gap while ``run`` stays 1.
+When ``run`` is 0 at a marker, the window in progress ends without records.
+
+Processing
+----------
+
+Each slot s has NTAPS 12-bit signed taps h_s[k] (NTAPS = 4).
+For each sample n of the slot, with the previous slot's last samples used
+where n - k falls before the slot:
+
+``y[n] = sat12((sum over k of h_s[k] * x[n-k]) >>> out_shift)``
+
+``sat12`` clamps to [-2048, 2047]; ``>>>`` is an arithmetic shift.
+Once per turn, when ``lms_en`` is 1, every tap but the centre one,
+k = floor((NTAPS-1)/2), is updated by
+
+``h_k = sat12(h_k - mu * sum over guard bins n of sgn(v[n]) * sgn(x[n-k]))``
+
+where v[n] is the unshifted sum and sgn(0) = 0.
+When ``lms_en`` is 0, no tap is written by the loop.
+A tap that saturates sets ``STATUS.tap_sat`` and flags the window's records.
+
+The 16 outputs of a slot are added into 16-bit signed sums over the window.
+On the window's last turn a record is formed per slot from the 16 sums a_b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - definition
+   * - charge
+     - 20, signed
+     - Q = sum of a_b
+   * - m1
+     - 24, signed
+     - sum of b * a_b
+   * - m2
+     - 28, signed
+     - sum of b^2 * a_b
+   * - peak
+     - 4
+     - p, the index of the largest a_b, the lowest index on ties
+   * - peak_val
+     - 16, signed
+     - a_p
+   * - width
+     - 5
+     - last - first + 1 over the bins b with 2 a_b >= a_p, exactly; 0 when a_p <= 0
+   * - turn
+     - 12
+     - ``TURN`` during the window's last turn
+   * - win_seq
+     - 6
+     - window number: the first window after reset is 0; wraps
+   * - slot
+     - 9
+     - slot number
+
+Record format
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - ``m_axis_tdata``
+     - ``m_axis_tlast``
+   * - 0
+     - {slot[8:0], win_seq[5:0], peak[3:0], width[4:0], flags[3:0], charge[19:0], peak_val[15:0]}
+     - 0
+   * - 1
+     - {m1[23:0], m2[27:0], turn[11:0]}
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag bit
+     - set when
+   * - 0
+     - one or more records were dropped since the last record that was sent
+   * - 1
+     - a revolution error was seen in this window before the record was formed, or at the marker that opened the window
+   * - 2
+     - a tap saturated in this window
+   * - 3
+     - the host wrote taps in this window
+
+A slip found at a window's closing marker can no longer flag that window's
+records, which have already left.
+It flags the next window, so the host discards the window before a window
+flagged with bit 1 as well.
+
+Records leave in slot order.
+With a one-turn window the stream carries one record per four ``sclk``
+cycles (30 ns), and the port takes one per two ``cclk`` cycles (20 ns)
+while ``m_axis_tready`` is high.
+The FIFO holds eight records, and the output register one more, so nine
+records wait while ``m_axis_tready`` is low.
+When all are taken, the next record is dropped, ``DROPS`` counts it, and the next
+record that enters the FIFO carries flag bit 0.
+``m_axis_tvalid`` and the beat stay unchanged until the beat is taken.
+
+Register port
+-------------
+
+The host holds ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+until ``reg_ack``, a one-cycle pulse that carries ``reg_rdata`` for a read.
+It drops ``reg_req`` in the cycle after the acknowledge.
+Every request is acknowledged within 70 ``cclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (reset value)
+   * - 0x00
+     - ID
+     - RO
+     - [31:16] 0x4250, [15:8] 0x01, [3:0] NTAPS
+   * - 0x04
+     - CTRL
+     - RW
+     - [0] run (0), [1] lms_en (0), [4:2] mu (0), [11:8] win_len - 1 (0), [15:12] out_shift (0)
+   * - 0x08
+     - GUARD
+     - RW
+     - [15:0] guard bin mask, bit b for bin b (0xC003: bins 0, 1, 14, 15)
+   * - 0x0C
+     - STATUS
+     - W1C, RO
+     - [0] slip, [1] tap_sat, [2] drop, [3] cmd_error, all write 1 to clear; [4] sclk_reset, [5] ctrl_pending, read only
+   * - 0x10
+     - DROPS
+     - RO
+     - [15:0] dropped records, saturating, cleared by reset only
+   * - 0x14
+     - TAP_SLOT
+     - RW
+     - [8:0] slot of the next tap command (0)
+   * - 0x18
+     - TAP_LO
+     - RW
+     - tap word bits [31:0] (0)
+   * - 0x1C
+     - TAP_HI
+     - RW
+     - tap word bits [63:32] (0)
+   * - 0x20
+     - TAP_CMD
+     - WO, RO
+     - write [0]: 1 writes {TAP_HI, TAP_LO} to slot TAP_SLOT, 0 reads slot TAP_SLOT into TAP_LO and TAP_HI; read [0] last command was a write, [1] last command failed
+   * - 0x24
+     - TURN
+     - RO
+     - [11:0] turn starts since reset, wrapping
+
+Other addresses read 0, ignore writes and are acknowledged.
+Unused bits read 0.
+The tap word holds tap k in bits [12k+11:12k]; bits above the last tap are
+stored as written.
+
+``STATUS.sclk_reset`` is 1 while the ``sclk`` domain is in reset as seen from
+``cclk``.
+``STATUS.ctrl_pending`` is 1 while the last ``CTRL`` or ``GUARD`` value has
+not reached ``sclk``.
+``DROPS`` and ``TURN`` are copies made in ``sclk`` and refreshed by a
+handshake, so they lag the ``sclk`` counts by a few cycles.
+
+Control fields
+--------------
+
+``CTRL`` and ``GUARD`` take effect in ``sclk`` in the order written.
+A write made while an earlier value is still crossing replaces it, so the
+last value written always arrives.
+``out_shift`` and ``win_len`` take effect when the next window opens.
+``mu``, ``lms_en`` and ``GUARD`` take effect at the next marker.
+A change of ``run`` from 0 to 1 opens a window at the next marker.
+
+Tap commands
+------------
+
+A write to ``TAP_CMD`` starts a tap access with the slot in ``TAP_SLOT`` and
+the word in ``TAP_HI`` and ``TAP_LO``.
+Its ``reg_ack`` comes only after the access has been made in the bank.
+A read command then leaves the word in ``TAP_LO`` and ``TAP_HI``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``sclk`` domain in reset
+     - acknowledged at once, no access, ``cmd_error`` set, ``TAP_CMD`` [1] = 1
+   * - no answer within 64 ``cclk`` cycles (``sclk`` stopped)
+     - acknowledged with ``cmd_error`` set; the command stays pending and may still be made, on its own slot and word, when ``sclk`` runs again
+   * - a read command answered after its time-out
+     - ``TAP_LO`` and ``TAP_HI`` are left unchanged
+   * - a command while an earlier one is still pending after a time-out
+     - acknowledged at once, no access, ``cmd_error`` set
+   * - host write to a slot whose loop update is in flight
+     - the host's taps stand; the loop's update of that slot in that turn is dropped
+   * - host write and a loop access in one cycle
+     - the loop access goes first; the host access takes the next free cycle of the bank
+   * - write-1-to-clear and a new event of the same STATUS bit in one cycle
+     - the bit stays set
+
+A write of taps sets flag bit 3 of the records of the window in which it is
+made.

@@ -1,0 +1,198 @@
+Clocks, modes and resets
+========================
+
+Narwhal-BPR has two functional clock domains and one test clock.
+``sclk`` (7.5 ns) enters at the south-west corner and clocks the ADC capture,
+the tap loop, the accumulators, the moment unit and the FIFO's write side.
+``cclk`` (10.0 ns) enters on the north edge and clocks the FIFO's read side,
+the stream port and the register port.
+The two are asynchronous.
+``tclk`` (40.0 ns) shifts the scan chains of both domains.
+Each domain's clock passes through its own clock controller, ``u_occ_sclk``
+beside the ``sclk`` pin and ``u_occ_cclk`` beside the ``cclk`` pin, and each
+domain has its own reset synchronizer on the controller's output.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - domain clocks
+     - domain resets
+   * - ``func``
+     - 0
+     - 0
+     - every ``sclk`` and ``cclk`` edge
+     - ``rst_n``, released through the synchronizers
+   * - ``shift``
+     - 1
+     - 1
+     - ``tclk`` in both domains
+     - held released
+   * - ``capture``
+     - 1
+     - 0
+     - two functional pulses in the domain that ``test_dom`` names, none in the other
+     - held released
+
+``test_dom`` = 0 names ``sclk`` and ``test_dom`` = 1 names ``cclk``.
+The domain names and the clock names stay ``sclk``, ``cclk`` and ``tclk`` in
+every mode.
+
+Clock controller
+----------------
+
+``bpr_occ`` is one controller.
+The two instances differ only in ``domain_select``, which is tied 0 at
+``u_occ_sclk`` and 1 at ``u_occ_cclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``functional_clk``
+     - in
+     - the domain's clock pin, free-running
+   * - ``tclk``
+     - in
+     - scan shift clock
+   * - ``test_mode``
+     - in
+     - 1 in ``shift`` and ``capture``
+   * - ``scan_en``
+     - in
+     - 1 in ``shift``
+   * - ``test_dom``
+     - in
+     - domain of the next capture
+   * - ``domain_select``
+     - in
+     - this controller's domain, tied at the instance
+   * - ``rst_n``
+     - in
+     - the raw reset port, asynchronous
+   * - ``clk_out``
+     - out
+     - the domain's clock tree
+
+The functional clock passes an integrated clock gate (``sg13g2_lgcp_1``)
+and then a clock multiplexer (``sg13g2_mux2_2``) whose other input is
+``tclk``.
+The gate enable is ``!test_mode | pulse``, so the gate is always open in
+``func``.
+The multiplexer selects ``tclk`` when ``test_mode & sel_q`` is 1.
+
+``sel_q`` samples ``scan_en`` and ``dom_q`` samples ``test_dom``, both on the
+falling edge of ``tclk``.
+``sel_q`` therefore changes only while ``tclk`` is low.
+In ``shift`` and ``capture`` the gate is closed whenever ``sel_q`` changes,
+so both inputs of the multiplexer are low at the switch and no short pulse
+reaches the tree.
+
+The pulse logic runs on the free-running functional clock.
+``sel_q`` and ``dom_q`` each pass a two-flop ``bpr_sync2``.
+The first functional edge that sees the synchronized ``sel_q`` fall, while
+the synchronized ``dom_q`` equals ``domain_select``, sets the pulse flop.
+The pulse flop stays set for two functional cycles and drives the gate
+enable.
+The gate's latch passes the enable only while the functional clock is low,
+so exactly two whole functional pulses leave the gate.
+They are the fourth and fifth functional rising edges after ``sel_q`` falls.
+``test_dom`` reaches the gate enable only through ``dom_q``, its
+synchronizer and the pulse flop.
+
+Every controller flop is reset by the raw ``rst_n`` and is not scanned.
+The pulse and synchronizer flops are clocked by the functional clock before
+the gate.
+Their clock branch is delayed into the arrival window of the domain's tree,
+and they count as sinks of that tree for skew.
+
+Test protocol
+-------------
+
+The tester holds the sequence below.
+``tclk`` runs in ``shift`` and ``capture`` alike, because ``sel_q`` and
+``dom_q`` need its falling edges.
+
+- ``test_mode`` changes only while ``scan_en`` and ``sel_q`` are 0.
+- ``scan_en`` changes while ``tclk`` is high, within its 16 ns input delay,
+  and ``tclk`` gives one whole cycle after each change before the next
+  shift edge.
+- ``test_dom`` changes only while ``scan_en`` is 1, and at least one
+  ``tclk`` cycle before ``scan_en`` falls.
+- ``scan_en`` stays 0 for at least four ``tclk`` cycles (160 ns) in each
+  capture.
+- ``rst_n`` stays 1 in ``shift`` and ``capture``.
+
+After ``scan_en`` falls, ``sel_q`` falls at the next falling edge of
+``tclk``, within 40 ns.
+The two pulses end by the fifth functional edge after that, within 37.5 ns
+on ``sclk`` and 50 ns on ``cclk``.
+Four ``tclk`` cycles of ``scan_en`` at 0 keep ``sel_q`` at 0 for 160 ns, so
+both pulses end while ``scan_en`` is still 0 and before ``sel_q`` rises
+again.
+With one cycle, ``sel_q`` could rise before the second ``cclk`` pulse.
+
+Resets
+------
+
+``rst_n`` is asserted low and acts asynchronously.
+Each domain has a ``bpr_reset_sync`` clocked by its own tree clock
+(``clk_out`` of its controller).
+The synchronizer's two flops clear at once when ``rst_n`` falls and release
+on the second rising edge of the tree clock after ``rst_n`` rises.
+A multiplexer after the synchronizer holds the domain reset released while
+``test_mode`` is 1, so capture does not depend on ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``
+     - in
+     - the domain's tree clock
+   * - ``rst_n``
+     - in
+     - the raw reset port
+   * - ``test_mode``
+     - in
+     - 1 holds the output released
+   * - ``rst_sync_n``
+     - out
+     - the domain reset, active low
+
+Every flop of a domain takes the domain reset at its asynchronous clear.
+In ``func`` the gate stays open through a reset, so the tree clock runs and
+the synchronizers can release.
+A domain whose clock is stopped stays in reset until its clock runs.
+
+``rst_n`` must stay low for at least 40 ns, four ``cclk`` cycles, as the
+Interface page gives under Resets.
+The controllers, the synchronizers and the front clear on the falling edge
+of ``rst_n`` alone and need no clock edge while it is low.
+
+Verification
+------------
+
+The controller's unit testbench (``occ_tb``) runs both controllers and both
+reset synchronizers with free-running ``sclk`` (7.5 ns), ``cclk`` (10 ns)
+and ``tclk`` (40 ns).
+Each of its eight rounds moves the phases of ``sclk`` and ``cclk`` against
+``tclk`` and the moment of each ``scan_en`` change inside the high phase of
+``tclk``.
+It checks that ``func`` passes every functional edge, also in reset, that
+``shift`` passes every ``tclk`` edge and no functional one, and that each
+capture gives exactly two functional pulses in the selected tree and none
+in the other.
+It measures every high and low time at both tree outputs and fails on any
+shorter than half the functional period.
+The same testbench runs on the controller's synthesized netlist with the
+kit's cell models.

@@ -1,0 +1,13 @@
+module bpr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  output logic gated_clk
+);
+
+  sg13g2_lgcp_1 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
