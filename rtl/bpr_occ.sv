@@ -19,6 +19,7 @@ module bpr_occ (
   logic pulse_second;
   logic gate_enable;
   logic gated_clk;
+  logic pulse_rst_n;
 
   // test controls on the falling tclk edge, so the select moves while tclk is low
   always_ff @(negedge tclk or negedge rst_n) begin
@@ -46,10 +47,18 @@ module bpr_occ (
     .q(dom_sync)
   );
 
+  // the pulse flops are no synchronizer, so their reset release is synchronized
+  bpr_sync2 u_pulse_reset (
+    .clk(functional_clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(pulse_rst_n)
+  );
+
   assign capture_start = sel_last & !sel_sync & (dom_sync == domain_select);
 
-  always_ff @(posedge functional_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge functional_clk or negedge pulse_rst_n) begin
+    if (!pulse_rst_n) begin
       sel_last <= 1'b0;
       pulse <= 1'b0;
       pulse_second <= 1'b0;
@@ -65,6 +74,9 @@ module bpr_occ (
       end
     end
   end
+
+  // exactly two functional pulses per capture
+  two_pulses: assert property (@(posedge functional_clk) disable iff (!pulse_rst_n) capture_start |=> pulse [*2] ##1 !pulse);
 
   // gate and mux
   assign gate_enable = !test_mode | pulse;

@@ -107,7 +107,10 @@ They are the fourth and fifth functional rising edges after ``sel_q`` falls.
 ``test_dom`` reaches the gate enable only through ``dom_q``, its
 synchronizer and the pulse flop.
 
-Every controller flop is reset by the raw ``rst_n`` and is not scanned.
+No controller flop is scanned.
+The ``tclk`` flops and the two synchronizers are cleared by the raw ``rst_n``.
+The pulse flops are cleared by ``rst_n`` through a synchronizer of their own
+on the functional clock, because they are no synchronizer stage.
 The pulse and synchronizer flops are clocked by the functional clock before
 the gate.
 Their clock branch is delayed into the arrival window of the domain's tree,
