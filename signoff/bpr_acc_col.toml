@@ -1,0 +1,40 @@
+include = "signoff/bpr_acc_col.limits.toml"
+design = "designs/bpr_acc_col.json"
+
+[files]
+synth = "build/bpr_acc_col/synth.v"
+def = "build/bpr_acc_col/final.def"
+gds = "build/bpr_acc_col/final.gds"
+
+# modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/bpr_acc_col/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpr_acc_col/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bpr_acc_col/capture.sdc"]
+
+# Partition budgets, the project's own. Every port is a flop on both sides of the boundary, so the top takes 5.0 ns of
+# the 7.5 ns sclk cycle and the column 2.5 ns. Shift keeps the same figures on its 40 ns cycle.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chain is stitched by location after global placement"
