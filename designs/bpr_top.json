@@ -76,7 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/bpr_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "bpr_acc_col"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,7 +1,7 @@
 package bpr_pkg;
 
   // sizing
-  localparam int NTAPS = 4;
+  localparam int NTAPS = 5;
   localparam int CENTER = (NTAPS - 1) / 2;
   localparam int TAP_W = 12;
   localparam int SAMPLE_W = 8;
