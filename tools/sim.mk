@@ -1,0 +1,17 @@
+# simulator commands of the netlist tests; included by the project's Makefile
+
+SIM = poppy sim
+SIM_THREADS = 4
+SIM_SECONDS = 180
+
+# the kit's cell and SRAM models in their functional form
+SIM_MODEL_OPTIONS = -DFUNCTIONAL
+
+# netlists run from X with no cell delays, or with the delays of an SDF file
+SIM_ZERO_DELAY = -nospecify
+sim_delays = $(if $(1),-sdf max:dut=$(1),$(SIM_ZERO_DELAY))
+
+# a run: option file, top, seed, log, more options; the time-out counts as a failure
+define simulate
+timeout $(SIM_SECONDS) $(SIM) -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(5) > $(4) 2>&1
+endef
