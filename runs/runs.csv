@@ -1,0 +1,12 @@
+run,commit,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
+r01_column_place,work tree on 72f2688 (NTAPS 4),bpr_acc_col,global placement + scan stitch + legalization,0.990,0.000,-0.592,0.0994,not routed,31150 cells + 186361 SRAM
+r02_top_grid_columns,work tree on 72f2688 (NTAPS 4),bpr_top,power grid (failed: columns cut off; fixed),,,,,not routed,
+r03_top_place,work tree on 72f2688..b7b7d73 (NTAPS 4),bpr_top,global placement + scan stitch + legalization,-0.233,-7.555,-0.454,0.0987,not routed,582791 cells + 186361 SRAM + 4 columns
+r04_sizing,work tree on 72f2688..b7b7d73 (NTAPS 4),all levels,synthesis at NTAPS 3 4 5,,,,,,25256 / 27543 / 30105 cells
+r05_top_equivalence,work tree on 72f2688..b7b7d73 (NTAPS 4),bpr_top,equivalence of the placed netlist (equivalent),,,,,,
+r06_top_place_ntaps5,work tree on b7b7d73 (NTAPS 5 copy),bpr_top,global placement + scan stitch + legalization,-0.232,-7.546,-0.478,0.0993,not routed,621633 cells + 186361 SRAM + 4 columns
+r07_top_read_region,work tree on 72f2688..b7b7d73 (NTAPS 4),bpr_top,global placement (failed trial; reverted),-4.569,-92.790,-0.430,,not routed,
+r08_read_flops_at_pins,work tree on b7b7d73 (NTAPS 5),bpr_acc_col,global placement + scan stitch + legalization,0.746,0.000,-0.526,0.0994,not routed,31095 cells + 186361 SRAM
+r08_read_flops_at_pins,work tree on b7b7d73 (NTAPS 5),bpr_top,global placement + scan stitch + legalization,-0.232,-7.545,-0.393,0.0989,not routed,622457 cells + 186361 SRAM + 4 columns
+r09_placement_repair,work tree on b7b7d73 (NTAPS 5),bpr_acc_col,global placement + scan stitch + legalization,0.053,0.000,-0.555,0.0994,not routed,32692 cells + 186361 SRAM
+r09_placement_repair,work tree on b7b7d73 (NTAPS 5),bpr_top,global placement + scan stitch + legalization,-0.237,-8.374,-0.462,0.0992,not routed,525207 cells + 186361 SRAM + 4 columns
