@@ -6,10 +6,11 @@ SIM_SECONDS = 180
 
 # the kit's cell and SRAM models in their functional form
 SIM_MODEL_OPTIONS = -DFUNCTIONAL
+sim_include = +incdir+$(1)
 
 # netlists run from X with no cell delays, or with the delays of an SDF file
 SIM_ZERO_DELAY = -nospecify
-sim_delays = $(if $(1),-sdf max:dut=$(1),$(SIM_ZERO_DELAY))
+sim_delays = $(if $(1),-sdf max:occ_netlist_tb.dut=$(1),$(SIM_ZERO_DELAY))
 
 # a run: option file, top, seed, log, more options; the time-out counts as a failure
 define simulate
