@@ -17,6 +17,7 @@ RTL := rtl/bpr_pkg.sv $(filter-out rtl/bpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 
 include tools/flow.mk
+include tools/sim.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan eqcheck signoff
 
@@ -33,7 +34,9 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 	$(MAKE) eqcheck
+	$(MAKE) netlist-tests
 
 # lock, design and bench of every level
 bench:
@@ -75,3 +78,120 @@ signoff: final-bpr_acc_col final-bpr_top
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml; \
 	done
+
+# netlist tests; the netlists are make variables, so the same targets take the routed ones later
+TOP_NETLIST ?= build/bpr_top/place.v
+COLUMN_NETLIST ?= build/bpr_acc_col/place.v
+TOP_CHAINS ?= build/bpr_top/scan_chains.txt
+COLUMN_CHAINS ?= build/bpr_acc_col/scan_chains.txt
+TOP_SDF ?=
+SIM_SEED ?= 1
+NETLIST_OUT := build/netlist
+NETLIST_TESTS := tests/netlist
+
+.PHONY: netlist-tests scan-flush scan-flush-fault xcheck xcheck-fault occ-netlist occ-netlist-fault
+
+netlist-tests: scan-flush xcheck occ-netlist scan-flush-fault xcheck-fault occ-netlist-fault
+
+# folder, design files: a fresh folder and an option file for the simulator
+define netlist_files
+	rm -rf $(1)
+	mkdir -p $(1)
+	for file in $(2); do test -f $$file || { echo "missing file: $$file"; exit 1; }; done
+	printf '%s\n' $(SIM_MODEL_OPTIONS) $(call sim_include,$(1)) $(CELL_MODELS) $(2) > $(1)/files.f
+endef
+
+# folder, top, pass line, simulator options: the run must exit 0 and print its pass line
+define expect_pass
+	$(call simulate,$(1)/files.f,$(2),$(SIM_SEED),$(1)/sim.log,$(4)) || { tail -30 $(1)/sim.log; echo "$(2): run failed"; exit 1; }
+	grep '^$(3)' $(1)/sim.log || { tail -30 $(1)/sim.log; echo "$(2): no pass line"; exit 1; }
+endef
+
+# folder, top, fail line, simulator options: the run must fail, and by the bench's own check
+define expect_fail
+	if $(call simulate,$(1)/files.f,$(2),$(SIM_SEED),$(1)/sim.log,$(4)); then tail -30 $(1)/sim.log; echo "$(2): the fault passed"; exit 1; fi
+	grep '^$(3)' $(1)/sim.log || { tail -30 $(1)/sim.log; echo "$(2): failed without the bench's verdict"; exit 1; }
+endef
+
+# every chain of the top, with the four columns as their own netlists
+SCAN_FLUSH_FILES = $(TOP_NETLIST) $(COLUMN_NETLIST) $(NETLIST_TESTS)/scan_flush_tb.sv
+scan-flush:
+	$(call netlist_files,$(NETLIST_OUT)/scan_flush,$(SCAN_FLUSH_FILES))
+	python3 scripts/scan_chains.py --chains $(TOP_CHAINS) --column-chains $(COLUMN_CHAINS) --include $(NETLIST_OUT)/scan_flush/chains.svh
+	$(call expect_pass,$(NETLIST_OUT)/scan_flush,scan_flush_tb,SCAN FLUSH PASS,$(SIM_ZERO_DELAY))
+
+# copies of the top with one link of chain 1 cut, or two links of chain 3 swapped, must fail
+SCAN_FAULT = $(NETLIST_OUT)/scan_flush_fault
+scan-flush-fault:
+	mkdir -p $(SCAN_FAULT)
+	python3 scripts/netlist_fault.py --netlist $(TOP_NETLIST) --out $(SCAN_FAULT)/bpr_top_cut.v \
+	  cut-link --chains $(TOP_CHAINS) --chain 1 --position 200
+	$(call netlist_files,$(SCAN_FAULT)/cut,$(SCAN_FAULT)/bpr_top_cut.v $(COLUMN_NETLIST) $(NETLIST_TESTS)/scan_flush_tb.sv)
+	python3 scripts/scan_chains.py --chains $(TOP_CHAINS) --column-chains $(COLUMN_CHAINS) --include $(SCAN_FAULT)/cut/chains.svh
+	$(call expect_fail,$(SCAN_FAULT)/cut,scan_flush_tb,FAIL chain 1 ,$(SIM_ZERO_DELAY))
+	python3 scripts/netlist_fault.py --netlist $(TOP_NETLIST) --out $(SCAN_FAULT)/bpr_top_swap.v \
+	  swap-links --chains $(TOP_CHAINS) --chain 3 --position 100
+	$(call netlist_files,$(SCAN_FAULT)/swap,$(SCAN_FAULT)/bpr_top_swap.v $(COLUMN_NETLIST) $(NETLIST_TESTS)/scan_flush_tb.sv)
+	python3 scripts/scan_chains.py --chains $(TOP_CHAINS) --column-chains $(COLUMN_CHAINS) --include $(SCAN_FAULT)/swap/chains.svh
+	$(call expect_fail,$(SCAN_FAULT)/swap,scan_flush_tb,FAIL chain 3 ,$(SIM_ZERO_DELAY))
+	@echo "scan-flush-fault: both faults failed as expected"
+
+# control outputs known after reset, on the RTL and on the netlist
+XCHECK_RTL_FILES = $(RTL) $(NETLIST_TESTS)/xcheck_tb.sv
+XCHECK_NETLIST_FILES = rtl/bpr_pkg.sv $(TOP_NETLIST) $(COLUMN_NETLIST) $(NETLIST_TESTS)/xcheck_tb.sv
+xcheck:
+	$(call netlist_files,$(NETLIST_OUT)/xcheck_rtl,$(XCHECK_RTL_FILES))
+	$(call expect_pass,$(NETLIST_OUT)/xcheck_rtl,xcheck_tb,XCHECK PASS,$(SIM_ZERO_DELAY))
+	$(call netlist_files,$(NETLIST_OUT)/xcheck_netlist,$(XCHECK_NETLIST_FILES))
+	$(call expect_pass,$(NETLIST_OUT)/xcheck_netlist,xcheck_tb,XCHECK PASS,$(SIM_ZERO_DELAY))
+
+# an RTL copy whose register port acknowledge has no reset must fail
+XCHECK_FAULT = $(NETLIST_OUT)/xcheck_fault
+xcheck-fault:
+	rm -rf $(XCHECK_FAULT)/rtl
+	mkdir -p $(XCHECK_FAULT)/rtl
+	cp $(RTL) $(XCHECK_FAULT)/rtl/
+	patch -d $(XCHECK_FAULT) -p1 --no-backup-if-mismatch < $(NETLIST_TESTS)/reg_ack_without_reset.patch
+	$(call netlist_files,$(XCHECK_FAULT)/sim,$(addprefix $(XCHECK_FAULT)/,$(RTL)) $(NETLIST_TESTS)/xcheck_tb.sv)
+	$(call expect_fail,$(XCHECK_FAULT)/sim,xcheck_tb,FAIL reg_ack unknown,$(SIM_ZERO_DELAY))
+	@echo "xcheck-fault: failed as expected"
+
+# both clock controllers on the netlist: runs of sclk offset (ps), cclk offset (ps) and control delay after tclk rises (ns),
+# the controls inside the high phase of tclk as the test protocol gives
+OCC_RUNS = 0:0:16 1300:2500:16 2900:7100:16 6100:3700:9 0:5000:9 3700:5000:3 5600:9900:3
+OCC_TOLERANCE_PS = $(if $(TOP_SDF),100,1)
+OCC_PLUSARGS ?=
+
+# folder, netlist: the option file and the probes of one netlist
+define occ_files
+	$(call netlist_files,$(1),$(2) $(COLUMN_NETLIST) $(NETLIST_TESTS)/clock_monitor.sv $(NETLIST_TESTS)/occ_netlist_tb.sv)
+	python3 scripts/clock_probes.py --netlist $(2) --include $(1)/occ_probes.svh
+endef
+
+occ_plusargs = +sclk_offset_ps=$(word 1,$(subst :, ,$(1))) +cclk_offset_ps=$(word 2,$(subst :, ,$(1))) +control_ns=$(word 3,$(subst :, ,$(1)))
+
+occ-netlist:
+	$(call occ_files,$(NETLIST_OUT)/occ,$(TOP_NETLIST))
+	for run in $(OCC_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  log=$(NETLIST_OUT)/occ/sim_$$1_$$2_$$3.log; \
+	  $(call simulate,$(NETLIST_OUT)/occ/files.f,occ_netlist_tb,$(SIM_SEED),$$log,$(call sim_delays,$(TOP_SDF)) \
+	    +sclk_offset_ps=$$1 +cclk_offset_ps=$$2 +control_ns=$$3 +tolerance_ps=$(OCC_TOLERANCE_PS) $(OCC_PLUSARGS)) || { tail -20 $$log; exit 1; }; \
+	  grep '^OCC PASS' $$log || { tail -20 $$log; echo "occ_netlist_tb: no pass line"; exit 1; }; \
+	done
+	@echo "occ-netlist: $(words $(OCC_RUNS)) runs passed"
+
+# copies of the top with the sclk controller's mux select on raw scan_en, or without its second pulse flop, must fail
+OCC_FAULT = $(NETLIST_OUT)/occ_fault
+OCC_FAULT_RUN = 1300:2500:16
+occ-netlist-fault:
+	mkdir -p $(OCC_FAULT)
+	python3 scripts/netlist_fault.py --netlist $(TOP_NETLIST) --out $(OCC_FAULT)/bpr_top_raw_select.v \
+	  raw-select --instance 'u_occ_sclk.u_mux.u_cell' --net scan_en
+	$(call occ_files,$(OCC_FAULT)/raw_select,$(OCC_FAULT)/bpr_top_raw_select.v)
+	$(call expect_fail,$(OCC_FAULT)/raw_select,occ_netlist_tb,FAIL u_occ_sclk output: high phase,$(SIM_ZERO_DELAY) $(call occ_plusargs,$(OCC_FAULT_RUN)))
+	python3 scripts/netlist_fault.py --netlist $(TOP_NETLIST) --out $(OCC_FAULT)/bpr_top_one_pulse.v \
+	  drop-flop --instance 'u_occ_sclk.pulse_second$$_DFFE_PN0P_'
+	$(call occ_files,$(OCC_FAULT)/one_pulse,$(OCC_FAULT)/bpr_top_one_pulse.v)
+	$(call expect_fail,$(OCC_FAULT)/one_pulse,occ_netlist_tb,FAIL u_occ_sclk output: capture in sclk: 1 functional,$(SIM_ZERO_DELAY) $(call occ_plusargs,$(OCC_FAULT_RUN)))
+	@echo "occ-netlist-fault: both faults failed as expected"

@@ -154,6 +154,10 @@ and holds ``scan_en`` low for at least four ``tclk`` cycles in each capture.
 ``test_dom`` is set at least one ``tclk`` cycle before ``scan_en`` falls.
 ``test_mode`` changes only while ``scan_en`` is 0 and after one more
 ``tclk`` cycle, and ``rst_n`` stays high in ``shift`` and ``capture``.
+``test_mode`` is not synchronized to the functional clocks, so a functional
+pulse can be cut short when it changes.
+The first shift after ``test_mode`` rises loads every scanned flop, and
+``rst_n`` is pulsed after ``test_mode`` falls, so no such pulse matters.
 
 Resets
 ------

@@ -104,3 +104,4 @@ The unit pages follow.
 .. include:: spec/constraints.rst
 .. include:: spec/floorplan.rst
 .. include:: spec/verification.rst
+.. include:: spec/netlist_tests.rst

@@ -76,7 +76,7 @@ module bpr_occ (
   end
 
   // exactly two functional pulses per capture
-  two_pulses: assert property (@(posedge functional_clk) disable iff (!pulse_rst_n) pulse == ($past(capture_start) || $past(capture_start, 2)));
+  two_pulses: assert property (@(posedge functional_clk) disable iff (pulse_rst_n !== 1'b1) pulse == ($past(capture_start) || $past(capture_start, 2)));
 
   // gate and mux
   assign gate_enable = !test_mode | pulse;

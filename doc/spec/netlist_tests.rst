@@ -1,0 +1,283 @@
+Netlist tests
+=============
+
+Three checks run the gate-level ``bpr_top`` with the kit's cell models and
+the kit's SRAM models in their functional form.
+Each column ``u_acc_col0`` to ``u_acc_col3`` runs as the column's own
+netlist, so the chains and clocks inside the columns are simulated as built.
+The simulator runs in four states, and every netlist starts from unknown
+values.
+Without an SDF file the cells have no delay.
+
+Each check has its own make target and prints one pass line.
+It passes only when the simulator exits 0 and prints that line.
+A missing file, a chain map line that cannot be read, an unknown value where
+a known one is required, a crash and a time-out (180 s a run) are all
+failures.
+Each check also has a fault target, which builds a deliberately broken copy
+under ``build/netlist/`` and passes only when the check fails on it with the
+check's own failure message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - pass line
+   * - ``scan-flush``
+     - every scan chain of the top shifts a pattern in its mapped length
+     - ``SCAN FLUSH PASS``
+   * - ``xcheck``
+     - no control output is unknown after reset, on the RTL and the netlist
+     - ``XCHECK PASS``
+   * - ``occ-netlist``
+     - both clock controllers in ``func``, ``shift`` and ``capture``
+     - ``OCC PASS``
+   * - ``netlist-tests``
+     - all three and their fault targets
+     - each of the above
+
+The netlists are make variables, so the same targets run on the placed
+netlists now and on the routed ones later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``TOP_NETLIST``
+     - ``build/bpr_top/place.v``
+   * - ``COLUMN_NETLIST``
+     - ``build/bpr_acc_col/place.v``
+   * - ``TOP_CHAINS``
+     - ``build/bpr_top/scan_chains.txt``
+   * - ``COLUMN_CHAINS``
+     - ``build/bpr_acc_col/scan_chains.txt``
+   * - ``TOP_SDF``
+     - empty: no cell delays; a file: its delays on ``bpr_top`` (``occ-netlist`` only)
+
+Scan flush
+----------
+
+The testbench ``scan_flush_tb`` pulses ``rst_n`` in ``func``, sets
+``test_mode``, raises ``scan_en`` three ``tclk`` cycles later and starts the
+shift one cycle after that.
+``tclk`` runs at 40 ns, and ``sclk`` (7.5 ns) and ``cclk`` (10 ns) run free
+throughout.
+Every ``tclk`` cycle, 16 ns after the rising edge, it drives a new random
+bit into each of the eight ``scan_in`` pins, and it reads ``scan_out`` 1 ns
+before the next rising edge.
+
+``scripts/scan_chains.py`` reads both chain maps, replaces each column entry
+by the column's own chain, and gives each chain its length and the number of
+``tclk`` rising edges after which a bit reaches ``scan_out``.
+The number follows from the clock edge of each flop in the chain.
+A chain of rising-edge flops shows a bit after as many edges as it has flops.
+Chain 0 starts with the 33 falling-edge ADC capture flops, which take the bit
+on the falling edge of the cycle in which it is driven, so that chain shows
+it one edge earlier than its length.
+
+The check passes when every bit read from every chain equals the bit driven
+that number of cycles before, with no unknown value, and when ``scan_out``
+is 0 in every cycle read with ``scan_en`` low, before and after the shift.
+The fault target makes two copies of the top's netlist.
+The first cuts the link into entry 200 of chain 1 (its scan input tied
+to 0).
+The second swaps the scan inputs of entries 100 and 105 of chain 3.
+
+X check
+-------
+
+The testbench ``xcheck_tb`` holds ``test_mode`` and ``scan_en`` at 0 and
+starts from unknown state.
+``rst_n`` falls 0.1 ns into the run, before the first clock edge, and rises
+40 ns later, the minimum that the Interface page gives under Resets.
+``sclk`` and ``cclk`` run free, the ADC port carries random samples and one
+``adc_rev`` marker, and ``m_axis_tready`` is 1.
+After reset the testbench reads all ten registers once and then leaves the
+block idle for 600 ``cclk`` cycles.
+
+From the moment ``rst_n`` falls, on every falling edge of ``cclk``, the
+check requires known values on ``reg_ack``, ``m_axis_tvalid``,
+``m_axis_tlast`` and ``scan_out``, on ``reg_rdata`` while ``reg_ack`` is 1,
+and on ``m_axis_tdata`` while ``m_axis_tvalid`` is 1.
+It also requires an acknowledge of each read within 70 ``cclk`` cycles.
+The same testbench runs on the RTL and on the netlist.
+
+Reset falls before the first clock edge on purpose.
+In the RTL, a clock edge while ``rst_n`` is unknown makes ``if (!rst_n)``
+take its else branch, which loads a flop that has no reset and hides the
+fault that this check looks for.
+The fault target applies ``tests/netlist/reg_ack_without_reset.patch`` to a
+copy of the RTL, which removes the reset of ``reg_ack``.
+
+Clock controllers
+-----------------
+
+The testbench ``occ_netlist_tb`` runs ``sclk`` at 7.5 ns, ``cclk`` at 10 ns
+and ``tclk`` at 40 ns, all free-running, with ``sclk`` and ``cclk`` started at
+a given offset from ``tclk``.
+It watches four clock pins: the output of each controller's multiplexer
+(``u_occ_sclk.u_mux.u_cell`` and ``u_occ_cclk.u_mux.u_cell``, pin ``X``) and
+one flop clock pin per domain.
+``scripts/clock_probes.py`` finds that flop by following the controller's
+output through buffers and inverters to the deepest rising-edge flop, so
+that a routed netlist is observed at the end of its tree.
+In the placed netlist the flop hangs on the controller's output net.
+
+Every high phase must be a whole functional or test pulse, within 1 ps of
+the source clock's high phase (3.75 ns, 5 ns or 20 ns), and every low phase
+must be at least the domain's functional half period.
+No clock pin may be unknown once the checking starts, two ``tclk`` cycles
+after reset.
+With an SDF file the allowed difference is 100 ps, to leave room for the
+tree's unequal rise and fall delays.
+
+The sequence follows the test protocol of the specification's Clocks, modes
+and resets section.
+Pulses are counted in windows that start and end where no pulse is open.
+A ``func`` window starts and ends 0.2 ns before a rising edge of the
+functional clock.
+The other windows end 10 ns after the first falling edge of ``tclk`` that
+follows a change of ``test_mode`` or ``scan_en``, except the last capture,
+which ends where ``test_mode`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - expected in each domain
+   * - ``func`` after reset, 6 ``tclk`` cycles
+     - one whole pulse for every rising edge of the functional clock
+   * - ``test_mode`` 1, ``scan_en`` 0
+     - no pulse
+   * - ``shift``, 4 ``tclk`` cycles
+     - one 20 ns pulse for every ``tclk`` pulse, no functional pulse
+   * - capture with ``test_dom`` 0, ``scan_en`` low for 4 ``tclk`` cycles
+     - two functional pulses on ``sclk``, none on ``cclk``
+   * - ``shift``
+     - as above
+   * - capture with ``test_dom`` 1
+     - two functional pulses on ``cclk``, none on ``sclk``
+   * - ``shift``
+     - as above
+   * - capture with ``test_dom`` 0, then ``test_mode`` 0
+     - two functional pulses on ``sclk``, none on ``cclk``
+   * - return to ``func``
+     - no test pulse
+   * - ``func`` after test, 6 ``tclk`` cycles
+     - one whole pulse for every rising edge of the functional clock
+
+``scan_en`` and ``test_dom`` change a set delay after ``tclk`` rises, inside
+its high phase.
+A delay of 16 ns is failing case R3 of the design review, where a
+multiplexer switched by the raw ``scan_en`` cuts a ``tclk`` pulse to 4 ns.
+``make occ-netlist`` makes seven runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``sclk`` offset (ns)
+     - ``cclk`` offset (ns)
+     - control delay (ns)
+   * - 1
+     - 0
+     - 0
+     - 16
+   * - 2
+     - 1.3
+     - 2.5
+     - 16
+   * - 3
+     - 2.9
+     - 7.1
+     - 16
+   * - 4
+     - 6.1
+     - 3.7
+     - 9
+   * - 5
+     - 0
+     - 5.0
+     - 9
+   * - 6
+     - 3.7
+     - 5.0
+     - 3
+   * - 7
+     - 5.6
+     - 9.9
+     - 3
+
+``test_mode`` reaches the enable of each clock gate with no synchronizer.
+The testbench therefore moves it at least 1 ns away from every functional
+rising edge.
+With ``+gate_margin_ps=0`` (``OCC_PLUSARGS``), run 6 with a control delay of
+30 ns raises ``test_mode`` at the same instant as a ``cclk`` rising edge, and
+the ``cclk`` controller gives a pulse of zero width.
+In silicon this is a setup or hold violation at the gate's enable.
+
+The fault target makes two copies of the top's netlist and runs each with
+the offsets of run 2.
+In the first, the select of ``u_occ_sclk``'s multiplexer is wired to the
+``scan_en`` port.
+In the second, the flop ``u_occ_sclk.pulse_second`` is removed and its
+output tied to 0.
+
+Not covered
+-----------
+
+- Scan capture: no check compares captured values with expected ones, and no
+  pattern is shifted through the controller flops, which are not scanned.
+- The chains are shifted without cell delays, so shift hold is not judged.
+  Static timing judges it.
+- ``xcheck`` covers idle operation and register reads only. Records and tap
+  commands are left to the testbench of the verification section.
+- ``xcheck`` starts from an all-unknown state. Random known start states are
+  not run.
+- A ``test_mode`` change within 1 ns of a functional rising edge (see above).
+- Delays: only the mechanics of SDF annotation are tried (see Runs). No run
+  with a routed netlist and its SDF file exists yet.
+
+Runs
+----
+
+The runs below used the placed netlists ``build/bpr_top/place.v`` (MD5
+``deb478e5``) and ``build/bpr_acc_col/place.v`` (MD5 ``0519a879``) and
+their chain maps, written by the flow of commit ``6a0f217``.
+``make netlist-tests`` took 9 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``scan-flush``
+     - pass. Chains 0 to 4 hold 751 flops, chains 5 and 6 hold 750, chain 7 (``cclk``) holds 496.
+       Chains 1 to 4 each contain one column (350 flops).
+       Chain 0 shows its bits after 750 edges, the others after their length.
+       1007 shift cycles, 2306 bits compared, 0 mismatches, ``scan_out`` 0 in 19 cycles with ``scan_en`` low.
+   * - ``scan-flush-fault``, cut link
+     - fails as required: 131 mismatches on chain 1, the first at cycle 752.
+   * - ``scan-flush-fault``, swapped links
+     - fails as required: 120 mismatches on chain 3.
+   * - ``xcheck``
+     - pass on the RTL and on the netlist. 664 ``cclk`` cycles and 886 ``sclk`` cycles, 10 reads, no unknown value.
+   * - ``xcheck-fault``
+     - fails as required: ``reg_ack`` unknown at the 6 checks from 11.3 ns to 61.3 ns.
+   * - ``occ-netlist``
+     - pass in all 7 runs, 10 windows and 3 captures each.
+       Narrowest high and low phases 3.750 ns on ``sclk`` and 5.000 ns on ``cclk``, at both pins.
+   * - ``occ-netlist-fault``, raw ``scan_en`` select
+     - fails as required: high phases of 4.000 ns at the switch into ``shift`` and 16.000 ns at the switch into capture, 18 errors.
+   * - ``occ-netlist-fault``, no second pulse flop
+     - fails as required: 1 functional pulse in each ``sclk`` capture, 4 errors.
+
+An SDF file of the placed top, with parasitics estimated from placement at
+the slow corner, was annotated in a trial (31,115 of 31,115 cells matched).
+``occ-netlist`` fails on it, as it must.
+With no clock tree, ``u_occ_sclk``'s multiplexer drives every ``sclk`` flop
+and its delay is 28.9 ns, so no ``sclk`` pulse reaches the flops.
+That file is no valid input for this check, which waits for the routed
+netlist's own SDF file.
