@@ -359,7 +359,7 @@ Every request is acknowledged within 70 ``cclk`` cycles.
 Other addresses read 0, ignore writes and are acknowledged.
 Unused bits read 0.
 The tap word holds tap k in bits [12k+11:12k]; bits above the last tap are
-stored as written.
+not stored and read 0.
 
 ``STATUS.sclk_reset`` is 1 while the ``sclk`` domain is in reset as seen from
 ``cclk``.

@@ -127,6 +127,12 @@ module bpr_tap_ctrl
   end
 
   // bank pins
+  // bits above the last tap are written and read as 0
+  localparam logic [63:0] TAP_WORD_MASK = {{(64 - NTAPS * TAP_W){1'b0}}, {(NTAPS * TAP_W){1'b1}}};
+  logic [63:0] host_word;
+
+  assign host_word = host_wdata & TAP_WORD_MASK;
+
   always_comb begin
     tap_even_enable = read_now[0] | write_now[0] | host_now[0];
     tap_even_write = write_now[0] | (host_now[0] & host_we);
@@ -136,7 +142,7 @@ module bpr_tap_ctrl
       tap_even_address = update_slot[8:1];
     else
       tap_even_address = host_slot[8:1];
-    tap_even_write_data = write_request[0] ? update_taps : host_wdata;
+    tap_even_write_data = write_request[0] ? update_taps : host_word;
 
     tap_odd_enable = read_now[1] | write_now[1] | host_now[1];
     tap_odd_write = write_now[1] | (host_now[1] & host_we);
@@ -146,7 +152,7 @@ module bpr_tap_ctrl
       tap_odd_address = update_slot[8:1];
     else
       tap_odd_address = host_slot[8:1];
-    tap_odd_write_data = write_request[1] ? update_taps : host_wdata;
+    tap_odd_write_data = write_request[1] ? update_taps : host_word;
   end
 
   // host access: bank edge H, read data at the pins at H+1, done at H+2
@@ -189,7 +195,7 @@ module bpr_tap_ctrl
       host_done <= host_result;
       ev_host_write <= host_result_write;
       if (host_result_read)
-        host_rdata <= host_result_bank ? odd_read : even_read;
+        host_rdata <= (host_result_bank ? odd_read : even_read) & TAP_WORD_MASK;
     end
   end
 

@@ -1,0 +1,173 @@
+Verification
+============
+
+The testbench ``bpr_tb`` holds ``bpr_top`` once, as ``dut``, and works only
+at its ports.
+It drives the ADC port, the register port and the stream sink like the
+neighbours on the chip, and checks every record and every register value it
+reads against the reference model ``bpr_model_pkg``.
+The model is written from the interface page and from the Pipeline section
+of the Narwhal-BPR architecture, not from the RTL.
+Expected values come only from the model.
+Verilator builds the bench (``--binary --timing``), and each run is chosen by
+``+test=NAME``, with an optional ``+seed=N``.
+A run passes when its last line is ``BENCH PASS``.
+
+Reference model
+---------------
+
+The model takes one ``sclk`` cycle of the ADC port at a time, as the bench
+drives it, and keeps the state that the interface page describes:
+the slot counter and its marker rules, the turn count, the window sequence,
+the control fields in force, the taps of all 512 slots, and the 16 sums of
+every slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - behaviour
+   * - slot counter
+     - The first marker after reset locks the counter and starts turn 1.
+       A marker where the counter wraps starts a turn without error.
+       A marker in any other cycle makes that cycle phase 0 of slot 0 and is an error (a resync).
+       A wrap without a marker starts a turn and is an error.
+   * - fields
+     - ``run``, ``lms_en``, ``mu`` and ``GUARD`` are taken at each turn start.
+       ``win_len`` and ``out_shift`` are taken when a window opens.
+   * - windows
+     - A window opens at a turn start with ``run`` = 1 and no open window.
+       It closes after ``win_len`` turns, and the next one opens at the same turn start.
+       A turn start with ``run`` = 0 ends an open window without records.
+       Every window that opens takes the next ``win_seq``.
+   * - filter
+     - The sum over k of h[k] x[n-k] is taken on the sample stream, so the first NTAPS-1 bins of a slot use the last samples before it.
+       y is that sum shifted right arithmetically by the window's ``out_shift`` and clamped to 12 bits.
+   * - update
+     - With ``lms_en`` = 1 every tap but the centre one moves by ``mu`` times the sum over the guard bins of sgn(v) sgn(x).
+       The update saturates when the unclamped value lies outside -2048 to 2047.
+       The bits above the last tap are not stored and read 0.
+   * - accumulation
+     - The first turn of a window writes y, later turns add y to the 16-bit sums.
+   * - record
+     - A record is formed for each slot on the window's last turn, with the moments of the interface page and ``turn`` taken from the turn count.
+   * - readout
+     - Records leave in slot order.
+       A gap in the received sequence is a drop, and the next received record must carry flag 0.
+       ``DROPS`` must equal the number of gaps, and records missing at the end of a run count as drops where the run lets the sink stall.
+
+Windows that a resync cut, at their opening, inside or at their closing
+marker, are loose.
+Any subset of their slots may arrive, in slot order, and only flag 1 of
+their records is compared.
+Flag 1 is expected when an error was seen at the window's opening or at a
+turn start before its last turn.
+A window whose closing marker is an error keeps flag 1 at 0.
+Flag 2 and flag 3 are compared when the saturation or the host write fell
+in a turn of the window before its last.
+A window whose only such event fell in its last turn, or in the last eight
+slots of the turn before it, leaves the flag unchecked, because the interface
+page leaves open which record first carries it.
+
+The bench writes ``CTRL`` and ``GUARD`` at least 600 cycles ahead of the next
+marker and waits for ``STATUS.ctrl_pending`` to fall, so the marker at which
+a value takes effect is known.
+It writes taps under traffic only to slots whose loop is far from the slot
+then arriving, or with ``GUARD`` = 0, so that the loop's update of that slot
+does not change its taps.
+Runs that load the taps of every eighth slot only give the other slots zero
+samples, and zero in the last NTAPS-1 bins of the loaded slots, so that no
+filter output depends on taps that were never loaded.
+The bench fails when a slot with unknown taps would change a record or a
+tap.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it checks
+     - covers
+   * - ``workload``
+     - Taps of all 512 slots loaded through ``TAP_CMD``, ``lms_en`` = 1, one-turn windows, ``m_axis_tready`` high, seven windows.
+       Every record, 48 tap words after adaptation, ``STATUS`` and ``DROPS``.
+       Prints ``FIGURE slot_period_cycles`` (``sclk`` cycles per record over all records) and ``FIGURE fifo_records_outstanding``, the most records formed and not yet sent, with the fastest record taken as the empty pipeline.
+       Its activity gives the power figure.
+     - throughput, FIFO headroom, FIR, update, moments, R1
+   * - ``windows``
+     - 16-turn windows on random samples with the update running, ``GUARD`` and ``mu`` changed inside the window.
+       Slot 100 gets a constant input and taps whose update drives tap 0 below -2048 in every turn, so that flag 2 is set and checked.
+       Every record and 48 tap words.
+     - accumulation over 16 turns, C5, R1
+   * - ``taps``
+     - 96 host writes under adaptation with ``GUARD`` = 0, aimed at slots from two behind to 22 ahead of the slot then arriving, one ``sclk`` cycle apart, so that the writes land across the whole loop of their slot, read back at once and again two turns later.
+       ``TAP_CMD`` read-back after a write and after a read.
+       One write inside a two-turn window sets flag 3 on that window only.
+     - R2
+   * - ``markers``
+     - Two-turn windows with ``lms_en`` = 1 and ``GUARD`` = 0, so that every loop write-back carries the taps it read and a cancelled one changes nothing.
+       A marker one cycle early, one cycle late, missing for a turn and held for two cycles, each inside a window and on a window boundary.
+       ``TURN`` after each, ``STATUS.slip``, flags of every record, values of the unaffected windows, and 64 tap words at the end, which a misdirected write-back would change.
+     - R4, C3
+   * - ``sclk_stop``
+     - ``sclk`` held through reset and after it: ``STATUS.sclk_reset``, ``TAP_CMD`` refused at once with ``cmd_error``, other registers answering.
+       With ``sclk`` stopped out of reset: a time-out after 64 to 70 cycles, a second command refused while the first is pending, and the first executing on its own slot and word when ``sclk`` runs again.
+       Records after the restart.
+     - R5, C1
+   * - ``fields``
+     - ``out_shift`` and ``win_len`` changed at turns 2, 7, 11 and 15 of a 16-turn window and inside the two windows after it, ``GUARD`` and ``mu`` changed inside windows.
+       Every record.
+     - R6
+   * - ``status``
+     - Reset values, unused bits and unused addresses.
+       Each sticky bit (slip, tap_sat, drop, cmd_error) set by its event, kept by a write of 0 and read as 0 in the access right after its write-1-to-clear.
+       A late marker, which gives two errors in adjacent cycles, at six ``cclk`` phases.
+     - R7, C4
+   * - ``fifo``
+     - ``m_axis_tready`` low for more than a whole window: eight to ten records delivered before the first drop, flag 0 on the next record, ``DROPS`` and ``STATUS.drop``.
+       Then ``m_axis_tready`` random at 60%, with every beat held until it is taken and every record checked.
+     - FIFO depth, drop counting
+   * - ``resets``
+     - A 40 ns reset in mid-traffic with a register request held from inside the reset, answered in the first cycle after it.
+       Register values after reset.
+       A 40 ns reset at four offsets in a record transfer and at sixteen offsets in a tap command crossing, the tap word then old or new.
+       Records after every reset.
+     - reset requirements
+   * - ``test_modes``
+     - Records in ``func``.
+       Shift with ``tclk`` running, capture with ``test_dom`` 0 and 1 (``scan_en`` low for five ``tclk`` cycles, changed 16 ns after ``tclk`` rises), shift, and back to ``func``.
+       After a reset, records again.
+       ``scan_out`` is 0 whenever ``scan_en`` is 0.
+     - R1, R3, C2
+
+Every run also checks, in every ``cclk`` cycle, that ``m_axis_tvalid`` and
+``reg_ack`` stay 0 while ``rst_n`` is low, that a stalled beat does not
+change, that ``m_axis_tlast`` marks the second beat, that ``reg_ack`` lasts
+one cycle and that every request is answered within 70 cycles.
+A watchdog ends a run at 4 ms of simulated time.
+
+Not checked by the bench
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - two pulses per capture and no runt pulse
+     - The clock trees are not ports. The RTL's own assertions and the controller simulation on the netlist check them.
+   * - the 12-cycle write-back bound and the single pending write
+     - They are inside the tap loop. The RTL's assertions check them in every run.
+   * - values of records in loose windows
+     - The interface page leaves open which slots' updates and sums a resync cuts.
+   * - a write-1-to-clear and a new event of the same bit in one cycle
+     - The port cannot place the two in one cycle. The late marker's two adjacent events stand in for it.
+   * - ``DROPS`` saturation at 65535
+     - It needs 128 turns of drops, far beyond the time budget.
+   * - a random start state
+     - The bench cannot set the design's state. The gate-level runs start from random states and from all ones, and the bench judges no output before its first reset.
+   * - scan chain contents
+     - The chains are stitched in the layout. The project's scan shift simulation checks them.
