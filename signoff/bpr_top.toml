@@ -86,3 +86,20 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode holds the synchronized resets released, so rst_n reaches only the synchronizers and controller flops"
+
+# the RTL's own assertions, each seen to fire on a planted fault
+[[fault]]
+patch = "tests/faults/tap_host_over_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tap_pending_never_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tap_write_back_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/occ_one_pulse.patch"
+fails = "bench"
