@@ -158,7 +158,7 @@ Not checked by the bench
    * - item
      - reason
    * - two pulses per capture and no runt pulse
-     - The clock trees are not ports. The RTL's own assertions and the controller simulation on the netlist check them.
+     - The clock trees are not ports. The RTL's own assertions and the controller simulation on the netlist check them. The ``test_modes`` run sees the ``cclk`` pulses at the register port: a read of ``ID`` presented during each capture is acknowledged exactly once after a ``cclk`` capture and not at all after an ``sclk`` capture. The ``sclk`` pulses reach no port in the RTL.
    * - the 12-cycle write-back bound and the single pending write
      - They are inside the tap loop. The RTL's assertions check them in every run.
    * - values of records in loose windows
@@ -171,3 +171,30 @@ Not checked by the bench
      - The bench cannot set the design's state. The gate-level runs start from random states and from all ones, and the bench judges no output before its first reset.
    * - scan chain contents
      - The chains are stitched in the layout. The project's scan shift simulation checks them.
+
+Mutants
+-------
+
+The sign-off mutant run of commit 9bff478 caught 26 of 30 in the draw over
+all modules and 17 of 20 in control logic.
+The survivors and why no port test reaches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason it survives
+   * - ``u_lms.update_taps`` bit 62 stuck at 1
+     - Bits above the last tap are written to the bank but never read: the host path masks them. No port shows them.
+   * - ``~answered`` stuck at 1 in the tap command time-out
+     - It differs only when the answer arrives in the very cycle of the time-out. The synchronizer's latency makes that cycle unknown at the port, and both outcomes are allowed there.
+   * - the ``sclk`` controller's gate clock inverted
+     - The whole ``sclk`` domain moves by half a period. With zero-delay RTL and data held for the whole ADC window, no port sees it.
+   * - ``u_acc_feed.mom_sums`` without reset
+     - The register is read only behind its valid flag, which is reset.
+   * - the ``sclk`` controller's pulse-logic reset inverted
+     - It only stops ``sclk`` capture pulses, which reach no port in the RTL.
+   * - the load condition of ``u_moments.final_peak_idx`` inverted
+     - The held peak does not change between the last group and the output, so loading it in the other cycles gives the same record.
+   * - ``u_front.u_window.window_ctrl`` bit 27 inverted
+     - Not resolved. Bit 27 of the field register is ``lms_en`` as the package declares it, yet an inversion of ``lms_en`` made by hand at the same register fails four runs (``workload``, ``windows``, ``fields``, ``status``). The mutant's bit may follow another numbering of the packed fields; the ``run`` bit, which nothing reads after the window sequencer, would survive.
