@@ -38,10 +38,10 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) netlist-tests
 
-# lock, design and bench of every level
+# lock, design, bench, coverage and mutants of every level
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/$$level; \
 	done
 
 # unit benches, each of which ends on UNIT PASS
@@ -195,3 +195,126 @@ occ-netlist-fault:
 	$(call occ_files,$(OCC_FAULT)/one_pulse,$(OCC_FAULT)/bpr_top_one_pulse.v)
 	$(call expect_fail,$(OCC_FAULT)/one_pulse,occ_netlist_tb,FAIL u_occ_sclk output: capture in sclk: 1 functional,$(SIM_ZERO_DELAY) $(call occ_plusargs,$(OCC_FAULT_RUN)))
 	@echo "occ-netlist-fault: both faults failed as expected"
+
+# clock report and flat timing: the top linked with all four columns, each level's routed netlist and extracted parasitics
+include tools/measure.mk
+
+MEASURE_OUT := build/measure
+MEASURE_MODES ?= func shift capture
+MEASURE_CORNERS ?= slow fast
+TOP_LAYOUT ?= build/signoff/bpr_top/layout/final.v
+TOP_PARASITICS ?= build/signoff/bpr_top/parasitics
+TOP_SIGNOFF_REPORT ?= build/signoff/bpr_top/report.json
+COLUMN_LAYOUT ?= build/signoff/bpr_acc_col/layout/final.v
+COLUMN_PARASITICS ?= build/signoff/bpr_acc_col/parasitics
+COLUMNS := u_acc_col0 u_acc_col1 u_acc_col2 u_acc_col3
+
+# the specification's clock limits: domain, port and insertion delay (ns) of each domain, then skew and SRAM lead (ns)
+CLOCK_DOMAINS := sclk sclk 3.0 cclk cclk 2.7
+CLOCK_LIMITS := MEASURE_SKEW_LIMIT=0.6 MEASURE_LEAD_LIMIT=0.3
+
+# sign-off's corner names for cells and parasitics, and the SRAM's own
+corner_cells = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+corner_sram = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C)
+corner_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(call corner_cells,$(1)).lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_sram,$(1)).lib
+
+# mode, corner, top, netlists, parasitics, constraints, report, further libraries: the settings of one timer session
+measure_settings = MEASURE_MODE=$(1) MEASURE_CORNER=$(2) MEASURE_TOP=$(3) MEASURE_LIBERTY="$(call corner_liberty,$(2)) $(8)" \
+  MEASURE_NETLISTS="$(4)" MEASURE_PARASITICS="$(5)" MEASURE_SDC="$(6)" MEASURE_REPORT=$(7)
+
+flat_netlists = $(TOP_LAYOUT) $(COLUMN_LAYOUT)
+flat_parasitics = - $(TOP_PARASITICS)/$(call corner_cells,$(1)).spef \
+  $(foreach column,$(COLUMNS),$(column) $(COLUMN_PARASITICS)/$(call corner_cells,$(1)).spef)
+flat_settings = $(call measure_settings,$(1),$(2),bpr_top,$(flat_netlists),$(call flat_parasitics,$(2)),constraints/bpr_top/$(1).sdc,$(3))
+
+define newline
+
+
+endef
+
+.PHONY: clock-report clock-report-column clock-report-bad flat-timing flat-timing-views flat-timing-bad
+
+# insertion delay, skew and SRAM lead per domain, mode and corner; every session runs, then any failure fails the target
+clock_settings = $(call flat_settings,$(1),$(2),$(3)) MEASURE_DOMAINS="$(CLOCK_DOMAINS)" $(CLOCK_LIMITS)
+clock-report:
+	mkdir -p $(MEASURE_OUT)/clock
+	rm -f $(MEASURE_OUT)/clock/failed
+	@$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
+	  $(call timer_run,$(call clock_settings,$(mode),$(corner),$(MEASURE_OUT)/clock/$(mode)_$(corner).rpt),scripts/clock_report.tcl,\
+	  $(MEASURE_OUT)/clock/$(mode)_$(corner).rpt,$(MEASURE_OUT)/clock/$(mode)_$(corner).log) || touch $(MEASURE_OUT)/clock/failed$(newline)))
+	@echo "clock-report: one line a domain, mode and corner"
+	@grep -h -E '^(PASS|FAIL)' $(MEASURE_OUT)/clock/*.rpt
+	test ! -e $(MEASURE_OUT)/clock/failed
+
+# the column alone, its own sclk at its clk port, with its own constraints
+column_clock_settings = $(call measure_settings,$(1),$(2),bpr_acc_col,$(COLUMN_LAYOUT),- $(COLUMN_PARASITICS)/$(call corner_cells,$(2)).spef,\
+  constraints/bpr_acc_col/$(1).sdc,$(3)) MEASURE_DOMAINS="sclk clk 3.0" $(CLOCK_LIMITS)
+clock-report-column:
+	mkdir -p $(MEASURE_OUT)/clock_column
+	rm -f $(MEASURE_OUT)/clock_column/failed
+	@$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
+	  $(call timer_run,$(call column_clock_settings,$(mode),$(corner),$(MEASURE_OUT)/clock_column/$(mode)_$(corner).rpt),scripts/clock_report.tcl,\
+	  $(MEASURE_OUT)/clock_column/$(mode)_$(corner).rpt,$(MEASURE_OUT)/clock_column/$(mode)_$(corner).log) || touch $(MEASURE_OUT)/clock_column/failed$(newline)))
+	test ! -e $(MEASURE_OUT)/clock_column/failed
+
+# one sink of the case's block is clocked through eight delay cells: the report must fail on it and name both limits,
+# and must fail again when a parasitics file is missing
+CLOCK_BAD := tests/cases/clock_bad
+CLOCK_BAD_OUT := $(MEASURE_OUT)/clock_bad
+clock_bad_settings = $(call measure_settings,func,slow,clock_bad,$(CLOCK_BAD)/clock_bad.v,- $(CLOCK_BAD)/clock_bad_top.spef u_block $(1),\
+  $(CLOCK_BAD)/clock_bad.sdc,$(2)) MEASURE_DOMAINS="sclk clk 3.0" $(CLOCK_LIMITS)
+clock-report-bad:
+	mkdir -p $(CLOCK_BAD_OUT)
+	@if $(call timer_run,$(call clock_bad_settings,$(CLOCK_BAD)/clock_bad_block.spef,$(CLOCK_BAD_OUT)/delayed.rpt),scripts/clock_report.tcl,\
+	    $(CLOCK_BAD_OUT)/delayed.rpt,$(CLOCK_BAD_OUT)/delayed.log); then \
+	  echo "clock-report-bad: the delayed sink passed"; exit 1; \
+	fi
+	grep '^FAIL clock sclk func slow: insertion .* over 3.0 ns, skew .* over 0.6 ns' $(CLOCK_BAD_OUT)/delayed.rpt
+	@if $(call timer_run,$(call clock_bad_settings,$(CLOCK_BAD)/absent.spef,$(CLOCK_BAD_OUT)/missing.rpt),scripts/clock_report.tcl,\
+	    $(CLOCK_BAD_OUT)/missing.rpt,$(CLOCK_BAD_OUT)/missing.log); then \
+	  echo "clock-report-bad: a missing input passed"; exit 1; \
+	fi
+	grep '^FAIL clock report func slow: missing input $(CLOCK_BAD)/absent.spef' $(CLOCK_BAD_OUT)/missing.rpt
+	@echo "clock-report-bad: both inputs failed as expected"
+
+# worst setup and hold slack per clock and the worst paths across the column boundary, per mode and corner,
+# beside the top's own sign-off figures; negative slack fails the target once every session has run
+flat_timing_settings = $(call flat_settings,$(1),$(2),$(3)) MEASURE_BLOCKS="$(COLUMNS)" MEASURE_PATHS=$(4) \
+  MEASURE_REFERENCE=$(TOP_SIGNOFF_REPORT)
+flat-timing:
+	mkdir -p $(MEASURE_OUT)/flat
+	rm -f $(MEASURE_OUT)/flat/failed
+	@$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
+	  $(call timer_run,$(call flat_timing_settings,$(mode),$(corner),$(MEASURE_OUT)/flat/$(mode)_$(corner).rpt,$(MEASURE_OUT)/flat/$(mode)_$(corner).paths),\
+	  scripts/flat_timing.tcl,$(MEASURE_OUT)/flat/$(mode)_$(corner).rpt,$(MEASURE_OUT)/flat/$(mode)_$(corner).log) || touch $(MEASURE_OUT)/flat/failed$(newline)))
+	@echo "flat-timing: one line a mode and corner"
+	@grep -h -E '^(PASS|FAIL) flat' $(MEASURE_OUT)/flat/*.rpt
+	test ! -e $(MEASURE_OUT)/flat/failed
+
+# the top with each column by its Liberty view, as the top's sign-off times it, for the comparison with flat timing
+COLUMN_VIEWS_DIR ?= build/bpr_acc_col
+views_settings = $(call measure_settings,$(1),$(2),bpr_top,$(TOP_LAYOUT),- $(TOP_PARASITICS)/$(call corner_cells,$(2)).spef,\
+  constraints/bpr_top/$(1).sdc,$(3),$(COLUMN_VIEWS_DIR)/bpr_acc_col_$(2).lib) MEASURE_BLOCKS="$(COLUMNS)" MEASURE_PATHS=$(4) \
+  MEASURE_REFERENCE=$(TOP_SIGNOFF_REPORT)
+flat-timing-views:
+	mkdir -p $(MEASURE_OUT)/views
+	rm -f $(MEASURE_OUT)/views/failed
+	@$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
+	  $(call timer_run,$(call views_settings,$(mode),$(corner),$(MEASURE_OUT)/views/$(mode)_$(corner).rpt,$(MEASURE_OUT)/views/$(mode)_$(corner).paths),\
+	  scripts/flat_timing.tcl,$(MEASURE_OUT)/views/$(mode)_$(corner).rpt,$(MEASURE_OUT)/views/$(mode)_$(corner).log) || touch $(MEASURE_OUT)/views/failed$(newline)))
+	@grep -h -E '^(PASS|FAIL) flat' $(MEASURE_OUT)/views/*.rpt
+	test ! -e $(MEASURE_OUT)/views/failed
+
+# the same case, timed flat with its block's parasitics under u_block: the delayed capture clock misses hold on
+# the path into the block
+flat-timing-bad:
+	mkdir -p $(CLOCK_BAD_OUT)
+	@if $(call timer_run,$(call measure_settings,func,slow,clock_bad,$(CLOCK_BAD)/clock_bad.v,- $(CLOCK_BAD)/clock_bad_top.spef u_block $(CLOCK_BAD)/clock_bad_block.spef,\
+	    $(CLOCK_BAD)/clock_bad.sdc,$(CLOCK_BAD_OUT)/flat.rpt) MEASURE_BLOCKS=u_block MEASURE_PATHS=$(CLOCK_BAD_OUT)/flat.paths,\
+	    scripts/flat_timing.tcl,$(CLOCK_BAD_OUT)/flat.rpt,$(CLOCK_BAD_OUT)/flat.log); then \
+	  echo "flat-timing-bad: the hold miss passed"; exit 1; \
+	fi
+	grep -E '^  into +hold +-[0-9.]+  launch/Q -> u_block/capture/D  FAIL' $(CLOCK_BAD_OUT)/flat.rpt
+	grep '^FAIL flat timing func slow: negative slack' $(CLOCK_BAD_OUT)/flat.rpt
+	@echo "flat-timing-bad: failed as expected"
