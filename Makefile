@@ -37,6 +37,8 @@ ci:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) eqcheck
 	$(MAKE) netlist-tests
+	$(MAKE) clock-report-bad
+	$(MAKE) flat-timing-bad
 
 # lock, design, bench, coverage and mutants of every level
 bench:

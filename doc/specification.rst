@@ -105,3 +105,4 @@ The unit pages follow.
 .. include:: spec/floorplan.rst
 .. include:: spec/verification.rst
 .. include:: spec/netlist_tests.rst
+.. include:: spec/measurements.rst

@@ -1,0 +1,208 @@
+set mode $env(MEASURE_MODE)
+set corner $env(MEASURE_CORNER)
+set tag "$mode $corner"
+set report [open $env(MEASURE_REPORT) w]
+
+proc say {line} {
+  puts $line
+  puts $::report $line
+}
+
+proc stop {message} {
+  say "FAIL clock report $::tag: $message"
+  close $::report
+  exit 1
+}
+
+proc input_file {file} {
+  if {![file isfile $file]} {
+    stop "missing input $file"
+  }
+  return $file
+}
+
+foreach name {MEASURE_TOP MEASURE_LIBERTY MEASURE_NETLISTS MEASURE_PARASITICS MEASURE_SDC MEASURE_DOMAINS MEASURE_SKEW_LIMIT MEASURE_LEAD_LIMIT} {
+  if {![info exists env($name)] || [string trim $env($name)] eq ""} {
+    stop "setting $name is empty"
+  }
+}
+
+# design, parasitics and constraints
+set_thread_count 4
+foreach library $env(MEASURE_LIBERTY) {
+  read_liberty [input_file $library]
+}
+foreach netlist $env(MEASURE_NETLISTS) {
+  read_verilog [input_file $netlist]
+}
+if {![link_design $env(MEASURE_TOP)]} {
+  stop "$env(MEASURE_TOP) does not link"
+}
+
+proc read_parasitics {} {
+  foreach {instance file} $::env(MEASURE_PARASITICS) {
+    if {$instance eq "-"} {
+      read_spef [input_file $file]
+    } else {
+      read_spef -path $instance [input_file $file]
+    }
+  }
+}
+read_parasitics
+
+set ::clock_tree_built 1
+foreach sdc $env(MEASURE_SDC) {
+  read_sdc [input_file $sdc]
+}
+set_propagated_clock [all_clocks]
+# An SDC that asked for a clock arrival leaves the timer with reduced nets that a later set_load misses.
+read_parasitics
+
+# every loaded net has parasitics, so a file read under the wrong instance or design shows here
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  foreach net [get_nets -quiet -of_objects $pin] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] || [llength $outputs]} {
+      lappend bare $name
+    }
+  }
+}
+if {[llength $bare]} {
+  stop "[llength $bare] loaded nets have no parasitics, first at [lindex $bare 0]"
+}
+
+# sinks of one port, found through the netlist so that every mode sees the same set
+# The walk passes through buffers, inverters, clock gates and muxes and stops at clock pins of registers and macros.
+# Each sink keeps the parity of inversions from the port, which says which source edge its rising edge comes from.
+proc domain_sinks {port_name} {
+  set sinks [dict create]
+  set seen [dict create]
+  set drivers [list [list [get_ports $port_name] 0]]
+  while {[llength $drivers]} {
+    set drivers [lassign $drivers entry]
+    lassign $entry driver parity
+    foreach net [get_nets -quiet -of_objects $driver] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set load_name [get_full_name $load]
+        if {[dict exists $seen $load_name]} {
+          continue
+        }
+        dict set seen $load_name 1
+        if {[get_property $load is_register_clock]} {
+          dict set sinks $load_name $parity
+          continue
+        }
+        foreach arc [get_timing_edges -from $load] {
+          set output [get_property $arc to_pin]
+          if {[get_property $output direction] ne "output"} {
+            continue
+          }
+          switch [get_property $arc sense] {
+            positive_unate { lappend drivers [list $output $parity] }
+            negative_unate { lappend drivers [list $output [expr {1 - $parity}]] }
+            default { stop "clock sense through $load_name is [get_property $arc sense]" }
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc is_memory {pin_name} {
+  set cell [get_cells -of_objects [get_pins $pin_name]]
+  return [get_property [get_lib_cells -of_objects $cell] is_memory]
+}
+
+# limits, the specification's
+set skew_limit $env(MEASURE_SKEW_LIMIT)
+set lead_limit $env(MEASURE_LEAD_LIMIT)
+
+set failed 0
+say [format "%-6s %-8s %-5s %-10s %6s %9s %9s %8s %9s  %s" domain mode corner clocks sinks max_ns min_ns skew_ns lead_ns verdict]
+
+foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
+  if {![llength [get_ports -quiet $port]]} {
+    stop "no port $port for domain $domain"
+  }
+  set sinks [domain_sinks $port]
+  if {![dict size $sinks]} {
+    stop "domain $domain has no sinks"
+  }
+
+  # arrival of each sink's rising edge, from its own clock's pin, with the late derate of the constraints
+  # Every clock here has the default waveform, so a source fall is at half the period.
+  set arrivals {}
+  set clock_counts [dict create]
+  set unclocked {}
+  foreach {pin_name parity} $sinks {
+    set pin [get_pins $pin_name]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      lappend unclocked $pin_name
+      continue
+    }
+    set clock [lindex $clocks 0]
+    dict incr clock_counts [get_name $clock]
+    set edge [expr {$parity ? [get_property $clock period] / 2.0 : 0.0}]
+    set arrival [expr {[get_property $pin arrival_max_rise] - $edge}]
+    lappend arrivals [list $arrival $pin_name [is_memory $pin_name]]
+  }
+  if {[llength $unclocked]} {
+    say "FAIL clock $domain $tag: [llength $unclocked] sinks have no single clock, first [lindex $unclocked 0]"
+    incr failed
+    continue
+  }
+
+  set ranked [lsort -real -index 0 $arrivals]
+  lassign [lindex $ranked end] latest latest_pin
+  lassign [lindex $ranked 0] earliest earliest_pin
+  set skew [expr {$latest - $earliest}]
+
+  # SRAM lead: how far the earliest SRAM clock pin precedes the earliest register clock pin
+  set registers [lsearch -all -inline -index 2 $ranked 0]
+  set memories [lsearch -all -inline -index 2 $ranked 1]
+  set lead "-"
+  if {[llength $memories] && [llength $registers]} {
+    set lead [format %.3f [expr {[lindex $registers 0 0] - [lindex $memories 0 0]}]]
+  }
+
+  set faults {}
+  if {$latest > $insertion_limit} {
+    lappend faults "insertion [format %.3f $latest] ns over $insertion_limit ns"
+  }
+  if {$skew > $skew_limit} {
+    lappend faults "skew [format %.3f $skew] ns over $skew_limit ns"
+  }
+  if {$lead ne "-" && $lead > $lead_limit} {
+    lappend faults "SRAM lead $lead ns over $lead_limit ns"
+  }
+  set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
+  set clock_names [join [lmap {name count} $clock_counts {set name}] +]
+  say [format "%-6s %-8s %-5s %-10s %6d %9.3f %9.3f %8.3f %9s  %s" $domain $mode $corner $clock_names [dict size $sinks] \
+    $latest $earliest $skew $lead $verdict]
+  say "  latest $latest_pin, earliest $earliest_pin"
+  foreach {name count} $clock_counts {
+    say "  $count sinks on $name"
+  }
+  if {[llength $faults]} {
+    incr failed
+  }
+  say "$verdict clock $domain $tag[expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
+}
+close $report
+
+if {$failed} {
+  exit 1
+}
