@@ -281,3 +281,23 @@ With no clock tree, ``u_occ_sclk``'s multiplexer drives every ``sclk`` flop
 and its delay is 28.9 ns, so no ``sclk`` pulse reaches the flops.
 That file is no valid input for this check, which waits for the routed
 netlist's own SDF file.
+
+Routed netlists
+---------------
+
+``make scan-flush xcheck occ-netlist`` with ``TOP_NETLIST`` and
+``COLUMN_NETLIST`` set to the routed ``final.v`` of both levels (layouts of
+23:54 and 23:48 UTC, commit 5488b49 plus the flow's uncommitted work tree)
+passes: 8 chains, 1005 shift cycles and 2306 bits compared; 664 ``cclk``
+cycles with no unknown value; 7 controller runs.
+
+``make occ-final`` writes ``build/bpr_top/final.sdf`` from the routed top
+(parasitics extracted at the slow corner, clock trees propagated) and runs
+the controller check with it.
+The simulator matched all 32,901 cells and applied 120,506 of 120,770 cell
+delays; 264 entries were not applied and are not examined here.
+All 7 runs pass.
+The narrowest phases seen were 3.744 ns high or low at the ``sclk``
+controller's output and 3.732 ns at an ``sclk`` leaf, 4.986 ns at the
+``cclk`` output and 4.995 ns at a ``cclk`` leaf, against half periods of
+3.75 ns and 5.0 ns and a tolerance of 0.1 ns.
