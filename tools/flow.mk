@@ -1,4 +1,4 @@
-# synthesis, floorplan and placement of every level; included by the project's Makefile
+# synthesis, floorplan, placement, clock tree, routing and views of every level; included by the project's Makefile
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -21,18 +21,34 @@ sdc_files_of = $(sort $(sdc_of) $(wildcard constraints/$(1)/*.sdc))
 
 rtl_of = $(if $(filter bpr_acc_col,$(1)),$(COLUMN_RTL),$(RTL_FILES))
 
+# from the clock tree on, every stage times and repairs the slow and fast corners together
+TIMED_CORNERS = slow fast
+TIMED_STAGE = flow/stage_modes.tcl flow/report_clocks.tcl flow/report_stage.tcl
+COLUMN_VIEWS = build/bpr_acc_col/bpr_acc_col.lef $(foreach corner,slow typ fast,build/bpr_acc_col/bpr_acc_col_$(corner).lib)
+views_of = $(if $(filter bpr_top,$(1)),$(COLUMN_VIEWS))
+
+# levels whose routed run leaves misses that the ECO round mends (run r13_signoff)
+ECO_LEVELS = bpr_top
+
+# the GDS takes the kit's cell and SRAM layouts, and at the top the column's own GDS
+KLAYOUT = klayout
+KIT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+KIT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+gds_lefs_of = $(KIT_LEFS) $(if $(filter bpr_top,$(1)),build/bpr_acc_col/bpr_acc_col.lef)
+gds_cells_of = $(KIT_GDS) $(if $(filter bpr_top,$(1)),build/bpr_acc_col/final.gds)
+
 layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth.v SDC_FILE=$(call sdc_of,$(1))
 
 # stages of one level
 define level_stages
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
 synth-$(1):
 	@$$(STAGE) build/$(1)/synth.stamp build/$(1)/synth.log -- tools/synth.tcl $$(call rtl_of,$(1)) $$(call sdc_files_of,$(1)) -- \
 	  $$(SYNTH) tools/synth.tcl $(1) build/$(1) rtl $$(call sdc_of,$(1))
 	@grep -E 'FLOW-040' build/$(1)/synth.log
 
 floorplan-$(1): synth-$(1) $(if $(filter bpr_top,$(1)),abstract-bpr_acc_col)
-	@$$(STAGE) build/$(1)/floorplan.stamp build/$(1)/floorplan.log -- $$(SETTINGS) flow/floorplan.tcl flow/floorplan_$(1).tcl \
+	@$$(STAGE) build/$(1)/floorplan.stamp build/$(1)/floorplan.log -- $$(SETTINGS) flow/floorplan.tcl flow/floorplan_$(1).tcl flow/tracks.tcl \
 	  flow/scan_replace.tcl build/$(1)/synth.v $$(call sdc_files_of,$(1)) $(if $(filter bpr_top,$(1)),build/bpr_acc_col/bpr_acc_col.lef build/bpr_acc_col/cell_area.txt) -- \
 	  env $$(call layout_env,$(1)) $$(LAYOUT) flow/floorplan.tcl
 
@@ -45,6 +61,35 @@ place-$(1): pdn-$(1)
 	  build/$(1)/pdn.odb $$(call sdc_files_of,$(1)) $(if $(filter bpr_top,$(1)),build/bpr_acc_col/scan_chains.txt) -- \
 	  env $$(call layout_env,$(1)) $$(LAYOUT) flow/place.tcl
 	@cat build/$(1)/timing_placed.rpt
+
+cts-$(1): place-$(1)
+	@$$(STAGE) build/$(1)/cts.stamp build/$(1)/cts.log -- $$(SETTINGS) $$(TIMED_STAGE) flow/cts.tcl flow/fanout_trees.tcl flow/port_buffers.tcl flow/test_clock_branch.tcl \
+	  build/$(1)/place_dp.odb $$(call sdc_files_of,$(1)) $$(call views_of,$(1)) -- \
+	  env $$(call layout_env,$(1)) CORNERS="$$(TIMED_CORNERS)" $$(LAYOUT) flow/cts.tcl
+	@cat build/$(1)/timing_cts.rpt
+
+route-$(1): cts-$(1)
+	@$$(STAGE) build/$(1)/route.stamp build/$(1)/route.log -- $$(SETTINGS) $$(TIMED_STAGE) flow/route.tcl flow/column_antennas.tcl \
+	  build/$(1)/cts.odb $$(call sdc_files_of,$(1)) $$(call views_of,$(1)) -- \
+	  env $$(call layout_env,$(1)) CORNERS="$$(TIMED_CORNERS)" $$(LAYOUT) flow/route.tcl
+	@grep -E '^route:' build/$(1)/route.log
+	@cat build/$(1)/timing_route.rpt
+
+# a scripted repair round on the routed database; it rewrites the final files
+eco-$(1): route-$(1)
+	@$$(STAGE) build/$(1)/eco.stamp build/$(1)/eco.log -- $$(SETTINGS) $$(TIMED_STAGE) flow/eco.tcl \
+	  build/$(1)/route.stamp $$(call sdc_files_of,$(1)) $$(call views_of,$(1)) -- \
+	  env $$(call layout_env,$(1)) CORNERS="$$(TIMED_CORNERS)" $$(LAYOUT) flow/eco.tcl
+	@grep -E '^eco:' build/$(1)/eco.log
+	@cat build/$(1)/timing_eco.rpt
+
+# the files that sign-off reads: the routed DEF, its GDS and the synthesized netlist, after the ECO round where the
+# routed run leaves misses
+final-$(1): $(if $(filter $(1),$(ECO_LEVELS)),eco-$(1),route-$(1)) $(if $(filter bpr_top,$(1)),final-bpr_acc_col)
+	@$$(STAGE) build/$(1)/gds.stamp build/$(1)/gds.log -- flow/gds.py build/$(1)/final.def $$(call gds_lefs_of,$(1)) $$(call gds_cells_of,$(1)) -- \
+	  $$(KLAYOUT) -zz -r flow/gds.py -rd def_file=build/$(1)/final.def -rd out_file=build/$(1)/final.gds -rd top_cell=$(1) \
+	  -rd map_file=$$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$$(call gds_lefs_of,$(1))" -rd gds_files="$$(call gds_cells_of,$(1))"
+	@grep -E '^gds:' build/$(1)/gds.log
 endef
 $(foreach level,bpr_acc_col bpr_top,$(eval $(call level_stages,$(level))))
 
@@ -54,12 +99,13 @@ count-bpr_top:
 	@$(STAGE) build/bpr_top/count.stamp build/bpr_top/count.log -- tools/synth.tcl $(RTL_FILES) $(call sdc_files_of,bpr_top) -- \
 	  $(SYNTH) tools/synth.tcl bpr_top build/bpr_top/count rtl $(call sdc_of,bpr_top) count
 
-# the column's views, one corner a session
-.PHONY: abstract-bpr_acc_col
-abstract-bpr_acc_col: place-bpr_acc_col
-	@$(STAGE) build/bpr_acc_col/abstract.stamp build/bpr_acc_col/abstract.log -- $(SETTINGS) flow/abstract.tcl \
-	  build/bpr_acc_col/place_dp.odb $(call sdc_files_of,bpr_acc_col) -- \
+# the column's views from its routed database, one corner a session
+.PHONY: views-bpr_acc_col abstract-bpr_acc_col
+views-bpr_acc_col: route-bpr_acc_col
+	@$(STAGE) build/bpr_acc_col/abstract.stamp build/bpr_acc_col/abstract.log -- $(SETTINGS) flow/abstract.tcl flow/views.tcl flow/stage_modes.tcl \
+	  build/bpr_acc_col/route.stamp $(call sdc_files_of,bpr_acc_col) -- \
 	  sh -c 'for corner in slow typ fast; do env $(call layout_env,bpr_acc_col) CORNER=$$corner $(LAYOUT) flow/abstract.tcl || exit 1; done'
+abstract-bpr_acc_col: views-bpr_acc_col
 
 # equivalence of the placed, scan-stitched netlist with the RTL, scan_en held at 0
 .PHONY: eqcheck-bpr_top eqcheck-bpr_acc_col
@@ -97,7 +143,16 @@ check-floorplan-bad:
 pictures: place-bpr_acc_col place-bpr_top doc/images/bpr_acc_col_placed.png doc/images/bpr_top_placed.png
 doc/images/%_placed.png: build/%/place_dp.def flow/picture.tcl
 	mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$* IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/picture.tcl > build/$*/picture.log 2>&1
+	env QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$* IMAGE=$@ PICTURE_DEF=place_dp.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit flow/picture.tcl > build/$*/picture.log 2>&1
+
+# routed pictures, from the DEF that sign-off reads
+.PHONY: pictures-routed
+pictures-routed: final-bpr_acc_col final-bpr_top doc/images/bpr_acc_col_routed.png doc/images/bpr_top_routed.png
+doc/images/%_routed.png: build/%/final.def flow/picture.tcl
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$* IMAGE=$@ PICTURE_DEF=final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit flow/picture.tcl > build/$*/picture_routed.log 2>&1
 
 # cell totals over all levels (top and four columns) for each taps-per-slot value
 NTAPS_VALUES = 3 4 5
@@ -113,3 +168,20 @@ sizing:
 	  column=$$(awk '$$3 == "cells" && $$1 ~ /^[0-9]+$$/ {n = $$1} $$3 ~ /^RM_IHPSG13/ {m += $$1} END {print n - m}' $$dir/bpr_acc_col.log); \
 	  echo "NTAPS $$ntaps: standard cells bpr_top $$top + 4 x bpr_acc_col $$column = $$((top + 4 * column))"; \
 	done
+
+# hand-off views for chip integration: the GDS with the columns inside, abstracts, timing models per corner,
+# netlists, extracted parasitics of each level and the constraints of each mode
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: final-bpr_acc_col final-bpr_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in bpr_acc_col bpr_top; do \
+	  for corner in slow typ fast; do \
+	    env $(call layout_env,$$level) CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl \
+	      > build/$$level/handoff_$$corner.log 2>&1 || { tail -20 build/$$level/handoff_$$corner.log; exit 1; }; \
+	  done; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level.v; \
+	done
+	cp build/bpr_top/final.gds $(HANDOFF)/bpr_top.gds
+	ls -l $(HANDOFF)
