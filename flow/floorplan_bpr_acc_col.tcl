@@ -11,7 +11,7 @@ set upper_y [expr {$lower_y + $sram_height + $channel}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
-source $platform/make_tracks.tcl
+source flow/tracks.tcl
 
 place_macro -macro_name [get_full_name [get_cells *u_acc_even*]] -location [list $sram_x $lower_y] -orientation MX -exact
 place_macro -macro_name [get_full_name [get_cells *u_acc_odd*]] -location [list $sram_x $upper_y] -orientation R0 -exact

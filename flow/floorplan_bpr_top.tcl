@@ -57,7 +57,7 @@ close $outline
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y $core_right $core_top]
-source $platform/make_tracks.tcl
+source flow/tracks.tcl
 
 # tiles: 800.64 x 332.64 um, west from the south after the corner; east mirrored
 set tile_width 800.64

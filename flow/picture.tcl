@@ -1,4 +1,4 @@
-# layout picture of a placed level, drawn from its DEF
+# layout picture of a level, drawn from its placed or routed DEF
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -8,5 +8,5 @@ read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 if {$level eq "bpr_top"} {
   read_lef build/bpr_acc_col/bpr_acc_col.lef
 }
-read_def $build_dir/place_dp.def
+read_def $build_dir/$::env(PICTURE_DEF)
 save_image -width 1600 $::env(IMAGE)

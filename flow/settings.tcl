@@ -4,18 +4,31 @@ set build_dir $::env(BUILD_DIR)
 set column_dir build/bpr_acc_col
 set_thread_count 4
 
-# libraries of one corner, slow unless a view asks for another
+# libraries of one corner, slow unless a view asks for another; the stages from the clock tree on load slow and fast
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib
 if {$level eq "bpr_top"} {
   read_lef $column_dir/bpr_acc_col.lef
-  read_liberty $column_dir/bpr_acc_col_$corner.lib
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+set corner_libraries [dict create]
+foreach library_corner $corners {
+  dict lappend corner_libraries $library_corner $platform/lib/sg13g2_stdcell_[dict get $cell_corners $library_corner].lib
+  dict lappend corner_libraries $library_corner $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_[dict get $sram_corners $library_corner].lib
+  if {$level eq "bpr_top"} {
+    dict lappend corner_libraries $library_corner $column_dir/bpr_acc_col_$library_corner.lib
+  }
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  foreach library [dict get $corner_libraries $library_corner] {
+    read_liberty {*}$corner_option $library
+  }
 }
 
 # the grid owns Metal5 and TopMetal1, signals stay at or below Metal5
@@ -72,7 +85,9 @@ proc anchor_read_flops {macro_name first_row step core_x core_y} {
   return $anchored
 }
 
+# the functional constraints are the mode func, so that later stages can time the shift mode beside it
 proc source_stage_sdc {} {
+  set_mode func
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
 }

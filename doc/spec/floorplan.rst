@@ -179,6 +179,10 @@ room the tiles leave, and a strip of 58 um stays east of the stack.
 
 Signals route on Metal2 to Metal5.
 Pins are on Metal3 on the west edge and on Metal2 and Metal4 on the north edge.
+The routing tracks of Metal1 to Metal5 lie on the cells' grid, 0.48 um
+across and 0.42 um along each layer, at both levels (``flow/tracks.tcl``).
+Routing, fill and the column's antenna diodes are described in the layout
+document, section Routing.
 
 Power grid
 ----------

@@ -1,0 +1,288 @@
+Layout
+======
+
+Both levels run through the same stages after placement: clock tree,
+routing, GDS, and at the column its views for the top.
+Each stage is a script in ``flow/`` and a target of ``tools/flow.mk``, and
+keeps its database in ``build/<level>/``.
+The column is built first, because the top reads its abstract, its timing
+views and its GDS.
+Figures are from run r13_signoff unless the text or a table names another
+run.
+
+.. list-table:: Stages after placement
+   :header-rows: 1
+
+   * - target
+     - script
+     - result in ``build/<level>/``
+   * - ``cts-<level>``
+     - ``flow/cts.tcl``
+     - ``cts.odb``, ``timing_cts.rpt``, ``clocks_cts.rpt``
+   * - ``route-<level>``
+     - ``flow/route.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``timing_route.rpt``,
+       ``clocks_route.rpt``, ``congestion.rpt``
+   * - ``final-<level>``
+     - ``flow/gds.py``
+     - ``final.gds``
+   * - ``views-bpr_acc_col``
+     - ``flow/abstract.tcl``
+     - ``bpr_acc_col.lef``, ``bpr_acc_col_{slow,typ,fast}.lib``
+   * - ``eco-<level>``
+     - ``flow/eco.tcl``
+     - ``final.odb``, ``final.def``, ``final.v`` again, ``timing_eco.rpt``
+   * - ``handoff``
+     - ``flow/handoff.tcl``
+     - ``build/handoff/``
+
+Timing in the stages
+--------------------
+
+From the clock tree on, every stage loads the slow and the fast corner
+together and repairs both.
+The functional constraints are the mode ``func``.
+Once the tree stands, the mode ``shift`` is loaded beside it from the level's
+``shift.sdc``, with a scene for each corner, so that repair sees the hold
+checks that only shift has.
+In shift, ``tclk`` drives both trees, so the paths between the ``sclk`` and
+``cclk`` domains and the ports on ``tclk`` become paths of one clock.
+``scan_en`` is left free in the stages, so that the paths from a flop's
+``Q`` to the next flop's ``SCD`` get hold repair on the functional tree.
+The sign-off modes hold it by case analysis.
+
+Repair keeps 0.1 ns of hold slack at every end, since hold into the SRAMs
+needs that much to stand after extraction.
+Setup repair keeps 0.1 ns, and the slew and capacitance limits 15%, because
+sign-off extracts the slow corner with 12% more capacitance than the
+stages' estimates.
+Decap, fill, antenna and sighold cells and the scan clock gate are barred
+from repair and from the tree.
+
+Clock trees
+-----------
+
+``flow/cts.tcl`` runs these steps on the legal placement:
+
+#. Buffer trees of 32 buffers or more behind one driver are taken out and
+   planned anew.
+   Slew repair in the placement stage had grown the trees of the ``sclk``
+   reset release and of ``scan_en`` as chains along their loads, which put
+   the release 3.5 ns after its flop at the ADC capture flops.
+#. Every port that switches gets a buffer of its own, and repair keeps it
+   (``set_opt_config -keep_port_buffers 1``).
+   Ports under case analysis get theirs by ``insert_buffer``.
+#. The controllers' clock gates and muxes are held at their cells
+   (``sg13g2_lgcp_1``, ``sg13g2_mux2_2``).
+#. The trees are built with clusters of 8 sinks at most, since IHP's fanout
+   limit of 8 binds clock nets too, and a skew bound of 0.10 ns in the
+   column and 0.25 ns at the top.
+#. At the top, the test clock branches are set (see below).
+#. The constraints are read again with ``::clock_tree_built`` set, so that
+   the port budgets count from the tree's mean arrival.
+#. Slew, capacitance and fanout, then setup, then hold are repaired, and
+   the cells are legalized.
+
+The tree builder balances branches behind clock gates against the rest of
+the tree.
+The controllers' own flops on the free-running clock therefore sit in the
+window of the tree behind the gate and the mux, as the design review asks
+(R9), without a branch of their own.
+A bound on the distance between tree buffers was tried and dropped: it
+strung 26 to 32 levels of small inverters behind the ``sclk`` mux and took
+the insertion delay to 3.14 ns at slow (run r11_top_route).
+
+Two test clock branches are set by hand at the top
+(``flow/test_clock_branch.tcl``):
+
+* The controllers' ``test_dom`` flops take a port on ``tclk`` straight from
+  the pin.
+  Two ``sg13g2_dlygate4sd3_1`` on each of their clock pins bring them within
+  the window of the port registers in shift.
+* The ``cclk`` tree is about 0.5 ns shorter than the ``sclk`` tree.
+  In shift both run on ``tclk``, and the readout ports then left the
+  ``cclk`` flops ahead of the port registers' mean arrival.
+  A ``sg13g2_dlygate4sd3_1`` on the ``tclk`` input of the ``cclk``
+  controller's mux evens the trees out in shift and leaves ``func`` as it
+  is.
+
+.. list-table:: Trees
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - tree buffers
+     - levels
+   * - ``sclk`` (top)
+     - 3,858
+     - 666
+     - 8 to 14
+   * - ``cclk`` (top)
+     - 501
+     - 133
+     - 9 to 10
+   * - ``clk`` (column)
+     - 352
+     - 54
+     - 4
+
+Insertion delay and skew
+------------------------
+
+The route stage writes ``clocks_route.rpt``: the earliest and latest arrival
+at every register and SRAM clock pin of each clock, in ``func``, at slow and
+fast, once with the 5% derates and once without.
+A column's ``clk`` pin counts with the column's own tree delay from its
+Liberty view (0.51 to 0.57 ns at slow), so the spread covers the flops
+inside the columns as a flat run would.
+The figures are from the routed, extracted top (run r13_signoff).
+The spread without derates is the skew of the architecture; the derated
+spread adds 10% of the latency as a bound.
+
+.. list-table:: Clock arrival over all sinks and edges, ``func``, routed top (ns)
+   :header-rows: 1
+
+   * - clock, corner
+     - earliest
+     - latest
+     - spread
+     - spread, 5% derates
+     - latest, 5% derates
+     - targets
+   * - ``sclk``, slow
+     - 1.464
+     - 1.795
+     - 0.331
+     - 0.494
+     - 1.885
+     - 3.0 insertion, 0.6 skew
+   * - ``sclk``, fast
+     - 0.611
+     - 0.816
+     - 0.205
+     - 0.277
+     - 0.857
+     - 3.0 insertion, 0.6 skew
+   * - ``cclk``, slow
+     - 1.730
+     - 1.873
+     - 0.143
+     - 0.322
+     - 1.966
+     - 2.7 insertion, 0.6 skew
+   * - ``cclk``, fast
+     - 0.777
+     - 0.839
+     - 0.062
+     - 0.143
+     - 0.881
+     - 2.7 insertion, 0.6 skew
+
+The earliest ``sclk`` pins are the tap banks' ``A_CLK`` at fast, which may
+lead the registers by up to 0.3 ns, and the ``sclk`` controller's reset
+synchronizer at slow.
+The column alone spreads its flops over 0.099 ns at slow without derates,
+from 0.362 to 0.461 ns after its ``clk`` pin.
+The figures cover ``func``.
+``capture`` runs the same trees through the same gates.
+In ``shift`` the trees run from ``tclk``, whose arrival sign-off's clock
+check holds to the port registers' window.
+A flat run of the top with the columns' own netlists and parasitics was not
+made: the column's tree enters as its Liberty delay.
+
+Routing
+-------
+
+``flow/route.tcl`` routes on Metal2 to Metal5; TopMetal1 carries only the
+grid and TopMetal2 is not used.
+The tracks of Metal1 to Metal5 are on the cells' grid, 0.48 um across and
+0.42 um along each layer (``flow/tracks.tcl``, sourced by the floorplan).
+
+#. At the top, each net across a column's edge gets an ``sg13g2_antennanp``
+   beside the column's input pin, or beside each gate that a column output
+   drives, and the cells are legalized.
+   The column's abstract is not trusted for antenna values at the top.
+#. Global route, with the router's capacity as drawn.
+   A cut of 0.65 on Metal2 and 0.5 on Metal3 left 2,643 tracks of overflow
+   on edges that still had free tracks, most of them in the 10 um strip
+   west of the tap pair, through which the scan chains turn between their
+   bands (run r11_top_route).
+#. Antenna repair on the global routes, slew, capacitance and timing repair
+   on their estimates, legalization.
+#. Fill cells (``sg13g2_fill_1`` to ``_8``) before detailed routing.
+   Decap cells are never placed, since IHP's decap cells break rule M1.b.
+#. Detailed route, antenna check, and the final database, DEF and netlist.
+   ``final.v`` is the netlist for the netlist tests; sign-off writes its own
+   from the DEF.
+#. Extraction and timing at both corners in both modes.
+
+.. list-table:: Routing results
+   :header-rows: 1
+
+   * - figure
+     - ``bpr_acc_col``
+     - ``bpr_top``
+   * - global route overflow (tracks)
+     - 0
+     - 0
+   * - router violations after detailed route
+     - 0
+     - 0
+   * - antenna violations
+     - 0
+     - 0
+   * - antenna diodes at the columns' edges
+     - 
+     - 525
+   * - fill cells
+     - 
+     - 90,634
+
+GDS
+---
+
+``flow/gds.py`` streams ``final.def`` with KLayout, taking every cell's drawn
+layout from the kit's cell GDS, the SRAM's GDS and, at the top, the column's
+``final.gds``.
+The platform's layer map puts pin shapes on datatype 2 and their labels on
+datatype 25, so no pin shapes are copied.
+The script fails on a cell without a drawn layout.
+All paths are made absolute, because the reader counts relative LEF paths
+from the DEF's folder.
+
+Column views
+------------
+
+``flow/abstract.tcl`` writes the views from the routed column, one corner a
+session, from a copy of the column's constraints without the
+``set_driving_cell`` lines.
+Each session extracts the routed wires and leaves ``scan_en`` free, so that
+the model keeps the scan paths that the top times in shift.
+The slow session also writes the abstract: Metal1 to Metal5 closed over the
+whole tile, supply pins on the TopMetal1 straps alone.
+The Liberty views carry the column's tree delay as ``min_clock_tree_path``
+and ``max_clock_tree_path``, which the top's tree balances against.
+
+ECO
+---
+
+``flow/eco.tcl`` is a scripted repair round on the routed database for
+misses that routing leaves.
+It extracts and times the database, takes the fill out, opens an
+incremental global route, repairs slew, capacitance, setup and hold,
+legalizes, takes up the wires of every net on a new, resized or moved cell,
+closes the incremental route, routes in detail, fills, reconnects the
+supplies, and writes the final files again.
+The routed runs of r13_signoff left no violation, so no ECO is part of the
+build.
+A trial on a copy of the routed column took up 19 wires of 69 changed nets
+and routed clean (run r10_column_route).
+
+Hand-off
+--------
+
+``make handoff`` fills ``build/handoff/`` with the top's GDS (the columns
+inside), each level's abstract, Liberty views at slow, typical and fast,
+routed netlist and extracted parasitics (nominal rules), and the
+constraints of ``func``, ``shift`` and ``capture`` as the routed design
+resolves them.
