@@ -287,7 +287,7 @@ Routed netlists
 
 ``make scan-flush xcheck occ-netlist`` with ``TOP_NETLIST`` and
 ``COLUMN_NETLIST`` set to the routed ``final.v`` of both levels (layouts of
-23:54 and 23:48 UTC, commit 5488b49 plus the flow's uncommitted work tree)
+23:54 and 23:48 UTC, made by the flow of commit c98a9b6)
 passes: 8 chains, 1005 shift cycles and 2306 bits compared; 664 ``cclk``
 cycles with no unknown value; 7 controller runs.
 
