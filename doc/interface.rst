@@ -199,10 +199,55 @@ turns.
 Windows follow each other without a gap while ``run`` stays 1.
 When ``run`` is 0 at a marker, the window in progress ends without records.
 
+Windows cut by a resynchronization
+----------------------------------
+
+A resynchronizing marker ends the turn in progress early.
+When the counter would have named its cycle phase p of slot s, the cut turn
+holds slots 0 to s-1 whole and bins 0 to 4p-1 of slot s.
+The cut turn counts as one of its window's turns.
+The later bins of slot s and all bins of the slots after it get nothing
+from it.
+On a window's first turn they are not written either, so they keep what
+their bank word holds, which is unknown after power-up, and the window's
+later turns add to that.
+
+Slot 0 of the next turn starts p cycles after slot s, and their
+accumulator accesses meet in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bins
+     - outcome
+   * - s = 0, p = 1 or 2 (a late or doubled marker)
+     - 0 to 4p-1 of slot 0
+     - the cut turn adds nothing to them
+   * - s even, p = 3
+     - 0 to 11 of slot 0
+     - the next turn's bins are written alone, as on a window's first turn, so the window's earlier turns are lost in these bins
+   * - s other than 0, p = 1
+     - 0 to 3 of slot s
+     - not defined until a window's first turn writes them again
+   * - a second resynchronization within eight cycles
+     - all of slot 0
+     - not defined until a window's first turn writes them again
+
+These outcomes assume a window open in the turn after the resynchronization.
+Without one, the bins of the first row are not defined until a window's
+first turn writes them again.
+
+Records are formed on a window's last turn for the slots that the turn holds
+whole, from the sums as the rules above leave them.
+A window whose last turn is cut sends no records for slots s to 511, and a
+window whose last turn is a single cycle sends none.
+The flag table below gives flag 1 of these records.
+
 Processing
 ----------
 
-Each slot s has NTAPS 12-bit signed taps h_s[k] (NTAPS = 4).
+Each slot s has NTAPS 12-bit signed taps h_s[k] (NTAPS = 5).
 For each sample n of the slot, with the previous slot's last samples used
 where n - k falls before the slot:
 

@@ -49,6 +49,9 @@ every slot.
        The bits above the last tap are not stored and read 0.
    * - accumulation
      - The first turn of a window writes y, later turns add y to the 16-bit sums.
+       The sums of every slot stay between windows, as the banks keep them.
+       A resync applies the rules of the interface page for cut windows: the cut slot's first phases, the lost visit of slot 0, and the restart of its bins 0 to 11.
+       Sums are unknown after power-up and after a reset, and where those rules leave them undefined, until a window's first turn writes them.
    * - record
      - A record is formed for each slot on the window's last turn, with the moments of the interface page and ``turn`` taken from the turn count.
    * - readout
@@ -56,10 +59,12 @@ every slot.
        A gap in the received sequence is a drop, and the next received record must carry flag 0.
        ``DROPS`` must equal the number of gaps, and records missing at the end of a run count as drops where the run lets the sink stall.
 
-Windows that a resync cut, at their opening, inside or at their closing
-marker, are loose.
-Any subset of their slots may arrive, in slot order, and only flag 1 of
-their records is compared.
+Every record that the model forms must arrive, but for drops where the run
+lets the sink stall, and no other record may.
+A record whose sums are all known is compared in full.
+A record with an unknown sum is loose, and only its flag 1 is compared.
+In a window that a resync cut, at its opening, inside or at its closing
+marker, flag 2 and flag 3 are not compared.
 Flag 1 is expected when an error was seen at the window's opening or at a
 turn start before its last turn.
 A window whose closing marker is an error keeps flag 1 at 0.
@@ -110,7 +115,10 @@ Runs
    * - ``markers``
      - Two-turn windows with ``lms_en`` = 1 and ``GUARD`` = 0, so that every loop write-back carries the taps it read and a cancelled one changes nothing.
        A marker one cycle early, one cycle late, missing for a turn and held for two cycles, each inside a window and on a window boundary.
-       ``TURN`` after each, ``STATUS.slip``, flags of every record, values of the unaffected windows, and 64 tap words at the end, which a misdirected write-back would change.
+       Then markers 3, 4, 5 and 6 cycles early inside a window and 5 early on a boundary, which cut slot 511 after phase 1, slot 511 before phase 0, and the even slot 510 after phases 3 and 2.
+       ``TURN`` after each, ``STATUS.slip``, the presence, values and flag 1 of every record, cut windows included, and 64 tap words at the end, which a misdirected write-back would change.
+       The one record of slot 511 whose bins 0 to 3 the interface page leaves undefined is loose.
+       The run fails unless it saw a cut slot, a restart of slot 0 inside a window, a lost visit of slot 0 and 4096 records of cut windows compared in full.
      - R4, C3
    * - ``sclk_stop``
      - ``sclk`` held through reset and after it: ``STATUS.sclk_reset``, ``TAP_CMD`` refused at once with ``cmd_error``, other registers answering.
@@ -161,8 +169,10 @@ Not checked by the bench
      - The clock trees are not ports. The RTL's own assertions and the controller simulation on the netlist check them. The ``test_modes`` run sees the ``cclk`` pulses at the register port: a read of ``ID`` presented during each capture is acknowledged exactly once after a ``cclk`` capture and not at all after an ``sclk`` capture. The ``sclk`` pulses reach no port in the RTL.
    * - the 12-cycle write-back bound and the single pending write
      - They are inside the tap loop. The RTL's assertions check them in every run.
-   * - values of records in loose windows
-     - The interface page leaves open which slots' updates and sums a resync cuts.
+   * - sums that a resync leaves undefined
+     - The interface page leaves bins 0 to 3 of a slot cut after its phase 0 open, and slot 0 after two resyncs within eight cycles. Records with such a sum are loose.
+   * - a read and a write of the odd bank in one cycle
+     - Only a resync shortens the gap between two reads of a column, and the slot after the gap is always slot 0, in the even bank. The column's odd-bank collision logic is unreachable from the ports.
    * - a write-1-to-clear and a new event of the same bit in one cycle
      - The port cannot place the two in one cycle. The late marker's two adjacent events stand in for it.
    * - ``DROPS`` saturation at 65535
@@ -198,3 +208,28 @@ The survivors and why no port test reaches them:
      - The held peak does not change between the last group and the output, so loading it in the other cycles gives the same record.
    * - ``u_front.u_window.window_ctrl`` bit 27 inverted
      - Not resolved. Bit 27 of the field register is ``lms_en`` as the package declares it, yet an inversion of ``lms_en`` made by hand at the same register fails four runs (``workload``, ``windows``, ``fields``, ``status``). The mutant's bit may follow another numbering of the packed fields; the ``run`` bit, which nothing reads after the window sequencer, would survive.
+
+The column ``bpr_acc_col`` is tested where it stands, as ``u_acc_col0`` in the
+top's bench.
+Its sign-off mutant run, with the cut-window checks of the ``markers`` run,
+caught 25 of 30 in the draw over all modules and 15 of 20 in control logic.
+The bar over all modules is 26, so the column's mutant check stays open.
+The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason it survives
+   * - ``~rd_par_q`` stuck at 1 in ``read_even`` (three draws), ``~write_odd`` stuck at 1 in ``read_odd``
+     - They differ only when a read of the odd bank meets that bank's write. Only a resync shortens the gap between two reads of a column, and the slot after the gap is slot 0, in the even bank.
+   * - ``rd_en_q`` stuck at 1 in ``read_odd``
+     - It adds odd-bank reads in cycles without a read strobe. The bins reach the column exactly one cycle after the strobe, so neither those reads nor their ``read_made_1`` are used.
+   * - ``rd_en_q`` without reset
+     - It differs only until the first clock edge in reset, which loads the feed's strobe of 0. A read made then is unused, because ``read_made_1`` and the write stage are held in reset.
+   * - ``y_bins_q`` bit 23 inverted at the register's output
+     - The bins are used after exactly one hold cycle, across which the inversion cancels. Column 0 takes two slots in adjacent cycles only after a marker in phase 1 of a slot, and then only bins 0 to 3 of that slot change, which the interface page leaves undefined.
+   * - ``rd_par_q`` inverted
+     - Every slot uses the other bank for both its read and its write, and no port shows which bank holds a word.
+   * - ``add_valid & add_last`` stuck at 1 at ``sum_bins`` (two draws)
+     - ``sum_bins`` then loads in every add cycle, but the feed takes it only with ``sum_valid``.
