@@ -158,6 +158,10 @@ and holds ``scan_en`` low for at least four ``tclk`` cycles in each capture.
 pulse can be cut short when it changes.
 The first shift after ``test_mode`` rises loads every scanned flop, and
 ``rst_n`` is pulsed after ``test_mode`` falls, so no such pulse matters.
+Shift and capture leave the contents of the tap and accumulator banks
+undefined, since the scanned flops drive the banks' pins.
+After a return to ``func`` the host loads the taps again, and the
+accumulators start over with the next window's first turn.
 
 Resets
 ------

@@ -39,10 +39,10 @@ report = "build/signoff/bpr_acc_col/report.json"
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_acc_col*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, through the columns' scan inputs, which the RTL ties to 0"
 
 # crossings
 [[crossing]]
