@@ -233,14 +233,19 @@ accumulator accesses meet in these cases:
      - the next turn's bins are written alone, as on a window's first turn, so the window's earlier turns are lost in these bins
    * - s other than 0, p = 1
      - 0 to 3 of slot s
-     - not defined until a window's first turn writes them again
+     - the cut turn adds bins 0 to 3 of the next turn's slot 0 to them in place of slot s's own bins, and writes slot 0's bins alone when the cut turn is the window's first
    * - a second resynchronization within eight cycles
      - all of slot 0
      - not defined until a window's first turn writes them again
 
 These outcomes assume a window open in the turn after the resynchronization.
 Without one, the bins of the first row are not defined until a window's
-first turn writes them again.
+first turn writes them again, and slot s of the third row gets its own
+bins 0 to 3.
+In the third row, the accumulator takes bins 0 to 3 of slot s and of the
+next slot 0 in adjacent cycles, and adds the later ones to both slots.
+The next turn's slot 0 is the one that starts at the resynchronizing
+marker, even when a second resynchronization cuts its turn short.
 
 Records are formed on a window's last turn for the slots that the turn holds
 whole, from the sums as the rules above leave them.

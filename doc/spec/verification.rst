@@ -50,7 +50,8 @@ every slot.
    * - accumulation
      - The first turn of a window writes y, later turns add y to the 16-bit sums.
        The sums of every slot stay between windows, as the banks keep them.
-       A resync applies the rules of the interface page for cut windows: the cut slot's first phases, the lost visit of slot 0, and the restart of its bins 0 to 11.
+       A resync applies the rules of the interface page for cut windows: the cut slot's first phases, the lost visit of slot 0, the restart of its bins 0 to 11, and bins 0 to 3 of the next slot 0 added to a slot cut at phase 1.
+       That slot gets its own bins 0 to 3 instead when no window is open in the next turn.
        Sums are unknown after power-up and after a reset, and where those rules leave them undefined, until a window's first turn writes them.
    * - record
      - A record is formed for each slot on the window's last turn, with the moments of the interface page and ``turn`` taken from the turn count.
@@ -115,10 +116,11 @@ Runs
    * - ``markers``
      - Two-turn windows with ``lms_en`` = 1 and ``GUARD`` = 0, so that every loop write-back carries the taps it read and a cancelled one changes nothing.
        A marker one cycle early, one cycle late, missing for a turn and held for two cycles, each inside a window and on a window boundary.
-       Then markers 3, 4, 5 and 6 cycles early inside a window and 5 early on a boundary, which cut slot 511 after phase 1, slot 511 before phase 0, and the even slot 510 after phases 3 and 2.
+       Then markers 3, 4, 5 and 6 cycles early inside a window and 5 early on a boundary, which cut slot 511 at phases 1 and 0 and the even slot 510 at phases 3 and 2.
        ``TURN`` after each, ``STATUS.slip``, the presence, values and flag 1 of every record, cut windows included, and 64 tap words at the end, which a misdirected write-back would change.
-       The one record of slot 511 whose bins 0 to 3 the interface page leaves undefined is loose.
-       The run fails unless it saw a cut slot, a restart of slot 0 inside a window, a lost visit of slot 0 and 4096 records of cut windows compared in full.
+       The marker 3 cycles early cuts slot 511 at phase 1 in a window's first turn, so the record of slot 511 carries bins 0 to 3 of the next slot 0 and is compared in full.
+       The run fails unless it saw a cut slot, a restart of slot 0 inside a window, a lost visit of slot 0, a cut slot given the bins of slot 0, 4096 records of cut windows compared in full and no loose record.
+       In ``build/tb3/mut_top`` it compared all 15869 records in full, 6653 of them from cut windows.
      - R4, C3
    * - ``sclk_stop``
      - ``sclk`` held through reset and after it: ``STATUS.sclk_reset``, ``TAP_CMD`` refused at once with ``cmd_error``, other registers answering.
@@ -170,7 +172,7 @@ Not checked by the bench
    * - the 12-cycle write-back bound and the single pending write
      - They are inside the tap loop. The RTL's assertions check them in every run.
    * - sums that a resync leaves undefined
-     - The interface page leaves bins 0 to 3 of a slot cut after its phase 0 open, and slot 0 after two resyncs within eight cycles. Records with such a sum are loose.
+     - The interface page leaves slot 0 open after two resyncs within eight cycles. Records with such a sum are loose. The ``markers`` run has none.
    * - a read and a write of the odd bank in one cycle
      - Only a resync shortens the gap between two reads of a column, and the slot after the gap is always slot 0, in the even bank. The column's odd-bank collision logic is unreachable from the ports.
    * - a write-1-to-clear and a new event of the same bit in one cycle
@@ -187,6 +189,8 @@ Mutants
 
 The sign-off mutant run of commit 9bff478 caught 26 of 30 in the draw over
 all modules and 17 of 20 in control logic.
+The run in ``build/tb3/mut_top``, on commit 9ce43de with the rule for a slot
+cut at phase 1 modelled, caught the same counts and left the same survivors.
 The survivors and why no port test reaches them:
 
 .. list-table::
@@ -211,9 +215,13 @@ The survivors and why no port test reaches them:
 
 The column ``bpr_acc_col`` is tested where it stands, as ``u_acc_col0`` in the
 top's bench.
-Its sign-off mutant run, with the cut-window checks of the ``markers`` run,
-caught 25 of 30 in the draw over all modules and 15 of 20 in control logic.
-The bar over all modules is 26, so the column's mutant check stays open.
+Its sign-off mutant run in ``build/tb3/mut_col``, on commit 9ce43de with the
+rule for a slot cut at phase 1 modelled, caught 26 of 30 in the draw
+over all modules and 15 of 20 in control logic, so it meets both bars (26 and
+14).
+The ``markers`` run catches the inverted output of the bin register
+``y_bins_q``, because its marker 3 cycles early makes column 0 take slot 511
+and slot 0 in adjacent cycles, and the record of slot 511 is compared in full.
 The survivors:
 
 .. list-table::
@@ -227,8 +235,6 @@ The survivors:
      - It adds odd-bank reads in cycles without a read strobe. The bins reach the column exactly one cycle after the strobe, so neither those reads nor their ``read_made_1`` are used.
    * - ``rd_en_q`` without reset
      - It differs only until the first clock edge in reset, which loads the feed's strobe of 0. A read made then is unused, because ``read_made_1`` and the write stage are held in reset.
-   * - ``y_bins_q`` bit 23 inverted at the register's output
-     - The bins are used after exactly one hold cycle, across which the inversion cancels. Column 0 takes two slots in adjacent cycles only after a marker in phase 1 of a slot, and then only bins 0 to 3 of that slot change, which the interface page leaves undefined.
    * - ``rd_par_q`` inverted
      - Every slot uses the other bank for both its read and its write, and no port shows which bank holds a word.
    * - ``add_valid & add_last`` stuck at 1 at ``sum_bins`` (two draws)
