@@ -75,11 +75,15 @@ check-floorplan: check-floorplan-bpr_acc_col check-floorplan-bpr_top
 
 eqcheck: eqcheck-bpr_top
 
-# every level to GDS and its whole sign-off run, the column first since the top reads its result
+# every level to GDS, its whole sign-off run, then the project's own checks on the routed design
 signoff: final-bpr_acc_col final-bpr_top
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml; \
-	done
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) clock-report flat-timing || status=1; \
+	$(MAKE) scan-flush xcheck occ-final TOP_NETLIST=build/bpr_top/final.v COLUMN_NETLIST=build/bpr_acc_col/final.v || status=1; \
+	exit $$status
 
 # netlist tests; the netlists are make variables, so the same targets take the routed ones later
 TOP_NETLIST ?= build/bpr_top/place.v
