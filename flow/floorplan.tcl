@@ -9,6 +9,35 @@ source flow/floorplan_$level.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The SRAMs' n-well reaches their long edges. A row next to such an edge whose own n-well faces the SRAM leaves
+# 1.57 um of p-well between the two, under the 1.8 um of rule NW.b1, so that stretch of the row is blocked.
+# Rows in R0 have their n-well at the top, rows in MX at the bottom. The blocked stretch reaches 2.4 um past
+# the SRAM's ends, since a cell just beyond a corner breaks the rule too.
+set block [ord::get_db_block]
+set blocked_rows 0
+set well_margin [expr {round(2.4 * [$block getDbUnitsPerMicron])}]
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    set above [expr {[$row_box yMin] >= [$box yMax] && [$row_box yMin] - [$box yMax] < [$row_box dy]}]
+    set below [expr {[$row_box yMax] <= [$box yMin] && [$box yMin] - [$row_box yMax] < [$row_box dy]}]
+    if {($above && [$row getOrient] eq "MX") || ($below && [$row getOrient] eq "R0")} {
+      set x_min [expr {max([$row_box xMin], [$box xMin] - $well_margin)}]
+      set x_max [expr {min([$row_box xMax], [$box xMax] + $well_margin)}]
+      odb::dbBlockage_create $block $x_min [$row_box yMin] $x_max [$row_box yMax]
+      incr blocked_rows
+    }
+  }
+}
+puts "floorplan: $blocked_rows rows beside the SRAMs blocked for their n-well"
+
 source flow/scan_replace.tcl
 
 write_db $build_dir/floorplan.odb

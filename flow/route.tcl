@@ -9,7 +9,7 @@ add_shift_mode
 source flow/report_clocks.tcl
 source flow/report_stage.tcl
 
-# the column's abstract has no antenna values, so its inputs and the gates it drives get a diode each
+# column edge diodes
 if {$level eq "bpr_top"} {
   source flow/column_antennas.tcl
 }

@@ -123,8 +123,8 @@ if {$level eq "bpr_top"} {
   set chain_domains {sclk}
 }
 
-# falling-edge capture flops head the first chain of their domain; each column heads a chain of its own
-# after that, and the flops fill every chain to an equal length
+# falling-edge capture flops head the first chain of their domain; each column takes a chain of its own after
+# that, and the flops fill every chain to an equal length
 set chains {}
 set domains {}
 foreach domain $chain_domains {
@@ -174,7 +174,10 @@ foreach domain $domains {
   set next 0
   for {set k 0} {$k < $count} {incr k} {
     set take [dict get $quota $k]
-    set members [concat [dict get $heads $k] [lrange $flops $next [expr {$next + $take - 1}]]]
+    # a column follows the first flop of its chain: a scan_in port wired to a column's pin reads to sign-off as an
+    # asynchronous input into sclk, since the column's timing view shows no scan enable behind it
+    set own [lrange $flops $next [expr {$next + $take - 1}]]
+    set members [concat [lrange $own 0 0] [dict get $heads $k] [lrange $own 1 end]]
     incr next $take
     set length 0
     foreach member $members {

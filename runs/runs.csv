@@ -10,3 +10,8 @@ r08_read_flops_at_pins,work tree on b7b7d73 (NTAPS 5),bpr_acc_col,global placeme
 r08_read_flops_at_pins,work tree on b7b7d73 (NTAPS 5),bpr_top,global placement + scan stitch + legalization,-0.232,-7.545,-0.393,0.0989,not routed,622457 cells + 186361 SRAM + 4 columns
 r09_placement_repair,work tree on b7b7d73 (NTAPS 5),bpr_acc_col,global placement + scan stitch + legalization,0.053,0.000,-0.555,0.0994,not routed,32692 cells + 186361 SRAM
 r09_placement_repair,work tree on b7b7d73 (NTAPS 5),bpr_top,global placement + scan stitch + legalization,-0.237,-8.374,-0.462,0.0992,not routed,525207 cells + 186361 SRAM + 4 columns
+r10_column_route,work tree on 6a0f217 (NTAPS 5),bpr_acc_col,routed + views + whole sign-off (layout checks pass; pending rows stale),0.936,0.000,0.062,0,0,36863 cells + 186361 SRAM
+r11_top_route,work tree on 6a0f217 (NTAPS 5),bpr_top,clock tree + routed (tree and reset trees rebuilt; global route capacity as drawn),0.683,0.000,0.095,2643 -> 0,0,
+r12_top_quick_signoff,work tree on 6a0f217 (NTAPS 5),bpr_top,routed + ECO; sign-off slack electrical clocks pass after six rounds,0.407,0.000,0.097,0,0,
+r13_signoff,work tree on c47d9af (NTAPS 5),bpr_acc_col,whole sign-off OPEN (mutants 25 of 30; record),0.543,0.000,0.054,0,0,37460 cells + 186361 SRAM
+r13_signoff,work tree on c47d9af (NTAPS 5),bpr_top,whole sign-off: 29 checks pass; FAIL on a stale pending row; levels and record open,0.110,0.000,0.108,0,0,536362 cells + 186361 SRAM + 4 columns

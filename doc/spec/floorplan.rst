@@ -94,6 +94,13 @@ SRAMs leave (63,366 um2).
 The ports sit on the 140 um of the east edge around the channel, where two
 layers at two tracks' spacing give about 290 places for 130 pins.
 The rows keep a halo of 2 um from each SRAM for pin access.
+The SRAMs' n-well reaches their long edges, so a row beside such an edge
+whose own n-well faces the SRAM would leave 1.57 um of p-well, under the
+1.8 um of rule NW.b1.
+The floorplan stage blocks that stretch of such a row: a row in MX directly
+above an SRAM, or in R0 directly below one.
+In the column no row is of that kind; at the top the rows next to the tap
+pair's channel edges are, and two stretches are blocked (run r13_signoff).
 
 Read data flops
 ---------------
@@ -222,8 +229,12 @@ After global placement the chains are stitched by location
 
 * The top has eight chains, 0 to 6 on ``sclk`` and 7 on ``cclk``.
 * The falling-edge ADC capture flops head chain 0.
-* Each column heads one of chains 1 to 4 through its ``scan_in`` and
-  ``scan_out`` ports and counts as its own chain's length.
+* Each column takes the second place of one of chains 1 to 4, after one
+  flop of the top, through its ``scan_in`` and ``scan_out`` ports, and
+  counts as its own chain's length.
+  A ``scan_in`` port wired straight to a column's pin reads to sign-off as
+  an asynchronous input into ``sclk`` (run r13_signoff), since the column's
+  timing view shows no scan enable behind it.
 * The flops fill every chain of a domain to the same length, within one flop.
 * A chain whose tail is a synchronizer's first stage swaps its last two flops.
 * ``scan_out[i]`` is an ``sg13g2_and2_1`` of ``scan_en`` and chain i's tail.
@@ -231,7 +242,7 @@ After global placement the chains are stitched by location
 
 Each level writes its chain map to ``build/<level>/scan_chains.txt``.
 
-.. list-table:: Chains
+.. list-table:: Chains (run r13_signoff)
    :header-rows: 1
 
    * - chain
@@ -239,16 +250,16 @@ Each level writes its chain map to ``build/<level>/scan_chains.txt``.
      - flops
    * - 0
      - ``sclk``
-     - 751, headed by 33 falling-edge flops
+     - 749, headed by 33 falling-edge flops
    * - 1 to 4
      - ``sclk``
-     - 751 each, a column's 350 included
+     - 749 each, a column's 350 included
    * - 5, 6
      - ``sclk``
-     - 750 each
+     - 749 each
    * - 7
      - ``cclk``
-     - 496
+     - 492
    * - column
      - ``sclk``
      - 350

@@ -106,7 +106,7 @@ Two test clock branches are set by hand at the top
   controller's mux evens the trees out in shift and leaves ``func`` as it
   is.
 
-.. list-table:: Trees
+.. list-table:: Trees (run r13_signoff)
    :header-rows: 1
 
    * - clock
@@ -115,12 +115,12 @@ Two test clock branches are set by hand at the top
      - levels
    * - ``sclk`` (top)
      - 3,858
-     - 666
+     - 675
      - 8 to 14
    * - ``cclk`` (top)
      - 501
-     - 133
-     - 9 to 10
+     - 100
+     - 11 to 14
    * - ``clk`` (column)
      - 352
      - 54
@@ -150,45 +150,46 @@ spread adds 10% of the latency as a bound.
      - latest, 5% derates
      - targets
    * - ``sclk``, slow
-     - 1.464
-     - 1.795
+     - 1.592
+     - 1.923
      - 0.331
-     - 0.494
-     - 1.885
+     - 0.507
+     - 2.019
      - 3.0 insertion, 0.6 skew
    * - ``sclk``, fast
-     - 0.611
-     - 0.816
-     - 0.205
-     - 0.277
-     - 0.857
+     - 0.682
+     - 0.850
+     - 0.168
+     - 0.244
+     - 0.892
      - 3.0 insertion, 0.6 skew
    * - ``cclk``, slow
-     - 1.730
-     - 1.873
-     - 0.143
-     - 0.322
-     - 1.966
+     - 1.778
+     - 1.916
+     - 0.138
+     - 0.323
+     - 2.012
      - 2.7 insertion, 0.6 skew
    * - ``cclk``, fast
-     - 0.777
-     - 0.839
-     - 0.062
-     - 0.143
-     - 0.881
+     - 0.782
+     - 0.850
+     - 0.068
+     - 0.149
+     - 0.892
      - 2.7 insertion, 0.6 skew
 
-The earliest ``sclk`` pins are the tap banks' ``A_CLK`` at fast, which may
-lead the registers by up to 0.3 ns, and the ``sclk`` controller's reset
-synchronizer at slow.
+The earliest ``sclk`` pin at slow is a tap bank's ``A_CLK`` (1.592 ns),
+which may lead the registers by up to 0.3 ns.
+The controllers' own flops lie inside each window.
 The column alone spreads its flops over 0.099 ns at slow without derates,
 from 0.362 to 0.461 ns after its ``clk`` pin.
 The figures cover ``func``.
 ``capture`` runs the same trees through the same gates.
 In ``shift`` the trees run from ``tclk``, whose arrival sign-off's clock
 check holds to the port registers' window.
-A flat run of the top with the columns' own netlists and parasitics was not
-made: the column's tree enters as its Liberty delay.
+Here the column's tree enters as its Liberty delay.
+The flat figures, with each column's own netlist and parasitics, in every
+mode, are in the document Clock and flat timing measurements.
 
 Routing
 -------
@@ -231,12 +232,25 @@ The tracks of Metal1 to Metal5 are on the cells' grid, 0.48 um across and
    * - antenna violations
      - 0
      - 0
+   * - sign-off DRC markers (kit's main and extra rules)
+     - 0
+     - 0
+   * - sign-off LVS
+     - passes
+     - passes
    * - antenna diodes at the columns' edges
      - 
-     - 525
+     - 526
    * - fill cells
-     - 
-     - 90,634
+     - 2,748
+     - 90,294
+
+Sign-off's antenna check reads the column's pins from its abstract only.
+A stricter copy of the kit's antenna deck, which does not credit a diode
+that only a higher metal joins, was run by hand on the top's GDS of the
+layout before the n-well fix (run r13_signoff, first top layout) and found
+no marker in its 31 rules.
+It was not run again on the final layout.
 
 GDS
 ---
@@ -273,10 +287,13 @@ incremental global route, repairs slew, capacitance, setup and hold,
 legalizes, takes up the wires of every net on a new, resized or moved cell,
 closes the incremental route, routes in detail, fills, reconnects the
 supplies, and writes the final files again.
-The routed runs of r13_signoff left no violation, so no ECO is part of the
-build.
-A trial on a copy of the routed column took up 19 wires of 69 changed nets
-and routed clean (run r10_column_route).
+The routed top left one net over its capacitance limit at sign-off's slow
+extraction (run r12_top_quick_signoff), so the top's final files come from
+the ECO round, and ``final-bpr_top`` depends on ``eco-bpr_top``.
+The column's final files come straight from routing.
+On the layout of run r13_signoff the round added hold buffers to keep
+0.1 ns at the fast corner, took up 14 wires of 362 changed nets and routed
+clean.
 
 Hand-off
 --------
