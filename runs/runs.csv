@@ -15,3 +15,5 @@ r11_top_route,work tree on 6a0f217 (NTAPS 5),bpr_top,clock tree + routed (tree a
 r12_top_quick_signoff,work tree on 6a0f217 (NTAPS 5),bpr_top,routed + ECO; sign-off slack electrical clocks pass after six rounds,0.407,0.000,0.097,0,0,
 r13_signoff,work tree on c47d9af (NTAPS 5),bpr_acc_col,whole sign-off OPEN (mutants 25 of 30; record),0.543,0.000,0.054,0,0,37460 cells + 186361 SRAM
 r13_signoff,work tree on c47d9af (NTAPS 5),bpr_top,whole sign-off: 29 checks pass; FAIL on a stale pending row; levels and record open,0.110,0.000,0.108,0,0,536362 cells + 186361 SRAM + 4 columns
+r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_acc_col,whole sign-off PASS (recorded),0.543,0.000,0.054,0,0,37460 cells + 186361 SRAM
+r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_top,whole sign-off PASS (recorded),0.110,0.000,0.108,0,0,536362 cells + 186361 SRAM + 4 columns

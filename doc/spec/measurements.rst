@@ -442,6 +442,130 @@ No path between two columns exists in any mode.
 Every boundary path keeps at least 0.43 ns of hold and 1.6 ns of setup or
 recovery slack in both models.
 
+Run M2 on the signed-off layouts
+--------------------------------
+
+Run M2 repeats both targets with the default inputs after the whole sign-off
+runs of both levels that passed at 01:52 and 02:13 UTC on 2026-12-23 (commit
+10482ff, top routed 01:10 UTC, column routed 23:42 UTC; ``runs/signoff.csv``).
+The M1 figures above are from the earlier layout of 23:54 UTC and stand as
+its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - mode
+     - corner
+     - max (ns)
+     - min (ns)
+     - skew (ns)
+     - SRAM lead (ns)
+     - verdict
+   * - ``sclk``
+     - ``func``, ``capture``
+     - slow
+     - 2.161
+     - 1.962
+     - 0.199
+     - 0.013
+     - PASS
+   * - ``sclk``
+     - ``func``, ``capture``
+     - fast
+     - 0.972
+     - 0.831
+     - 0.141
+     - -0.039
+     - PASS
+   * - ``sclk``
+     - ``shift``
+     - slow
+     - 2.156
+     - 1.957
+     - 0.199
+     - 0.013
+     - PASS
+   * - ``sclk``
+     - ``shift``
+     - fast
+     - 0.968
+     - 0.831
+     - 0.137
+     - -0.035
+     - PASS
+   * - ``cclk``
+     - ``func``, ``capture``
+     - slow
+     - 2.064
+     - 2.015
+     - 0.049
+     - none
+     - PASS
+   * - ``cclk``
+     - ``func``, ``capture``
+     - fast
+     - 0.940
+     - 0.876
+     - 0.064
+     - none
+     - PASS
+   * - ``cclk``
+     - ``shift``
+     - slow
+     - 2.134
+     - 2.057
+     - 0.078
+     - none
+     - PASS
+   * - ``cclk``
+     - ``shift``
+     - fast
+     - 0.956
+     - 0.876
+     - 0.080
+     - none
+     - PASS
+
+A negative SRAM lead means that the SRAM clock pins arrive after the earliest
+register, inside the skew window.
+
+Flat timing of the top with all four columns, worst slack per clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - clock
+     - setup (ns)
+     - hold (ns)
+   * - ``func``, ``capture``
+     - slow
+     - ``sclk`` / ``cclk``
+     - 0.932 / 0.110
+     - 0.166 / 0.329
+   * - ``func``, ``capture``
+     - fast
+     - ``sclk`` / ``cclk``
+     - 0.815 / 2.834
+     - 0.054 / 0.110
+   * - ``shift``
+     - slow
+     - ``sclk`` / ``cclk`` / ``tclk``
+     - 4.798 / 5.591 / 1.874
+     - 0.321 / 0.329 / 0.166
+   * - ``shift``
+     - fast
+     - ``sclk`` / ``cclk`` / ``tclk``
+     - 6.241 / 6.751 / 2.530
+     - 0.108 / 0.110 / 0.054
+
+The flat worst setup slack, 0.110 ns on ``cclk`` (``m_axis_tready`` to the
+readout register), equals the top's own sign-off figure.
+The flat worst hold slack at fast, 0.054 ns, is the column's internal path to
+its SRAM data input, which the column's own sign-off reports alike.
+
 Open points
 -----------
 
