@@ -10,6 +10,7 @@ export THREADS = 4
 SYNTH = gatesyn
 LAYOUT = laypnr -exit
 EQCHECK = eqcheck
+EQUIVALENCE = $(EQCHECK)
 STAGE = tools/run_stage.sh
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 COLUMN_RTL = rtl/bpr_pkg.sv rtl/bpr_acc_col.sv rtl/bpr_sram_256x64.sv
@@ -108,10 +109,10 @@ views-bpr_acc_col: route-bpr_acc_col
 abstract-bpr_acc_col: views-bpr_acc_col
 
 # equivalence of the placed, scan-stitched netlist with the RTL, scan_en held at 0
-.PHONY: eqcheck-bpr_top eqcheck-bpr_acc_col
-eqcheck-bpr_top: place-bpr_top
+.PHONY: equivalence-bpr_top equivalence-bpr_acc_col
+equivalence-bpr_top: place-bpr_top
 	EQCHECK="$(EQCHECK)" tools/eqcheck.sh bpr_top
-eqcheck-bpr_acc_col: place-bpr_acc_col
+equivalence-bpr_acc_col: place-bpr_acc_col
 	EQCHECK="$(EQCHECK)" tools/eqcheck.sh bpr_acc_col
 
 # floorplan and scan targets on the placed levels
