@@ -19,11 +19,11 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: ci check-tools bench unit synth place early check-floorplan eqcheck signoff
+.PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
 
 # the flow's own tools, as tools/flow.mk names them
 check-tools:
-	for tool in $(firstword $(SYNTH)) $(firstword $(LAYOUT)) $(firstword $(EQCHECK)); do \
+	for tool in $(firstword $(SYNTH)) $(firstword $(LAYOUT)) $(firstword $(EQUIVALENCE)); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
@@ -35,7 +35,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) netlist-tests
 	$(MAKE) clock-report-bad
 	$(MAKE) flat-timing-bad
@@ -73,7 +73,7 @@ early: place
 
 check-floorplan: check-floorplan-bpr_acc_col check-floorplan-bpr_top
 
-eqcheck: eqcheck-bpr_top
+equivalence: equivalence-bpr_top
 
 # every level to GDS, its whole sign-off run, then the project's own checks on the routed design
 signoff: final-bpr_acc_col final-bpr_top
