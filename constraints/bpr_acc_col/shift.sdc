@@ -9,5 +9,4 @@ set_clock_uncertainty -hold 0.05 [get_clocks tclk]
 # scan_en = 1 makes every scan flop take its scan data.
 set_case_analysis 1 [get_ports scan_en]
 
-set boundary_clock tclk
-source $constraints/boundary.sdc
+source $constraints/shift_ports.sdc
