@@ -1,19 +1,19 @@
-run,commit,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
-r01_column_place,work tree on 72f2688 (NTAPS 4),bpr_acc_col,global placement + scan stitch + legalization,0.990,0.000,-0.592,0.0994,not routed,31150 cells + 186361 SRAM
-r02_top_grid_columns,work tree on 72f2688 (NTAPS 4),bpr_top,power grid (failed: columns cut off; fixed),,,,,not routed,
-r03_top_place,work tree on 72f2688..b7b7d73 (NTAPS 4),bpr_top,global placement + scan stitch + legalization,-0.233,-7.555,-0.454,0.0987,not routed,582791 cells + 186361 SRAM + 4 columns
-r04_sizing,work tree on 72f2688..b7b7d73 (NTAPS 4),all levels,synthesis at NTAPS 3 4 5,,,,,,25256 / 27543 / 30105 cells
-r05_top_equivalence,work tree on 72f2688..b7b7d73 (NTAPS 4),bpr_top,equivalence of the placed netlist (equivalent),,,,,,
-r06_top_place_ntaps5,work tree on b7b7d73 (NTAPS 5 copy),bpr_top,global placement + scan stitch + legalization,-0.232,-7.546,-0.478,0.0993,not routed,621633 cells + 186361 SRAM + 4 columns
-r07_top_read_region,work tree on 72f2688..b7b7d73 (NTAPS 4),bpr_top,global placement (failed trial; reverted),-4.569,-92.790,-0.430,,not routed,
-r08_read_flops_at_pins,work tree on b7b7d73 (NTAPS 5),bpr_acc_col,global placement + scan stitch + legalization,0.746,0.000,-0.526,0.0994,not routed,31095 cells + 186361 SRAM
-r08_read_flops_at_pins,work tree on b7b7d73 (NTAPS 5),bpr_top,global placement + scan stitch + legalization,-0.232,-7.545,-0.393,0.0989,not routed,622457 cells + 186361 SRAM + 4 columns
-r09_placement_repair,work tree on b7b7d73 (NTAPS 5),bpr_acc_col,global placement + scan stitch + legalization,0.053,0.000,-0.555,0.0994,not routed,32692 cells + 186361 SRAM
-r09_placement_repair,work tree on b7b7d73 (NTAPS 5),bpr_top,global placement + scan stitch + legalization,-0.237,-8.374,-0.462,0.0992,not routed,525207 cells + 186361 SRAM + 4 columns
-r10_column_route,work tree on 6a0f217 (NTAPS 5),bpr_acc_col,routed + views + whole sign-off (layout checks pass; pending rows stale),0.936,0.000,0.062,0,0,36863 cells + 186361 SRAM
-r11_top_route,work tree on 6a0f217 (NTAPS 5),bpr_top,clock tree + routed (tree and reset trees rebuilt; global route capacity as drawn),0.683,0.000,0.095,2643 -> 0,0,
-r12_top_quick_signoff,work tree on 6a0f217 (NTAPS 5),bpr_top,routed + ECO; sign-off slack electrical clocks pass after six rounds,0.407,0.000,0.097,0,0,
-r13_signoff,work tree on c47d9af (NTAPS 5),bpr_acc_col,whole sign-off OPEN (mutants 25 of 30; record),0.543,0.000,0.054,0,0,37460 cells + 186361 SRAM
-r13_signoff,work tree on c47d9af (NTAPS 5),bpr_top,whole sign-off: 29 checks pass; FAIL on a stale pending row; levels and record open,0.110,0.000,0.108,0,0,536362 cells + 186361 SRAM + 4 columns
-r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_acc_col,whole sign-off PASS (recorded),0.543,0.000,0.054,0,0,37460 cells + 186361 SRAM
-r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_top,whole sign-off PASS (recorded),0.110,0.000,0.108,0,0,536362 cells + 186361 SRAM + 4 columns
+run,commit,level,stage reached,WNS (ns),TNS (ns),hold (ns),placement overflow,route overflow,DRC count,cell area (um2),SRAM area (um2),column area (um2)
+r01_column_place,work tree on 72f2688 (NTAPS 4),bpr_acc_col,global placement + scan stitch + legalization,0.990,0.000,-0.592,0.0994,,,31150,186361,
+r02_top_grid_columns,work tree on 72f2688 (NTAPS 4),bpr_top,power grid (failed: columns cut off; fixed),,,,,,,,,
+r03_top_place,work tree on 72f2688..b7b7d73 (NTAPS 4),bpr_top,global placement + scan stitch + legalization,-0.233,-7.555,-0.454,0.0987,,,582791,186361,1065299.6
+r04_sizing,work tree on 72f2688..b7b7d73 (NTAPS 4),all levels,synthesis at NTAPS 3 4 5 (25256 / 27543 / 30105 standard cells over all levels),,,,,,,,,
+r05_top_equivalence,work tree on 72f2688..b7b7d73 (NTAPS 4),bpr_top,equivalence of the placed netlist (equivalent),,,,,,,,,
+r06_top_place_ntaps5,work tree on b7b7d73 (NTAPS 5 copy),bpr_top,global placement + scan stitch + legalization,-0.232,-7.546,-0.478,0.0993,,,621633,186361,1065299.6
+r07_top_read_region,work tree on 72f2688..b7b7d73 (NTAPS 4),bpr_top,global placement (failed trial; reverted),-4.569,-92.790,-0.430,,,,,,
+r08_read_flops_at_pins,work tree on b7b7d73 (NTAPS 5),bpr_acc_col,global placement + scan stitch + legalization,0.746,0.000,-0.526,0.0994,,,31095,186361,
+r08_read_flops_at_pins,work tree on b7b7d73 (NTAPS 5),bpr_top,global placement + scan stitch + legalization,-0.232,-7.545,-0.393,0.0989,,,622457,186361,1065299.6
+r09_placement_repair,work tree on b7b7d73 (NTAPS 5),bpr_acc_col,global placement + scan stitch + legalization,0.053,0.000,-0.555,0.0994,,,32692,186361,
+r09_placement_repair,work tree on b7b7d73 (NTAPS 5),bpr_top,global placement + scan stitch + legalization,-0.237,-8.374,-0.462,0.0992,,,525207,186361,1065299.6
+r10_column_route,work tree on 6a0f217 (NTAPS 5),bpr_acc_col,routed + views + whole sign-off (layout checks pass; pending rows stale),0.936,0.000,0.062,,0,0,36863,186361,
+r11_top_route,work tree on 6a0f217 (NTAPS 5),bpr_top,clock tree + routed (tree and reset trees rebuilt; global route capacity as drawn),0.683,0.000,0.095,,0,0,,,
+r12_top_quick_signoff,work tree on 6a0f217 (NTAPS 5),bpr_top,routed + ECO; sign-off slack electrical clocks pass after six rounds,0.407,0.000,0.097,,0,0,,,
+r13_signoff,work tree on c47d9af (NTAPS 5),bpr_acc_col,whole sign-off OPEN (mutants 25 of 30; record),0.543,0.000,0.054,,0,0,37460,186361,
+r13_signoff,work tree on c47d9af (NTAPS 5),bpr_top,whole sign-off: 29 checks pass; FAIL on a stale pending row; levels and record open,0.110,0.000,0.108,,0,0,536362,186361,1065299.6
+r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_acc_col,whole sign-off PASS (recorded),0.543,0.000,0.054,,0,0,37460,186361,
+r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_top,whole sign-off PASS (recorded),0.110,0.000,0.108,,0,0,536362,186361,1065299.6
