@@ -39,6 +39,7 @@ ci:
 	$(MAKE) netlist-tests
 	$(MAKE) clock-report-bad
 	$(MAKE) flat-timing-bad
+	$(MAKE) antenna-strict-bad
 
 # lock, design, bench, coverage and mutants of every level
 bench:
@@ -83,6 +84,7 @@ signoff: final-bpr_acc_col final-bpr_top
 	done; \
 	$(MAKE) clock-report flat-timing || status=1; \
 	$(MAKE) scan-flush xcheck occ-final TOP_NETLIST=build/bpr_top/final.v COLUMN_NETLIST=build/bpr_acc_col/final.v || status=1; \
+	$(MAKE) antenna-strict || status=1; \
 	exit $$status
 
 # netlist tests; the netlists are make variables, so the same targets take the routed ones later
@@ -203,6 +205,42 @@ occ-netlist-fault:
 	@echo "occ-netlist-fault: both faults failed as expected"
 
 # clock report and flat timing: the top linked with all four columns, each level's routed netlist and extracted parasitics
+# stricter antenna rules on each level's GDS
+# The kit's deck clears a whole net once any diode joins it, even through a higher metal than the one judged. The copy
+# made here counts a diode only where it joins the net at the metal being judged, so that wires into the columns'
+# edges, whose diodes the abstract hides, are judged as drawn. The copy lives in the build folder.
+KIT_ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_OUT := build/antenna
+ANTENNA_THREADS = 4
+strict_antenna = klayout -b -r $(ANTENNA_OUT)/strict.drc -rd threads=$(ANTENNA_THREADS) -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(3)).lyrdb > $(3).log 2>&1 || { tail -20 $(3).log; echo "FAIL antenna $(2): the deck stopped"; exit 1; }
+
+.PHONY: antenna-deck antenna-strict antenna-strict-bad
+antenna-deck:
+	mkdir -p $(ANTENNA_OUT)
+	test -f $(KIT_ANTENNA_DECK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(ANTENNA_OUT)/strict.drc
+	test $$(diff $(KIT_ANTENNA_DECK) $(ANTENNA_OUT)/strict.drc | grep -c '^>') -eq 4 || { echo "antenna-deck: the kit's deck has changed"; exit 1; }
+
+antenna-strict: antenna-deck final-bpr_acc_col final-bpr_top
+	for level in $(LEVELS); do \
+	  rm -f $(ANTENNA_OUT)/$$level.lyrdb; \
+	  $(call strict_antenna,build/$$level/final.gds,$$level,$(ANTENNA_OUT)/$$level); \
+	  python3 scripts/antenna_report.py $$level $(ANTENNA_OUT)/$$level.lyrdb; \
+	done
+
+# an inverter with 400 um of Metal2 on its input and no diode must fail
+antenna-strict-bad: antenna-deck
+	rm -f $(ANTENNA_OUT)/bad.lyrdb
+	klayout -b -r scripts/antenna_case.py -rd cells=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds -rd out=$(ANTENNA_OUT)/bad.gds
+	$(call strict_antenna,$(ANTENNA_OUT)/bad.gds,antenna_case,$(ANTENNA_OUT)/bad)
+	if python3 scripts/antenna_report.py antenna_case $(ANTENNA_OUT)/bad.lyrdb > $(ANTENNA_OUT)/bad.txt; then \
+	  cat $(ANTENNA_OUT)/bad.txt; echo "antenna-strict-bad: the long wire passed"; exit 1; \
+	fi
+	grep 'Ant.b_Metal2' $(ANTENNA_OUT)/bad.txt
+	@echo "antenna-strict-bad: failed as expected"
+
 include tools/measure.mk
 
 MEASURE_OUT := build/measure

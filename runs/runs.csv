@@ -17,3 +17,5 @@ r13_signoff,work tree on c47d9af (NTAPS 5),bpr_acc_col,whole sign-off OPEN (muta
 r13_signoff,work tree on c47d9af (NTAPS 5),bpr_top,whole sign-off: 29 checks pass; FAIL on a stale pending row; levels and record open,0.110,0.000,0.108,,0,0,536362,186361,1065299.6
 r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_acc_col,whole sign-off PASS (recorded),0.543,0.000,0.054,,0,0,37460,186361,
 r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_top,whole sign-off PASS (recorded),0.110,0.000,0.108,,0,0,536362,186361,1065299.6
+r15_shift_port_budgets,c513f53,bpr_acc_col,routed; sign-off slack electrical clocks pass,0.858,0.000,0.061,,0,0,,,
+r15_shift_port_budgets,c513f53,bpr_top,routed + ECO; sign-off slack electrical clocks pass,0.765,0.000,0.119,,0,0,,,
