@@ -76,11 +76,14 @@ check-floorplan: check-floorplan-bpr_acc_col check-floorplan-bpr_top
 
 equivalence: equivalence-bpr_top
 
-# every level to GDS, its whole sign-off run, then the project's own checks on the routed design
+# every level to GDS, its whole sign-off run, then the project's own checks on the routed design;
+# SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_CORES = 8
+SIGNOFF_OPTIONS ?=
 signoff: final-bpr_acc_col final-bpr_top
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	done; \
 	$(MAKE) clock-report flat-timing || status=1; \
 	$(MAKE) scan-flush xcheck occ-final TOP_NETLIST=build/bpr_top/final.v COLUMN_NETLIST=build/bpr_acc_col/final.v || status=1; \
