@@ -176,8 +176,19 @@ endef
 
 occ_plusargs = +sclk_offset_ps=$(word 1,$(subst :, ,$(1))) +cclk_offset_ps=$(word 2,$(subst :, ,$(1))) +control_ns=$(word 3,$(subst :, ,$(1)))
 
+# the commit of the bench and each input with its digest and time, for the results page
+define occ_inputs
+	{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- tests scripts Makefile tools || echo ' with changes')"; \
+	  for file in $(TOP_NETLIST) $(COLUMN_NETLIST) $(TOP_SDF); do \
+	    echo "input $$file $$(md5sum < $$file | cut -c1-8) $$(date -u -r $$file '+%Y-%m-%d %H:%M')"; \
+	  done; \
+	  echo "tolerance_ps $(OCC_TOLERANCE_PS)"; \
+	  echo "runs $(OCC_RUNS)"; } > $(1)
+endef
+
 occ-netlist:
 	$(call occ_files,$(NETLIST_OUT)/occ,$(TOP_NETLIST))
+	$(call occ_inputs,$(NETLIST_OUT)/occ/inputs.txt)
 	for run in $(OCC_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); \
 	  log=$(NETLIST_OUT)/occ/sim_$$1_$$2_$$3.log; \

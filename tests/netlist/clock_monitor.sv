@@ -18,6 +18,8 @@ module clock_monitor #(
   int      source_rises = 0;
   realtime narrowest_high = 1s;
   realtime narrowest_low = 1s;
+  realtime window_high = 1s;
+  realtime window_low = 1s;
 
   realtime rise_time;
   realtime fall_time;
@@ -51,6 +53,18 @@ module clock_monitor #(
     mark_test = test_pulses;
     mark_rises = clock_rises;
     mark_sources = source_rises;
+    window_high = 1s;
+    window_low = 1s;
+  endfunction
+
+  function automatic string phase(input realtime width);
+    return (width == 1s) ? "none" : $sformatf("%0.3f", width / 1ns);
+  endfunction
+
+  // one line a window, read by the results page: pulses and the narrowest phases since the mark
+  function automatic void report(input int window, input string name);
+    $display("PULSES window=%0d name=\"%s\" probe=\"%s\" edges=%0d functional=%0d test=%0d high_ns=%s low_ns=%s", window, name, NAME,
+             source_rises - mark_sources, functional_pulses - mark_functional, test_pulses - mark_test, phase(window_high), phase(window_low));
   endfunction
 
   // pulses since the mark; a negative expectation is not compared
@@ -89,6 +103,9 @@ module clock_monitor #(
       if ($realtime - fall_time < narrowest_low) begin
         narrowest_low = $realtime - fall_time;
       end
+      if ($realtime - fall_time < window_low) begin
+        window_low = $realtime - fall_time;
+      end
       if ($realtime - fall_time < FUNCTIONAL_HIGH - tolerance) begin
         fail($sformatf("low phase of %0.3f ns", ($realtime - fall_time) / 1ns));
       end
@@ -102,6 +119,9 @@ module clock_monitor #(
     if (checking && rose) begin
       if ($realtime - rise_time < narrowest_high) begin
         narrowest_high = $realtime - rise_time;
+      end
+      if ($realtime - rise_time < window_high) begin
+        window_high = $realtime - rise_time;
       end
       if (distance($realtime - rise_time, FUNCTIONAL_HIGH) <= tolerance) begin
         functional_pulses++;

@@ -169,8 +169,22 @@ module occ_netlist_tb;
     tclk_mark = tclk_pulses;
   endtask
 
+  // one line a window and one a probe, read by the results page; a functional window ends apart in each domain
+  task automatic report_window(input string name, input bit sclk_side, input bit cclk_side);
+    if (sclk_side) begin
+      $display("WINDOW %0d name=\"%s\" tclk=%0d", windows, name, tclk_pulses - tclk_mark);
+      sclk_controller.report(windows, name);
+      sclk_leaf.report(windows, name);
+    end
+    if (cclk_side) begin
+      cclk_controller.report(windows, name);
+      cclk_leaf.report(windows, name);
+    end
+  endtask
+
   task automatic expect_window(input string name, input int sclk_functional, input int sclk_test,
                                input int cclk_functional, input int cclk_test);
+    report_window(name, 1'b1, 1'b1);
     sclk_controller.expect_pulses(name, sclk_functional, sclk_test);
     sclk_leaf.expect_pulses(name, sclk_functional, sclk_test);
     cclk_controller.expect_pulses(name, cclk_functional, cclk_test);
@@ -188,15 +202,18 @@ module occ_netlist_tb;
     #(CCLK_PERIOD - EDGE_MARGIN);
     cclk_controller.mark();
     cclk_leaf.mark();
+    tclk_mark = tclk_pulses;
     repeat (FUNCTIONAL_CYCLES) @(posedge tclk);
     @(posedge sclk);
     #(SCLK_PERIOD - EDGE_MARGIN);
     sclk_controller.expect_every_edge(name);
     sclk_leaf.expect_every_edge(name);
+    report_window(name, 1'b1, 1'b0);
     @(posedge cclk);
     #(CCLK_PERIOD - EDGE_MARGIN);
     cclk_controller.expect_every_edge(name);
     cclk_leaf.expect_every_edge(name);
+    report_window(name, 1'b0, 1'b1);
     windows++;
   endtask
 
