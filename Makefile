@@ -39,6 +39,8 @@ ci:
 	$(MAKE) netlist-tests
 	$(MAKE) clock-report-bad
 	$(MAKE) flat-timing-bad
+	$(MAKE) controller-results-bad
+	$(MAKE) integration-tables-bad
 
 # lock, design, bench, coverage and mutants of every level
 bench:
@@ -162,7 +164,7 @@ xcheck-fault:
 	$(call expect_fail,$(XCHECK_FAULT)/sim,xcheck_tb,FAIL reg_ack unknown,$(SIM_ZERO_DELAY))
 	@echo "xcheck-fault: failed as expected"
 
-# both clock controllers on the netlist: runs of sclk offset (ps), cclk offset (ps) and control delay after tclk rises (ns),
+# both clock controllers on the netlist, every run before the verdict: runs of sclk offset (ps), cclk offset (ps) and control delay after tclk rises (ns),
 # the controls inside the high phase of tclk as the test protocol gives
 OCC_RUNS = 0:0:16 1300:2500:16 2900:7100:16 6100:3700:9 0:5000:9 3700:5000:3 5600:9900:3
 OCC_TOLERANCE_PS = $(if $(TOP_SDF),100,1)
@@ -189,13 +191,18 @@ endef
 occ-netlist:
 	$(call occ_files,$(NETLIST_OUT)/occ,$(TOP_NETLIST))
 	$(call occ_inputs,$(NETLIST_OUT)/occ/inputs.txt)
+	failed=0; \
 	for run in $(OCC_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); \
 	  log=$(NETLIST_OUT)/occ/sim_$$1_$$2_$$3.log; \
-	  $(call simulate,$(NETLIST_OUT)/occ/files.f,occ_netlist_tb,$(SIM_SEED),$$log,$(call sim_delays,$(TOP_SDF)) \
-	    +sclk_offset_ps=$$1 +cclk_offset_ps=$$2 +control_ns=$$3 +tolerance_ps=$(OCC_TOLERANCE_PS) $(OCC_PLUSARGS)) || { tail -20 $$log; exit 1; }; \
-	  grep '^OCC PASS' $$log || { tail -20 $$log; echo "occ_netlist_tb: no pass line"; exit 1; }; \
-	done
+	  if $(call simulate,$(NETLIST_OUT)/occ/files.f,occ_netlist_tb,$(SIM_SEED),$$log,$(call sim_delays,$(TOP_SDF)) \
+	      +sclk_offset_ps=$$1 +cclk_offset_ps=$$2 +control_ns=$$3 +tolerance_ps=$(OCC_TOLERANCE_PS) $(OCC_PLUSARGS)); then \
+	    grep '^OCC PASS' $$log || { tail -20 $$log; echo "occ_netlist_tb: no pass line in $$log"; failed=$$((failed + 1)); }; \
+	  else \
+	    grep '^FAIL' $$log | head -10 || tail -20 $$log; echo "occ_netlist_tb: $$log failed"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed = 0 || { echo "occ-netlist: $$failed of $(words $(OCC_RUNS)) runs failed"; exit 1; }
 	@echo "occ-netlist: $(words $(OCC_RUNS)) runs passed"
 
 # copies of the top with the sclk controller's mux select on raw scan_en, or without its second pulse flop, must fail
@@ -335,3 +342,52 @@ flat-timing-bad:
 	grep -E '^  into +hold +-[0-9.]+  launch/Q -> u_block/capture/D  FAIL' $(CLOCK_BAD_OUT)/flat.rpt
 	grep '^FAIL flat timing func slow: negative slack' $(CLOCK_BAD_OUT)/flat.rpt
 	@echo "flat-timing-bad: failed as expected"
+
+# results pages and the generated tables of the integration notes; each names the run and the commit of the flow that
+# made the layout, so set both for a new build
+RESULTS_RUN ?= r15
+RESULTS_LAYOUT_COMMIT ?= c513f53
+RESULTS_BAD_OUT := build/results_bad
+
+.PHONY: controller-results controller-results-bad integration-tables integration-tables-bad
+
+# the controller results page from the logs of occ-final; a missing or unread log fails it and leaves the page as it was
+controller-results:
+	python3 scripts/controller_results.py --logs $(NETLIST_OUT)/occ --run $(RESULTS_RUN) --layout-commit $(RESULTS_LAYOUT_COMMIT) \
+	  --out doc/controller_results.rst
+
+# a log cut short after its fifth window, as by a time-out, must fail the page and write nothing
+CONTROLLER_BAD := tests/cases/controller_results_bad
+controller-results-bad:
+	mkdir -p $(RESULTS_BAD_OUT)
+	rm -f $(RESULTS_BAD_OUT)/controller_results.rst
+	@if python3 scripts/controller_results.py --logs $(CONTROLLER_BAD) --run bad --layout-commit bad \
+	    --out $(RESULTS_BAD_OUT)/controller_results.rst 2> $(RESULTS_BAD_OUT)/controller_results.log; then \
+	  echo "controller-results-bad: the cut log passed"; exit 1; \
+	fi
+	grep '^FAIL controller results: $(CONTROLLER_BAD)/sim_0_0_16.log: no OCC PASS or OCC FAIL line' $(RESULTS_BAD_OUT)/controller_results.log
+	test ! -e $(RESULTS_BAD_OUT)/controller_results.rst
+	@echo "controller-results-bad: failed as expected"
+
+# pins and supplies from the routed DEF, insertion delays from the clock report, port budgets, slacks and mean register
+# arrivals from the top's sign-off timing; every table is read before any is written
+INTEGRATION_TABLES := doc/integration
+TOP_TIMING ?= build/signoff/bpr_top/timing
+integration-tables:
+	python3 scripts/integration_tables.py --def build/bpr_top/final.def --clock-report $(MEASURE_OUT)/clock --timing $(TOP_TIMING) \
+	  --run $(RESULTS_RUN) --layout-commit $(RESULTS_LAYOUT_COMMIT) --out $(INTEGRATION_TABLES)
+
+# a clock report with the cclk row of one session missing must fail the tables and write nothing
+INTEGRATION_BAD := tests/cases/integration_tables_bad
+integration-tables-bad:
+	rm -rf $(RESULTS_BAD_OUT)/integration
+	mkdir -p $(RESULTS_BAD_OUT)
+	@if python3 scripts/integration_tables.py --def $(INTEGRATION_BAD)/pins.def --clock-report $(INTEGRATION_BAD)/clock \
+	    --timing $(INTEGRATION_BAD)/timing --run bad --layout-commit bad --out $(RESULTS_BAD_OUT)/integration \
+	    2> $(RESULTS_BAD_OUT)/integration_tables.log; then \
+	  echo "integration-tables-bad: the missing row passed"; exit 1; \
+	fi
+	grep '^FAIL integration tables: $(INTEGRATION_BAD)/clock/func_fast.rpt: rows of \[.sclk.\], sclk and cclk expected' \
+	  $(RESULTS_BAD_OUT)/integration_tables.log
+	test ! -e $(RESULTS_BAD_OUT)/integration
+	@echo "integration-tables-bad: failed as expected"
