@@ -176,8 +176,8 @@ def page(inputs, runs, run_name, layout_commit, sdf_given):
         "",
         "Each run moves the phases of ``sclk`` and ``cclk`` against ``tclk`` and the moment at which the test controls"
         " change after ``tclk`` rises.",
-        "Every pin is watched at two probes: the output of the controller's clock multiplexer and the clock pin of the"
-        " deepest flop of its tree (the leaf).",
+        "Each controller is watched at two probes, the output of its clock multiplexer and the clock pin of the"
+        " deepest flop of its tree, the leaf.",
         f"A high phase counts as a pulse when it is within {inputs['tolerance_ps']} ps of 3.75 ns (``sclk``),"
         " 5.0 ns (``cclk``) or 20.0 ns (``tclk``).",
         "Any other high phase, and any low phase shorter than the domain's functional half period by more than that,"
@@ -252,8 +252,9 @@ def page(inputs, runs, run_name, layout_commit, sdf_given):
                         "narrowest high (ns)", "narrowest low (ns)", "verdict (errors)"], rows)
 
         lines += [
-            f"Each mode switch of ``{controller}`` over all {len(runs)} runs: the pulses of the window that the switch"
-            " opens, as a range where the runs differ, and the narrowest phases of that window.",
+            f"The table below gives, for each mode switch of ``{controller}`` over all {len(runs)} runs, the pulses of"
+            " the window that the switch opens and the narrowest phases of that window.",
+            "A range of pulses shows where the runs differ.",
             "A low phase that ends in the window counts in it.",
             "",
         ]

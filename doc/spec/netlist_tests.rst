@@ -301,3 +301,17 @@ The narrowest phases seen were 3.744 ns high or low at the ``sclk``
 controller's output and 3.732 ns at an ``sclk`` leaf, 4.986 ns at the
 ``cclk`` output and 4.995 ns at a ``cclk`` leaf, against half periods of
 3.75 ns and 5.0 ns and a tolerance of 0.1 ns.
+That SDF file held 0 for the arcs that ``func`` holds constant, those of
+``tclk`` among them, so the ``tclk`` paths ran with no delay.
+
+``scripts/write_sdf.tcl`` now works out those arcs as well.
+On the next layout, with 0 on the ``tclk`` arcs, the controllers' select
+flops switched 1 ps before ``tclk`` fell at the multiplexers, and both
+multiplexer outputs gave a 1 ps pulse at each switch into ``shift``.
+With the arcs in place, that pulse is gone, and the ``cclk`` leaf shows
+``tclk`` pulses up to 105 ps shorter than 20 ns, beyond the tolerance of
+0.1 ns.
+``occ-netlist`` prints the pulses and the narrowest phases of every window
+at every probe, and runs every phasing before its verdict.
+``make controller-results`` writes the Clock controller results page from
+those logs, with the run and the layout's commit that it reports.
