@@ -324,3 +324,92 @@ flat-timing-bad:
 	grep -E '^  into +hold +-[0-9.]+  launch/Q -> u_block/capture/D  FAIL' $(CLOCK_BAD_OUT)/flat.rpt
 	grep '^FAIL flat timing func slow: negative slack' $(CLOCK_BAD_OUT)/flat.rpt
 	@echo "flat-timing-bad: failed as expected"
+
+# read-back of the hand-off views, each once in the tool that uses it: LEF and Liberty with the netlist in the timer,
+# each mode's constraints against the netlist, the GDS in KLayout, the abstract against the floorplan, the manifest;
+# every check runs, then any failure fails the target
+HANDOFF_CHECK_OUT := build/handoff_check
+comma := ,
+KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+KIT_LAYERS := $(PLATFORM_DIR)/sg13g2.lyp
+handoff_cells = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
+handoff_sram = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m55C)))
+kit_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(call handoff_cells,$(1)).lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call handoff_sram,$(1)).lib
+
+# level, folder: the views that the level's own netlist links with (the columns' at the top)
+inner_lefs = $(KIT_LEF) $(if $(filter bpr_top,$(1)),$(2)/bpr_acc_col.lef)
+inner_liberty = $(call kit_liberty,$(3)) $(if $(filter bpr_top,$(1)),$(2)/bpr_acc_col_$(3).lib)
+
+# level, corner, folder, report, more settings: the level's LEF and Liberty linked by a stand-in of the level above
+link_settings = CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_NETLIST=$(3)/$(1).v CHECK_REPORT=$(strip $(4)) \
+  CHECK_LEFS="$(call inner_lefs,$(1),$(3)) $(3)/$(1).lef" CHECK_LIBERTY="$(call inner_liberty,$(1),$(3),$(2)) $(3)/$(1)_$(2).lib" $(5)
+
+# the ADC inputs count from the sclk pin in func and capture (integration notes, Clocks); tclk is held there, so the
+# test_dom flop and the first stage of its synchronizers are timed in shift alone
+sdc_pin_timed = $(if $(filter bpr_top:func bpr_top:capture,$(1):$(2)),adc_data* adc_rev)
+sdc_untimed = $(if $(filter bpr_top:func bpr_top:capture,$(1):$(2)),u_occ_*.dom_q*/D u_occ_*.u_dom_sync.stage1*/D)
+
+# level, mode, folder, constraints, report: one mode's constraints against the level's netlist at slow
+sdc_settings = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_SDC=$(strip $(4)) CHECK_REPORT=$(strip $(5)) CHECK_NETLIST=$(3)/$(1).v \
+  CHECK_SPEF=$(3)/$(1)_slow.spef CHECK_LEFS="$(call inner_lefs,$(1),$(3))" CHECK_LIBERTY="$(call inner_liberty,$(1),$(3),slow)" \
+  CHECK_PIN_TIMED="$(call sdc_pin_timed,$(1),$(2))" CHECK_UNTIMED="$(call sdc_untimed,$(1),$(2))"
+
+gds_holds = --holds RM_IHPSG13_1P_256x64_c2_bm_bist=$(if $(filter bpr_top,$(1)),10 --holds bpr_acc_col=4,2)
+
+# command, log: one check, whose failure is recorded and does not stop the others
+handoff_run = ( $(1) > $(strip $(2)) 2>&1; status=$$?; grep -h -E '^(PASS|FAIL)' $(2) || tail -5 $(2); \
+  [ $$status -eq 0 ] || { echo "failed: $(2)"; touch $(HANDOFF_CHECK_OUT)/failed; } )
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check:
+	rm -rf $(HANDOFF_CHECK_OUT)
+	mkdir -p $(HANDOFF_CHECK_OUT)
+	@$(call handoff_run,python3 scripts/handoff_manifest.py verify $(HANDOFF),$(HANDOFF_CHECK_OUT)/manifest.log)
+	@$(foreach level,$(LEVELS),\
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,env $(call link_settings,$(level),$(corner),$(HANDOFF),\
+	    $(HANDOFF_CHECK_OUT)/link_$(level)_$(corner).rpt) $(TIMER) scripts/handoff_link_check.tcl,$(HANDOFF_CHECK_OUT)/link_$(level)_$(corner).log)$(newline))\
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_run,env $(call sdc_settings,$(level),$(mode),$(HANDOFF),$(HANDOFF)/$(level)_$(mode).sdc,\
+	    $(HANDOFF_CHECK_OUT)/sdc_$(level)_$(mode).rpt) $(TIMER) scripts/handoff_sdc_check.tcl,$(HANDOFF_CHECK_OUT)/sdc_$(level)_$(mode).log)$(newline))\
+	  $(call handoff_run,python3 scripts/check_abstract.py --level $(level) --lef $(HANDOFF)/$(level).lef,$(HANDOFF_CHECK_OUT)/abstract_$(level).log)$(newline)\
+	  $(call handoff_run,$(PYTHON_EXE) scripts/check_gds.py --level $(level) --gds $(HANDOFF)/$(level).gds --layers $(KIT_LAYERS) \
+	    --lef $(HANDOFF)/$(level).lef $(call gds_holds,$(level)),$(HANDOFF_CHECK_OUT)/gds_$(level).log)$(newline))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,env $(call link_settings,bpr_acc_col,$(corner),$(HANDOFF),\
+	  $(HANDOFF_CHECK_OUT)/link_bpr_acc_col_in_top_$(corner).rpt,CHECK_USER_NETLIST=$(HANDOFF)/bpr_top.v CHECK_USER_TOP=bpr_top) \
+	  $(TIMER) scripts/handoff_link_check.tcl,$(HANDOFF_CHECK_OUT)/link_bpr_acc_col_in_top_$(corner).log)$(newline))
+	test ! -e $(HANDOFF_CHECK_OUT)/failed
+	@echo "handoff-check: every view read back"
+
+# each check once on a copy of a good column view with one planted fault: it must fail, and for that reason
+HANDOFF_BAD := $(HANDOFF_CHECK_OUT)/bad
+# case, command, expected line: the command must fail and print the line
+define expect_check_fail
+	if $(2) > $(HANDOFF_BAD)/$(1).log 2>&1; then cat $(HANDOFF_BAD)/$(1).log; echo "handoff-check-bad: $(1) passed"; exit 1; fi
+	grep -F -- '$(strip $(3))' $(HANDOFF_BAD)/$(1).log || { tail -20 $(HANDOFF_BAD)/$(1).log; echo "handoff-check-bad: $(1) failed for another reason"; exit 1; }
+endef
+bad_sdc = env $(call sdc_settings,bpr_acc_col,$(2),$(HANDOFF),$(HANDOFF_BAD)/$(1)/bpr_acc_col_$(2).sdc,$(HANDOFF_BAD)/$(1).rpt) \
+  $(TIMER) scripts/handoff_sdc_check.tcl
+handoff-check-bad:
+	$(PYTHON_EXE) scripts/handoff_bad_cases.py --handoff $(HANDOFF) --out $(HANDOFF_BAD)
+	$(call expect_check_fail,sdc_missing_port,$(call bad_sdc,sdc_missing_port,func),FAIL sdc bpr_acc_col func: matches nothing: get_ports no_such_port)
+	$(call expect_check_fail,sdc_ideal_tree,$(call bad_sdc,sdc_ideal_tree,shift),FAIL sdc bpr_acc_col shift: input delay of rd_en has no reference pin)
+	$(call expect_check_fail,sdc_open_output,$(call bad_sdc,sdc_open_output,func),FAIL sdc bpr_acc_col func: unconstrained endpoint sum_valid)
+	$(call expect_check_fail,lib_missing_pin,env $(call link_settings,bpr_acc_col,slow,$(HANDOFF),$(HANDOFF_BAD)/lib_missing_pin.rpt,\
+	  CHECK_LIBERTY="$(call kit_liberty,slow) $(HANDOFF_BAD)/lib_missing_pin/bpr_acc_col_slow.lib") $(TIMER) scripts/handoff_link_check.tcl,\
+	  FAIL link bpr_acc_col slow: Liberty has no pin rd_en)
+	$(call expect_check_fail,lib_missing_file,env $(call link_settings,bpr_acc_col,slow,$(HANDOFF),$(HANDOFF_BAD)/lib_missing_file.rpt,\
+	  CHECK_LIBERTY="$(call kit_liberty,slow) $(HANDOFF_BAD)/absent.lib") $(TIMER) scripts/handoff_link_check.tcl,\
+	  FAIL link bpr_acc_col slow: missing input $(HANDOFF_BAD)/absent.lib)
+	$(call expect_check_fail,lef_wrong_side,python3 scripts/check_abstract.py --level bpr_acc_col --lef $(HANDOFF_BAD)/lef_wrong_side/bpr_acc_col.lef,\
+	  FAIL abstract bpr_acc_col: pin acc_first: on the west edge$(comma) expected east)
+	$(call expect_check_fail,lef_supply_metal5,python3 scripts/check_abstract.py --level bpr_acc_col --lef $(HANDOFF_BAD)/lef_supply_metal5/bpr_acc_col.lef,\
+	  FAIL abstract bpr_acc_col: supply pin VDD: shape on Metal5$(comma) expected TopMetal1)
+	$(call expect_check_fail,lef_open_metal3,python3 scripts/check_abstract.py --level bpr_acc_col --lef $(HANDOFF_BAD)/lef_open_metal3/bpr_acc_col.lef,\
+	  FAIL abstract bpr_acc_col: obstruction: Metal3 does not cover the block)
+	$(call expect_check_fail,gds_renamed_top,$(PYTHON_EXE) scripts/check_gds.py --level bpr_acc_col --gds $(HANDOFF_BAD)/gds_renamed_top/bpr_acc_col.gds \
+	  --layers $(KIT_LAYERS) --lef $(HANDOFF)/bpr_acc_col.lef $(call gds_holds,bpr_acc_col),FAIL gds bpr_acc_col: top cells bpr_acc_col_renamed$(comma) expected bpr_acc_col alone)
+	python3 scripts/handoff_manifest.py write $(HANDOFF_BAD)/manifest_changed
+	echo "// changed after the manifest" >> $(HANDOFF_BAD)/manifest_changed/bpr_acc_col.v
+	$(call expect_check_fail,manifest_changed,python3 scripts/handoff_manifest.py verify $(HANDOFF_BAD)/manifest_changed,\
+	  FAIL manifest: bpr_acc_col.v: )
+	@echo "handoff-check-bad: all ten planted faults failed as expected"

@@ -170,19 +170,27 @@ sizing:
 	  echo "NTAPS $$ntaps: standard cells bpr_top $$top + 4 x bpr_acc_col $$column = $$((top + 4 * column))"; \
 	done
 
-# hand-off views for chip integration: the GDS with the columns inside, abstracts, timing models per corner,
-# netlists, extracted parasitics of each level and the constraints of each mode
+# hand-off views for chip integration: the GDS of each level (the top's with the columns inside), abstracts, timing
+# models per corner, netlists, SPEF at slow (max RC) and fast (min RC) and the constraints of each mode; each corner and
+# each mode in a session of its own, the modes after the corners, whose SPEF they read
 HANDOFF = build/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift capture
 .PHONY: handoff
 handoff: final-bpr_acc_col final-bpr_top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in bpr_acc_col bpr_top; do \
-	  for corner in slow typ fast; do \
+	  for corner in $(HANDOFF_CORNERS); do \
 	    env $(call layout_env,$$level) CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl \
 	      > build/$$level/handoff_$$corner.log 2>&1 || { tail -20 build/$$level/handoff_$$corner.log; exit 1; }; \
 	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    env $(call layout_env,$$level) CORNERS="$(TIMED_CORNERS)" MODE=$$mode HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_sdc.tcl \
+	      > build/$$level/handoff_$$mode.log 2>&1 || { tail -20 build/$$level/handoff_$$mode.log; exit 1; }; \
+	  done; \
 	  cp build/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	done
-	cp build/bpr_top/final.gds $(HANDOFF)/bpr_top.gds
+	python3 scripts/handoff_manifest.py write $(HANDOFF)
 	ls -l $(HANDOFF)
