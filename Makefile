@@ -413,3 +413,15 @@ handoff-check-bad:
 	$(call expect_check_fail,manifest_changed,python3 scripts/handoff_manifest.py verify $(HANDOFF_BAD)/manifest_changed,\
 	  FAIL manifest: bpr_acc_col.v: )
 	@echo "handoff-check-bad: all ten planted faults failed as expected"
+
+# the hand-off Liberty of each level against the level's own sign-off timing on the worst path of each port group,
+# setup at slow and hold at fast; the sign-off folders come from 'signoff run ... --only slack --out FOLDER'
+SIGNOFF_SLACK_TOP ?= build/so_handoff_top
+SIGNOFF_SLACK_COLUMN ?= build/so_handoff_col
+.PHONY: liberty-vs-signoff
+liberty-vs-signoff:
+	mkdir -p $(HANDOFF_CHECK_OUT)
+	python3 scripts/liberty_vs_signoff.py --level bpr_top --signoff $(SIGNOFF_SLACK_TOP) --liberty '$(HANDOFF)/bpr_top_{corner}.lib' \
+	  --clock-port sclk=sclk --clock-port cclk=cclk | tee $(HANDOFF_CHECK_OUT)/liberty_vs_signoff_bpr_top.md
+	python3 scripts/liberty_vs_signoff.py --level bpr_acc_col --signoff $(SIGNOFF_SLACK_COLUMN) --liberty '$(HANDOFF)/bpr_acc_col_{corner}.lib' \
+	  --clock-port sclk=clk | tee $(HANDOFF_CHECK_OUT)/liberty_vs_signoff_bpr_acc_col.md

@@ -84,8 +84,54 @@ The tester's protocol:
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database of each level:
-GDS, LEF abstract, Liberty at the slow, typical and fast corners, the final
-netlist, SPEF at the slow and fast corners, and the SDC of each mode
-(``func``, ``shift``, ``capture``).
+``make handoff`` builds the views from the routed database of each level in ``build/handoff/``:
+
+- ``<level>.gds``; the top's holds the four columns.
+- ``<level>.lef``, the abstract.
+- ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``, each corner timed in a session of its own.
+- ``<level>.v``, the final netlist.
+- ``<level>_slow.spef`` with max RC and ``<level>_fast.spef`` with min RC.
+- ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_capture.sdc``.
+- ``manifest.tsv``: every file with its size in bytes and its SHA-256.
+
+Each corner's parasitics follow the sign-off's: one extraction by the platform's rules, with the capacitance scaled
+by 1.12 at slow (max RC) and by 0.88 at fast (min RC), the resistance unchanged.
+Each Liberty corner is timed on the parasitics of its own RC corner, typical on the nominal ones.
+The Liberty models the functional mode with ``scan_en`` left free, so the scan paths stay in it for shift at the
+chip.
+Its setup and hold constraints include the 5% derates of the constraints; its clock-to-output arcs do not, and the
+chip's own derate applies to them.
+
+Each SDC is written from a session in which its mode is the only one and owns the scenes of the slow and the fast
+corner before its constraints are read.
+The SDC stands alone: it sources no file, and every port budget counts from a reference pin of the routed tree.
+The ADC port counts from the ``sclk`` pin in ``func`` and ``capture``, as the Clocks section gives.
+The reference pin is the register clock pin nearest the mean arrival at both corners at once.
+The sign-off chooses it per corner, so its pin can differ from the hand-off's by a register of the same tree.
+
+``make handoff-check`` reads each view back once in the tool that uses it, and fails on any problem:
+
+- Link: the timer links a stand-in of the level above, with the level by its LEF and Liberty at each corner, and the
+  top's netlist with the column's views; every port of the netlist is a pin of the LEF and of the Liberty, with the
+  same direction, and every instance has a Liberty cell.
+- Constraints: each mode's SDC against the level's netlist at slow; no object that matches nothing, no endpoint without
+  a late path, no port delay without a reference pin but the ADC's, no combinational loop, no stray generated clock,
+  no register pin on two clocks.
+  In ``func`` and ``capture`` ``tclk`` is held at 0, so the ``test_dom`` flops of the clock controllers and the first
+  stage of their synchronizers are timed in ``shift`` alone.
+- GDS: one top cell of the level's name, shapes on the kit's layers only, Activ to TopMetal1 present, nothing on
+  TopVia2 or TopMetal2, the outline of the abstract, 10 SRAMs and 4 columns at the top and 2 SRAMs in the column.
+- Abstract: every signal pin on the edge, span and layers of the Floorplan specification's port edges and column
+  geometry, Metal1 to Metal5 obstructed over the whole block, nothing obstructed above, and ``VDD`` and ``VSS`` as
+  vertical TopMetal1 straps of 2.2 um on the 76.8 um pitch without a gap.
+- Manifest: every file listed, none unlisted, sizes and SHA-256 as listed.
+
+``make handoff-check-bad`` plants one fault per check in a copy of a column view and passes only when each check
+fails for that fault: a port that does not exist, the shift budgets without reference pins (as a mode read beside
+another, on an ideal tree, gives them), an output without a delay, a Liberty without a pin, a missing Liberty file,
+a pin on the west edge, a supply pin on Metal5, Metal3 left open, a renamed top cell, and a netlist changed after
+its manifest.
+
+``make liberty-vs-signoff`` prints the hand-off Liberty against the level's own sign-off timing on the worst path of
+each port group, setup at slow and hold at fast, from the reports of ``signoff run ... --only slack``.
 The runs table in the repository names the run that made them.

@@ -98,8 +98,10 @@ of the clock report and flat timing.
 
 `make signoff` builds every level to GDS, runs each level's whole sign-off,
 then the clock report, flat timing and netlist tests on the routed design.
-`make handoff` writes GDS, LEF, Liberty per corner, netlists, SPEF and the
-SDC of each mode to `build/handoff/`.
+`make handoff` writes GDS, LEF, Liberty per corner, netlists, SPEF at slow
+and fast, the SDC of each mode and a manifest to `build/handoff/`.
+`make handoff-check` reads each view back in the tool that uses it, and
+`make handoff-check-bad` sees each of its checks fail on a planted fault.
 
 ## Documents
 
