@@ -418,10 +418,11 @@ handoff-check-bad:
 # setup at slow and hold at fast; the sign-off folders come from 'signoff run ... --only slack --out FOLDER'
 SIGNOFF_SLACK_TOP ?= build/so_handoff_top
 SIGNOFF_SLACK_COLUMN ?= build/so_handoff_col
+LIBERTY_COMPARE_OUT := build/liberty_vs_signoff
 .PHONY: liberty-vs-signoff
 liberty-vs-signoff:
-	mkdir -p $(HANDOFF_CHECK_OUT)
+	mkdir -p $(LIBERTY_COMPARE_OUT)
 	python3 scripts/liberty_vs_signoff.py --level bpr_top --signoff $(SIGNOFF_SLACK_TOP) --liberty '$(HANDOFF)/bpr_top_{corner}.lib' \
-	  --clock-port sclk=sclk --clock-port cclk=cclk | tee $(HANDOFF_CHECK_OUT)/liberty_vs_signoff_bpr_top.md
+	  --clock-port sclk=sclk --clock-port cclk=cclk | tee $(LIBERTY_COMPARE_OUT)/bpr_top.md
 	python3 scripts/liberty_vs_signoff.py --level bpr_acc_col --signoff $(SIGNOFF_SLACK_COLUMN) --liberty '$(HANDOFF)/bpr_acc_col_{corner}.lib' \
-	  --clock-port sclk=clk | tee $(HANDOFF_CHECK_OUT)/liberty_vs_signoff_bpr_acc_col.md
+	  --clock-port sclk=clk | tee $(LIBERTY_COMPARE_OUT)/bpr_acc_col.md
