@@ -13,12 +13,7 @@ foreach flop [get_cells -quiet *u_occ_*dom_q*] {
 }
 puts "test clock: $delayed test_dom flops delayed"
 
-# In shift tclk drives both trees through the controllers' muxes, and the cclk tree, 0.5 ns shorter than the sclk
-# tree, then launches the readout ports ahead of the port registers' mean arrival, which breaks their hold. A delay
-# cell on the tclk input of the cclk controller's mux evens the two trees out in shift and leaves func as it is.
-set mux [get_cells u_occ_cclk.u_mux.u_cell]
-unset_dont_touch $mux
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_full_name [get_pins -of_objects $mux -filter "lib_pin_name == A1"]] \
-  -buffer_name cclk_shift_delay -net_name cclk_shift_delayed
-set_dont_touch $mux
-puts "test clock: tclk into the cclk tree delayed"
+# The tclk input of each controller's mux takes tclk straight from the port buffer, with no delay cell. The select
+# flops change the mux select after a falling tclk edge, and the mux's tclk input must be low by then, or the last
+# shift pulse is cut short (run r16). The cclk tree is then earlier than the sclk tree in shift, and hold repair pads
+# the few readout and register-port outputs that this makes early.

@@ -19,3 +19,4 @@ r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_acc_col,who
 r14_signoff_pass,10482ff with the pending list emptied (NTAPS 5),bpr_top,whole sign-off PASS (recorded),0.110,0.000,0.108,,0,0,536362,186361,1065299.6
 r15_shift_port_budgets,c513f53,bpr_acc_col,routed; sign-off slack electrical clocks pass,0.858,0.000,0.061,,0,0,,,
 r15_shift_port_budgets,c513f53,bpr_top,routed + ECO; sign-off slack electrical clocks pass,0.765,0.000,0.119,,0,0,,,
+r16_tclk_mux_input,36f9617 with the delay cell removed,bpr_top,routed + ECO; controller simulation 7 of 7; sign-off slack electrical clocks pass,0.776,0.000,0.111,,0,0,,,
