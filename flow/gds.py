@@ -49,5 +49,24 @@ for index in top.each_child_cell():
 if empty:
     fail(f"cells without a layout: {' '.join(sorted(empty))}")
 
+# A hardened block's GDS brings its own copies of the kit's cells, which the reader keeps beside the kit's as NAME$1.
+# Their instances move to the kit's cell and the copies go, so each cell is defined once. A copy that differs in
+# shapes or children is an error.
+merged = 0
+for cell in list(layout.each_cell()):
+    base, mark, suffix = cell.name.rpartition("$")
+    if not mark or not suffix.isdigit() or not layout.has_cell(base):
+        continue
+    original = layout.cell(base)
+    same = cell.bbox() == original.bbox() and cell.child_cells() == original.child_cells()
+    for layer in layout.layer_indexes():
+        same = same and cell.shapes(layer).size() == original.shapes(layer).size()
+    if not same:
+        fail(f"{cell.name} differs from {base}")
+    for parent in list(cell.each_parent_inst()):
+        parent.child_inst().cell_index = original.cell_index()
+    layout.delete_cell(cell.cell_index())
+    merged += 1
+
 layout.write(out_file)
-print(f"gds: wrote {out_file} with {top.child_cells()} cell masters under {top_cell}")
+print(f"gds: wrote {out_file} with {top.child_cells()} cell masters under {top_cell}, {merged} copies of cells merged")
