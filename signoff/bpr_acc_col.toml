@@ -28,6 +28,12 @@ output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# the column at its own ports: reads that meet their bank's write, and sum_bins held between sums
+[[extra_bench]]
+top = "acc_col_tb"
+files = ["tests/unit/acc_col_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
