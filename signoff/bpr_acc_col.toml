@@ -44,3 +44,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chain is stitched by location after global placement"
+
+# the column unit bench's own checks, each seen to fail on a planted fault
+[[fault]]
+patch = "tests/faults/acc_col_odd_read_meets_write.patch"
+command = "make unit UNIT_BENCHES=tests/unit/acc_col_tb.sv"
+says = "(bank 1 word 43)"
+
+[[fault]]
+patch = "tests/faults/acc_col_sum_bins_unheld.patch"
+command = "make unit UNIT_BENCHES=tests/unit/acc_col_tb.sv"
+says = "without sum_valid"

@@ -103,3 +103,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/occ_one_pulse.patch"
 fails = "bench"
+
+# the sclk_stop run's check of a read answered in the time-out's cycle
+[[fault]]
+patch = "tests/faults/tap_timeout_ignores_answer.patch"
+fails = "bench"

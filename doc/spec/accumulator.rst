@@ -118,6 +118,18 @@ before the first write lands, and loses that turn.
 Both can only follow a marker error, and the records of that window carry
 the slip flag.
 
+The column's unit testbench (``acc_col_tb``) drives one column at its own
+ports and checks ``sum_valid`` and ``sum_bins`` in every cycle against a
+model of the schedule above, edge by edge.
+It runs windows of one, two and three turns with slots alternating between
+the banks, and drives the shared read and bin ports with other columns'
+values in the idle cycles.
+It runs a read that meets its bank's write in each bank, over words with
+known sums, and a slot read again two cycles after its own read.
+It checks that ``sum_bins`` holds between ``sum_valid`` pulses.
+It ends on ``UNIT PASS`` and then ``BENCH PASS``, since the column's
+sign-off runs it as a second bench beside the top's.
+
 Moment unit
 -----------
 

@@ -125,6 +125,9 @@ Runs
    * - ``sclk_stop``
      - ``sclk`` held through reset and after it: ``STATUS.sclk_reset``, ``TAP_CMD`` refused at once with ``cmd_error``, other registers answering.
        With ``sclk`` stopped out of reset: a time-out after 64 to 70 cycles, a second command refused while the first is pending, and the first executing on its own slot and word when ``sclk`` runs again.
+       24 reads with ``sclk`` restarted 550 ns to 607.5 ns after ``reg_req`` in 2.5 ns steps, so that the answers cross the time-out one ``cclk`` cycle at a time.
+       A read acknowledged with ``TAP_CMD`` [1] = 0 must have loaded the slot's taps into ``TAP_LO`` and ``TAP_HI``; a timed-out read must leave them and set ``STATUS.cmd_error``.
+       The run fails unless one read is answered in the time-out's own cycle, acknowledged as late as a time-out.
        Records after the restart.
      - R5, C1
    * - ``fields``
@@ -191,51 +194,126 @@ The sign-off mutant run of commit 9bff478 caught 26 of 30 in the draw over
 all modules and 17 of 20 in control logic.
 The run in ``build/tb3/mut_top``, on commit 9ce43de with the rule for a slot
 cut at phase 1 modelled, caught the same counts and left the same survivors.
-The survivors and why no port test reaches them:
+Commit d8e1a2c adds the time-out sweep of the ``sclk_stop`` run and the
+column's unit testbench.
+Each run below is ``--only mutants`` or a run of the bench checks with
+``mutants`` among them, with six jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all modules
+     - control logic
+     - survivors
+   * - ``build/so/top_mut``, commit c513f53
+     - ``bpr_top``
+     - 27 of 30
+     - 17 of 20
+     - every row of the top's table but ``mom_sums``, which this run set aside as a read that no output uses
+   * - ``build/so/top``, commit d8e1a2c
+     - ``bpr_top``
+     - 27 of 30
+     - 17 of 20
+     - every row of the top's table but the time-out; ``mom_sums`` undecided and left a survivor
+   * - ``build/so/top_mut2``, commit d8e1a2c
+     - ``bpr_top``
+     - 28 of 30
+     - 17 of 20
+     - every row of the top's table but the time-out and ``mom_sums``, which this run proved to change no output
+   * - ``build/so/col``, commit d8e1a2c
+     - ``bpr_acc_col``
+     - 28 of 30
+     - 19 of 20
+     - the last three rows of the column's table; the top's bench alone catches 26 of 30 and 15 of 20, which is what binds at a release
+
+Each new check is also seen to fail on a planted fault in sign-off's
+``faults`` check.
+In ``build/so/top_faults``, on commit d8e1a2c with the fault entries added,
+the time-out that ignores an answer in its cycle fails the ``sclk_stop``
+run.
+In ``build/so/col_faults`` a read of the odd bank made in the cycle of that
+bank's write, and ``sum_bins`` loaded in every cycle, each fail
+``acc_col_tb``.
+
+``build/so/top`` ran while other simulations loaded the machine, and
+``build/so/top_mut2`` on the same commit without them.
+The proof that replaces a mutant gives up after about a minute, so the
+verdict on ``mom_sums`` follows the load.
+
+The survivors of the top, and what shows each.
+A unit testbench runs its unit alone, so its ports are not ports of
+``bpr_top``, and the sign-off mutant run does not run it.
+Each unit testbench named below fails on the mutation made by hand in a copy
+of the RTL and passes on the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - reason it survives
+     - at the ports of ``bpr_top``
+     - unit testbench that catches it
    * - ``u_lms.update_taps`` bit 62 stuck at 1
-     - Bits above the last tap are written to the bank but never read: the host path masks them. No port shows them.
+     - Not shown. Bits 60 to 63 go to the tap bank and are never read: the FIR takes bits 0 to 59, and the host path masks the rest.
+     - ``tap_loop_tb``, on the data of the write-back
    * - ``~answered`` stuck at 1 in the tap command time-out
-     - It differs only when the answer arrives in the very cycle of the time-out. The synchronizer's latency makes that cycle unknown at the port, and both outcomes are allowed there.
+     - Caught by the ``sclk_stop`` run. Its read answered in the time-out's last cycle is acknowledged with ``STATUS.cmd_error`` set, yet loads ``TAP_LO`` and ``TAP_HI``.
+     - not needed
    * - the ``sclk`` controller's gate clock inverted
-     - The whole ``sclk`` domain moves by half a period. With zero-delay RTL and data held for the whole ADC window, no port sees it.
+     - Not shown. The whole ``sclk`` domain moves by half a period. The ADC's outputs are stable from 3.4 ns to 8.0 ns after ``sclk`` rises, which holds both edges, and the ``cclk`` side takes every ``sclk`` value through a synchronizer, so zero-delay RTL shows no difference.
+     - ``occ_tb``, on the tree clock in ``func``
    * - ``u_acc_feed.mom_sums`` without reset
-     - The register is read only behind its valid flag, which is reset.
+     - Not shown. The register loads in every cycle, and the moment unit takes it only behind ``mom_valid``, which is reset.
+     - none: the feed's page gives no reset value for it
    * - the ``sclk`` controller's pulse-logic reset inverted
-     - It only stops ``sclk`` capture pulses, which reach no port in the RTL.
+     - Not shown. It holds the pulse flops in reset, so an ``sclk`` capture gets no pulses. Between that capture and the next shift the ``sclk`` domain reaches no port, and the shift's contents come from scan chains that the RTL does not have.
+     - ``occ_tb``, on the two pulses of an ``sclk`` capture
    * - the load condition of ``u_moments.final_peak_idx`` inverted
-     - The held peak does not change between the last group and the output, so loading it in the other cycles gives the same record.
+     - Not shown. The peak hold changes only after a slot's group 3, and two group 3s arrive at least four cycles apart, so the last load before the output takes the same peak.
+     - none: the moment unit's groups come one a cycle with a new slot every four cycles, so its own ports cannot show it either
    * - ``u_front.u_window.window_ctrl`` bit 27 inverted
-     - Not resolved. Bit 27 of the field register is ``lms_en`` as the package declares it, yet an inversion of ``lms_en`` made by hand at the same register fails four runs (``workload``, ``windows``, ``fields``, ``status``). The mutant's bit may follow another numbering of the packed fields; the ``run`` bit, which nothing reads after the window sequencer, would survive.
+     - Not shown. See below.
+     - ``front_tb``, on ``smp_ctrl`` in the first cycles after reset
+
+Bit 27 of ``window_ctrl`` is ``lms_en`` in the mutant tool's numbering, as
+in the package: ``run`` is bit 28, ``mu`` bits 26 to 24.
+The mutant inverts the register's output net.
+That net also feeds the register's hold path, so between turn starts the bit
+toggles in every cycle: the loaded value reaches the FIR in the odd cycles
+after a turn start and its inverse in the even ones.
+The LMS reads ``lms_en`` only at a slot's phase 3, and a turn start is
+always phase 0 of slot 0, so phase 3 falls in odd cycles and sees the loaded
+value.
+Before the first turn start after a reset, ``mu`` is 0, so no update is
+written whatever ``lms_en`` reads.
+An inversion at the output alone, with the hold path untouched, inverts
+``lms_en`` at phase 3 too, and the ``workload``, ``windows``, ``fields`` and
+``status`` runs fail on it.
+``lms_en`` therefore acts at the ports, and this mutant changes it only in
+cycles where nothing reads it.
 
 The column ``bpr_acc_col`` is tested where it stands, as ``u_acc_col0`` in the
-top's bench.
-Its sign-off mutant run in ``build/tb3/mut_col``, on commit 9ce43de with the
-rule for a slot cut at phase 1 modelled, caught 26 of 30 in the draw
-over all modules and 15 of 20 in control logic, so it meets both bars (26 and
-14).
+top's bench, and at its own ports by ``acc_col_tb``, which its sign-off
+configuration runs as a second bench.
 The ``markers`` run catches the inverted output of the bin register
 ``y_bins_q``, because its marker 3 cycles early makes column 0 take slot 511
 and slot 0 in adjacent cycles, and the record of slot 511 is compared in full.
-The survivors:
+The survivors of ``build/tb3/mut_col``, on commit 9ce43de, and what shows
+each in ``build/so/col``:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - reason it survives
+     - outcome
    * - ``~rd_par_q`` stuck at 1 in ``read_even`` (three draws), ``~write_odd`` stuck at 1 in ``read_odd``
-     - They differ only when a read of the odd bank meets that bank's write. Only a resync shortens the gap between two reads of a column, and the slot after the gap is slot 0, in the even bank.
-   * - ``rd_en_q`` stuck at 1 in ``read_odd``
-     - It adds odd-bank reads in cycles without a read strobe. The bins reach the column exactly one cycle after the strobe, so neither those reads nor their ``read_made_1`` are used.
-   * - ``rd_en_q`` without reset
-     - It differs only until the first clock edge in reset, which loads the feed's strobe of 0. A read made then is unused, because ``read_made_1`` and the write stage are held in reset.
-   * - ``rd_par_q`` inverted
-     - Every slot uses the other bank for both its read and its write, and no port shows which bank holds a word.
+     - Caught by ``acc_col_tb``. They differ only when a read of the odd bank meets that bank's write, which the top cannot give: only a resync shortens the gap between two reads of a column, and the slot after the gap is slot 0, in the even bank. ``acc_col_tb`` reads the odd bank three cycles after another odd-bank read, and the mutants add the stale word where the bins must be written alone.
    * - ``add_valid & add_last`` stuck at 1 at ``sum_bins`` (two draws)
-     - ``sum_bins`` then loads in every add cycle, but the feed takes it only with ``sum_valid``.
+     - Caught by ``acc_col_tb``, which checks that ``sum_bins`` holds between ``sum_valid`` pulses. The top's feed takes ``sum_bins`` only with ``sum_valid``.
+   * - ``rd_en_q`` stuck at 1 in ``read_odd``
+     - Survives. It adds odd-bank reads in cycles without a read strobe. The bins reach the column exactly one cycle after the strobe, so neither those reads nor their ``read_made_1`` are used.
+   * - ``rd_en_q`` without reset
+     - Survives. It differs only until the first clock edge in reset, which loads the feed's strobe of 0. A read made then is unused, because ``read_made_1`` and the write stage are held in reset.
+   * - ``rd_par_q`` inverted
+     - Survives. Every slot uses the other bank for both its read and its write, and no port shows which bank holds a word.

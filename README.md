@@ -45,7 +45,7 @@ measurements page of the specification, on the same layouts.
 | scan flush of all eight chains on the routed netlist | pass | pass | `make scan-flush` |
 | tap write-back bound | 12 `sclk` cycles | the RTL assertion holds in all ten bench runs | bench |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 17, column 26 / 15 | sign-off `mutants` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 17 (27 / 17 when `mom_sums` is left undecided), column 28 / 19 (26 / 15 by the top's bench alone) | sign-off `mutants`, runs in `build/so/` on d8e1a2c |
 
 ## Cells by level and unit
 
@@ -72,7 +72,7 @@ Nothing stands in `signoff/pending`.
 What the checks leave out, and the weak points found on the way:
 
 - The slimmest margin is the readout's `m_axis_tready` input: its 5.0 ns input delay leaves 0.110 ns of setup slack at slow into 64 register enables. It shrank with each new placement.
-- Seven mutants of the top and four of the column survive; each is listed with its reason in the verification page of the specification (unobservable bits, redundant enables, and `sclk` capture pulses that reach no port in the RTL).
+- Five mutants of the top survive, six when the proof on `mom_sums` does not finish, and three of the column; each is listed in the verification page of the specification with the reason no port of its level shows it, and the unit bench that catches it where one does (`tap_loop_tb`, `occ_tb`, `front_tb`).
 - The bench checks the `sclk` capture pulse count only through the RTL assertion and the project's controller simulation on the netlist, since no port shows it.
 - Sign-off's own `clock_skew_ns` figure (1.80 ns at the top) is not a limit of the specification and was not examined item by item; the targets of skew and insertion delay per domain are measured by `make clock-report`.
 - Two resyncs within eight cycles leave the records of their window undefined; such windows carry the slip flag.
