@@ -230,9 +230,9 @@ Each run below is ``--only mutants`` or a run of the bench checks with
 
 Each new check is also seen to fail on a planted fault in sign-off's
 ``faults`` check.
-In ``build/so/top_faults``, on commit d8e1a2c with the fault entries added,
-the time-out that ignores an answer in its cycle fails the ``sclk_stop``
-run.
+Both runs below are on the files of commit 11da629.
+In ``build/so/top_faults`` the time-out that ignores an answer in its cycle
+fails the ``sclk_stop`` run.
 In ``build/so/col_faults`` a read of the odd bank made in the cycle of that
 bank's write, and ``sum_bins`` loaded in every cycle, each fail
 ``acc_col_tb``.
