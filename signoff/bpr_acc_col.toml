@@ -28,6 +28,12 @@ output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# the column at its own ports: reads that meet their bank's write, and sum_bins held between sums
+[[extra_bench]]
+top = "acc_col_tb"
+files = ["tests/unit/acc_col_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -38,3 +44,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chain is stitched by location after global placement"
+
+# the column unit bench's own checks, each seen to fail on a planted fault
+[[fault]]
+patch = "tests/faults/acc_col_odd_read_meets_write.patch"
+command = "make unit UNIT_BENCHES=tests/unit/acc_col_tb.sv"
+says = "(bank 1 word 43)"
+
+[[fault]]
+patch = "tests/faults/acc_col_sum_bins_unheld.patch"
+command = "make unit UNIT_BENCHES=tests/unit/acc_col_tb.sv"
+says = "without sum_valid"
