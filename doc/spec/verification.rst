@@ -124,6 +124,7 @@ Runs
      - R4, C3
    * - ``sclk_stop``
      - ``sclk`` held through reset and after it: ``STATUS.sclk_reset``, ``TAP_CMD`` refused at once with ``cmd_error``, other registers answering.
+       Then three rising ``sclk`` edges, the last held high: ``STATUS.sclk_reset`` reads 0 with ``sclk`` stopped again.
        With ``sclk`` stopped out of reset: a time-out after 64 to 70 cycles, a second command refused while the first is pending, and the first executing on its own slot and word when ``sclk`` runs again.
        24 reads with ``sclk`` restarted 550 ns to 607.5 ns after ``reg_req`` in 2.5 ns steps, so that the answers cross the time-out one ``cclk`` cycle at a time.
        A read acknowledged with ``TAP_CMD`` [1] = 0 must have loaded the slot's taps into ``TAP_LO`` and ``TAP_HI``; a timed-out read must leave them and set ``STATUS.cmd_error``.
@@ -261,7 +262,7 @@ of the RTL and passes on the RTL.
      - Caught by the ``sclk_stop`` run. Its read answered in the time-out's last cycle is acknowledged with ``STATUS.cmd_error`` set, yet loads ``TAP_LO`` and ``TAP_HI``.
      - not needed
    * - the ``sclk`` controller's gate clock inverted
-     - Not shown. The whole ``sclk`` domain moves by half a period. The ADC's outputs are stable from 3.4 ns to 8.0 ns after ``sclk`` rises, which holds both edges, and the ``cclk`` side takes every ``sclk`` value through a synchronizer, so zero-delay RTL shows no difference.
+     - Caught by the ``sclk_stop`` run. After a reset with ``sclk`` stopped, the bench gives three rising edges and holds ``sclk`` high. The domain has left reset by then and ``STATUS.sclk_reset`` must read 0. With the gate's clock inverted the tree has seen two edges only, and it reads 1.
      - ``occ_tb``, on the tree clock in ``func``
    * - ``u_acc_feed.mom_sums`` without reset
      - Not shown. The register loads in every cycle, and the moment unit takes it only behind ``mom_valid``, which is reset.
