@@ -2,32 +2,32 @@ name,figure,value
 bpr_acc_col,bench_fifo_headroom_records,7
 bpr_acc_col,bench_fifo_records_outstanding,1
 bpr_acc_col,bench_slot_period_cycles,4
-bpr_acc_col,cell_area_um2,37460.1
+bpr_acc_col,cell_area_um2,36957.5
 bpr_acc_col,core_area_um2,266325
 bpr_acc_col,die_area_um2,266325
 bpr_acc_col,excepted_endpoints,0
 bpr_acc_col,exceptions,3
-bpr_acc_col,hold_slack_ns,0.05393
+bpr_acc_col,hold_slack_ns,0.060842
 bpr_acc_col,period_ns,7.5
-bpr_acc_col,power_mw,4.20673
-bpr_acc_col,setup_slack_ns,0.543267
+bpr_acc_col,power_mw,4.17795
+bpr_acc_col,setup_slack_ns,0.857515
 bpr_acc_col,synth_cells,990
 bpr_acc_col,timed_endpoints,3798
-bpr_acc_col,wire_length_um,125448
+bpr_acc_col,wire_length_um,123778
 bpr_top,bench_fifo_headroom_records,7
 bpr_top,bench_fifo_records_outstanding,1
 bpr_top,bench_slot_period_cycles,4
-bpr_top,cell_area_um2,536362
+bpr_top,cell_area_um2,531744
 bpr_top,core_area_um2,2.87685e+06
 bpr_top,die_area_um2,2.93014e+06
 bpr_top,die_aspect,1.60007
 bpr_top,excepted_endpoints,1500
 bpr_top,exceptions,21
-bpr_top,hold_slack_ns,0.107543
+bpr_top,hold_slack_ns,0.110626
 bpr_top,max_delays_ns,7.5
 bpr_top,period_ns,7.5
-bpr_top,power_mw,64.4387
-bpr_top,setup_slack_ns,0.11011
+bpr_top,power_mw,64.2071
+bpr_top,setup_slack_ns,0.77603
 bpr_top,synth_cells,26061
 bpr_top,timed_endpoints,31910
-bpr_top,wire_length_um,1.99271e+06
+bpr_top,wire_length_um,1.96956e+06
