@@ -249,6 +249,81 @@ another, on an ideal tree, gives them), an output without a delay, a Liberty wit
 a pin on the west edge, a supply pin on Metal5, Metal3 left open, a renamed top cell, and a netlist changed after
 its manifest.
 
+Timing model check
+------------------
+
+The hand-off Liberty was compared with each level's own sign-off timing on
+the worst path of each port group, setup at slow and hold at fast, in
+``func`` (run r17, layout of commit 4b7c5e7, ``make liberty-vs-signoff`` on
+the reports of that run's whole sign-off).
+The sign-off figure is the port's required time or clock-to-output as the
+sign-off timed it with extracted parasitics and 5% OCV, and the Liberty
+figure is the table value at the same transitions and a 20 fF load.
+The difference is Liberty minus sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - port group
+     - setup, slow
+     - hold, fast
+     - clock to output, slow
+     - clock to output, fast
+   * - ``bpr_top``
+     - ``adc_data``, ``adc_rev`` (falling edge)
+     - +0.120 to +0.121 ns
+     - -0.120 to -0.123 ns
+     - 
+     - 
+   * - ``bpr_top``
+     - ``m_axis_tready``
+     - +0.034 ns
+     - -0.176 ns
+     - 
+     - 
+   * - ``bpr_top``
+     - ``reg_addr``, ``reg_req``, ``reg_wdata``, ``reg_we``
+     - -0.072 to +0.026 ns
+     - -0.149 to -0.181 ns
+     - 
+     - 
+   * - ``bpr_top``
+     - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - 
+     - 
+     - -0.185 to -0.198 ns
+     - -0.098 to -0.101 ns
+   * - ``bpr_top``
+     - ``reg_ack``, ``reg_rdata``
+     - 
+     - 
+     - -0.224 to -0.281 ns
+     - -0.093 to -0.100 ns
+   * - ``bpr_acc_col``
+     - every input
+     - +0.006 to +0.037 ns
+     - -0.007 to -0.057 ns
+     - 
+     - 
+   * - ``bpr_acc_col``
+     - ``sum_bins``, ``sum_valid``, ``scan_out``
+     - 
+     - 
+     - -0.061 to -0.085 ns
+     - -0.013 to -0.015 ns
+
+A negative late clock-to-output or a negative hold figure makes the Liberty
+optimistic for the chip.
+The clock-to-output arcs of the Liberty carry no OCV derate, so the chip
+applies its own 5% derate to them, which covers the late gaps at slow.
+The top's hold figures at fast are 0.15 ns to 0.18 ns optimistic on the
+``cclk`` inputs, and that gap is not explained: the chip keeps 0.2 ns of
+hold margin on those ports when it times against the Liberty.
+Where a port has no path in the sign-off's reports, its driver delay and
+transition are taken from the clock port, an estimate of about 0.03 ns.
+Shift and capture were not compared.
+
 ``make liberty-vs-signoff`` prints the hand-off Liberty against the level's own sign-off timing on the worst path of
 each port group, setup at slow and hold at fast, from the reports of ``signoff run ... --only slack``.
 The runs table in the repository names the run that made them.
