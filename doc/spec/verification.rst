@@ -155,6 +155,14 @@ Runs
        Shift with ``tclk`` running, capture with ``test_dom`` 0 and 1 (``scan_en`` low for five ``tclk`` cycles, changed 16 ns after ``tclk`` rises), shift, and back to ``func``.
        After a reset, records again.
        ``scan_out`` is 0 whenever ``scan_en`` is 0.
+       Then the capture count, with one-turn windows on zero samples.
+       After an on-time marker in ``func``, ``adc_rev`` stays 0 through 760 ``tclk`` cycles of shift with ones on ``scan_in``, an ``sclk`` capture, 8 cycles of shift, an ``sclk`` capture, 8 cycles of shift and a ``cclk`` capture.
+       ``test_mode`` then falls without the reset that the test protocol gives, and the turn goes on in ``func``.
+       The bench counts the ``sclk`` tree's edges from that marker as the Clock controller section of the clocking page gives them: every ``sclk`` rising edge while ``test_mode`` is 0, every ``tclk`` rising edge while ``sel_q`` holds ``scan_en`` at 1, two per ``sclk`` capture and none per ``cclk`` capture.
+       On seed 20 that is 125 edges in ``func``, 776 in shift and 4 of captures before the return to ``func``.
+       The next marker falls where that count reaches 2048, a whole turn, so the counter wraps on it.
+       ``STATUS.slip`` must stay 0, ``TURN`` must rise by one, and the 512 records of the window that this marker opens must carry flag 1 at 0.
+       The count holds only where shift runs the functional logic: where ``scan_out`` shows stitched chains in the long shift, the run resets and leaves the count unjudged.
      - R1, R3, C2
 
 Every run also checks, in every ``cclk`` cycle, that ``m_axis_tvalid`` and
@@ -171,8 +179,8 @@ Not checked by the bench
 
    * - item
      - reason
-   * - two pulses per capture and no runt pulse
-     - The clock trees are not ports. The RTL's own assertions and the controller simulation on the netlist check them. The ``test_modes`` run sees the ``cclk`` pulses at the register port: a read of ``ID`` presented during each capture is acknowledged exactly once after a ``cclk`` capture and not at all after an ``sclk`` capture. The ``sclk`` pulses reach no port in the RTL.
+   * - no runt pulse
+     - The clock trees are not ports. The RTL's own assertions and the controller simulation on the netlist check them. The ``test_modes`` run counts the pulses of each capture at the ports: a read of ``ID`` presented during each capture is acknowledged exactly once after a ``cclk`` capture and not at all after an ``sclk`` capture, and the capture count sees a missing or extra ``sclk`` pulse as a slip.
    * - the 12-cycle write-back bound and the single pending write
      - They are inside the tap loop. The RTL's assertions check them in every run.
    * - sums that a resync leaves undefined
@@ -268,7 +276,7 @@ of the RTL and passes on the RTL.
      - Not shown. The register loads in every cycle, and the moment unit takes it only behind ``mom_valid``, which is reset.
      - none: the feed's page gives no reset value for it
    * - the ``sclk`` controller's pulse-logic reset inverted
-     - Not shown. It holds the pulse flops in reset, so an ``sclk`` capture gets no pulses. Between that capture and the next shift the ``sclk`` domain reaches no port, and the shift's contents come from scan chains that the RTL does not have.
+     - Caught by the ``test_modes`` run's capture count. It holds the pulse flops in reset, so each ``sclk`` capture gives the tree no pulses. The RTL has no scan chains, so the slot counter runs through shift and capture and ends the counted turn four cycles short. The marker then falls early: ``STATUS.slip`` reads 1 and all 512 records of the next window carry flag 1. The run fails on the mutation made by hand in a copy of the RTL and passes on the RTL.
      - ``occ_tb``, on the two pulses of an ``sclk`` capture
    * - the load condition of ``u_moments.final_peak_idx`` inverted
      - Not shown. The peak hold changes only after a slot's group 3, and two group 3s arrive at least four cycles apart, so the last load before the output takes the same peak.
