@@ -15,5 +15,5 @@ puts "test clock: $delayed test_dom flops delayed"
 
 # The tclk input of each controller's mux takes tclk straight from the port buffer, with no delay cell. The select
 # flops change the mux select after a falling tclk edge, and the mux's tclk input must be low by then, or the last
-# shift pulse is cut short (run r16). The cclk tree is then earlier than the sclk tree in shift, and hold repair pads
-# the few readout and register-port outputs that this makes early.
+# shift pulse is cut short (run r16). The cclk tree is then earlier than the sclk tree in shift, and the readout and
+# register-port outputs still meet hold there.

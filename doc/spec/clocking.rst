@@ -122,18 +122,18 @@ Spread of ``tclk``
 The sign-off timer gives one figure of clock skew for the whole level, the
 widest spread of arrival over the sinks of any one clock in any mode and
 corner.
-At ``bpr_top`` that figure is the spread of ``tclk`` in ``shift`` at slow,
-1.797 ns in run r14.
-Its two ends are ``u_occ_cclk.sel_q`` (0.256 ns) and
-``u_front.align_data[18]`` (2.052 ns).
+At ``bpr_top`` that figure is the spread of ``tclk`` in ``shift`` at slow:
+1.812 ns in run r19, from ``u_occ_sclk.sel_q`` (0.234 ns) to
+``u_cclk_side.u_tapcmd_cdc.host_wdata[3]`` (2.046 ns), and 1.797 ns in run
+r14 on an earlier layout.
 
 ``tclk`` reaches two groups of sinks in ``shift``.
 The ``sel_q`` and ``dom_q`` flops of both controllers take the ``tclk``
 port on its falling edge, before the multiplexers, and arrive between
-0.26 ns and 1.42 ns at slow.
+0.23 ns and 1.40 ns at slow.
 Every scan flop, SRAM and column of both domains takes ``tclk`` through
 its controller's multiplexer and the domain's tree, and the top's scan
-flops arrive between 1.89 ns and 2.05 ns at slow.
+flops arrive between 1.42 ns and 2.05 ns at slow, the ``cclk`` tree first.
 The select flops belong to neither ``sclk`` nor ``cclk``.
 They drive only the multiplexer selects and the controllers' two-flop
 synchronizers, so no timed path joins them to the scan flops and their
@@ -142,13 +142,15 @@ The ``test_dom`` input reaches ``dom_q`` within the port skew that
 sign-off allows on ``tclk``.
 
 No pair of the figure lies within ``sclk`` or within ``cclk``.
-In the same run the widest spread within ``sclk`` was 0.177 ns and within
-``cclk`` 0.061 ns over all modes and corners, and the project's clock report
-gave 0.199 ns and 0.080 ns.
+In run r19 the widest spread that sign-off reports within ``sclk`` is
+0.227 ns and within ``cclk`` 0.096 ns over all modes and corners.
+The project's clock report gives 0.246 ns and 0.519 ns.
 The two measurements differ by the sinks they count: sign-off counts the
 top's own registers (4,353 clock pins), and the clock report adds the two
 tap banks and, through the columns' own netlists and parasitics, every flop
-and SRAM of the four columns.
+and SRAM of the four columns, and in ``shift`` it counts the controllers'
+own flops on the free-running clock together with the tree's sinks on
+``tclk``.
 The specification's skew limit of 0.6 ns applies to each of ``sclk`` and
 ``cclk`` and is judged by the clock report.
 

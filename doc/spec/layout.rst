@@ -92,19 +92,19 @@ A bound on the distance between tree buffers was tried and dropped: it
 strung 26 to 32 levels of small inverters behind the ``sclk`` mux and took
 the insertion delay to 3.14 ns at slow (run r11_top_route).
 
-Two test clock branches are set by hand at the top
+The test clock branches are set by hand at the top
 (``flow/test_clock_branch.tcl``):
 
 * The controllers' ``test_dom`` flops take a port on ``tclk`` straight from
   the pin.
   Two ``sg13g2_dlygate4sd3_1`` on each of their clock pins bring them within
   the window of the port registers in shift.
-* The ``cclk`` tree is about 0.5 ns shorter than the ``sclk`` tree.
-  In shift both run on ``tclk``, and the readout ports then left the
-  ``cclk`` flops ahead of the port registers' mean arrival.
-  A ``sg13g2_dlygate4sd3_1`` on the ``tclk`` input of the ``cclk``
-  controller's mux evens the trees out in shift and leaves ``func`` as it
-  is.
+* Both controllers' multiplexers take ``tclk`` from the port buffer with no
+  delay cell, so their ``tclk`` input is low before the select flops change
+  the select (run r16).
+  The ``cclk`` tree is then about 0.5 ns earlier than the ``sclk`` tree in
+  shift at slow, and the readout and register-port outputs still meet hold
+  there (worst +0.280 ns at fast, ``reg_rdata[11]``, run r16).
 
 .. list-table:: Trees (run r13_signoff)
    :header-rows: 1
