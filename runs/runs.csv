@@ -23,3 +23,5 @@ r16_tclk_mux_input,36f9617 with the delay cell removed,bpr_top,routed + ECO; con
 r17_clean_signoff,4b7c5e7,bpr_acc_col,make signoff from a clean checkout: whole sign-off PASS (recorded),0.858,0.000,0.061,,0,0,36958,186361,
 r17_clean_signoff,4b7c5e7,bpr_top,make signoff from a clean checkout: whole sign-off PASS (recorded); own checks pass,0.776,0.000,0.111,,0,0,531744,186361,1065299.6
 r18_handoff,4b7c5e7,all levels,hand-off views built and read back (20 checks pass; 10 planted faults fail),,,,,,,,,
+r19_release_signoff,b4dd331,bpr_acc_col,make signoff from a clean checkout: whole sign-off PASS (recorded),0.858,0.000,0.061,,0,0,36958,186361,
+r19_release_signoff,b4dd331,bpr_top,make signoff from a clean checkout: whole sign-off PASS (recorded); own checks pass,0.776,0.000,0.111,,0,0,531744,186361,1065299.6
