@@ -576,3 +576,123 @@ Open points
   Early arrivals (0.95 derate) make every figure about 10% smaller.
 - Every sink in this kit's library takes the rising edge of its clock pin,
   and every clock has the default waveform; the script relies on both.
+
+Run r19 on the release layouts
+------------------------------
+
+Run r19 repeats both targets with the default inputs, after the whole
+sign-off runs of ``make signoff`` from a clean checkout of commit b4dd331
+(record r19_release_signoff).
+The layout is that of r17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - mode
+     - corner
+     - max (ns)
+     - min (ns)
+     - skew (ns)
+     - SRAM lead (ns)
+     - verdict
+   * - ``cclk``
+     - ``capture``
+     - slow
+     - 2.081
+     - 2.007
+     - 0.074
+     - none
+     - PASS
+   * - ``cclk``
+     - ``capture``
+     - fast
+     - 0.965
+     - 0.878
+     - 0.087
+     - none
+     - PASS
+   * - ``cclk``
+     - ``func``
+     - slow
+     - 2.081
+     - 2.007
+     - 0.074
+     - none
+     - PASS
+   * - ``cclk``
+     - ``func``
+     - fast
+     - 0.965
+     - 0.878
+     - 0.087
+     - none
+     - PASS
+   * - ``cclk``
+     - ``shift``
+     - slow
+     - 2.008
+     - 1.488
+     - 0.519
+     - none
+     - PASS
+   * - ``cclk``
+     - ``shift``
+     - fast
+     - 0.878
+     - 0.673
+     - 0.205
+     - none
+     - PASS
+   * - ``sclk``
+     - ``capture``
+     - slow
+     - 2.182
+     - 1.936
+     - 0.246
+     - 0.007
+     - PASS
+   * - ``sclk``
+     - ``capture``
+     - fast
+     - 0.956
+     - 0.802
+     - 0.154
+     - -0.022
+     - PASS
+   * - ``sclk``
+     - ``func``
+     - slow
+     - 2.182
+     - 1.936
+     - 0.246
+     - 0.007
+     - PASS
+   * - ``sclk``
+     - ``func``
+     - fast
+     - 0.956
+     - 0.802
+     - 0.154
+     - -0.022
+     - PASS
+   * - ``sclk``
+     - ``shift``
+     - slow
+     - 2.149
+     - 1.904
+     - 0.246
+     - 0.015
+     - PASS
+   * - ``sclk``
+     - ``shift``
+     - fast
+     - 0.943
+     - 0.802
+     - 0.141
+     - -0.009
+     - PASS
+
+Flat timing passes in every mode and corner: worst setup +0.777 ns and
+worst hold +0.061 ns, both in ``func`` and ``capture`` at fast, the hold
+at a column SRAM's data input.
