@@ -25,3 +25,5 @@ r17_clean_signoff,4b7c5e7,bpr_top,make signoff from a clean checkout: whole sign
 r18_handoff,4b7c5e7,all levels,hand-off views built and read back (20 checks pass; 10 planted faults fail),,,,,,,,,
 r19_release_signoff,b4dd331,bpr_acc_col,make signoff from a clean checkout: whole sign-off PASS (recorded),0.858,0.000,0.061,,0,0,36958,186361,
 r19_release_signoff,b4dd331,bpr_top,make signoff from a clean checkout: whole sign-off PASS (recorded); own checks pass,0.776,0.000,0.111,,0,0,531744,186361,1065299.6
+r20_release,b4dd331,bpr_acc_col,release sign-off PASS on the r19 build,0.858,0.000,0.061,,0,0,36958,186361,
+r20_release,b4dd331,bpr_top,release sign-off PASS on the r19 build; hand-off views read back,0.776,0.000,0.111,,0,0,531744,186361,1065299.6

@@ -12,7 +12,7 @@ hardened once and placed four times.
 
 ![bpr_top routed](doc/images/bpr_top_routed.png)
 
-**State: signed off.** Both levels give SIGNOFF PASS in their whole sign-off runs on commit 10482ff with the pending list emptied, as committed with `runs/signoff.csv` (`bpr_acc_col` 01:52 UTC, `bpr_top` 02:13 UTC on 2026-12-23), and the project's own checks on the routed design pass (run M2).
+**State: release 1.0, signed off.** Release 1.0 is the design of commit b4dd331; the tag `v1.0` marks the commit that adds its records. One `make signoff` from a clean checkout of b4dd331 into an empty build folder (run r19) gives SIGNOFF PASS for `bpr_acc_col` and `bpr_top`, the outline goal included, and every check of the project's own on the routed design passes. `signoff run --release` passes at both levels on the same build, and the hand-off views were built and read back there (run r20). `doc/releases.rst` gives the release's figures.
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
 From there on an RTL change needs a reason from a report, a review or a
@@ -20,39 +20,43 @@ failing test, named in its commit.
 
 ## Targets and results
 
-Sign-off figures come from those whole runs (record r14_signoff_pass), recorded in
-`runs/signoff.csv`; the project's own measurements from run M2 in the
-measurements page of the specification, on the same layouts.
+Sign-off figures come from the whole runs of r19 on commit b4dd331 (`runs/r19_release_signoff.rst`), recorded in
+`runs/signoff.csv`; the project's own measurements from the same build.
 
 | target | specification | result | source |
 |---|---|---|---|
 | throughput, `sclk` cycles per record (1-turn window) | 4.0 | 4.000, no slot lost | bench run `workload` |
 | FIFO headroom with `tready` high | not negative | 7 of 8 records free | bench run `workload` |
-| setup slack, every mode, slow 1.08 V 125 C, max RC, 5% OCV | not negative | +0.110 ns in `func` and `capture` (`m_axis_tready` to the readout register), +1.876 ns in `shift` | sign-off `slack` |
-| setup slack, every mode, fast, min RC | not negative | +0.814 ns in `func` and `capture`, +2.536 ns in `shift` | sign-off `slack` |
-| hold slack, every mode, slow and fast | not negative | +0.108 ns at fast, +0.321 ns at slow, every mode | sign-off `slack` |
-| column setup / hold, every mode | not negative | setup +0.543 ns (slow), hold +0.054 ns (fast) | sign-off `slack` of `bpr_acc_col` |
-| flat timing, top with four columns | not negative | setup +0.110 ns, hold +0.054 ns (all modes and corners) | `make flat-timing` |
-| insertion delay `sclk`, controller included | at most 3.0 ns | 2.161 ns (slow), 0.972 ns (fast) | `make clock-report` |
-| insertion delay `cclk`, controller included | at most 2.7 ns | 2.134 ns (slow, `shift`), 2.064 ns (`func`) | `make clock-report` |
-| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.199 / 0.080 ns at worst | `make clock-report` |
-| SRAM clock lead over the registers | at most 0.3 ns | 0.013 ns at most | `make clock-report` |
-| static IR drop, top / column | at most 2% / 1% | 0.11% / 0.10% | sign-off `ir` |
-| outline aspect, long side east-west | 1.6:1 | 2165.28 x 1353.24 um, 1.600 | sign-off `goals` |
-| starting utilization, all levels over the top's core | 53% | 52.9% | run r09_placement_repair |
-| routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers, LVS and antennas pass, no global-route overflow | sign-off |
-| controllers on the routed netlist: two full pulses per capture, none in shift, no runt | pass | pass in 7 phasings; narrowest phase 3.732 ns (`sclk`), 4.986 ns (`cclk`) | `make occ-final` |
-| scan flush of all eight chains on the routed netlist | pass | pass | `make scan-flush` |
+| setup slack, every mode, slow 1.08 V 125 C, max RC, 5% OCV | not negative | +0.877 ns in `func` and `capture` (FIR sum), +2.066 ns in `shift` | sign-off `slack` |
+| setup slack, every mode, fast, min RC | not negative | +0.776 ns in `func` and `capture` (`adc_data[22]`), +2.597 ns in `shift` | sign-off `slack` |
+| hold slack, every mode, slow and fast | not negative | +0.111 ns at fast (`reg_addr[5]`), +0.349 ns at slow | sign-off `slack` |
+| `m_axis_tready` setup slack, slow | at least 0.3 ns (review target) | +2.493 ns | sign-off `slack` |
+| column setup / hold, every mode | not negative | setup +0.858 ns (slow), hold +0.061 ns (fast) | sign-off `slack` of `bpr_acc_col` |
+| flat timing, top with four columns | not negative | setup +0.777 ns, hold +0.061 ns (all modes and corners) | `make flat-timing` |
+| insertion delay `sclk`, controller included | at most 3.0 ns | 2.182 ns (slow), 0.956 ns (fast) | `make clock-report` |
+| insertion delay `cclk`, controller included | at most 2.7 ns | 2.081 ns (slow), 0.965 ns (fast) | `make clock-report` |
+| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.246 / 0.519 ns at worst (`cclk` in `shift`, slow) | `make clock-report` |
+| SRAM clock lead over the registers | at most 0.3 ns | 0.015 ns at most | `make clock-report` |
+| static IR drop, top / column | at most 2% / 1% | 0.086% / 0.082% | sign-off `ir` |
+| outline | 1.6:1, 2.90 to 2.96 mm2 (53% start) | 2165.28 x 1353.24 um, 1.600, 2.930 mm2 | sign-off `goals` |
+| routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers in 862 rules, LVS and antennas pass | sign-off |
+| stricter antenna deck on both GDS | clean | no finding | `make antenna-strict` |
+| controllers on the routed netlist: two full pulses per capture, none in shift, no runt | pass | pass in 7 phasings; narrowest phases 3.727 / 3.773 ns (`sclk` leaf), 4.988 / 5.012 ns (`cclk` leaf) | `make occ-final`, `doc/controller_results.rst` |
+| scan flush of all eight chains on the routed netlist | pass | pass, 2,306 bits | `make scan-flush` |
+| four-state check after reset, RTL and netlist | pass | pass | `make xcheck` |
 | tap write-back bound | 12 `sclk` cycles | the RTL assertion holds in all ten bench runs | bench |
-| coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 17 (27 / 17 when `mom_sums` is left undecided), column 28 / 19 (26 / 15 by the top's bench alone) | sign-off `mutants`, runs in `build/so/` on d8e1a2c |
+| coverage, lines and branches | 90% | 100% / 100% at both levels | sign-off `coverage` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 18, column 28 / 19 (26 / 15 at the release, by the top's bench alone) | sign-off `mutants`, runs r19 and r20 |
 
 ## Cells by level and unit
 
 Synthesis at NTAPS = 5 (run r04_sizing: 25,256, 27,543 and 30,105 cells over
 all levels at NTAPS = 3, 4 and 5; 5 is nearest the planned 32,000).
-`bpr_top` has 26,151 cells including the two tap SRAMs and the four column
-boxes; `bpr_acc_col` has 990 cells and two SRAMs.
+In the release build (run r19) synthesis gives `bpr_top` 26,061 cells, its
+two tap SRAMs and four column boxes among them, and `bpr_acc_col` 990.
+The table below is the count by unit of run r04_sizing, with the hierarchy
+kept for counting (`make count-bpr_top`), which gives the top 26,151 cells with its
+SRAMs and column boxes.
 
 | unit | cells |
 |---|---|
@@ -71,14 +75,16 @@ boxes; `bpr_acc_col` has 990 cells and two SRAMs.
 Nothing stands in `signoff/pending`.
 What the checks leave out, and the weak points found on the way:
 
-- The slimmest margin is the readout's `m_axis_tready` input: its 5.0 ns input delay leaves 0.110 ns of setup slack at slow into 64 register enables. It shrank with each new placement.
-- Five mutants of the top survive, six when the proof on `mom_sums` does not finish, and three of the column; each is listed in the verification page of the specification with the reason no port of its level shows it, and the unit bench that catches it where one does (`tap_loop_tb`, `occ_tb`, `front_tb`).
-- The bench checks the `sclk` capture pulse count only through the RTL assertion and the project's controller simulation on the netlist, since no port shows it.
-- Sign-off's own `clock_skew_ns` figure (1.80 ns at the top) is not a limit of the specification and was not examined item by item; the targets of skew and insertion delay per domain are measured by `make clock-report`.
+- The thinnest margins are the column's hold at fast (+0.061 ns, also in flat timing) and the `cclk` skew in `shift` at slow (0.519 ns of 0.6 ns). The latter is the spread between the `cclk` controller's own flops on `cclk` and the tree's sinks on `tclk`, which r16 made earlier.
+- No timing check of sign-off or of the flow judges a clock multiplexer's select against its `tclk` input. The controller simulation on the routed netlist with every `tclk` arc is the only check of it (r16 found a cut pulse there).
+- The hand-off Liberty is optimistic against the level's own sign-off: its clock-to-output arcs carry no OCV derate (up to 0.28 ns at slow), and the top's hold requirements of the `cclk` inputs are 0.15 to 0.18 ns optimistic at fast for a reason not found. The integration notes give the table and the margin the chip keeps.
+- Mutants that no port of their level shows survive: five of the top and two or three of the column, each listed in the verification page of the specification with its reason and the unit testbench that catches it where one does. The verdict on `u_acc_feed.mom_sums` without reset follows the machine's load, since sign-off's equivalence proof of it gives up after about a minute.
+- The capture count of the `test_modes` run is judged on the RTL and the synthesized netlist only; on the scan-stitched netlist shift loads the slot counter from the chains, and the run says so and skips the count.
 - Two resyncs within eight cycles leave the records of their window undefined; such windows carry the slip flag.
-- The stricter antenna deck of the kit was run on the layout before the last n-well fix (0 markers) and not on the final one.
 - The SRAM Liberty gives `A_DOUT` a capacitance limit that no cell meets; sign-off does not flag it, and the flow reports it.
-- On the layout of run r15 (commit c513f53), `make occ-final` fails in all 7 phasings at the `cclk` leaf: one `tclk` pulse in each shift is 19.895 ns high, 105 ps short of 20 ns, against the bench's 100 ps. The SDF file now carries the `tclk` arcs, which read 0 before. The clock controller results page gives every figure.
+- The controller simulation runs with the slow corner's delays only, and the project's own checks leave out the typical corner.
+- The column's abstract has one supply strap pair off the 76.8 um pitch at its east edge (VDD at x = 791.52 um, VSS at 796.08 um), which the top's abstract shows as a partial strap; why the grid stage draws it was not traced.
+- Each GDS holds the time at which it was written, so two builds of the same commit give equal layouts but not equal GDS files.
 
 ## Building and testing
 
@@ -98,7 +104,8 @@ RTL, the netlist tests with their planted faults, and the planted failures
 of the clock report, flat timing and the two page generators.
 
 `make signoff` builds every level to GDS, runs each level's whole sign-off,
-then the clock report, flat timing and netlist tests on the routed design.
+then the clock report, flat timing, netlist tests and the stricter antenna
+deck on the routed design (`SIGNOFF_OPTIONS=--record` records the figures).
 `make handoff` writes GDS, LEF, Liberty per corner, netlists, SPEF at slow
 and fast, the SDC of each mode and a manifest to `build/handoff/`.
 `make handoff-check` reads each view back in the tool that uses it, and
@@ -111,4 +118,5 @@ and fast, the SDC of each mode and a manifest to `build/handoff/`.
 - `doc/integration.rst`: notes for the chip's integration, with tables generated by `make integration-tables`.
 - `doc/controller_results.rst`: the clock controllers on the routed netlist with its delays, generated by `make controller-results` from the logs of `make occ-final`.
 - `doc/design_review.rst`: the review table.
+- `doc/releases.rst`: each release with its commit, figures and runs.
 - `runs/`: the table of runs and a record of each run that decided something.
