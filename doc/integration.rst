@@ -254,7 +254,7 @@ Timing model check
 
 The hand-off Liberty was compared with each level's own sign-off timing on
 the worst path of each port group, setup at slow and hold at fast, in
-``func`` (run r17, layout of commit 4b7c5e7, ``make liberty-vs-signoff`` on
+``func`` (run r19, layout of commit b4dd331, ``make liberty-vs-signoff`` on
 the reports of that run's whole sign-off).
 The sign-off figure is the port's required time or clock-to-output as the
 sign-off timed it with extracted parasitics and 5% OCV, and the Liberty
