@@ -40,7 +40,7 @@ edge::
 
 The layout stages read the shift mode with ``read_sdc -mode shift``.
 While that command fills the mode, the mode's clocks are still ideal, so
-the port budget helper finds no propagated tree and gives ``-clock tclk``
+the port budget procedure finds no propagated tree and gives ``-clock tclk``
 without a reference pin.
 Hold repair then padded each functional and scan input by the whole tree
 latency.

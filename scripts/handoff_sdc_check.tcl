@@ -42,7 +42,7 @@ if {[catch {link_design $level} message]} {
 }
 read_spef [input_file $env(CHECK_SPEF)]
 
-# the file stands alone: nothing sourced, no helper called
+# the file stands alone: nothing sourced, no procedure of the budget file called
 set sdc [open [input_file $sdc_file]]
 set lines [split [read $sdc] "\n"]
 close $sdc
