@@ -7,8 +7,8 @@ Release 1.0
 Release 1.0 is the design of commit b4dd331.
 The tag ``v1.0`` marks the commit that adds the release's run records.
 The commits between the two add run records, documents, layout pictures
-and one comment of a flow script; no RTL, constraint, bench or flow command
-changed.
+and the wording of two script comments; no RTL, constraint, bench or flow
+command changed.
 The RTL is that of commit cd52f48 with NTAPS = 5.
 
 The block was built and signed off from a clean checkout of commit
