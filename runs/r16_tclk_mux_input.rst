@@ -1,5 +1,5 @@
 r16_tclk_mux_input: the cclk controller's tclk input and the shift pulses
-========================================================================
+=========================================================================
 
 The controller simulation on the routed top (``make occ-final``) passed in
 r14 with an SDF that gave every ``tclk`` arc zero delay, since ``tclk`` is

@@ -1,5 +1,5 @@
 r19_release_signoff: make signoff from a clean checkout, release candidate
-=========================================================================
+==========================================================================
 
 Commit ``b4dd331`` (the bench with the capture count of the ``test_modes``
 run, otherwise the design of r17) was cloned into an empty folder, its
