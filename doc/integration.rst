@@ -316,7 +316,11 @@ The difference is Liberty minus sign-off.
 A negative late clock-to-output or a negative hold figure makes the Liberty
 optimistic for the chip.
 The clock-to-output arcs of the Liberty carry no OCV derate, so the chip
-applies its own 5% derate to them, which covers the late gaps at slow.
+applies its own 5% derate to them.
+With it the late gaps at slow fall from 0.19 to 0.28 ns to 0.04 to 0.09 ns
+(``m_axis_tdata[37]`` 3.144 ns x 1.05 = 3.301 ns against 3.342 ns,
+``reg_rdata[18]`` 3.852 ns x 1.05 = 4.045 ns against 4.134 ns); the rest
+was not traced.
 The top's hold figures at fast are 0.15 ns to 0.18 ns optimistic on the
 ``cclk`` inputs, and that gap is not explained: the chip keeps 0.2 ns of
 hold margin on those ports when it times against the Liberty.
