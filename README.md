@@ -77,7 +77,7 @@ What the checks leave out, and the weak points found on the way:
 
 - The thinnest margins are the column's hold at fast (+0.061 ns, also in flat timing) and the `cclk` skew in `shift` at slow (0.519 ns of 0.6 ns). The latter is the spread between the `cclk` controller's own flops on `cclk` and the tree's sinks on `tclk`, which r16 made earlier.
 - No timing check of sign-off or of the flow judges a clock multiplexer's select against its `tclk` input. The controller simulation on the routed netlist with every `tclk` arc is the only check of it (r16 found a cut pulse there).
-- The hand-off Liberty is optimistic against the level's own sign-off: its clock-to-output arcs carry no OCV derate (up to 0.28 ns at slow), and the top's hold requirements of the `cclk` inputs are 0.15 to 0.18 ns optimistic at fast for a reason not found. The integration notes give the table and the margin the chip keeps.
+- The hand-off Liberty is optimistic against the level's own sign-off: its clock-to-output arcs carry no OCV derate (up to 0.28 ns at slow, 0.04 to 0.09 ns once the chip's 5% derate is applied), and the top's hold requirements of the `cclk` inputs are 0.15 to 0.18 ns optimistic at fast for a reason not found. The integration notes give the table and the margin the chip keeps.
 - Mutants that no port of their level shows survive: five of the top and two or three of the column, each listed in the verification page of the specification with its reason and the unit testbench that catches it where one does. The verdict on `u_acc_feed.mom_sums` without reset follows the machine's load, since sign-off's equivalence proof of it gives up after about a minute.
 - The capture count of the `test_modes` run is judged on the RTL and the synthesized netlist only; on the scan-stitched netlist shift loads the slot counter from the chains, and the run says so and skips the count.
 - Two resyncs within eight cycles leave the records of their window undefined; such windows carry the slip flag.
