@@ -18,6 +18,7 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/eco.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
 
