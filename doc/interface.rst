@@ -372,7 +372,7 @@ Every request is acknowledged within 70 ``cclk`` cycles.
    * - 0x00
      - ID
      - RO
-     - [31:16] 0x4250, [15:8] 0x01, [3:0] NTAPS
+     - [31:16] 0x4250, [15:8] revision 0x02, [3:0] NTAPS
    * - 0x04
      - CTRL
      - RW
@@ -388,7 +388,7 @@ Every request is acknowledged within 70 ``cclk`` cycles.
    * - 0x10
      - DROPS
      - RO
-     - [15:0] dropped records, saturating, cleared by reset only
+     - [15:0] dropped records, saturating, cleared by reset and by ``DROPS_CLR``
    * - 0x14
      - TAP_SLOT
      - RW
@@ -409,8 +409,14 @@ Every request is acknowledged within 70 ``cclk`` cycles.
      - TURN
      - RO
      - [11:0] turn starts since reset, wrapping
+   * - 0x28
+     - DROPS_CLR
+     - WO
+     - write [0]: 1 clears the drop count, 0 changes nothing; reads 0
 
 Other addresses read 0, ignore writes and are acknowledged.
+Release 1.0 reads revision 0x01 in ``ID`` and has no ``DROPS_CLR``, so
+0x28 reads 0 and ignores writes there.
 Unused bits read 0.
 The tap word holds tap k in bits [12k+11:12k]; bits above the last tap are
 not stored and read 0.
@@ -462,3 +468,52 @@ A read command then leaves the word in ``TAP_LO`` and ``TAP_HI``.
 
 A write of taps sets flag bit 3 of the records of the window in which it is
 made.
+
+Drop count clear
+----------------
+
+The drop count is kept in ``sclk`` on the FIFO's write side, and ``DROPS``
+is its copy in ``cclk``.
+A write of 1 to ``DROPS_CLR`` bit 0 sends a clear to ``sclk`` by a toggle.
+The count is set to 0 at one ``sclk`` edge, the clear's cycle.
+A drop in the clear's cycle is counted after the clear, so the count is 1.
+The answer travels back with the next count snapshot taken after the
+clear, and the ``cclk`` copy is loaded from that snapshot in the same cycle
+as the answer arrives.
+``reg_ack`` comes in the cycle after that, about 20 ``cclk`` cycles after
+the request.
+After a clear acknowledged without ``STATUS.cmd_error``, a ``DROPS`` read
+counts only the drops made in or after the clear's cycle.
+The clear shares the tap command's time-out timer of 64 ``cclk`` cycles.
+``STATUS.drop`` and flag bit 0 of the records are not changed by a clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write with [0] = 0
+     - acknowledged at once, nothing changes
+   * - ``sclk`` domain in reset (``STATUS.sclk_reset`` = 1)
+     - acknowledged at once, no ``cmd_error``, no clear sent; the count and its copy are 0
+   * - no answer within 64 ``cclk`` cycles (``sclk`` stopped)
+     - acknowledged with ``cmd_error`` set; the clear stays pending and is made when ``sclk`` runs again
+   * - a clear while an earlier clear is still pending after its time-out
+     - acknowledged at once with ``cmd_error`` set, no second clear sent
+   * - a clear while a tap command is pending after its time-out
+     - the clear is sent and times out as above if ``sclk`` is still stopped; when ``sclk`` runs again the order of the two in ``sclk`` is free
+   * - a tap command while a clear is pending after its time-out
+     - the tap command is sent as usual; the order of the two in ``sclk`` is free
+   * - back-to-back clears
+     - each is sent after the previous acknowledge, and each clears the count
+   * - a drop in the clear's ``sclk`` cycle
+     - counted after the clear
+   * - ``rst_n`` with a clear in flight
+     - the clear is abandoned and the count is 0 after the reset; a ``reg_req`` still held is taken after the ``cclk`` reset ends, and while ``STATUS.sclk_reset`` reads 1 it is acknowledged at once without ``cmd_error``
+
+``STATUS.sclk_reset`` reads 1 for at least two ``cclk`` cycles after every
+reset, also where ``sclk`` has already left reset.
+The count is still 0 then, since a drop needs an open window and
+``CTRL.run`` is 0 after every reset.
+A clear refused or timed out with ``cmd_error`` leaves ``TAP_CMD`` [1] as it
+was.
