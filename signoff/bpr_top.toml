@@ -1,6 +1,9 @@
 include = "signoff/bpr_top.limits.toml"
 design = "designs/bpr_top.json"
 
+# the mutant proofs on the accumulator feed need about three times the default time-out to decide
+patience = 4
+
 [files]
 synth = "build/bpr_top/synth.v"
 def = "build/bpr_top/final.def"
