@@ -68,5 +68,8 @@ for cell in list(layout.each_cell()):
     layout.delete_cell(cell.cell_index())
     merged += 1
 
-layout.write(out_file)
+# the GDS holds no write time, so a rebuild of one layout gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"gds: wrote {out_file} with {top.child_cells()} cell masters under {top_cell}, {merged} copies of cells merged")
