@@ -217,6 +217,24 @@ they coincide, so the stage draws each strap through the columns as one
 shape (42 bridges) and then checks that every shape of ``VDD`` and ``VSS`` is
 connected (run r02_top_grid_columns).
 
+The column's grid holds one more ``VDD`` and ``VSS`` pair off the pitch, at
+its east edge (left edges at x = 791.52 um and 796.08 um).
+The rows east of the banks form a strip of 23 sites, from x = 789.60 um to
+the die edge at 800.64 um.
+The regular pitch misses that strip: the last ``VSS`` strap, at 780.0 um,
+lies over the banks, and the next ``VDD`` strap would fall at 818.4 um,
+outside the die.
+The banks cut the strip's rails off from the rest of the core, so the grid
+generator repairs the strip as a channel and centres a strap pair in it
+(x = 794.9 um).
+The pair stops where the channel between the banks joins the strip to the
+rails of the core.
+A run of the grid stage on the column's floorplan with the banks' own grid
+left out draws the same pair, and a change of the straps' offset or of the
+banks' Metal5 pitch does not move it.
+How the top's grid meets the pair was not traced.
+The pair stays in release 1.1, since the ECO keeps the column as released.
+
 Scan
 ----
 
