@@ -475,16 +475,20 @@ Drop count clear
 The drop count is kept in ``sclk`` on the FIFO's write side, and ``DROPS``
 is its copy in ``cclk``.
 A write of 1 to ``DROPS_CLR`` bit 0 sends a clear to ``sclk`` by a toggle.
-The count is set to 0 at one ``sclk`` edge, the clear's cycle.
+The count is set to 0 at one ``sclk`` edge, the clear's edge, which lies
+between the request and its ``reg_ack``.
 A drop in the clear's cycle is counted after the clear, so the count is 1.
-The answer travels back with the next count snapshot taken after the
-clear, and the ``cclk`` copy is loaded from that snapshot in the same cycle
-as the answer arrives.
-``reg_ack`` comes in the cycle after that, about 20 ``cclk`` cycles after
-the request.
+The answer travels back in the first count snapshot taken at an edge after
+the clear's edge, and the ``cclk`` copy of ``DROPS`` is loaded from that
+snapshot in the same cycle as the answer arrives.
+``reg_ack`` follows, 8 to 14 ``cclk`` cycles after the request with
+``sclk`` running.
 After a clear acknowledged without ``STATUS.cmd_error``, a ``DROPS`` read
 counts only the drops made in or after the clear's cycle.
 The clear shares the tap command's time-out timer of 64 ``cclk`` cycles.
+Each answer is matched to its own request: a late answer of a tap command
+never acknowledges a clear, and a late answer of a clear never acknowledges
+a tap command.
 ``STATUS.drop`` and flag bit 0 of the records are not changed by a clear.
 
 .. list-table::
@@ -497,23 +501,38 @@ The clear shares the tap command's time-out timer of 64 ``cclk`` cycles.
    * - ``sclk`` domain in reset (``STATUS.sclk_reset`` = 1)
      - acknowledged at once, no ``cmd_error``, no clear sent; the count and its copy are 0
    * - no answer within 64 ``cclk`` cycles (``sclk`` stopped)
-     - acknowledged with ``cmd_error`` set; the clear stays pending and is made when ``sclk`` runs again
+     - acknowledged with ``cmd_error`` set; the clear is made already or stays pending and is made when ``sclk`` runs again, and the ``cclk`` copy follows once ``sclk`` runs
+   * - the answer in the time-out's own cycle
+     - acknowledged without ``cmd_error``, nothing pending
    * - a clear while an earlier clear is still pending after its time-out
      - acknowledged at once with ``cmd_error`` set, no second clear sent
    * - a clear while a tap command is pending after its time-out
-     - the clear is sent and times out as above if ``sclk`` is still stopped; when ``sclk`` runs again the order of the two in ``sclk`` is free
+     - the clear is sent and times out as above if ``sclk`` is still stopped; when ``sclk`` runs again the order of the two in ``sclk`` is free, and the tap command's late answer acknowledges nothing and loads nothing
    * - a tap command while a clear is pending after its time-out
-     - the tap command is sent as usual; the order of the two in ``sclk`` is free
+     - the tap command is sent as usual; the order of the two in ``sclk`` is free, and the clear's late answer acknowledges nothing
    * - back-to-back clears
      - each is sent after the previous acknowledge, and each clears the count
    * - a drop in the clear's ``sclk`` cycle
      - counted after the clear
+   * - a clear at a saturated count of 65535
+     - the count becomes 0, or 1 with a drop in the clear's cycle
    * - ``rst_n`` with a clear in flight
      - the clear is abandoned and the count is 0 after the reset; a ``reg_req`` still held is taken after the ``cclk`` reset ends, and while ``STATUS.sclk_reset`` reads 1 it is acknowledged at once without ``cmd_error``
 
 ``STATUS.sclk_reset`` reads 1 for at least two ``cclk`` cycles after every
 reset, also where ``sclk`` has already left reset.
-The count is still 0 then, since a drop needs an open window and
-``CTRL.run`` is 0 after every reset.
+The count is still 0 then, because the first drop needs a locking marker and
+a whole window, at least 2048 ``sclk`` cycles after ``sclk`` leaves reset.
 A clear refused or timed out with ``cmd_error`` leaves ``TAP_CMD`` [1] as it
 was.
+
+``STATUS.cmd_error`` is sticky and shared with tap commands, so firmware
+clears the drop count as follows:
+
+#. Write 1 to ``STATUS.drop`` and ``STATUS.cmd_error`` to clear them.
+#. Write 1 to ``DROPS_CLR``.
+#. Read ``STATUS``; if ``cmd_error`` is 1, clear it and write
+   ``DROPS_CLR`` again once ``sclk`` runs.
+
+A drop after the clear's edge then sets ``STATUS.drop`` again, so
+``STATUS.drop`` is 0 only while ``DROPS`` reads 0.
