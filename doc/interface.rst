@@ -534,5 +534,4 @@ clears the drop count as follows:
 #. Read ``STATUS``; if ``cmd_error`` is 1, clear it and write
    ``DROPS_CLR`` again once ``sclk`` runs.
 
-A drop after the clear's edge then sets ``STATUS.drop`` again, so
-``STATUS.drop`` is 0 only while ``DROPS`` reads 0.
+A drop after the clear's edge then sets ``STATUS.drop`` again.
