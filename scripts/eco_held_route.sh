@@ -10,14 +10,21 @@ out=$3
 nets=$4
 shift 4
 laypnr=${LAYPNR:-laypnr -exit}
-python3 scripts/def_splice.py cells --release "$release" --layout "$layout" --out "${out}_new_cells.txt"
-env ROUTE_DEF="$layout" ROUTE_NETS="$nets" BASE_DEF="${out}_base.def" ROUTED_DEF="${out}_scratch.def" \
-  MOVABLE_CELLS="${out}_new_cells.txt" MOVED_CELLS="${out}_moved.txt" ROUTE_DRC="${out}_scratch_drc.rpt" \
-  $laypnr flow/eco_route.tcl > "${out}_scratch.log" 2>&1 || { tail -20 "${out}_scratch.log"; exit 1; }
-grep '^eco route: [0-9r]' "${out}_scratch.log"
-python3 scripts/def_splice.py splice --base "${out}_base.def" --routed "${out}_scratch.def" --nets "$nets" \
-  --cells "${out}_moved.txt" --out "${out}_spliced.def"
-env SPLICED_DEF="${out}_spliced.def" OUT_BASE="$out" $laypnr flow/eco_read.tcl > "${out}_read.log" 2>&1 || \
+if [ -s "$nets" ]; then
+  python3 scripts/def_splice.py cells --release "$release" --layout "$layout" --out "${out}_new_cells.txt"
+  env ROUTE_DEF="$layout" ROUTE_NETS="$nets" BASE_DEF="${out}_base.def" ROUTED_DEF="${out}_scratch.def" \
+    MOVABLE_CELLS="${out}_new_cells.txt" MOVED_CELLS="${out}_moved.txt" ROUTE_DRC="${out}_scratch_drc.rpt" \
+    $laypnr flow/eco_route.tcl > "${out}_scratch.log" 2>&1 || { tail -20 "${out}_scratch.log"; exit 1; }
+  grep '^eco route: [0-9r]' "${out}_scratch.log"
+  python3 scripts/def_splice.py splice --base "${out}_base.def" --routed "${out}_scratch.def" --nets "$nets" \
+    --cells "${out}_moved.txt" --out "${out}_spliced.def"
+  spliced="${out}_spliced.def"
+else
+  # nothing to route: the layout is read back as it is
+  echo "eco route: no nets to route"
+  spliced=$layout
+fi
+env SPLICED_DEF="$spliced" OUT_BASE="$out" $laypnr flow/eco_read.tcl > "${out}_read.log" 2>&1 || \
   { tail -20 "${out}_read.log"; exit 1; }
 held_nets=""
 for file in "$nets" "$@"; do

@@ -17,3 +17,75 @@ eco-synth: eco-src
 	@$(STAGE) $(ECO_BUILD)/synth.stamp $(ECO_BUILD)/synth.log -- tools/synth.tcl $(ECO_PATCH) $(ECO_SOURCES) $(call sdc_files_of,bpr_top) -- \
 	  $(SYNTH) tools/synth.tcl bpr_top $(ECO_BUILD) $(ECO_SRC)/rtl $(call sdc_of,bpr_top)
 	@grep -E 'FLOW-040' $(ECO_BUILD)/synth.log
+
+# The route half: the nets on changed cells are routed with every other net held (route), the ECO'd layout is
+# repaired locally and the repair's nets routed held again (repair), then antennas, fill, DRC, the final files, the
+# GDS and the summary (final). Its input is the netlist half's placed layout; until that stage exists, a stand-in
+# made from the release by scripts/eco_test_input.tcl.
+ECO_RELEASE := build/bpr_top
+ECO_TEST := build/eco_test
+ECO_INPUT_STAGE ?= eco-test-input
+ECO_IN ?= $(ECO_TEST)
+ECO_ROUTE_SCRIPTS := $(SETTINGS) flow/eco_route.tcl flow/eco_read.tcl scripts/def_splice.py scripts/eco_held_route.sh
+eco_env = $(call layout_env,bpr_top) BUILD_DIR=$(ECO_BUILD) CORNERS="$(TIMED_CORNERS)"
+
+.PHONY: eco-test-input eco-route eco-repair eco-final eco-held-check-bad
+eco-test-input: final-bpr_top
+	@$(STAGE) $(ECO_TEST)/input.stamp $(ECO_TEST)/input.log -- scripts/eco_test_input.tcl $(ECO_RELEASE)/final.odb -- \
+	  env RELEASE_DIR=$(ECO_RELEASE) OUT_DIR=$(ECO_TEST) FLOPS=10 BUFFERS=80 INVERTER_PAIRS=20 $(LAYOUT) scripts/eco_test_input.tcl
+	@grep -E '^test input:' $(ECO_TEST)/input.log
+
+eco-route: $(ECO_INPUT_STAGE)
+	@$(STAGE) $(ECO_BUILD)/route.stamp $(ECO_BUILD)/route.log -- $(ECO_ROUTE_SCRIPTS) $(call views_of,bpr_top) \
+	  $(ECO_RELEASE)/final.def $(ECO_IN)/eco_placed.def $(ECO_IN)/eco_nets.txt -- \
+	  env $(eco_env) scripts/eco_held_route.sh $(ECO_RELEASE)/final.def $(ECO_IN)/eco_placed.def $(ECO_BUILD)/eco_routed \
+	  $(ECO_IN)/eco_nets.txt
+	@cat $(ECO_BUILD)/route.log
+
+eco-repair: eco-route
+	@$(STAGE) $(ECO_BUILD)/repair.stamp $(ECO_BUILD)/repair.log -- $(ECO_ROUTE_SCRIPTS) $(TIMED_STAGE) flow/eco_repair.tcl \
+	  $(ECO_BUILD)/route.stamp $(call sdc_files_of,bpr_top) $(call views_of,bpr_top) -- \
+	  sh -c 'env $(eco_env) ECO_DIR=$(ECO_BUILD) ROUTED_NETS=$(ECO_IN)/eco_nets.txt $(LAYOUT) flow/eco_repair.tcl && \
+	    env $(eco_env) scripts/eco_held_route.sh $(ECO_RELEASE)/final.def $(ECO_BUILD)/repair_placed.def \
+	      $(ECO_BUILD)/repair_routed $(ECO_BUILD)/repair_nets.txt $(ECO_IN)/eco_nets.txt'
+	@grep -E '^(eco repair|eco route|nets |held )' $(ECO_BUILD)/repair.log
+
+ECO_REPORT_INPUTS = --held $(ECO_BUILD)/final_held.rpt --route-log $(ECO_BUILD)/eco_routed_scratch.log \
+  --route-log $(ECO_BUILD)/repair_routed_scratch.log --repair-log $(ECO_BUILD)/repair.log --counts $(ECO_BUILD)/final_counts.txt \
+  --timing "release 1.0" $(ECO_RELEASE)/timing_eco.rpt --timing "ECO routed" $(ECO_BUILD)/timing_eco_routed.rpt \
+  --timing "ECO final" $(ECO_BUILD)/timing_final.rpt --clocks "release 1.0" $(ECO_RELEASE)/clocks_eco.rpt \
+  --clocks "ECO routed" $(ECO_BUILD)/clocks_eco_routed.rpt --clocks "ECO final" $(ECO_BUILD)/clocks_final.rpt
+
+# the final layout must hold every net off the two route lists as the release has it, and be free of antenna and
+# DRC violations
+eco-final: eco-repair
+	@$(STAGE) $(ECO_BUILD)/final.stamp $(ECO_BUILD)/final.log -- $(SETTINGS) $(TIMED_STAGE) flow/eco_final.tcl \
+	  scripts/def_splice.py scripts/eco_route_report.py $(ECO_BUILD)/repair.stamp $(call sdc_files_of,bpr_top) $(call views_of,bpr_top) -- \
+	  sh -c 'env $(eco_env) ECO_DIR=$(ECO_BUILD) $(LAYOUT) flow/eco_final.tcl && \
+	    python3 scripts/def_splice.py held --release $(ECO_RELEASE)/final.def --layout $(ECO_BUILD)/final.def \
+	      --nets $(ECO_IN)/eco_nets.txt --nets $(ECO_BUILD)/repair_nets.txt --report $(ECO_BUILD)/final_held.rpt && \
+	    python3 scripts/eco_route_report.py $(ECO_REPORT_INPUTS) --out $(ECO_BUILD)/eco_route.rpt && \
+	    grep -q "^antenna_violations 0$$" $(ECO_BUILD)/final_counts.txt && grep -q "^drc_violations 0$$" $(ECO_BUILD)/final_counts.txt'
+	@cat $(ECO_BUILD)/eco_route.rpt
+	@$(STAGE) $(ECO_BUILD)/gds.stamp $(ECO_BUILD)/gds.log -- flow/gds.py $(ECO_BUILD)/final.def $(call gds_lefs_of,bpr_top) $(call gds_cells_of,bpr_top) -- \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/final.def -rd out_file=$(ECO_BUILD)/final.gds -rd top_cell=bpr_top \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(call gds_lefs_of,bpr_top)" -rd gds_files="$(call gds_cells_of,bpr_top)"
+	@grep -E '^gds:' $(ECO_BUILD)/gds.log
+
+# a held net whose Metal3 moved one track must fail the held check, and a missing layout must fail it too
+ECO_HELD_BAD := tests/cases/eco_held_moved
+eco-held-check-bad:
+	@mkdir -p build/eco_held_bad
+	python3 scripts/def_splice.py held --release $(ECO_HELD_BAD)/release.def --layout $(ECO_HELD_BAD)/layout_good.def \
+	  --nets $(ECO_HELD_BAD)/nets.txt --report build/eco_held_bad/good.rpt
+	@if python3 scripts/def_splice.py held --release $(ECO_HELD_BAD)/release.def --layout $(ECO_HELD_BAD)/layout_moved.def \
+	    --nets $(ECO_HELD_BAD)/nets.txt --report build/eco_held_bad/moved.rpt 2> build/eco_held_bad/moved.err; then \
+	  echo "eco-held-check-bad: the moved held net passed"; exit 1; \
+	fi
+	grep '^changed nets held_net$$' build/eco_held_bad/moved.rpt
+	@if python3 scripts/def_splice.py held --release $(ECO_HELD_BAD)/release.def --layout $(ECO_HELD_BAD)/absent.def \
+	    --nets $(ECO_HELD_BAD)/nets.txt --report build/eco_held_bad/missing.rpt 2> build/eco_held_bad/missing.err; then \
+	  echo "eco-held-check-bad: a missing layout passed"; exit 1; \
+	fi
+	grep "can't read $(ECO_HELD_BAD)/absent.def" build/eco_held_bad/missing.err
+	@echo "eco-held-check-bad: both bad inputs failed as expected"

@@ -1,0 +1,45 @@
+# the ECO'd layout after repair: antennas, fill, supply pins, a DRC count of the whole layout, the final files, and
+# timing and clock figures on the extracted layout
+# env: ECO_DIR (repair_routed.odb)
+source flow/settings.tcl
+set eco_dir $::env(ECO_DIR)
+read_db $eco_dir/repair_routed.odb
+set ::clock_tree_built 1
+source_stage_sdc
+source flow/stage_modes.tcl
+set_propagated_clock [all_clocks]
+add_shift_mode
+source flow/report_clocks.tcl
+source flow/report_stage.tcl
+
+set antenna_count [check_antennas -report_file $eco_dir/antenna_eco.rpt]
+puts "eco final: $antenna_count antenna violations"
+
+# plain fill only, decap cells break M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $eco_dir/drc_eco.rpt
+set drc_count 0
+set drc_file [open $eco_dir/drc_eco.rpt]
+foreach line [split [read $drc_file] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr drc_count
+  }
+}
+close $drc_file
+puts "eco final: $drc_count DRC violations"
+
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
+
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage_timing $eco_dir/timing_final.rpt
+report_clock_tree_figures $eco_dir/clocks_final.rpt
+
+set counts [open $eco_dir/final_counts.txt w]
+puts $counts "antenna_violations $antenna_count"
+puts $counts "drc_violations $drc_count"
+close $counts
