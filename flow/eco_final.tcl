@@ -1,4 +1,4 @@
-# the ECO'd layout after repair: antennas, fill, supply pins, a DRC count of the whole layout, the final files, and
+# the ECO'd layout after repair: antennas, fill, supply pins, DRC and wiring counts of the whole layout, the final files, and
 # timing and clock figures on the extracted layout
 # env: ECO_DIR (repair_routed.odb)
 source flow/settings.tcl
@@ -29,6 +29,8 @@ foreach line [split [read $drc_file] "\n"] {
 }
 close $drc_file
 puts "eco final: $drc_count DRC violations"
+set wiring_faults [check_wiring]
+puts "eco final: $wiring_faults wiring faults"
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
@@ -42,4 +44,5 @@ report_clock_tree_figures $eco_dir/clocks_final.rpt
 set counts [open $eco_dir/final_counts.txt w]
 puts $counts "antenna_violations $antenna_count"
 puts $counts "drc_violations $drc_count"
+puts $counts "wiring_faults $wiring_faults"
 close $counts

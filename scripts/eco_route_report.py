@@ -96,7 +96,9 @@ def main():
     antennas = figure(counts, r"^antenna_violations (\d+)$", args.counts)
     drc = figure(counts, r"^drc_violations (\d+)$", args.counts)
     lines.append(f"  antenna violations (check_antennas): {antennas}")
+    faults = figure(counts, r"^wiring_faults (\d+)$", args.counts)
     lines.append(f"  DRC violations (detailed_route -check_only): {drc}")
+    lines.append(f"  opens, dead ends and rings (check_wiring): {faults}")
     lines.append("")
 
     tables = [(label, timing(path)) for label, path in args.timing]

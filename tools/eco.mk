@@ -56,8 +56,8 @@ ECO_REPORT_INPUTS = --held $(ECO_BUILD)/final_held.rpt --route-log $(ECO_BUILD)/
   --timing "ECO final" $(ECO_BUILD)/timing_final.rpt --clocks "release 1.0" $(ECO_RELEASE)/clocks_eco.rpt \
   --clocks "ECO routed" $(ECO_BUILD)/clocks_eco_routed.rpt --clocks "ECO final" $(ECO_BUILD)/clocks_final.rpt
 
-# the final layout must hold every net off the two route lists as the release has it, and be free of antenna and
-# DRC violations
+# the final layout must hold every net off the two route lists as the release has it, and be free of antenna, DRC
+# and wiring faults
 eco-final: eco-repair
 	@$(STAGE) $(ECO_BUILD)/final.stamp $(ECO_BUILD)/final.log -- $(SETTINGS) $(TIMED_STAGE) flow/eco_final.tcl \
 	  scripts/def_splice.py scripts/eco_route_report.py $(ECO_BUILD)/repair.stamp $(call sdc_files_of,bpr_top) $(call views_of,bpr_top) -- \
@@ -65,7 +65,8 @@ eco-final: eco-repair
 	    python3 scripts/def_splice.py held --release $(ECO_RELEASE)/final.def --layout $(ECO_BUILD)/final.def \
 	      --nets $(ECO_IN)/eco_nets.txt --nets $(ECO_BUILD)/repair_nets.txt --report $(ECO_BUILD)/final_held.rpt && \
 	    python3 scripts/eco_route_report.py $(ECO_REPORT_INPUTS) --out $(ECO_BUILD)/eco_route.rpt && \
-	    grep -q "^antenna_violations 0$$" $(ECO_BUILD)/final_counts.txt && grep -q "^drc_violations 0$$" $(ECO_BUILD)/final_counts.txt'
+	    grep -q "^antenna_violations 0$$" $(ECO_BUILD)/final_counts.txt && grep -q "^drc_violations 0$$" $(ECO_BUILD)/final_counts.txt && \
+	    grep -q "^wiring_faults 0$$" $(ECO_BUILD)/final_counts.txt'
 	@cat $(ECO_BUILD)/eco_route.rpt
 	@$(STAGE) $(ECO_BUILD)/gds.stamp $(ECO_BUILD)/gds.log -- flow/gds.py $(ECO_BUILD)/final.def $(call gds_lefs_of,bpr_top) $(call gds_cells_of,bpr_top) -- \
 	  $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/final.def -rd out_file=$(ECO_BUILD)/final.gds -rd top_cell=bpr_top \
@@ -89,3 +90,26 @@ eco-held-check-bad:
 	fi
 	grep "can't read $(ECO_HELD_BAD)/absent.def" build/eco_held_bad/missing.err
 	@echo "eco-held-check-bad: both bad inputs failed as expected"
+
+# The project's clock report on the ECO'd layout and, by the same method, on the release: laypnr's extraction of
+# each routed database with the flow's rules (one RC model for both corners), not sign-off's parasitics.
+ECO_CLOCK := $(ECO_BUILD)/clock
+ECO_CLOCK_LAYOUTS := release eco
+eco_clock_netlist = $(if $(filter release,$(1)),$(ECO_RELEASE)/final.v,$(ECO_BUILD)/final.v) build/bpr_acc_col/final.v
+eco_clock_parasitics = - $(ECO_CLOCK)/$(1).spef $(foreach column,$(COLUMNS),$(column) $(ECO_CLOCK)/column.spef)
+eco_clock_settings = $(call measure_settings,$(2),$(3),bpr_top,$(call eco_clock_netlist,$(1)),$(call eco_clock_parasitics,$(1)),\
+  constraints/bpr_top/$(2).sdc,$(ECO_CLOCK)/$(1)_$(2)_$(3).rpt) MEASURE_DOMAINS="$(CLOCK_DOMAINS)" $(CLOCK_LIMITS)
+.PHONY: eco-clock-report
+eco-clock-report: eco-final
+	@$(STAGE) $(ECO_CLOCK)/spef.stamp $(ECO_CLOCK)/spef.log -- $(SETTINGS) flow/eco_spef.tcl $(ECO_RELEASE)/final.odb \
+	  $(ECO_BUILD)/final.odb build/bpr_acc_col/final.odb $(call views_of,bpr_top) -- \
+	  sh -c 'env $(call layout_env,bpr_acc_col) SPEF_DB=build/bpr_acc_col/final.odb SPEF_FILE=$(ECO_CLOCK)/column.spef $(LAYOUT) flow/eco_spef.tcl && \
+	    env $(call layout_env,bpr_top) SPEF_DB=$(ECO_RELEASE)/final.odb SPEF_FILE=$(ECO_CLOCK)/release.spef $(LAYOUT) flow/eco_spef.tcl && \
+	    env $(call layout_env,bpr_top) SPEF_DB=$(ECO_BUILD)/final.odb SPEF_FILE=$(ECO_CLOCK)/eco.spef $(LAYOUT) flow/eco_spef.tcl'
+	rm -f $(ECO_CLOCK)/failed
+	@$(foreach layout,$(ECO_CLOCK_LAYOUTS),$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
+	  $(call timer_run,$(call eco_clock_settings,$(layout),$(mode),$(corner)),scripts/clock_report.tcl,\
+	  $(ECO_CLOCK)/$(layout)_$(mode)_$(corner).rpt,$(ECO_CLOCK)/$(layout)_$(mode)_$(corner).log) > /dev/null || touch $(ECO_CLOCK)/failed$(newline))))
+	@echo "eco-clock-report: one line a domain, mode and corner, release then ECO"
+	@for layout in $(ECO_CLOCK_LAYOUTS); do grep -H -E '^(PASS|FAIL)' $(ECO_CLOCK)/$${layout}_*.rpt; done
+	test ! -e $(ECO_CLOCK)/failed
