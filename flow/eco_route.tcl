@@ -2,7 +2,7 @@
 # the routers see it as fixed metal and route only the listed nets; the routed DEF goes to the splice
 # env: ROUTE_DEF (the patched layout), ROUTE_NETS (one net a line), BASE_DEF (the patched layout without fill, the
 # splice's base), ROUTED_DEF (scratch output), MOVABLE_CELLS (cells new to the release, which may move),
-# MOVED_CELLS (cells moved off shut-in places), ROUTE_DRC
+# MOVED_CELLS (cells moved off shut-in places), LISTED_NETS (the list in the database's spelling), ROUTE_DRC
 source flow/settings.tcl
 read_def $::env(ROUTE_DEF)
 set block [ord::get_db_block]
@@ -12,14 +12,25 @@ set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 write_def $::env(BASE_DEF)
 
+# a listed name may come with plain brackets, as the timer writes it; the list goes on in the database's spelling
 set listed [dict create]
 set nets_file [open $::env(ROUTE_NETS)]
 foreach name [split [read $nets_file] "\n"] {
-  if {$name ne ""} {
-    dict set listed $name 1
+  if {$name eq ""} {
+    continue
   }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ "" [ \\[ ] \\]} $name]]
+  }
+  dict set listed [expr {$net eq "NULL" ? $name : [$net getName]}] 1
 }
 close $nets_file
+set listed_file [open $::env(LISTED_NETS) w]
+foreach name [lsort [dict keys $listed]] {
+  puts $listed_file $name
+}
+close $listed_file
 set movable [dict create]
 set cells_file [open $::env(MOVABLE_CELLS)]
 foreach name [split [read $cells_file] "\n"] {

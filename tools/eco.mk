@@ -45,9 +45,9 @@ eco-route: $(ECO_INPUT_STAGE)
 eco-repair: eco-route
 	@$(STAGE) $(ECO_BUILD)/repair.stamp $(ECO_BUILD)/repair.log -- $(ECO_ROUTE_SCRIPTS) $(TIMED_STAGE) flow/eco_repair.tcl \
 	  $(ECO_BUILD)/route.stamp $(call sdc_files_of,bpr_top) $(call views_of,bpr_top) -- \
-	  sh -c 'env $(eco_env) ECO_DIR=$(ECO_BUILD) ROUTED_NETS=$(ECO_IN)/eco_nets.txt $(LAYOUT) flow/eco_repair.tcl && \
+	  sh -c 'env $(eco_env) ECO_DIR=$(ECO_BUILD) ROUTED_NETS=$(ECO_BUILD)/eco_routed_nets.txt $(LAYOUT) flow/eco_repair.tcl && \
 	    env $(eco_env) scripts/eco_held_route.sh $(ECO_RELEASE)/final.def $(ECO_BUILD)/repair_placed.def \
-	      $(ECO_BUILD)/repair_routed $(ECO_BUILD)/repair_nets.txt $(ECO_IN)/eco_nets.txt'
+	      $(ECO_BUILD)/repair_routed $(ECO_BUILD)/repair_nets.txt $(ECO_BUILD)/eco_routed_nets.txt'
 	@grep -E '^(eco repair|eco route|nets |held )' $(ECO_BUILD)/repair.log
 
 ECO_REPORT_INPUTS = --held $(ECO_BUILD)/final_held.rpt --route-log $(ECO_BUILD)/eco_routed_scratch.log \
@@ -63,7 +63,7 @@ eco-final: eco-repair
 	  scripts/def_splice.py scripts/eco_route_report.py $(ECO_BUILD)/repair.stamp $(call sdc_files_of,bpr_top) $(call views_of,bpr_top) -- \
 	  sh -c 'env $(eco_env) ECO_DIR=$(ECO_BUILD) $(LAYOUT) flow/eco_final.tcl && \
 	    python3 scripts/def_splice.py held --release $(ECO_RELEASE)/final.def --layout $(ECO_BUILD)/final.def \
-	      --nets $(ECO_IN)/eco_nets.txt --nets $(ECO_BUILD)/repair_nets.txt --report $(ECO_BUILD)/final_held.rpt && \
+	      --nets $(ECO_BUILD)/eco_routed_nets.txt --nets $(ECO_BUILD)/repair_nets.txt --report $(ECO_BUILD)/final_held.rpt && \
 	    python3 scripts/eco_route_report.py $(ECO_REPORT_INPUTS) --out $(ECO_BUILD)/eco_route.rpt && \
 	    grep -q "^antenna_violations 0$$" $(ECO_BUILD)/final_counts.txt && grep -q "^drc_violations 0$$" $(ECO_BUILD)/final_counts.txt && \
 	    grep -q "^wiring_faults 0$$" $(ECO_BUILD)/final_counts.txt'
