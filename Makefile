@@ -16,6 +16,13 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 RTL := rtl/bpr_pkg.sv $(filter-out rtl/bpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 
+# the top's routed build and its sign-off folder; another build of the top, an ECO's say, is checked by setting both
+TOP_BUILD ?= build/bpr_top
+TOP_SIGNOFF ?= build/signoff/bpr_top
+TOP_LAYOUT ?= $(TOP_SIGNOFF)/layout/final.v
+TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+TOP_SIGNOFF_REPORT ?= $(TOP_SIGNOFF)/report.json
+
 include tools/flow.mk
 include tools/sim.mk
 
@@ -174,6 +181,8 @@ xcheck-fault:
 OCC_RUNS = 0:0:16 1300:2500:16 2900:7100:16 6100:3700:9 0:5000:9 3700:5000:3 5600:9900:3
 OCC_TOLERANCE_PS = $(if $(TOP_SDF),100,1)
 OCC_PLUSARGS ?=
+OCC_OUT ?= $(NETLIST_OUT)/occ
+OCC_CORNER ?=
 
 # folder, netlist: the option file and the probes of one netlist
 define occ_files
@@ -189,18 +198,19 @@ define occ_inputs
 	  for file in $(TOP_NETLIST) $(COLUMN_NETLIST) $(TOP_SDF); do \
 	    echo "input $$file $$(md5sum < $$file | cut -c1-8) $$(date -u -r $$file '+%Y-%m-%d %H:%M')"; \
 	  done; \
+	  $(if $(OCC_CORNER),echo "corner $(OCC_CORNER)";) \
 	  echo "tolerance_ps $(OCC_TOLERANCE_PS)"; \
 	  echo "runs $(OCC_RUNS)"; } > $(1)
 endef
 
 occ-netlist:
-	$(call occ_files,$(NETLIST_OUT)/occ,$(TOP_NETLIST))
-	$(call occ_inputs,$(NETLIST_OUT)/occ/inputs.txt)
+	$(call occ_files,$(OCC_OUT),$(TOP_NETLIST))
+	$(call occ_inputs,$(OCC_OUT)/inputs.txt)
 	failed=0; \
 	for run in $(OCC_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); \
-	  log=$(NETLIST_OUT)/occ/sim_$$1_$$2_$$3.log; \
-	  if $(call simulate,$(NETLIST_OUT)/occ/files.f,occ_netlist_tb,$(SIM_SEED),$$log,$(call sim_delays,$(TOP_SDF)) \
+	  log=$(OCC_OUT)/sim_$$1_$$2_$$3.log; \
+	  if $(call simulate,$(OCC_OUT)/files.f,occ_netlist_tb,$(SIM_SEED),$$log,$(call sim_delays,$(TOP_SDF)) \
 	      +sclk_offset_ps=$$1 +cclk_offset_ps=$$2 +control_ns=$$3 +tolerance_ps=$(OCC_TOLERANCE_PS) $(OCC_PLUSARGS)); then \
 	    grep '^OCC PASS' $$log || { tail -20 $$log; echo "occ_netlist_tb: no pass line in $$log"; failed=$$((failed + 1)); }; \
 	  else \
@@ -267,9 +277,6 @@ include tools/measure.mk
 MEASURE_OUT := build/measure
 MEASURE_MODES ?= func shift capture
 MEASURE_CORNERS ?= slow fast
-TOP_LAYOUT ?= build/signoff/bpr_top/layout/final.v
-TOP_PARASITICS ?= build/signoff/bpr_top/parasitics
-TOP_SIGNOFF_REPORT ?= build/signoff/bpr_top/report.json
 COLUMN_LAYOUT ?= build/signoff/bpr_acc_col/layout/final.v
 COLUMN_PARASITICS ?= build/signoff/bpr_acc_col/parasitics
 COLUMNS := u_acc_col0 u_acc_col1 u_acc_col2 u_acc_col3
@@ -392,28 +399,35 @@ RESULTS_BAD_OUT := build/results_bad
 
 .PHONY: controller-results controller-results-bad integration-tables integration-tables-bad
 
-# the controller results page from the logs of occ-final; a missing or unread log fails it and leaves the page as it was
+# the controller results page from the logs of occ-final, both corners; a missing or unread log fails it and leaves the
+# page as it was
 controller-results:
-	python3 scripts/controller_results.py --logs $(NETLIST_OUT)/occ --run $(RESULTS_RUN) --layout-commit $(RESULTS_LAYOUT_COMMIT) \
-	  --out doc/controller_results.rst
+	python3 scripts/controller_results.py --logs $(OCC_FINAL_OUT) --corners $(OCC_CORNERS) --run $(RESULTS_RUN) \
+	  --layout-commit $(RESULTS_LAYOUT_COMMIT) --out doc/controller_results.rst
 
-# a log cut short after its fifth window, as by a time-out, must fail the page and write nothing
+# each log set must fail the page and write nothing: a slow log cut short after its fifth window, as by a time-out,
+# and a set with no fast corner
 CONTROLLER_BAD := tests/cases/controller_results_bad
+# case, expected line
+define expect_results_fail
+	rm -f $(RESULTS_BAD_OUT)/$(1).rst
+	@if python3 scripts/controller_results.py --logs $(CONTROLLER_BAD)/$(1) --corners $(OCC_CORNERS) --run bad --layout-commit bad \
+	    --out $(RESULTS_BAD_OUT)/$(1).rst 2> $(RESULTS_BAD_OUT)/$(1).log; then \
+	  echo "controller-results-bad: $(1) passed"; exit 1; \
+	fi
+	grep '^FAIL controller results: $(2)' $(RESULTS_BAD_OUT)/$(1).log
+	test ! -e $(RESULTS_BAD_OUT)/$(1).rst
+endef
 controller-results-bad:
 	mkdir -p $(RESULTS_BAD_OUT)
-	rm -f $(RESULTS_BAD_OUT)/controller_results.rst
-	@if python3 scripts/controller_results.py --logs $(CONTROLLER_BAD) --run bad --layout-commit bad \
-	    --out $(RESULTS_BAD_OUT)/controller_results.rst 2> $(RESULTS_BAD_OUT)/controller_results.log; then \
-	  echo "controller-results-bad: the cut log passed"; exit 1; \
-	fi
-	grep '^FAIL controller results: $(CONTROLLER_BAD)/sim_0_0_16.log: no OCC PASS or OCC FAIL line' $(RESULTS_BAD_OUT)/controller_results.log
-	test ! -e $(RESULTS_BAD_OUT)/controller_results.rst
-	@echo "controller-results-bad: failed as expected"
+	$(call expect_results_fail,cut_log,$(CONTROLLER_BAD)/cut_log/slow/sim_0_0_16.log: no OCC PASS or OCC FAIL line)
+	$(call expect_results_fail,one_corner,$(CONTROLLER_BAD)/one_corner: no logs of the fast corner)
+	@echo "controller-results-bad: both log sets failed as expected"
 
 # pins and supplies from the routed DEF, insertion delays from the clock report, port budgets, slacks and mean register
 # arrivals from the top's sign-off timing; every table is read before any is written
 INTEGRATION_TABLES := doc/integration
-TOP_TIMING ?= build/signoff/bpr_top/timing
+TOP_TIMING ?= $(TOP_SIGNOFF)/timing
 integration-tables:
 	python3 scripts/integration_tables.py --def build/bpr_top/final.def --clock-report $(MEASURE_OUT)/clock --timing $(TOP_TIMING) \
 	  --run $(RESULTS_RUN) --layout-commit $(RESULTS_LAYOUT_COMMIT) --out $(INTEGRATION_TABLES)
