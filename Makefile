@@ -391,6 +391,54 @@ flat-timing-bad:
 	grep '^FAIL flat timing func slow: negative slack' $(CLOCK_BAD_OUT)/flat.rpt
 	@echo "flat-timing-bad: failed as expected"
 
+# each clock mux's select against the clock edges at its inputs and each clock gate's enable against its clock, at
+# slow and fast: in func, shift and capture the select is held; the switches between shift and capture move it.
+# The muxes and gates are found from the clock ports; every session runs, then any failure fails the target.
+SELECT_OUT := build/select_timing
+SELECT_CONTEXTS := func shift capture switch
+SELECT_CORNERS ?= slow fast
+SELECT_NETLIST ?= $(TOP_LAYOUT)
+SELECT_PARASITICS ?= $(TOP_PARASITICS)
+# the test protocol (specification, Clocks, modes and resets): scan_en low for four tclk cycles, two pulses a capture
+SELECT_PROTOCOL := SELECT_TEST_CLOCK=tclk SELECT_FUNCTIONAL_CLOCKS="sclk cclk" SELECT_CAPTURE_TCLK_CYCLES=4 SELECT_CAPTURE_PULSES=2
+select_sdc = constraints/bpr_top/$(if $(filter switch,$(1)),shift,$(1)).sdc
+# context, corner, report, netlist, parasitics folder: one timer session
+select_settings = $(call measure_settings,$(1),$(2),bpr_top,$(4),- $(5)/$(call corner_cells,$(2)).spef,$(call select_sdc,$(1)),$(3),\
+  $(COLUMN_VIEWS_DIR)/bpr_acc_col_$(2).lib) SELECT_CONTEXT=$(1) $(SELECT_PROTOCOL)
+# folder, netlist, parasitics folder: every context at every corner
+define select_sessions
+	mkdir -p $(1)
+	rm -f $(1)/failed $(1)/*.rpt
+	$(foreach context,$(SELECT_CONTEXTS),$(foreach corner,$(SELECT_CORNERS),\
+	  @$(call timer_run,$(call select_settings,$(context),$(corner),$(1)/$(context)_$(corner).rpt,$(2),$(3)),scripts/select_timing.tcl,\
+	  $(1)/$(context)_$(corner).rpt,$(1)/$(context)_$(corner).log) || touch $(1)/failed$(newline)))
+endef
+
+.PHONY: select-timing select-timing-bad
+select-timing:
+	$(call select_sessions,$(SELECT_OUT),$(SELECT_NETLIST),$(SELECT_PARASITICS))
+	@echo "select-timing: one line a context and corner"
+	@grep -h -E '^(PASS|FAIL) select' $(SELECT_OUT)/*.rpt
+	test ! -e $(SELECT_OUT)/failed
+
+# the fault of run r16 planted in a copy of the netlist and its parasitics: a delay cell on the cclk mux's tclk input.
+# The switch must fail at both corners and name the mux; the modes, whose selects are held, still pass.
+SELECT_BAD_OUT := $(SELECT_OUT)/bad
+SELECT_FAULT := --instance u_occ_cclk.u_mux.u_cell --pin A1 --cell sg13g2_dlygate4sd3_1 --cell-input A --cell-output X
+select-timing-bad:
+	rm -rf $(SELECT_BAD_OUT)
+	mkdir -p $(SELECT_BAD_OUT)/parasitics
+	python3 scripts/select_fault.py $(SELECT_FAULT) --netlist $(SELECT_NETLIST) --netlist-out $(SELECT_BAD_OUT)/final.v \
+	  $(foreach corner,$(SELECT_CORNERS),--spef $(SELECT_PARASITICS)/$(call corner_cells,$(corner)).spef \
+	  --spef-out $(SELECT_BAD_OUT)/parasitics/$(call corner_cells,$(corner)).spef)
+	$(call select_sessions,$(SELECT_BAD_OUT),$(SELECT_BAD_OUT)/final.v,$(SELECT_BAD_OUT)/parasitics)
+	@grep -h -E '^(PASS|FAIL) select' $(SELECT_BAD_OUT)/*.rpt
+	test -e $(SELECT_BAD_OUT)/failed || { echo "select-timing-bad: the delayed tclk input passed"; exit 1; }
+	@$(foreach corner,$(SELECT_CORNERS),grep -E '^  u_occ_cclk.u_mux.u_cell +select (rise|fall) .* after A1 falls .*FAIL' \
+	  $(SELECT_BAD_OUT)/switch_$(corner).rpt || { echo "select-timing-bad: $(corner) does not fail at the cclk mux"; exit 1; }$(newline))
+	grep '^FAIL select timing switch .* at u_occ_cclk.u_mux.u_cell$$' $(SELECT_BAD_OUT)/switch_*.rpt
+	@echo "select-timing-bad: the delayed tclk input failed at the cclk mux as expected"
+
 # results pages and the generated tables of the integration notes; each names the run and the commit of the flow that
 # made the layout, so set both for a new build
 RESULTS_RUN ?= r15
