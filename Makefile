@@ -399,8 +399,10 @@ SELECT_CONTEXTS := func shift capture switch
 SELECT_CORNERS ?= slow fast
 SELECT_NETLIST ?= $(TOP_LAYOUT)
 SELECT_PARASITICS ?= $(TOP_PARASITICS)
-# the test protocol (specification, Clocks, modes and resets): scan_en low for four tclk cycles, two pulses a capture
-SELECT_PROTOCOL := SELECT_TEST_CLOCK=tclk SELECT_FUNCTIONAL_CLOCKS="sclk cclk" SELECT_CAPTURE_TCLK_CYCLES=4 SELECT_CAPTURE_PULSES=2
+# the test protocol (specification, Clocks, modes and resets): scan_en moves 0 to 16 ns after tclk rises and stays low
+# for four tclk cycles in a capture, which gives two pulses
+SELECT_PROTOCOL := SELECT_TEST_CLOCK=tclk SELECT_FUNCTIONAL_CLOCKS="sclk cclk" SELECT_CAPTURE_TCLK_CYCLES=4 SELECT_CAPTURE_PULSES=2 \
+  SELECT_SCAN_ENABLE=scan_en SELECT_SCAN_ENABLE_DELAY="0 16"
 select_sdc = constraints/bpr_top/$(if $(filter switch,$(1)),shift,$(1)).sdc
 # context, corner, report, netlist, parasitics folder: one timer session
 select_settings = $(call measure_settings,$(1),$(2),bpr_top,$(4),- $(5)/$(call corner_cells,$(2)).spef,$(call select_sdc,$(1)),$(3),\

@@ -23,7 +23,7 @@ proc input_file {file} {
 }
 
 foreach name {MEASURE_TOP MEASURE_LIBERTY MEASURE_NETLISTS MEASURE_PARASITICS MEASURE_SDC SELECT_CONTEXT SELECT_TEST_CLOCK
-              SELECT_FUNCTIONAL_CLOCKS SELECT_CAPTURE_TCLK_CYCLES SELECT_CAPTURE_PULSES} {
+              SELECT_FUNCTIONAL_CLOCKS SELECT_CAPTURE_TCLK_CYCLES SELECT_CAPTURE_PULSES SELECT_SCAN_ENABLE SELECT_SCAN_ENABLE_DELAY} {
   if {![info exists env($name)] || [string trim $env($name)] eq ""} {
     stop "setting $name is empty"
   }
@@ -360,6 +360,16 @@ if {$context eq "switch"} {
     set_multicycle_path -hold -1 -to [get_pins $select]
   }
 
+  # the select register samples scan_en, which the tester moves inside the high phase of tclk, at the falling edge
+  set enable_port [get_ports -quiet $env(SELECT_SCAN_ENABLE)]
+  if {![llength $enable_port]} {
+    stop "no port $env(SELECT_SCAN_ENABLE)"
+  }
+  lassign $env(SELECT_SCAN_ENABLE_DELAY) enable_min enable_max
+  catch {unset_case_analysis $enable_port}
+  set_input_delay -clock $test_clock -min $enable_min $enable_port
+  set_input_delay -clock $test_clock -max $enable_max $enable_port
+
   say "  the select moves on a falling edge of $test_port; the test input is low from that edge to the next rise,\
     [format %.1f [expr {$test_period / 2.0}]] ns later ($test_port [format %.1f $test_period] ns)"
   header
@@ -392,6 +402,26 @@ if {$context eq "switch"} {
         }
         row $mux_name "select $select_edge ($switch) $reference" [get_property $path_end slack] \
           [format %.3f $need] "$kind, launched at [format %.3f $launch] ns"
+      }
+    }
+  }
+
+  # the select register's own input, against the falling edge that it samples on
+  dict for {mux_name mux} $muxes {
+    foreach source [dict get $mux sources] {
+      set register [get_cells -of_objects [get_pins $source]]
+      set register_name [get_full_name $register]
+      foreach {delay kind} {max setup min hold} {
+        set ends [find_timing_paths -from $enable_port -to $register -path_delay $delay]
+        if {![llength $ends]} {
+          say "  $register_name: no timed path from $env(SELECT_SCAN_ENABLE) ($kind): FAIL"
+          incr failed
+          continue
+        }
+        set path_end [lindex $ends 0]
+        set pin [lib_name [get_property $path_end endpoint]]
+        row $register_name "$env(SELECT_SCAN_ENABLE) $kind at $pin, $test_port fall" [get_property $path_end slack] 0.0 \
+          "input delay $enable_min to $enable_max ns after $test_port rises"
       }
     }
   }
