@@ -425,21 +425,29 @@ select-timing:
 
 # the fault of run r16 planted in a copy of the netlist and its parasitics: a delay cell on the cclk mux's tclk input.
 # The switch must fail at both corners and name the mux; the modes, whose selects are held, still pass.
+# A second copy feeds the cclk mux from the clock before its gate, which leaves that gate out of the report: it must fail.
 SELECT_BAD_OUT := $(SELECT_OUT)/bad
-SELECT_FAULT := --instance u_occ_cclk.u_mux.u_cell --pin A1 --cell sg13g2_dlygate4sd3_1 --cell-input A --cell-output X
+SELECT_BYPASS_OUT := $(SELECT_OUT)/bypass
+select_fault = python3 scripts/select_fault.py --instance u_occ_cclk.u_mux.u_cell --netlist $(SELECT_NETLIST) --netlist-out $(1)/final.v \
+  $(foreach corner,$(SELECT_CORNERS),--spef $(SELECT_PARASITICS)/$(call corner_cells,$(corner)).spef \
+  --spef-out $(1)/parasitics/$(call corner_cells,$(corner)).spef) $(2)
 select-timing-bad:
-	rm -rf $(SELECT_BAD_OUT)
-	mkdir -p $(SELECT_BAD_OUT)/parasitics
-	python3 scripts/select_fault.py $(SELECT_FAULT) --netlist $(SELECT_NETLIST) --netlist-out $(SELECT_BAD_OUT)/final.v \
-	  $(foreach corner,$(SELECT_CORNERS),--spef $(SELECT_PARASITICS)/$(call corner_cells,$(corner)).spef \
-	  --spef-out $(SELECT_BAD_OUT)/parasitics/$(call corner_cells,$(corner)).spef)
+	rm -rf $(SELECT_BAD_OUT) $(SELECT_BYPASS_OUT)
+	mkdir -p $(SELECT_BAD_OUT)/parasitics $(SELECT_BYPASS_OUT)/parasitics
+	$(call select_fault,$(SELECT_BAD_OUT),--pin A1 delay --cell sg13g2_dlygate4sd3_1 --cell-input A --cell-output X)
 	$(call select_sessions,$(SELECT_BAD_OUT),$(SELECT_BAD_OUT)/final.v,$(SELECT_BAD_OUT)/parasitics)
 	@grep -h -E '^(PASS|FAIL) select' $(SELECT_BAD_OUT)/*.rpt
 	test -e $(SELECT_BAD_OUT)/failed || { echo "select-timing-bad: the delayed tclk input passed"; exit 1; }
 	@$(foreach corner,$(SELECT_CORNERS),grep -E '^  u_occ_cclk.u_mux.u_cell +select (rise|fall) .* after A1 falls .*FAIL' \
 	  $(SELECT_BAD_OUT)/switch_$(corner).rpt || { echo "select-timing-bad: $(corner) does not fail at the cclk mux"; exit 1; }$(newline))
 	grep '^FAIL select timing switch .* at u_occ_cclk.u_mux.u_cell$$' $(SELECT_BAD_OUT)/switch_*.rpt
-	@echo "select-timing-bad: the delayed tclk input failed at the cclk mux as expected"
+	$(call select_fault,$(SELECT_BYPASS_OUT),--pin A0 rewire --to u_occ_cclk.u_gate.u_cell/CLK)
+	@if $(call timer_run,$(call select_settings,func,slow,$(SELECT_BYPASS_OUT)/func_slow.rpt,$(SELECT_BYPASS_OUT)/final.v,\
+	    $(SELECT_BYPASS_OUT)/parasitics),scripts/select_timing.tcl,$(SELECT_BYPASS_OUT)/func_slow.rpt,$(SELECT_BYPASS_OUT)/func_slow.log); then \
+	  echo "select-timing-bad: the bypassed gate passed"; exit 1; \
+	fi
+	grep '^FAIL select timing func slow: clock gate u_occ_cclk.u_gate.u_cell feeds 0 clock muxes of cclk' $(SELECT_BYPASS_OUT)/func_slow.rpt
+	@echo "select-timing-bad: the delayed tclk input failed at the cclk mux, and the bypassed gate failed, as expected"
 
 # results pages and the generated tables of the integration notes; each names the run and the commit of the flow that
 # made the layout, so set both for a new build

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Plant a delay cell on one input pin of an instance, in a copy of a routed netlist and of its parasitics."""
+"""Plant a fault at a clock mux in a copy of a routed netlist and its parasitics: a delay cell on one input, or an input
+moved onto the net of another pin."""
 
 import argparse
 import re
@@ -39,6 +40,22 @@ def plant_netlist(text, instance, pin, cell, cell_input, cell_output):
     return text[:header.end()] + f" wire {DELAY_NET};\n" + text[header.end():], net
 
 
+def rewire_netlist(text, instance, pin, other_instance, other_pin):
+    nets = []
+    for name, port in ((other_instance, other_pin), (instance, pin)):
+        pattern = re.compile(r"^ *\S+ +" + re.escape(escaped(name)) + r" *\(", re.MULTILINE)
+        match = pattern.search(text)
+        if not match:
+            sys.exit(f"FAIL select fault: instance {name} not found in the netlist")
+        end = text.index(");", match.end()) + 2
+        connection = re.search(r"\." + port + r"\(([^()]*)\)", text[match.start():end])
+        if not connection:
+            sys.exit(f"FAIL select fault: pin {port} not found on {name}")
+        nets.append((match.start() + connection.start(1), match.start() + connection.end(1), connection.group(1).strip()))
+    (_, _, net), (start, end, old) = nets
+    return text[:start] + net + (" " if net.startswith("\\") else "") + text[end:], old, net
+
+
 def spef_name(name):
     return name.replace(".", "\\.").replace("[", "\\[").replace("]", "\\]")
 
@@ -70,26 +87,39 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--instance", required=True)
     parser.add_argument("--pin", required=True)
-    parser.add_argument("--cell", required=True, help="the delay cell")
-    parser.add_argument("--cell-input", required=True)
-    parser.add_argument("--cell-output", required=True)
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--netlist-out", required=True, type=Path)
     parser.add_argument("--spef", action="append", default=[], type=Path)
     parser.add_argument("--spef-out", action="append", default=[], type=Path)
+    faults = parser.add_subparsers(dest="fault", required=True)
+    delay = faults.add_parser("delay", help="a delay cell between the pin and its net")
+    delay.add_argument("--cell", required=True)
+    delay.add_argument("--cell-input", required=True)
+    delay.add_argument("--cell-output", required=True)
+    rewire = faults.add_parser("rewire", help="the pin moved onto the net of another instance's pin")
+    rewire.add_argument("--to", required=True, help="INSTANCE/PIN whose net the pin takes")
     arguments = parser.parse_args()
     if len(arguments.spef) != len(arguments.spef_out) or not arguments.spef:
         sys.exit("FAIL select fault: give each --spef a --spef-out")
     for path in [arguments.netlist, *arguments.spef]:
         if not path.is_file():
             sys.exit(f"FAIL select fault: missing input {path}")
-    cell = (arguments.instance, arguments.pin, arguments.cell, arguments.cell_input, arguments.cell_output)
-    text, net = plant_netlist(arguments.netlist.read_text(), *cell)
+    text = arguments.netlist.read_text()
+    if arguments.fault == "delay":
+        cell = (arguments.instance, arguments.pin, arguments.cell, arguments.cell_input, arguments.cell_output)
+        text, net = plant_netlist(text, *cell)
+        spefs = [plant_spef(source.read_text(), *cell) for source in arguments.spef]
+        done = f"{arguments.cell} {DELAY_INSTANCE} between net {net} and {arguments.instance}/{arguments.pin}"
+    else:
+        other_instance, _, other_pin = arguments.to.rpartition("/")
+        text, old, net = rewire_netlist(text, arguments.instance, arguments.pin, other_instance, other_pin)
+        # the parasitics stay those of the layout; the check's search of the clock network fails before it reads them
+        spefs = [source.read_text() for source in arguments.spef]
+        done = f"{arguments.instance}/{arguments.pin} moved from net {old} to {net}"
     arguments.netlist_out.write_text(text)
-    for source, target in zip(arguments.spef, arguments.spef_out):
-        target.write_text(plant_spef(source.read_text(), *cell))
-    print(f"select fault: {arguments.cell} {DELAY_INSTANCE} between net {net} and {arguments.instance}/{arguments.pin},"
-          f" in {arguments.netlist_out} and {len(arguments.spef)} parasitics files")
+    for target, spef in zip(arguments.spef_out, spefs):
+        target.write_text(spef)
+    print(f"select fault: {done}, in {arguments.netlist_out} and {len(spefs)} parasitics files")
     return 0
 
 

@@ -63,29 +63,6 @@ set_propagated_clock [all_clocks]
 # An SDC that asked for a clock arrival leaves the timer with reduced nets that a later set_load misses.
 read_parasitics
 
-# every loaded net has parasitics, so parasitics of another layout show here
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set bare {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $name]
-  }
-  foreach net [get_nets -quiet -of_objects $pin] {
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-      lappend bare $name
-    }
-  }
-}
-if {[llength $bare]} {
-  stop "[llength $bare] loaded nets have no parasitics, first at [lindex $bare 0]"
-}
-
 # input pins that one clock port reaches through buffers, inverters, gates and muxes, up to the clock pins of
 # registers and macros; the walk follows the netlist, so every mode finds the same pins
 proc clock_reach {port_name} {
@@ -191,22 +168,27 @@ foreach instance [get_cells -hierarchical -filter "is_clock_gate == true"] {
     stop "clock gate [get_full_name $instance] is on no functional clock's way and is not reported"
   }
 }
-# each gate must feed its own clock's mux
-dict for {mux_name mux} $muxes {
-  set fed 0
-  dict for {gate_name gate} $gates {
-    set output [get_pins -of_objects [get_cells $gate_name] -filter "direction == output"]
-    foreach net [get_nets -of_objects $output] {
-      foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        if {[get_full_name $load] eq [dict get $mux functional]} {
-          dict set muxes $mux_name gate $gate_name
-          incr fed
+# each gate must feed one mux, its own clock's, at the mux's functional input
+dict for {gate_name gate} $gates {
+  set output [get_pins -of_objects [get_cells $gate_name] -filter "direction == output"]
+  set fed {}
+  foreach net [get_nets -of_objects $output] {
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      dict for {mux_name mux} $muxes {
+        if {[get_full_name $load] eq [dict get $mux functional] && [dict get $mux clock] eq [dict get $gate clock]} {
+          lappend fed $mux_name
         }
       }
     }
   }
-  if {$fed != 1} {
-    stop "clock mux $mux_name takes its functional input from $fed clock gates, expected one"
+  if {[llength $fed] != 1} {
+    stop "clock gate $gate_name feeds [llength $fed] clock muxes of [dict get $gate clock] at their functional input, expected one"
+  }
+  dict set muxes [lindex $fed 0] gate $gate_name
+}
+dict for {mux_name mux} $muxes {
+  if {![dict exists $mux gate]} {
+    stop "clock mux $mux_name takes its functional input from no clock gate"
   }
 }
 
@@ -214,6 +196,29 @@ say "select timing $tag: [dict size $muxes] clock muxes and [dict size $gates] c
 dict for {mux_name mux} $muxes {
   say "  mux $mux_name: [dict get $mux clock] at [lib_name [get_pins [dict get $mux functional]]] from gate [dict get $mux gate],\
     $test_port at [lib_name [get_pins [dict get $mux test]]], select [lib_name [get_pins [dict get $mux select]]]"
+}
+
+# every loaded net has parasitics, so parasitics of another layout show here
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      lappend bare $name
+    }
+  }
+}
+if {[llength $bare]} {
+  stop "[llength $bare] loaded nets have no parasitics, first at [lindex $bare 0]"
 }
 
 set failed 0
