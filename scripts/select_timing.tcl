@@ -96,9 +96,6 @@ proc clock_reach {port_name} {
   return $seen
 }
 
-proc pin_of {instance port} {
-  return [get_pins -of_objects $instance -filter "lib_pin_name == $port"]
-}
 
 proc lib_name {pin} {
   return [get_property [get_property $pin liberty_port] name]
