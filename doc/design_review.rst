@@ -9,6 +9,7 @@ The state column gives the test or run that closed each row; the figures
 are in the README with the runs that made them.
 Rows R1 to R10 come from the review of the architecture.
 Rows C1 to C5 come from a second review of the plan.
+Rows V1 and V2 come from the review of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +111,15 @@ Rows C1 to C5 come from a second review of the plan.
      - Width counts the bins with 2 a_b >= a_p at full precision, and is 0 when a_p <= 0.
      - bench runs against the reference model; unit test of the moment unit.
      - closed: all bench runs and the moment unit test pass
+   * - V1
+     - The controller simulation on the routed top ran with the slow corner's delays only, and a runt at a mode switch is a race that either corner can lose.
+     - major
+     - ``make occ-final`` runs every phasing at slow and at fast, each with its own SDF file; the fast one takes sign-off's minimum-RC parasitics.
+     - ``make occ-final``; ``make controller-results-bad`` fails a log set without the fast corner.
+     - closed: run r21, 7 of 7 runs pass at each corner
+   * - V2
+     - No timing check judged a clock multiplexer's select against its clock inputs; run r16 found a cut pulse there by simulation.
+     - major
+     - ``make select-timing`` times each select edge against both inputs of its multiplexer, and each gate's enable, at slow and fast.
+     - ``make select-timing``; ``make select-timing-bad`` fails on the delay cell of run r16.
+     - passes in run r21, narrowest select margin 0.151 ns at fast; not yet run by ``make signoff``

@@ -106,3 +106,4 @@ The unit pages follow.
 .. include:: spec/verification.rst
 .. include:: spec/netlist_tests.rst
 .. include:: spec/measurements.rst
+.. include:: spec/select_timing.rst

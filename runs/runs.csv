@@ -27,3 +27,4 @@ r19_release_signoff,b4dd331,bpr_acc_col,make signoff from a clean checkout: whol
 r19_release_signoff,b4dd331,bpr_top,make signoff from a clean checkout: whole sign-off PASS (recorded); own checks pass,0.776,0.000,0.111,,0,0,531744,186361,1065299.6
 r20_release,b4dd331,bpr_acc_col,release sign-off PASS on the r19 build,0.858,0.000,0.061,,0,0,36958,186361,
 r20_release,b4dd331,bpr_top,release sign-off PASS on the r19 build; hand-off views read back,0.776,0.000,0.111,,0,0,531744,186361,1065299.6
+r21_select_timing,b2958c4 on the r19 build,bpr_top,occ-final at slow and fast 14 of 14 runs pass; select-timing 8 of 8 sessions pass (narrowest select margin 0.151 ns at fast); both bad cases fail; sign-off parasitics and slack pass,0.776,0.000,0.111,,,,,,

@@ -163,8 +163,8 @@ def windows_named(run, *names):
 
 # what each corner's SDF file holds, as make occ-final writes it
 CORNER_DELAYS = {
-    "slow": "the slow corner's cells (1.08 V, 125 C) with the parasitics extracted by the router",
-    "fast": "the fast corner's cells (1.32 V, -40 C) with sign-off's parasitics at minimum RC",
+    "slow": "the slow corner's cells (1.08 V, 125 C) and the parasitics extracted by the router",
+    "fast": "the fast corner's cells (1.32 V, -40 C) and sign-off's parasitics at minimum RC",
 }
 
 

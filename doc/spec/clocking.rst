@@ -237,3 +237,13 @@ It measures every high and low time at both tree outputs and fails on any
 shorter than half the functional period.
 The same testbench runs on the controller's synthesized netlist with the
 kit's cell models.
+
+The controller simulation on the routed top runs every phasing at the slow
+and at the fast corner, each with its own SDF file (Netlist tests, Clock
+controllers).
+The select timing of the controllers times each multiplexer's select
+against the ``tclk`` edges at its input and against the gated functional
+clock, and each gate's enable against its clock, at slow and fast (Select
+timing of the clock controllers).
+Its narrowest margin in run r21 is 0.151 ns at fast, the falling select of
+``u_occ_sclk`` after ``tclk`` falls at the multiplexer.

@@ -237,8 +237,8 @@ Not covered
 - ``xcheck`` starts from an all-unknown state. Random known start states are
   not run.
 - A ``test_mode`` change within 1 ns of a functional rising edge (see above).
-- Delays: only the mechanics of SDF annotation are tried (see Runs). No run
-  with a routed netlist and its SDF file exists yet.
+- Delays: ``occ-final`` runs the routed netlist at the slow and the fast
+  corner (see Routed netlists). The typical corner is not run.
 
 Runs
 ----
@@ -315,3 +315,91 @@ With the arcs in place, that pulse is gone, and the ``cclk`` leaf shows
 at every probe, and runs every phasing before its verdict.
 ``make controller-results`` writes the Clock controller results page from
 those logs, with the run and the layout's commit that it reports.
+
+Both corners
+~~~~~~~~~~~~
+
+A runt at a mode switch is a race between a select and a clock, and either
+corner can lose it, so ``make occ-final`` runs all seven phasings at the slow
+and at the fast corner.
+Each corner has its own SDF file, written in ``func`` with the ``tclk`` arcs
+worked out.
+The slow file takes the slow cells (1.08 V, 125 C) and the router's
+extraction, as before.
+The fast file takes the fast cells (1.32 V, -40 C) and sign-off's
+parasitics at minimum RC.
+Its session fails when a loaded net has no parasitics in that file, so a
+sign-off folder of another layout cannot give it.
+Every run of both corners is made before the verdict, and a failed run of
+either corner fails the target.
+Each corner's logs go to their own folder, with the corner in their inputs
+file.
+``make controller-results`` needs the logs of both corners and fails on a
+set that lacks one.
+``make controller-results-bad`` sees two log sets fail: a ``slow`` log cut
+short after its fifth window, and a set with no ``fast`` logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``TOP_BUILD``
+     - ``build/bpr_top``, the routed top with ``final.odb`` and ``final.v``
+   * - ``TOP_SIGNOFF``
+     - ``build/signoff/bpr_top``, the top's whole sign-off run
+   * - ``OCC_NETLIST``
+     - ``$(TOP_BUILD)/final.v``
+   * - ``OCC_COLUMN_NETLIST``
+     - ``build/bpr_acc_col/final.v``
+   * - ``FINAL_SDF_SLOW``
+     - ``$(TOP_BUILD)/final.sdf``
+   * - ``FINAL_SDF_FAST``
+     - ``$(TOP_BUILD)/final_fast.sdf``
+   * - ``FINAL_SPEF_FAST``
+     - ``$(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef``
+
+An ECO'd top is run with ``make occ-final TOP_BUILD=build/bpr_top_eco
+TOP_SIGNOFF=build/signoff/bpr_top-eco``.
+
+Run r21 ran ``make occ-final`` at commit b2958c4 on the release build
+(layout of commit b4dd331, run r19), with ``TOP_SIGNOFF=build/so_select``,
+the sign-off parasitics of that layout (``signoff run signoff/bpr_top.toml
+--only parasitics,slack``).
+It took 20.6 s of wall time, both SDF files included.
+The slow SDF file is the same file as r19's (MD5 ``eaf17f8c``).
+All 7 runs pass at each corner.
+At fast the simulator matched 30,889 of 30,889 cells and applied 118,603 of
+118,867 cell delays, as at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - slow, narrowest high / low (ns)
+     - fast, narrowest high / low (ns)
+     - fast, ``shift`` windows, high / low (ns)
+   * - ``u_occ_sclk`` output
+     - 3.752 / 3.748
+     - 3.753 / 3.747
+     - 20.009 / 19.991
+   * - ``sclk`` leaf
+     - 3.727 / 3.773
+     - 3.751 / 3.749
+     - 20.007 / 19.993
+   * - ``u_occ_cclk`` output
+     - 5.017 / 4.983
+     - 5.010 / 4.990
+     - 20.009 / 19.991
+   * - ``cclk`` leaf
+     - 4.988 / 5.012
+     - 5.002 / 4.998
+     - 20.001 / 19.999
+
+The slow ``shift`` windows give 20.017 / 19.983 ns at the ``sclk`` output
+and 19.991 / 20.009 ns at the ``cclk`` leaf, as in run r19.
+The fast corner's phases lie closer to the source clocks' than the slow
+ones.
+No run at either corner shows a runt or a cut pulse.
+The Clock controller results page gives every run and window at both
+corners.
