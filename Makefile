@@ -16,6 +16,13 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 RTL := rtl/bpr_pkg.sv $(filter-out rtl/bpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 
+# the top's routed build and its sign-off folder; another build of the top, an ECO's say, is checked by setting both
+TOP_BUILD ?= build/bpr_top
+TOP_SIGNOFF ?= build/signoff/bpr_top
+TOP_LAYOUT ?= $(TOP_SIGNOFF)/layout/final.v
+TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+TOP_SIGNOFF_REPORT ?= $(TOP_SIGNOFF)/report.json
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/eco.mk
@@ -175,6 +182,8 @@ xcheck-fault:
 OCC_RUNS = 0:0:16 1300:2500:16 2900:7100:16 6100:3700:9 0:5000:9 3700:5000:3 5600:9900:3
 OCC_TOLERANCE_PS = $(if $(TOP_SDF),100,1)
 OCC_PLUSARGS ?=
+OCC_OUT ?= $(NETLIST_OUT)/occ
+OCC_CORNER ?=
 
 # folder, netlist: the option file and the probes of one netlist
 define occ_files
@@ -190,18 +199,19 @@ define occ_inputs
 	  for file in $(TOP_NETLIST) $(COLUMN_NETLIST) $(TOP_SDF); do \
 	    echo "input $$file $$(md5sum < $$file | cut -c1-8) $$(date -u -r $$file '+%Y-%m-%d %H:%M')"; \
 	  done; \
+	  $(if $(OCC_CORNER),echo "corner $(OCC_CORNER)";) \
 	  echo "tolerance_ps $(OCC_TOLERANCE_PS)"; \
 	  echo "runs $(OCC_RUNS)"; } > $(1)
 endef
 
 occ-netlist:
-	$(call occ_files,$(NETLIST_OUT)/occ,$(TOP_NETLIST))
-	$(call occ_inputs,$(NETLIST_OUT)/occ/inputs.txt)
+	$(call occ_files,$(OCC_OUT),$(TOP_NETLIST))
+	$(call occ_inputs,$(OCC_OUT)/inputs.txt)
 	failed=0; \
 	for run in $(OCC_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); \
-	  log=$(NETLIST_OUT)/occ/sim_$$1_$$2_$$3.log; \
-	  if $(call simulate,$(NETLIST_OUT)/occ/files.f,occ_netlist_tb,$(SIM_SEED),$$log,$(call sim_delays,$(TOP_SDF)) \
+	  log=$(OCC_OUT)/sim_$$1_$$2_$$3.log; \
+	  if $(call simulate,$(OCC_OUT)/files.f,occ_netlist_tb,$(SIM_SEED),$$log,$(call sim_delays,$(TOP_SDF)) \
 	      +sclk_offset_ps=$$1 +cclk_offset_ps=$$2 +control_ns=$$3 +tolerance_ps=$(OCC_TOLERANCE_PS) $(OCC_PLUSARGS)); then \
 	    grep '^OCC PASS' $$log || { tail -20 $$log; echo "occ_netlist_tb: no pass line in $$log"; failed=$$((failed + 1)); }; \
 	  else \
@@ -268,9 +278,6 @@ include tools/measure.mk
 MEASURE_OUT := build/measure
 MEASURE_MODES ?= func shift capture
 MEASURE_CORNERS ?= slow fast
-TOP_LAYOUT ?= build/signoff/bpr_top/layout/final.v
-TOP_PARASITICS ?= build/signoff/bpr_top/parasitics
-TOP_SIGNOFF_REPORT ?= build/signoff/bpr_top/report.json
 COLUMN_LAYOUT ?= build/signoff/bpr_acc_col/layout/final.v
 COLUMN_PARASITICS ?= build/signoff/bpr_acc_col/parasitics
 COLUMNS := u_acc_col0 u_acc_col1 u_acc_col2 u_acc_col3
@@ -385,6 +392,64 @@ flat-timing-bad:
 	grep '^FAIL flat timing func slow: negative slack' $(CLOCK_BAD_OUT)/flat.rpt
 	@echo "flat-timing-bad: failed as expected"
 
+# each clock mux's select against the clock edges at its inputs and each clock gate's enable against its clock, at
+# slow and fast: in func, shift and capture the select is held; the switches between shift and capture move it.
+# The muxes and gates are found from the clock ports; every session runs, then any failure fails the target.
+SELECT_OUT := build/select_timing
+SELECT_CONTEXTS := func shift capture switch
+SELECT_CORNERS ?= slow fast
+SELECT_NETLIST ?= $(TOP_LAYOUT)
+SELECT_PARASITICS ?= $(TOP_PARASITICS)
+# the test protocol (specification, Clocks, modes and resets): scan_en moves 0 to 16 ns after tclk rises and stays low
+# for four tclk cycles in a capture, which gives two pulses
+SELECT_PROTOCOL := SELECT_TEST_CLOCK=tclk SELECT_FUNCTIONAL_CLOCKS="sclk cclk" SELECT_CAPTURE_TCLK_CYCLES=4 SELECT_CAPTURE_PULSES=2 \
+  SELECT_SCAN_ENABLE=scan_en SELECT_SCAN_ENABLE_DELAY="0 16"
+select_sdc = constraints/bpr_top/$(if $(filter switch,$(1)),shift,$(1)).sdc
+# context, corner, report, netlist, parasitics folder: one timer session
+select_settings = $(call measure_settings,$(1),$(2),bpr_top,$(4),- $(5)/$(call corner_cells,$(2)).spef,$(call select_sdc,$(1)),$(3),\
+  $(COLUMN_VIEWS_DIR)/bpr_acc_col_$(2).lib) SELECT_CONTEXT=$(1) $(SELECT_PROTOCOL)
+# folder, netlist, parasitics folder: every context at every corner
+define select_sessions
+	mkdir -p $(1)
+	rm -f $(1)/failed $(1)/*.rpt
+	$(foreach context,$(SELECT_CONTEXTS),$(foreach corner,$(SELECT_CORNERS),\
+	  @$(call timer_run,$(call select_settings,$(context),$(corner),$(1)/$(context)_$(corner).rpt,$(2),$(3)),scripts/select_timing.tcl,\
+	  $(1)/$(context)_$(corner).rpt,$(1)/$(context)_$(corner).log) || touch $(1)/failed$(newline)))
+endef
+
+.PHONY: select-timing select-timing-bad
+select-timing:
+	$(call select_sessions,$(SELECT_OUT),$(SELECT_NETLIST),$(SELECT_PARASITICS))
+	@echo "select-timing: one line a context and corner"
+	@grep -h -E '^(PASS|FAIL) select' $(SELECT_OUT)/*.rpt
+	test ! -e $(SELECT_OUT)/failed
+
+# the fault of run r16 planted in a copy of the netlist and its parasitics: a delay cell on the cclk mux's tclk input.
+# The switch must fail at both corners and name the mux; the modes, whose selects are held, still pass.
+# A second copy feeds the cclk mux from the clock before its gate, which leaves that gate out of the report: it must fail.
+SELECT_BAD_OUT := $(SELECT_OUT)/bad
+SELECT_BYPASS_OUT := $(SELECT_OUT)/bypass
+select_fault = python3 scripts/select_fault.py --instance u_occ_cclk.u_mux.u_cell --netlist $(SELECT_NETLIST) --netlist-out $(1)/final.v \
+  $(foreach corner,$(SELECT_CORNERS),--spef $(SELECT_PARASITICS)/$(call corner_cells,$(corner)).spef \
+  --spef-out $(1)/parasitics/$(call corner_cells,$(corner)).spef) $(2)
+select-timing-bad:
+	rm -rf $(SELECT_BAD_OUT) $(SELECT_BYPASS_OUT)
+	mkdir -p $(SELECT_BAD_OUT)/parasitics $(SELECT_BYPASS_OUT)/parasitics
+	$(call select_fault,$(SELECT_BAD_OUT),--pin A1 delay --cell sg13g2_dlygate4sd3_1 --cell-input A --cell-output X)
+	$(call select_sessions,$(SELECT_BAD_OUT),$(SELECT_BAD_OUT)/final.v,$(SELECT_BAD_OUT)/parasitics)
+	@grep -h -E '^(PASS|FAIL) select' $(SELECT_BAD_OUT)/*.rpt
+	test -e $(SELECT_BAD_OUT)/failed || { echo "select-timing-bad: the delayed tclk input passed"; exit 1; }
+	@$(foreach corner,$(SELECT_CORNERS),grep -E '^  u_occ_cclk.u_mux.u_cell +select (rise|fall) .* after A1 falls .*FAIL' \
+	  $(SELECT_BAD_OUT)/switch_$(corner).rpt || { echo "select-timing-bad: $(corner) does not fail at the cclk mux"; exit 1; }$(newline))
+	grep '^FAIL select timing switch .* at u_occ_cclk.u_mux.u_cell$$' $(SELECT_BAD_OUT)/switch_*.rpt
+	$(call select_fault,$(SELECT_BYPASS_OUT),--pin A0 rewire --to u_occ_cclk.u_gate.u_cell/CLK)
+	@if $(call timer_run,$(call select_settings,func,slow,$(SELECT_BYPASS_OUT)/func_slow.rpt,$(SELECT_BYPASS_OUT)/final.v,\
+	    $(SELECT_BYPASS_OUT)/parasitics),scripts/select_timing.tcl,$(SELECT_BYPASS_OUT)/func_slow.rpt,$(SELECT_BYPASS_OUT)/func_slow.log); then \
+	  echo "select-timing-bad: the bypassed gate passed"; exit 1; \
+	fi
+	grep '^FAIL select timing func slow: clock gate u_occ_cclk.u_gate.u_cell feeds 0 clock muxes of cclk' $(SELECT_BYPASS_OUT)/func_slow.rpt
+	@echo "select-timing-bad: the delayed tclk input failed at the cclk mux, and the bypassed gate failed, as expected"
+
 # results pages and the generated tables of the integration notes; each names the run and the commit of the flow that
 # made the layout, so set both for a new build
 RESULTS_RUN ?= r15
@@ -393,28 +458,35 @@ RESULTS_BAD_OUT := build/results_bad
 
 .PHONY: controller-results controller-results-bad integration-tables integration-tables-bad
 
-# the controller results page from the logs of occ-final; a missing or unread log fails it and leaves the page as it was
+# the controller results page from the logs of occ-final, both corners; a missing or unread log fails it and leaves the
+# page as it was
 controller-results:
-	python3 scripts/controller_results.py --logs $(NETLIST_OUT)/occ --run $(RESULTS_RUN) --layout-commit $(RESULTS_LAYOUT_COMMIT) \
-	  --out doc/controller_results.rst
+	python3 scripts/controller_results.py --logs $(OCC_FINAL_OUT) --corners $(OCC_CORNERS) --run $(RESULTS_RUN) \
+	  --layout-commit $(RESULTS_LAYOUT_COMMIT) --out doc/controller_results.rst
 
-# a log cut short after its fifth window, as by a time-out, must fail the page and write nothing
+# each log set must fail the page and write nothing: a slow log cut short after its fifth window, as by a time-out,
+# and a set with no fast corner
 CONTROLLER_BAD := tests/cases/controller_results_bad
+# case, expected line
+define expect_results_fail
+	rm -f $(RESULTS_BAD_OUT)/$(1).rst
+	@if python3 scripts/controller_results.py --logs $(CONTROLLER_BAD)/$(1) --corners $(OCC_CORNERS) --run bad --layout-commit bad \
+	    --out $(RESULTS_BAD_OUT)/$(1).rst 2> $(RESULTS_BAD_OUT)/$(1).log; then \
+	  echo "controller-results-bad: $(1) passed"; exit 1; \
+	fi
+	grep '^FAIL controller results: $(2)' $(RESULTS_BAD_OUT)/$(1).log
+	test ! -e $(RESULTS_BAD_OUT)/$(1).rst
+endef
 controller-results-bad:
 	mkdir -p $(RESULTS_BAD_OUT)
-	rm -f $(RESULTS_BAD_OUT)/controller_results.rst
-	@if python3 scripts/controller_results.py --logs $(CONTROLLER_BAD) --run bad --layout-commit bad \
-	    --out $(RESULTS_BAD_OUT)/controller_results.rst 2> $(RESULTS_BAD_OUT)/controller_results.log; then \
-	  echo "controller-results-bad: the cut log passed"; exit 1; \
-	fi
-	grep '^FAIL controller results: $(CONTROLLER_BAD)/sim_0_0_16.log: no OCC PASS or OCC FAIL line' $(RESULTS_BAD_OUT)/controller_results.log
-	test ! -e $(RESULTS_BAD_OUT)/controller_results.rst
-	@echo "controller-results-bad: failed as expected"
+	$(call expect_results_fail,cut_log,$(CONTROLLER_BAD)/cut_log/slow/sim_0_0_16.log: no OCC PASS or OCC FAIL line)
+	$(call expect_results_fail,one_corner,$(CONTROLLER_BAD)/one_corner: no logs of the fast corner)
+	@echo "controller-results-bad: both log sets failed as expected"
 
 # pins and supplies from the routed DEF, insertion delays from the clock report, port budgets, slacks and mean register
 # arrivals from the top's sign-off timing; every table is read before any is written
 INTEGRATION_TABLES := doc/integration
-TOP_TIMING ?= build/signoff/bpr_top/timing
+TOP_TIMING ?= $(TOP_SIGNOFF)/timing
 integration-tables:
 	python3 scripts/integration_tables.py --def build/bpr_top/final.def --clock-report $(MEASURE_OUT)/clock --timing $(TOP_TIMING) \
 	  --run $(RESULTS_RUN) --layout-commit $(RESULTS_LAYOUT_COMMIT) --out $(INTEGRATION_TABLES)

@@ -28,3 +28,4 @@ r19_release_signoff,b4dd331,bpr_top,make signoff from a clean checkout: whole si
 r20_release,b4dd331,bpr_acc_col,release sign-off PASS on the r19 build,0.858,0.000,0.061,,0,0,36958,186361,
 r20_release,b4dd331,bpr_top,release sign-off PASS on the r19 build; hand-off views read back,0.776,0.000,0.111,,0,0,531744,186361,1065299.6
 r21_eco_route_test,27beafd,bpr_top,ECO route on the stand-in input: 234 nets routed held; repair; fill; final files and GDS,0.704,0.000,0.120,,,0,,,
+r22_select_timing,b2958c4 on the r19 build,bpr_top,occ-final at slow and fast 14 of 14 runs pass; select-timing 8 of 8 sessions pass (narrowest select margin 0.151 ns at fast); both bad cases fail; sign-off parasitics and slack pass,0.776,0.000,0.111,,,,,,
