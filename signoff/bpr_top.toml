@@ -1,7 +1,7 @@
 include = "signoff/bpr_top.limits.toml"
 design = "designs/bpr_top.json"
 
-# the mutant proofs on the accumulator feed need about three times the default time-out to decide
+# four times the tools' time-outs, so that no mutant verdict ends on a time-out under load
 patience = 4
 
 [files]

@@ -2,7 +2,7 @@ include = "signoff/bpr_top.limits.toml"
 name = "bpr_top-eco"
 design = "designs/bpr_top_eco.json"
 
-# the mutant proofs on the accumulator feed need about three times the default time-out to decide
+# four times the tools' time-outs, so that no mutant verdict ends on a time-out under load
 patience = 4
 
 [files]
