@@ -13,7 +13,8 @@ PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-RTL := rtl/bpr_pkg.sv $(filter-out rtl/bpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCE ?= rtl
+RTL := $(RTL_SOURCE)/bpr_pkg.sv $(filter-out $(RTL_SOURCE)/bpr_pkg.sv,$(sort $(wildcard $(RTL_SOURCE)/*.sv)))
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 
 # the top's routed build and its sign-off folder; another build of the top, an ECO's say, is checked by setting both
@@ -50,12 +51,15 @@ ci:
 	$(MAKE) antenna-strict-bad
 	$(MAKE) controller-results-bad
 	$(MAKE) integration-tables-bad
+	$(MAKE) eco-held-check-bad
 
-# lock, design, bench, coverage and mutants of every level
+# lock, design, bench, coverage and mutants of every level, then lock, design and bench of the ECO on its patched copy
 bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/$$level; \
 	done
+	$(MAKE) eco-src
+	signoff run signoff/bpr_top_eco.toml --only lock,design,bench -j 8 --out $(CI_OUT)/bpr_top-eco
 
 # unit benches, each of which ends on UNIT PASS
 unit:
@@ -86,18 +90,30 @@ check-floorplan: check-floorplan-bpr_acc_col check-floorplan-bpr_top
 
 equivalence: equivalence-bpr_top
 
-# every level to GDS, its whole sign-off run, then the project's own checks on the routed design;
-# SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv
+# every level to GDS and the ECO of release 1.1 on the top, the whole sign-off run of each configuration, then the
+# project's own checks on the ECO'd design; SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_CORES = 8
 SIGNOFF_OPTIONS ?=
-signoff: final-bpr_acc_col final-bpr_top
+SIGNOFF_CONFIGS := bpr_acc_col bpr_top bpr_top_eco
+ECO_SIGNOFF := build/signoff/bpr_top-eco
+signoff: final-bpr_acc_col final-bpr_top eco-final
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	done; \
-	$(MAKE) clock-report flat-timing || status=1; \
-	$(MAKE) scan-flush xcheck occ-final TOP_NETLIST=build/bpr_top/final.v COLUMN_NETLIST=build/bpr_acc_col/final.v || status=1; \
-	$(MAKE) antenna-strict || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# the project's own checks on the ECO'd top, with its sign-off parasitics; every check runs, then any failure fails
+eco_top = TOP_BUILD=$(ECO_BUILD) TOP_SIGNOFF=$(ECO_SIGNOFF)
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	$(MAKE) clock-report flat-timing $(eco_top) || status=1; \
+	$(MAKE) scan-flush xcheck TOP_NETLIST=$(ECO_BUILD)/final.v COLUMN_NETLIST=build/bpr_acc_col/final.v \
+	  TOP_CHAINS=$(ECO_BUILD)/scan_chains.txt RTL_SOURCE=$(ECO_SRC)/rtl || status=1; \
+	$(MAKE) occ-final select-timing select-timing-bad $(eco_top) || status=1; \
+	$(MAKE) antenna-strict ANTENNA_TOP_GDS=$(ECO_BUILD)/final.gds || status=1; \
 	exit $$status
 
 # netlist tests; the netlists are make variables, so the same targets take the routed ones later
@@ -159,7 +175,7 @@ scan-flush-fault:
 
 # control outputs known after reset, on the RTL and on the netlist
 XCHECK_RTL_FILES = $(RTL) $(NETLIST_TESTS)/xcheck_tb.sv
-XCHECK_NETLIST_FILES = rtl/bpr_pkg.sv $(TOP_NETLIST) $(COLUMN_NETLIST) $(NETLIST_TESTS)/xcheck_tb.sv
+XCHECK_NETLIST_FILES = $(RTL_SOURCE)/bpr_pkg.sv $(TOP_NETLIST) $(COLUMN_NETLIST) $(NETLIST_TESTS)/xcheck_tb.sv
 xcheck:
 	$(call netlist_files,$(NETLIST_OUT)/xcheck_rtl,$(XCHECK_RTL_FILES))
 	$(call expect_pass,$(NETLIST_OUT)/xcheck_rtl,xcheck_tb,XCHECK PASS,$(SIM_ZERO_DELAY))
@@ -255,12 +271,12 @@ antenna-deck:
 	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(ANTENNA_OUT)/strict.drc
 	test $$(diff $(KIT_ANTENNA_DECK) $(ANTENNA_OUT)/strict.drc | grep -c '^>') -eq 4 || { echo "antenna-deck: the kit's deck has changed"; exit 1; }
 
+ANTENNA_TOP_GDS ?= build/bpr_top/final.gds
+antenna_gds = $(if $(filter bpr_top,$(1)),$(ANTENNA_TOP_GDS),build/$(1)/final.gds)
 antenna-strict: antenna-deck final-bpr_acc_col final-bpr_top
-	for level in $(LEVELS); do \
-	  rm -f $(ANTENNA_OUT)/$$level.lyrdb; \
-	  $(call strict_antenna,build/$$level/final.gds,$$level,$(ANTENNA_OUT)/$$level); \
-	  python3 scripts/antenna_report.py $$level $(ANTENNA_OUT)/$$level.lyrdb; \
-	done
+	$(foreach level,$(LEVELS),rm -f $(ANTENNA_OUT)/$(level).lyrdb$(newline)\
+	  $(call strict_antenna,$(call antenna_gds,$(level)),$(level),$(ANTENNA_OUT)/$(level))$(newline)\
+	  python3 scripts/antenna_report.py $(level) $(ANTENNA_OUT)/$(level).lyrdb$(newline))
 
 # an inverter with 400 um of Metal2 on its input and no diode must fail
 antenna-strict-bad: antenna-deck
