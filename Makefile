@@ -15,6 +15,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 RTL := rtl/bpr_pkg.sv $(filter-out rtl/bpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+UNIT_OUT ?= build/unit
 
 include tools/flow.mk
 include tools/sim.mk
@@ -55,7 +56,7 @@ unit:
 	test -n "$(UNIT_BENCHES)"
 	for bench in $(UNIT_BENCHES); do \
 	  top=$$(basename $$bench .sv); \
-	  out=build/unit/$$top; \
+	  out=$(UNIT_OUT)/$$top; \
 	  rm -rf $$out; \
 	  mkdir -p $$out; \
 	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir $$out --top-module $$top \

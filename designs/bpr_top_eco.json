@@ -70,7 +70,8 @@
       "+test=status",
       "+test=fifo",
       "+test=resets",
-      "+test=test_modes"
+      "+test=test_modes",
+      "+test=drops_clear"
     ]
   },
   "spec": "doc/specification.rst",

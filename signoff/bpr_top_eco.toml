@@ -61,6 +61,11 @@ from = ["u_cclk_side.u_count_cdc.ack", "u_cclk_side.u_count_cdc.request", "u_ccl
 reason = "handshake toggles and Gray-coded FIFO pointers, each into a two-flop synchronizer of the other domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cclk_side.u_reg_port.clear_request"]
+reason = "the drop count clear's request toggle, into a two-flop synchronizer of sclk; its answer returns in the counter snapshot"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_cclk_side.sclk_running"]
 reason = "the sclk domain's reset state reaches cclk through a two-flop synchronizer"
@@ -94,21 +99,33 @@ reason = "test_mode holds the synchronized resets released, so rst_n reaches onl
 # the RTL's own assertions, each seen to fire on a planted fault
 [[fault]]
 patch = "tests/faults/tap_host_over_read.patch"
+build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/tap_pending_never_clears.patch"
+build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/tap_write_back_late.patch"
+build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/occ_one_pulse.patch"
+build = "make eco-src"
 fails = "bench"
 
 # the sclk_stop run's check of a read answered in the time-out's cycle
 [[fault]]
 patch = "tests/faults/tap_timeout_ignores_answer.patch"
+build = "make eco-src"
 fails = "bench"
+
+# the drop count clear's acknowledge waits for its answer, which the drops_clear run's DROPS reads show
+[[fault]]
+patch = "eco/faults/clear_ack_before_answer.patch"
+build = "make eco-src"
+fails = "bench:run/test=drops_clear"
+
