@@ -16,6 +16,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 RTL_SOURCE ?= rtl
 RTL := $(RTL_SOURCE)/bpr_pkg.sv $(filter-out $(RTL_SOURCE)/bpr_pkg.sv,$(sort $(wildcard $(RTL_SOURCE)/*.sv)))
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+UNIT_OUT ?= build/unit
 
 # the top's routed build and its sign-off folder; another build of the top, an ECO's say, is checked by setting both
 TOP_BUILD ?= build/bpr_top
@@ -66,7 +67,7 @@ unit:
 	test -n "$(UNIT_BENCHES)"
 	for bench in $(UNIT_BENCHES); do \
 	  top=$$(basename $$bench .sv); \
-	  out=build/unit/$$top; \
+	  out=$(UNIT_OUT)/$$top; \
 	  rm -rf $$out; \
 	  mkdir -p $$out; \
 	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir $$out --top-module $$top \
