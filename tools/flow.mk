@@ -172,25 +172,30 @@ sizing:
 
 # hand-off views for chip integration: the GDS of each level (the top's with the columns inside), abstracts, timing
 # models per corner, netlists, SPEF at slow (max RC) and fast (min RC) and the constraints of each mode; each corner and
-# each mode in a session of its own, the modes after the corners, whose SPEF they read
+# each mode in a session of its own, the modes after the corners, whose SPEF they read. HANDOFF_TOP_BUILD names the
+# top's routed folder, which is built first only where it is the flow's own.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
+HANDOFF_TOP_BUILD ?= build/bpr_top
+handoff_build = $(if $(filter bpr_top,$(1)),$(HANDOFF_TOP_BUILD),build/$(1))
+handoff_env = LEVEL=$(1) BUILD_DIR=$(call handoff_build,$(1)) NETLIST=$(call handoff_build,$(1))/synth.v SDC_FILE=$(call sdc_of,$(1))
 .PHONY: handoff
-handoff: final-bpr_acc_col final-bpr_top
+handoff: final-bpr_acc_col $(if $(filter build/bpr_top,$(HANDOFF_TOP_BUILD)),final-bpr_top)
+	test -f $(HANDOFF_TOP_BUILD)/final.odb
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for level in bpr_acc_col bpr_top; do \
+	$(foreach level,bpr_acc_col bpr_top,\
 	  for corner in $(HANDOFF_CORNERS); do \
-	    env $(call layout_env,$$level) CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl \
-	      > build/$$level/handoff_$$corner.log 2>&1 || { tail -20 build/$$level/handoff_$$corner.log; exit 1; }; \
+	    env $(call handoff_env,$(level)) CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl \
+	      > $(call handoff_build,$(level))/handoff_$$corner.log 2>&1 || { tail -20 $(call handoff_build,$(level))/handoff_$$corner.log; exit 1; }; \
+	    grep '^handoff:' $(call handoff_build,$(level))/handoff_$$corner.log; \
 	  done; \
 	  for mode in $(HANDOFF_MODES); do \
-	    env $(call layout_env,$$level) CORNERS="$(TIMED_CORNERS)" MODE=$$mode HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_sdc.tcl \
-	      > build/$$level/handoff_$$mode.log 2>&1 || { tail -20 build/$$level/handoff_$$mode.log; exit 1; }; \
+	    env $(call handoff_env,$(level)) CORNERS="$(TIMED_CORNERS)" MODE=$$mode HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_sdc.tcl \
+	      > $(call handoff_build,$(level))/handoff_$$mode.log 2>&1 || { tail -20 $(call handoff_build,$(level))/handoff_$$mode.log; exit 1; }; \
 	  done; \
-	  cp build/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	done
+	  cp $(call handoff_build,$(level))/final.v $(HANDOFF)/$(level).v; \
+	  cp $(call handoff_build,$(level))/final.gds $(HANDOFF)/$(level).gds;$(newline))
 	python3 scripts/handoff_manifest.py write $(HANDOFF)
 	ls -l $(HANDOFF)
