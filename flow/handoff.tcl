@@ -14,18 +14,20 @@ source $platform/setRC.tcl
 source flow/stage_modes.tcl
 set_propagated_clock [all_clocks]
 
-# sign-off's parasitics: one extraction on the kit's cuts, capacitance scaled to max RC at slow and min RC at fast
-set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-extract_signoff_parasitics $platform $capacitance_scale $build_dir/handoff_$corner.spef
-puts "handoff: $level $corner, capacitance x $capacitance_scale"
+# Sign-off's own parasitics of this layout at the corner (max RC at slow, min RC at fast). The flow's extraction
+# takes setRC.tcl's via resistances, a tenth of the kit's, and its own engine: its trees were up to 0.126 ns early.
+set spef $::env(SIGNOFF_PARASITICS)/[dict get $cell_corners $corner].spef
+read_spef $spef
+puts "handoff: $level $corner, parasitics of $spef"
 
 set model $handoff_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $model
 set derates [sdc_derates [file dirname $sdc_copy]]
-set derated [derate_clocked_arcs $model [dict get $derates early] [dict get $derates late]]
-puts "handoff: $level $corner, $derated clocked arcs derated by [dict get $derates early] early and [dict get $derates late] late"
+set counts [write_model_margins $model [dict get $derates early] [dict get $derates late] 0.010 0.005]
+puts "handoff: $level $corner, [dict get $counts clocked] delay arcs derated by [dict get $derates early] early and\
+  [dict get $derates late] late, 5 ps wider; [dict get $counts checks] checks 10 ps wider"
 if {$corner ne "typ"} {
-  file copy -force $build_dir/handoff_$corner.spef $handoff_dir/${level}_$corner.spef
+  file copy -force $spef $handoff_dir/${level}_$corner.spef
 }
 if {$corner eq "slow"} {
   write_block_lef $handoff_dir/$level.lef

@@ -7,7 +7,7 @@ set mode $::env(MODE)
 # so the port budgets find the propagated tree and take a reference pin (a mode read beside another finds none).
 set_mode $mode
 foreach library_corner $corners {
-  read_spef -corner $library_corner $build_dir/handoff_$library_corner.spef
+  read_spef -corner $library_corner $::env(SIGNOFF_PARASITICS)/[dict get $cell_corners $library_corner].spef
 }
 read_sdc [file dirname $::env(SDC_FILE)]/$mode.sdc
 write_sdc $::env(HANDOFF_DIR)/${level}_$mode.sdc

@@ -171,18 +171,25 @@ sizing:
 	done
 
 # hand-off views for chip integration: the GDS of each level (the top's with the columns inside), abstracts, timing
-# models per corner, netlists, SPEF at slow (max RC) and fast (min RC) and the constraints of each mode; each corner and
-# each mode in a session of its own, the modes after the corners, whose SPEF they read. HANDOFF_TOP_BUILD names the
-# top's routed folder, which is built first only where it is the flow's own.
+# models per corner, netlists, sign-off's SPEF at slow (max RC) and fast (min RC) and the constraints of each mode;
+# each corner and each mode in a session of its own. HANDOFF_TOP_BUILD names the top's routed folder, which is built
+# first only where it is the flow's own. The models and constraints are timed on the parasitics of the level's
+# sign-off (HANDOFF_SIGNOFF_TOP, HANDOFF_SIGNOFF_COLUMN: a whole run or one with --only slack), whose layout must be
+# the folder's own.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 HANDOFF_TOP_BUILD ?= build/bpr_top
+HANDOFF_SIGNOFF_TOP ?= build/signoff/bpr_top
+HANDOFF_SIGNOFF_COLUMN ?= build/signoff/bpr_acc_col
 handoff_build = $(if $(filter bpr_top,$(1)),$(HANDOFF_TOP_BUILD),build/$(1))
-handoff_env = LEVEL=$(1) BUILD_DIR=$(call handoff_build,$(1)) NETLIST=$(call handoff_build,$(1))/synth.v SDC_FILE=$(call sdc_of,$(1))
+handoff_signoff = $(if $(filter bpr_top,$(1)),$(HANDOFF_SIGNOFF_TOP),$(HANDOFF_SIGNOFF_COLUMN))
+handoff_env = LEVEL=$(1) BUILD_DIR=$(call handoff_build,$(1)) NETLIST=$(call handoff_build,$(1))/synth.v SDC_FILE=$(call sdc_of,$(1)) \
+  SIGNOFF_PARASITICS=$(call handoff_signoff,$(1))/parasitics
 .PHONY: handoff
 handoff: final-bpr_acc_col $(if $(filter build/bpr_top,$(HANDOFF_TOP_BUILD)),final-bpr_top)
-	test -f $(HANDOFF_TOP_BUILD)/final.odb
+	$(foreach level,bpr_acc_col bpr_top,cmp -s $(call handoff_signoff,$(level))/layout/final.def $(call handoff_build,$(level))/final.def || \
+	  { echo "handoff: $(call handoff_signoff,$(level)) signed off another layout than $(call handoff_build,$(level))/final.def"; exit 1; }$(newline))
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	$(foreach level,bpr_acc_col bpr_top,\
