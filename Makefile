@@ -522,15 +522,39 @@ handoff-check-bad:
 	  FAIL manifest: bpr_acc_col.v: )
 	@echo "handoff-check-bad: all ten planted faults failed as expected"
 
-# the hand-off Liberty of each level against the level's own sign-off timing on the worst path of each port group,
-# setup at slow and hold at fast; the sign-off folders come from 'signoff run ... --only slack --out FOLDER'
-SIGNOFF_SLACK_TOP ?= build/so_handoff_top
-SIGNOFF_SLACK_COLUMN ?= build/so_handoff_col
+# the hand-off Liberty of each level against the level's own sign-off timing on the worst path of each port group and
+# data edge, setup, hold and clock-to-output late and early at slow and fast, in each mode that the Liberty holds for;
+# the sign-off folders come from 'signoff run ... --only slack --out FOLDER' or a whole run, by default the one that
+# the views were timed on. A Liberty more than 5 ps better than sign-off anywhere fails.
+SIGNOFF_SLACK_TOP ?= $(HANDOFF_SIGNOFF_TOP)
+SIGNOFF_SLACK_COLUMN ?= $(HANDOFF_SIGNOFF_COLUMN)
 LIBERTY_COMPARE_OUT := build/liberty_vs_signoff
-.PHONY: liberty-vs-signoff
+# the top's model is written in func, whose port paths capture shares; shift runs the top's trees on tclk, which has
+# no arc. The column's clk carries sclk or tclk, and its model keeps the scan paths.
+LIBERTY_TOP_MODES = func capture
+LIBERTY_COLUMN_MODES = func capture shift
+liberty_compare = python3 scripts/liberty_vs_signoff.py --level $(1) --signoff $(2) --liberty '$(3)/$(1)_{corner}.lib' \
+  $(foreach mode,$(4),--mode $(mode)) --out $(5)
+.PHONY: liberty-vs-signoff liberty-vs-signoff-bad
 liberty-vs-signoff:
+	rm -rf $(LIBERTY_COMPARE_OUT)
 	mkdir -p $(LIBERTY_COMPARE_OUT)
-	python3 scripts/liberty_vs_signoff.py --level bpr_top --signoff $(SIGNOFF_SLACK_TOP) --liberty '$(HANDOFF)/bpr_top_{corner}.lib' \
-	  --clock-port sclk=sclk --clock-port cclk=cclk | tee $(LIBERTY_COMPARE_OUT)/bpr_top.md
-	python3 scripts/liberty_vs_signoff.py --level bpr_acc_col --signoff $(SIGNOFF_SLACK_COLUMN) --liberty '$(HANDOFF)/bpr_acc_col_{corner}.lib' \
-	  --clock-port sclk=clk | tee $(LIBERTY_COMPARE_OUT)/bpr_acc_col.md
+	$(call liberty_compare,bpr_top,$(SIGNOFF_SLACK_TOP),$(HANDOFF),$(LIBERTY_TOP_MODES),$(LIBERTY_COMPARE_OUT)/bpr_top) > $(LIBERTY_COMPARE_OUT)/bpr_top.md; \
+	  top=$$?; cat $(LIBERTY_COMPARE_OUT)/bpr_top.md; \
+	  $(call liberty_compare,bpr_acc_col,$(SIGNOFF_SLACK_COLUMN),$(HANDOFF),$(LIBERTY_COLUMN_MODES),$(LIBERTY_COMPARE_OUT)/bpr_acc_col) > $(LIBERTY_COMPARE_OUT)/bpr_acc_col.md; \
+	  column=$$?; cat $(LIBERTY_COMPARE_OUT)/bpr_acc_col.md; [ $$top -eq 0 ] && [ $$column -eq 0 ]
+
+# a copy of the column's views whose fast hold requirement at rd_en is 0.05 ns smaller must fail the comparison,
+# and for that arc
+LIBERTY_BAD := $(LIBERTY_COMPARE_OUT)_bad
+liberty-vs-signoff-bad:
+	rm -rf $(LIBERTY_BAD)
+	$(PYTHON_EXE) scripts/handoff_bad_cases.py --handoff $(HANDOFF) --out $(LIBERTY_BAD)/cases
+	@if $(call liberty_compare,bpr_acc_col,$(SIGNOFF_SLACK_COLUMN),$(LIBERTY_BAD)/cases/lib_hold_lowered,func,$(LIBERTY_BAD)/paths) \
+	    > $(LIBERTY_BAD)/compare.md 2>&1; then \
+	  cat $(LIBERTY_BAD)/compare.md; echo "liberty-vs-signoff-bad: the lowered hold passed"; exit 1; \
+	fi
+	grep -F 'FAIL liberty bpr_acc_col func fast rd_en: hold at rd_en (hold_rising), data rise is ' $(LIBERTY_BAD)/compare.md
+	@! grep -v -F 'FAIL liberty bpr_acc_col func fast rd_en: ' $(LIBERTY_BAD)/compare.md | grep '^FAIL' || \
+	  { echo "liberty-vs-signoff-bad: failed for another reason too"; exit 1; }
+	@echo "liberty-vs-signoff-bad: failed as expected"

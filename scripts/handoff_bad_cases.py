@@ -28,6 +28,12 @@ def planted(text, pattern, replacement, count=1, flags=0):
     return new
 
 
+def lower_values(text, amount):
+    """The numbers of the last values() table in text, each made smaller by amount."""
+    head, table = text.rsplit("values(", 1)
+    return head + "values(" + re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group()) - amount:.5f}", table)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="the good hand-off folder")
@@ -50,6 +56,12 @@ def main():
     # Liberty without the pin rd_en
     write(out("lib_missing_pin", f"{LEVEL}_slow.lib"),
           planted(read(good(f"{LEVEL}_slow.lib")), r'\n    pin\("rd_en"\) \{.*?\n    \}\n', "\n", flags=re.DOTALL))
+
+    # Liberty whose fast hold requirement at rd_en is 0.05 ns smaller, beside the good slow one
+    write(out("lib_hold_lowered", f"{LEVEL}_fast.lib"),
+          planted(read(good(f"{LEVEL}_fast.lib")), r'(\n    pin\("rd_en"\) \{.*?timing_type : hold_rising;.*?\n        \}\n        fall_constraint)',
+                  lambda match: lower_values(match.group(1), 0.05), flags=re.DOTALL))
+    shutil.copy(good(f"{LEVEL}_slow.lib"), out("lib_hold_lowered", f"{LEVEL}_slow.lib"))
 
     # abstracts: a pin on the west edge, a supply pin on Metal5, Metal3 left open over most of the block
     lef = read(good(f"{LEVEL}.lef"))
