@@ -211,13 +211,25 @@ Hand-off views
 - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_capture.sdc``.
 - ``manifest.tsv``: every file with its size in bytes and its SHA-256.
 
-Each corner's parasitics follow the sign-off's: one extraction by the platform's rules, with the capacitance scaled
-by 1.12 at slow (max RC) and by 0.88 at fast (min RC), the resistance unchanged.
-Each Liberty corner is timed on the parasitics of its own RC corner, typical on the nominal ones.
-The Liberty models the functional mode with ``scan_en`` left free, so the scan paths stay in it for shift at the
-chip.
-Its setup and hold constraints include the 5% derates of the constraints; its clock-to-output arcs do not, and the
-chip's own derate applies to them.
+The SPEF files are the level's sign-off parasitics: one extraction on the kit's cut resistances, with the capacitance
+scaled by 1.12 at slow (max RC) and by 0.88 at fast (min RC), the resistance unchanged.
+``make handoff`` takes them from the sign-off folders ``HANDOFF_SIGNOFF_TOP`` and ``HANDOFF_SIGNOFF_COLUMN``, a whole
+run or one with ``--only slack``, and stops where that sign-off read another layout than the level's.
+``HANDOFF_TOP_BUILD`` names the top's routed folder, ``build/bpr_top`` by default.
+Each Liberty corner is timed on the sign-off parasitics of its own RC corner, typical on the nominal ones.
+Each is written from the constraints without ``set_driving_cell``, so the chip's own drivers count once.
+The top's Liberty models ``func`` with ``scan_en`` left free, so the scan paths stay in it.
+The port paths of ``capture`` are those of ``func``, and the Liberty holds there too.
+It does not model ``shift``: there both trees run on ``tclk``, which has no arc in it.
+The column's Liberty models ``func``, ``capture`` and ``shift``, since its ``clk`` carries ``sclk`` or ``tclk``.
+Every arc carries the 5% derates of the constraints.
+``write_timing_model`` derates setup and hold; ``make handoff`` scales the clock-to-output, combinational and clock
+tree delays by 0.95 early and 1.05 late.
+A chip derate on the block's arcs counts that variation twice.
+The arcs count from the clock at the block's pin with the clock propagated; with an ideal clock the timer takes the
+clock tree path arcs off them.
+Each setup, hold, recovery and removal constraint is 10 ps larger, each late delay 5 ps longer and each early delay
+5 ps shorter, for the model's timer (Timing model check).
 
 Each SDC is written from a session in which its mode is the only one and owns the scenes of the slow and the fast
 corner before its constraints are read.
@@ -252,82 +264,158 @@ its manifest.
 Timing model check
 ------------------
 
-The hand-off Liberty was compared with each level's own sign-off timing on
-the worst path of each port group, setup at slow and hold at fast, in
-``func`` (run r19, layout of commit b4dd331, ``make liberty-vs-signoff`` on
-the reports of that run's whole sign-off).
-The sign-off figure is the port's required time or clock-to-output as the
-sign-off timed it with extracted parasitics and 5% OCV, and the Liberty
-figure is the table value at the same transitions and a 20 fF load.
-The difference is Liberty minus sign-off.
+``make liberty-vs-signoff`` compares each level's hand-off Liberty with the level's own sign-off timing.
+For each mode that the Liberty models, at slow and at fast, it times the worst path of each port group and data edge
+in full, on the libraries, database, parasitics and constraints of sign-off's own session.
+Each such slack must equal sign-off's to 1 ps, or the comparison fails.
+From the path it takes setup and hold at each input and the late and early clock-to-output at each output, counted
+from the clock at the block's clock pin, after sign-off's ``sg13g2_buf_4``, without the uncertainty.
+The Liberty figure is the arc of the same kind and edges at the path's clock and data transitions, and at the 20 fF
+load plus the pin's own capacitance, as a timer adds them.
+The pessimism is the Liberty figure minus sign-off's, and sign-off's minus the Liberty's for early clock-to-output.
+A pessimism under -5 ps fails the comparison.
+``make liberty-vs-signoff-bad`` lowers the column's fast hold at ``rd_en`` by 0.05 ns in a copy of the views and
+passes only when the comparison fails on that arc alone.
+
+The table gives the pessimism of the views of commit 4bfea49, written from the release 1.0 layouts (commit b4dd331),
+as the comparison of commit 8707b39 read them against ``signoff run ... --only slack`` in ``build/so_slack_top`` and
+``build/so_slack_col``.
+Each range covers the group's ports and the modes: ``func`` and ``capture`` at the top, ``func``, ``capture`` and
+``shift`` in the column.
+The last column gives the release 1.0 views, compared the same way against the same sign-off, slow then fast.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - port group
-     - setup, slow
-     - hold, fast
-     - clock to output, slow
-     - clock to output, fast
+     - check
+     - pessimism, slow
+     - pessimism, fast
+     - release 1.0 views
    * - ``bpr_top``
      - ``adc_data``, ``adc_rev`` (falling edge)
-     - +0.120 to +0.121 ns
-     - -0.120 to -0.123 ns
-     - 
-     - 
+     - setup
+     - +0.000 ns
+     - +0.004 ns
+     - +0.069 to +0.070; +0.091 to +0.093 ns
+   * - ``bpr_top``
+     - ``adc_data``, ``adc_rev`` (falling edge)
+     - hold
+     - +0.017 ns
+     - +0.015 ns
+     - -0.082 to -0.080; -0.103 to -0.102 ns
    * - ``bpr_top``
      - ``m_axis_tready``
-     - +0.034 ns
-     - -0.176 ns
-     - 
-     - 
+     - setup
+     - +0.008 ns
+     - +0.008 ns
+     - +0.127; +0.117 ns
+   * - ``bpr_top``
+     - ``m_axis_tready``
+     - hold
+     - +0.012 ns
+     - +0.011 ns
+     - -0.134; -0.131 ns
    * - ``bpr_top``
      - ``reg_addr``, ``reg_req``, ``reg_wdata``, ``reg_we``
-     - -0.072 to +0.026 ns
-     - -0.149 to -0.181 ns
-     - 
-     - 
+     - setup
+     - +0.008 to +0.013 ns
+     - +0.008 to +0.011 ns
+     - +0.056 to +0.095; +0.083 to +0.106 ns
+   * - ``bpr_top``
+     - ``reg_addr``, ``reg_req``, ``reg_wdata``, ``reg_we``
+     - hold
+     - +0.007 to +0.012 ns
+     - +0.008 to +0.012 ns
+     - -0.124 to -0.087; -0.125 to -0.107 ns
    * - ``bpr_top``
      - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``
-     - 
-     - 
-     - -0.185 to -0.198 ns
-     - -0.098 to -0.101 ns
+     - clock to output, late
+     - +0.008 ns
+     - +0.007 ns
+     - -0.277 to -0.271; -0.197 to -0.191 ns
+   * - ``bpr_top``
+     - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - clock to output, early
+     - +0.004 to +0.005 ns
+     - +0.003 to +0.004 ns
+     - -0.045 to -0.039; +0.049 ns
    * - ``bpr_top``
      - ``reg_ack``, ``reg_rdata``
-     - 
-     - 
-     - -0.224 to -0.281 ns
-     - -0.093 to -0.100 ns
+     - clock to output, late
+     - +0.007 to +0.009 ns
+     - +0.007 ns
+     - -0.369 to -0.311; -0.214 to -0.200 ns
+   * - ``bpr_top``
+     - ``reg_ack``, ``reg_rdata``
+     - clock to output, early
+     - +0.005 ns
+     - +0.002 to +0.003 ns
+     - -0.054 to -0.037; +0.045 to +0.053 ns
    * - ``bpr_acc_col``
-     - every input
-     - +0.006 to +0.037 ns
-     - -0.007 to -0.057 ns
-     - 
-     - 
+     - every input but ``rst_n``
+     - setup
+     - +0.009 ns
+     - +0.009 ns
+     - +0.008 to +0.031; +0.017 to +0.023 ns
+   * - ``bpr_acc_col``
+     - every input but ``rst_n``
+     - hold
+     - +0.011 to +0.041 ns
+     - +0.011 to +0.023 ns
+     - -0.021 to +0.009; -0.027 to -0.014 ns
+   * - ``bpr_acc_col``
+     - ``rst_n``
+     - recovery
+     - +0.011 ns
+     - +0.016 ns
+     - +0.027; +0.028 ns
+   * - ``bpr_acc_col``
+     - ``rst_n``
+     - removal
+     - +0.004 ns
+     - +0.005 ns
+     - -0.018; -0.026 ns
    * - ``bpr_acc_col``
      - ``sum_bins``, ``sum_valid``, ``scan_out``
-     - 
-     - 
-     - -0.061 to -0.085 ns
-     - -0.013 to -0.015 ns
+     - clock to output, late
+     - +0.006 to +0.007 ns
+     - +0.006 to +0.007 ns
+     - -0.106 to -0.072; -0.070 to -0.047 ns
+   * - ``bpr_acc_col``
+     - ``sum_bins``, ``sum_valid``, ``scan_out``
+     - clock to output, early
+     - +0.004 ns
+     - +0.004 ns
+     - -0.064 to -0.039; +0.002 to +0.003 ns
 
-A negative late clock-to-output or a negative hold figure makes the Liberty
-optimistic for the chip.
-The clock-to-output arcs of the Liberty carry no OCV derate, so the chip
-applies its own 5% derate to them.
-With it the late gaps at slow fall from 0.19 to 0.28 ns to 0.04 to 0.09 ns
-(``m_axis_tdata[37]`` 3.144 ns x 1.05 = 3.301 ns against 3.342 ns,
-``reg_rdata[18]`` 3.852 ns x 1.05 = 4.045 ns against 4.134 ns); the rest
-was not traced.
-The top's hold figures at fast are 0.15 ns to 0.18 ns optimistic on the
-``cclk`` inputs, and that gap is not explained: the chip keeps 0.2 ns of
-hold margin on those ports when it times against the Liberty.
-Where a port has no path in the sign-off's reports, its driver delay and
-transition are taken from the clock port, an estimate of about 0.03 ns.
-Shift and capture were not compared.
+Every figure of the views is between 0 and +0.041 ns pessimistic, and the chip times the block by its Liberty
+without a margin of its own.
+The typical corner is not compared.
 
-``make liberty-vs-signoff`` prints the hand-off Liberty against the level's own sign-off timing on the worst path of
-each port group, setup at slow and hold at fast, from the reports of ``signoff run ... --only slack``.
-The runs table in the repository names the run that made them.
+The release 1.0 views were optimistic for four reasons:
+
+- ``write_timing_model`` derates setup and hold, and leaves the clock-to-output, combinational and clock tree arcs
+  underated: 5% of every late clock-to-output was missing, 0.16 to 0.21 ns at slow.
+- The views' own extraction took the via resistances that ``setRC.tcl`` writes into the database, a tenth of the
+  kit's (2 ohm for each via on Via1 to Via4, against 20 ohm), so every tree and wire was fast.
+  The ``cclk`` tree to the register port was 0.126 ns early at fast, and its hold 0.125 ns optimistic.
+  The same shortfall gave the ADC inputs and ``m_axis_tready`` their hold gaps, and made setup 0.06 to 0.13 ns
+  pessimistic.
+- With the kit's cut resistances, the flow's extraction still left the top's arcs up to 0.050 ns optimistic
+  (``reg_rdata`` late at slow, views of commit 4de3f35), so the views read sign-off's parasitics.
+- On sign-off's parasitics and constraints, the model's timer reads the trees slower than sign-off's: 8.7 ps more
+  on the 1.86 ns ``sclk`` tree to ``adc_data[22]``'s flop at slow.
+  Without margins the ADC setup at slow came out 0.010 ns optimistic.
+  The 10 ps and 5 ps margins cover that.
+
+The driving cell and the corner gave no gap: the views are written without ``set_driving_cell``, and each corner is
+written in a session of its own, so the fast view's late clock-to-output (1.49 to 1.71 ns) is fast's, not slow's
+(3.32 to 4.23 ns).
+The earlier comparison counted each input budget from the reference pin's midway latency, where sign-off takes the
+early latency for hold and the late one for setup, and it put the ``cclk`` hold figures 0.046 ns high: it showed
+0.15 to 0.18 ns where the release views were 0.11 to 0.13 ns optimistic.
+
+``make liberty-vs-signoff`` runs on the views in ``build/handoff/`` and on the sign-off folders ``SIGNOFF_SLACK_TOP``
+and ``SIGNOFF_SLACK_COLUMN``, by default those that ``make handoff`` read.
