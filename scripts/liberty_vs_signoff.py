@@ -140,11 +140,10 @@ def port_groups(facts):
 
 
 POINT = re.compile(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([v^])\s+(\S+)(?:\s+\((in|out)\)|\s+\(\S+\))?\s*$")
-STEP = re.compile(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(clock uncertainty|clock reconvergence pessimism|data arrival time|data required time)")
 
 
 def parse_path(text):
-    """Points, clock pins, arrival and slack of one full path report."""
+    """Start, end, the points of the data and the required sections, the check, uncertainty, arrival and slack."""
     if "No paths found" in text or "slack" not in text:
         return None
     start = re.search(r"Startpoint: (\S+)", text).group(1)
