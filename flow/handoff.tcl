@@ -22,10 +22,14 @@ puts "handoff: $level $corner, parasitics of $spef"
 
 set model $handoff_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $model
+# margins for the model's timer, which reads the trees up to 10 ps off sign-off's (integration notes, Timing model check)
+set check_margin 0.010
+set delay_margin 0.005
 set derates [sdc_derates [file dirname $sdc_copy]]
-set counts [write_model_margins $model [dict get $derates early] [dict get $derates late] 0.010 0.005]
+set counts [write_model_margins $model [dict get $derates early] [dict get $derates late] $check_margin $delay_margin]
 puts "handoff: $level $corner, [dict get $counts clocked] delay arcs derated by [dict get $derates early] early and\
-  [dict get $derates late] late, 5 ps wider; [dict get $counts checks] checks 10 ps wider"
+  [dict get $derates late] late and [expr {$delay_margin * 1000}] ps wider, [dict get $counts checks] checks\
+  [expr {$check_margin * 1000}] ps wider"
 if {$corner ne "typ"} {
   file copy -force $spef $handoff_dir/${level}_$corner.spef
 }
