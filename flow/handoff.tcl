@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/views.tcl
+source flow/handoff_model.tcl
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 set handoff_dir $::env(HANDOFF_DIR)
@@ -7,39 +8,30 @@ file mkdir $handoff_dir
 
 # the timing model of this corner in the functional mode, with the scan paths kept for shift at the level above
 set_mode func
-read_sdc [view_sdc_copy $::env(SDC_FILE) $build_dir/handoff_sdc_$corner]
+set sdc_copy [view_sdc_copy $::env(SDC_FILE) $build_dir/handoff_sdc_$corner]
+read_sdc $sdc_copy
 source $platform/setRC.tcl
 source flow/stage_modes.tcl
 set_propagated_clock [all_clocks]
 
-# sign-off's parasitics: one extraction by the platform's rules, capacitance scaled to max RC at slow and min RC at fast
-set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
-write_spef $build_dir/handoff_extracted_$corner.spef
-set extracted [open $build_dir/handoff_extracted_$corner.spef]
-set scaled [open $build_dir/handoff_$corner.spef w]
-set unit_found 0
-while {!$unit_found && [gets $extracted line] >= 0} {
-  if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-    set line "*C_UNIT [expr {$value * $capacitance_scale}] $unit"
-    set unit_found 1
-  }
-  puts $scaled $line
-}
-if {!$unit_found} {
-  error "handoff: no *C_UNIT line in the extracted SPEF"
-}
-fcopy $extracted $scaled
-close $extracted
-close $scaled
-file delete $build_dir/handoff_extracted_$corner.spef
-read_spef $build_dir/handoff_$corner.spef
-puts "handoff: $level $corner, capacitance x $capacitance_scale"
+# Sign-off's own parasitics of this layout at the corner (max RC at slow, min RC at fast). The flow's extraction
+# takes setRC.tcl's via resistances, a tenth of the kit's, and its own engine: its trees were up to 0.126 ns early.
+set spef $::env(SIGNOFF_PARASITICS)/[dict get $cell_corners $corner].spef
+read_spef $spef
+puts "handoff: $level $corner, parasitics of $spef"
 
-write_timing_model -library_name ${level}_$corner $handoff_dir/${level}_$corner.lib
+set model $handoff_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $model
+# margins for the model's timer, which reads the trees up to 10 ps off sign-off's (integration notes, Timing model check)
+set check_margin 0.010
+set delay_margin 0.005
+set derates [sdc_derates [file dirname $sdc_copy]]
+set counts [write_model_margins $model [dict get $derates early] [dict get $derates late] $check_margin $delay_margin]
+puts "handoff: $level $corner, [dict get $counts clocked] delay arcs derated by [dict get $derates early] early and\
+  [dict get $derates late] late and [expr {$delay_margin * 1000}] ps wider, [dict get $counts checks] checks\
+  [expr {$check_margin * 1000}] ps wider"
 if {$corner ne "typ"} {
-  file copy -force $build_dir/handoff_$corner.spef $handoff_dir/${level}_$corner.spef
+  file copy -force $spef $handoff_dir/${level}_$corner.spef
 }
 if {$corner eq "slow"} {
   write_block_lef $handoff_dir/$level.lef
