@@ -130,3 +130,23 @@ eco-patch:
 # the patch adds no file, so the copy's files are the frozen ones under ECO_SRC
 eco-unit: eco-src
 	$(MAKE) unit RTL='$(addprefix $(ECO_SRC)/,$(RTL))' UNIT_BENCHES='$(addprefix $(ECO_SRC)/,$(UNIT_BENCHES))' UNIT_OUT=build/eco_unit
+
+# The netlist half: the changed registers' fan-in cones of the patched synthesis replace the release's in its routed
+# database, dead cells are swept, the new flops join clock leaves and chains of their own domain, and the new cells
+# are placed legally with every other cell locked. Its outputs are the route half's inputs (ECO_IN=$(ECO_BUILD)).
+ECO_KIT_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+ECO_CONE_INPUTS := $(ECO_RELEASE)/final.v $(ECO_RELEASE)/final.def $(ECO_RELEASE)/scan_chains.txt $(ECO_BUILD)/synth.v \
+  build/bpr_acc_col/bpr_acc_col_slow.lib build/bpr_acc_col/bpr_acc_col.lef
+ECO_CONES = python3 scripts/eco_cones.py --release $(ECO_RELEASE)/final.v --release-def $(ECO_RELEASE)/final.def \
+  --release-chains $(ECO_RELEASE)/scan_chains.txt --new $(ECO_BUILD)/synth.v \
+  $(addprefix --lib ,$(ECO_KIT_LIBS) build/bpr_acc_col/bpr_acc_col_slow.lib) \
+  $(addprefix --lef ,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/bpr_acc_col/bpr_acc_col.lef) \
+  --plan $(ECO_BUILD)/eco_plan.txt --chains $(ECO_BUILD)/scan_chains.txt --report $(ECO_BUILD)/eco_cones.txt
+
+.PHONY: eco-netlist
+eco-netlist: eco-synth final-bpr_top
+	@$(STAGE) $(ECO_BUILD)/netlist.stamp $(ECO_BUILD)/netlist.log -- scripts/eco_cones.py flow/eco_netlist.tcl $(SETTINGS) \
+	  $(ECO_CONE_INPUTS) $(ECO_RELEASE)/final.odb -- \
+	  sh -c '$(ECO_CONES) && env $(call layout_env,bpr_top) ECO_DIR=$(ECO_BUILD) ECO_PLAN=$(ECO_BUILD)/eco_plan.txt \
+	    RELEASE_ODB=$(ECO_RELEASE)/final.odb $(LAYOUT) flow/eco_netlist.tcl'
+	@grep -E '^(eco:|cone:|endpoints:|exception:)' $(ECO_BUILD)/netlist.log
