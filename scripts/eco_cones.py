@@ -566,16 +566,17 @@ def escape(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--release", required=True, help="the release's routed netlist")
-    parser.add_argument("--release-def", required=True, help="the release's routed DEF")
-    parser.add_argument("--release-chains", required=True, help="the release's chain map")
+    parser.add_argument("--release-def", help="the release's routed DEF")
+    parser.add_argument("--release-chains", help="the release's chain map")
     parser.add_argument("--new", required=True, help="the patched RTL's synthesized netlist")
     parser.add_argument("--lib", action="append", required=True)
-    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--reach", type=float, default=None, help="clock leaf reach in um, default from the tree")
-    parser.add_argument("--plan", required=True, help="edit plan for the layout stage")
-    parser.add_argument("--chains", required=True, help="the ECO's chain map")
+    parser.add_argument("--plan", help="edit plan for the layout stage")
+    parser.add_argument("--chains", help="the ECO's chain map")
+    parser.add_argument("--changes-only", action="store_true", help="report the changed registers and stop")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -655,6 +656,11 @@ def main():
         report.append(f"  {inst}: {pins} {changed[inst][0][1]}")
     for inst in removed_regs:
         report.append(f"  {inst}: removed by the patch")
+
+    if args.changes_only:
+        Path(args.report).write_text("\n".join(report) + "\n")
+        print("\n".join(report))
+        return
 
     # endpoints to drive from new cones: every input of an added register, and every changed endpoint
     targets = []

@@ -150,3 +150,36 @@ eco-netlist: eco-synth final-bpr_top
 	  sh -c '$(ECO_CONES) && env $(call layout_env,bpr_top) ECO_DIR=$(ECO_BUILD) ECO_PLAN=$(ECO_BUILD)/eco_plan.txt \
 	    RELEASE_ODB=$(ECO_RELEASE)/final.odb $(LAYOUT) flow/eco_netlist.tcl'
 	@grep -E '^(eco:|cone:|endpoints:|exception:)' $(ECO_BUILD)/netlist.log
+
+# the ECO'd netlist proven equal to the patched RTL and to the patched synthesis; only a proof passes
+.PHONY: eco-equivalence
+eco-equivalence: eco-netlist
+	EQCHECK="$(EQCHECK)" tools/eco_eqcheck.sh rtl $(ECO_BUILD)/eco_placed.v $(ECO_SRC)/rtl $(ECO_BUILD) $(ECO_BUILD)/eq_rtl
+	EQCHECK="$(EQCHECK)" tools/eco_eqcheck.sh synth $(ECO_BUILD)/eco_placed.v $(ECO_SRC)/rtl $(ECO_BUILD) $(ECO_BUILD)/eq_synth
+
+# the cone check on a small case: r2's changed cone and the new r4 must be found, and r1 (De Morgan), r3 (a buffer
+# taken out, the scan mux gone) and r5 (an XOR built of three gates, which only the proof settles) must pass as equal
+ECO_CONES_CASE := tests/cases/eco_cones
+.PHONY: eco-cones-bad
+eco-cones-bad:
+	@mkdir -p build/eco_cones_bad
+	python3 scripts/eco_cones.py --changes-only --release $(ECO_CONES_CASE)/release.v --new $(ECO_CONES_CASE)/new.v \
+	  --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --report build/eco_cones_bad/report.txt > /dev/null
+	grep -q '^endpoints: 14 equal by structure, 1 proven equal by SAT, 1 differ$$' build/eco_cones_bad/report.txt
+	sed -n '/^changed:/,$$p' build/eco_cones_bad/report.txt | diff $(ECO_CONES_CASE)/changed.txt -
+	@echo "eco-cones-bad: the changed cone and the new register were found, the equal cones passed"
+
+# a copy of the ECO'd netlist with one new cone gate turned from NAND to NOR must fail the proof against the synthesis
+.PHONY: eco-equivalence-bad
+eco-equivalence-bad: eco-netlist
+	@mkdir -p build/eco_equivalence_bad
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r'\bsg13g2_nand2_1( eco_\S+ \()', r'sg13g2_nor2_1\1', text, count=1); \
+	  sys.exit('no eco_ NAND to turn') if count != 1 else open(sys.argv[2], 'w').write(text)" \
+	  $(ECO_BUILD)/eco_placed.v build/eco_equivalence_bad/eco_placed_nor.v
+	@if EQCHECK="$(EQCHECK)" tools/eco_eqcheck.sh synth build/eco_equivalence_bad/eco_placed_nor.v $(ECO_SRC)/rtl $(ECO_BUILD) \
+	    build/eco_equivalence_bad/eq > build/eco_equivalence_bad/eq.log 2>&1; then \
+	  echo "eco-equivalence-bad: the turned gate passed"; exit 1; \
+	fi
+	grep 'Verdict: NOT-EQUIVALENT (exit 1)' build/eco_equivalence_bad/eq.log
+	@echo "eco-equivalence-bad: failed as expected"

@@ -1,0 +1,23 @@
+module cones(clk, rst_n, a, b, c, q1, q2, q3, q5);
+  input clk;
+  input rst_n;
+  input a;
+  input b;
+  input c;
+  output q1;
+  output q2;
+  output q3;
+  output q5;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n5;
+  sg13g2_nand2_1 g1 (.Y(n1), .A(a), .B(b));
+  sg13g2_and2_1 g2 (.X(n2), .A(a), .B(b));
+  sg13g2_buf_1 g3 (.X(n3), .A(c));
+  sg13g2_dfrbpq_1 \r1$_DFF_PP0_  (.Q(q1), .CLK(clk), .D(n1), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \r2$_DFF_PP0_  (.Q(q2), .CLK(clk), .D(n2), .RESET_B(rst_n));
+  sg13g2_sdfrbpq_1 \r3$_DFF_PP0_  (.Q(q3), .CLK(clk), .D(n3), .RESET_B(rst_n), .SCD(q2), .SCE(a));
+  sg13g2_xor2_1 g5 (.X(n5), .A(a), .B(b));
+  sg13g2_dfrbpq_1 \r5$_DFF_PP0_  (.Q(q5), .CLK(clk), .D(n5), .RESET_B(rst_n));
+endmodule
