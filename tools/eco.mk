@@ -24,8 +24,8 @@ eco-synth: eco-src
 # made from the release by scripts/eco_test_input.tcl.
 ECO_RELEASE := build/bpr_top
 ECO_TEST := build/eco_test
-ECO_INPUT_STAGE ?= eco-test-input
-ECO_IN ?= $(ECO_TEST)
+ECO_INPUT_STAGE ?= eco-netlist
+ECO_IN ?= $(ECO_BUILD)
 ECO_ROUTE_SCRIPTS := $(SETTINGS) flow/eco_route.tcl flow/eco_read.tcl scripts/def_splice.py scripts/eco_held_route.sh
 eco_env = $(call layout_env,bpr_top) BUILD_DIR=$(ECO_BUILD) CORNERS="$(TIMED_CORNERS)"
 
