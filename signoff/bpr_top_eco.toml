@@ -10,6 +10,35 @@ synth = "build/bpr_top_eco/synth.v"
 def = "build/bpr_top_eco/final.def"
 gds = "build/bpr_top_eco/final.gds"
 
+# release 1.1 is an ECO on release 1.0's routed layout; the run record gives each exception's own reason
+[frozen]
+start = "build/bpr_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Goals from the ECO stages' own counts, set before the first sign-off run of the ECO'd layout. The netlist stage adds
+# 218 cone cells, 7 scan flops and 1 clock leaf buffer and sweeps 81 dead cells; its repair adds 2 hold buffers.
+# Fill is not counted. Nets routed again are at most the 345 nets on changed cells and the 3 of the repair.
+[[goal]]
+figure = "cells_added"
+min = 7.0
+max = 228.0
+
+[[goal]]
+figure = "cells_removed"
+max = 81.0
+
+[[goal]]
+figure = "cells_moved"
+max = 0.0
+
+[[goal]]
+figure = "cells_resized"
+max = 0.0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 348.0
+
 # modes, the main one first
 [[mode]]
 name = "func"

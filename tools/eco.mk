@@ -20,8 +20,8 @@ eco-synth: eco-src
 
 # The route half: the nets on changed cells are routed with every other net held (route), the ECO'd layout is
 # repaired locally and the repair's nets routed held again (repair), then antennas, fill, DRC, the final files, the
-# GDS and the summary (final). Its input is the netlist half's placed layout; until that stage exists, a stand-in
-# made from the release by scripts/eco_test_input.tcl.
+# GDS and the summary (final). Its input is the netlist stage's placed layout; ECO_INPUT_STAGE=eco-test-input
+# ECO_IN=build/eco_test routes a stand-in made from the release by scripts/eco_test_input.tcl instead.
 ECO_RELEASE := build/bpr_top
 ECO_TEST := build/eco_test
 ECO_INPUT_STAGE ?= eco-netlist
