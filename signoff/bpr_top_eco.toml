@@ -129,3 +129,10 @@ patch = "eco/faults/clear_ack_before_answer.patch"
 build = "make eco-src"
 fails = "bench:run/test=drops_clear"
 
+
+# the rule that a drop in the clear's cycle is counted, which cclk_side_tb's probe FIFO checks at clear_taken
+[[fault]]
+patch = "eco/faults/clear_loses_its_drop.patch"
+build = "make eco-src"
+command = "make eco-unit"
+says = "a drop in the clear's cycle was not counted"

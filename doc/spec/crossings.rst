@@ -2,9 +2,9 @@ Clock-domain crossings
 ======================
 
 The ``sclk`` and ``cclk`` domains are asynchronous to each other.
-Every signal that passes between them uses one of five schemes: the record
-FIFO, the control crossing, the tap command crossing, the event crossing
-and the counter crossing.
+Every signal that passes between them uses one of six schemes: the record
+FIFO, the control crossing, the tap command crossing, the event crossing,
+the counter crossing and, from release 1.1, the drop count clear.
 Each scheme sends data that is held still while a synchronized qualifier
 passes, so no multi-bit value is ever sampled while it changes.
 Every synchronizer is a two-flop ``bpr_sync2`` clocked by the receiving
@@ -39,6 +39,10 @@ register port.
      - ``sclk`` to ``cclk``
      - held snapshot, toggle request, toggle acknowledge
      - 1 each way
+   * - drop count clear
+     - both ways
+     - toggle request; answer held in the counter snapshot
+     - 1 from ``cclk`` to ``sclk``; the answer uses the counters' synchronizers
    * - ``sclk`` reset state
      - ``sclk`` to ``cclk``
      - level
@@ -178,11 +182,70 @@ An event in the same cycle as the clear leaves the bit set.
 Counters
 --------
 
-``DROPS`` and ``TURN`` cross together as one 28-bit snapshot.
+``DROPS`` and ``TURN`` cross together as one 29-bit snapshot, with the
+drop count clear's answer as its top bit.
 In ``sclk``, whenever the synchronized acknowledge equals the request
-toggle, the snapshot register loads ``{drop_count, turn_count}`` and the
-toggle flips.
-``cclk`` synchronizes the toggle, loads ``DROPS`` and ``TURN`` from the
-snapshot on each difference and returns the acknowledge.
+toggle, the snapshot register loads ``{clear_taken, drop_count, turn_count}``
+and the toggle flips.
+``cclk`` synchronizes the toggle, loads ``DROPS``, ``TURN`` and the clear's
+answer from the snapshot on each difference and returns the acknowledge.
 The exchange repeats without pause, so the registers lag the ``sclk``
 counts by one round trip, about 3 ``sclk`` and 3 ``cclk`` cycles.
+
+Drop count clear
+----------------
+
+Release 1.1 adds this crossing for ``DROPS_CLR``.
+A write of 1 to ``DROPS_CLR`` bit 0 is refused at once with
+``STATUS.cmd_error`` set while an earlier clear is unanswered, and is
+acknowledged at once without a clear while ``STATUS.sclk_reset`` is 1.
+Otherwise the register port flips its ``clear_request`` toggle and starts
+the tap command's 64-cycle timer.
+In ``sclk`` the FIFO's write side synchronizes the toggle through one
+``bpr_sync2``.
+When the synchronized toggle differs from ``clear_taken``, that cycle is the
+clear's cycle: ``drop_count`` loads 1 if a record is dropped in it and 0
+otherwise, and ``clear_taken`` takes the toggle.
+``clear_taken`` and ``drop_count`` change at the same edge, so every
+snapshot holds either both from before the clear or both from after it.
+The next snapshot carries the answer to ``cclk``, and the counter crossing
+loads ``DROPS`` and ``clear_answer`` from it in one cycle.
+The register port acknowledges in the cycle after ``clear_answer`` equals
+``clear_request``, so a ``DROPS`` read taken after the acknowledge returns a
+count from after the clear.
+The snapshot in flight when the clear is made still carries the old answer,
+so it can never end the wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``cclk`` cycles from ``reg_req``
+   * - request registered at the port
+     - 1
+   * - toggle flipped, timer started
+     - 2
+   * - clear made in ``sclk``
+     - 2, then 3 ``sclk`` edges: two synchronizer stages and the clear's edge
+   * - answer loaded with ``DROPS``
+     - when the first snapshot taken after the clear's edge arrives
+   * - ``reg_ack``, answered
+     - 8 to 12 in the ``drops_clear`` run
+   * - ``reg_ack``, timed out
+     - 66
+
+A clear is therefore answered well inside the 64-cycle wait whenever
+``sclk`` runs, and every access is still acknowledged within 70 ``cclk``
+cycles.
+
+The timer is the tap command's.
+``bpr_tapcmd_cdc`` keeps one wait flag for each user, ``waiting`` for a tap
+command and ``clear_waiting`` for a clear, each set by its own start and
+ended only by its own answer or the time-out.
+The register port takes one request at a time, so the two never wait
+together, and a late tap answer can never end a clear's wait, nor a late
+clear answer a tap command's.
+After a time-out the clear stays pending: ``clear_request`` and
+``clear_answer`` differ until ``sclk`` runs and answers.
+A reset clears both toggles, ``clear_taken``, the snapshot and the count at
+once, so a clear in flight is abandoned.

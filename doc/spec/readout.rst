@@ -51,7 +51,12 @@ is full.
 
 A record that arrives while the FIFO is full is dropped.
 The drop adds 1 to ``drop_count``, a 16-bit counter that stops at 65535 and
-is cleared only by the ``sclk`` reset.
+is cleared by the ``sclk`` reset and, from release 1.1, by a ``DROPS_CLR``
+clear.
+In the clear's cycle the counter loads 1 if a record is dropped in that
+cycle and 0 otherwise.
+The clear's request and answer are described in the specification's page
+Clock-domain crossings, section Drop count clear.
 It also sends one ``drop`` event to ``STATUS`` and sets a drop-pending flag.
 The next record that is written carries flag bit 0 (``rec_data`` bit 100,
 beat 0 bit 36), and the write clears the pending flag.
@@ -137,6 +142,19 @@ another request, so a request held one cycle past its acknowledge is never
 taken twice.
 ``TAP_CMD`` writes are acknowledged when the tap command is answered,
 refused or timed out.
+``DROPS_CLR`` writes with bit 0 at 1 are acknowledged when the clear is
+answered, refused or timed out, or at once while ``STATUS.sclk_reset`` is 1.
+
+The port's state machine has four states.
+``IDLE`` takes a request.
+``WAIT_CMD`` waits for a tap command's answer or time-out, and
+``WAIT_CLEAR`` for a clear's answer or time-out.
+``DONE`` waits for ``reg_req`` to fall.
+A clear is sent when its write is taken, ``STATUS.sclk_reset`` is 0 and the
+last clear has been answered (``clear_request`` equals ``clear_answer``).
+A clear taken while the last one is unanswered is refused: it sets
+``STATUS.cmd_error`` and leaves ``TAP_CMD`` [1] as it was.
+A clear's time-out also sets ``STATUS.cmd_error`` and leaves ``TAP_CMD`` [1].
 
 .. code-block:: text
 
@@ -162,6 +180,12 @@ A request held at the end of the reset is taken in the first cycle after it.
    * - ``TAP_CMD`` write, answered
      - 5 ``cclk`` cycles and 4 ``sclk`` cycles, plus the tap loop's time from ``host_req`` to ``host_done``
    * - ``TAP_CMD`` write, timed out
+     - 66 ``cclk`` cycles
+   * - ``DROPS_CLR`` write with bit 0 at 1, refused or with ``STATUS.sclk_reset`` at 1
+     - 2 ``cclk`` cycles
+   * - ``DROPS_CLR`` write with bit 0 at 1, answered
+     - 8 to 12 ``cclk`` cycles in the ``drops_clear`` run
+   * - ``DROPS_CLR`` write with bit 0 at 1, timed out
      - 66 ``cclk`` cycles
 
 The registers and their fields are listed in the interface description,

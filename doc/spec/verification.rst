@@ -164,6 +164,21 @@ Runs
        ``STATUS.slip`` must stay 0, ``TURN`` must rise by one, and the 512 records of the window that this marker opens must carry flag 1 at 0.
        The count holds only where shift runs the functional logic: where ``scan_out`` shows stitched chains in the long shift, the run resets and leaves the count unjudged.
      - R1, R3, C2
+   * - ``drops_clear``
+     - Release 1.1 only, on the patched copy.
+       Each case of the interface page's section Drop count clear.
+       With drops stopped: a write of ``0xFFFF_FFFE`` acknowledged at once with ``DROPS`` unchanged, ``DROPS_CLR`` reading 0, a clear followed by ``DROPS`` = 0 in the first access after its acknowledge, ``STATUS.drop`` kept at 1 and left at 0, and two back-to-back clears.
+       In mid-traffic, with every record dropped one per four ``sclk`` cycles and a counter snapshot always in flight: 16 steps, every odd one with a second clear right after the first one's acknowledge.
+       Each step reads ``DROPS`` before its clear and in the first access after the last acknowledge, which may hold only the drops of the span since that clear's request.
+       After the drain, the drops that the clears removed lie between the sum of the reads before them and that sum plus the drops possible up to each acknowledge, with the reads' age bound by 200 ns.
+       With ``sclk`` stopped: a clear with a tap command pending after its time-out times out after 64 to 70 cycles with ``STATUS.cmd_error`` and ``TAP_CMD`` [1] unchanged, a second clear is refused at once, ``DROPS`` holds, and once ``sclk`` runs both are made.
+       A tap command with a clear pending is sent and made as usual.
+       24 clears with ``sclk`` restarted 530 ns to 587.5 ns after ``reg_req`` in 2.5 ns steps: the run fails unless one is answered in the time-out's own cycle.
+       The same sweep with a tap command pending after its time-out, whose late answer lands in the clear's wait: a timed-out clear must be acknowledged as late as a plain time-out, an answered one no later.
+       With the ``sclk`` domain in reset: a clear acknowledged at once without ``STATUS.cmd_error``; then a clear 0 to 5 cycles after each of six resets.
+       A clear held in flight into a reset of both domains, of the ``sclk`` domain alone (``sclk`` stopped) and of the ``cclk`` domain alone (``cclk`` stopped, the ``sclk`` domain running out of reset), each 1, 4 and 7 cycles after ``reg_req``: taken in the first cycle after the ``cclk`` reset and acknowledged at once without ``STATUS.cmd_error``, ``DROPS`` 0, and the next clear answered.
+       Records and ``DROPS`` after the resets.
+     - DROPS_CLR
 
 Every run also checks, in every ``cclk`` cycle, that ``m_axis_tvalid`` and
 ``reg_ack`` stay 0 while ``rst_n`` is low, that a stalled beat does not
