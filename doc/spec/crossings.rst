@@ -230,7 +230,7 @@ so it can never end the wait.
    * - answer loaded with ``DROPS``
      - when the first snapshot taken after the clear's edge arrives
    * - ``reg_ack``, answered
-     - 8 to 12 in the ``drops_clear`` run
+     - 8 to 12 in the ``drops_clear`` run of ``build/so_eco_bench3``
    * - ``reg_ack``, timed out
      - 66
 

@@ -174,7 +174,7 @@ Runs
        With ``sclk`` stopped: a clear with a tap command pending after its time-out times out after 64 to 70 cycles with ``STATUS.cmd_error`` and ``TAP_CMD`` [1] unchanged, a second clear is refused at once, ``DROPS`` holds, and once ``sclk`` runs both are made.
        A tap command with a clear pending is sent and made as usual.
        24 clears with ``sclk`` restarted 530 ns to 587.5 ns after ``reg_req`` in 2.5 ns steps: the run fails unless one is answered in the time-out's own cycle.
-       The same sweep with a tap command pending after its time-out, whose late answer lands in the clear's wait: a timed-out clear must be acknowledged as late as a plain time-out, an answered one no later.
+       24 clears each after a tap command pending after its time-out, made by a burst of 5 to 16 ``sclk`` edges that ends as the clear's wait starts, so that the tap's late answer lands in the wait: a timed-out clear must be acknowledged as late as a plain time-out, an answered one no later.
        With the ``sclk`` domain in reset: a clear acknowledged at once without ``STATUS.cmd_error``; then a clear 0 to 5 cycles after each of six resets.
        A clear held in flight into a reset of both domains, of the ``sclk`` domain alone (``sclk`` stopped) and of the ``cclk`` domain alone (``cclk`` stopped, the ``sclk`` domain running out of reset), each 1, 4 and 7 cycles after ``reg_req``: taken in the first cycle after the ``cclk`` reset and acknowledged at once without ``STATUS.cmd_error``, ``DROPS`` 0, and the next clear answered.
        Records and ``DROPS`` after the resets.
@@ -206,6 +206,10 @@ Not checked by the bench
      - The port cannot place the two in one cycle. The late marker's two adjacent events stand in for it.
    * - ``DROPS`` saturation at 65535
      - It needs 128 turns of drops, far beyond the time budget.
+   * - a drop in the clear's own ``sclk`` cycle
+     - The ports do not show the clear's cycle, so a drop counted in it and a drop made one cycle before it look alike at the ports. The ``drops_clear`` run's mid-traffic steps meet it by chance. The FIFO's assertion ``clear_keeps_its_drop`` checks it in every run, and ``cclk_side_tb`` checks it on a second FIFO that drops a record in every cycle, at that FIFO's ``clear_taken``: 6 of its 12 clears fall in a cycle with a drop.
+   * - the exact ``sclk`` cycle of a clear
+     - The ``drops_clear`` run bounds the count each clear removes, between the ``DROPS`` read before it and that read plus the drops possible until its acknowledge.
    * - a random start state
      - The bench cannot set the design's state. The gate-level runs start from random states and from all ones, and the bench judges no output before its first reset.
    * - scan chain contents
@@ -341,3 +345,57 @@ each in ``build/so/col``:
      - Survives. It differs only until the first clock edge in reset, which loads the feed's strobe of 0. A read made then is unused, because ``read_made_1`` and the write stage are held in reset.
    * - ``rd_par_q`` inverted
      - Survives. Every slot uses the other bank for both its read and its write, and no port shows which bank holds a word.
+
+Release 1.1
+-----------
+
+Release 1.1 is the frozen sources with the patch of the drop count clear
+applied, as ``make eco-src`` builds it, and its configuration
+``bpr_top-eco`` runs the bench with the ``drops_clear`` run added.
+``make eco-unit`` runs the unit testbenches of the patched copy.
+In it ``cclk_side_tb`` also checks the clear at a second FIFO's ports, and
+a clear's time-out when a late tap answer lands in its wait
+(``clear_timeout_ack_cycles`` 66, 23 of 24 such clears timed out).
+
+Each run below is on the patched copy of the commit named, with four jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - ``build/so_eco_bench``, commit 4dfeaf8
+     - ``lock,design,bench``
+     - 11 runs pass; 16.7 s of simulation in all
+   * - ``build/so_eco_bench3``, commit 9eb4fda
+     - ``lock,design,bench``
+     - 11 runs pass, the bench check in 39 s; ``drops_clear`` answers clears after 9 to 13 cycles as the bench counts them (8 to 12 ``cclk`` cycles from ``reg_req``)
+   * - ``build/so_eco_mut1``, commit 4dfeaf8
+     - ``coverage,mutants``
+     - 27 of 30, 18 of 20
+   * - ``build/so_eco_mut2``, commit a6011d5
+     - ``coverage,mutants``
+     - 27 of 30, 18 of 20
+   * - ``build/so_eco_mut3``, commit 9eb4fda
+     - ``coverage,mutants``
+     - lines 1020 of 1020, branches 337 of 337; 28 of 30 (3 proved equivalent, 2 set aside), 18 of 20 (1 proved equivalent)
+
+The draw of ``build/so_eco_mut3`` holds two mutants in the new logic, both
+caught by ``drops_clear``: the clear's first synchronizer stage inverted, and
+the tap command's wait flag inverted at a clear's start.
+Its survivors are the top's rows above for ``update_taps`` bit 62,
+``mom_sums``, ``final_peak_idx`` and ``window_ctrl`` bit 27.
+
+``build/so_eco_mut1`` and ``build/so_eco_mut2`` left the wait flag's
+mutant a survivor.
+With that mutant the tap command's wait flag rises when a clear starts, and
+a late tap answer in the clear's wait then holds the shared timer for one
+cycle, so the clear's time-out comes one cycle late.
+The sweep of ``build/so_eco_mut2`` restarted ``sclk`` during the clear's
+wait with a tap command pending; with the mutant every step gave the same
+outcome and latency as without it.
+The burst of ``sclk`` edges that ends as the wait starts makes the tap's
+answer land in the wait with the clear's request still in ``cclk``, so the
+clear times out; with the mutant that takes 68 cycles as the bench counts
+them, against 67.
