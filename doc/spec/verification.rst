@@ -381,6 +381,18 @@ Each run below is on the patched copy of the commit named, with four jobs.
      - ``coverage,mutants``
      - lines 1020 of 1020, branches 337 of 337; 28 of 30 (3 proved equivalent, 2 set aside), 18 of 20 (1 proved equivalent)
 
+In ``build/so_eco_faults``, ``--only faults`` on commit 9eb4fda, each of
+the seven faults of ``bpr_top-eco`` is caught.
+The five faults of release 1.0 apply to the frozen sources before the patch,
+each rebuilt by ``make eco-src``, and fail the same runs as before.
+An acknowledge in the cycle after the clear's request, before its answer,
+fails ``drops_clear``: ``DROPS`` read 0x3F7 in the first access after a
+clear, where it must read 0.
+A drop lost in the clear's cycle fails ``make eco-unit`` at
+``cclk_side_tb``'s probe FIFO.
+The two faults of the clear change the patch itself, so each applies on top
+of the release's sources as the patch does.
+
 The draw of ``build/so_eco_mut3`` holds two mutants in the new logic, both
 caught by ``drops_clear``: the clear's first synchronizer stage inverted, and
 the tap command's wait flag inverted at a clear's start.
@@ -399,3 +411,31 @@ The burst of ``sclk`` edges that ends as the wait starts makes the tap's
 answer land in the wait with the clear's request still in ``cclk``, so the
 clear times out; with the mutant that takes 68 cycles as the bench counts
 them, against 67.
+
+``build/so_eco_mut_seed2`` is ``--only coverage,mutants --seed 2`` on
+commit 9eb4fda, another draw.
+It caught 28 of 30 (2 proved equivalent, 1 set aside) and 17 of 20
+(2 proved equivalent, 1 set aside).
+Its draw holds five mutants in the logic that the patch adds or changes.
+``clear_answer``'s load stuck at 0, the clear's second synchronizer stage
+stuck at 1 and ``waiting`` stuck at 1 are caught by ``drops_clear``, and
+``clear_request`` inverted by ``fifo``.
+``state == WAIT_CLEAR`` stuck at 1 in ``cmd_failed`` is proved equivalent,
+since a clear's time-out comes only while the port waits for the clear.
+Its survivors all lie in the logic of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``u_slip_cdc.ack`` without reset
+     - The flop loads ``toggle_c``, which its synchronizer holds at 0 in reset, so it is 0 from the first ``cclk`` edge in reset. It differs only after a reset with ``cclk`` stopped that follows an odd number of slip flips, which no run gives.
+   * - ``u_tap_sat_cdc.u_toggle_sync.stage2`` without reset
+     - The same: the stage loads the reset first stage, so it is 0 from the first ``cclk`` edge in reset.
+   * - ``u_ctrl_cdc``: ``request_s != ack`` inverted as the load condition of ``ctrl``
+     - ``ctrl`` then follows ``held`` while no transfer is in flight, so it takes a new value up to three ``sclk`` cycles before its request arrives. Every field acts at a marker, and the bench writes fields at least 600 cycles ahead of one.
+   * - ``u_acc_col2.acc_last_q`` stuck at 1
+     - Read from the RTL, not tried by hand: column 2 then gives sums on every turn, and the feed takes them only on a window's last turn, by its own tag.
+   * - ``u_acc_feed.y_tag`` bit 21 (``win_open``) stuck at 1 in ``open``
+     - Read from the RTL, not tried by hand: the columns then also add outside windows, into bank words that the next window's first turn writes alone before any record reads them.
