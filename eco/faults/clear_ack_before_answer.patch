@@ -2,7 +2,7 @@ deliberate test bug: the drop count clear is acknowledged in the cycle after its
 
 --- a/eco/drops_clear.patch
 +++ b/eco/drops_clear.patch
-@@ -235,7 +235,7 @@
+@@ -241,7 +241,7 @@
  +  assign clear_busy = clear_request != clear_answer;
  +  assign clear_refused = clear_write & clear_busy;
  +  assign clear_start = clear_write & ~sclk_reset & ~clear_busy;
