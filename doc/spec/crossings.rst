@@ -230,13 +230,12 @@ so it can never end the wait.
    * - answer loaded with ``DROPS``
      - when the first snapshot taken after the clear's edge arrives
    * - ``reg_ack``, answered
-     - 8 to 12 in the ``drops_clear`` run of ``build/so_eco_bench3``
+     - 8 to 12 in the ``drops_clear`` runs of ``build/so_eco_bench3`` and ``build/so_eco_bench4``
    * - ``reg_ack``, timed out
      - 66
 
-A clear is therefore answered well inside the 64-cycle wait whenever
-``sclk`` runs, and every access is still acknowledged within 70 ``cclk``
-cycles.
+With ``sclk`` running a clear is answered before its time-out, and every
+access is still acknowledged within 70 ``cclk`` cycles.
 
 The timer is the tap command's.
 ``bpr_tapcmd_cdc`` keeps one wait flag for each user, ``waiting`` for a tap

@@ -184,7 +184,7 @@ A request held at the end of the reset is taken in the first cycle after it.
    * - ``DROPS_CLR`` write with bit 0 at 1, refused or with ``STATUS.sclk_reset`` at 1
      - 2 ``cclk`` cycles
    * - ``DROPS_CLR`` write with bit 0 at 1, answered
-     - 8 to 12 ``cclk`` cycles in the ``drops_clear`` run of ``build/so_eco_bench3``
+     - 8 to 12 ``cclk`` cycles in the ``drops_clear`` runs of ``build/so_eco_bench3`` and ``build/so_eco_bench4``
    * - ``DROPS_CLR`` write with bit 0 at 1, timed out
      - 66 ``cclk`` cycles
 

@@ -207,7 +207,7 @@ Not checked by the bench
    * - ``DROPS`` saturation at 65535
      - It needs 128 turns of drops, far beyond the time budget.
    * - a drop in the clear's own ``sclk`` cycle
-     - The ports do not show the clear's cycle, so a drop counted in it and a drop made one cycle before it look alike at the ports. The ``drops_clear`` run's mid-traffic steps meet it by chance. The FIFO's assertion ``clear_keeps_its_drop`` checks it in every run, and ``cclk_side_tb`` checks it on a second FIFO that drops a record in every cycle, at that FIFO's ``clear_taken``: 6 of its 12 clears fall in a cycle with a drop.
+     - The ports do not show the clear's cycle, so a drop counted in it and a drop made one cycle before it look alike at the ports. The ``drops_clear`` run's mid-traffic steps sweep the clear's phase against the drops, but no port shows which step met it. The FIFO's assertion ``clear_keeps_its_drop`` checks it in every run, and ``cclk_side_tb`` checks it on a second FIFO that drops a record in every cycle, at that FIFO's ``clear_taken``: 6 of its 12 clears fall in a cycle with a drop.
    * - the exact ``sclk`` cycle of a clear
      - The ``drops_clear`` run bounds the count each clear removes, between the ``DROPS`` read before it and that read plus the drops possible until its acknowledge.
    * - a random start state
@@ -380,9 +380,16 @@ Each run below is on the patched copy of the commit named, with four jobs.
    * - ``build/so_eco_mut3``, commit 9eb4fda
      - ``coverage,mutants``
      - lines 1020 of 1020, branches 337 of 337; 28 of 30 (3 proved equivalent, 2 set aside), 18 of 20 (1 proved equivalent)
+   * - ``build/so_eco_bench4``, commit 5fcc327, release 1.0's state codes kept
+     - ``lock,design,bench``
+     - 11 runs pass, the bench check in 36 s, 10.2 s of simulation in all; ``drops_clear`` 619 us simulated in 1.0 s
+   * - ``build/so_eco_mut4``, commit 5fcc327
+     - ``coverage,mutants``
+     - lines 1020 of 1020, branches 337 of 337; 28 of 30 (3 proved equivalent, 2 set aside), 18 of 20 (1 proved equivalent), the same survivors as ``build/so_eco_mut3``
 
-In ``build/so_eco_faults``, ``--only faults`` on commit 9eb4fda, each of
-the seven faults of ``bpr_top-eco`` is caught.
+In ``build/so_eco_faults``, ``--only faults`` on commit 9eb4fda, and in
+``build/so_eco_faults2`` on commit 1b51679, each of the seven faults of
+``bpr_top-eco`` is caught.
 The five faults of release 1.0 apply to the frozen sources before the patch,
 each rebuilt by ``make eco-src``, and fail the same runs as before.
 An acknowledge in the cycle after the clear's request, before its answer,
@@ -393,7 +400,8 @@ A drop lost in the clear's cycle fails ``make eco-unit`` at
 The two faults of the clear change the patch itself, so each applies on top
 of the release's sources as the patch does.
 
-The draw of ``build/so_eco_mut3`` holds two mutants in the new logic, both
+The draw of ``build/so_eco_mut3`` and ``build/so_eco_mut4`` holds two
+mutants in the new logic, both
 caught by ``drops_clear``: the clear's first synchronizer stage inverted, and
 the tap command's wait flag inverted at a clear's start.
 Its survivors are the top's rows above for ``update_taps`` bit 62,
@@ -409,8 +417,11 @@ wait with a tap command pending; with the mutant every step gave the same
 outcome and latency as without it.
 The burst of ``sclk`` edges that ends as the wait starts makes the tap's
 answer land in the wait with the clear's request still in ``cclk``, so the
-clear times out; with the mutant that takes 68 cycles as the bench counts
-them, against 67.
+clear times out, and with the mutant one cycle later than a plain time-out.
+``build/so_eco_mut3`` catches it in ``drops_clear``.
+``cclk_side_tb`` gives the same case with its own tap bank, and with the
+mutation made by hand in a copy of the RTL, assertions taken out, it fails:
+67 cycles against 66.
 
 ``build/so_eco_mut_seed2`` is ``--only coverage,mutants --seed 2`` on
 commit 9eb4fda, another draw.
@@ -430,9 +441,9 @@ Its survivors all lie in the logic of release 1.0:
    * - mutant
      - reason
    * - ``u_slip_cdc.ack`` without reset
-     - The flop loads ``toggle_c``, which its synchronizer holds at 0 in reset, so it is 0 from the first ``cclk`` edge in reset. It differs only after a reset with ``cclk`` stopped that follows an odd number of slip flips, which no run gives.
+     - The flop loads ``toggle_c``, which its synchronizer holds at 0 in reset, and the ``cclk`` domain leaves reset two edges after its clock runs, so the flop is 0 whenever the domain is out of reset. It differs only from power-up to the first ``cclk`` edge, before any output is judged.
    * - ``u_tap_sat_cdc.u_toggle_sync.stage2`` without reset
-     - The same: the stage loads the reset first stage, so it is 0 from the first ``cclk`` edge in reset.
+     - The same: the stage loads the reset first stage at each ``cclk`` edge in reset.
    * - ``u_ctrl_cdc``: ``request_s != ack`` inverted as the load condition of ``ctrl``
      - ``ctrl`` then follows ``held`` while no transfer is in flight, so it takes a new value up to three ``sclk`` cycles before its request arrives. Every field acts at a marker, and the bench writes fields at least 600 cycles ahead of one.
    * - ``u_acc_col2.acc_last_q`` stuck at 1
