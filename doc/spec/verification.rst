@@ -164,6 +164,21 @@ Runs
        ``STATUS.slip`` must stay 0, ``TURN`` must rise by one, and the 512 records of the window that this marker opens must carry flag 1 at 0.
        The count holds only where shift runs the functional logic: where ``scan_out`` shows stitched chains in the long shift, the run resets and leaves the count unjudged.
      - R1, R3, C2
+   * - ``drops_clear``
+     - Release 1.1 only, on the patched copy.
+       Each case of the interface page's section Drop count clear.
+       With drops stopped: a write of ``0xFFFF_FFFE`` acknowledged at once with ``DROPS`` unchanged, ``DROPS_CLR`` reading 0, a clear followed by ``DROPS`` = 0 in the first access after its acknowledge, ``STATUS.drop`` kept at 1 and left at 0, and two back-to-back clears.
+       In mid-traffic, with every record dropped one per four ``sclk`` cycles and a counter snapshot always in flight: 16 steps, every odd one with a second clear right after the first one's acknowledge.
+       Each step reads ``DROPS`` before its clear and in the first access after the last acknowledge, which may hold only the drops of the span since that clear's request.
+       After the drain, the drops that the clears removed lie between the sum of the reads before them and that sum plus the drops possible up to each acknowledge, with the reads' age bound by 200 ns.
+       With ``sclk`` stopped: a clear with a tap command pending after its time-out times out after 64 to 70 cycles with ``STATUS.cmd_error`` and ``TAP_CMD`` [1] unchanged, a second clear is refused at once, ``DROPS`` holds, and once ``sclk`` runs both are made.
+       A tap command with a clear pending is sent and made as usual.
+       24 clears with ``sclk`` restarted 530 ns to 587.5 ns after ``reg_req`` in 2.5 ns steps: the run fails unless one is answered in the time-out's own cycle.
+       24 clears each after a tap command pending after its time-out, made by a burst of 5 to 16 ``sclk`` edges that ends as the clear's wait starts, so that the tap's late answer lands in the wait: a timed-out clear must be acknowledged as late as a plain time-out, an answered one no later.
+       With the ``sclk`` domain in reset: a clear acknowledged at once without ``STATUS.cmd_error``; then a clear 0 to 5 cycles after each of six resets.
+       A clear held in flight into a reset of both domains, of the ``sclk`` domain alone (``sclk`` stopped) and of the ``cclk`` domain alone (``cclk`` stopped, the ``sclk`` domain running out of reset), each 1, 4 and 7 cycles after ``reg_req``: taken in the first cycle after the ``cclk`` reset and acknowledged at once without ``STATUS.cmd_error``, ``DROPS`` 0, and the next clear answered.
+       Records and ``DROPS`` after the resets.
+     - DROPS_CLR
 
 Every run also checks, in every ``cclk`` cycle, that ``m_axis_tvalid`` and
 ``reg_ack`` stay 0 while ``rst_n`` is low, that a stalled beat does not
@@ -191,6 +206,10 @@ Not checked by the bench
      - The port cannot place the two in one cycle. The late marker's two adjacent events stand in for it.
    * - ``DROPS`` saturation at 65535
      - It needs 128 turns of drops, far beyond the time budget.
+   * - a drop in the clear's own ``sclk`` cycle
+     - The ports do not show the clear's cycle, so a drop counted in it and a drop made one cycle before it look alike at the ports. The ``drops_clear`` run's mid-traffic steps sweep the clear's phase against the drops, but no port shows which step met it. The FIFO's assertion ``clear_keeps_its_drop`` checks it in every run, and ``cclk_side_tb`` checks it on a second FIFO that drops a record in every cycle, at that FIFO's ``clear_taken``: 6 of its 12 clears fall in a cycle with a drop.
+   * - the exact ``sclk`` cycle of a clear
+     - The ``drops_clear`` run bounds the count each clear removes, between the ``DROPS`` read before it and that read plus the drops possible until its acknowledge.
    * - a random start state
      - The bench cannot set the design's state. The gate-level runs start from random states and from all ones, and the bench judges no output before its first reset.
    * - scan chain contents
@@ -326,3 +345,108 @@ each in ``build/so/col``:
      - Survives. It differs only until the first clock edge in reset, which loads the feed's strobe of 0. A read made then is unused, because ``read_made_1`` and the write stage are held in reset.
    * - ``rd_par_q`` inverted
      - Survives. Every slot uses the other bank for both its read and its write, and no port shows which bank holds a word.
+
+Release 1.1
+-----------
+
+Release 1.1 is the frozen sources with the patch of the drop count clear
+applied, as ``make eco-src`` builds it, and its configuration
+``bpr_top-eco`` runs the bench with the ``drops_clear`` run added.
+``make eco-unit`` runs the unit testbenches of the patched copy.
+In it ``cclk_side_tb`` also checks the clear at a second FIFO's ports, and
+a clear's time-out when a late tap answer lands in its wait
+(``clear_timeout_ack_cycles`` 66, 23 of 24 such clears timed out).
+
+Each run below is on the patched copy of the commit named, with four jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - ``build/so_eco_bench``, commit 4dfeaf8
+     - ``lock,design,bench``
+     - 11 runs pass; 16.7 s of simulation in all
+   * - ``build/so_eco_bench3``, commit 9eb4fda
+     - ``lock,design,bench``
+     - 11 runs pass, the bench check in 39 s; ``drops_clear`` answers clears after 9 to 13 cycles as the bench counts them (8 to 12 ``cclk`` cycles from ``reg_req``)
+   * - ``build/so_eco_mut1``, commit 4dfeaf8
+     - ``coverage,mutants``
+     - 27 of 30, 18 of 20
+   * - ``build/so_eco_mut2``, commit a6011d5
+     - ``coverage,mutants``
+     - 27 of 30, 18 of 20
+   * - ``build/so_eco_mut3``, commit 9eb4fda
+     - ``coverage,mutants``
+     - lines 1020 of 1020, branches 337 of 337; 28 of 30 (3 proved equivalent, 2 set aside), 18 of 20 (1 proved equivalent)
+   * - ``build/so_eco_bench4``, commit 5fcc327, release 1.0's state codes kept
+     - ``lock,design,bench``
+     - 11 runs pass, the bench check in 36 s, 10.2 s of simulation in all; ``drops_clear`` 619 us simulated in 1.0 s
+   * - ``build/so_eco_mut4``, commit 5fcc327
+     - ``coverage,mutants``
+     - lines 1020 of 1020, branches 337 of 337; 28 of 30 (3 proved equivalent, 2 set aside), 18 of 20 (1 proved equivalent), the same survivors as ``build/so_eco_mut3``
+
+In ``build/so_eco_faults``, ``--only faults`` on commit 9eb4fda, and in
+``build/so_eco_faults2`` on commit 1b51679, each of the seven faults of
+``bpr_top-eco`` is caught.
+The five faults of release 1.0 apply to the frozen sources before the patch,
+each rebuilt by ``make eco-src``, and fail the same runs as before.
+An acknowledge in the cycle after the clear's request, before its answer,
+fails ``drops_clear``: ``DROPS`` read 0x3F7 in the first access after a
+clear, where it must read 0.
+A drop lost in the clear's cycle fails ``make eco-unit`` at
+``cclk_side_tb``'s probe FIFO.
+The two faults of the clear change the patch itself, so each applies on top
+of the release's sources as the patch does.
+
+The draw of ``build/so_eco_mut3`` and ``build/so_eco_mut4`` holds two
+mutants in the new logic, both
+caught by ``drops_clear``: the clear's first synchronizer stage inverted, and
+the tap command's wait flag inverted at a clear's start.
+Its survivors are the top's rows above for ``update_taps`` bit 62,
+``mom_sums``, ``final_peak_idx`` and ``window_ctrl`` bit 27.
+
+``build/so_eco_mut1`` and ``build/so_eco_mut2`` left the wait flag's
+mutant a survivor.
+With that mutant the tap command's wait flag rises when a clear starts, and
+a late tap answer in the clear's wait then holds the shared timer for one
+cycle, so the clear's time-out comes one cycle late.
+The sweep of ``build/so_eco_mut2`` restarted ``sclk`` during the clear's
+wait with a tap command pending; with the mutant every step gave the same
+outcome and latency as without it.
+The burst of ``sclk`` edges that ends as the wait starts makes the tap's
+answer land in the wait with the clear's request still in ``cclk``, so the
+clear times out, and with the mutant one cycle later than a plain time-out.
+``build/so_eco_mut3`` catches it in ``drops_clear``.
+``cclk_side_tb`` gives the same case with its own tap bank, and with the
+mutation made by hand in a copy of the RTL, assertions taken out, it fails:
+67 cycles against 66.
+
+``build/so_eco_mut_seed2`` is ``--only coverage,mutants --seed 2`` on
+commit 9eb4fda, another draw.
+It caught 28 of 30 (2 proved equivalent, 1 set aside) and 17 of 20
+(2 proved equivalent, 1 set aside).
+Its draw holds five mutants in the logic that the patch adds or changes.
+``clear_answer``'s load stuck at 0, the clear's second synchronizer stage
+stuck at 1 and ``waiting`` stuck at 1 are caught by ``drops_clear``, and
+``clear_request`` inverted by ``fifo``.
+``state == WAIT_CLEAR`` stuck at 1 in ``cmd_failed`` is proved equivalent,
+since a clear's time-out comes only while the port waits for the clear.
+Its survivors all lie in the logic of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``u_slip_cdc.ack`` without reset
+     - The flop loads ``toggle_c``, which its synchronizer holds at 0 in reset, and the ``cclk`` domain leaves reset two edges after its clock runs, so the flop is 0 whenever the domain is out of reset. It differs only from power-up to the first ``cclk`` edge, before any output is judged.
+   * - ``u_tap_sat_cdc.u_toggle_sync.stage2`` without reset
+     - The same: the stage loads the reset first stage at each ``cclk`` edge in reset.
+   * - ``u_ctrl_cdc``: ``request_s != ack`` inverted as the load condition of ``ctrl``
+     - ``ctrl`` then follows ``held`` while no transfer is in flight, so it takes a new value up to three ``sclk`` cycles before its request arrives. Every field acts at a marker, and the bench writes fields at least 600 cycles ahead of one.
+   * - ``u_acc_col2.acc_last_q`` stuck at 1
+     - Read from the RTL, not tried by hand: column 2 then gives sums on every turn, and the feed takes them only on a window's last turn, by its own tag.
+   * - ``u_acc_feed.y_tag`` bit 21 (``win_open``) stuck at 1 in ``open``
+     - Read from the RTL, not tried by hand: the columns then also add outside windows, into bank words that the next window's first turn writes alone before any record reads them.
