@@ -29,13 +29,13 @@ except = [
 reason = "the ECO sweeps the cells of the replaced fan-in cones, and its seven new flops and one new cclk leaf buffer join the clock tree"
 
 # Goals from the ECO stages' own counts, set before the first sign-off run of the ECO'd layout. The netlist stage adds
-# 218 cone cells, 7 scan flops and 1 clock leaf buffer and sweeps 81 dead cells; its repair adds 2 hold buffers.
-# Fill is not counted. Nets routed again are at most the 345 nets on changed cells, the 3 of the repair and the 85
-# nets that the sweep removes (run r23 gives the first run's figure against an earlier goal of 348).
+# 212 cone cells, 1 buffer that joins a net of 8 pins, 7 scan flops and 1 clock leaf buffer and sweeps 81 dead cells;
+# its repair adds 2 hold buffers. Fill is not counted. Nets routed again are at most the 339 nets on changed cells,
+# the 3 of the repair and the 85 nets that the sweep removes.
 [[goal]]
 figure = "cells_added"
 min = 7.0
-max = 228.0
+max = 223.0
 
 [[goal]]
 figure = "cells_removed"
@@ -51,7 +51,7 @@ max = 0.0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 433.0
+max = 427.0
 
 # modes, the main one first
 [[mode]]

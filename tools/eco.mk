@@ -13,8 +13,9 @@ eco-src:
 	  sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r rtl tb $(ECO_SRC)/ && cp -r tests/unit $(ECO_SRC)/tests/ && \
 	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)'
 
+# the patch adds no file, so the patched RTL is the frozen file list under the copy; a bench change alone keeps the stage
 eco-synth: eco-src
-	@$(STAGE) $(ECO_BUILD)/synth.stamp $(ECO_BUILD)/synth.log -- tools/synth.tcl $(ECO_PATCH) $(ECO_SOURCES) $(call sdc_files_of,bpr_top) -- \
+	@$(STAGE) $(ECO_BUILD)/synth.stamp $(ECO_BUILD)/synth.log -- tools/synth.tcl $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(call sdc_files_of,bpr_top) -- \
 	  $(SYNTH) tools/synth.tcl bpr_top $(ECO_BUILD) $(ECO_SRC)/rtl $(call sdc_of,bpr_top)
 	@grep -E 'FLOW-040' $(ECO_BUILD)/synth.log
 
