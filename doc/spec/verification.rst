@@ -173,6 +173,7 @@ Runs
        After the drain, the drops that the clears removed lie between the sum of the reads before them and that sum plus the drops possible up to each acknowledge, with the reads' age bound by 200 ns.
        With ``sclk`` stopped: a clear with a tap command pending after its time-out times out after 64 to 70 cycles with ``STATUS.cmd_error`` and ``TAP_CMD`` [1] unchanged, a second clear is refused at once, ``DROPS`` holds, and once ``sclk`` runs both are made.
        A tap command with a clear pending is sent and made as usual.
+       ``sclk`` is stopped at each of the first eight ``sclk`` edges after a clear's request, so across the clear's cycle: a clear whose snapshot is not back times out with ``STATUS.cmd_error`` and ``DROPS`` held, one answered before the stop has no error and ``DROPS`` = 0, and in both cases ``DROPS`` reads 0 once ``sclk`` runs and the next clear is answered; the sweep must reach both outcomes (6 timed out and 2 answered in ``build/so_eco_bench_d7``).
        24 clears with ``sclk`` restarted 530 ns to 587.5 ns after ``reg_req`` in 2.5 ns steps: the run fails unless one is answered in the time-out's own cycle.
        24 clears each after a tap command pending after its time-out, made by a burst of 5 to 16 ``sclk`` edges that ends as the clear's wait starts, so that the tap's late answer lands in the wait: a timed-out clear must be acknowledged as late as a plain time-out, an answered one no later.
        With the ``sclk`` domain in reset: a clear acknowledged at once without ``STATUS.cmd_error``; then a clear 0 to 5 cycles after each of six resets.
@@ -204,7 +205,7 @@ Not checked by the bench
      - Only a resync shortens the gap between two reads of a column, and the slot after the gap is always slot 0, in the even bank. The column's odd-bank collision logic is unreachable from the ports.
    * - a write-1-to-clear and a new event of the same bit in one cycle
      - The port cannot place the two in one cycle. The late marker's two adjacent events stand in for it.
-   * - ``DROPS`` saturation at 65535
+   * - ``DROPS`` saturation at 65535, and a clear at a saturated count
      - It needs 128 turns of drops, far beyond the time budget.
    * - a drop in the clear's own ``sclk`` cycle
      - The ports do not show the clear's cycle, so a drop counted in it and a drop made one cycle before it look alike at the ports. The ``drops_clear`` run's mid-traffic steps sweep the clear's phase against the drops, but no port shows which step met it. The FIFO's assertion ``clear_keeps_its_drop`` checks it in every run, and ``cclk_side_tb`` checks it on a second FIFO that drops a record in every cycle, at that FIFO's ``clear_taken``: 6 of its 12 clears fall in a cycle with a drop.
@@ -267,8 +268,16 @@ bank's write, and ``sum_bins`` loaded in every cycle, each fail
 
 ``build/so/top`` ran while other simulations loaded the machine, and
 ``build/so/top_mut2`` on the same commit without them.
-The proof that replaces a mutant gives up after about a minute, so the
-verdict on ``mom_sums`` follows the load.
+Those runs gave ``mom_sums`` three different verdicts.
+The top's configurations now take ``patience = 4``.
+Three runs at it on commit 4ff9ced, ``build/so_mutants_top``, ``build/so_mutants_top2`` and
+``build/so_mutants_top3`` (load averages about 6, 6 and 2), each leave ``mom_sums`` a survivor, with the
+same four survivors.
+In each, its proof stops at the prover's bound of eight time frames in under a second, not at a time-out, so
+patience does not decide it.
+No test can kill it: the register loads in every cycle, every reader takes it behind ``mom_valid``, which is
+reset, and during a reset the column's sums are masked to 0, so it holds the same value as the reset one from
+the first clock edge in reset on.
 
 The survivors of the top, and what shows each.
 A unit testbench runs its unit alone, so its ports are not ports of
@@ -386,6 +395,9 @@ Each run below is on the patched copy of the commit named, with four jobs.
    * - ``build/so_eco_mut4``, commit 5fcc327
      - ``coverage,mutants``
      - lines 1020 of 1020, branches 337 of 337; 28 of 30 (3 proved equivalent, 2 set aside), 18 of 20 (1 proved equivalent), the same survivors as ``build/so_eco_mut3``
+   * - ``build/so_eco_bench_d7``, the patch with the sweep of ``sclk`` stops around the clear's cycle
+     - ``lock,design,bench``
+     - 11 runs pass, the bench check in 38 s; 6 of the 8 stops time out and 2 are answered
 
 In ``build/so_eco_faults``, ``--only faults`` on commit 9eb4fda, and in
 ``build/so_eco_faults2`` on commit 1b51679, each of the seven faults of
