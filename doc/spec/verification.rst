@@ -270,7 +270,7 @@ bank's write, and ``sum_bins`` loaded in every cycle, each fail
 ``build/so/top_mut2`` on the same commit without them.
 Those runs gave ``mom_sums`` three different verdicts.
 The top's configurations now take ``patience = 4``.
-Three runs at it on commit 4ff9ced, ``build/so_mutants_top``, ``build/so_mutants_top2`` and
+Three runs at it on the release 1.0 RTL, ``build/so_mutants_top``, ``build/so_mutants_top2`` and
 ``build/so_mutants_top3`` (load averages about 6, 6 and 2), each leave ``mom_sums`` a survivor, with the
 same four survivors.
 In each, its proof stops at the prover's bound of eight time frames in under a second, not at a time-out, so
