@@ -303,3 +303,69 @@ inside), each level's abstract, Liberty views at slow, typical and fast,
 routed netlist and extracted parasitics (nominal rules), and the
 constraints of ``func``, ``shift`` and ``capture`` as the routed design
 resolves them.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 adds the drop count clear as a functional ECO on release 1.0's
+routed top.
+The frozen RTL and scripts still rebuild release 1.0's database, and the
+ECO's stages in ``tools/eco.mk`` work on copies in ``build/bpr_top_eco/``.
+The column is used as released.
+
+* ``eco-src`` applies ``eco/drops_clear.patch`` to a copy of ``rtl/``,
+  ``tb/`` and ``tests/unit/``, and ``eco-synth`` synthesizes the patched
+  RTL with the release's settings.
+* ``eco-netlist`` (``scripts/eco_cones.py``, ``flow/eco_netlist.tcl``)
+  compares the release's routed netlist with the new one register by
+  register.
+  Endpoints whose cones are the same graph are equal; the rest are told
+  apart by random simulation or settled by a SAT proof in ABC, and an
+  undecided one stops the stage.
+  Each changed register's whole fan-in cone is copied from the new netlist
+  under the prefix ``eco_``, and release cells that nothing reads any more
+  are swept.
+  New flops become scan flops, one a chain of their own domain, shortest
+  chains first, and join a leaf of their own tree with fewer than 8 pins
+  within the tree's 90th-percentile leaf span.
+  New cells are legalized with every other cell locked.
+* ``eco-route`` (``flow/eco_route.tcl``, ``scripts/def_splice.py``) routes
+  only the nets on changed cells, in a scratch session from the DEF in
+  which every other net is special, and splices their wiring into the
+  database.
+  A new cell whose pin lies under held metal moves to the nearest free
+  place and the route runs again.
+  Every release net off the list is then compared with release 1.0's DEF,
+  and a changed one fails the stage.
+* ``eco-repair`` repairs only the ECO's own paths, with every release cell
+  held, and routes its nets by the same held method.
+* ``eco-final`` places fill, checks antennas, DRC and wiring, compares the
+  held nets again and writes the GDS.
+
+The ECO of the final patch changes the registers and cells below (run r23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - registers compared, equal by structure, proved equal, changed
+     - 13,994; 12,212; 1,753; 29
+   * - new registers
+     - 7: ``u_fifo.clear_taken``, ``u_fifo.u_clear_sync.stage1`` and ``stage2``, ``u_count_cdc.snapshot[28]`` (``sclk``); ``u_reg_port.clear_request``, ``u_count_cdc.clear_answer``, ``u_tapcmd_cdc.clear_waiting`` (``cclk``)
+   * - cells added
+     - 223: 212 cone cells, 1 buffer that joins a full net, 7 scan flops, 1 ``cclk`` leaf buffer, 2 hold buffers of the repair
+   * - cells swept
+     - 81
+   * - nets routed with every other net held
+     - 339, then 3 of the repair; 118 of them are release nets
+   * - release nets held byte for byte
+     - 31,586
+
+The four new ``sclk`` flops go one each into chains 1 to 4, which then
+hold 750 flops, and chains 0, 5 and 6 hold 749.
+The three ``cclk`` flops go into chain 7.
+``clear_waiting`` joins the ``cclk`` leaf ``clknet_leaf_35__00448_`` (7 to 8
+pins), and ``clear_request`` and ``clear_answer`` a new leaf buffer
+``eco_clock_leaf_0`` on ``clknet_5_4__f__00448_``, since no ``cclk`` leaf
+with room lies within 56.6 um of them.
