@@ -505,7 +505,7 @@ controller-results-bad:
 INTEGRATION_TABLES := doc/integration
 TOP_TIMING ?= $(TOP_SIGNOFF)/timing
 integration-tables:
-	python3 scripts/integration_tables.py --def build/bpr_top/final.def --clock-report $(MEASURE_OUT)/clock --timing $(TOP_TIMING) \
+	python3 scripts/integration_tables.py --def $(TOP_BUILD)/final.def --clock-report $(MEASURE_OUT)/clock --timing $(TOP_TIMING) \
 	  --run $(RESULTS_RUN) --layout-commit $(RESULTS_LAYOUT_COMMIT) --out $(INTEGRATION_TABLES)
 
 # a clock report with the cclk row of one session missing must fail the tables and write nothing

@@ -5,10 +5,9 @@ Release 1.0
 -----------
 
 Release 1.0 is the design of commit b4dd331.
-The tag ``v1.0`` marks the commit that adds the release's run records.
-The commits between the two add run records, documents, layout pictures
-and the wording of two script comments; no RTL, constraint, bench or flow
-command changed.
+Commit 4ff9ced adds its run records; the commits between the two add run
+records, documents, layout pictures and the wording of two script comments,
+and no RTL, constraint, bench or flow command changed.
 The RTL is that of commit cd52f48 with NTAPS = 5.
 
 The block was built and signed off from a clean checkout of commit
