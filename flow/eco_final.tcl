@@ -17,6 +17,13 @@ puts "eco final: $antenna_count antenna violations"
 
 # plain fill only, decap cells break M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# the database was read from a DEF, which keeps no connection rules, so the grid stage's rules are given again
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $eco_dir/drc_eco.rpt
