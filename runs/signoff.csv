@@ -31,3 +31,20 @@ bpr_top,setup_slack_ns,0.77603
 bpr_top,synth_cells,26061
 bpr_top,timed_endpoints,31910
 bpr_top,wire_length_um,1.96956e+06
+bpr_top-eco,bench_fifo_headroom_records,7
+bpr_top-eco,bench_fifo_records_outstanding,1
+bpr_top-eco,bench_slot_period_cycles,4
+bpr_top-eco,cell_area_um2,533348
+bpr_top-eco,core_area_um2,2.87685e+06
+bpr_top-eco,die_area_um2,2.93014e+06
+bpr_top-eco,die_aspect,1.60007
+bpr_top-eco,excepted_endpoints,1508
+bpr_top-eco,exceptions,21
+bpr_top-eco,hold_slack_ns,0.112052
+bpr_top-eco,max_delays_ns,7.5
+bpr_top-eco,period_ns,7.5
+bpr_top-eco,power_mw,64.3075
+bpr_top-eco,setup_slack_ns,0.742774
+bpr_top-eco,synth_cells,26046
+bpr_top-eco,timed_endpoints,31959
+bpr_top-eco,wire_length_um,1.98894e+06
