@@ -149,11 +149,18 @@ doc/images/%_placed.png: build/%/place_dp.def flow/picture.tcl
 
 # routed pictures, from the DEF that sign-off reads
 .PHONY: pictures-routed
-pictures-routed: final-bpr_acc_col final-bpr_top doc/images/bpr_acc_col_routed.png doc/images/bpr_top_routed.png
+pictures-routed: final-bpr_acc_col final-bpr_top eco-final doc/images/bpr_acc_col_routed.png doc/images/bpr_top_routed.png \
+  doc/images/bpr_top_eco_routed.png
 doc/images/%_routed.png: build/%/final.def flow/picture.tcl
 	mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$* IMAGE=$@ PICTURE_DEF=final.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit flow/picture.tcl > build/$*/picture_routed.log 2>&1
+
+# release 1.1: the ECO'd top, drawn as level bpr_top from its own build
+doc/images/bpr_top_eco_routed.png: build/bpr_top_eco/final.def flow/picture.tcl
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen LEVEL=bpr_top BUILD_DIR=build/bpr_top_eco IMAGE=$@ PICTURE_DEF=final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit flow/picture.tcl > build/bpr_top_eco/picture_routed.log 2>&1
 
 # cell totals over all levels (top and four columns) for each taps-per-slot value
 NTAPS_VALUES = 3 4 5
