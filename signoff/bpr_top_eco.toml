@@ -2,7 +2,7 @@ include = "signoff/bpr_top.limits.toml"
 name = "bpr_top-eco"
 design = "designs/bpr_top_eco.json"
 
-# four times the tools' time-outs, so that no mutant verdict ends on a time-out under load
+# four times the tools' time-outs; the CPU limit of the mutant proofs does not follow it (the verification page's mutant section)
 patience = 4
 
 [files]

@@ -269,12 +269,16 @@ bank's write, and ``sum_bins`` loaded in every cycle, each fail
 ``build/so/top`` ran while other simulations loaded the machine, and
 ``build/so/top_mut2`` on the same commit without them.
 Those runs gave ``mom_sums`` three different verdicts.
-The top's configurations now take ``patience = 4``.
-Three runs at it on the release 1.0 RTL, ``build/so_mutants_top``, ``build/so_mutants_top2`` and
-``build/so_mutants_top3`` (load averages about 6, 6 and 2), each leave ``mom_sums`` a survivor, with the
-same four survivors.
-In each, its proof stops at the prover's bound of eight time frames in under a second, not at a time-out, so
-patience does not decide it.
+The top's configurations now take ``patience = 4``, which does not settle it.
+The proof that decides it is a PDR run of ABC under a CPU limit of 17 s, the same at patience 1 and 4.
+It needs about 14.4 to 15.6 s, so its verdict follows the machine.
+Three runs at patience 4 on the release 1.0 RTL, ``build/so_mutants_top``, ``build/so_mutants_top2`` and
+``build/so_mutants_top3`` (load averages about 6, 6 and 2), stopped it after 15.3 to 15.5 s and left it a
+survivor.
+Run r24 proved it in 14.4 s at ``bpr_top`` and in 15.6 s at ``bpr_top-eco``, and drew another mutant in its place, so
+those runs catch 29 of 30.
+Either verdict passes the bar; the difference is the sign-off command's fixed CPU limit, which patience does not
+raise.
 No test can kill it: the register loads in every cycle, every reader takes it behind ``mom_valid``, which is
 reset, and during a reset the column's sums are masked to 0, so it holds the same value as the reset one from
 the first clock edge in reset on.

@@ -10,43 +10,45 @@ two-beat records on a 64-bit AXI4-Stream in the `cclk` domain.
 It has two levels: `bpr_top` and the accumulator column `bpr_acc_col`,
 hardened once and placed four times.
 
-![bpr_top routed](doc/images/bpr_top_routed.png)
+![bpr_top routed, release 1.1](doc/images/bpr_top_eco_routed.png)
 
-**State: release 1.0, signed off.** Release 1.0 is the design of commit b4dd331; the tag `v1.0` marks the commit that adds its records. One `make signoff` from a clean checkout of b4dd331 into an empty build folder (run r19) gives SIGNOFF PASS for `bpr_acc_col` and `bpr_top`, the outline goal included, and every check of the project's own on the routed design passes. `signoff run --release` passes at both levels on the same build, and the hand-off views were built and read back there (run r20). `doc/releases.rst` gives the release's figures.
+**State: release 1.1, signed off.** Release 1.1 is release 1.0 with the drop count clear (`DROPS_CLR`, `ID` revision 0x02), made as a functional ECO on release 1.0's routed top. It is built from commit a46b40d: `make` rebuilds release 1.0's database from the frozen RTL and scripts, applies `eco/drops_clear.patch` to a copy, and runs the ECO's stages on the routed top. One `make signoff` from a clean checkout of a46b40d into an empty build folder (run r24, 44 minutes) gives SIGNOFF PASS for `bpr_acc_col`, `bpr_top` (release 1.0) and `bpr_top-eco` (release 1.1), and every check of the project's own on the ECO'd top passes. `signoff run --release` passes for `bpr_acc_col` and `bpr_top-eco` on the same build, and the hand-off views of release 1.1 were built there and read back (run r25). Release 1.0 is the design of commit b4dd331 (runs r19 and r20). `doc/releases.rst` gives both releases' figures.
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
+Release 1.1's RTL change is the patch in `eco/`, applied to a copy.
 From there on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 ## Targets and results
 
-Sign-off figures come from the whole runs of r19 on commit b4dd331 (`runs/r19_release_signoff.rst`), recorded in
-`runs/signoff.csv`; the project's own measurements from the same build.
+Release 1.1, run r24 on commit a46b40d: sign-off figures of `bpr_top-eco` and `bpr_acc_col`, recorded in
+`runs/signoff.csv`, and the project's own checks on the ECO'd top from the same build.
 
 | target | specification | result | source |
 |---|---|---|---|
 | throughput, `sclk` cycles per record (1-turn window) | 4.0 | 4.000, no slot lost | bench run `workload` |
 | FIFO headroom with `tready` high | not negative | 7 of 8 records free | bench run `workload` |
-| setup slack, every mode, slow 1.08 V 125 C, max RC, 5% OCV | not negative | +0.877 ns in `func` and `capture` (FIR sum), +2.066 ns in `shift` | sign-off `slack` |
-| setup slack, every mode, fast, min RC | not negative | +0.776 ns in `func` and `capture` (`adc_data[22]`), +2.597 ns in `shift` | sign-off `slack` |
-| hold slack, every mode, slow and fast | not negative | +0.111 ns at fast (`reg_addr[5]`), +0.349 ns at slow | sign-off `slack` |
-| `m_axis_tready` setup slack, slow | at least 0.3 ns (review target) | +2.493 ns | sign-off `slack` |
+| setup slack, every mode, slow 1.08 V 125 C, max RC, 5% OCV | not negative | +0.743 ns in `func` and `capture` (`rec_valid` to the FIFO), +2.061 ns in `shift` | sign-off `slack` |
+| setup slack, every mode, fast, min RC | not negative | +0.774 ns in `func` and `capture` (`adc_data[22]`), +2.596 ns in `shift` | sign-off `slack` |
+| hold slack, every mode, slow and fast | not negative | +0.112 ns at fast (`reg_addr[5]`), +0.349 ns at slow | sign-off `slack` |
 | column setup / hold, every mode | not negative | setup +0.858 ns (slow), hold +0.061 ns (fast) | sign-off `slack` of `bpr_acc_col` |
-| flat timing, top with four columns | not negative | setup +0.777 ns, hold +0.061 ns (all modes and corners) | `make flat-timing` |
-| insertion delay `sclk`, controller included | at most 3.0 ns | 2.182 ns (slow), 0.956 ns (fast) | `make clock-report` |
-| insertion delay `cclk`, controller included | at most 2.7 ns | 2.081 ns (slow), 0.965 ns (fast) | `make clock-report` |
-| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.246 / 0.519 ns at worst (`cclk` in `shift`, slow) | `make clock-report` |
-| SRAM clock lead over the registers | at most 0.3 ns | 0.015 ns at most | `make clock-report` |
+| flat timing, top with four columns | not negative | setup +0.742 ns, hold +0.061 ns (all modes and corners) | `make flat-timing` |
+| insertion delay `sclk`, controller included | at most 3.0 ns | 2.180 ns (slow), 0.954 ns (fast) | `make clock-report` |
+| insertion delay `cclk`, controller included | at most 2.7 ns | 2.098 ns (slow), 0.975 ns (fast) | `make clock-report` |
+| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.244 / 0.530 ns at worst (`cclk` in `shift`, slow) | `make clock-report` |
+| SRAM clock lead over the registers | at most 0.3 ns | 0.016 ns at most | `make clock-report` |
 | static IR drop, top / column | at most 2% / 1% | 0.086% / 0.082% | sign-off `ir` |
 | outline | 1.6:1, 2.90 to 2.96 mm2 (53% start) | 2165.28 x 1353.24 um, 1.600, 2.930 mm2 | sign-off `goals` |
+| ECO kept to release 1.0's ports, pins, outline, placement and clock tree | frozen, exceptions listed | 223 cells added, 81 removed, 0 moved or resized, 422 nets routed again; 31,586 release nets held byte for byte | sign-off `frozen` and `goals`, `runs/r23_eco_drops_clear.rst` |
 | routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers in 862 rules, LVS and antennas pass | sign-off |
 | stricter antenna deck on both GDS | clean | no finding | `make antenna-strict` |
-| controllers on the routed netlist: two full pulses per capture, none in shift, no runt | pass | pass in 7 phasings; narrowest phases 3.727 / 3.773 ns (`sclk` leaf), 4.988 / 5.012 ns (`cclk` leaf) | `make occ-final`, `doc/controller_results.rst` |
-| scan flush of all eight chains on the routed netlist | pass | pass, 2,306 bits | `make scan-flush` |
+| controllers on the routed netlist: two full pulses per capture, none in shift, no runt | pass | pass in 7 phasings at slow and at fast; narrowest phases 3.727 / 3.773 ns (`sclk` leaf, slow), 4.987 / 5.013 ns (`cclk` leaf, slow) | `make occ-final`, `doc/controller_results.rst` |
+| clock multiplexer selects against their clock edges | not negative, margin from the edges' transitions | narrowest 0.151 ns at fast (`u_occ_sclk` select falling after `tclk` falls), against 0.024 ns | `make select-timing` |
+| scan flush of all eight chains on the routed netlist | pass | pass, 2,307 bits | `make scan-flush` |
 | four-state check after reset, RTL and netlist | pass | pass | `make xcheck` |
-| tap write-back bound | 12 `sclk` cycles | the RTL assertion holds in all ten bench runs | bench |
+| hand-off Liberty against sign-off, every port group's worst path | at most 5 ps better | 0 to 0.041 ns pessimistic (run r25) | `make liberty-vs-signoff` |
 | coverage, lines and branches | 90% | 100% / 100% at both levels | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 18, column 28 / 19 (26 / 15 at the release, by the top's bench alone) | sign-off `mutants`, runs r19 and r20 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, column 28 / 19 (26 / 15 at the release, by the top's bench alone) | sign-off `mutants` |
 
 ## Cells by level and unit
 
