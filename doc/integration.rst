@@ -284,6 +284,12 @@ Each range covers the group's ports and the modes: ``func`` and ``capture`` at t
 ``shift`` in the column.
 The last column gives the release 1.0 views, compared the same way against the same sign-off, slow then fast.
 
+The views of release 1.1, written from the ECO'd top and the column of commit a46b40d against the whole sign-off of
+run r24, were compared the same way in run r25.
+Every range of the top is within 1 ps of the table's (``reg_*`` input setup at fast +0.008 to +0.012 ns, ``reg_ack``
+and ``reg_rdata`` early at fast +0.003 ns), the column's ranges are the table's, and no arc is better than
+sign-off: the pessimism is +0.000 to +0.017 ns at the top and +0.004 to +0.041 ns in the column.
+
 .. list-table::
    :header-rows: 1
 

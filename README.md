@@ -55,7 +55,7 @@ Release 1.1, run r24 on commit a46b40d: sign-off figures of `bpr_top-eco` and `b
 Synthesis at NTAPS = 5 (run r04_sizing: 25,256, 27,543 and 30,105 cells over
 all levels at NTAPS = 3, 4 and 5; 5 is nearest the planned 32,000).
 In the release build (run r19) synthesis gives `bpr_top` 26,061 cells, its
-two tap SRAMs and four column boxes among them, and `bpr_acc_col` 990.
+two tap SRAMs and four column boxes among them, and `bpr_acc_col` 990; the patched RTL of release 1.1 gives `bpr_top` 26,046 (run r24).
 The table below is the count by unit of run r04_sizing, with the hierarchy
 kept for counting (`make count-bpr_top`), which gives the top 26,151 cells with its
 SRAMs and column boxes.
@@ -77,16 +77,18 @@ SRAMs and column boxes.
 Nothing stands in `signoff/pending`.
 What the checks leave out, and the weak points found on the way:
 
-- The thinnest margins are the column's hold at fast (+0.061 ns, also in flat timing) and the `cclk` skew in `shift` at slow (0.519 ns of 0.6 ns). The latter is the spread between the `cclk` controller's own flops on `cclk` and the tree's sinks on `tclk`, which r16 made earlier.
-- No timing check of sign-off or of the flow judges a clock multiplexer's select against its `tclk` input. The controller simulation on the routed netlist with every `tclk` arc is the only check of it (r16 found a cut pulse there).
-- The hand-off Liberty is optimistic against the level's own sign-off: its clock-to-output arcs carry no OCV derate (up to 0.28 ns at slow, 0.04 to 0.09 ns once the chip's 5% derate is applied), and the top's hold requirements of the `cclk` inputs are 0.15 to 0.18 ns optimistic at fast for a reason not found. The integration notes give the table and the margin the chip keeps.
-- Mutants that no port of their level shows survive: five of the top and two or three of the column, each listed in the verification page of the specification with its reason and the unit testbench that catches it where one does. The verdict on `u_acc_feed.mom_sums` without reset follows the machine's load, since sign-off's equivalence proof of it gives up after about a minute.
+- The verdict on the mutant `u_acc_feed.mom_sums` without reset still depends on the machine. It changes no output, so no test can kill it, and sign-off's proof of that runs under a fixed CPU limit of 17 s that `patience` does not raise, while it needs 14.4 to 15.6 s (tool: the limit does not follow `patience`). Run r24 proved it; three runs before left it a survivor. Either verdict passes the bar.
+- The thinnest margins are the column's hold at fast (+0.061 ns, also in flat timing), the `cclk` skew in `shift` at slow (0.530 ns of 0.6 ns after the ECO, 0.519 ns before), and the hand-off Liberty's ADC setup at slow, which equals sign-off's (+0.000 ns of pessimism).
+- The column's own timing views, which the top's flow and sign-off read, are those of release 1.0: written by the flow's extraction (via resistance 2 ohm, against the kit's 20) and without a derate on clock-to-output. The hand-off views are written the corrected way, but the top's paths into and out of the columns rest on flat timing for an exact figure. They stay as released because the ECO keeps the column.
+- The ECO added 223 cells for 7 flops, 142 net, more than the plan's 60 to 120, because whole cones come back (the read mux of two `reg_rdata` bits and the time-out timer).
+- Two new `cclk` flops hang on a new leaf buffer, the one exception of the ECO's clock tree, since no leaf with room lay within 56.6 um.
+- The clock multiplexer select check times the switch into and out of shift from the netlist and the protocol; the mux cell's own arcs and the asynchronous `test_mode` at the gates are not timed.
 - The capture count of the `test_modes` run is judged on the RTL and the synthesized netlist only; on the scan-stitched netlist shift loads the slot counter from the chains, and the run says so and skips the count.
+- A drop in the clear's own `sclk` cycle and a clear at a saturated count are not seen at the ports; an RTL assertion and the unit testbench check the first, and nothing checks the second.
 - Two resyncs within eight cycles leave the records of their window undefined; such windows carry the slip flag.
 - The SRAM Liberty gives `A_DOUT` a capacitance limit that no cell meets; sign-off does not flag it, and the flow reports it.
-- The controller simulation runs with the slow corner's delays only, and the project's own checks leave out the typical corner.
-- The column's abstract has one supply strap pair off the 76.8 um pitch at its east edge (VDD at x = 791.52 um, VSS at 796.08 um), which the top's abstract shows as a partial strap; why the grid stage draws it was not traced.
-- Each GDS holds the time at which it was written, so two builds of the same commit give equal layouts but not equal GDS files.
+- The project's own checks leave out the typical corner.
+- The column keeps a supply strap pair off the 76.8 um pitch at its east edge: the grid generator's repair of the strip of rows east of the banks (floorplan page). The grid changes only in a later layout change of the column.
 
 ## Building and testing
 
@@ -99,26 +101,33 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
-`mutants` of both levels, the unit benches, synthesis and placement of both
+`mutants` of both levels, and `lock`, `design` and `bench` of `bpr_top-eco`
+on the patched copy, the unit benches, synthesis and placement of both
 levels, the early sign-off of their constraints, the floorplan and scan
 check and its planted failure, the equivalence of the placed top with its
 RTL, the netlist tests with their planted faults, and the planted failures
-of the clock report, flat timing and the two page generators.
+of the clock report, flat timing, the two page generators and the ECO's
+held-route check.
 
-`make signoff` builds every level to GDS, runs each level's whole sign-off,
-then the clock report, flat timing, netlist tests and the stricter antenna
-deck on the routed design (`SIGNOFF_OPTIONS=--record` records the figures).
-`make handoff` writes GDS, LEF, Liberty per corner, netlists, SPEF at slow
-and fast, the SDC of each mode and a manifest to `build/handoff/`.
-`make handoff-check` reads each view back in the tool that uses it, and
-`make handoff-check-bad` sees each of its checks fail on a planted fault.
+`make signoff` builds every level to GDS and the ECO of release 1.1, runs
+the whole sign-off of `bpr_acc_col`, `bpr_top` and `bpr_top-eco`, then the
+project's own checks on the ECO'd top (`make eco-checks`: clock report, flat
+timing, scan flush, four-state check, controller simulation at slow and fast,
+select timing and its planted fault, stricter antennas);
+`SIGNOFF_OPTIONS=--record` records the figures.
+`make handoff HANDOFF_TOP_BUILD=build/bpr_top_eco HANDOFF_SIGNOFF_TOP=build/signoff/bpr_top-eco`
+writes release 1.1's GDS, LEF, Liberty per corner, netlists, sign-off's SPEF
+at slow and fast, the SDC of each mode and a manifest to `build/handoff/`.
+`make handoff-check` reads each view back in the tool that uses it,
+`make handoff-check-bad` sees each of its checks fail on a planted fault,
+and `make liberty-vs-signoff` holds the Liberty to the level's sign-off.
 
 ## Documents
 
 - `doc/specification.rst`: the plan, unit by unit, with clocking, floorplan, layout and measurements.
 - `doc/interface.rst`: ports, modes, resets, registers and records.
 - `doc/integration.rst`: notes for the chip's integration, with tables generated by `make integration-tables`.
-- `doc/controller_results.rst`: the clock controllers on the routed netlist with its delays, generated by `make controller-results` from the logs of `make occ-final`.
+- `doc/controller_results.rst`: the clock controllers on the routed netlist with its delays at slow and fast, generated by `make controller-results` from the logs of `make occ-final`.
 - `doc/design_review.rst`: the review table.
 - `doc/releases.rst`: each release with its commit, figures and runs.
 - `runs/`: the table of runs and a record of each run that decided something.
