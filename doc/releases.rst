@@ -1,6 +1,71 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 adds the drop count clear: the register ``DROPS_CLR`` at 0x28 and
+``ID`` revision 0x02 (interface page, section Drop count clear).
+It is a functional ECO on release 1.0's routed top, built from commit
+a46b40d.
+``make`` rebuilds release 1.0's database from the frozen RTL and scripts,
+applies ``eco/drops_clear.patch`` to a copy of the sources, synthesizes it
+with the release's settings, swaps the 36 changed registers' fan-in cones
+into the routed top and routes only the nets on changed cells, with every
+other net held (run r23).
+The column is release 1.0's.
+
+One ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of
+a46b40d into an empty build folder (run r24) gave SIGNOFF PASS for
+``bpr_acc_col``, ``bpr_top`` and ``bpr_top-eco``, and the project's own
+checks on the ECO'd top passed.
+``signoff run --release`` then passed for ``bpr_acc_col`` and
+``bpr_top-eco`` on the same build, with nothing open, and the hand-off
+views were built from the ECO'd top and read back (run r25, whose record
+lists every file with its size and SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``bpr_acc_col``
+     - ``bpr_top-eco``
+   * - whole sign-off, run r24
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - release sign-off, run r25
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 33 checks
+   * - worst setup slack, every mode and corner
+     - +0.858 ns (slow)
+     - +0.743 ns (slow)
+   * - worst hold slack, every mode and corner
+     - +0.061 ns (fast)
+     - +0.112 ns (fast)
+   * - static IR drop
+     - 0.082%
+     - 0.086%
+   * - frozen against release 1.0
+     - 
+     - ports, pins, pin order, outline, placement and clock tree kept, with 81 swept cells and 8 new clock tree members as listed exceptions; 223 cells added, 422 nets routed again
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+
+The project's own checks on the ECO'd top, in run r24: clock report
+(``sclk`` 2.180 ns insertion and 0.244 ns skew, ``cclk`` 2.098 ns and
+0.530 ns, at worst), flat timing with the four columns (setup +0.742 ns,
+hold +0.061 ns), scan flush of all eight chains (2,307 bits), the
+four-state check on the patched RTL and the ECO'd netlist, the controller
+simulation at slow and fast (7 of 7 phasings each), the select timing check
+(narrowest margin 0.151 ns at fast) and the stricter antenna deck (no
+finding) all pass.
+The hand-off Liberty is never better than sign-off: +0.000 to +0.017 ns of
+pessimism at the top and +0.004 to +0.041 ns in the column (run r25).
+
+What the release leaves open is listed in the README under Open items and
+known weaknesses.
+
 Release 1.0
 -----------
 

@@ -29,3 +29,9 @@ r20_release,b4dd331,bpr_acc_col,release sign-off PASS on the r19 build,0.858,0.0
 r20_release,b4dd331,bpr_top,release sign-off PASS on the r19 build; hand-off views read back,0.776,0.000,0.111,,0,0,531744,186361,1065299.6
 r21_eco_route_test,27beafd,bpr_top,ECO route on the stand-in input: 234 nets routed held; repair; fill; final files and GDS,0.704,0.000,0.120,,,0,,,
 r22_select_timing,b2958c4 on the r19 build,bpr_top,occ-final at slow and fast 14 of 14 runs pass; select-timing 8 of 8 sessions pass (narrowest select margin 0.151 ns at fast); both bad cases fail; sign-off parasitics and slack pass,0.776,0.000,0.111,,,,,,
+r23_eco_drops_clear,a46b40d,bpr_top,ECO of release 1.1 on release 1.0's routed top: 223 cells added; 81 swept; 339 + 3 nets routed held; 0 held nets changed; 0 DRC and antenna faults (flow timing),0.704,0.000,0.120,,,0,,,
+r24_release_1_1_signoff,a46b40d,bpr_acc_col,make signoff from a clean checkout: whole sign-off PASS (recorded),0.858,0.000,0.061,,0,0,36958,186361,
+r24_release_1_1_signoff,a46b40d,bpr_top,make signoff from a clean checkout: whole sign-off PASS of release 1.0 (recorded),0.776,0.000,0.111,,0,0,531744,186361,1065299.6
+r24_release_1_1_signoff,a46b40d,bpr_top-eco,make signoff from a clean checkout: whole sign-off PASS (recorded); own checks pass on the ECO'd top,0.743,0.000,0.112,,0,0,533348,186361,1065299.6
+r25_release_1_1,a46b40d,bpr_acc_col,release sign-off PASS on the r24 build,0.858,0.000,0.061,,0,0,36958,186361,
+r25_release_1_1,a46b40d,bpr_top-eco,release sign-off PASS on the r24 build; hand-off views read back; Liberty within 5 ps of sign-off,0.743,0.000,0.112,,0,0,533348,186361,1065299.6
