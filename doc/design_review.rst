@@ -131,19 +131,19 @@ drop count clear by a reviewer who saw only the specification and the change.
      - major
      - The view session reads sign-off's SPEF, derates clock-to-output and clock-tree arcs by 5% as sign-off does, and widens each constraint by 10 ps and each delay by 5 ps for the timer's own spread.
      - ``make liberty-vs-signoff`` on every port group's worst path, setup, hold and both clock-to-output edges at slow and fast; ``make liberty-vs-signoff-bad``.
-     - STATE_V3
+     - closed: run r25, ``make liberty-vs-signoff`` passes on release 1.1's views, +0.000 to +0.041 ns of pessimism
    * - V4
      - The verdict on the mutant ``u_acc_feed.mom_sums`` without reset changed from run to run.
      - minor
      - The top's configurations take ``patience = 4``. The mutant changes no output, since every reader of the register is qualified by a reset valid bit, so no test can kill it; its proof ends at the prover's bound of eight frames, not at a time-out.
      - Sign-off mutant runs at patience 4 on the same commit under different machine loads.
-     - STATE_V4
+     - open: tool: the proof's CPU limit of 17 s does not follow ``patience``; run r24 proved the mutant, three earlier runs left it a survivor
    * - V5
      - Two builds of one commit gave equal layouts but GDS files with different bytes, because each held its write time.
      - minor
      - The GDS is written without timestamps.
      - Two builds of each level's GDS from one DEF, compared by SHA-256; the release manifest against a rebuild.
-     - STATE_V5
+     - closed: run r24's GDS of both levels and of the ECO'd top equal those of another build byte for byte
    * - V6
      - The column's abstract has one supply strap pair off the 76.8 um pitch at its east edge.
      - minor
@@ -155,55 +155,55 @@ drop count clear by a reviewer who saw only the specification and the change.
      - major
      - The changed nets are routed in a scratch session in which every other net is special, and their wiring is spliced into the database; every held net is compared with the release.
      - ``bpr_top-eco`` sign-off (frozen, goals, slack); the held check of the ECO stages; the clock report on the ECO'd layout.
-     - STATE_R11
+     - closed: run r24, ``frozen`` and ``goals`` pass (422 nets routed again, at most 427), 0 held nets changed, the clock report passes (``cclk`` skew in ``shift`` 0.530 ns)
    * - R12
      - Four new ``sclk`` flops in one chain would spread the chains by 5 flops.
      - minor
      - One new flop a chain, shortest chains first.
      - The floorplan and scan check and the scan flush on the ECO'd netlist.
-     - STATE_R12
+     - closed: the ``sclk`` chains hold 749 or 750 flops (run r23) and the scan flush passes on the ECO'd netlist (run r24)
    * - R13
      - A new flop on a full clock leaf gives it 9 pins, over the fanout limit of 8.
      - minor
      - Each new flop joins a leaf of its own domain with fewer than 8 pins in reach, or one new leaf buffer is listed as an exception.
      - ``bpr_top-eco`` sign-off (electrical, frozen); the clock report.
-     - STATE_R13
+     - closed: run r24, ``electrical`` passes; the one new ``cclk`` leaf buffer is listed as an exception
    * - R14
      - Whole fan-in cones are replaced, so cells added exceed the planned 60 to 120 of net growth.
      - minor
      - 60 to 120 cells is the net growth; the cells-added goal comes from the synthesized cones; the clear shares the tap command's time-out timer.
      - The ECO record's cell count; the frozen check's figures against the goals.
-     - STATE_R14
+     - closed: 223 cells added and 81 swept (run r23), within the goals set from them (run r24)
    * - R15
      - After a time-out the clear has not been made, so a later read need not count only later drops; and a clear in the first cycles after reset would always get ``cmd_error`` if it copied the tap command's reset outcome.
      - minor
      - The read rule holds for a clear acknowledged without ``cmd_error``; with the ``sclk`` domain in reset the clear is acknowledged at once without an error.
      - Bench run ``drops_clear``: a clear in the first cycles after a reset, with ``sclk`` stopped and after it restarts.
-     - STATE_R15
+     - closed: bench run ``drops_clear`` passes (run r24)
    * - D1
      - With one time-out timer, a tap command's late answer could acknowledge a clear that waits on the timer, or load a late read's word, and a clear's late answer could end a tap command's wait.
      - major
      - Each answer ends only its own request's wait; a late answer of the other kind acknowledges nothing and loads nothing.
      - Bench run ``drops_clear``: a tap command and a clear both pending after time-outs, in both orders.
-     - STATE_D1
+     - closed: bench run ``drops_clear`` passes (run r24)
    * - D2
      - An answer in the time-out's own cycle had no outcome, and a pending flag set then could refuse every later clear.
      - major
      - The answer wins: acknowledged without ``cmd_error``, nothing pending; pending is the difference of the two toggles, so it cannot stay set.
      - Bench run ``drops_clear``: ``sclk`` restarted at each cycle around the time-out.
-     - STATE_D2
+     - closed: bench run ``drops_clear`` passes (run r24)
    * - D3
      - The readout and crossings pages still said that ``drop_count`` clears only at reset, that only ``TAP_CMD`` writes are acknowledged late, and that the snapshot is 28 bits.
      - major
      - The readout and crossings pages describe the clear, its latency and the 29-bit snapshot.
      - Reading of the pages against the interface.
-     - STATE_D3
+     - closed: the readout and crossings pages give the clear
    * - D4
      - The acknowledge latency of about 20 cycles did not match the structure, which gives 8 to 14 ``cclk`` cycles, and a snapshot taken at the clear's own edge was not excluded.
      - minor
      - The interface gives 8 to 14 cycles, and the answer rides the first snapshot taken at an edge after the clear's edge.
      - Bench run ``drops_clear``: acknowledge latency of each clear.
-     - STATE_D4
+     - closed: clears are answered 8 to 12 ``cclk`` cycles after ``reg_req`` in ``drops_clear``
    * - D5
      - ``STATUS.cmd_error`` is sticky and shared, so firmware could not tell whether a clear succeeded.
      - minor
@@ -221,10 +221,10 @@ drop count clear by a reviewer who saw only the specification and the change.
      - minor
      - The time-out row says the clear is made already or stays pending, and the copy follows once ``sclk`` runs.
      - Bench run ``drops_clear``: ``sclk`` stopped between the clear's edge and its snapshot.
-     - STATE_D7
+     - closed: 6 of the 8 stops time out and 2 are answered, and every case passes (``build/so_eco_bench_d7``, run r24)
    * - D8
      - The verification plan had no test of the clear: the model's drop rule, the ``ID`` revision, ``DROPS_CLR`` reading 0, a clear in flight at a reset, a saturated count.
      - major
-     - The bench's model allows a clear, and the runs ``drops_clear`` and ``status`` cover the cases.
-     - Bench runs ``drops_clear`` and ``status``.
-     - STATE_D8
+     - The bench's model allows a clear, and the run ``drops_clear`` covers the cases.
+     - Bench run ``drops_clear``.
+     - closed but for a saturated count, which the verification page lists as not checked
