@@ -135,8 +135,8 @@ drop count clear by a reviewer who saw only the specification and the change.
    * - V4
      - The verdict on the mutant ``u_acc_feed.mom_sums`` without reset changed from run to run.
      - minor
-     - The top's configurations take ``patience = 4``. The mutant changes no output, since every reader of the register is qualified by a reset valid bit, so no test can kill it; its proof ends at the prover's bound of eight frames, not at a time-out.
-     - Sign-off mutant runs at patience 4 on the same commit under different machine loads.
+     - The top's configurations take ``patience = 4``. The mutant changes no output, since every reader of the register is qualified by a reset valid bit, so no test can kill it. Its deciding proof needs 14.4 to 15.6 s of CPU under a fixed limit of 17 s, which patience does not raise.
+     - Sign-off mutant runs at patience 4 on the release 1.0 RTL under different machine loads, and run r24.
      - open: tool: the proof's CPU limit of 17 s does not follow ``patience``; run r24 proved the mutant, three earlier runs left it a survivor
    * - V5
      - Two builds of one commit gave equal layouts but GDS files with different bytes, because each held its write time.
