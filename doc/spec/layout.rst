@@ -300,9 +300,15 @@ Hand-off
 
 ``make handoff`` fills ``build/handoff/`` with the top's GDS (the columns
 inside), each level's abstract, Liberty views at slow, typical and fast,
-routed netlist and extracted parasitics (nominal rules), and the
+routed netlist, sign-off's parasitics at slow and fast, and the
 constraints of ``func``, ``shift`` and ``capture`` as the routed design
 resolves them.
+Each Liberty view is written in a session of its own from sign-off's
+parasitics of its corner, with sign-off's derates on every arc and a small
+margin for the timer's spread (integration notes, Timing model check).
+``HANDOFF_TOP_BUILD=build/bpr_top_eco`` and
+``HANDOFF_SIGNOFF_TOP=build/signoff/bpr_top-eco`` write release 1.1's views
+(run r25).
 
 ECO of release 1.1
 ------------------
