@@ -12,7 +12,7 @@ Rows C1 to C5 come from a second review of the plan.
 Rows V1 to V6 come from the review of release 1.0.
 Rows R11 to R15 come from the review of the architecture's release 1.1
 section, and rows D1 to D8 from a review of the interface change for the
-drop count clear by a reviewer who saw only the specification and the change.
+drop count clear, made from the specification and the change alone.
 
 .. list-table::
    :header-rows: 1
