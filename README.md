@@ -31,6 +31,7 @@ Release 1.1, run r24 on commit a46b40d: sign-off figures of `bpr_top-eco` and `b
 | setup slack, every mode, slow 1.08 V 125 C, max RC, 5% OCV | not negative | +0.743 ns in `func` and `capture` (`rec_valid` to the FIFO), +2.061 ns in `shift` | sign-off `slack` |
 | setup slack, every mode, fast, min RC | not negative | +0.774 ns in `func` and `capture` (`adc_data[22]`), +2.596 ns in `shift` | sign-off `slack` |
 | hold slack, every mode, slow and fast | not negative | +0.112 ns at fast (`reg_addr[5]`), +0.349 ns at slow | sign-off `slack` |
+| `m_axis_tready` setup slack, slow | at least 0.3 ns (review target) | +2.484 ns | sign-off `slack` (port path, as `make liberty-vs-signoff` re-times it) |
 | column setup / hold, every mode | not negative | setup +0.858 ns (slow), hold +0.061 ns (fast) | sign-off `slack` of `bpr_acc_col` |
 | flat timing, top with four columns | not negative | setup +0.742 ns, hold +0.061 ns (all modes and corners) | `make flat-timing` |
 | insertion delay `sclk`, controller included | at most 3.0 ns | 2.180 ns (slow), 0.954 ns (fast) | `make clock-report` |
