@@ -46,3 +46,47 @@ eco-saturated-clear-bad: eco-src
 	grep '^FAIL clear at saturation: DROPS' $(SATURATED_BAD_OUT)/run.log || \
 	  { tail -20 $(SATURATED_BAD_OUT)/run.log; echo "eco-saturated-clear-bad: failed without the bench's verdict"; exit 1; }
 	@echo "eco-saturated-clear-bad: failed as expected"
+
+# The patched bench's drops_clear run at both sclk periods of the project, seeds 1 to 8, on each period's own source
+# copy: the sclk-stop sweep reaches a time-out and an answer in every run (design review R20). Not in CI.
+SWEEP_OUT := build/drops_clear_sweep
+SWEEP_SEEDS := 1 2 3 4 5 6 7 8
+SWEEP_SECONDS = 300
+SWEEP_JOBS = 4
+sweep_source = $(if $(filter 6.666,$(1)),$(S150_SRC),$(ECO_SRC))
+sweep_rtl = $(1)/rtl/bpr_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v '/bpr_pkg\.sv$$')
+# period (ns): build that period's bench as sign-off builds it
+define sweep_build
+	rm -rf $(SWEEP_OUT)/$(1)/obj
+	mkdir -p $(SWEEP_OUT)/$(1)
+	test -f $(call sweep_source,$(1))/tb/bpr_tb.sv || { echo "missing file: $(call sweep_source,$(1))/tb/bpr_tb.sv"; exit 1; }
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique --Mdir $(SWEEP_OUT)/$(1)/obj --top-module bpr_tb -o bench \
+	  -I$(call sweep_source,$(1))/tb $(call sweep_rtl,$(call sweep_source,$(1))) $(addprefix -v ,$(CELL_MODELS)) \
+	  $(call sweep_source,$(1))/tb/bpr_model_pkg.sv $(call sweep_source,$(1))/tb/bpr_tb.sv > $(SWEEP_OUT)/$(1)/build.log 2>&1 || \
+	  { tail -20 $(SWEEP_OUT)/$(1)/build.log; echo "drops-clear-sweep: the bench does not build at $(1) ns"; exit 1; }
+
+endef
+.PHONY: drops-clear-sweep drops-clear-sweep-bad
+drops-clear-sweep: eco-src s150-src
+	$(foreach period,7.5 6.666,$(call sweep_build,$(period)))
+	for period in 7.5 6.666; do for seed in $(SWEEP_SEEDS); do echo $$period $$seed; done; done | \
+	  xargs -P $(SWEEP_JOBS) -n 2 sh -c 'timeout $(SWEEP_SECONDS) $(SWEEP_OUT)/$$0/obj/bench +verilator+seed+$$1 \
+	    +test=drops_clear +seed=$$1 +period_ns=$$0 > $(SWEEP_OUT)/$$0/seed_$$1.log 2>&1; echo "exit $$?" >> $(SWEEP_OUT)/$$0/seed_$$1.log'
+	python3 scripts/drops_clear_sweep.py $(foreach period,7.5 6.666,$(foreach seed,$(SWEEP_SEEDS),\
+	  $(period):$(seed):$(SWEEP_OUT)/$(period)/seed_$(seed).log)) | tee $(SWEEP_OUT)/verdict.txt
+
+# an edited excerpt of a run whose stops all timed out, with the bench's own failure, and one of a run cut off
+# before its verdict must both fail
+SWEEP_BAD := tests/cases/drops_clear_sweep_bad
+drops-clear-sweep-bad:
+	mkdir -p $(SWEEP_OUT)
+	@if python3 scripts/drops_clear_sweep.py 6.666:1:$(SWEEP_BAD)/only_timeouts.log > $(SWEEP_OUT)/bad_timeouts.txt; then \
+	  cat $(SWEEP_OUT)/bad_timeouts.txt; echo "drops-clear-sweep-bad: a sweep without an answer passed"; exit 1; \
+	fi
+	grep 'FAIL last bench verdict BENCH FAIL 1 failures; no stop was answered' $(SWEEP_OUT)/bad_timeouts.txt
+	@if python3 scripts/drops_clear_sweep.py 7.5:1:$(SWEEP_BAD)/cut_off.log > $(SWEEP_OUT)/bad_cut_off.txt; then \
+	  cat $(SWEEP_OUT)/bad_cut_off.txt; echo "drops-clear-sweep-bad: a cut-off run passed"; exit 1; \
+	fi
+	grep 'FAIL last bench verdict missing; 0 outcomes lines; 0 edges lines' $(SWEEP_OUT)/bad_cut_off.txt
+	@echo "drops-clear-sweep-bad: both logs failed as expected"
