@@ -60,6 +60,7 @@ ci:
 	$(MAKE) eco-held-check-bad
 	$(MAKE) eco-saturated-clear eco-saturated-clear-bad
 	$(MAKE) s150-src-bad s150-cell-names-bad s150-handoff-rename-bad s150-workload-bad
+	$(MAKE) drops-clear-sweep-bad
 
 # lock, design, bench, coverage and mutants of every level, then lock, design and bench of the ECO and of the 150 MHz
 # grade's two levels on their patched copies
@@ -400,11 +401,16 @@ clock-report-column:
 	test ! -e $(MEASURE_OUT)/clock_column/failed
 
 # one sink of the case's block is clocked through eight delay cells: the report must fail on it and name both limits,
-# and must fail again when a parasitics file is missing
+# must fail again when a parasitics file is missing, and once more on a walk that misses a sink
 CLOCK_BAD := tests/cases/clock_bad
 CLOCK_BAD_OUT := $(MEASURE_OUT)/clock_bad
 clock_bad_settings = $(call measure_settings,func,slow,clock_bad,$(CLOCK_BAD)/clock_bad.v,- $(CLOCK_BAD)/clock_bad_top.spef u_block $(1),\
   $(CLOCK_BAD)/clock_bad.sdc,$(2)) MEASURE_DOMAINS="sclk clk 3.0" $(CLOCK_LIMITS)
+# a sink behind a tri-state buffer: the walk stops short of it, and the count of the port's clock pins must say so
+# before any parasitics are read
+SHORT_WALK := tests/cases/clock_short_walk
+short_walk_settings = $(call measure_settings,func,slow,clock_tristate,$(SHORT_WALK)/clock_tristate.v,\
+  - $(CLOCK_BAD)/clock_bad_top.spef,$(CLOCK_BAD)/clock_bad.sdc,$(1)) MEASURE_DOMAINS="sclk clk 3.0" $(CLOCK_LIMITS)
 clock-report-bad:
 	mkdir -p $(CLOCK_BAD_OUT)
 	@if $(call timer_run,$(call clock_bad_settings,$(CLOCK_BAD)/clock_bad_block.spef,$(CLOCK_BAD_OUT)/delayed.rpt),scripts/clock_report.tcl,\
@@ -417,7 +423,13 @@ clock-report-bad:
 	  echo "clock-report-bad: a missing input passed"; exit 1; \
 	fi
 	grep '^FAIL clock report func slow: missing input $(CLOCK_BAD)/absent.spef' $(CLOCK_BAD_OUT)/missing.rpt
-	@echo "clock-report-bad: both inputs failed as expected"
+	@if $(call timer_run,$(call short_walk_settings,$(CLOCK_BAD_OUT)/short_walk.rpt),scripts/clock_report.tcl,\
+	    $(CLOCK_BAD_OUT)/short_walk.rpt,$(CLOCK_BAD_OUT)/short_walk.log); then \
+	  echo "clock-report-bad: a walk that misses a sink passed"; exit 1; \
+	fi
+	grep '^FAIL clock report func slow: the sclk walk reaches 1 sinks and misses 1 of the 2 register and macro clock pins that clk reaches, first sample/CLK$$' \
+	  $(CLOCK_BAD_OUT)/short_walk.rpt
+	@echo "clock-report-bad: all three inputs failed as expected"
 
 # A falling-edge capture flop one inverter off the root of the case's clock, against the grade's floor at fast: the
 # capture leaf must fail and name the floor while its domain passes, and a pattern that matches no sink must fail.

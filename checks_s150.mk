@@ -53,6 +53,7 @@ s150_check = $(MAKE) $(1) || status=1;
 s150-checks:
 	status=0; \
 	$(call s150_check,clock-report $(s150_top) $(s150_capture) $(s150_outputs)) \
+	$(call s150_check,s150-clock-sinks-bad) \
 	$(call s150_check,flat-timing $(s150_top) $(s150_outputs)) \
 	$(call s150_check,scan-flush $(s150_netlists) $(s150_outputs)) \
 	$(call s150_check,xcheck $(s150_netlists) $(s150_outputs)) \
@@ -140,3 +141,25 @@ check-floorplan-s150:
 	  $(CELL_LEFS) --lef $(S150_COLUMN_LEF) --column-cell $(S150_COLUMN_CELL) \
 	  --chains $(S150_TOP_BUILD)/scan_chains.txt --column-chains $(S150_COLUMN_BUILD)/scan_chains.txt \
 	  --settings $(S150_SETTINGS)
+
+# The grade's top with each column linked as its timing abstract, and with the column's netlist left out: the clock
+# report must fail on each, since either hides the 1,408 sinks inside the columns (design review R21)
+SINKS_BAD_OUT = $(S150_CHECKS_OUT)/clock_sinks_bad
+sinks_bad_settings = $(call measure_settings,func,slow,bpr_top,$(S150_TOP_SIGNOFF)/layout/final.v,\
+  - $(S150_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef,$(S150_TOP_CONSTRAINTS)/func.sdc,$(2),$(1)) \
+  MEASURE_DOMAINS="$(CLOCK_DOMAINS)" $(CLOCK_LIMITS)
+.PHONY: s150-clock-sinks-bad
+s150-clock-sinks-bad:
+	mkdir -p $(SINKS_BAD_OUT)
+	@if $(call timer_run,$(call sinks_bad_settings,$(S150_COLUMN_BUILD)/$(S150_COLUMN_CELL)_slow.lib,$(SINKS_BAD_OUT)/abstract.rpt),\
+	    scripts/clock_report.tcl,$(SINKS_BAD_OUT)/abstract.rpt,$(SINKS_BAD_OUT)/abstract.log); then \
+	  echo "s150-clock-sinks-bad: the columns linked as abstracts passed"; exit 1; \
+	fi
+	grep '^FAIL clock report func slow: 4 instances link as a block.s timing abstract, first u_acc_col0 ($(S150_COLUMN_CELL))$$' \
+	  $(SINKS_BAD_OUT)/abstract.rpt
+	@if $(call timer_run,$(call sinks_bad_settings,,$(SINKS_BAD_OUT)/empty.rpt),\
+	    scripts/clock_report.tcl,$(SINKS_BAD_OUT)/empty.rpt,$(SINKS_BAD_OUT)/empty.log); then \
+	  echo "s150-clock-sinks-bad: the columns without their netlist passed"; exit 1; \
+	fi
+	grep '^FAIL clock report func slow: 4 instances link as empty boxes, first u_acc_col0$$' $(SINKS_BAD_OUT)/empty.rpt
+	@echo "s150-clock-sinks-bad: both cases failed as expected"

@@ -39,6 +39,133 @@ if {![link_design $env(MEASURE_TOP)]} {
   stop "$env(MEASURE_TOP) does not link"
 }
 
+# Every leaf instance must be a cell of the libraries read, and every macro a memory. A module that no netlist
+# defines links as an empty box (STA-0198, a warning only), and a block linked as its timing abstract shows one clock
+# pin for all the sinks behind it; either would hide sinks from the walk and from the count below alike.
+set empty_boxes {}
+set abstracts {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  set lib_cell [get_lib_cells -quiet -of_objects $cell]
+  if {![llength $lib_cell]} {
+    lappend empty_boxes [get_full_name $cell]
+  } elseif {[get_property $lib_cell is_macro] && ![get_property $lib_cell is_memory]} {
+    lappend abstracts "[get_full_name $cell] ([get_name $lib_cell])"
+  }
+}
+if {[llength $empty_boxes]} {
+  stop "[llength $empty_boxes] instances link as empty boxes, first [lindex $empty_boxes 0]"
+}
+if {[llength $abstracts]} {
+  stop "[llength $abstracts] instances link as a block's timing abstract, first [lindex $abstracts 0]"
+}
+
+# sinks of one port, found through the netlist so that every mode sees the same set
+# The walk passes through buffers, inverters, clock gates and muxes and stops at clock pins of registers and macros.
+# Each sink keeps the parity of inversions from the port, which says which source edge its rising edge comes from.
+# A driver's loads are the leaf pins that its wire edges reach, so the walk follows a net into a module instance. A
+# hierarchical pin is no load: the timer's edges from one belong to some leaf pin of its net, at the grade's columns
+# the top's leaf buffer output, so a walk that took such a pin as a load stopped at each column.
+proc domain_sinks {port_name} {
+  set sinks [dict create]
+  set seen [dict create]
+  set drivers [list [list [get_ports $port_name] 0]]
+  while {[llength $drivers]} {
+    set drivers [lassign $drivers entry]
+    lassign $entry driver parity
+    foreach wire [get_timing_edges -from $driver] {
+      set load [get_property $wire to_pin]
+      if {[get_property $load direction] ne "input"} {
+        continue
+      }
+      set load_name [get_full_name $load]
+      if {[dict exists $seen $load_name]} {
+        continue
+      }
+      dict set seen $load_name 1
+      if {[get_property $load is_register_clock]} {
+        dict set sinks $load_name $parity
+        continue
+      }
+      foreach arc [get_timing_edges -from $load] {
+        set output [get_property $arc to_pin]
+        if {[get_property $output direction] ne "output"} {
+          continue
+        }
+        switch [get_property $arc sense] {
+          positive_unate { lappend drivers [list $output $parity] }
+          negative_unate { lappend drivers [list $output [expr {1 - $parity}]] }
+          default { stop "clock sense through $load_name is [get_property $arc sense]" }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# The count that the walk must reach: the ports from which each register and macro clock pin of the linked design is
+# reached, traced backward along the timer's edges through combinational arcs. A cell arc from a register clock pin
+# (clock to output) ends the trace there, since that register's output is data.
+set source_ports [dict create]
+proc pin_sources {pin} {
+  set name [get_full_name $pin]
+  if {[dict exists $::source_ports $name]} {
+    return [dict get $::source_ports $name]
+  }
+  dict set ::source_ports $name {}
+  set ports {}
+  if {[llength [get_ports -quiet $name]] && [get_property $pin direction] eq "input"} {
+    set ports [list $name]
+  }
+  foreach edge [get_timing_edges -to $pin] {
+    set from [get_property $edge from_pin]
+    if {[get_property $from is_register_clock]} {
+      continue
+    }
+    foreach port [pin_sources $from] {
+      if {$port ni $ports} {
+        lappend ports $port
+      }
+    }
+  }
+  dict set ::source_ports $name $ports
+  return $ports
+}
+set clock_pins [get_pins -hierarchical * -filter "is_register_clock == 1"]
+set port_pins [dict create]
+foreach pin $clock_pins {
+  foreach port [pin_sources $pin] {
+    dict lappend port_pins $port [get_full_name $pin]
+  }
+}
+
+# Each domain's walk must reach every clock pin that its port reaches, before any timing is read.
+set walked [dict create]
+set counted [dict create]
+set short {}
+foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
+  if {![llength [get_ports -quiet $port]]} {
+    stop "no port $port for domain $domain"
+  }
+  set sinks [domain_sinks $port]
+  if {![dict size $sinks]} {
+    stop "domain $domain has no sinks"
+  }
+  set expected [expr {[dict exists $port_pins $port] ? [dict get $port_pins $port] : {}}]
+  set missed [lmap name $expected {expr {[dict exists $sinks $name] ? [continue] : $name}}]
+  if {[llength $missed]} {
+    lappend short "the $domain walk reaches [dict size $sinks] sinks and misses [llength $missed] of the\
+      [llength $expected] register and macro clock pins that $port reaches, first [lindex $missed 0]"
+  }
+  dict set walked $domain $sinks
+  dict set counted $domain [llength $expected]
+}
+if {[llength $short]} {
+  stop [join $short "; "]
+}
+
 proc read_parasitics {} {
   foreach {instance file} $::env(MEASURE_PARASITICS) {
     if {$instance eq "-"} {
@@ -82,44 +209,6 @@ if {[llength $bare]} {
   stop "[llength $bare] loaded nets have no parasitics, first at [lindex $bare 0]"
 }
 
-# sinks of one port, found through the netlist so that every mode sees the same set
-# The walk passes through buffers, inverters, clock gates and muxes and stops at clock pins of registers and macros.
-# Each sink keeps the parity of inversions from the port, which says which source edge its rising edge comes from.
-proc domain_sinks {port_name} {
-  set sinks [dict create]
-  set seen [dict create]
-  set drivers [list [list [get_ports $port_name] 0]]
-  while {[llength $drivers]} {
-    set drivers [lassign $drivers entry]
-    lassign $entry driver parity
-    foreach net [get_nets -quiet -of_objects $driver] {
-      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set load_name [get_full_name $load]
-        if {[dict exists $seen $load_name]} {
-          continue
-        }
-        dict set seen $load_name 1
-        if {[get_property $load is_register_clock]} {
-          dict set sinks $load_name $parity
-          continue
-        }
-        foreach arc [get_timing_edges -from $load] {
-          set output [get_property $arc to_pin]
-          if {[get_property $output direction] ne "output"} {
-            continue
-          }
-          switch [get_property $arc sense] {
-            positive_unate { lappend drivers [list $output $parity] }
-            negative_unate { lappend drivers [list $output [expr {1 - $parity}]] }
-            default { stop "clock sense through $load_name is [get_property $arc sense]" }
-          }
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
 proc is_memory {pin_name} {
   set cell [get_cells -of_objects [get_pins $pin_name]]
   return [get_property [get_lib_cells -of_objects $cell] is_memory]
@@ -147,13 +236,9 @@ set failed 0
 say [format "%-6s %-8s %-5s %-10s %6s %9s %9s %8s %9s  %s" domain mode corner clocks sinks max_ns min_ns skew_ns lead_ns verdict]
 
 foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
-  if {![llength [get_ports -quiet $port]]} {
-    stop "no port $port for domain $domain"
-  }
-  set sinks [domain_sinks $port]
-  if {![dict size $sinks]} {
-    stop "domain $domain has no sinks"
-  }
+  set sinks [dict get $walked $domain]
+  say "  the walk reaches [dict size $sinks] sinks of the [dict get $counted $domain] register and macro clock pins that\
+    $port reaches"
 
   # arrival of each sink's rising edge, from its own clock's pin, with the late derate of the constraints
   # Every clock here has the default waveform, so a source fall is at half the period.
