@@ -10,9 +10,9 @@ synth = "build/bpr_top_s150/synth.v"
 def = "build/bpr_top_s150/final.def"
 gds = "build/bpr_top_s150/final.gds"
 
-# release 1.1 is an ECO on release 1.0's routed layout; the run record gives each exception's own reason
-# pin-compatible with release 1.1, whose routed layout is the ECO's; the start is that DEF without its wiring and its
-# four columns (make s150-frozen-start), whose cell the grade's sign-off does not read
+# The grade's pin compatibility with release 1.1: a new layout that keeps release 1.1's outline, ports, pin positions
+# and pin order, with no exception. The start is release 1.1's routed DEF, which its ECO wrote, without its wiring and
+# its four columns (make s150-frozen-start), whose cell the grade's sign-off does not read.
 [frozen]
 start = "build/s150/release_1_1_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]

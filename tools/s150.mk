@@ -38,6 +38,7 @@ s150-src-bad: eco-src
 	grep '^FAIL grade source: 1 declarations of bpr_acc_col and 4 instances in rtl/, expected 1 and 5' build/s150/src_bad.log
 	@echo "s150-src-bad: failed as expected"
 
+# the top's stages read the column's abstract and its timing views from the floorplan on
 define s150_stages
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 synth-$(1): s150-src
@@ -45,10 +46,10 @@ synth-$(1): s150-src
 	  $$(SYNTH) $$(S150_SYNTH) $$(call s150_module,$(1)) build/$(1) $$(S150_SRC)/rtl $$(call s150_sdc,$(1))
 	@grep -E 'FLOW-040' build/$(1)/synth.log
 
-floorplan-$(1): synth-$(1) $(if $(filter $(S150_TOP),$(1)),lef-$(S150_COLUMN))
+floorplan-$(1): synth-$(1) $(if $(filter $(S150_TOP),$(1)),views-$(S150_COLUMN))
 	@$$(STAGE) build/$(1)/floorplan.stamp build/$(1)/floorplan.log -- $$(S150_SETTINGS) flow/s150/floorplan.tcl flow/s150/floorplan_$(1).tcl \
 	  flow/tracks.tcl flow/scan_replace.tcl build/$(1)/synth.v $$(call s150_sdc_files,$(1)) \
-	  $(if $(filter $(S150_TOP),$(1)),flow/s150/release_1_1_pins.tcl $$(S150_COLUMN_LEF) build/$$(S150_COLUMN)/cell_area.txt) -- \
+	  $(if $(filter $(S150_TOP),$(1)),flow/s150/release_1_1_pins.tcl $$(S150_COLUMN_LEF) $$(S150_COLUMN_LIBERTY) build/$$(S150_COLUMN)/cell_area.txt) -- \
 	  env $$(call s150_env,$(1)) $$(LAYOUT) flow/s150/floorplan.tcl
 	@grep -E '^floorplan:' build/$(1)/floorplan.log
 
