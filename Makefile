@@ -10,6 +10,8 @@ $(shell test -e build || mkdir -p build)
 LEVELS := bpr_acc_col bpr_top
 CI_OUT := build/signoff-ci
 PDK_ROOT ?= /opt/pdk
+# the Python with the klayout module; the machine sets PYTHON_EXE, and python3 has the module too
+PYTHON_EXE ?= python3
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v

@@ -15,6 +15,8 @@ section, and rows D1 to D8 from a review of the interface change for the
 drop count clear, made from the specification and the change alone.
 Rows R16 to R19 come from the review of the architecture's section on the
 speed grade S150, and row G1 from the grade's first sign-off runs.
+Rows R20 and R21 come from the review of the grade's first whole sign-off
+(run r29).
 
 .. list-table::
    :header-rows: 1
@@ -259,4 +261,16 @@ speed grade S150, and row G1 from the grade's first sign-off runs.
      - major
      - None in the bench, which is locked, nor in the design, which the sweep does not fault. The grade's bench adds the same run with seed 4, which reaches both outcomes (7 timed out, 1 answered); the run with seed 21, and gatesim, coverage and mutants that stop on it, stand in ``signoff/pending`` with this cause.
      - Bench runs ``test=drops_clear`` and ``test=drops_clear,seed=4`` of both grade levels.
-     - open: runs r26 to r29; the grade's levels end SIGNOFF OPEN on it
+     - closed by R20: the ECO patch's sweep takes its range from the clear's cycle (runs r31 and r32)
+   * - R20
+     - The ``drops_clear`` sweep's range of 1 to 8 edges was set at 7.5 ns, where it spans the clear's cycle (6 time-outs, 2 answers). At 6.666 ns it ends before the clear's count snapshot for seeds 1 to 7 but 4, so the run fails its own both-outcomes check while every outcome it checks is correct (row G1).
+     - serious
+     - The sweep's range comes from the clear's cycle as the crossings page gives it: the clear is made 2 ``cclk`` cycles and 3 ``sclk`` edges after the request, and its answer leaves ``sclk`` at most one counter round trip of 3 ``cclk`` cycles and 3 ``sclk`` edges later. The stops run from 1 edge to the edges in 5 ``cclk`` cycles and 7 more (14 at 7.5 ns, 15 at 6.666 ns). Only that range, and a line giving the last time-out and the first answer, change in the ECO patch; its RTL hunks, every other check and the time-out bound stay as they were.
+     - ``make drops-clear-sweep`` (seeds 1 to 8 at 7.5 and 6.666 ns); the ECO's netlist against release 1.1's; sign-off of ``bpr_top-eco`` and of both grade levels.
+     - closed: 16 of 16 runs reach both outcomes, the last time-out after at most 11 edges (run r31); the ECO's synthesized and routed netlists are byte for byte release 1.1's; the grade's pending rows of this cause are gone
+   * - R21
+     - The grade's clock report walked 3,858 ``sclk`` sinks against release 1.1's 5,266 with the same script, so the grade's ``sclk`` skew, insertion delay and SRAM lead were the top's own sinks'. A report that counts what it reaches can't see what it missed.
+     - serious
+     - The walk takes each driver's loads from its wire edges, which reach leaf pins inside module instances. It used to take the net's pins, where a column's ``clk`` is a hierarchical pin; the timer's edges from that pin belonged to the top's leaf buffer output at the grade's columns and to the column's root buffer at release 1.1's, so the grade's walk stopped at each column. Each domain's walk must now reach every register and macro clock pin that a backward trace from its port finds, and no instance may link as an empty box or a block's timing abstract.
+     - The grade's clock report at slow and fast in every mode; ``make clock-report-bad`` (a sink behind a tri-state buffer) and ``make s150-clock-sinks-bad`` (the columns as abstracts, and without their netlist).
+     - closed: 5,266 ``sclk`` and 504 ``cclk`` sinks in every mode and corner, ``sclk`` skew 0.530 ns at slow and 0.263 ns at fast over all of them (run r31); the count check failed on release 1.1's walk (3,858 of 5,266) and on the tri-state case, and the link check on both planted inputs

@@ -237,6 +237,17 @@ so it can never end the wait.
 With ``sclk`` running a clear is answered before its time-out, and every
 access is still acknowledged within 70 ``cclk`` cycles.
 
+Where ``sclk`` stops during a clear, the outcome depends on the edges it gave
+after ``reg_req``.
+The clear is made 2 ``cclk`` cycles and 3 ``sclk`` edges after the request.
+Its answer leaves ``sclk`` with the next snapshot, at most one round trip of 3
+``cclk`` cycles and 3 ``sclk`` edges later.
+So ``sclk`` stopped after 1 edge gives a time-out, and ``sclk`` stopped after
+the edges in 5 ``cclk`` cycles and 7 more (14 at 7.5 ns, 15 at 6.666 ns) gives
+an answer.
+The ``drops_clear`` run's ``sclk``-stop sweep spans that range; in run r31 the
+last stop that timed out came after at most 11 edges at either period.
+
 The timer is the tap command's.
 ``bpr_tapcmd_cdc`` keeps one wait flag for each user, ``waiting`` for a tap
 command and ``clear_waiting`` for a clear, each set by its own start and
