@@ -97,7 +97,10 @@ def rename_gds(path, out_path, renames, owner):
         if layout.cell(old) is not None:
             failures.append(f"{path}: cell {old} left")
     if not failures:
-        layout.write(out_path)
+        # no write time in the library header, so that two hand-offs of one layout are equal byte for byte
+        options = db.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        layout.write(out_path, options)
     return counts, failures
 
 
