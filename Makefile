@@ -571,8 +571,8 @@ controller-results:
 	  --layout-commit $(RESULTS_LAYOUT_COMMIT) --out doc/controller_results.rst
 
 # the grade's page, from the logs of its own checks at its own sclk period
-S150_RESULTS_RUN ?= r29
-S150_RESULTS_LAYOUT_COMMIT ?= d711353
+S150_RESULTS_RUN ?= r31
+S150_RESULTS_LAYOUT_COMMIT ?= 1a51800
 .PHONY: s150-controller-results
 s150-controller-results:
 	python3 scripts/controller_results.py --logs $(S150_CHECKS_OUT)/netlist/occ_final --corners $(OCC_CORNERS) \

@@ -141,7 +141,7 @@ Rows R20 and R21 come from the review of the grade's first whole sign-off
      - minor
      - The top's configurations take ``patience = 4``. The mutant changes no output, since every reader of the register is qualified by a reset valid bit, so no test can kill it. Its deciding proof needs 14.4 to 15.6 s of CPU under a fixed limit of 17 s, which patience does not raise.
      - Sign-off mutant runs at patience 4 on the release 1.0 RTL under different machine loads, and run r24.
-     - open: tool: the proof's CPU limit of 17 s does not follow ``patience``; run r24 proved the mutant, three earlier runs left it a survivor
+     - open: tool: the proof's CPU limit of 17 s does not follow ``patience``; run r24 proved the mutant, three earlier runs and run r31 (at all three tops) left it a survivor
    * - V5
      - Two builds of one commit gave equal layouts but GDS files with different bytes, because each held its write time.
      - minor

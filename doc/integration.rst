@@ -475,10 +475,10 @@ delay arc (the column's early clock-to-output read up to 10 ps better than sign-
    * - grade S150, 6.666 ns
      - 3.000 ns to 3.667 ns (45% to 55%)
      - the grade's constraints, which take 0.333 ns of further uncertainty on every path between opposite edges of
-       ``sclk``; sign-off passes with it (run r29)
+       ``sclk``; sign-off passes with it (runs r29 and r31)
 
-The grade's clock figures, from its clock report on sign-off's parasitics (run r29), count the top's own sinks
-and its tap banks; the report does not reach the sinks inside the grade's columns (README, Open items):
+The grade's clock figures, from its clock report on sign-off's parasitics (run r31), count every sink: 5,266 on
+``sclk``, the 1,408 inside the four columns and the ten SRAMs among them, and 504 on ``cclk``, in every mode:
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +489,15 @@ and its tap banks; the report does not reach the sinks inside the grade's column
    * - ``sclk`` insertion, latest sink
      - 2.240 ns
      - 0.998 ns
+   * - ``sclk`` insertion, earliest sink
+     - 1.710 ns
+     - 0.735 ns
    * - ``sclk`` skew, every mode
      - 0.530 ns
      - 0.263 ns
+   * - SRAM clock lead over the earliest register (none taken)
+     - -0.017 ns
+     - -0.021 ns
    * - ADC capture leaf insertion (late by design)
      - 2.004 to 2.240 ns, floor 1.092 ns
      - 0.895 to 0.998 ns, floor 0.804 ns

@@ -1,31 +1,36 @@
 Releases
 ========
 
-Release 1.2, speed grade S150 (not signed off)
-----------------------------------------------
+Release 1.2, speed grade S150
+-----------------------------
 
 Release 1.2 is the 150 MHz grade S150: release 1.1's function with ``sclk``
 at 6.666 ns for the ADC's 600 MS/s part, every other target unchanged, and
 release 1.1's outline, ports, pin shapes and pin order (interface page,
 section Speed grade S150).
 It is a new layout of both levels, ``bpr_acc_col_s150`` and
-``bpr_top_s150``, built from commit d711353 by the grade's own stages; the
+``bpr_top_s150``, built from commit 1a51800 by the grade's own stages; the
 sources are release 1.1's patched copy with the column module renamed
 ``bpr_acc_col_s150``.
-Release 1.0 and 1.1 build from the same commit as before.
+Release 1.0 and 1.1 build from the same commit.
+
+The grade's first whole sign-off (run r29, commit d711353) stayed open on
+two faults in the checks, not in the design (review rows R20 and R21).
+The ECO patch's ``drops_clear`` sweep of ``sclk`` stops now takes its range
+from the clear's cycle and reaches a time-out and an answer at both periods
+for seeds 1 to 8; the patch's RTL hunks are unchanged, and release 1.1's
+netlists and layout come out byte for byte as before.
+The clock report now walks into the columns and fails on a short count: the
+grade has 5,266 ``sclk`` sinks, not 3,858.
+The grade's layout is run r29's: the column's GDS and both levels' netlists and LEF views in the hand-off are byte for byte those of run r30.
 
 One ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of
-d711353 into an empty build folder (run r29) gave SIGNOFF PASS for the three
-configurations of release 1.1 and SIGNOFF OPEN for both grade levels, and
-the project's own checks passed on the ECO'd top and on the grade's top.
-The grade stays open on one cause: the locked testbench's ``drops_clear``
-run, whose sweep of ``sclk`` stops reaches only time-outs at 6.666 ns with
-its own seed, and the gatesim, coverage and mutants checks that stop on it
-(review row G1).
-``signoff run --release`` was not run on the grade while those items are
-open.
-The grade's hand-off views were built from run r29's build, with the top
-named ``bpr_top_s150``, and read back (run r30).
+1a51800 into an empty build folder (run r31) gave SIGNOFF PASS for all five
+configurations, and the project's own checks passed on the ECO'd top and on
+the grade's top.
+``signoff run --release`` then passed for ``bpr_acc_col_s150`` and
+``bpr_top_s150`` on that build, and the grade's hand-off views were built
+from it, with the top named ``bpr_top_s150``, and read back (run r32).
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +38,12 @@ named ``bpr_top_s150``, and read back (run r30).
    * - check
      - ``bpr_acc_col_s150``
      - ``bpr_top_s150``
-   * - whole sign-off, run r29
-     - SIGNOFF OPEN (bench, gatesim, coverage, mutants)
-     - SIGNOFF OPEN (the same, and levels)
+   * - whole sign-off, run r31
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``signoff run --release``, run r32
+     - SIGNOFF PASS
+     - SIGNOFF PASS
    * - worst setup slack, every mode and corner
      - +0.587 ns (slow, SRAM read)
      - +0.105 ns (fast, ADC capture at a 45% high time); +0.375 ns at slow
@@ -45,6 +53,15 @@ named ``bpr_top_s150``, and read back (run r30).
    * - static IR drop
      - 0.094%
      - 0.122%
+   * - power
+     - 4.6 mW
+     - 72.3 mW
+   * - coverage, lines and branches
+     - 100% / 100%
+     - 100% / 100%
+   * - mutants caught, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 18 of 20
    * - frozen against release 1.1
      - 
      - ports, pin shapes, pin order and outline equal
@@ -52,16 +69,16 @@ named ``bpr_top_s150``, and read back (run r30).
      - clean
      - clean
 
-The project's own checks on the grade's top, in run r29: clock report
-(``sclk`` 2.240 ns insertion and 0.530 ns skew, ``cclk`` 2.063 ns and
-0.365 ns, at worst, at slow; the ADC capture leaf at 0.895 to 0.998 ns at
-fast and 2.004 to 2.240 ns at slow, over its floors of 0.804 and 1.092 ns),
-flat timing with the four grade columns, scan flush of all eight chains
-(2,307 bits), the four-state check, the controller simulation at 6.666 ns at
-slow and fast (7 of 7 phasings each), the select timing check, the stricter
-antenna deck, the floorplan and scan check (53.15% starting utilization) and
-the workload at 6.666 ns (4.000 cycles a record, 7 records of headroom) all
-pass.
+The project's own checks on the grade's top, in run r31: clock report over
+every sink (``sclk`` 2.240 ns insertion and 0.530 ns skew, ``cclk``
+2.063 ns and 0.365 ns, at worst, at slow; the ADC capture leaf at 0.895 to
+0.998 ns at fast and 2.004 to 2.240 ns at slow, over its floors of 0.804
+and 1.092 ns) and its planted abstract and missing column, flat timing with
+the four grade columns, scan flush of all eight chains (2,307 bits), the
+four-state check, the controller simulation at 6.666 ns at slow and fast
+(7 of 7 phasings each), the select timing check, the stricter antenna deck,
+the floorplan and scan check (53.15% starting utilization) and the workload
+at 6.666 ns (4.000 cycles a record, 7 records of headroom) all pass.
 
 Release 1.1
 -----------
@@ -85,6 +102,11 @@ checks on the ECO'd top passed.
 ``bpr_top-eco`` on the same build, with nothing open, and the hand-off
 views were built from the ECO'd top and read back (run r25, whose record
 lists every file with its size and SHA-256).
+From commit 2c115d4 the patch's bench hunk gives the ``drops_clear`` sweep
+of ``sclk`` stops its range from the clear's cycle (review row R20); its RTL
+hunks are unchanged, the ECO's synthesized netlist, routed DEF and final
+netlist are byte for byte those of the patch before, and ``bpr_top-eco``
+passes sign-off with the new sweep (run r31).
 
 .. list-table::
    :header-rows: 1

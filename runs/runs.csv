@@ -41,3 +41,10 @@ r28_s150_top_pins,30fe56c,bpr_top_s150,routed on release 1.1's pins + whole sign
 r29_clean_signoff_s150,d711353,bpr_acc_col_s150,make signoff from a clean checkout: whole sign-off OPEN (locked bench's sweep); recorded,0.587,0.000,0.164,,0,0,39323,186361,
 r29_clean_signoff_s150,d711353,bpr_top_s150,make signoff from a clean checkout: whole sign-off OPEN (locked bench's sweep); recorded; own checks pass,0.105,0.000,0.108,,0,0,535540,186361,1065299.6
 r30_s150_handoff,d711353,bpr_top_s150,hand-off views of the grade built and read back on the r29 build; Liberty within 5 ps of sign-off,0.105,0.000,0.108,,0,0,535540,186361,1065299.6
+r31_clean_signoff_release_1_2,1a51800,bpr_acc_col,make signoff from a clean checkout: whole sign-off PASS (recorded; figures equal r24's),0.858,0.000,0.061,,0,0,36958,186361,
+r31_clean_signoff_release_1_2,1a51800,bpr_top,make signoff from a clean checkout: whole sign-off PASS of release 1.0 (recorded),0.776,0.000,0.111,,0,0,531744,186361,1065299.6
+r31_clean_signoff_release_1_2,1a51800,bpr_top-eco,make signoff from a clean checkout: whole sign-off PASS with the patch's new drops_clear sweep; ECO netlists byte for byte as before; own checks pass,0.743,0.000,0.112,,0,0,533348,186361,1065299.6
+r31_clean_signoff_release_1_2,1a51800,bpr_acc_col_s150,make signoff from a clean checkout: whole sign-off PASS (recorded; layout as r29),0.587,0.000,0.164,,0,0,39323,186361,
+r31_clean_signoff_release_1_2,1a51800,bpr_top_s150,make signoff from a clean checkout: whole sign-off PASS (recorded; layout as r29); own checks pass; clock report over all 5266 sclk sinks,0.105,0.000,0.108,,0,0,535540,186361,1065299.6
+r32_release_1_2,1a51800,bpr_acc_col_s150,release sign-off PASS on the r31 build,0.587,0.000,0.164,,0,0,39323,186361,
+r32_release_1_2,1a51800,bpr_top_s150,release sign-off PASS on the r31 build; hand-off views read back; cell names and Liberty checked,0.105,0.000,0.108,,0,0,535540,186361,1065299.6

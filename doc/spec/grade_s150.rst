@@ -227,6 +227,9 @@ The grade's layout does not take it.
 At the top the two tap banks are already the earliest ``sclk`` sinks, 0.038 ns
 ahead of the earliest register at slow, and the capture leaf holds the late
 end of the window (run r27).
+Over every sink, the columns' included, the earliest ``sclk`` sink is a
+record flop of the top, 0.017 ns ahead of the earliest bank at slow
+(run r31).
 A lead of 0.3 ns would put the slow ``sclk`` skew over its 0.6 ns limit.
 The reads meet their setup without it: +0.581 ns at slow at the top
 (``u_tap_odd`` into ``u_tap_ctrl.odd_read``, run r27) and +0.587 ns in the
@@ -373,6 +376,8 @@ What stays as in release 1.1
   ``+period_ns=6.666``.
   It drives ``adc_data`` and ``adc_rev`` 1.0 ns after each rise, before the
   fall at 3.333 ns.
+  Its ``drops_clear`` run stops ``sclk`` from 1 edge to the clear's cycle
+  and past it, 1 to 15 edges at 6.666 ns (design review R20).
   Throughput stays at ``FIGURE slot_period_cycles`` 4.0 at most.
 * The project's own checks, which run on the grade's routed top as on
   release 1.1's: the clock report, flat timing, the scan flush, the

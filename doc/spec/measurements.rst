@@ -28,7 +28,7 @@ any of them failed.
      - ``clock_column/<mode>_<corner>.rpt``
    * - ``clock-report-bad``
      - ``scripts/clock_report.tcl`` on ``tests/cases/clock_bad``
-     - ``clock_bad/delayed.rpt``, ``clock_bad/missing.rpt``
+     - ``clock_bad/delayed.rpt``, ``clock_bad/missing.rpt``, ``clock_bad/short_walk.rpt``
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - ``flat/<mode>_<corner>.rpt``, ``.paths`` with the full paths
@@ -80,12 +80,30 @@ The sinks of a domain are found in the netlist from the domain's port
 The search passes through buffers, inverters, delay cells, the controller's
 clock gate and clock multiplexer, and stops at every clock pin of a register
 or an SRAM.
+A driver's loads are the leaf pins that the timer's wire edges from it reach,
+across module boundaries.
+A column's ``clk`` is a hierarchical pin, which is no load: the timer's edges
+from such a pin belong to one leaf pin of its net, and at the grade's columns
+that pin was the top's leaf buffer output, so a search that took hierarchical
+pins as loads stopped there (design review R21).
+
+Before any timing is read the report checks what it will walk.
+Every leaf instance must be a cell of the libraries read and every macro a
+memory: a module that no netlist defines links as an empty box, with a
+warning only, and a block linked as its timing abstract shows one clock pin
+for all its sinks.
+Then a trace backward from every register and macro clock pin, through
+combinational arcs to the ports, counts the clock pins that each domain's
+port reaches; the search from that port must reach every one of them, or the
+report fails and names the first it missed.
 The controllers' own flops and the registers and SRAMs inside the columns
 are sinks like any other.
 The set does not depend on the mode.
 ``sclk`` has 5,262 sinks, the clock pins of all ten SRAMs among them, and
 1,408 of the sinks lie in the four columns.
 ``cclk`` has 501 sinks.
+Release 1.1 and the grade have 5,266 ``sclk`` and 504 ``cclk`` sinks
+(run r31).
 The ``tclk`` flops of the controllers (``sel_q``, ``dom_q``) belong to no
 domain.
 
@@ -247,6 +265,13 @@ Development runs:
 
 Bad case
 ~~~~~~~~
+
+``tests/cases/clock_short_walk`` clocks one flop through a tri-state buffer,
+whose output the search does not follow: the report must fail before it
+reads parasitics, one sink of two short.
+``make s150-clock-sinks-bad`` (in ``make s150-checks``) links the grade's
+top once with its columns as their timing abstracts and once without the
+column's netlist: both must fail, naming ``u_acc_col0``.
 
 ``tests/cases/clock_bad`` holds a three-flop netlist with one block instance,
 ``u_block``, whose capture flop takes the clock through eight

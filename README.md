@@ -16,12 +16,13 @@ with `sclk` at 7.5 ns (133 MHz) and the grade S150 with `sclk` at 6.666 ns
 
 ![bpr_top routed, grade S150](doc/images/bpr_top_s150_routed.png)
 
-**State: release 1.1 signed off; grade S150 (release 1.2) built and not signed off.**
+**State: release 1.1 and release 1.2 (grade S150) signed off.**
 Release 1.1 is release 1.0 with the drop count clear (`DROPS_CLR`, `ID` revision 0x02), made as a functional ECO on release 1.0's routed top (commit a46b40d, runs r24 and r25; `doc/releases.rst`).
-The grade S150 is release 1.1's function laid out anew at 6.666 ns from commit d711353.
-One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of d711353 into an empty build folder (run r29) gives SIGNOFF PASS for `bpr_acc_col`, `bpr_top` and `bpr_top-eco`, and SIGNOFF OPEN for `bpr_acc_col_s150` and `bpr_top_s150`: every check of the grade passes but the locked testbench's `drops_clear` run and the checks that stop on it (gatesim, coverage, mutants), which stand in `signoff/pending` (Open items).
-The project's own checks pass on the ECO'd top and on the grade's top.
-`signoff run --release` was not run on the grade, since its items are open; its hand-off views were built from run r29's build and read back (run r30).
+Release 1.2 is the grade S150: release 1.1's function laid out anew at 6.666 ns, built from commit 1a51800 (runs r31 and r32; `doc/releases.rst`).
+One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 1a51800 into an empty build folder (run r31) gives SIGNOFF PASS for all five configurations: `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`.
+The project's own checks pass on the ECO'd top and on the grade's top in the same run.
+`signoff run --release` passes on `bpr_acc_col_s150` and `bpr_top_s150` on that build, and the grade's hand-off views were built from it and read back (run r32).
+`signoff/pending` is empty.
 Release 1.0 is the design of commit b4dd331 (runs r19 and r20).
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
@@ -32,10 +33,10 @@ failing test, named in its commit.
 ## Targets and results
 
 Release 1.1: run r24 on commit a46b40d, sign-off figures of `bpr_top-eco` and `bpr_acc_col` and the project's own checks on the ECO'd top.
-Grade S150: run r29 on commit d711353, sign-off figures of `bpr_top_s150` and `bpr_acc_col_s150`, recorded in `runs/signoff.csv`, and `make s150-checks` on the same build.
+Grade S150: run r31 on commit 1a51800, sign-off figures of `bpr_top_s150` and `bpr_acc_col_s150`, recorded in `runs/signoff.csv`, and `make s150-checks` on the same build (the grade's layout is run r29's: its column GDS, both netlists and both LEF views are byte for byte those of run r29's hand-off, and every recorded sign-off figure is equal).
 The grade's targets are the specification's with `sclk` at 6.666 ns and a 45% to 55% `sclk` high time.
 
-| target | specification | release 1.1 (r24) | grade S150 (r29) | source |
+| target | specification | release 1.1 (r24) | grade S150 (r31) | source |
 |---|---|---|---|---|
 | throughput, `sclk` cycles per record (1-turn window) | 4.0 | 4.000 | 4.000 | bench run `workload` |
 | FIFO headroom with `tready` high | not negative | 7 of 8 records free | 7 of 8 records free | bench run `workload` |
@@ -46,9 +47,9 @@ The grade's targets are the specification's with `sclk` at 6.666 ns and a 45% to
 | flat timing, top with four columns | not negative | +0.742 / +0.061 ns | +0.106 / +0.108 ns (all modes and corners) | `make flat-timing` |
 | insertion delay `sclk`, controller included | at most 3.0 ns | 2.180 ns (slow) | 2.240 ns (slow), 0.998 ns (fast) | `make clock-report` |
 | insertion delay `cclk`, controller included | at most 2.7 ns | 2.098 ns (slow) | 2.063 ns (slow), 0.977 ns (fast) | `make clock-report` |
-| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.244 / 0.530 ns (`cclk` in `shift`) | 0.530 / 0.365 ns (slow), without the columns' own sinks (Open items) | `make clock-report` |
+| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.244 / 0.530 ns (`cclk` in `shift`) | 0.530 / 0.365 ns at slow, 0.263 / 0.226 ns at fast, over all 5,266 `sclk` and 504 `cclk` sinks | `make clock-report` |
 | ADC capture leaf insertion (grade) | floor 0.804 ns fast, 1.092 ns slow; ceiling 3.0 ns | | 0.895 to 0.998 ns fast, 2.004 to 2.240 ns slow | `make clock-report` |
-| SRAM clock lead over the registers | at most 0.3 ns | 0.016 ns | none taken (Open items) | `make clock-report` |
+| SRAM clock lead over the registers | at most 0.3 ns | 0.016 ns | none taken: the earliest SRAM clock comes 0.017 ns after the earliest register (Open items) | `make clock-report` |
 | static IR drop, top / column | at most 2% / 1% | 0.086% / 0.082% | 0.122% / 0.094% | sign-off `ir` |
 | outline | 1.6:1, 2.90 to 2.96 mm2 (53% start) | 2165.28 x 1353.24 um, 2.930 mm2 | the same, 53.15% start | sign-off `goals`, `make check-floorplan-s150` |
 | pins of the grade against release 1.1 | equal | | ports, pin shapes, pin order, outline equal | sign-off `frozen` of `bpr_top_s150` |
@@ -58,10 +59,11 @@ The grade's targets are the specification's with `sclk` at 6.666 ns and a 45% to
 | clock multiplexer selects against their clock edges | not negative | narrowest 0.151 ns | narrowest 0.161 ns at fast, against 0.031 ns | `make select-timing` |
 | scan flush of all eight chains on the routed netlist | pass | 2,307 bits | 2,307 bits | `make scan-flush` |
 | four-state check after reset, RTL and netlist | pass | pass | pass | `make xcheck` |
-| hand-off Liberty against sign-off, every port group's worst path | at most 5 ps better | 0 to 0.041 ns pessimistic (r25) | +0.003 to +0.035 ns at the top, -0.005 to +0.058 ns in the column (r30) | `make liberty-vs-signoff`, `make s150-liberty-vs-signoff` |
-| cell names of the grade's views against release 1.1's | none shared unless equal | | 206 names on both sides, each with equal content (r30) | `make s150-cell-names` |
-| coverage, lines and branches | 90% | 100% / 100% | open (Open items) | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, column 28 / 19 | open (Open items) | sign-off `mutants` |
+| hand-off Liberty against sign-off, every port group's worst path | at most 5 ps better | 0 to 0.041 ns pessimistic (r25) | +0.003 to +0.035 ns at the top, -0.005 to +0.058 ns in the column (r32) | `make liberty-vs-signoff`, `make s150-liberty-vs-signoff` |
+| cell names of the grade's views against release 1.1's | none shared unless equal | | 206 names on both sides, each with equal content (r32) | `make s150-cell-names` |
+| coverage, lines and branches | 90% | 100% / 100% | 100% / 100% at both levels | sign-off `coverage` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, column 28 / 19 | top 28 / 18, column 28 / 19 | sign-off `mutants` |
+| `drops_clear` sweep reaches a time-out and an answer, seeds 1 to 8 | every run | 8 of 8 at 7.5 ns | 8 of 8 at 6.666 ns | `make drops-clear-sweep` (r31) |
 
 ## Cells by level and unit
 
@@ -87,18 +89,16 @@ SRAMs and column boxes.
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds eight rows, four of each grade level, all with one cause:
-
-- The locked testbench's `drops_clear` run stops `sclk` 1 to 8 edges after a clear's request and checks that its sweep reaches both a time-out and an answer. At 6.666 ns the eight stops span 53 ns and, with the run's seed 21, every one comes before the first count snapshot after the clear, so all eight time out (every outcome is checked and correct) and the run's own coverage check fails (runs r26 to r29, review row G1). The bench is locked and the design is not changed for it. The grade's bench adds the same run with seed 4, which reaches both outcomes (7 timed out, 1 answered) and passes; seeds 1 to 7 but 4 give only time-outs. Gatesim repeats the failing run, and coverage and mutants need every run to pass, so those four checks stand open at both grade levels, and the grade is not signed off. Release 1.1's coverage and mutants (run r24) judge the same RTL, whose text differs only in the column's module name; the grade's own figures are not measured.
+`signoff/pending` is empty: every check of all five configurations passes (run r31).
 
 Weak points and checks left out:
 
-- The grade's clock report counts 3,858 `sclk` sinks where release 1.1's counts 5,266: the 1,408 sinks inside the four columns are missing, while flat timing does time the paths into and out of them. The report's walk from the clock pins stops at the grade's columns and not at release 1.1's; the cause was found too late in this work and is not known. The grade's `sclk` insertion, skew and SRAM lead are therefore the top's own sinks' (tap banks included), not the whole domain's, and the skew target is not shown for the grade's columns.
-
+- Mutants that the bench leaves alive in run r31, at release 1.0's, release 1.1's and the grade's levels alike, not analyzed in this work: at the top a stuck bit 62 in `u_lms.update_taps` after `slot_end`, `u_acc_feed.mom_sums` without reset, the inverted group-3 condition before `u_moments.final_peak_idx` and an inverted `window_ctrl[27]` (both control); in the column `rd_en_q` stuck at 1 in `read_odd`, `rd_en_q` without reset and an inverted `rd_par_q` (control). The bench is locked, so a better test for them can't go into it; both levels stay above the bars (top 28 of 30 and 18 of 20, column 28 of 30 and 19 of 20). At the release bars, which judge the column by the top's bench alone, the column has 26 of 30 and 15 of 20 (bars 85% and 70%), with four more survivors in its read and sum enables (run r32).
+- `u_acc_feed.mom_sums` without reset (tool: the proof's 17 s CPU limit does not follow `patience`, and it needs 14.4 to 15.6 s). Run r31 tried it again at the three tops and the proof ran out of time at each, so it counts as a survivor there; either verdict passes the bar.
+- The clock report's walk follows cell arcs only to output pins, so a clock through a tri-state buffer would end it; the count of the port's clock pins then fails the report (`make clock-report-bad`), as it would have on the grade's columns before run r31.
+- The `drops_clear` sweep's range takes the bench's `cclk` period of 10 ns as a constant; the bench runs `cclk` at that period only.
 - The grade takes no SRAM clock lead. The tap banks are the earliest `sclk` sinks already and the ADC capture leaf holds the late end of the window, so a 0.3 ns lead would put the slow `sclk` skew over 0.6 ns. The reads keep +0.58 ns at slow without it (runs r26 and r28).
-- The grade's thinnest margins: the ADC capture at fast, +0.105 ns with the 45% high time modelled; the `sclk` skew at slow, 0.530 of 0.6 ns, set by the late capture leaf. The tree places the capture leaf, and one delay cell sets it late; a new layout can move it by tens of picoseconds.
-- `signoff run --release` is not run on the grade while its items are open.
-- The verdict on the mutant `u_acc_feed.mom_sums` without reset depends on the machine (tool: the proof's 17 s CPU limit does not follow `patience`, and it needs 14.4 to 15.6 s). Either verdict passes the bar.
+- The grade's thinnest margins: the ADC capture at fast, +0.105 ns with the 45% high time modelled; the `sclk` skew at slow, 0.530 of 0.6 ns over all 5,266 sinks, set by the late capture leaf against the early tap banks and record flops. The tree places the capture leaf, and one delay cell sets it late; a new layout can move it by tens of picoseconds. The tree was not touched in this release, so later tap bank clocks with a later capture leaf were not tried.
 - Release 1.1's thinnest margins are the column's hold at fast (+0.061 ns) and the `cclk` skew in `shift` at slow (0.530 ns). The grade moves the `cclk` controller's flops between the two modes' arrivals (0.365 ns in `func`, 0.141 ns in `shift` at slow) and keeps 0.2 ns of hold in hand at the column (+0.164 ns at fast).
 - Release 1.1's column views, which its top's flow and sign-off read, come from the flow's extraction without a derate on clock-to-output; the grade's are written on sign-off's parasitics with its derates and 15 ps of margin on delay arcs.
 - Release 1.1's column keeps a supply strap pair off the 76.8 um pitch at its east edge; the grade's column takes the row stubs east of its banks out, and every strap lies on the pitch.
@@ -127,10 +127,12 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 levels, the early sign-off of their constraints, the floorplan and scan
 check and its planted failure, the equivalence of the placed top with its
 RTL, the netlist tests with their planted faults, and the planted failures
-of the clock report (with the grade's capture leaf case), flat timing, the two
+of the clock report (with a sink its walk misses and the grade's capture
+leaf case), flat timing, the two
 page generators, the ECO's held-route check, the grade's source copy, cell
-names, hand-off rename and workload verdict, and the saturated-count clear
-test with its planted fault.
+names, hand-off rename and workload verdict, the saturated-count clear
+test with its planted fault, and the `drops_clear` sweep verdict's two
+planted logs.
 
 `make signoff` builds every level to GDS, the ECO of release 1.1 and both
 levels of the grade S150, runs the whole sign-off of `bpr_acc_col`,
@@ -139,8 +141,12 @@ project's own checks on the ECO'd top (`make eco-checks`: clock report, flat
 timing, scan flush, four-state check, controller simulation at slow and fast,
 select timing and its planted fault, stricter antennas) and on the grade's
 top (`make s150-checks`: the same at 6.666 ns, with the ADC capture leaf's
-floor and ceiling, the floorplan and scan check and the workload at the
-grade's period); `SIGNOFF_OPTIONS=--record` records the figures.
+floor and ceiling, the columns planted as abstracts and left out, the
+floorplan and scan check and the workload at the grade's period);
+`SIGNOFF_OPTIONS=--record` records the figures.
+`make drops-clear-sweep` runs the patched bench's `drops_clear` run with
+seeds 1 to 8 at 7.5 and 6.666 ns and checks that each sweep reaches a
+time-out and an answer (not in CI; about 15 minutes).
 `make s150-handoff` writes the grade's views to `build/handoff_s150/` (the top
 named `bpr_top_s150`), `make s150-handoff-check` reads them back,
 `make s150-cell-names` compares their cell names with release 1.1's views and
