@@ -277,3 +277,61 @@ Own checks, every one passing:
   6.666 ns, 7 of 7 phasings at slow and fast, select timing and its planted faults, the stricter antenna deck on
   both grade GDS, the workload at 6.666 ns (4.000 cycles, 7 records of headroom) and its bad logs, and the
   floorplan and scan check (53.15%).
+
+Excerpts
+--------
+
+The sign-off log of ``bpr_top_s150`` in this run, check lines only::
+
+    signoff 1.6d: bpr_top_s150 (block, ihp-sg13g2)
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    6 of 6 items passed, 23 s
+    PASS  placement    3 of 3 items passed, 65 s
+    PASS  antenna      1 of 1 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  grid         7 of 7 items passed, 111 s
+    PASS  frozen       4 of 4 items passed, 122 s
+    PASS  crossings    13 of 13 items passed, 136 s
+    PASS  bench        17 of 17 items passed, 182 s
+    PASS  parasitics   3 of 3 items passed, 236 s
+    PASS  electrical   28 of 28 items passed, 258 s
+    PASS  slack        72 of 72 items passed, 264 s
+    PASS  corners      15 of 15 items passed, 275 s
+    PASS  coverage     3 of 3 items passed, 303 s
+    PASS  routing      6 of 6 items passed, 304 s
+    PASS  macros       11 of 11 items passed, 306 s
+    PASS  constrained  26 of 26 items passed, 321 s
+    PASS  clocks       21 of 21 items passed, 321 s
+    PASS  exceptions   3 of 3 items passed, 321 s
+    PASS  sdc          31 of 31 items passed, 321 s
+    PASS  rtl          7 of 7 items passed, 404 s
+    PASS  power        4 of 4 items passed, 409 s
+    PASS  gatesim      24 of 24 items passed, 471 s
+    PASS  ir           2 of 2 items passed, 478 s
+    PASS  lvs          11 of 11 items passed, 557 s
+    PASS  mutants      2 of 2 items passed, 662 s
+    PASS  drc          3 of 3 items passed, 1477 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 103 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bpr_top_s150: 32 passed; not applicable: rebuilt, record
+
+The grade's clock report, ``func`` at slow (``build/s150_checks/measure/clock/func_slow.rpt``)::
+
+    domain mode     corner clocks      sinks    max_ns    min_ns  skew_ns   lead_ns  verdict
+      the walk reaches 5266 sinks of the 5266 register and macro clock pins that sclk reaches
+    sclk   func     slow  sclk         5266     2.240     1.710    0.530    -0.017  PASS
+      latest u_front.capture_data[21]$_DFF_NP0_/CLK, earliest u_record.rec_data[61]$_DFFE_PP0P_/CLK
+      5266 sinks on sclk
+    PASS clock sclk func slow
+      the walk reaches 504 sinks of the 504 register and macro clock pins that cclk reaches
+    cclk   func     slow  cclk          504     2.063     1.698    0.365         -  PASS
+      latest u_cclk_side.u_tapcmd_cdc.held_write$_DFFE_PP0P_/CLK, earliest u_occ_cclk.sel_last$_DFF_PN0_/CLK
+      504 sinks on cclk
+    PASS clock cclk func slow
+    PASS clock capture leaf func slow: 33 sinks on sclk, insertion 2.004 ns earliest (early derate) to 2.240 ns latest (late derate), floor 1.092 ns, ceiling 3.0 ns
+      earliest u_front.capture_data[30]$_DFF_NP0_/CLK, latest u_front.capture_data[21]$_DFF_NP0_/CLK
