@@ -63,6 +63,7 @@ ci:
 	$(MAKE) eco-saturated-clear eco-saturated-clear-bad
 	$(MAKE) s150-src-bad s150-cell-names-bad s150-handoff-rename-bad s150-workload-bad
 	$(MAKE) drops-clear-sweep-bad
+	$(MAKE) power-breakdown-bad
 
 # lock, design, bench, coverage and mutants of every level, then lock, design and bench of the ECO and of the 150 MHz
 # grade's two levels on their patched copies
@@ -753,3 +754,28 @@ liberty-vs-signoff-bad:
 	@! grep -v -F 'FAIL liberty bpr_acc_col func fast rd_en: ' $(LIBERTY_BAD)/compare.md | grep '^FAIL' || \
 	  { echo "liberty-vs-signoff-bad: failed for another reason too"; exit 1; }
 	@echo "liberty-vs-signoff-bad: failed as expected"
+
+# power of each grade's top by unit and by kind, from the sign-off power check of a build; POWER_BUILD names another
+POWER_BUILD ?= build
+POWER_OUT := build/power
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	python3 scripts/power_breakdown.py $(POWER_BUILD) | tee $(POWER_OUT)/breakdown.txt
+
+# rows that miss the reported total, an instance of no unit and a cut line must each fail, for its own reason
+POWER_BAD := tests/cases/power_breakdown_bad
+# case, expected message
+define expect_power_fail
+	@if python3 scripts/power_breakdown.py $(POWER_BAD)/$(1) --tops bpr_top > $(POWER_OUT)/bad_$(1).txt; then \
+	  cat $(POWER_OUT)/bad_$(1).txt; echo "power-breakdown-bad: $(1) passed"; exit 1; \
+	fi
+	grep -F 'FAIL power breakdown: $(2)' $(POWER_OUT)/bad_$(1).txt
+
+endef
+power-breakdown-bad:
+	mkdir -p $(POWER_OUT)
+	$(call expect_power_fail,sum_off,bpr_top: the units add up to 4.0000 mW$(comma) the report gives 5.0000 mW)
+	$(call expect_power_fail,unknown_instance,bpr_top: instance u_mystery.state$$_DFF_PP0_ (sg13g2_dfrbpq_1) falls in no row)
+	$(call expect_power_fail,cut_line,$(POWER_BAD)/cut_line/signoff/bpr_top/power/instances.tsv:3: unparsed line)
+	@echo "power-breakdown-bad: all three cases failed as expected"
