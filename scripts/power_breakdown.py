@@ -113,6 +113,67 @@ def read_records(path):
     return records, turns, windows
 
 
+def read_activity(path):
+    """Toggle rate (1/s) and time high of each pin, as the workload run gave them to the power check."""
+    entry = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    activity, applied = {}, False
+    for number, line in enumerate(open(need(path)), 1):
+        match = entry.match(line.rstrip("\n"))
+        # the loop that hands the rates to the timer closes the file
+        if line.startswith("foreach {objects setter}"):
+            applied = True
+            break
+        if not match:
+            raise Fault(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
+        activity[re.sub(r"\\(.)", r"\1", match.group(1))] = (float(match.group(2)), float(match.group(3)))
+    if not applied or not activity:
+        raise Fault(f"{path}: cut off before the loop that applies the rates")
+    return activity
+
+
+def read_slot_cycles(path):
+    found = re.findall(r"^FIGURE slot_period_cycles (\S+)$", need(path).read_text(), re.M)
+    if len(found) != 1:
+        raise Fault(f"{path}: {len(found)} slot_period_cycles figures, 1 expected")
+    return float(found[0])
+
+
+def pin_rate(activity, pin, where):
+    if pin not in activity:
+        raise Fault(f"{where}: no activity for {pin}")
+    return activity[pin]
+
+
+def register_rows(rows, groups, activity, unit, where):
+    """Registers of each unit: count, mW, Q toggles per cycle of their own clock, share below 0.01 toggles."""
+    table = defaultdict(lambda: [0, 0.0, 0.0, 0])
+    for row in rows:
+        name = row["instance"]
+        if groups.get(name) != "sequential" or not row["cell"].startswith("sg13g2_"):
+            continue
+        clock = pin_rate(activity, name + ".CLK", where)[0] / 2
+        toggles = pin_rate(activity, name + ".Q", where)[0] / clock if clock else 0.0
+        entry = table[unit(name)]
+        entry[0] += 1
+        entry[1] += row["total"]
+        entry[2] += toggles
+        entry[3] += toggles < 0.01
+    return table
+
+
+def sram_rows(rows, activity, slot_cycles, where):
+    """Accesses of each SRAM macro per slot: cycles with its enable high, and with its write enable high, which the
+    RTL raises only with the enable; both change on the clock edge."""
+    table = {}
+    for row in rows:
+        if row["cell"].startswith("RM_IHPSG13"):
+            name = row["instance"]
+            enabled = pin_rate(activity, name + ".A_MEN", where)[1] * slot_cycles
+            writes = pin_rate(activity, name + ".A_WEN", where)[1] * slot_cycles
+            table[name] = (row["total"], enabled - writes, writes)
+    return table
+
+
 def read_liberty_outputs(paths):
     """Output pins of each cell, from the Liberty files that sign-off's power script reads."""
     outputs = {}
@@ -338,7 +399,17 @@ def breakdown(build, top):
         if abs(added - total) > TOLERANCE * total:
             raise Fault(f"{top}: the {name} add up to {added:.4f} mW, the report gives {total:.4f} mW "
                         f"({(added - total) / total * 100:+.2f} %, at most 0.5 %)")
-    return {"top": top, "column": column, "total": total, "figures": figures, "records": records, "turns": turns,
+    activity = read_activity(folder / "activity" / "activity.tcl")
+    column_activity = read_activity(signoff / column / "activity" / "activity.tcl")
+    sclk = pin_rate(activity, "sclk", top)[0] / 2
+    slot_cycles = read_slot_cycles(folder / "bench" / "run.test=workload.log")
+    registers = register_rows(rows, groups, activity, lambda name: unit_rows[name], top)
+    registers.update({f"{column} (one copy)": entry for entry in
+                      register_rows(column_rows, column_groups, column_activity, lambda name: "", column).values()})
+    srams = sram_rows(rows, activity, slot_cycles, top)
+    srams.update({f"{column}: {name}": value for name, value in sram_rows(column_rows, column_activity, slot_cycles,
+                                                                           column).items()})
+    return {"top": top, "column": column, "registers": registers, "srams": srams, "sclk_mhz": sclk / 1e6, "total": total, "figures": figures, "records": records, "turns": turns,
             "windows": windows, "by_unit": by_unit, "by_kind": by_kind, "synth_share": synth_share,
             "column_mw": column_figures["power_mw"]}
 
@@ -388,6 +459,19 @@ def main():
         print()
         print_table(result, "by_unit", "by unit")
         print_table(result, "by_kind", "by kind (dynamic power; leakage in a row of its own)")
+        print(f"{result['top']}: registers by unit, Q toggles per cycle of their own clock "
+              f"(sclk {result['sclk_mhz']:.1f} MHz)")
+        print(f"  {'unit':<34}{'count':>7}{'mW':>9}{'uW each':>9}{'toggles':>9}{'idle':>8}")
+        for key, (count, power, toggles, idle) in sorted(result["registers"].items(), key=lambda item: -item[1][1]):
+            print(f"  {key:<34}{count:7d}{power:9.3f}{power / count * 1e3:9.2f}{toggles / count:9.3f}"
+                  f"{idle / count * 100:7.1f}%")
+        print("  idle: below 0.01 toggles per cycle")
+        print()
+        print(f"{result['top']}: SRAM macros, accesses per slot over the workload run")
+        print(f"  {'macro':<40}{'mW':>8}{'reads':>8}{'writes':>8}")
+        for key, (power, reads, writes) in result["srams"].items():
+            print(f"  {key:<40}{power:8.3f}{reads:8.3f}{writes:8.3f}")
+        print()
     print("PASS power breakdown: " + ", ".join(f"{result['top']} rows add up within 0.5 %" for result in results))
     return 0
 
