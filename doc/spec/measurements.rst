@@ -721,3 +721,336 @@ The layout is that of r17.
 Flat timing passes in every mode and corner: worst setup +0.777 ns and
 worst hold +0.061 ns, both in ``func`` and ``capture`` at fast, the hold
 at a column SRAM's data input.
+
+Power breakdown
+---------------
+
+Run r31 (build ``clean13_build``, release 1.2): ``make power-breakdown
+POWER_BUILD=/var/cache/narwhal-bpr/clean13_build`` reads each grade top's
+sign-off power check and prints these tables (``scripts/power_breakdown.py``).
+All figures hold in mode ``func`` at the typical corner ``typ_1p20V_25C``,
+on the workload run ``test=workload`` (seed 11), with the routed parasitics.
+Sign-off's activity comes from a run without cell delays, so glitch power is
+left out.
+
+The script reads ``instances.tsv``, ``clocks.log``, ``power.tcl`` and the
+activity of ``build/signoff/NAME/`` for the top and for its column, each
+``report.json``, the top's ``layout/final.v`` and the bench's workload log.
+Each column copy counts with the total of the column's own run, as the top's
+report counts it.
+A register names its unit.
+A synthesis cell (``_NNNNN_``) goes to the unit whose registers or SRAM
+inputs its fan-out reaches first, through other synthesis cells and repair
+buffers, else to the unit whose outputs its fan-in reaches first.
+Cells that the flow adds stay in rows of their own.
+The energy per record is the window's energy over the records that the
+workload run makes: 3584 records in both grades (the bench's ``records
+matched`` line), over 267.166 us (release 1.1) and 252.416 us (S150).
+That gives 4.786 nJ a record at release 1.1 and 5.094 nJ at S150.
+The script fails when an instance falls in no row, when either table misses
+the reported total by over 0.5 %, or on a missing file or an unread line.
+``make power-breakdown-bad`` shows each of these three failures on the cases
+in ``tests/cases/power_breakdown_bad``.
+
+By unit
+~~~~~~~
+
+Release 1.1 is ``bpr_top`` with ``bpr_acc_col`` at 7.5 ns.
+S150 is ``bpr_top_s150`` with ``bpr_acc_col_s150`` at 6.666 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or flow cells
+     - 1.1 (mW)
+     - 1.1 (pJ/record)
+     - 1.1 share
+     - S150 (mW)
+     - S150 (pJ/record)
+     - S150 share
+   * - ``u_acc_col0`` to ``u_acc_col3``, 4 copies of the column's own run
+     - 16.712
+     - 1245.6
+     - 26.0 %
+     - 18.584
+     - 1308.8
+     - 25.6 %
+   * - ``u_fir`` (per-slot FIR)
+     - 10.992
+     - 819.4
+     - 17.1 %
+     - 12.408
+     - 873.9
+     - 17.2 %
+   * - clock tree buffers and delays
+     - 9.881
+     - 736.6
+     - 15.4 %
+     - 11.714
+     - 825.0
+     - 16.2 %
+   * - ``u_cclk_side`` (cclk side: FIFO, AXI4-Stream, register port)
+     - 8.798
+     - 655.9
+     - 13.7 %
+     - 9.701
+     - 683.2
+     - 13.4 %
+   * - ``u_moments`` (moment unit)
+     - 6.038
+     - 450.1
+     - 9.4 %
+     - 6.701
+     - 471.9
+     - 9.3 %
+   * - repair buffers
+     - 2.087
+     - 155.6
+     - 3.3 %
+     - 2.308
+     - 162.5
+     - 3.2 %
+   * - ``u_front`` (ADC front end)
+     - 1.766
+     - 131.6
+     - 2.8 %
+     - 1.992
+     - 140.3
+     - 2.8 %
+   * - ``u_tap_ctrl`` (tap bank control)
+     - 1.580
+     - 117.8
+     - 2.5 %
+     - 1.779
+     - 125.3
+     - 2.5 %
+   * - ``u_acc_feed`` (accumulator column feed)
+     - 1.459
+     - 108.8
+     - 2.3 %
+     - 1.658
+     - 116.8
+     - 2.3 %
+   * - ``u_tap_odd`` (tap bank, odd slots)
+     - 1.328
+     - 99.0
+     - 2.1 %
+     - 1.465
+     - 103.2
+     - 2.0 %
+   * - ``u_tap_even`` (tap bank, even slots)
+     - 1.326
+     - 98.8
+     - 2.1 %
+     - 1.466
+     - 103.3
+     - 2.0 %
+   * - ``u_lms`` (sign-sign LMS)
+     - 1.186
+     - 88.4
+     - 1.8 %
+     - 1.326
+     - 93.4
+     - 1.8 %
+   * - ``u_record`` (record builder)
+     - 0.727
+     - 54.2
+     - 1.1 %
+     - 0.825
+     - 58.1
+     - 1.1 %
+   * - timing repair, remapped logic
+     - 0.092
+     - 6.9
+     - 0.1 %
+     - 0.150
+     - 10.5
+     - 0.2 %
+   * - ``u_occ_sclk`` (sclk controller)
+     - 0.077
+     - 5.7
+     - 0.1 %
+     - 0.088
+     - 6.2
+     - 0.1 %
+   * - ``u_occ_cclk`` (cclk controller)
+     - 0.059
+     - 4.4
+     - 0.1 %
+     - 0.059
+     - 4.2
+     - 0.1 %
+   * - hold buffers
+     - 0.040
+     - 3.0
+     - 0.1 %
+     - 0.039
+     - 2.7
+     - 0.1 %
+   * - port buffers
+     - 0.037
+     - 2.7
+     - 0.1 %
+     - 0.036
+     - 2.5
+     - 0.0 %
+   * - ``u_rst_sclk`` (sclk reset synchronizer)
+     - 0.013
+     - 1.0
+     - 0.0 %
+     - 0.014
+     - 1.0
+     - 0.0 %
+   * - ``u_rst_cclk`` (cclk reset synchronizer)
+     - 0.009
+     - 0.7
+     - 0.0 %
+     - 0.009
+     - 0.6
+     - 0.0 %
+   * - scan output gates
+     - 0.000
+     - 0.0
+     - 0.0 %
+     - 0.000
+     - 0.0
+     - 0.0 %
+   * - antenna diodes
+     - 0.000
+     - 0.0
+     - 0.0 %
+     - 0.000
+     - 0.0
+     - 0.0 %
+   * - top glue, no unit reached
+     - 0.000
+     - 0.0
+     - 0.0 %
+     - 0.002
+     - 0.1
+     - 0.0 %
+   * - fill
+     - 0.000
+     - 0.0
+     - 0.0 %
+     - 0.000
+     - 0.0
+     - 0.0 %
+   * - total (report)
+     - 64.207
+     - 4786.3
+     - 100.0 %
+     - 72.322
+     - 5093.5
+     - 100.0 %
+
+By kind
+~~~~~~~
+
+Each kind row holds dynamic power; all leakage stands in its own row.
+The clock network is every cell whose output carries a clock: tree
+buffers, the clock controllers' gates and muxes, and the delay cells on
+clock nets.
+The report gives power per instance, not per pin, so the registers'
+clock-pin internal power stays in the registers row; the tree buffers'
+switching power holds the charge of the clock pins.
+The columns' kinds count four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - 1.1 (mW)
+     - 1.1 (pJ/record)
+     - 1.1 share
+     - S150 (mW)
+     - S150 (pJ/record)
+     - S150 share
+   * - registers
+     - 32.892
+     - 2451.9
+     - 51.2 %
+     - 36.864
+     - 2596.3
+     - 51.0 %
+   * - clock network: tree buffers, gates, muxes
+     - 12.549
+     - 935.5
+     - 19.5 %
+     - 14.610
+     - 1029.0
+     - 20.2 %
+   * - combinational logic
+     - 7.377
+     - 549.9
+     - 11.5 %
+     - 8.377
+     - 590.0
+     - 11.6 %
+   * - SRAM, accumulator banks
+     - 6.146
+     - 458.1
+     - 9.6 %
+     - 6.536
+     - 460.3
+     - 9.0 %
+   * - repair, port and hold buffers
+     - 2.636
+     - 196.5
+     - 4.1 %
+     - 3.058
+     - 215.4
+     - 4.2 %
+   * - SRAM, tap banks
+     - 2.597
+     - 193.6
+     - 4.0 %
+     - 2.866
+     - 201.8
+     - 4.0 %
+   * - leakage
+     - 0.010
+     - 0.8
+     - 0.0 %
+     - 0.011
+     - 0.7
+     - 0.0 %
+   * - total (report)
+     - 64.207
+     - 4786.3
+     - 100.0 %
+     - 72.322
+     - 5093.5
+     - 100.0 %
+
+The three largest shares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from run r31 at release 1.1; S150 shows the same order.
+The script's register and SRAM tables give the toggle rates and the
+accesses.
+
+- The four columns take 16.712 mW (26.0 %).
+  A copy's two accumulator banks take 1.537 mW of its 4.178 mW.
+  Each bank makes 0.201 reads and 0.201 writes per slot: one read and one
+  write per result, at the minimum that the function needs.
+  Its 350 registers take 1.815 mW at 0.042 Q toggles per cycle.
+  ``even_word``, ``odd_word``, ``write_data`` and ``sum_bins`` load on every
+  cycle, and data arrives in 0.4 of the slots.
+- ``u_fir`` takes 10.992 mW (17.1 %).
+  Its 700 registers take 5.097 mW at 0.225 Q toggles per cycle.
+  The window shifts in four new ADC samples on every cycle, and the
+  carry-save tree behind it (5.9 mW of synthesis cells) follows the data.
+  This is the function's own activity.
+- The clock tree buffers take 9.881 mW (15.4 %).
+  No register clock is gated: the only clock gates are the two clock
+  controllers', enabled in ``func``.
+  Every register's clock pin toggles on every cycle, whatever its data.
+  A register whose data never toggles still takes about 6 uW on ``sclk``
+  and 4.4 uW on ``cclk`` (``u_occ_sclk`` and ``u_rst_cclk``, all idle).
+
+``u_cclk_side`` follows at 8.798 mW (13.7 %): 83.7 % of its 1764 registers
+are idle, mostly the FIFO's 8 entries of 128 bits, each written once in 8
+records and clocked by ``sclk`` on every cycle.
+The tap banks make 0.50 reads per slot each, one tap read per slot in all,
+and 0.23 writes per slot each.
