@@ -1,0 +1,141 @@
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+RTL = ROOT / "rtl"
+HERE = pathlib.Path(__file__).resolve().parent
+
+
+def edit(text, pairs):
+    for old, new in pairs:
+        if old not in text:
+            sys.exit(f"PROOF ERROR: the RTL no longer holds {old!r}")
+        text = text.replace(old, new, 1)
+    return text
+
+
+def with_probe(src, name, width, expr, pairs=()):
+    # the probe is the state the two copies must share
+    text = (RTL / src).read_text()
+    text = edit(text, [("module " + src[:-3], "module " + name)] + list(pairs))
+    head = text.index("\n);")
+    text = text[:head] + f",\n  output logic [{width - 1}:0] probe" + text[head:]
+    return text.replace("\nendmodule", f"\n  assign probe = {expr};\nendmodule")
+
+
+FEED_PROBE = ("{col_rd_en, col_rd_addr, col_rd_par, col_y_valid, col_y_bins, col_acc_first, col_acc_last,"
+              " slot_tag, start_delay, mom_start, mom_tag, mom_valid, mom_group, mom_valid ? mom_sums : 64'd0}")
+MOM_STATE = """{run_val, run_idx, peak_val_hold, peak_idx_hold,
+    delay_valid[1], delay_group[1], delay_valid[1] ? delay_sums[1] : 64'd0,
+    delay_valid[2], delay_group[2], delay_valid[2] ? delay_sums[2] : 64'd0,
+    delay_valid[3], delay_group[3], delay_valid[3] ? delay_sums[3] : 64'd0,
+    delay_valid[4], delay_group[4], delay_valid[4] ? delay_sums[4] : 64'd0,
+    part_valid, part_group, part_valid ? {p0, p1, p2} : 57'd0,
+    scaled_valid, scaled_group,
+    scaled_valid ? {p0_by_group, p0_by_group_sq, p1_by_group, scaled_p0, scaled_p1, scaled_p2} : 120'd0,
+    term_valid, term_group, term_valid ? {q_term, m1_term, m2_term} : 70'd0,
+    charge_sum, m1_sum, m2_sum, half_any, half_first, half_last, width_done,FINAL
+    start_delay, tag_first, tag_second,
+    out_start, out_tag, out_valid, out_charge, out_m1, out_m2, out_peak, out_peak_val, out_width}"""
+MOM_RESET = "      mom_sums <= '0;\n"
+PEAK_LOAD = "      if (delay_valid[4] & (delay_group[4] == 2'd3)) begin\n        final_peak_val"
+
+
+def sources(out):
+    files = {
+        # mutant 34 as an always_ff with the reset branch missing, and as a flop without reset
+        "feed_a.sv": with_probe("bpr_acc_feed.sv", "feed_a", 256, FEED_PROBE),
+        "feed_held.sv": with_probe("bpr_acc_feed.sv", "feed_held", 256, FEED_PROBE, [(MOM_RESET, "")]),
+        "feed_plain.sv": with_probe("bpr_acc_feed.sv", "feed_plain", 256, FEED_PROBE, [
+            (MOM_RESET, ""), ("      mom_sums <= selected_sums;\n", ""),
+            ("\nendmodule", "\n  always_ff @(posedge clk) mom_sums <= selected_sums;\nendmodule")]),
+        # bad twin: mom_valid loses its reset too
+        "feed_bad.sv": with_probe("bpr_acc_feed.sv", "feed_bad", 256, FEED_PROBE, [
+            (MOM_RESET, ""), ("      mom_valid <= 1'b0;\n      mom_group", "      mom_group")]),
+        "mom_p.sv": with_probe("bpr_moments.sv", "mom_p", 1024,
+                               MOM_STATE.replace("FINAL", " final_peak_val, final_peak_idx,")),
+        # mutant 104: the final peak is no shared state
+        "mom_q.sv": with_probe("bpr_moments.sv", "mom_q", 1024, MOM_STATE.replace("FINAL", "")),
+        "mom_q104.sv": with_probe("bpr_moments.sv", "mom_q104", 1024, MOM_STATE.replace("FINAL", ""), [
+            (PEAK_LOAD, PEAK_LOAD.replace("if (delay_valid[4] & (delay_group[4] == 2'd3))",
+                                          "if (!(delay_valid[4] & (delay_group[4] == 2'd3)))"))]),
+    }
+    # mutant 109: the register's output inverted, and its hold path reads that output
+    window = (RTL / "bpr_window_seq.sv").read_text().replace("window_ctrl.", "wc.")
+    files["window_seq_m.sv"] = edit(window, [
+        ("module bpr_window_seq", "module window_seq_m"),
+        ("output ctrl_t       window_ctrl\n);",
+         "output ctrl_t       window_ctrl\n);\n  ctrl_t wc;\n"
+         "  always_comb begin window_ctrl = wc; window_ctrl.lms_en = ~wc.lms_en; end\n"),
+        ("    end else if (turn_start) begin\n      turn <=",
+         "    end else if (!turn_start) begin\n      wc.lms_en <= window_ctrl.lms_en;\n"
+         "    end else begin\n      turn <=")])
+    files["front_m.sv"] = edit((RTL / "bpr_front.sv").read_text(), [
+        ("module bpr_front", "module front_m"), ("bpr_window_seq u_window", "window_seq_m u_window")])
+    # sby's reader takes no implication properties: the counter without its two assertions
+    counter = (RTL / "bpr_slot_counter.sv").read_text()
+    files["slot_counter.sv"] = counter[:counter.index("  resync_reads_slot_zero")] + "endmodule\n"
+    for name, text in files.items():
+        (out / name).write_text(text)
+
+
+PKG = str(RTL / "bpr_pkg.sv")
+FEED = ["feed_a.sv", "mom_p.sv", str(HERE / "feed_moments_miter.sv")]
+PEAK = ["feed_a.sv", "mom_q.sv", "mom_q104.sv", str(HERE / "peak_load_miter.sv")]
+FRONT = ["slot_counter.sv", str(RTL / "bpr_window_seq.sv"), str(RTL / "bpr_front.sv"),
+         "window_seq_m.sv", "front_m.sv", str(HERE / "front_miter.sv")]
+SPACING = ["slot_counter.sv", str(HERE / "group3_spacing.sv")]
+
+# name, top, defines, files, mode, depth, multiclock, expected
+JOBS = [
+    ("mom_sums_held", "feed_moments_miter", "-DFEED_B=feed_held", FEED + ["feed_held.sv"], "prove", 2, False, "PASS"),
+    ("mom_sums_plain", "feed_moments_miter", "-DFEED_B=feed_plain", FEED + ["feed_plain.sv"], "prove", 2, False, "PASS"),
+    ("mom_sums_bad", "feed_moments_miter", "-DFEED_B=feed_bad", FEED + ["feed_bad.sv"], "prove", 2, False, "FAIL"),
+    ("group3_spacing", "group3_spacing", "", SPACING, "prove", 6, False, "PASS"),
+    ("group3_spacing_bad", "group3_spacing", "-DBAD", SPACING, "prove", 6, False, "FAIL"),
+    ("peak_load_spaced", "peak_load_miter", "-DMOM_A=mom_q -DMOM_B=mom_q104 -DSPACING", PEAK, "prove", 8, False, "PASS"),
+    ("peak_load_free", "peak_load_miter", "-DMOM_A=mom_q -DMOM_B=mom_q104", PEAK, "bmc", 16, False, "FAIL"),
+    ("lms_en_phase3", "front_miter", "", FRONT, "prove", 8, True, "PASS"),
+    ("lms_en_any_phase", "front_miter", "-DANY_PHASE", FRONT, "bmc", 30, True, "FAIL"),
+]
+
+
+def run(out, job):
+    name, top, defines, files, mode, depth, multiclock, expected = job
+    names = [pathlib.Path(f).name for f in files]
+    sby = out / f"{name}.sby"
+    sby.write_text("\n".join([
+        "[options]", f"mode {mode}", f"depth {depth}", "multiclock on" if multiclock else "", "",
+        "[engines]", "smtbmc yices", "",
+        "[script]", f"read_slang {defines} --top {top} bpr_pkg.sv {' '.join(names)}", f"prep -top {top}", "",
+        "[files]", PKG] + [str(out / f) if "/" not in f else f for f in files]) + "\n")
+    start = time.monotonic()
+    result = subprocess.run(["sby", "-f", str(sby)], cwd=out, capture_output=True, text=True, timeout=600)
+    seconds = time.monotonic() - start
+    status = "ERROR"
+    for word in ("PASS", "FAIL"):
+        if f"DONE ({word}" in result.stdout:
+            status = word
+    if mode == "prove" and "DONE (UNKNOWN" in result.stdout:
+        status = "UNKNOWN"
+    return status, seconds
+
+
+def main():
+    out = pathlib.Path(sys.argv[1]).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    sources(out)
+    wrong = 0
+    for job in JOBS:
+        status, seconds = run(out, job)
+        ok = status == job[-1]
+        wrong += not ok
+        print(f"{'ok' if ok else 'WRONG'}  {job[0]}: {status} (expected {job[-1]}), {seconds:.1f} s")
+    print("PROOFS PASS" if not wrong else f"PROOFS FAIL: {wrong} jobs")
+    return 1 if wrong else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
