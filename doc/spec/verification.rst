@@ -339,6 +339,20 @@ An inversion at the output alone, with the hold path untouched, inverts
 ``lms_en`` therefore acts at the ports, and this mutant changes it only in
 cycles where nothing reads it.
 
+Three of these survivors have proofs in ``tools/proofs``:
+``python3 tools/proofs/survivors.py OUT_DIR`` runs them in about 42 s.
+``mom_sums`` without reset: feed and moment unit equal to the RTL's, with
+each data stage masked by its valid bit.
+The final peak's load condition inverted: two phase 3 cycles of the slot
+counter are at least four cycles apart, and with group 3 so spaced the moment
+unit's outputs equal the RTL's.
+``window_ctrl`` bit 27 inverted: the front's outputs equal the RTL's but for
+``lms_en``, which is equal at phase 3 wherever ``mu`` is not 0.
+Each proof has a bad twin that must fail: ``mom_valid`` without reset, a
+spacing of five cycles, groups in any order, and ``lms_en`` read at any phase.
+The design review's section on the surviving mutants of release 1.2's bench
+gives the steps and run times.
+
 The column ``bpr_acc_col`` is tested where it stands, as ``u_acc_col0`` in the
 top's bench, and at its own ports by ``acc_col_tb``, which its sign-off
 configuration runs as a second bench.
