@@ -281,7 +281,7 @@ Surviving mutants of release 1.2's bench
 Each row is a survivor of the top's sign-off mutant run ``build/so_top``
 (``--only design,bench,coverage,mutants`` on commit c407595), which caught 28
 of 30 over all modules and 18 of 20 in control logic.
-The proofs are ``python3 tools/proofs/survivors.py build/proofs_run`` on
+The proofs are ``python3 tools/proofs/survivors.py build/proofs_run2`` on
 commit 9a1623b: each proof passes and its bad twin fails.
 
 .. list-table::
@@ -295,12 +295,12 @@ commit 9a1623b: each proof passes and its bad twin fails.
    * - 34: ``u_acc_feed.mom_sums`` never reset
      - ``mom_sums`` while ``rst_n`` is low and until the first ``sclk`` edge after it. No output, macro pin or record.
      - Proved. The register loads in every cycle. The moment unit takes its sums into ``run_val`` and the peak hold only with ``in_valid``, and into the charge, moment and width sums only behind ``delay_valid``, ``part_valid``, ``scaled_valid`` and ``term_valid``, which are reset. A word loaded in reset travels with valid 0. The proof holds both copies of feed and moment unit equal in that state, with each data stage masked by its valid bit, by 2-step induction; it covers the register with its reset branch missing and as a flop without reset. The bad twin, ``mom_valid`` without reset as well, fails in its base case.
-     - proofs ``mom_sums_held`` (13.2 s), ``mom_sums_plain`` (10.5 s), ``mom_sums_bad``
+     - proofs ``mom_sums_held`` (13.9 s), ``mom_sums_plain`` (10.9 s), ``mom_sums_bad``
    * - 104: load condition of ``final_peak_val`` and ``final_peak_idx`` inverted
      - Both registers load in every cycle but the one with group 3 at ``delay_valid[4]``, which they skip. ``out_peak``, ``out_peak_val`` and ``out_width`` take them one cycle later, with ``width_done``. They then hold the peak hold of the cycle before instead of that cycle's.
      - Proved. The two differ only when a group 3 enters the moment unit three cycles after another. Group 3 is phase 3 of a slot. Every stage from the slot counter to the moment unit's input is a register without enable: front 2, FIR 4, feed 1, column 3, feed 1. The slot counter's phase steps by one each cycle or restarts at 0 on a marker, so two phase 3 cycles are at least four cycles apart. No marker pattern gives three.
-     - proofs ``group3_spacing`` and ``peak_load_spaced`` (13.4 s); ``peak_load_free``, with groups unconstrained, gives ``out_peak_val`` 0x3002 against 0x2002 at step 8
+     - proofs ``group3_spacing`` and ``peak_load_spaced`` (12.0 s); ``peak_load_free``, with groups unconstrained, gives ``out_peak_val`` 0x3002 against 0x2002 at step 8
    * - 109: ``u_front.u_window.window_ctrl[27]`` (``lms_en``) inverted
      - The register's inverted output also feeds its hold path, so between turn starts the bit toggles in every cycle. ``smp_ctrl.lms_en`` reads the loaded value at phases 1 and 3 and its inverse at phases 0 and 2. Before the first turn start after a reset it reads the inverse at phases 1 and 3. No output, macro pin or record.
      - Proved. A turn start loads the register at the same edge as the slot counter's cycle 0 reaches ``smp_tag``, so phase 0 of slot 0 sees the inverse and phase 3 sees the loaded value; each marker, early, late or doubled, gives a turn start at cycle 0, a missing one gives it at the wrap to cycle 0, and so each restarts both. The FIR carries ``smp_ctrl`` with ``smp_tag`` through the same three registers, and the LMS reads ``lms_en`` only at phase 3, as ``update_valid``, and with ``mu`` other than 0. From reset to the first turn start, ``mu`` holds its reset value 0, so no update is written. A stopped ``sclk`` and the scan modes give the counter and the register the same edges, and ``run`` acts on neither. The proof holds both copies of the front equal but for ``lms_en``, and ``lms_en`` equal at phase 3 wherever ``mu`` is not 0, by induction.
-     - proof ``lms_en_phase3`` (0.8 s); ``lms_en_any_phase``, which reads at every phase, fails
+     - proof ``lms_en_phase3`` (0.6 s); ``lms_en_any_phase``, which reads at every phase, fails
