@@ -39,7 +39,7 @@ include tests/eco/tests.mk
 
 # the flow's own tools, as tools/flow.mk names them
 check-tools:
-	for tool in $(firstword $(SYNTH)) $(firstword $(LAYOUT)) $(firstword $(EQUIVALENCE)); do \
+	for tool in $(firstword $(SYNTH)) $(firstword $(LAYOUT)) $(firstword $(EQUIVALENCE)) sby yices-smt2; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
@@ -64,6 +64,12 @@ ci:
 	$(MAKE) s150-src-bad s150-cell-names-bad s150-handoff-rename-bad s150-workload-bad
 	$(MAKE) drops-clear-sweep-bad
 	$(MAKE) power-breakdown-bad
+	$(MAKE) survivor-proofs
+
+# three surviving mutants of the top proved to change no output, each proof with a bad twin that must fail
+.PHONY: survivor-proofs
+survivor-proofs:
+	python3 tests/proofs/survivors.py build/proofs
 
 # lock, design, bench, coverage and mutants of every level, then lock, design and bench of the ECO and of the 150 MHz
 # grade's two levels on their patched copies

@@ -284,7 +284,7 @@ of 30 over all modules and 18 of 20 in control logic.
 The same run on commit 7293e6d, ``build/so_top_final``, proved 34 itself
 within the proof's CPU limit and caught 29 of 30 and 18 of 20; row V4 gives
 the cause of the change.
-The proofs are ``python3 tools/proofs/survivors.py build/proofs_run2`` on
+The proofs are ``python3 tests/proofs/survivors.py build/proofs_run2`` on
 commit 9a1623b: each proof passes and its bad twin fails.
 
 .. list-table::

@@ -339,8 +339,8 @@ An inversion at the output alone, with the hold path untouched, inverts
 ``lms_en`` therefore acts at the ports, and this mutant changes it only in
 cycles where nothing reads it.
 
-Three of these survivors have proofs in ``tools/proofs``:
-``python3 tools/proofs/survivors.py OUT_DIR`` runs them in about 42 s.
+Three of these survivors have proofs in ``tests/proofs``:
+``python3 tests/proofs/survivors.py OUT_DIR`` runs them in about 42 s.
 ``mom_sums`` without reset: feed and moment unit equal to the RTL's, with
 each data stage masked by its valid bit.
 The final peak's load condition inverted: two phase 3 cycles of the slot
