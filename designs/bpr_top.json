@@ -55,7 +55,6 @@
     "top": "bpr_tb",
     "files": [
       "tb/bpr_model_pkg.sv",
-      "tb/bpr_bank_watch.sv",
       "tb/bpr_tb.sv"
     ],
     "inc": [],

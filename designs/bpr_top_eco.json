@@ -55,7 +55,6 @@
     "top": "bpr_tb",
     "files": [
       "build/eco/src/tb/bpr_model_pkg.sv",
-      "build/eco/src/tb/bpr_bank_watch.sv",
       "build/eco/src/tb/bpr_tb.sv"
     ],
     "inc": [],

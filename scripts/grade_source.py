@@ -14,7 +14,6 @@ def main():
     parser.add_argument("--column", required=True)
     parser.add_argument("--grade-column", required=True)
     parser.add_argument("--instances", required=True, type=int, help="column instances expected in the top")
-    parser.add_argument("--binds", required=True, type=int, help="bench binds to the column expected in tb/")
     args = parser.parse_args()
 
     if args.out.exists():
@@ -23,31 +22,23 @@ def main():
 
     declaration = re.compile(rf"^module {re.escape(args.column)}\b", re.M)
     instance = re.compile(rf"^(\s*){re.escape(args.column)}(\s+\w+\s*\()", re.M)
-    bind = re.compile(rf"^(\s*bind\s+){re.escape(args.column)}\b", re.M)
     declarations = 0
     top_instances = 0
-    tb_binds = 0
     for path in sorted(args.out.rglob("*.sv")):
         text = path.read_text()
         text, found = declaration.subn(f"module {args.grade_column}", text)
         declarations += found
         text, used = instance.subn(rf"\g<1>{args.grade_column}\g<2>", text)
-        text, bound = bind.subn(rf"\g<1>{args.grade_column}", text)
         if path.parent.name == "rtl":
             top_instances += used
-        if path.parent.name == "tb":
-            tb_binds += bound
         path.write_text(text)
         if found:
             path.rename(path.with_name(f"{args.grade_column}.sv"))
-        print(f"grade source: {path.relative_to(args.out)}: {found} declarations, {used} instances, {bound} binds renamed")
+        print(f"grade source: {path.relative_to(args.out)}: {found} declarations, {used} instances renamed")
 
     if declarations != 1 or top_instances != args.instances:
         print(f"FAIL grade source: {declarations} declarations of {args.column} and {top_instances} instances in rtl/,"
               f" expected 1 and {args.instances}", file=sys.stderr)
-        return 1
-    if tb_binds != args.binds:
-        print(f"FAIL grade source: {tb_binds} binds to {args.column} in tb/, expected {args.binds}", file=sys.stderr)
         return 1
     print(f"grade source: {args.column} is {args.grade_column} in {args.out}")
     return 0

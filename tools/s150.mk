@@ -25,22 +25,17 @@ s150_gds_cells = $(KIT_GDS) $(if $(filter $(S150_TOP),$(1)),build/$(S150_COLUMN)
 .PHONY: s150-src s150-src-bad
 s150-src: eco-src
 	@$(STAGE) build/s150/src.stamp build/s150/src.log -- scripts/grade_source.py build/eco/src.stamp -- \
-	  python3 scripts/grade_source.py --source $(ECO_SRC) --out $(S150_SRC) --column bpr_acc_col --grade-column $(S150_COLUMN) --instances 4 --binds 1
+	  python3 scripts/grade_source.py --source $(ECO_SRC) --out $(S150_SRC) --column bpr_acc_col --grade-column $(S150_COLUMN) --instances 4
 	@tail -1 build/s150/src.log
 
-# a top that is said to hold five columns, or a bench said to bind the column twice, must fail the copy
+# a top that is said to hold five columns must fail the copy
 s150-src-bad: eco-src
 	@mkdir -p build/s150
 	@if python3 scripts/grade_source.py --source $(ECO_SRC) --out build/s150/src_bad --column bpr_acc_col --grade-column $(S150_COLUMN) \
-	    --instances 5 --binds 1 > build/s150/src_bad.log 2>&1; then \
+	    --instances 5 > build/s150/src_bad.log 2>&1; then \
 	  echo "s150-src-bad: a wrong instance count passed"; exit 1; \
 	fi
 	grep '^FAIL grade source: 1 declarations of bpr_acc_col and 4 instances in rtl/, expected 1 and 5' build/s150/src_bad.log
-	@if python3 scripts/grade_source.py --source $(ECO_SRC) --out build/s150/src_bad --column bpr_acc_col --grade-column $(S150_COLUMN) \
-	    --instances 4 --binds 2 > build/s150/src_bad.log 2>&1; then \
-	  echo "s150-src-bad: a wrong bind count passed"; exit 1; \
-	fi
-	grep '^FAIL grade source: 1 binds to bpr_acc_col in tb/, expected 2' build/s150/src_bad.log
 	@echo "s150-src-bad: failed as expected"
 
 # the top's stages read the column's abstract and its timing views from the floorplan on

@@ -1,4 +1,3 @@
-// pin checks of the SRAM banks and the accumulator columns, bound to the macro types
 package bpr_bank_pkg;
 
   import bpr_pkg::*;
@@ -12,16 +11,23 @@ package bpr_bank_pkg;
   localparam int COLUMNS = 4;
 
   // driven by the bench
-  bit sclk_reset;
-  bit in_test;
-
   bit [63:0] word [BANKS][WORDS];
-  bit written [BANKS][WORDS];
-  int unsigned reads [BANKS];
-  int unsigned writes [BANKS];
+  bit written [BANKS][WORDS] = '{default: '{default: 1'b0}};
+  int unsigned reads [BANKS] = '{default: 0};
+  int unsigned writes [BANKS] = '{default: 0};
   int unsigned srams = 0;
   int unsigned columns = 0;
   int unsigned compared = 0;
+  int unsigned failures = 0;
+
+  // a broken bank repeats its fault every slot, so only the first few are printed
+  localparam int PRINTED = 8;
+
+  function automatic void flag(string message);
+    failures++;
+    if (failures <= PRINTED)
+      $display("BANK WATCH FAIL %s", message);
+  endfunction
 
   function automatic int find(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -90,7 +96,7 @@ package bpr_bank_pkg;
         end
         compared++;
         if (word[b][a] != want)
-          fail($sformatf("bank watch %s: %s word %0d (slot %0d) holds %h, the model %h",
+          flag($sformatf("%s: %s word %0d (slot %0d) holds %h, the model %h",
                          where, bank_name(b), a, slot, word[b][a], want));
       end
     end
@@ -98,15 +104,21 @@ package bpr_bank_pkg;
 
   function automatic void check_bound();
     if (srams != SRAMS)
-      fail($sformatf("bank watch: %0d SRAM macros bound, expected %0d", srams, SRAMS));
-    if (columns != 0 && columns != COLUMNS)
-      fail($sformatf("bank watch: %0d columns bound, expected %0d", columns, COLUMNS));
+      flag($sformatf("%0d SRAM macros bound, expected %0d", srams, SRAMS));
+    if (columns != COLUMNS)
+      flag($sformatf("%0d columns bound, expected %0d", columns, COLUMNS));
   endfunction
 
   function automatic void report();
+    if (failures > PRINTED)
+      $display("BANK WATCH FAIL %0d more failures not printed", failures - PRINTED);
     $display("bank watch: %0d SRAMs and %0d columns bound, %0d words compared", srams, columns, compared);
     for (int b = 0; b < BANKS; b++)
       $display("bank watch: %s reads %0d writes %0d", bank_name(b), reads[b], writes[b]);
+    if (failures == 0)
+      $display("BANK WATCH PASS");
+    else
+      $display("BANK WATCH FAIL %0d failures, %0d words compared", failures, compared);
   endfunction
 
 endpackage
@@ -121,11 +133,11 @@ module bpr_bank_watch (
   input logic [63:0] A_BM
 );
 
-  import bpr_model_pkg::fail;
   import bpr_bank_pkg::*;
 
-  int bank;
+  int bank = -1;
   int reset_edges = 0;
+  bit reset_seen = 0;
   int release_edges = 0;
   // accesses of the last three edges, for the write three edges after each read
   bit [3:1] read_seen = '0;
@@ -136,7 +148,7 @@ module bpr_bank_watch (
   initial begin
     bank = bank_of($sformatf("%m"));
     if (bank < 0)
-      fail($sformatf("bank watch: no bank is named in %m"));
+      flag($sformatf("no bank is named in %m"));
     else
       srams++;
   end
@@ -146,12 +158,26 @@ module bpr_bank_watch (
       sample();
   end
 
+  // the bench ends after its last drain, so the banks are quiet here
+  final begin
+    if (bank == TAP_EVEN) begin
+      check_bound();
+      compare(bpr_tb.model, "at the end");
+      report();
+    end
+  end
+
   function automatic void sample();
     bit access;
     bit is_write;
+    bit sclk_reset;
+    bit in_test;
+    sclk_reset = bpr_tb.rst_n !== 1'b1;
+    in_test = bpr_tb.in_test;
     access = A_MEN === 1'b1;
     is_write = A_WEN === 1'b1;
     if (in_test) begin
+      reset_seen = 0;
       reset_edges = 0;
       release_edges = 0;
       history = '0;
@@ -161,31 +187,33 @@ module bpr_bank_watch (
     end
     if (sclk_reset) begin
       reset_edges++;
+      reset_seen = 1;
       release_edges = 0;
       history = '0;
-      // the first edge still shows the random start
+      // the first edge may meet the reset's own edge, or the random start
       if (reset_edges > 1 && A_MEN !== 1'b0)
-        fail($sformatf("bank watch: %s has A_MEN %b at %0t while the sclk domain is in reset (edge %0d)", bank_name(bank), A_MEN, $realtime, reset_edges));
+        flag($sformatf("%s has A_MEN %b at %0t while the sclk domain is in reset (edge %0d)", bank_name(bank), A_MEN, $realtime, reset_edges));
       return;
     end
+    reset_edges = 0;
     release_edges++;
     if (release_edges <= 2 && A_MEN !== 1'b0)
-      fail($sformatf("bank watch: %s has A_MEN %b at the sclk reset release", bank_name(bank), A_MEN));
-    if (reset_edges == 0)
+      flag($sformatf("%s has A_MEN %b at the sclk reset release", bank_name(bank), A_MEN));
+    if (!reset_seen)
       return;
     if (A_MEN !== 1'b0 && A_MEN !== 1'b1)
-      fail($sformatf("bank watch: %s has A_MEN %b", bank_name(bank), A_MEN));
+      flag($sformatf("%s has A_MEN %b", bank_name(bank), A_MEN));
     if (access && (A_WEN ^ A_REN) !== 1'b1)
-      fail($sformatf("bank watch: %s access with A_WEN %b and A_REN %b", bank_name(bank), A_WEN, A_REN));
+      flag($sformatf("%s access with A_WEN %b and A_REN %b", bank_name(bank), A_WEN, A_REN));
     if (access && A_BM !== {64{1'b1}})
-      fail($sformatf("bank watch: %s access with A_BM %h", bank_name(bank), A_BM));
+      flag($sformatf("%s access with A_BM %h", bank_name(bank), A_BM));
 
     if (access && is_write) begin
       writes[bank]++;
       word[bank][A_ADDR] = A_DIN;
       written[bank][A_ADDR] = 1;
       if (bank >= TAP_EVEN && (A_DIN & ~bpr_model_pkg::TAP_WORD_BITS) != 0)
-        fail($sformatf("bank watch: %s word %0d written %h, the bits above the last tap must be 0",
+        flag($sformatf("%s word %0d written %h, the bits above the last tap must be 0",
                        bank_name(bank), A_ADDR, A_DIN));
     end else if (access) begin
       reads[bank]++;
@@ -194,10 +222,10 @@ module bpr_bank_watch (
     // an accumulator bank writes each word three edges after its read; a read that met a write was dropped
     if (bank < TAP_EVEN && history[3]) begin
       if (read_seen[3] && !(access && is_write && A_ADDR == read_address[3]))
-        fail($sformatf("bank watch: %s read word %0d without its write three edges later",
+        flag($sformatf("%s read word %0d without its write three edges later",
                        bank_name(bank), read_address[3]));
       if (access && is_write && !(read_seen[3] && A_ADDR == read_address[3]) && !write_seen[3])
-        fail($sformatf("bank watch: %s wrote word %0d with no read three edges before",
+        flag($sformatf("%s wrote word %0d with no read three edges before",
                        bank_name(bank), A_ADDR));
     end
     history = {history[2:1], 1'b1};
@@ -218,7 +246,6 @@ module bpr_col_watch (
   input logic [63:0] sum_bins
 );
 
-  import bpr_model_pkg::fail;
   import bpr_bank_pkg::*;
 
   logic [63:0] last_bins;
@@ -227,11 +254,11 @@ module bpr_col_watch (
   initial columns++;
 
   always @(posedge clk) begin
-    if (in_test || rst_n !== 1'b1) begin
+    if (bpr_tb.in_test || rst_n !== 1'b1) begin
       ready = 0;
     end else begin
       if (ready && sum_bins !== last_bins && sum_valid !== 1'b1)
-        fail($sformatf("bank watch: %m sum_bins changed from %h to %h without sum_valid", last_bins, sum_bins));
+        flag($sformatf("%m sum_bins changed from %h to %h without sum_valid", last_bins, sum_bins));
       ready = 1;
     end
     last_bins = sum_bins;
@@ -240,4 +267,8 @@ module bpr_col_watch (
 endmodule
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist bpr_bank_watch u_bank_watch (.*);
-bind bpr_acc_col bpr_col_watch u_col_watch (.clk(clk), .rst_n(rst_n), .sum_valid(sum_valid), .sum_bins(sum_bins));
+`ifndef BANK_COLUMN
+`define BANK_COLUMN bpr_acc_col
+`endif
+
+bind `BANK_COLUMN bpr_col_watch u_col_watch (.clk(clk), .rst_n(rst_n), .sum_valid(sum_valid), .sum_bins(sum_bins));
