@@ -45,6 +45,7 @@
       "rtl/bpr_cclk_side.sv",
       "rtl/bpr_top.sv",
       "tb/bpr_model_pkg.sv",
+      "tb/bpr_bank_pkg.sv",
       "tb/bpr_tb.sv"
     ],
     "inc": [],

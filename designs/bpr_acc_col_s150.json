@@ -45,6 +45,7 @@
       "build/s150/src/rtl/bpr_cclk_side.sv",
       "build/s150/src/rtl/bpr_top.sv",
       "build/s150/src/tb/bpr_model_pkg.sv",
+      "build/s150/src/tb/bpr_bank_pkg.sv",
       "build/s150/src/tb/bpr_tb.sv"
     ],
     "inc": [],

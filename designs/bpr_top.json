@@ -55,6 +55,7 @@
     "top": "bpr_tb",
     "files": [
       "tb/bpr_model_pkg.sv",
+      "tb/bpr_bank_pkg.sv",
       "tb/bpr_tb.sv"
     ],
     "inc": [],

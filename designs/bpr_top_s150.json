@@ -55,6 +55,7 @@
     "top": "bpr_tb",
     "files": [
       "build/s150/src/tb/bpr_model_pkg.sv",
+      "build/s150/src/tb/bpr_bank_pkg.sv",
       "build/s150/src/tb/bpr_tb.sv"
     ],
     "inc": [],

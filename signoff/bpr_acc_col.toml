@@ -35,8 +35,10 @@ files = ["tests/unit/acc_col_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 # macros
+# the kit's behavioral core behind a model that reports every access to the bench's bank checks
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_256x64_model.sv"]
 
 # scan
 [[inserted]]

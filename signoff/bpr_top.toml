@@ -30,8 +30,10 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 # macros
+# the kit's behavioral core behind a model that reports every access to the bench's bank checks
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_256x64_model.sv"]
 
 [[macro]]
 name = "bpr_acc_col"
