@@ -172,6 +172,11 @@ patch = "eco/faults/clear_ack_before_answer.patch"
 build = "make eco-src"
 fails = "bench:run/test=drops_clear"
 
+# the clear at a saturated count, which the drops_clear run's saturated phase reads at the ports
+[[fault]]
+patch = "eco/faults/saturated_clear_ignored.patch"
+build = "make eco-src"
+fails = "bench:run/test=drops_clear"
 
 # the rule that a drop in the clear's cycle is counted, which cclk_side_tb's probe FIFO checks at clear_taken
 [[fault]]

@@ -138,6 +138,11 @@ patch = "eco/faults/clear_ack_before_answer.patch"
 build = "make s150-src"
 fails = "bench:run/test=drops_clear,seed=4"
 
+# the clear at a saturated count, which only the drops_clear run with the bench's own seed reads at the ports
+[[fault]]
+patch = "eco/faults/saturated_clear_ignored.patch"
+build = "make s150-src"
+fails = "bench:run/test=drops_clear"
 
 # the rule that a drop in the clear's cycle is counted, which cclk_side_tb's probe FIFO checks at clear_taken
 [[fault]]
