@@ -138,7 +138,7 @@ patch = "eco/faults/clear_ack_before_answer.patch"
 build = "make s150-src"
 fails = "bench:run/test=drops_clear,seed=4"
 
-# the clear at a saturated count, which only the drops_clear run with the bench's own seed reads at the ports
+# the clear at a saturated count, which the drops_clear run's saturated phase reads at the ports
 [[fault]]
 patch = "eco/faults/saturated_clear_ignored.patch"
 build = "make s150-src"
