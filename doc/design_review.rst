@@ -231,7 +231,7 @@ Rows R20 and R21 come from the review of the grade's first whole sign-off
      - major
      - The bench's model allows a clear, and the run ``drops_clear`` covers the cases.
      - Bench run ``drops_clear``.
-     - closed: bench run ``drops_clear`` (run r24); the clear at a saturated count by ``make eco-saturated-clear`` on release 1.1's and the grade's source copies
+     - closed: bench run ``drops_clear`` (run r24); the clear at a saturated count by ``make eco-saturated-clear`` on release 1.1's and the grade's source copies, and at the ports by the ``drops_clear`` runs (``build/so_eco``, ``build/so_s150``)
    * - R16
      - At 6.666 ns the falling edge at the pin comes 3.333 ns after the rise, 0.067 ns before the ADC data settle, so the capture margin comes only from the capture flops' insertion delay and depends on the clock's high time. Release 1.1's capture tree and path would keep about +0.36 ns at fast with a 50% high time, +0.02 ns with 45%, and would fail with 44%, and an SDC with a 50% waveform does not show it.
      - serious

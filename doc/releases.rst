@@ -107,6 +107,12 @@ of ``sclk`` stops its range from the clear's cycle (review row R20); its RTL
 hunks are unchanged, the ECO's synthesized netlist, routed DEF and final
 netlist are byte for byte those of the patch before, and ``bpr_top-eco``
 passes sign-off with the new sweep (run r31).
+The patch's bench hunks now also saturate the drop count in the
+``drops_clear`` run and clear it at 65535, and the sweep's range takes the
+bench's own ``cclk`` period.
+Its 23 RTL hunks hash as before, and the patched RTL files that the ECO's
+synthesis reads are byte for byte those of the patch before
+(``make eco-src``, ``sha256sum build/eco/src/rtl/*.sv``).
 
 .. list-table::
    :header-rows: 1

@@ -378,6 +378,8 @@ What stays as in release 1.1
   fall at 3.333 ns.
   Its ``drops_clear`` run stops ``sclk`` from 1 edge to the clear's cycle
   and past it, 1 to 15 edges at 6.666 ns (design review R20).
+  Both of its ``drops_clear`` runs then saturate the drop count at 65535
+  and clear it (``build/so_s150``).
   Throughput stays at ``FIGURE slot_period_cycles`` 4.0 at most.
 * The project's own checks, which run on the grade's routed top as on
   release 1.1's: the clock report, flat timing, the scan flush, the

@@ -173,12 +173,20 @@ Runs
        After the drain, the drops that the clears removed lie between the sum of the reads before them and that sum plus the drops possible up to each acknowledge, with the reads' age bound by 200 ns.
        With ``sclk`` stopped: a clear with a tap command pending after its time-out times out after 64 to 70 cycles with ``STATUS.cmd_error`` and ``TAP_CMD`` [1] unchanged, a second clear is refused at once, ``DROPS`` holds, and once ``sclk`` runs both are made.
        A tap command with a clear pending is sent and made as usual.
-       ``sclk`` is stopped at each of the first eight ``sclk`` edges after a clear's request, so across the clear's cycle: a clear whose snapshot is not back times out with ``STATUS.cmd_error`` and ``DROPS`` held, one answered before the stop has no error and ``DROPS`` = 0, and in both cases ``DROPS`` reads 0 once ``sclk`` runs and the next clear is answered; the sweep must reach both outcomes (6 timed out and 2 answered in ``build/so_eco_bench_d7``).
+       ``sclk`` is stopped after each count of 1 to the edges in 5 ``cclk`` cycles, rounded up, and 7 more edges after a clear's request, so across the clear's cycle: a clear whose snapshot is not back times out with ``STATUS.cmd_error`` and ``DROPS`` held, one answered before the stop has no error and ``DROPS`` = 0, and in both cases ``DROPS`` reads 0 once ``sclk`` runs and the next clear is answered; the sweep must reach both outcomes.
+       The range takes the bench's own ``cclk_period`` (10 ns), which also drives ``cclk``: 14 stops at 7.5 ns and 15 at 6.666 ns.
+       At 7.5 ns 8 stops time out and 6 are answered (``build/so_eco``); at 6.666 ns 11 and 4 with seed 21, 9 and 6 with seed 4 (``build/so_s150``).
        24 clears with ``sclk`` restarted 530 ns to 587.5 ns after ``reg_req`` in 2.5 ns steps: the run fails unless one is answered in the time-out's own cycle.
        24 clears each after a tap command pending after its time-out, made by a burst of 5 to 16 ``sclk`` edges that ends as the clear's wait starts, so that the tap's late answer lands in the wait: a timed-out clear must be acknowledged as late as a plain time-out, an answered one no later.
        With the ``sclk`` domain in reset: a clear acknowledged at once without ``STATUS.cmd_error``; then a clear 0 to 5 cycles after each of six resets.
        A clear held in flight into a reset of both domains, of the ``sclk`` domain alone (``sclk`` stopped) and of the ``cclk`` domain alone (``cclk`` stopped, the ``sclk`` domain running out of reset), each 1, 4 and 7 cycles after ``reg_req``: taken in the first cycle after the ``cclk`` reset and acknowledged at once without ``STATUS.cmd_error``, ``DROPS`` 0, and the next clear answered.
        Records and ``DROPS`` after the resets.
+       Then the clear at a saturated count, in every ``drops_clear`` run: with ``m_axis_tready`` low every record is dropped, one per four ``sclk`` cycles, and ``DROPS`` is read every 8192 ``sclk`` cycles until it reads 65535 (after 32 reads at 7.5 ns and at 6.666 ns).
+       1024 ``sclk`` cycles later ``DROPS`` still reads 65535, and a drop at the saturated count sets ``STATUS.drop`` again after it was cleared.
+       A write of ``0xFFFF_FFFE`` to ``DROPS_CLR`` is acknowledged at once and ``DROPS`` stays 65535.
+       After the drain, with more than 65535 drops in the scoreboard, a clear is answered without ``STATUS.cmd_error``, ``DROPS`` reads 0 in the first access after it and 40 cycles later, and ``STATUS.drop`` stays 1.
+       Counting then starts again from 0: after more drops ``DROPS`` equals the scoreboard's drops since the clear.
+       The phase takes about 2 ms of simulated time; the run ends at 3.33 ms at 7.5 ns, within the 4 ms watchdog, in 7.3 s (``build/so_eco``).
      - DROPS_CLR
 
 Every run also checks, in every ``cclk`` cycle, that ``m_axis_tvalid`` and
@@ -205,8 +213,8 @@ Not checked by the bench
      - Only a resync shortens the gap between two reads of a column, and the slot after the gap is always slot 0, in the even bank. The column's odd-bank collision logic is unreachable from the ports.
    * - a write-1-to-clear and a new event of the same bit in one cycle
      - The port cannot place the two in one cycle. The late marker's two adjacent events stand in for it.
-   * - ``DROPS`` saturation at 65535, and a clear at a saturated count
-     - The bench would need 128 turns of drops, far beyond its time budget.
+   * - a clear at a saturated count in a drop's cycle or in mid-traffic, and a second saturation
+     - The ``drops_clear`` run saturates the count once and clears it with drops stopped. Each further case needs another 2 ms of drops, and the ports do not show the clear's cycle.
        The unit testbench ``saturated_clear_tb`` checks both on ``bpr_cclk_side`` of a patched source copy, with ``m_axis_tready`` held low so that the full FIFO drops a record in every ``sclk`` cycle.
        It saturates the count three times and reads ``DROPS`` at 0xFFFE, at 0xFFFF and after further drops, with ``STATUS.drop`` set again by a drop at 0xFFFF, and checks that a clear leaves ``STATUS.drop`` and flag bit 0 of the next record set.
        At a saturated count a write of 0 to ``DROPS_CLR`` bit 0 is acknowledged at once and changes nothing, and a write of 1 is acknowledged 8 to 14 cycles later without ``cmd_error``, after which ``DROPS`` reads 0 with no drop, 5 after five drops, 1 with one drop in the clear's own cycle, and exactly the drops made from the clear's cycle on with a drop in every cycle.
@@ -370,6 +378,7 @@ Release 1.1
 Release 1.1 is the frozen sources with the patch of the drop count clear
 applied, as ``make eco-src`` builds it, and its configuration
 ``bpr_top-eco`` runs the bench with the ``drops_clear`` run added.
+``bpr_top_s150`` runs it twice, with the bench's own seed 21 and with seed 4.
 ``make eco-unit`` runs the unit testbenches of the patched copy.
 In it ``cclk_side_tb`` also checks the clear at a second FIFO's ports, and
 a clear's time-out when a late tap answer lands in its wait
@@ -407,6 +416,12 @@ Each run below is on the patched copy of the commit named, with four jobs.
    * - ``build/so_eco_bench_d7``, the patch with the sweep of ``sclk`` stops around the clear's cycle
      - ``lock,design,bench``
      - 11 runs pass, the bench check in 38 s; 6 of the 8 stops time out and 2 are answered
+   * - ``build/so_eco``, the patch with the clear at a saturated count in ``drops_clear``
+     - ``design,bench``
+     - 11 runs pass, 19.5 s of simulation in all; ``drops_clear`` 3.33 ms simulated in 7.3 s
+   * - ``build/so_s150``, ``bpr_top_s150`` on the same patch
+     - ``design,bench``
+     - 12 runs pass, 28.5 s of simulation in all; each ``drops_clear`` run 3.02 ms simulated in 7.6 s
 
 In ``build/so_eco_faults``, ``--only faults`` on commit 9eb4fda, and in
 ``build/so_eco_faults2`` on commit 1b51679, each of the seven faults of
