@@ -436,6 +436,24 @@ A drop lost in the clear's cycle fails ``make eco-unit`` at
 The two faults of the clear change the patch itself, so each applies on top
 of the release's sources as the patch does.
 
+In ``build/so_eco_faults``, ``--only faults`` on the patch with the clear at
+a saturated count, each of the eight faults of ``bpr_top-eco`` is caught.
+The eighth skips the clear while the count is 0xFFFF, the fault of
+``make eco-saturated-clear-bad`` written as a change of the patch.
+It fails ``drops_clear`` at the FIFO's assertion ``clear_keeps_its_drop``,
+at the clear of the saturated phase.
+Run again with ``+verilator+error+limit+10000`` added to that run's command
+line, it ends on the bench's own verdict: ``DROPS`` reads 0xFFFF after the
+clear, where it must read 0 (``build/fault_saturated_nolimit.log``).
+The bench before the phase passes ``drops_clear`` with the same fault
+(``build/runs_fault_old75.log``).
+``build/so_eco_cov``, ``--only coverage`` on the same patch, covers 1020 of
+1020 lines and 337 of 337 branches.
+``make drops-clear-sweep`` on the same patch passes: all 16 runs, seeds 1
+to 8 at 7.5 ns and at 6.666 ns, reach a time-out and an answer with 14 and
+15 stops, and each holds the saturated phase, in 6.3 s to 6.6 s
+(``build/drops_clear_sweep/verdict.txt``).
+
 The draw of ``build/so_eco_mut3`` and ``build/so_eco_mut4`` holds two
 mutants in the new logic, both
 caught by ``drops_clear``: the clear's first synchronizer stage inverted, and
