@@ -447,6 +447,9 @@ line, it ends on the bench's own verdict: ``DROPS`` reads 0xFFFF after the
 clear, where it must read 0 (``build/fault_saturated_nolimit.log``).
 The bench before the phase passes ``drops_clear`` with the same fault
 (``build/runs_fault_old75.log``).
+In ``build/so_s150_faults``, ``--only faults`` of ``bpr_top_s150`` on the
+same patch, each of its eight faults is caught, this one by ``drops_clear``
+at the same assertion.
 ``build/so_eco_cov``, ``--only coverage`` on the same patch, covers 1020 of
 1020 lines and 337 of 337 branches.
 ``make drops-clear-sweep`` on the same patch passes: all 16 runs, seeds 1
