@@ -113,3 +113,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/tap_timeout_ignores_answer.patch"
 fails = "bench"
+
+# the bank checks of the SRAM model: a byte mask off all ones, and a bank that the checks can't name
+[[fault]]
+patch = "tests/faults/sram_bit_mask_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tap_bank_renamed.patch"
+fails = "bench"

@@ -229,6 +229,55 @@ Not checked by the bench
    * - scan chain contents
      - The chains are stitched in the layout. The project's scan shift simulation checks them.
 
+Bank checks
+-----------
+
+The ten SRAM banks are simulated by the kit's behavioral core behind a model
+of the project's own, ``tb/sram_256x64_model.sv``, which every sign-off
+configuration names as the macro's model.
+The model passes every access to the core unchanged and reports it to the
+bench's package ``bpr_bank_pkg``.
+It finds its bank from its instance name: ``u_tap_even``, ``u_tap_odd`` and
+the even and odd bank of ``u_acc_col0`` to ``u_acc_col3``, or of the column
+alone in its unit testbench.
+The bench gives the package the state of ``rst_n`` and of the test modes,
+since the model may not name the bench.
+Sign-off's bench may not bind a checker into the design, so the checks stand
+in the model, which sign-off also takes for the netlists in gate-level
+simulation.
+
+The bank checks are the specification's rules for the SRAM pins, from the
+Pipeline and Memories sections of the architecture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - no access in reset
+     - ``A_MEN`` is low at every ``sclk`` edge while ``rst_n`` is low, from the second edge on
+   * - one operation an access
+     - with ``A_MEN`` high, exactly one of ``A_WEN`` and ``A_REN``, and ``A_BM`` all ones
+   * - tap word
+     - a tap bank's written word has 0 in every bit above the last tap
+   * - accumulator schedule
+     - each read of an accumulator bank is followed three edges later by the write of the same word, and each write has its read three edges before, unless a reset or the test modes came between
+   * - stored words
+     - at the end of the run every word written since the last reset or scan and settled is equal to the model's: tap bank parity p word a to the taps of slot 2a + p, and the accumulator bank of column j to the model's four sums of bins 4j to 4j + 3 of that slot, where the model knows them
+   * - every bank seen
+     - all ten banks named, each once
+
+The first four catch an access that no output uses, which is power, and the
+last a word that no output shows yet, which is state.
+A read that meets its bank's write is dropped (``A_WEN`` high), so the
+schedule check holds in marker errors too.
+In the test modes the banks are forgotten, since scan and capture load the
+pipeline at random.
+Two planted faults in the top's configuration show the mask check and the
+naming check failing (``tests/faults/sram_bit_mask_low.patch`` and
+``tests/faults/tap_bank_renamed.patch``); every other bank check fails on a
+mutant of the run records below.
+
 Mutants
 -------
 
