@@ -278,16 +278,35 @@ Rows R20 and R21 come from the review of the grade's first whole sign-off
 Surviving mutants of release 1.2's bench
 ----------------------------------------
 
-Each row is a survivor of the top's sign-off mutant run ``build/so_top``
-(``--only design,bench,coverage,mutants`` on commit c407595), which caught 28
-of 30 over all modules and 18 of 20 in control logic.
-The same run on commit 7293e6d, ``build/so_top_final``, proved 34 itself
-within the proof's CPU limit and caught 29 of 30 and 18 of 20; row V4 gives
-the cause of the change.
-The proofs are ``python3 tests/proofs/survivors.py build/proofs_run2`` on
-commit 9a1623b: each proof passes and its bad twin fails.
+Runs r31 and r32 left these mutants alive: at the three tops bit 62 of
+``u_lms.update_taps``, ``u_acc_feed.mom_sums`` without reset, the inverted
+load condition of the final peak and an inverted ``window_ctrl[27]``; at the
+columns three more, and at the release bars, where the column is judged by
+the top's bench alone, six more.
+Release 1.2.1's bench answers each one, by a test that fails on it or by a
+proof or reasoning that it changes no output and no macro pin.
+The new tests are the bank checks of the verification page, in the SRAM's
+simulation model.
+Each mutant's number is that of run r31's draw (``runs/N.log`` of its
+mutant folder).
 
-.. list-table::
+.. list-table:: Figures before and after
+   :header-rows: 1
+
+   * - level and bars
+     - release 1.2 bench (r31, r32)
+     - release 1.2.1 bench (r33, r34)
+   * - ``bpr_top``, sign-off draw
+     - 28 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+   * - ``bpr_acc_col``, sign-off draw
+     - 28 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+   * - column judged by the top's bench alone (release bars)
+     - 26 of 30, 15 of 20
+     - 29 of 30, 18 of 20
+
+.. list-table:: Answers
    :header-rows: 1
    :widths: 14 30 40 16
 
@@ -295,6 +314,38 @@ commit 9a1623b: each proof passes and its bad twin fails.
      - what it changes
      - answer
      - run
+   * - top 8: bit 62 of ``u_lms.update_taps`` stuck at 1
+     - Bit 62 of every tap word written back by the loop, an unused bit above the last tap. The FIR takes bits 0 to 59 and the host path masks the rest, so no port shows it. The tap banks' ``A_DIN`` does.
+     - Caught by the tap word check: "tap_even word 0 written 48468468007ff846, the bits above the last tap must be 0".
+     - ``status`` run of the top's mutant run
+   * - top 21 and 25 of the same draw (``A_REN`` held high at a column bank; ``u_acc_col2.rd_en_q`` stuck at 1)
+     - Sign-off set them aside as RAM pins while idle. They are power: a read and a write together, and reads in reset.
+     - Caught by the access checks: "access with A_WEN 1 and A_REN 1" and "has A_MEN 1 ... while the sclk domain is in reset".
+     - ``sclk_stop`` run
+   * - column 15 (release bars 15): ``rd_en_q`` stuck at 1 in ``read_odd``
+     - The odd bank is read in every cycle of an odd slot but its write cycle: three reads a slot that nothing uses.
+     - Caught by the schedule check: "read word N without its write three edges later".
+     - every run
+   * - column 26 (release bars 26): ``rd_en_q`` never reset
+     - With a random start, reads in every cycle of the reset.
+     - Caught by the in-reset check: "has A_MEN 1 at ... while the sclk domain is in reset".
+     - every run
+   * - column 97 (release bars 97): ``rd_par_q`` inverted
+     - Each slot's read and write go to the other parity's bank, so the ports see nothing, but every word sits in the wrong bank.
+     - Caught by the stored-word check at the end: "word N (slot N) holds ..., the model ...".
+     - every run but one
+   * - release bars 14, 98, 112: ``~rd_par_q`` lost or stuck at 1 in ``read_even``
+     - The even bank is also read in odd slots, reads that nothing uses.
+     - Caught by the schedule check.
+     - every run
+   * - release bars 29: ``~write_odd`` stuck at 1 in ``read_odd``
+     - It differs only when a read of the odd bank meets that bank's write. At the top that never happens in functional operation: only a resync shortens the gap between two reads of a column, and the slot after a resync is slot 0, in the even bank, so the next odd-bank read comes at least five cycles after the last odd-bank read's write. Reasoning, not a proof. A scan-loaded state in capture can make the meeting, and the bench does not compare the captured chains bit by bit.
+     - Changes no output and no macro pin in functional operation. ``acc_col_tb`` catches it at the column's sign-off bars, reading the odd bank three cycles after another odd-bank read.
+     - column's sign-off mutant run
+   * - release bars 100, 106: ``add_valid & add_last`` stuck at 1 at ``sum_bins``
+     - The column's ``sum_bins`` follows each new word between sums, while ``sum_valid`` is low. The top takes a column's sums only with its ``sum_valid`` (``u_acc_feed``'s ``selected_sums``), so no top output and no SRAM pin changes. The column's own output pins do.
+     - Not caught by the top's bench: sign-off's bench may not reach into the design, so the column's pins at the top can't be watched, and a column's model would replace the design under test. ``acc_col_tb`` catches both at the column's sign-off bars ("without sum_valid"). Listed in the README's weak points.
+     - column's sign-off mutant run
    * - 34: ``u_acc_feed.mom_sums`` never reset
      - ``mom_sums`` while ``rst_n`` is low and until the first ``sclk`` edge after it. No output, macro pin or record.
      - Proved. The register loads in every cycle. The moment unit takes its sums into ``run_val`` and the peak hold only with ``in_valid``, and into the charge, moment and width sums only behind ``delay_valid``, ``part_valid``, ``scaled_valid`` and ``term_valid``, which are reset. A word loaded in reset travels with valid 0. The proof holds both copies of feed and moment unit equal in that state, with each data stage masked by its valid bit, by 2-step induction; it covers the register with its reset branch missing and as a flop without reset. The bad twin, ``mom_valid`` without reset as well, fails in its base case.
@@ -307,3 +358,9 @@ commit 9a1623b: each proof passes and its bad twin fails.
      - The register's inverted output also feeds its hold path, so between turn starts the bit toggles in every cycle. ``smp_ctrl.lms_en`` reads the loaded value at phases 1 and 3 and its inverse at phases 0 and 2. Before the first turn start after a reset it reads the inverse at phases 1 and 3. No output, macro pin or record.
      - Proved. A turn start loads the register at the same edge as the slot counter's cycle 0 reaches ``smp_tag``, so phase 0 of slot 0 sees the inverse and phase 3 sees the loaded value; each marker, early, late or doubled, gives a turn start at cycle 0, a missing one gives it at the wrap to cycle 0, and so each restarts both. The FIR carries ``smp_ctrl`` with ``smp_tag`` through the same three registers, and the LMS reads ``lms_en`` only at phase 3, as ``update_valid``, and with ``mu`` other than 0. From reset to the first turn start, ``mu`` holds its reset value 0, so no update is written. A stopped ``sclk`` and the scan modes give the counter and the register the same edges, and ``run`` acts on neither. The proof holds both copies of the front equal but for ``lms_en``, and ``lms_en`` equal at phase 3 wherever ``mu`` is not 0, by induction.
      - proof ``lms_en_phase3`` (0.6 s); ``lms_en_any_phase``, which reads at every phase, fails
+
+The three proofs run in ``make survivor-proofs``, which CI runs.
+With the bank checks in place, sign-off no longer sets the top's column-bank mutants aside and needs no replacement
+draws, so ``mom_sums`` without reset is not in the top's release 1.2.1 draw; the proof stands for it, and so does the
+'tool:' finding that sign-off's own proof of it stops at a CPU limit of 17 s that patience does not raise.
+Mutants 104 and 109 stay survivors in sign-off's count, since its proofs end undecided.
