@@ -358,7 +358,7 @@ of the RTL and passes on the RTL.
      - at the ports of ``bpr_top``
      - unit testbench that catches it
    * - ``u_lms.update_taps`` bit 62 stuck at 1
-     - Not shown. Bits 60 to 63 go to the tap bank and are never read: the FIR takes bits 0 to 59, and the host path masks the rest.
+     - Not shown at the ports. Bits 60 to 63 go to the tap bank and are never read: the FIR takes bits 0 to 59, and the host path masks the rest. From release 1.2.1 the bank checks' tap word check catches it.
      - ``tap_loop_tb``, on the data of the write-back
    * - ``~answered`` stuck at 1 in the tap command time-out
      - Caught by the ``sclk_stop`` run. Its read answered in the time-out's last cycle is acknowledged with ``STATUS.cmd_error`` set, yet loads ``TAP_LO`` and ``TAP_HI``.
@@ -429,11 +429,11 @@ each in ``build/so/col``:
    * - ``add_valid & add_last`` stuck at 1 at ``sum_bins`` (two draws)
      - Caught by ``acc_col_tb``, which checks that ``sum_bins`` holds between ``sum_valid`` pulses. The top's feed takes ``sum_bins`` only with ``sum_valid``.
    * - ``rd_en_q`` stuck at 1 in ``read_odd``
-     - Survives. It adds odd-bank reads in cycles without a read strobe. The bins reach the column exactly one cycle after the strobe, so neither those reads nor their ``read_made_1`` are used.
+     - Not shown at the ports. It adds odd-bank reads in cycles without a read strobe. The bins reach the column exactly one cycle after the strobe, so neither those reads nor their ``read_made_1`` are used. From release 1.2.1 the bank checks' schedule check catches it.
    * - ``rd_en_q`` without reset
-     - Survives. It differs only until the first clock edge in reset, which loads the feed's strobe of 0. A read made then is unused, because ``read_made_1`` and the write stage are held in reset.
+     - Not shown at the ports. With a random start it reads in every cycle of the reset; ``read_made_1`` and the write stage are held in reset, so the reads are unused. From release 1.2.1 the bank checks' in-reset check catches it.
    * - ``rd_par_q`` inverted
-     - Survives. Every slot uses the other bank for both its read and its write, and no port shows which bank holds a word.
+     - Not shown at the ports. Every slot uses the other bank for both its read and its write, and no port shows which bank holds a word. From release 1.2.1 the bank checks' stored-word check catches it.
 
 Release 1.1
 -----------
