@@ -13,8 +13,11 @@ PDK_ROOT ?= /opt/pdk
 # the Python with the klayout module; the machine sets PYTHON_EXE, and python3 has the module too
 PYTHON_EXE ?= python3
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+KIT_CORE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(KIT_CORE_MODELS) $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+# source folder: the top's bench as sign-off builds it, with the SRAM model that reports to its bank checks
+top_bench = $(1)/tb/bpr_model_pkg.sv $(1)/tb/bpr_bank_pkg.sv $(1)/tb/sram_256x64_model.sv $(1)/tb/bpr_tb.sv
 RTL_SOURCE ?= rtl
 RTL := $(RTL_SOURCE)/bpr_pkg.sv $(filter-out $(RTL_SOURCE)/bpr_pkg.sv,$(sort $(wildcard $(RTL_SOURCE)/*.sv)))
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))

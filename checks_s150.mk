@@ -75,7 +75,7 @@ S150_WORKLOAD_OUT ?= $(S150_CHECKS_OUT)/workload
 S150_WORKLOAD_SECONDS = 900
 S150_SLOT_PERIOD_LIMIT = 4.0
 workload_rtl = $(1)/rtl/bpr_pkg.sv $(filter-out $(1)/rtl/bpr_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
-workload_bench = $(1)/tb/bpr_model_pkg.sv $(1)/tb/bpr_tb.sv
+workload_bench = $(call top_bench,$(1))
 
 # log, period (ns): the bench's own verdict, one throughput figure within the limit and one FIFO headroom figure
 # that is not negative
@@ -104,7 +104,7 @@ s150-workload: $(S150_WORKLOAD_STAGE)
 	done
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --x-initial unique --x-assign unique --Mdir $(S150_WORKLOAD_OUT)/obj --top-module bpr_tb -o bench \
-	  -I$(S150_WORKLOAD_SOURCE)/tb $(call workload_rtl,$(S150_WORKLOAD_SOURCE)) $(addprefix -v ,$(CELL_MODELS)) \
+	  -I$(S150_WORKLOAD_SOURCE)/tb $(call workload_rtl,$(S150_WORKLOAD_SOURCE)) $(addprefix -v ,$(KIT_CORE_MODELS)) \
 	  $(call workload_bench,$(S150_WORKLOAD_SOURCE)) > $(S150_WORKLOAD_OUT)/build.log 2>&1 || \
 	  { tail -20 $(S150_WORKLOAD_OUT)/build.log; echo "FAIL workload: the bench does not build"; exit 1; }
 	timeout $(S150_WORKLOAD_SECONDS) $(S150_WORKLOAD_OUT)/obj/bench +verilator+seed+1 +test=workload \

@@ -62,8 +62,8 @@ define sweep_build
 	test -f $(call sweep_source,$(1))/tb/bpr_tb.sv || { echo "missing file: $(call sweep_source,$(1))/tb/bpr_tb.sv"; exit 1; }
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --x-initial unique --x-assign unique --Mdir $(SWEEP_OUT)/$(1)/obj --top-module bpr_tb -o bench \
-	  -I$(call sweep_source,$(1))/tb $(call sweep_rtl,$(call sweep_source,$(1))) $(addprefix -v ,$(CELL_MODELS)) \
-	  $(call sweep_source,$(1))/tb/bpr_model_pkg.sv $(call sweep_source,$(1))/tb/bpr_tb.sv > $(SWEEP_OUT)/$(1)/build.log 2>&1 || \
+	  -I$(call sweep_source,$(1))/tb $(call sweep_rtl,$(call sweep_source,$(1))) $(addprefix -v ,$(KIT_CORE_MODELS)) \
+	  $(call top_bench,$(call sweep_source,$(1))) > $(SWEEP_OUT)/$(1)/build.log 2>&1 || \
 	  { tail -20 $(SWEEP_OUT)/$(1)/build.log; echo "drops-clear-sweep: the bench does not build at $(1) ns"; exit 1; }
 
 endef
