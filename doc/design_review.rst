@@ -316,28 +316,28 @@ mutant folder).
      - run
    * - top 8: bit 62 of ``u_lms.update_taps`` stuck at 1
      - Bit 62 of every tap word written back by the loop, an unused bit above the last tap. The FIR takes bits 0 to 59 and the host path masks the rest, so no port shows it. The tap banks' ``A_DIN`` does.
-     - Caught by the tap word check: "tap_even word 0 written 48468468007ff846, the bits above the last tap must be 0".
-     - ``status`` run of the top's mutant run
+     - Caught by the tap word check: "tap_even word 0 written 4f97081195f61fa6, the bits above the last tap must be 0".
+     - r33, ``bpr_top``, ``runs/8.log``
    * - top 21 and 25 of the same draw (``A_REN`` held high at a column bank; ``u_acc_col2.rd_en_q`` stuck at 1)
      - Sign-off set them aside as RAM pins while idle. They are power: a read and a write together, and reads in reset.
-     - Caught by the access checks: "access with A_WEN 1 and A_REN 1" and "has A_MEN 1 ... while the sclk domain is in reset".
-     - ``sclk_stop`` run
+     - Caught by the access checks: "acc_col0.acc_even access with A_WEN 1 and A_REN 1" and "acc_col2.acc_even has A_MEN 1 at 11250 while the sclk domain is in reset (edge 2)".
+     - r33, ``bpr_top``, ``runs/21.log`` and ``runs/25.log``
    * - column 15 (release bars 15): ``rd_en_q`` stuck at 1 in ``read_odd``
      - The odd bank is read in every cycle of an odd slot but its write cycle: three reads a slot that nothing uses.
-     - Caught by the schedule check: "read word N without its write three edges later".
-     - every run
+     - Caught by the schedule check: "acc_col0.acc_odd read word 255 without its write three edges later".
+     - r33, ``bpr_acc_col``, ``runs/15.log``
    * - column 26 (release bars 26): ``rd_en_q`` never reset
      - With a random start, reads in every cycle of the reset.
-     - Caught by the in-reset check: "has A_MEN 1 at ... while the sclk domain is in reset".
-     - every run
+     - Caught by the in-reset check: "acc_col1.acc_even has A_MEN 1 at 48611250 while the sclk domain is in reset (edge 9)".
+     - r33, ``bpr_acc_col``, ``runs/26.log``
    * - column 97 (release bars 97): ``rd_par_q`` inverted
      - Each slot's read and write go to the other parity's bank, so the ports see nothing, but every word sits in the wrong bank.
-     - Caught by the stored-word check at the end: "word N (slot N) holds ..., the model ...".
-     - every run but one
+     - Caught by the stored-word check at the end: "acc_col0.acc_even word 0 (slot 0) holds 0000000000000000, the model ffcdffe3fff8ffff".
+     - r33, ``bpr_acc_col``, ``runs/97.log``
    * - release bars 14, 98, 112: ``~rd_par_q`` lost or stuck at 1 in ``read_even``
      - The even bank is also read in odd slots, reads that nothing uses.
      - Caught by the schedule check.
-     - every run
+     - r34, ``bpr_acc_col_s150`` at the release bars
    * - release bars 29: ``~write_odd`` stuck at 1 in ``read_odd``
      - It differs only when a read of the odd bank meets that bank's write. At the top that never happens in functional operation: only a resync shortens the gap between two reads of a column, and the slot after a resync is slot 0, in the even bank, so the next odd-bank read comes at least five cycles after the last odd-bank read's write. Reasoning, not a proof. A scan-loaded state in capture can make the meeting, and the bench does not compare the captured chains bit by bit.
      - Changes no output and no macro pin in functional operation. ``acc_col_tb`` catches it at the column's sign-off bars, reading the odd bank three cycles after another odd-bank read.
