@@ -1,6 +1,23 @@
 Releases
 ========
 
+Release 1.2.1, the bench that answers release 1.2's surviving mutants
+----------------------------------------------------------------------
+
+Release 1.2.1 is releases 1.1 and 1.2 signed off again on a new bench: the
+same layouts, byte for byte, built from commit 33b80e5 (runs r33 and r34).
+The RTL, the ECO patch's RTL hunks, the constraints and every layout stage
+are unchanged.
+The bench adds the bank checks, which judge the ten SRAMs' pins and stored
+words against the model through the SRAM's simulation model (verification
+page, Bank checks); the patched bench's ``drops_clear`` runs saturate the drop
+count and clear it at 65535, and the sweep's range takes the bench's own
+``cclk`` period.
+Every survivor of release 1.2's draw is caught by a test or shown to change
+no output (design review, Surviving mutants of release 1.2's bench).
+
+MUTANT_TABLE_PLACEHOLDER
+
 Release 1.2, speed grade S150
 -----------------------------
 

@@ -725,9 +725,10 @@ at a column SRAM's data input.
 Power breakdown
 ---------------
 
-Run r31 (build ``clean13_build``, release 1.2): ``make power-breakdown
-POWER_BUILD=/var/cache/narwhal-bpr/clean13_build`` reads each grade top's
-sign-off power check and prints these tables (``scripts/power_breakdown.py``).
+Run r33 (commit 33b80e5, release 1.2.1): ``make power-breakdown`` on its
+build reads each grade top's sign-off power check and prints these tables
+(``scripts/power_breakdown.py``); run r31's build gives the same tables, line
+for line.
 All figures hold in mode ``func`` at the typical corner ``typ_1p20V_25C``,
 on the workload run ``test=workload`` (seed 11), with the routed parasitics.
 Sign-off's activity comes from a run without cell delays, so glitch power is
@@ -745,8 +746,8 @@ buffers, else to the unit whose outputs its fan-in reaches first.
 Cells that the flow adds stay in rows of their own.
 The energy per record is the window's energy over the records that the
 workload run makes: 3584 records in both grades (the bench's ``records
-matched`` line), over 267.166 us (release 1.1) and 252.416 us (S150).
-That gives 4.786 nJ a record at release 1.1 and 5.094 nJ at S150.
+matched`` line), over 267.166 us (133 MHz grade) and 252.416 us (S150).
+That gives 4.786 nJ a record at the 133 MHz grade and 5.094 nJ at S150.
 The script fails when an instance falls in no row, when either table misses
 the reported total by over 0.5 %, or on a missing file or an unread line.
 ``make power-breakdown-bad`` shows each of these three failures on the cases
@@ -755,7 +756,9 @@ in ``tests/cases/power_breakdown_bad``.
 By unit
 ~~~~~~~
 
-Release 1.1 is ``bpr_top`` with ``bpr_acc_col`` at 7.5 ns.
+The 133 MHz grade is ``bpr_top`` with ``bpr_acc_col`` at 7.5 ns: release
+1.0's layout, which release 1.1's ECO changes by 223 cells in the ``cclk``
+side; its columns are release 1.1's.
 S150 is ``bpr_top_s150`` with ``bpr_acc_col_s150`` at 6.666 ns.
 
 .. list-table::
@@ -1026,7 +1029,7 @@ The columns' kinds count four times.
 The three largest shares
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Figures from run r31 at release 1.1; S150 shows the same order.
+Figures from runs r31 and r33 at the 133 MHz grade; S150 shows the same order.
 The script's register and SRAM tables give the toggle rates and the
 accesses.
 

@@ -93,10 +93,10 @@ SRAMs and column boxes.
 
 Weak points and checks left out:
 
-- Mutants that the bench leaves alive in run r31, at release 1.0's, release 1.1's and the grade's levels alike, not analyzed in this work: at the top a stuck bit 62 in `u_lms.update_taps` after `slot_end`, `u_acc_feed.mom_sums` without reset, the inverted group-3 condition before `u_moments.final_peak_idx` and an inverted `window_ctrl[27]` (both control); in the column `rd_en_q` stuck at 1 in `read_odd`, `rd_en_q` without reset and an inverted `rd_par_q` (control). The bench is locked, so a better test for them can't go into it; both levels stay above the bars (top 28 of 30 and 18 of 20, column 28 of 30 and 19 of 20). At the release bars, which judge the column by the top's bench alone, the column has 26 of 30 and 15 of 20 (bars 85% and 70%), with four more survivors in its read and sum enables (run r32).
-- `u_acc_feed.mom_sums` without reset (tool: the proof's 17 s CPU limit does not follow `patience`, and it needs 14.4 to 15.6 s). Run r31 tried it again at the three tops and the proof ran out of time at each, so it counts as a survivor there; either verdict passes the bar.
+- The bench answers every survivor of run r31's draw (design review, Surviving mutants of release 1.2's bench): the bank checks in the SRAM's simulation model catch the tap word bit, the column's extra and in-reset reads and its swapped banks; proofs (`make survivor-proofs`) show that `mom_sums` without reset, the final peak's inverted load condition and the inverted `window_ctrl[27]` change no output. Sign-off still counts 104 and 109 as survivors, since its own proofs end undecided. Three survive at the release bars, where the column is judged by the top's bench alone, and each changes no output of the top: `~write_odd` stuck at 1 in `read_odd` (an odd-bank read never meets its write at the top in functional operation; reasoning, not a proof, and a scan-loaded state in capture could make the meeting) and `add_valid & add_last` stuck at 1 at `sum_bins` twice (the column's `sum_bins` moves between sums, which the top masks with `sum_valid`). Sign-off's bench may not reach into the design, so the column's output pins can't be watched from the top; `acc_col_tb` catches all three at the column's sign-off bars.
+- `u_acc_feed.mom_sums` without reset (tool: sign-off's proof of it has a 17 s CPU limit that does not follow `patience`, and it needs 14.4 to 15.6 s). The project's own proof (`make survivor-proofs`) shows that it changes no output. With the bank checks, sign-off no longer draws it at the tops, since it needs no replacement draws (run r33).
+- A draw that the bench was not written against (`signoff run ... --only design,mutants --seed 2`, on the bench of release 1.2.1, after the answers above; run r33): `bpr_top` 28 of 30 and 18 of 20, `bpr_acc_col` 29 of 30 and 20 of 20 (96.7% and 95.0% by the top's bench alone). Unanswered in this release: at the top `u_cclk_side.u_slip_cdc.ack` without reset and `u_cclk_side.u_tap_sat_cdc.u_toggle_sync.stage2` without reset (each keeps its value through a reset, and a 1 kept there raises one false slip or tap-saturation event in `cclk` after the reset; in these runs the start state and the resets left it at 0); `u_acc_col2.acc_last_q` stuck at 1 (column 2 signals its sums in every turn of a window, not only the last; the moment unit restarts its sums at each slot's group 0, so no record changed in the runs); `request_s != ack` inverted as the load condition of the control field crossing's `sclk` register (the register takes the held word in every cycle without a pending request, so a new value arrives unsynchronized and a few `sclk` cycles early; the bench writes fields at least 600 cycles ahead of the marker at which they apply, so no record changes); in the column `sum_valid` without reset (the column's `sum_valid` output holds its start value through a reset, while the top's feed is held in reset too).
 - The clock report's walk follows cell arcs only to output pins, so a clock through a tri-state buffer would end it; the count of the port's clock pins then fails the report (`make clock-report-bad`), as it would have on the grade's columns before run r31.
-- The `drops_clear` sweep's range takes the bench's `cclk` period of 10 ns as a constant; the bench runs `cclk` at that period only.
 - The grade takes no SRAM clock lead. The tap banks are the earliest `sclk` sinks already and the ADC capture leaf holds the late end of the window, so a 0.3 ns lead would put the slow `sclk` skew over 0.6 ns. The reads keep +0.58 ns at slow without it (runs r26 and r28).
 - The grade's thinnest margins: the ADC capture at fast, +0.105 ns with the 45% high time modelled; the `sclk` skew at slow, 0.530 of 0.6 ns over all 5,266 sinks, set by the late capture leaf against the early tap banks and record flops. The tree places the capture leaf, and one delay cell sets it late; a new layout can move it by tens of picoseconds. The tree was not touched in this release, so later tap bank clocks with a later capture leaf were not tried.
 - Release 1.1's thinnest margins are the column's hold at fast (+0.061 ns) and the `cclk` skew in `shift` at slow (0.530 ns). The grade moves the `cclk` controller's flops between the two modes' arrivals (0.365 ns in `func`, 0.141 ns in `shift` at slow) and keeps 0.2 ns of hold in hand at the column (+0.164 ns at fast).
@@ -110,6 +110,7 @@ Weak points and checks left out:
 - The SRAM Liberty gives `A_DOUT` a capacitance limit that no cell meets; sign-off does not flag it.
 - The project's own checks leave out the typical corner, and the grade's controller bench takes its `sclk` period as a compile-time parameter, not a plusarg.
 - The grade's floorplan check and own checks need the grade's layout and run in `make signoff`, not in CI.
+- The bank checks skip the four slots before the model's current one at the end of a run, forget a bank's words once scan or capture touches it, and check the two release edges of the `sclk` reset only through the in-reset check.
 
 ## Building and testing
 
