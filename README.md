@@ -16,12 +16,12 @@ with `sclk` at 7.5 ns (133 MHz) and the grade S150 with `sclk` at 6.666 ns
 
 ![bpr_top routed, grade S150](doc/images/bpr_top_s150_routed.png)
 
-**State: release 1.1 and release 1.2 (grade S150) signed off.**
+**State: release 1.2.1 signed off: releases 1.1 and 1.2 with a new bench, the layouts unchanged.**
 Release 1.1 is release 1.0 with the drop count clear (`DROPS_CLR`, `ID` revision 0x02), made as a functional ECO on release 1.0's routed top (commit a46b40d, runs r24 and r25; `doc/releases.rst`).
 Release 1.2 is the grade S150: release 1.1's function laid out anew at 6.666 ns, built from commit 1a51800 (runs r31 and r32; `doc/releases.rst`).
-One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 1a51800 into an empty build folder (run r31) gives SIGNOFF PASS for all five configurations: `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`.
-The project's own checks pass on the ECO'd top and on the grade's top in the same run.
-`signoff run --release` passes on `bpr_acc_col_s150` and `bpr_top_s150` on that build, and the grade's hand-off views were built from it and read back (run r32).
+Release 1.2.1 signs both off again on a bench that answers every mutant that release 1.2's bench left alive (bank checks of the SRAM pins and stored words, and proofs), with the saturated drop count clear and the sweep's `cclk` period in the patched bench (`doc/releases.rst`).
+One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 33b80e5 into an empty build folder (run r33) gives SIGNOFF PASS for all five configurations: `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`; the project's own checks pass on the ECO'd top and on the grade's top in the same run, and every level's netlists, DEF and GDS are byte for byte those of run r31.
+RELEASE_LINE
 `signoff/pending` is empty.
 Release 1.0 is the design of commit b4dd331 (runs r19 and r20).
 
@@ -62,8 +62,10 @@ The grade's targets are the specification's with `sclk` at 6.666 ns and a 45% to
 | hand-off Liberty against sign-off, every port group's worst path | at most 5 ps better | 0 to 0.041 ns pessimistic (r25) | +0.003 to +0.035 ns at the top, -0.005 to +0.058 ns in the column (r32) | `make liberty-vs-signoff`, `make s150-liberty-vs-signoff` |
 | cell names of the grade's views against release 1.1's | none shared unless equal | | 206 names on both sides, each with equal content (r32) | `make s150-cell-names` |
 | coverage, lines and branches | 90% | 100% / 100% | 100% / 100% at both levels | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, column 28 / 19 | top 28 / 18, column 28 / 19 | sign-off `mutants` |
-| `drops_clear` sweep reaches a time-out and an answer, seeds 1 to 8 | every run | 8 of 8 at 7.5 ns | 8 of 8 at 6.666 ns | `make drops-clear-sweep` (r31) |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, column 28 / 19; release 1.2.1 (r33): top 30 / 18, column 30 / 20 | top 28 / 18, column 28 / 19; release 1.2.1 (r33): top 30 / 18, column 30 / 20 | sign-off `mutants` |
+| `drops_clear` sweep reaches a time-out and an answer, seeds 1 to 8 | every run | 8 of 8 at 7.5 ns (r33) | 8 of 8 at 6.666 ns (r33) | `make drops-clear-sweep` |
+| column's mutants judged by the top's bench alone (release bars) | 85% / 70% | 26 / 15 (r32); release 1.2.1: RELBAR_COL | 26 / 15 (r32); release 1.2.1: RELBAR_S150 | `signoff run --release` |
+| bench runs of the grade's top, together | at most 40 s | | 43.8 s in r33 (both `drops_clear` runs saturating the count); RELEASE_BENCH_S in r34 | sign-off `bench` |
 
 ## Cells by level and unit
 
@@ -132,8 +134,10 @@ of the clock report (with a sink its walk misses and the grade's capture
 leaf case), flat timing, the two
 page generators, the ECO's held-route check, the grade's source copy, cell
 names, hand-off rename and workload verdict, the saturated-count clear
-test with its planted fault, and the `drops_clear` sweep verdict's two
-planted logs.
+test with its planted fault, the `drops_clear` sweep verdict's two
+planted logs, the power breakdown's three planted failures and the proofs
+that three surviving mutants change no output (`make survivor-proofs`, with
+a bad twin each).
 
 `make signoff` builds every level to GDS, the ECO of release 1.1 and both
 levels of the grade S150, runs the whole sign-off of `bpr_acc_col`,
@@ -148,6 +152,8 @@ floorplan and scan check and the workload at the grade's period);
 `make drops-clear-sweep` runs the patched bench's `drops_clear` run with
 seeds 1 to 8 at 7.5 and 6.666 ns and checks that each sweep reaches a
 time-out and an answer (not in CI; about 15 minutes).
+`make power-breakdown POWER_BUILD=DIR` prints the power of both grade tops
+by unit and by kind from a build's sign-off power checks (measurements page).
 `make s150-handoff` writes the grade's views to `build/handoff_s150/` (the top
 named `bpr_top_s150`), `make s150-handoff-check` reads them back,
 `make s150-cell-names` compares their cell names with release 1.1's views and
