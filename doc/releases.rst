@@ -10,8 +10,8 @@ The RTL, the ECO patch's RTL hunks, the constraints and every layout stage
 are unchanged.
 The bench adds the bank checks, which judge the ten SRAMs' pins and stored
 words against the model through the SRAM's simulation model (verification
-page, Bank checks); the patched bench's ``drops_clear`` runs saturate the drop
-count and clear it at 65535, and the sweep's range takes the bench's own
+page, Bank checks); the patched bench's ``drops_clear`` run saturates the drop
+count and clears it at 65535, and the sweep's range takes the bench's own
 ``cclk`` period.
 Every survivor of release 1.2's draw is caught by a test or shown to change
 no output (design review, Surviving mutants of release 1.2's bench).

@@ -83,8 +83,9 @@ Run r34 signs off that commit's bench on this build.
 The ``drops_clear`` sweep
 -------------------------
 
-``make drops-clear-sweep`` on a second checkout of 33b80e5 (its sweep runs carry ``+seed``, so they hold no
-saturated phase): 16 of 16 runs reach a time-out and an answer.
+``make drops-clear-sweep`` on a second checkout of 33b80e5, whose runs each held the saturated phase as well: 16 of
+16 runs reach a time-out and an answer.
+From commit 5078d9f the sweep's runs, which carry ``+seed``, leave the phase out.
 
 .. list-table::
    :header-rows: 1

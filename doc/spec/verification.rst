@@ -181,7 +181,7 @@ Runs
        With the ``sclk`` domain in reset: a clear acknowledged at once without ``STATUS.cmd_error``; then a clear 0 to 5 cycles after each of six resets.
        A clear held in flight into a reset of both domains, of the ``sclk`` domain alone (``sclk`` stopped) and of the ``cclk`` domain alone (``cclk`` stopped, the ``sclk`` domain running out of reset), each 1, 4 and 7 cycles after ``reg_req``: taken in the first cycle after the ``cclk`` reset and acknowledged at once without ``STATUS.cmd_error``, ``DROPS`` 0, and the next clear answered.
        Records and ``DROPS`` after the resets.
-       Then the clear at a saturated count, in every ``drops_clear`` run: with ``m_axis_tready`` low every record is dropped, one per four ``sclk`` cycles, and ``DROPS`` is read every 8192 ``sclk`` cycles until it reads 65535 (after 32 reads at 7.5 ns and at 6.666 ns).
+       Then the clear at a saturated count, in the ``drops_clear`` run with the test's own seed (a run given ``+seed`` says that it left it to that run): with ``m_axis_tready`` low every record is dropped, one per four ``sclk`` cycles, and ``DROPS`` is read every 8192 ``sclk`` cycles until it reads 65535 (after 32 reads at 7.5 ns and at 6.666 ns).
        1024 ``sclk`` cycles later ``DROPS`` still reads 65535, and a drop at the saturated count sets ``STATUS.drop`` again after it was cleared.
        A write of ``0xFFFF_FFFE`` to ``DROPS_CLR`` is acknowledged at once and ``DROPS`` stays 65535.
        After the drain, with more than 65535 drops in the scoreboard, a clear is answered without ``STATUS.cmd_error``, ``DROPS`` reads 0 in the first access after it and 40 cycles later, and ``STATUS.drop`` stays 1.
@@ -519,6 +519,9 @@ at the same assertion.
 to 8 at 7.5 ns and at 6.666 ns, reach a time-out and an answer with 14 and
 15 stops, and each holds the saturated phase, in 6.3 s to 6.6 s
 (``build/drops_clear_sweep/verdict.txt``).
+Run r33 gives the same verdict on commit 33b80e5.
+From commit 5078d9f only the run without ``+seed`` holds the phase, so the
+sweep's runs, which carry ``+seed``, leave it out.
 
 The draw of ``build/so_eco_mut3`` and ``build/so_eco_mut4`` holds two
 mutants in the new logic, both
