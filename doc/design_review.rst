@@ -303,8 +303,8 @@ mutant folder).
      - 28 of 30, 19 of 20
      - 30 of 30, 20 of 20
    * - column judged by the top's bench alone (release bars)
-     - 26 of 30, 15 of 20
-     - 29 of 30, 18 of 20
+     - 26 of 30, 15 of 20 (r32, grade)
+     - 29 of 30, 18 of 20 (r34, both grades)
 
 .. list-table:: Answers
    :header-rows: 1
@@ -336,8 +336,8 @@ mutant folder).
      - r33, ``bpr_acc_col``, ``runs/97.log``
    * - release bars 14, 98, 112: ``~rd_par_q`` lost or stuck at 1 in ``read_even``
      - The even bank is also read in odd slots, reads that nothing uses.
-     - Caught by the schedule check.
-     - r34, ``bpr_acc_col_s150`` at the release bars
+     - Caught by the schedule check: "acc_col0.acc_even read word 0 without its write three edges later". 112, the same change drawn again in run r32, is not in run r34's draw.
+     - r34, ``bpr_acc_col_s150`` at the release bars, ``runs/14.log`` and ``runs/98.log``
    * - release bars 29: ``~write_odd`` stuck at 1 in ``read_odd``
      - It differs only when a read of the odd bank meets that bank's write. At the top that never happens in functional operation: only a resync shortens the gap between two reads of a column, and the slot after a resync is slot 0, in the even bank, so the next odd-bank read comes at least five cycles after the last odd-bank read's write. Reasoning, not a proof. A scan-loaded state in capture can make the meeting, and the bench does not compare the captured chains bit by bit.
      - Changes no output and no macro pin in functional operation. ``acc_col_tb`` catches it at the column's sign-off bars, reading the odd bank three cycles after another odd-bank read.

@@ -5,7 +5,8 @@ Release 1.2.1, the bench that answers release 1.2's surviving mutants
 ----------------------------------------------------------------------
 
 Release 1.2.1 is releases 1.1 and 1.2 signed off again on a new bench: the
-same layouts, byte for byte, built from commit 33b80e5 (runs r33 and r34).
+same layouts, byte for byte, built from commit 33b80e5 with the bench of
+commit 5078d9f (runs r33 and r34).
 The RTL, the ECO patch's RTL hunks, the constraints and every layout stage
 are unchanged.
 The bench adds the bank checks, which judge the ten SRAMs' pins and stored
@@ -13,10 +14,43 @@ words against the model through the SRAM's simulation model (verification
 page, Bank checks); the patched bench's ``drops_clear`` run saturates the drop
 count and clears it at 65535, and the sweep's range takes the bench's own
 ``cclk`` period.
-Every survivor of release 1.2's draw is caught by a test or shown to change
-no output (design review, Surviving mutants of release 1.2's bench).
+Every survivor of release 1.2's draw is caught by a test, or shown to change
+no output of the top, three by proofs and three at the release bars by
+reasoning (design review, Surviving mutants of release 1.2's bench).
 
-MUTANT_TABLE_PLACEHOLDER
+One ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of
+33b80e5 into an empty build folder (run r33) gave SIGNOFF PASS for all five
+configurations, the project's own checks passed on the ECO'd top and on the
+grade's top, and every level's ``synth.v``, ``final.def``, ``final.gds`` and
+``final.v`` has the SHA-256 of run r31's build.
+Its grade top's twelve bench runs took 43.8 s together, over the bench's
+40 s, since both ``drops_clear`` runs held the saturated clear; commit
+5078d9f keeps it to the run with the test's own seed.
+On that build, with the patched copies at 5078d9f, ``signoff run --release``
+passed on ``bpr_acc_col``, ``bpr_top-eco``, ``bpr_acc_col_s150`` and
+``bpr_top_s150`` (run r34).
+The hand-off views of both releases, rebuilt from the build, equal run r32's
+and release 1.1's file for file by SHA-256, but for the ``*DATE`` line of
+the eight SPEF files.
+
+.. list-table:: Mutants caught, all modules and control logic
+   :header-rows: 1
+
+   * - configuration
+     - release 1.2 (r31, r32)
+     - release 1.2.1 (r33, r34)
+   * - ``bpr_top``, ``bpr_top-eco``, ``bpr_top_s150``
+     - 28 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+   * - ``bpr_acc_col``, ``bpr_acc_col_s150``
+     - 28 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+   * - columns at the release bars, by the top's bench alone
+     - 26 of 30, 15 of 20
+     - 29 of 30, 18 of 20
+   * - another draw, ``--seed 2``, not answered
+     -
+     - ``bpr_top`` 28 of 30, 18 of 20; ``bpr_acc_col`` 29 of 30, 20 of 20
 
 Release 1.2, speed grade S150
 -----------------------------
