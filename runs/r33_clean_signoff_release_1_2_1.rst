@@ -8,7 +8,7 @@ saturated clear in the patched bench's ``drops_clear`` runs and the sweep's rang
 The design files do not change.
 
 ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of 33b80e5 into an empty build folder
-(``/var/cache/narwhal-bpr/clean14_build``), 02:51 to EXIT_TIME UTC::
+(``/var/cache/narwhal-bpr/clean14_build``), 02:51 to 04:53 UTC, exit 0::
 
     SIGNOFF PASS bpr_acc_col: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
     SIGNOFF PASS bpr_top: 31 passed; not applicable: frozen, rebuilt, record
@@ -16,7 +16,11 @@ The design files do not change.
     SIGNOFF PASS bpr_acc_col_s150: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
     SIGNOFF PASS bpr_top_s150: 32 passed; not applicable: rebuilt, record
 
-OWN_CHECKS_LINE
+The project's own checks pass on the ECO'd top and on the grade's top in the same run (``make eco-checks`` and
+``make s150-checks``): clock report, flat timing and select timing in every mode at slow and fast, the scan flush
+(8 chains, 2,307 bits), the four-state check, the controller simulation, the stricter antenna deck with no finding,
+the grade's capture leaf (0.895 to 0.998 ns at fast, 2.004 to 2.240 ns at slow) and its workload at 6.666 ns
+(4.000 cycles a record, 7 of 8 records free); each planted failure among them fails as it must.
 
 Every recorded figure of the five reports equals run r31's but the mutant percentages and the bench's simulation
 time, and ``runs/signoff.csv`` is unchanged.

@@ -48,3 +48,12 @@ r31_clean_signoff_release_1_2,1a51800,bpr_acc_col_s150,make signoff from a clean
 r31_clean_signoff_release_1_2,1a51800,bpr_top_s150,make signoff from a clean checkout: whole sign-off PASS (recorded; layout as r29); own checks pass; clock report over all 5266 sclk sinks,0.105,0.000,0.108,,0,0,535540,186361,1065299.6
 r32_release_1_2,1a51800,bpr_acc_col_s150,release sign-off PASS on the r31 build,0.587,0.000,0.164,,0,0,39323,186361,
 r32_release_1_2,1a51800,bpr_top_s150,release sign-off PASS on the r31 build; hand-off views read back; cell names and Liberty checked,0.105,0.000,0.108,,0,0,535540,186361,1065299.6
+r33_clean_signoff_release_1_2_1,33b80e5,bpr_acc_col,make signoff from a clean checkout with the bank checks: whole sign-off PASS; figures and layout equal r31's; mutants 30/30 and 20/20,0.858,0.000,0.061,,0,0,36958,186361,
+r33_clean_signoff_release_1_2_1,33b80e5,bpr_top,make signoff from a clean checkout with the bank checks: whole sign-off PASS; mutants 30/30 and 18/20,0.776,0.000,0.111,,0,0,531744,186361,1065299.6
+r33_clean_signoff_release_1_2_1,33b80e5,bpr_top-eco,make signoff from a clean checkout: whole sign-off PASS with the saturated clear in drops_clear; ECO layout equal r31's; own checks pass,0.743,0.000,0.112,,0,0,533348,186361,1065299.6
+r33_clean_signoff_release_1_2_1,33b80e5,bpr_acc_col_s150,make signoff from a clean checkout: whole sign-off PASS; layout equal r31's; mutants 30/30 and 20/20,0.587,0.000,0.164,,0,0,39323,186361,
+r33_clean_signoff_release_1_2_1,33b80e5,bpr_top_s150,make signoff from a clean checkout: whole sign-off PASS; own checks pass; bench runs 43.8 s together (over the 40 s budget),0.105,0.000,0.108,,0,0,535540,186361,1065299.6
+r34_release_1_2_1,5078d9f,bpr_acc_col,release sign-off PASS on the r33 build; mutants by the top's bench alone 29/30 and 18/20,0.858,0.000,0.061,,0,0,36958,186361,
+r34_release_1_2_1,5078d9f,bpr_top-eco,release sign-off PASS on the r33 build; hand-off of release 1.1 equal to r25's and r32's but SPEF dates,0.743,0.000,0.112,,0,0,533348,186361,1065299.6
+r34_release_1_2_1,5078d9f,bpr_acc_col_s150,release sign-off PASS on the r33 build; mutants by the top's bench alone 29/30 and 18/20,0.587,0.000,0.164,,0,0,39323,186361,
+r34_release_1_2_1,5078d9f,bpr_top_s150,release sign-off PASS on the r33 build; bench runs 31.8 s together; hand-off equal to r32's but SPEF dates; cell names and Liberty checked,0.105,0.000,0.108,,0,0,535540,186361,1065299.6

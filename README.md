@@ -21,7 +21,7 @@ Release 1.1 is release 1.0 with the drop count clear (`DROPS_CLR`, `ID` revision
 Release 1.2 is the grade S150: release 1.1's function laid out anew at 6.666 ns, built from commit 1a51800 (runs r31 and r32; `doc/releases.rst`).
 Release 1.2.1 signs both off again on a bench that answers every mutant that release 1.2's bench left alive (bank checks of the SRAM pins and stored words, and proofs), with the saturated drop count clear and the sweep's `cclk` period in the patched bench (`doc/releases.rst`).
 One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 33b80e5 into an empty build folder (run r33) gives SIGNOFF PASS for all five configurations: `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`; the project's own checks pass on the ECO'd top and on the grade's top in the same run, and every level's netlists, DEF and GDS are byte for byte those of run r31.
-RELEASE_LINE
+`signoff run --release` passes on `bpr_acc_col`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150` on that build with the bench of commit 5078d9f (run r34), and the hand-off views of both releases, rebuilt from it, equal run r32's and release 1.1's file for file but for the date line of the SPEF files.
 `signoff/pending` is empty.
 Release 1.0 is the design of commit b4dd331 (runs r19 and r20).
 
@@ -64,8 +64,8 @@ The grade's targets are the specification's with `sclk` at 6.666 ns and a 45% to
 | coverage, lines and branches | 90% | 100% / 100% | 100% / 100% at both levels | sign-off `coverage` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 18, column 28 / 19; release 1.2.1 (r33): top 30 / 18, column 30 / 20 | top 28 / 18, column 28 / 19; release 1.2.1 (r33): top 30 / 18, column 30 / 20 | sign-off `mutants` |
 | `drops_clear` sweep reaches a time-out and an answer, seeds 1 to 8 | every run | 8 of 8 at 7.5 ns (r33) | 8 of 8 at 6.666 ns (r33) | `make drops-clear-sweep` |
-| column's mutants judged by the top's bench alone (release bars) | 85% / 70% | 26 / 15 (r32); release 1.2.1: RELBAR_COL | 26 / 15 (r32); release 1.2.1: RELBAR_S150 | `signoff run --release` |
-| bench runs of the grade's top, together | at most 40 s | | 43.8 s in r33 (both `drops_clear` runs saturating the count); RELEASE_BENCH_S in r34 | sign-off `bench` |
+| column's mutants judged by the top's bench alone (release bars) | 85% / 70% | 26 / 15 (r32); release 1.2.1: 29 / 18 (r34) | 26 / 15 (r32); release 1.2.1: 29 / 18 (r34) | `signoff run --release` |
+| bench runs of the grade's top, together | at most 40 s | | 43.8 s in r33 (both `drops_clear` runs saturating the count); 31.8 s in r34 | sign-off `bench` |
 
 ## Cells by level and unit
 
