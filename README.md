@@ -33,7 +33,7 @@ failing test, named in its commit.
 ## Targets and results
 
 Release 1.1: run r24 on commit a46b40d, sign-off figures of `bpr_top-eco` and `bpr_acc_col` and the project's own checks on the ECO'd top.
-Grade S150: run r31 on commit 1a51800, sign-off figures of `bpr_top_s150` and `bpr_acc_col_s150`, recorded in `runs/signoff.csv`, and `make s150-checks` on the same build (the grade's layout is run r29's: its column GDS, both netlists and both LEF views are byte for byte those of run r29's hand-off, and every recorded sign-off figure is equal).
+Grade S150: run r31 on commit 1a51800, sign-off figures of `bpr_top_s150` and `bpr_acc_col_s150`, recorded in `runs/signoff.csv` (run r33 on commit 33b80e5 gives every one of them again, on layouts equal byte for byte), and `make s150-checks` on the same build (the grade's layout is run r29's: its column GDS, both netlists and both LEF views are byte for byte those of run r29's hand-off, and every recorded sign-off figure is equal).
 The grade's targets are the specification's with `sclk` at 6.666 ns and a 45% to 55% `sclk` high time.
 
 | target | specification | release 1.1 (r24) | grade S150 (r31) | source |
