@@ -34,6 +34,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/eco.mk
 include tools/s150.mk
+include tools/lp.mk
 include handoff_s150.mk
 include checks_s150.mk
 include tests/eco/tests.mk

@@ -1,0 +1,2 @@
+set boundary_clock tclk
+source [file join [file dirname [info script]] boundary.sdc]
