@@ -773,6 +773,14 @@ power-breakdown:
 	mkdir -p $(POWER_OUT)
 	python3 scripts/power_breakdown.py $(POWER_BUILD) | tee $(POWER_OUT)/breakdown.txt
 
+# release 1.1 in release 1.3's power window, five turns of acquisition (specification, Release 1.3, Power scenario): each
+# released configuration with the window alone; the column runs first, since the top counts each column with it
+POWER_WINDOW_OUT := build/power_window
+.PHONY: power-window-release-1-1
+power-window-release-1-1:
+	signoff run signoff/window/bpr_acc_col.toml --only power -j 3 --out $(POWER_WINDOW_OUT)/bpr_acc_col
+	signoff run signoff/window/bpr_top_eco.toml --only power -j 3 --out $(POWER_WINDOW_OUT)/bpr_top-eco
+
 # rows that miss the reported total, an instance of no unit and a cut line must each fail, for its own reason
 POWER_BAD := tests/cases/power_breakdown_bad
 # case, expected message
