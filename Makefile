@@ -776,12 +776,20 @@ power-breakdown:
 # release 1.1 in release 1.3's power window, five turns of acquisition (specification, Release 1.3, Power scenario): each
 # released configuration with the window alone; the column runs first, since the top counts each column with it
 POWER_WINDOW_OUT := build/power_window
-.PHONY: power-window-release-1-1
+POWER_PLAN := lp/gating_plan.tsv
+.PHONY: power-window-release-1-1 power-load-rates
 power-window-release-1-1:
 	signoff run signoff/window/bpr_acc_col.toml --only power -j 3 --out $(POWER_WINDOW_OUT)/bpr_acc_col
 	signoff run signoff/window/bpr_top_eco.toml --only power -j 3 --out $(POWER_WINDOW_OUT)/bpr_top-eco
 
-# rows that miss the reported total, an instance of no unit and a cut line must each fail, for its own reason
+# that window by unit and kind, the register groups' change rates, and the gating plan priced against them
+power-load-rates:
+	mkdir -p $(POWER_OUT)
+	python3 scripts/power_breakdown.py --signoff $(POWER_WINDOW_OUT) --tops bpr_top-eco --load-rates --plan $(POWER_PLAN) \
+	  | tee $(POWER_OUT)/window_release_1_1.txt
+
+# rows that miss the reported total, an instance of no unit and a cut line must each fail, for its own reason; a plan
+# whose load rate lies below a group's measured change rate must fail the load rates
 POWER_BAD := tests/cases/power_breakdown_bad
 # case, expected message
 define expect_power_fail
@@ -796,4 +804,10 @@ power-breakdown-bad:
 	$(call expect_power_fail,sum_off,bpr_top: the units add up to 4.0000 mW$(comma) the report gives 5.0000 mW)
 	$(call expect_power_fail,unknown_instance,bpr_top: instance u_mystery.state$$_DFF_PP0_ (sg13g2_dfrbpq_1) falls in no row)
 	$(call expect_power_fail,cut_line,$(POWER_BAD)/cut_line/signoff/bpr_top/power/instances.tsv:3: unparsed line)
-	@echo "power-breakdown-bad: all three cases failed as expected"
+	@if python3 scripts/power_breakdown.py $(POWER_BAD)/load_above_plan --tops bpr_top --load-rates \
+	    --plan $(POWER_BAD)/load_above_plan/plan.tsv > $(POWER_OUT)/bad_load_above_plan.txt; then \
+	  cat $(POWER_OUT)/bad_load_above_plan.txt; echo "power-breakdown-bad: load_above_plan passed"; exit 1; \
+	fi
+	grep -F 'FAIL power breakdown: $(POWER_BAD)/load_above_plan/plan.tsv:3: u_fir.acc changes in 0.5000 of the cycles, above its planned load rate 0.2500' \
+	  $(POWER_OUT)/bad_load_above_plan.txt
+	@echo "power-breakdown-bad: all four cases failed as expected"

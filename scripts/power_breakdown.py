@@ -2,6 +2,7 @@
 """Power of a top and its hardened columns by unit and by kind, from sign-off's power check of one build."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -31,8 +32,9 @@ COLUMNS = ["u_acc_col0", "u_acc_col1", "u_acc_col2", "u_acc_col3"]
 
 # cells that the flow adds, by the names it gives them
 FLOW_ROWS = [
-    ("clock tree buffers and delays", re.compile(r"(clkbuf_.*|clone_\d+__\d+_|capture_clock_delay_\d+|tap_bank_clock_\d+)$")),
-    ("repair buffers", re.compile(r"(load_slew|fanout|rebuffer|max_length|max_cap|wire)\d+$")),
+    ("clock tree buffers and delays",
+     re.compile(r"(clkbuf_.*|clone_\d+__\d+_|capture_clock_delay_\d+|tap_bank_clock_\d+|eco_clock_leaf_\d+)$")),
+    ("repair buffers", re.compile(r"(load_slew|fanout|rebuffer|max_length|max_cap|wire)\d+$|eco_join_buf_\d+$")),
     ("port buffers", re.compile(r"(input|output)\d+$|\w+_port_buffer\d+$")),
     ("hold buffers", re.compile(r"hold\d+$|u_occ_\w+_clock_delay\d+$")),
     ("timing repair, remapped logic", re.compile(r"remap\d+$")),
@@ -40,8 +42,17 @@ FLOW_ROWS = [
     ("antenna diodes", re.compile(r"(antenna_\w+|ANTENNA_\d+)$")),
     ("fill", re.compile(r"FILLER_\d+_\d+$")),
 ]
-SYNTH_CELL = re.compile(r"_\d+_$")
+# synthesis cells, and the cone cells of release 1.1's ECO
+SYNTH_CELL = re.compile(r"(eco_)?_\d+_$")
 GLUE = "top glue, no unit reached"
+# release 1.3's register clock gates; the controllers' sg13g2_lgcp_1 stays in its controller's row
+GATE_CELL = "sg13g2_slgcp_1"
+GATES = f"clock gates ({GATE_CELL})"
+# the plan's figures: a gate drives at most six clock pins, and takes about 2.9 uW at typical while closed
+GATE_PINS = 6
+GATE_CLOSED_UW = 2.9
+# a register idle below this change rate gives its domain's clock pin power per bit
+IDLE_RATE = 0.01
 
 
 class Fault(Exception):
@@ -93,6 +104,31 @@ def read_groups(path):
     if not finished:
         raise Fault(f"{path}: no SCRIPT FINISHED")
     return groups
+
+
+def read_clocks(path):
+    """Period in s of each clock that the power check ran, from the CLOCK lines of its clocks.log."""
+    clocks = {}
+    for line in open(need(path)):
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "CLOCK":
+            clocks[fields[1]] = float(fields[2])
+    if not clocks:
+        raise Fault(f"{path}: no CLOCK line")
+    return clocks
+
+
+def read_window(path):
+    """The activity window that the power check states in its notes, in ns, or None for the whole run."""
+    try:
+        notes = json.loads(need(path).read_text())["checks"]["power"].get("notes", [])
+    except (KeyError, TypeError, ValueError) as error:
+        raise Fault(f"{path}: no power check {error}")
+    for note in notes:
+        match = re.match(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)$", note)
+        if match:
+            return tuple(float(value) for value in match.groups())
+    return None
 
 
 def read_figures(path):
@@ -172,6 +208,149 @@ def sram_rows(rows, activity, slot_cycles, where):
             writes = pin_rate(activity, name + ".A_WEN", where)[1] * slot_cycles
             table[name] = (row["total"], enabled - writes, writes)
     return table
+
+
+def group_of(name):
+    """A register group: the instance name without its bit indices and synthesis suffix."""
+    return re.sub(r"\[\d+\]", "", re.sub(r"\$.*$", "", name))
+
+
+def clock_walk(pins, groups, clocks):
+    """The clock of a register whose clock pin runs below every clock's rate: the clock ports that its clock pin
+    reaches backwards through clock cells (tree buffers, gates, muxes)."""
+    drivers = {}
+    for name, (ins, outs) in pins.items():
+        for net in outs:
+            drivers[net] = name
+
+    def walk(name):
+        found, seen, frontier = set(), {name}, [name]
+        while frontier:
+            following = []
+            for instance in frontier:
+                for net in pins[instance][0]:
+                    if net in clocks:
+                        found.add(net)
+                    driver = drivers.get(net)
+                    if driver and groups.get(driver) == "clock" and driver not in seen:
+                        seen.add(driver)
+                        following.append(driver)
+            frontier = following
+        return found
+    return walk
+
+
+def load_rows(rows, groups, activity, clocks, unit, netlist, where):
+    """Register groups by unit and clock: bits, mW, and the fraction of its clock's cycles in which each bit changes
+    (Q toggle rate over the clock's frequency), a lower bound on the group's load rate."""
+    rates = {name: 2 / period for name, period in clocks.items()}
+    walk = None
+    table = defaultdict(lambda: {"bits": 0, "mw": 0.0, "changes": [], "high": []})
+    for row in rows:
+        name = row["instance"]
+        if groups.get(name) != "sequential" or not row["cell"].startswith("sg13g2_"):
+            continue
+        pin = pin_rate(activity, name + ".CLK", where)[0]
+        clock = [clock for clock, rate in rates.items() if abs(pin - rate) <= 0.01 * rate]
+        if not clock:
+            if walk is None:
+                walk = clock_walk(netlist(), groups, clocks)
+            clock = sorted(walk(name))
+        # a clock that the mode holds still, such as tclk in func
+        if not clock and pin == 0.0:
+            entry = table[(unit(name), "held", group_of(name))]
+            entry["bits"] += 1
+            entry["mw"] += row["total"]
+            entry["changes"].append(pin_rate(activity, name + ".Q", where)[0])
+            entry["high"].append(pin_rate(activity, name + ".Q", where)[1])
+            continue
+        if len(clock) != 1:
+            raise Fault(f"{where}: register {name} runs at {pin / 2e6:.3f} MHz and reaches clocks {clock}, one expected")
+        change = pin_rate(activity, name + ".Q", where)[0] / (rates[clock[0]] / 2)
+        if change > 1.0 + 1e-6:
+            raise Fault(f"{where}: register {name} changes {change:.3f} times a cycle of {clock[0]}, at most once")
+        entry = table[(unit(name), clock[0], group_of(name))]
+        entry["bits"] += 1
+        entry["mw"] += row["total"]
+        entry["changes"].append(change)
+        entry["high"].append(pin_rate(activity, name + ".Q", where)[1])
+    return table
+
+
+def idle_bit_uw(table):
+    """Power of a register bit whose data stays put, by clock: its clock pin's share, which a closed gate saves."""
+    power, count = defaultdict(float), defaultdict(int)
+    for (unit, clock, group), entry in table.items():
+        if max(entry["changes"]) < IDLE_RATE:
+            power[clock] += entry["mw"] * 1e3
+            count[clock] += entry["bits"]
+    return {clock: power[clock] / count[clock] for clock in count}
+
+
+def read_plan(path):
+    """Rows of the gating plan: level, register groups (patterns), words with an enable each, planned load rate in
+    the window, enable, gate (instantiated, inferred or none)."""
+    plan = []
+    with open(need(path)) as table:
+        lines = [(number, line) for number, line in enumerate(table, 1) if not line.startswith("#") and line.strip()]
+    if not lines or lines[0][1].rstrip("\n").split("\t") != ["level", "registers", "words", "load_rate", "enable",
+                                                              "gate"]:
+        raise Fault(f"{path}: no header line level, registers, words, load_rate, enable, gate")
+    for number, line in lines[1:]:
+        fields = line.rstrip("\n").split("\t")
+        try:
+            level, registers, words, load, enable, gate = fields
+            entry = {"level": level, "registers": registers.split(), "words": int(words), "load": float(load),
+                     "enable": enable, "gate": gate, "line": f"{path}:{number}"}
+        except ValueError:
+            raise Fault(f"{path}:{number}: unparsed line: {line.strip()}")
+        if (level not in ("top", "column") or not 0.0 <= entry["load"] <= 1.0 or entry["words"] < 1
+                or gate not in ("instantiated", "inferred", "none") or not entry["registers"]):
+            raise Fault(f"{path}:{number}: unparsed line: {line.strip()}")
+        plan.append(entry)
+    if not plan:
+        raise Fault(f"{path}: no rows")
+    return plan
+
+
+def plan_savings(plan, tables, bit_uw, copies):
+    """Each plan row against the measured groups: the change rate may not exceed the planned load rate. A gated bit
+    saves its clock pin power in the cycles it does not load, and each gate takes its own closed power."""
+    rows, claimed = [], {}
+    for entry in plan:
+        level = entry["level"]
+        found = []
+        for pattern in entry["registers"]:
+            matched = [(key, value) for key, value in tables[level].items() if fnmatch.fnmatchcase(key[2], pattern)]
+            if not matched:
+                raise Fault(f"{entry['line']}: {pattern} matches no register group of the {level}")
+            found += matched
+        entry["registers"] = " ".join(entry["registers"])
+        for key, value in found:
+            if (level, key) in claimed:
+                raise Fault(f"{entry['line']}: {key[2]} is in the plan's rows {claimed[(level, key)]} too")
+            claimed[(level, key)] = entry["line"]
+        bits = sum(value["bits"] for key, value in found)
+        clocks = {key[1] for key, value in found}
+        units = {key[0] for key, value in found}
+        if len(clocks) != 1 or len(units) != 1:
+            raise Fault(f"{entry['line']}: {entry['registers']} spans units {sorted(units)} and clocks {sorted(clocks)}")
+        clock, unit = clocks.pop(), units.pop()
+        change = max(max(value["changes"]) for key, value in found)
+        if change > entry["load"] + 1e-3:
+            raise Fault(f"{entry['line']}: {entry['registers']} changes in {change:.4f} of the cycles, above its "
+                        f"planned load rate {entry['load']:.4f}")
+        if bits % entry["words"]:
+            raise Fault(f"{entry['line']}: {bits} bits do not make {entry['words']} equal words")
+        if clock not in bit_uw[level]:
+            raise Fault(f"{entry['line']}: no idle register of {clock} in the {level} prices a clock pin")
+        gates = entry["words"] * -(-(bits // entry["words"]) // GATE_PINS)
+        saving = (bits * bit_uw[level][clock] * (1 - entry["load"]) - gates * GATE_CLOSED_UW) / 1e3
+        rows.append({"level": level, "unit": unit, "clock": clock, "registers": entry["registers"], "bits": bits,
+                     "mw": sum(value["mw"] for key, value in found), "change": change, "load": entry["load"],
+                     "enable": entry["enable"], "gate": entry["gate"], "gates": gates, "saving": saving,
+                     "copies": copies[level]})
+    return rows
 
 
 def read_liberty_outputs(paths):
@@ -309,17 +488,18 @@ def attribute(pins, owner, transparent):
     return {name: forward.get(name) or backward.get(name) or GLUE for name in transparent}
 
 
-def breakdown(build, top):
-    signoff = build / "signoff"
+def breakdown(signoff, top, load_rates=False, plan=None):
     folder = signoff / top
     rows = read_instances(folder / "power" / "instances.tsv")
     groups = read_groups(folder / "power" / "clocks.log")
     figures = read_figures(folder / "report.json")
-    records, turns, windows = read_records(folder / "bench" / "run.test=workload.log")
-    activity_records = read_records(folder / "activity" / "run.log")
-    if activity_records != (records, turns, windows):
-        raise Fault(f"{top}: the bench's workload run and the activity run differ: {(records, turns, windows)} "
-                    f"against {activity_records}")
+    window = read_window(folder / "report.json")
+    # a run of the power check alone has no bench folder; the activity run is the same workload
+    workload_log = folder / "bench" / "run.test=workload.log"
+    records, turns, windows = read_records(folder / "activity" / "run.log")
+    if workload_log.exists() and read_records(workload_log) != (records, turns, windows):
+        raise Fault(f"{top}: the bench's workload run and the activity run differ: {read_records(workload_log)} "
+                    f"against {(records, turns, windows)}")
 
     column_cells = {row["cell"] for row in rows if row["instance"] in COLUMNS}
     copies = [row["instance"] for row in rows if row["instance"] in COLUMNS]
@@ -340,16 +520,23 @@ def breakdown(build, top):
         name = row["instance"]
         if name in COLUMNS:
             continue
-        row_name = unit_of(name) or flow_row(name)
+        row_name = GATES if row["cell"] == GATE_CELL else unit_of(name) or flow_row(name)
         if row_name is None and SYNTH_CELL.match(name):
             synthesis.add(name)
         elif row_name is None:
             raise Fault(f"{top}: instance {name} ({row['cell']}) falls in no row")
         else:
             unit_rows[name] = row_name
+    netlists = {}
+
+    def netlist(level):
+        if level not in netlists:
+            liberty = liberty_paths(signoff / level / "power" / "power.tcl")
+            netlists[level] = read_netlist(signoff / level / "layout" / "final.v", read_liberty_outputs(liberty))
+        return netlists[level]
+
     if synthesis:
-        liberty = liberty_paths(folder / "power" / "power.tcl")
-        pins = read_netlist(folder / "layout" / "final.v", read_liberty_outputs(liberty))
+        pins = netlist(top)
         missing = synthesis - set(pins)
         if missing:
             raise Fault(f"{top}: {len(missing)} instances not in the netlist, such as {sorted(missing)[0]}")
@@ -360,7 +547,7 @@ def breakdown(build, top):
         for name in synthesis:
             unit_rows[name] = found[name]
 
-    by_unit = defaultdict(float)
+    by_unit = defaultdict(float, {GATES: 0.0})
     synth_share = defaultdict(float)
     for row in rows:
         if row["instance"] in COLUMNS:
@@ -371,9 +558,11 @@ def breakdown(build, top):
             synth_share[unit_rows[row["instance"]]] += row["total"]
 
     # kinds: dynamic power of each kind, leakage apart; the columns count as copies of their own run
-    by_kind = defaultdict(float)
+    by_kind = defaultdict(float, {GATES: 0.0})
 
     def kind_of(row, group):
+        if row["cell"] == GATE_CELL:
+            return GATES
         if row["cell"].startswith("RM_IHPSG13"):
             return "SRAM, tap banks" if row["instance"].startswith("u_tap_") else "SRAM, accumulator banks"
         if group == "clock":
@@ -402,16 +591,34 @@ def breakdown(build, top):
     activity = read_activity(folder / "activity" / "activity.tcl")
     column_activity = read_activity(signoff / column / "activity" / "activity.tcl")
     sclk = pin_rate(activity, "sclk", top)[0] / 2
-    slot_cycles = read_slot_cycles(folder / "bench" / "run.test=workload.log")
+    slot_cycles = read_slot_cycles(folder / "activity" / "run.log")
     registers = register_rows(rows, groups, activity, lambda name: unit_rows[name], top)
     registers.update({f"{column} (one copy)": entry for entry in
                       register_rows(column_rows, column_groups, column_activity, lambda name: "", column).values()})
     srams = sram_rows(rows, activity, slot_cycles, top)
     srams.update({f"{column}: {name}": value for name, value in sram_rows(column_rows, column_activity, slot_cycles,
                                                                            column).items()})
-    return {"top": top, "column": column, "registers": registers, "srams": srams, "sclk_mhz": sclk / 1e6, "total": total, "figures": figures, "records": records, "turns": turns,
-            "windows": windows, "by_unit": by_unit, "by_kind": by_kind, "synth_share": synth_share,
-            "column_mw": column_figures["power_mw"]}
+    result = {"top": top, "column": column, "registers": registers, "srams": srams, "sclk_mhz": sclk / 1e6,
+              "total": total, "figures": figures, "records": records, "turns": turns, "windows": windows,
+              "by_unit": by_unit, "by_kind": by_kind, "synth_share": synth_share,
+              "column_mw": column_figures["power_mw"], "window": window, "slot_cycles": slot_cycles,
+              # a window of steady acquisition holds one record a slot period
+              "window_records": records if window is None else
+              (window[1] - window[0]) * 1e-9 * sclk / slot_cycles,
+              "gate_count": {level: sum(row["cell"] == GATE_CELL for row in level_rows)
+                             for level, level_rows in (("top", rows), ("column", column_rows))}}
+    if load_rates:
+        clocks = read_clocks(folder / "power" / "clocks.log")
+        column_clocks = read_clocks(signoff / column / "power" / "clocks.log")
+        tables = {"top": load_rows(rows, groups, activity, clocks, lambda name: unit_rows[name],
+                                   lambda: netlist(top), top),
+                  "column": load_rows(column_rows, column_groups, column_activity, column_clocks,
+                                      lambda name: column, lambda: netlist(column), column)}
+        bit_uw = {level: idle_bit_uw(table) for level, table in tables.items()}
+        result.update({"loads": tables, "bit_uw": bit_uw})
+        if plan:
+            result["plan"] = plan_savings(plan, tables, bit_uw, {"top": 1, "column": len(COLUMNS)})
+    return result
 
 
 def label(name, result):
@@ -424,7 +631,7 @@ def label(name, result):
 
 def print_table(result, name, title):
     table = result[name]
-    per_record_pj = result["figures"]["workload_energy_nj"] * 1e3 / result["records"] / result["total"]
+    per_record_pj = result["figures"]["workload_energy_nj"] * 1e3 / result["window_records"] / result["total"]
     width = max(len(label(key, result)) for key in table) + 2
     print(f"{result['top']}: {title}")
     print(f"  {'row':<{width}}{'mW':>9}{'pJ/record':>12}{'share':>9}")
@@ -435,22 +642,92 @@ def print_table(result, name, title):
     print()
 
 
+def print_load_rates(result):
+    """Register groups by unit and clock, with each group's change rate in the run or window."""
+    print(f"{result['top']}: register groups by unit and clock, change rate per cycle of the clock "
+          f"(fraction of cycles in which a bit changes; at least the group's load rate)")
+    for level, name in (("top", result["top"]), ("column", f"{result['column']} (one copy)")):
+        table = result["loads"][level]
+        price = ", ".join(f"{clock} {uw:.2f} uW" for clock, uw in sorted(result["bit_uw"][level].items()))
+        print(f"  {name}: idle bit (below {IDLE_RATE} changes a cycle) {price}")
+        print(f"  {'unit':<16}{'clock':<6}{'group':<48}{'bits':>6}{'mW':>8}{'mean':>8}{'max':>8}{'high':>8}")
+        order = list(UNITS) + COLUMNS
+        for (unit, clock, group), entry in sorted(
+                table.items(), key=lambda item: (order.index(item[0][0]) if item[0][0] in order else len(order),
+                                                 item[0][0], item[0][1], -item[1]["mw"])):
+            changes = entry["changes"]
+            print(f"  {unit:<16}{clock:<6}{group:<48}{entry['bits']:6d}{entry['mw']:8.3f}"
+                  f"{sum(changes) / len(changes):8.4f}{max(changes):8.4f}{sum(entry['high']) / len(changes):8.4f}")
+        print()
+    print(f"  clock gate cells ({GATE_CELL}): {result['gate_count']['top']} at the top, "
+          f"{result['gate_count']['column']} in each column")
+    print()
+
+
+def print_plan(result):
+    print(f"{result['top']}: gating plan against the change rates; saving = bits x idle bit power x (1 - load rate) "
+          f"- gates x {GATE_CLOSED_UW} uW, at most {GATE_PINS} pins a gate")
+    print(f"  {'level':<7}{'unit':<14}{'clock':<6}{'bits':>6}{'gates':>6}{'change':>8}{'load':>8}{'mW':>8}"
+          f"{'saving':>9}  gate, registers, enable")
+    for row in result["plan"]:
+        print(f"  {row['level']:<7}{row['unit']:<14}{row['clock']:<6}{row['bits']:6d}{row['gates']:6d}"
+              f"{row['change']:8.4f}{row['load']:8.4f}{row['mw']:8.3f}{row['saving']:9.3f}  "
+              f"{row['gate']}: {row['registers']}: {row['enable']}")
+    print()
+    print(f"{result['top']}: expected saving by unit in the window, registers' clock pins less the gates' own power "
+          f"(the clock tree behind the gates is not counted); rows without a gate in this release stand apart")
+    units = defaultdict(lambda: [0, 0, 0.0, 0, 0.0])
+    for row in result["plan"]:
+        key = f"{result['column']} x {row['copies']}" if row["level"] == "column" else row["unit"]
+        entry = units[key]
+        copies = row["copies"]
+        if row["gate"] == "none":
+            entry[3] += row["bits"] * copies
+            entry[4] += row["saving"] * copies
+        else:
+            entry[0] += row["bits"] * copies
+            entry[1] += row["gates"] * copies
+            entry[2] += row["saving"] * copies
+    print(f"  {'unit':<24}{'gated bits':>11}{'gates':>7}{'saving mW':>11}{'left bits':>11}{'left mW':>9}")
+    for key, (bits, gates, saving, left, left_mw) in sorted(units.items(), key=lambda item: -item[1][2]):
+        print(f"  {key:<24}{bits:11d}{gates:7d}{saving:11.3f}{left:11d}{left_mw:9.3f}")
+    total = [sum(entry[index] for entry in units.values()) for index in range(5)]
+    print(f"  {'total':<24}{total[0]:11d}{total[1]:7d}{total[2]:11.3f}{total[3]:11d}{total[4]:9.3f}")
+    print(f"  against {result['total']:.3f} mW: {total[2] / result['total'] * 100:.1f} % saved by the gated rows")
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("build", type=Path, help="build folder that holds signoff/")
+    parser.add_argument("build", type=Path, nargs="?", help="build folder that holds signoff/")
+    parser.add_argument("--signoff", type=Path, help="folder of the levels' sign-off runs, in place of BUILD/signoff")
     parser.add_argument("--tops", nargs="+", default=["bpr_top", "bpr_top_s150"])
+    parser.add_argument("--load-rates", action="store_true",
+                        help="register groups by unit and clock with their change rates")
+    parser.add_argument("--plan", type=Path, help="gating plan to price against the change rates (with --load-rates)")
     arguments = parser.parse_args()
+    if (arguments.build is None) == (arguments.signoff is None):
+        parser.error("give a build folder or --signoff")
+    signoff = arguments.signoff or arguments.build / "signoff"
     try:
-        results = [breakdown(arguments.build, top) for top in arguments.tops]
+        plan = read_plan(arguments.plan) if arguments.plan else None
+        results = [breakdown(signoff, top, arguments.load_rates or plan is not None, plan) for top in arguments.tops]
     except Fault as fault:
         print(f"FAIL power breakdown: {fault}")
         return 1
     for result in results:
         figures = result["figures"]
         print(f"{result['top']}: {result['total']:.3f} mW, mode func, corner typ_1p20V_25C, run test=workload")
-        print(f"  window {figures['workload_ns'] / 1e3:.3f} us, energy {figures['workload_energy_nj']:.1f} nJ, "
-              f"{result['records']} records ({result['turns']} turns, {result['windows']} windows), "
-              f"{figures['workload_energy_nj'] / result['records']:.3f} nJ/record")
+        if result["window"] is None:
+            print(f"  window {figures['workload_ns'] / 1e3:.3f} us, energy {figures['workload_energy_nj']:.1f} nJ, "
+                  f"{result['records']} records ({result['turns']} turns, {result['windows']} windows), "
+                  f"{figures['workload_energy_nj'] / result['records']:.3f} nJ/record")
+        else:
+            start, end, run = result["window"]
+            print(f"  window {start / 1e3:.3f} to {end / 1e3:.3f} us of the run's {run / 1e3:.3f} us, energy "
+                  f"{figures['workload_energy_nj']:.1f} nJ, {result['window_records']:.0f} records at one a slot "
+                  f"period ({result['slot_cycles']:.3f} sclk cycles), "
+                  f"{figures['workload_energy_nj'] / result['window_records']:.3f} nJ/record")
         print(f"  each {result['column']} copy counts with {result['column_mw']:.3f} mW of its own run")
         synth = sum(result["synth_share"].values())
         print(f"  synthesis cells ({synth:.3f} mW) go to the unit whose registers their fan-out reaches first")
@@ -467,11 +744,16 @@ def main():
                   f"{idle / count * 100:7.1f}%")
         print("  idle: below 0.01 toggles per cycle")
         print()
-        print(f"{result['top']}: SRAM macros, accesses per slot over the workload run")
+        print(f"{result['top']}: SRAM macros, accesses per slot over the workload run"
+              + ("" if result["window"] is None else "'s window"))
         print(f"  {'macro':<40}{'mW':>8}{'reads':>8}{'writes':>8}")
         for key, (power, reads, writes) in result["srams"].items():
             print(f"  {key:<40}{power:8.3f}{reads:8.3f}{writes:8.3f}")
         print()
+        if "loads" in result:
+            print_load_rates(result)
+        if "plan" in result:
+            print_plan(result)
     print("PASS power breakdown: " + ", ".join(f"{result['top']} rows add up within 0.5 %" for result in results))
     return 0
 

@@ -748,9 +748,17 @@ The energy per record is the window's energy over the records that the
 workload run makes: 3584 records in both grades (the bench's ``records
 matched`` line), over 267.166 us (133 MHz grade) and 252.416 us (S150).
 That gives 4.786 nJ a record at the 133 MHz grade and 5.094 nJ at S150.
+Register clock gates (``sg13g2_slgcp_1``) stand in a row of their own in
+both tables.
+Neither grade has one, and the tables below leave that empty row out.
 The script fails when an instance falls in no row, when either table misses
 the reported total by over 0.5 %, or on a missing file or an unread line.
-``make power-breakdown-bad`` shows each of these three failures on the cases
+With ``--load-rates`` it also gives each register group's change rate, and
+with a gating plan it prices the plan against those rates (Release 1.3,
+Load rates and expected saving).
+There it fails when a group changes in more cycles than its planned load
+rate.
+``make power-breakdown-bad`` shows each of these four failures on the cases
 in ``tests/cases/power_breakdown_bad``.
 
 By unit

@@ -137,7 +137,7 @@ leaf case), flat timing, the two
 page generators, the ECO's held-route check, the grade's source copy, cell
 names, hand-off rename and workload verdict, the saturated-count clear
 test with its planted fault, the `drops_clear` sweep verdict's two
-planted logs, the power breakdown's three planted failures and the proofs
+planted logs, the power breakdown's four planted failures and the proofs
 that three surviving mutants change no output (`make survivor-proofs`, with
 a bad twin each).
 
@@ -156,6 +156,11 @@ seeds 1 to 8 at 7.5 and 6.666 ns and checks that each sweep reaches a
 time-out and an answer (not in CI; about 15 minutes).
 `make power-breakdown POWER_BUILD=DIR` prints the power of both grade tops
 by unit and by kind from a build's sign-off power checks (measurements page).
+`make power-window-release-1-1` runs sign-off's power check on release 1.1's
+build in release 1.3's acquisition window (`build/power_window/`, about
+4 minutes), and `make power-load-rates` prints that window by unit and kind
+with each register group's change rate and the gating plan `lp/gating_plan.tsv`
+priced against them (release 1.3 page of the specification).
 `make s150-handoff` writes the grade's views to `build/handoff_s150/` (the top
 named `bpr_top_s150`), `make s150-handoff-check` reads them back,
 `make s150-cell-names` compares their cell names with release 1.1's views and
