@@ -13,7 +13,9 @@ The ports, registers and records are specified in the interface page.
 This page gives the structure; the unit pages give each unit's timing.
 The block has two grades, release 1.1 with ``sclk`` at 133.33 MHz, whose
 figures the unit pages give, and the speed grade S150 at 150.02 MHz, which
-the last page describes.
+the grade's page describes.
+Release 1.3 gates the register clocks of the 133 MHz grade for less power in
+acquisition, and the last page describes it.
 
 Levels
 ------
@@ -111,3 +113,4 @@ The unit pages follow.
 .. include:: spec/measurements.rst
 .. include:: spec/select_timing.rst
 .. include:: spec/grade_s150.rst
+.. include:: spec/release_1_3.rst
