@@ -57,3 +57,5 @@ r34_release_1_2_1,5078d9f,bpr_acc_col,release sign-off PASS on the r33 build; mu
 r34_release_1_2_1,5078d9f,bpr_top-eco,release sign-off PASS on the r33 build; hand-off of release 1.1 equal to r25's and r32's but SPEF dates,0.743,0.000,0.112,,0,0,533348,186361,1065299.6
 r34_release_1_2_1,5078d9f,bpr_acc_col_s150,release sign-off PASS on the r33 build; mutants by the top's bench alone 29/30 and 18/20,0.587,0.000,0.164,,0,0,39323,186361,
 r34_release_1_2_1,5078d9f,bpr_top_s150,release sign-off PASS on the r33 build; bench runs 31.8 s together; hand-off equal to r32's but SPEF dates; cell names and Liberty checked,0.105,0.000,0.108,,0,0,535540,186361,1065299.6
+r35_release_1_1_power_window,0eab4cd,bpr_acc_col,power check in release 1.3's window (140.0 to 216.8 us) on the r33 build: 6.523 mW (4.178 mW over the whole run),,,,,,,,,
+r35_release_1_1_power_window,0eab4cd,bpr_top-eco,power check in release 1.3's window on the r33 build: 79.312 mW with four columns at 6.523 mW (64.307 mW over the whole run); load rates and gating plan priced at 15.60 mW,,,,,,,,,

@@ -24,6 +24,7 @@ One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 33b80e5 int
 `signoff run --release` passes on `bpr_acc_col`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150` on that build with the bench of commit 5078d9f (run r34), and the hand-off views of both releases, rebuilt from it, equal run r32's and release 1.1's file for file but for the date line of the SPEF files.
 `signoff/pending` is empty.
 Release 1.0 is the design of commit b4dd331 (runs r19 and r20).
+Release 1.3 gates the register clocks of the 133 MHz grade, as planned in the specification's Release 1.3 page; run r35 measures release 1.1 in its acquisition window, 79.31 mW with four columns and 6.52 mW a column (`func`, typical), against 64.31 mW and 4.18 mW over the whole workload run.
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
 Release 1.1's RTL change is the patch in `eco/`, applied to a copy; the grade takes that copy with the column module renamed `bpr_acc_col_s150`.
