@@ -24,6 +24,7 @@ One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 33b80e5 int
 `signoff run --release` passes on `bpr_acc_col`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150` on that build with the bench of commit 5078d9f (run r34), and the hand-off views of both releases, rebuilt from it, equal run r32's and release 1.1's file for file but for the date line of the SPEF files.
 `signoff/pending` is empty.
 Release 1.0 is the design of commit b4dd331 (runs r19 and r20).
+Release 1.3 gates the register clocks of the 133 MHz grade, as planned in the specification's Release 1.3 page; run r35 measures release 1.1 in its acquisition window, 79.31 mW with four columns and 6.52 mW a column (`func`, typical), against 64.31 mW and 4.18 mW over the whole workload run.
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
 Release 1.1's RTL change is the patch in `eco/`, applied to a copy; the grade takes that copy with the column module renamed `bpr_acc_col_s150`.
@@ -137,7 +138,7 @@ leaf case), flat timing, the two
 page generators, the ECO's held-route check, the grade's source copy, cell
 names, hand-off rename and workload verdict, the saturated-count clear
 test with its planted fault, the `drops_clear` sweep verdict's two
-planted logs, the power breakdown's three planted failures and the proofs
+planted logs, the power breakdown's four planted failures and the proofs
 that three surviving mutants change no output (`make survivor-proofs`, with
 a bad twin each).
 
@@ -156,6 +157,11 @@ seeds 1 to 8 at 7.5 and 6.666 ns and checks that each sweep reaches a
 time-out and an answer (not in CI; about 15 minutes).
 `make power-breakdown POWER_BUILD=DIR` prints the power of both grade tops
 by unit and by kind from a build's sign-off power checks (measurements page).
+`make power-window-release-1-1` runs sign-off's power check on release 1.1's
+build in release 1.3's acquisition window (`build/power_window/`, about
+4 minutes), and `make power-load-rates` prints that window by unit and kind
+with each register group's change rate and the gating plan `lp/gating_plan.tsv`
+priced against them (release 1.3 page of the specification).
 `make s150-handoff` writes the grade's views to `build/handoff_s150/` (the top
 named `bpr_top_s150`), `make s150-handoff-check` reads them back,
 `make s150-cell-names` compares their cell names with release 1.1's views and
