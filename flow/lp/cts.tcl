@@ -16,6 +16,9 @@ foreach cell [get_cells -quiet {*u_occ_*.u_gate.u_cell *u_occ_*.u_mux.u_cell}] {
 foreach cell [get_cells -quiet -filter "ref_name == $clock_gate_master" *] {
   set_dont_touch $cell
 }
+foreach cell [get_cells -quiet *clockgate*_buffer*] {
+  set_dont_touch $cell
+}
 source flow/port_buffers.tcl
 
 # trees
@@ -29,11 +32,19 @@ foreach cell [get_cells -quiet -filter "ref_name == $clock_gate_master" *] {
     lappend leaf_gates [get_full_name $cell]
   }
 }
+# so is the one buffer that a gate drives where its registers spread
+foreach cell [get_cells -quiet *clockgate*_buffer*] {
+  lappend leaf_gates [get_full_name $cell]
+}
 if {[llength $leaf_gates]} {
   set_cts_config -leaf_gates $leaf_gates
 }
-puts "clock: [llength $leaf_gates] clock gates of six registers or fewer are leaves of the tree"
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew
+puts "clock: [llength $leaf_gates] clock gates of six registers or fewer and gate buffers are leaves of the tree"
+# The column's tree drives gates and a few free registers along its channel, where the eighth-size buffers the tree
+# builder chose took 0.320 mW of the column's 5.495 mW; quarter and half sizes take 0.234 mW.
+set tree_buffers [dict get {bpr_acc_col_lp {sg13g2_buf_2 sg13g2_buf_4} bpr_top_lp {}} $level]
+# the tree builder copies gates and buffers in the clock network unless told not to, and a gate drives one buffer
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew -no_gate_clones {*}[expr {[llength $tree_buffers] ? [list -buf_list $tree_buffers] : {}}]
 if {$is_top} {
   source flow/test_clock_branch.tcl
   source flow/lp/clock_adjust.tcl
