@@ -150,3 +150,14 @@ lp-eqcheck-bad: synth-$(LP_COLUMN)
 	fi
 	@grep 'Verdict: NOT-EQUIVALENT (exit 1)' build/lp_eq_bad.log
 	@echo "lp-eqcheck-bad: failed as expected"
+
+# first synthesis counts by unit: cells from a synthesis of the top with its units kept apart, clock gates and gated
+# register bits from each level's netlist
+.PHONY: lp-count
+lp-count: synth-$(LP_COLUMN) synth-$(LP_TOP)
+	@$(STAGE) build/$(LP_TOP)/count.stamp build/$(LP_TOP)/count.log -- $(LP_SYNTH) build/lp/src.stamp $(call lp_sdc_files,$(LP_TOP)) -- \
+	  env THREADS=$(LP_THREADS) $(SYNTH) $(LP_SYNTH) bpr_top build/$(LP_TOP)/count $(LP_SRC)/rtl $(call lp_sdc,$(LP_TOP)) count
+	python3 scripts/lp_gate_count.py --netlist build/$(LP_TOP)/synth.v --count-log build/$(LP_TOP)/count.log \
+	  --top-rtl $(LP_SRC)/rtl/bpr_top.sv > build/lp_count_$(LP_TOP).rst
+	python3 scripts/lp_gate_count.py --netlist build/$(LP_COLUMN)/synth.v --by-register > build/lp_count_$(LP_COLUMN).rst
+	@grep -A5 '^   \* - all' build/lp_count_$(LP_TOP).rst build/lp_count_$(LP_COLUMN).rst
