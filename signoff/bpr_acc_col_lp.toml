@@ -47,6 +47,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chain is stitched by location after global placement"
 
+# clock gates
+[[inserted]]
+hold = { "sg13g2_slgcp_1/SCE" = 0 }
+stage = "layout"
+reason = "synthesis ties the SCE pin of every clock gate that it infers low; the floorplan stage puts each on scan_en, so that every gated register shifts on each tclk edge"
+
 # the column unit bench's own checks, each seen to fail on a planted fault
 [[fault]]
 patch = "tests/faults/acc_col_odd_read_meets_write.patch"
