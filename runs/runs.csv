@@ -57,3 +57,7 @@ r34_release_1_2_1,5078d9f,bpr_acc_col,release sign-off PASS on the r33 build; mu
 r34_release_1_2_1,5078d9f,bpr_top-eco,release sign-off PASS on the r33 build; hand-off of release 1.1 equal to r25's and r32's but SPEF dates,0.743,0.000,0.112,,0,0,533348,186361,1065299.6
 r34_release_1_2_1,5078d9f,bpr_acc_col_s150,release sign-off PASS on the r33 build; mutants by the top's bench alone 29/30 and 18/20,0.587,0.000,0.164,,0,0,39323,186361,
 r34_release_1_2_1,5078d9f,bpr_top_s150,release sign-off PASS on the r33 build; bench runs 31.8 s together; hand-off equal to r32's but SPEF dates; cell names and Liberty checked,0.105,0.000,0.108,,0,0,535540,186361,1065299.6
+r36_lp_first_layout,af68875,bpr_acc_col_lp,routed + views on release 1.1's RTL (empty patch); 19 gates for 112 of 350 bits; registers dealt out to gates by place and a buffer behind 7 gates (typical gate slew 243 to 128 ps); power 6.311 mW,0.894,0.000,0.160,,0,0,,186361,
+r36_lp_first_layout,af68875,bpr_top_lp,routed + repair round + GDS on release 1.1's RTL (empty patch; no gate); starting utilization 52.92%,0.788,0.000,0.111,,0,0,,186361,
+r37_lp_column,work tree on e81fbfb,bpr_acc_col_lp,column load enables: 61 gates for 344 of 350 bits; whole sign-off FAIL (goals: power 5.420 mW against 5.21; record); banks 3.586 mW,0.163,0.000,0.164,,0,0,39646,186361,
+r37_lp_column,b59e28e,bpr_acc_col_lp,one buffer a gate (the tree builder had copied 17 gate buffers); sign-off slack and power only: 5.354 mW,0.559,0.000,0.160,,0,0,,186361,
