@@ -36,6 +36,7 @@ include tools/eco.mk
 include tools/s150.mk
 include tools/lp.mk
 include handoff_s150.mk
+include handoff_lp.mk
 include checks_s150.mk
 include tests/eco/tests.mk
 
