@@ -68,13 +68,19 @@ if {[llength $abstracts]} {
 # A driver's loads are the leaf pins that its wire edges reach, so the walk follows a net into a module instance. A
 # hierarchical pin is no load: the timer's edges from one belong to some leaf pin of its net, at the grade's columns
 # the top's leaf buffer output, so a walk that took such a pin as a load stopped at each column.
-proc domain_sinks {port_name} {
+# A clock gate is passed from its clock pin to its output, and each sink keeps the gates that it lies behind. A gate
+# that the walk enters at a pin with no arc to its output, its enable say, hides every sink behind it from the walk
+# and from the count below alike, so it fails the report.
+set walked_gates [dict create]
+set faulted_gates [dict create]
+set gate_faults {}
+proc domain_sinks {port_name domain} {
   set sinks [dict create]
   set seen [dict create]
-  set drivers [list [list [get_ports $port_name] 0]]
+  set drivers [list [list [get_ports $port_name] 0 {}]]
   while {[llength $drivers]} {
     set drivers [lassign $drivers entry]
-    lassign $entry driver parity
+    lassign $entry driver parity gates
     foreach wire [get_timing_edges -from $driver] {
       set load [get_property $wire to_pin]
       if {[get_property $load direction] ne "input"} {
@@ -86,17 +92,37 @@ proc domain_sinks {port_name} {
       }
       dict set seen $load_name 1
       if {[get_property $load is_register_clock]} {
-        dict set sinks $load_name $parity
+        dict set sinks $load_name [list $parity $gates]
         continue
       }
+      set instance [get_cells -of_objects $load]
+      set behind $gates
+      set outputs {}
       foreach arc [get_timing_edges -from $load] {
         set output [get_property $arc to_pin]
-        if {[get_property $output direction] ne "output"} {
+        if {[get_property $output direction] eq "output"} {
+          lappend outputs [list $arc $output]
+        }
+      }
+      if {[get_property $instance is_clock_gate]} {
+        set gate_name [get_full_name $instance]
+        set cell [get_name [get_lib_cells -of_objects $instance]]
+        if {![llength $outputs]} {
+          dict set ::faulted_gates $gate_name 1
+          lappend ::gate_faults "clock gate $gate_name ($cell): the $domain walk reaches it at\
+            [get_property [get_property $load liberty_port] name], which has no arc to its output, so the sinks behind it\
+            go unwalked"
           continue
         }
+        dict set ::walked_gates $gate_name [dict create domain $domain cell $cell clock_pin $load_name \
+          output [get_full_name [lindex $outputs 0 1]]]
+        lappend behind $gate_name
+      }
+      foreach pair $outputs {
+        lassign $pair arc output
         switch [get_property $arc sense] {
-          positive_unate { lappend drivers [list $output $parity] }
-          negative_unate { lappend drivers [list $output [expr {1 - $parity}]] }
+          positive_unate { lappend drivers [list $output $parity $behind] }
+          negative_unate { lappend drivers [list $output [expr {1 - $parity}] $behind] }
           default { stop "clock sense through $load_name is [get_property $arc sense]" }
         }
       }
@@ -141,7 +167,8 @@ foreach pin $clock_pins {
   }
 }
 
-# Each domain's walk must reach every clock pin that its port reaches, before any timing is read.
+# Each domain's walk must reach every clock pin that its port reaches, and pass every clock gate of the design from
+# its clock pin, before any timing is read.
 set walked [dict create]
 set counted [dict create]
 set short {}
@@ -149,7 +176,7 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
   if {![llength [get_ports -quiet $port]]} {
     stop "no port $port for domain $domain"
   }
-  set sinks [domain_sinks $port]
+  set sinks [domain_sinks $port $domain]
   if {![dict size $sinks]} {
     stop "domain $domain has no sinks"
   }
@@ -162,8 +189,37 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
   dict set walked $domain $sinks
   dict set counted $domain [llength $expected]
 }
+
+# sinks behind each gate; a gate that no walk passes, or that passes no sink, leaves its registers unmeasured
+set gate_sinks [dict create]
+dict for {domain sinks} $walked {
+  dict for {pin_name sink} $sinks {
+    foreach gate_name [lindex $sink 1] {
+      dict lappend gate_sinks $gate_name $pin_name
+    }
+  }
+}
+foreach instance [get_cells -hierarchical -quiet -filter "is_clock_gate == true"] {
+  set gate_name [get_full_name $instance]
+  if {[dict exists $walked_gates $gate_name] || [dict exists $faulted_gates $gate_name]} {
+    continue
+  }
+  lappend gate_faults "clock gate $gate_name ([get_name [get_lib_cells -of_objects $instance]]) is on no domain's walk"
+}
+dict for {gate_name gate} $walked_gates {
+  if {![dict exists $gate_sinks $gate_name]} {
+    lappend gate_faults "clock gate $gate_name ([dict get $gate cell]): the [dict get $gate domain] walk passes it and\
+      reaches no sink behind it"
+  }
+}
 if {[llength $short]} {
-  stop [join $short "; "]
+  lappend gate_faults [join $short "; "]
+}
+if {[llength $gate_faults]} {
+  foreach fault [lrange $gate_faults 0 end-1] {
+    say "FAIL clock report $tag: $fault"
+  }
+  stop [lindex $gate_faults end]
 }
 
 proc read_parasitics {} {
@@ -214,9 +270,49 @@ proc is_memory {pin_name} {
   return [get_property [get_lib_cells -of_objects $cell] is_memory]
 }
 
-# limits, the specification's
+# limits, the specification's; the clock slew limit only where a session sets it
 set skew_limit $env(MEASURE_SKEW_LIMIT)
 set lead_limit $env(MEASURE_LEAD_LIMIT)
+set slew_limit [expr {[info exists env(MEASURE_SLEW_LIMIT)] ? [string trim $env(MEASURE_SLEW_LIMIT)] : ""}]
+
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# each gate's figures to a file beside the report, and the widest of them to the report
+set gate_file [open [file rootname $env(MEASURE_REPORT)].gates w]
+puts $gate_file [format "%-6s %-50s %-16s %6s %6s %9s %8s" domain gate cell sinks loads delay_ns slew_ns]
+proc gate_lines {domain rows gated sink_count innermost} {
+  foreach row $rows {
+    puts $::gate_file [format "%-6s %-50s %-16s %6d %6d %9s %8s" $domain {*}$row]
+  }
+  if {![llength $rows]} {
+    say "  clock gates: none on the $domain walk"
+    return
+  }
+  set sizes [lsort -integer [dict values $innermost]]
+  set held [expr {[lindex $sizes 0] == [lindex $sizes end] ? [lindex $sizes 0] : "[lindex $sizes 0] to [lindex $sizes end]"}]
+  say "  clock gates: [counted [llength $rows] gate gates] walked from clock pin to output; $gated of the $sink_count\
+    sinks lie behind one; [counted [dict size $innermost] "innermost gate holds" "innermost gates hold"] $held sinks each"
+  # the widest slew, the longest delay and the most loads, one line a gate
+  set timed [lsearch -all -inline -not -exact -index 4 $rows -]
+  set worst [dict create]
+  foreach {index what} {5 "widest output slew" 4 "longest delay" 3 "most loads"} {
+    set pool [expr {$index == 4 ? $timed : $rows}]
+    if {[llength $pool]} {
+      dict lappend worst [lindex [lsort -real -index $index $pool] end] $what
+    }
+  }
+  dict for {row whats} $worst {
+    lassign $row gate_name cell sinks loads delay slew
+    say "  [join $whats {, }]: $gate_name ($cell), [counted $sinks sink sinks], [counted $loads load loads] on its output,\
+      delay $delay ns, output slew $slew ns"
+  }
+}
+
+proc counted {count one many} {
+  return "$count [expr {$count == 1 ? $one : $many}]"
+}
 
 # the ADC capture leaf, when asked for: sink pin patterns, and a floor and a ceiling on its insertion delay
 set capture_patterns {}
@@ -245,8 +341,17 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
   set arrivals {}
   set clock_counts [dict create]
   set unclocked {}
-  foreach {pin_name parity} $sinks {
+  set slews {}
+  set gated 0
+  set innermost [dict create]
+  foreach {pin_name sink} $sinks {
+    lassign $sink parity gates
+    if {[llength $gates]} {
+      incr gated
+      dict incr innermost [lindex $gates end]
+    }
     set pin [get_pins $pin_name]
+    lappend slews [list [pin_slew $pin] $pin_name]
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
       lappend unclocked $pin_name
@@ -294,6 +399,34 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
   if {$lead ne "-" && $lead > $lead_limit} {
     lappend faults "SRAM lead $lead ns over $lead_limit ns"
   }
+
+  # slew at every sink and at each gate's output; the specification's limit holds at the typical corner, where a
+  # session gives it
+  lassign [lindex [lsort -real -index 0 $slews] end] widest_slew widest_slew_pin
+  set gate_rows {}
+  dict for {gate_name gate} $walked_gates {
+    if {[dict get $gate domain] ne $domain} {
+      continue
+    }
+    set output [get_pins [dict get $gate output]]
+    set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    set delay "-"
+    if {[llength [get_property $output clocks]]} {
+      set delay [format %.3f [expr {[get_property $output arrival_max_rise]
+                                    - [get_property [get_pins [dict get $gate clock_pin]] arrival_max_rise]}]]
+    }
+    lappend gate_rows [list $gate_name [dict get $gate cell] [llength [dict get $gate_sinks $gate_name]] $loads $delay \
+      [format %.3f [pin_slew $output]]]
+  }
+  if {$slew_limit ne ""} {
+    if {$widest_slew > $slew_limit} {
+      lappend faults "sink slew [format %.3f $widest_slew] ns over $slew_limit ns at $widest_slew_pin"
+    }
+    set over [lmap row $gate_rows {expr {[lindex $row 5] > $slew_limit ? [lindex $row 0] : [continue]}}]
+    if {[llength $over]} {
+      lappend faults "[llength $over] clock gate outputs over $slew_limit ns of slew, first [lindex $over 0]"
+    }
+  }
   set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
   set clock_names [join [lmap {name count} $clock_counts {set name}] +]
   say [format "%-6s %-8s %-5s %-10s %6d %9.3f %9.3f %8.3f %9s  %s" $domain $mode $corner $clock_names [dict size $sinks] \
@@ -302,6 +435,8 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
   foreach {name count} $clock_counts {
     say "  $count sinks on $name"
   }
+  say "  sink slew: widest [format %.3f $widest_slew] ns at $widest_slew_pin"
+  gate_lines $domain $gate_rows $gated [dict size $sinks] $innermost
   if {[llength $faults]} {
     incr failed
   }
@@ -345,6 +480,7 @@ if {[llength $capture_patterns]} {
   }
 }
 close $report
+close $gate_file
 
 if {$failed} {
   exit 1

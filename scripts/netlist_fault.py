@@ -87,6 +87,18 @@ def drop_flop(text, arguments):
     return text
 
 
+def swap_pins(text, arguments):
+    first, second = arguments.pins
+    start, end = find_instance(text, arguments.instance)
+    statement = text[start:end]
+    first_net = pin_net(statement, first).group(1).strip()
+    second_net = pin_net(statement, second).group(1).strip()
+    text, _ = set_pin(text, arguments.instance, first, second_net)
+    text, _ = set_pin(text, arguments.instance, second, first_net)
+    print(f"swap: {arguments.instance} {first} {first_net} <-> {second} {second_net}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -108,10 +120,15 @@ def main():
     drop = faults.add_parser("drop-flop", help="remove a flop and tie its output to 0")
     drop.add_argument("--instance", required=True)
 
+    swap = faults.add_parser("swap-pins", help="swap the nets of two pins of one instance")
+    swap.add_argument("--instance", required=True)
+    swap.add_argument("--pins", required=True, nargs=2)
+
     arguments = parser.parse_args()
     with open(arguments.netlist) as source:
         text = source.read()
-    edit = {"cut-link": cut_link, "swap-links": swap_links, "raw-select": raw_select, "drop-flop": drop_flop}
+    edit = {"cut-link": cut_link, "swap-links": swap_links, "raw-select": raw_select, "drop-flop": drop_flop,
+            "swap-pins": swap_pins}
     text = edit[arguments.fault](text, arguments)
     with open(arguments.out, "w") as result:
         result.write(text)
