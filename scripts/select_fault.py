@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Plant a fault at a clock mux in a copy of a routed netlist and its parasitics: a delay cell on one input, or an input
-moved onto the net of another pin."""
+"""Plant a fault at a clock mux in a copy of a routed netlist and its parasitics: a delay cell on one input, an input
+moved onto the net of another pin, or a clock gate from behind the muxes moved onto the net of a mux's input."""
 
 import argparse
 import re
@@ -56,8 +56,15 @@ def rewire_netlist(text, instance, pin, other_instance, other_pin):
     return text[:start] + net + (" " if net.startswith("\\") else "") + text[end:], old, net
 
 
+def first_instance(text, cell):
+    match = re.search(r"^ *" + re.escape(cell) + r" +(\\\S+ |\w+) *\(", text, re.MULTILINE)
+    if not match:
+        sys.exit(f"FAIL select fault: no instance of {cell} in the netlist")
+    return match.group(1).strip().lstrip("\\")
+
+
 def spef_name(name):
-    return name.replace(".", "\\.").replace("[", "\\[").replace("]", "\\]")
+    return name.replace(".", "\\.").replace("[", "\\[").replace("]", "\\]").replace("$", "\\$")
 
 
 def plant_spef(text, instance, pin, cell, cell_input, cell_output):
@@ -98,6 +105,9 @@ def main():
     delay.add_argument("--cell-output", required=True)
     rewire = faults.add_parser("rewire", help="the pin moved onto the net of another instance's pin")
     rewire.add_argument("--to", required=True, help="INSTANCE/PIN whose net the pin takes")
+    ahead = faults.add_parser("gate-ahead", help="the clock pin of the netlist's first gate of a cell moved onto the net of the pin")
+    ahead.add_argument("--cell", required=True)
+    ahead.add_argument("--clock-pin", required=True)
     arguments = parser.parse_args()
     if len(arguments.spef) != len(arguments.spef_out) or not arguments.spef:
         sys.exit("FAIL select fault: give each --spef a --spef-out")
@@ -110,6 +120,12 @@ def main():
         text, net = plant_netlist(text, *cell)
         spefs = [plant_spef(source.read_text(), *cell) for source in arguments.spef]
         done = f"{arguments.cell} {DELAY_INSTANCE} between net {net} and {arguments.instance}/{arguments.pin}"
+    elif arguments.fault == "gate-ahead":
+        gate = first_instance(text, arguments.cell)
+        text, old, net = rewire_netlist(text, gate, arguments.clock_pin, arguments.instance, arguments.pin)
+        # as for rewire, the check's search of the clock network fails before it reads the parasitics
+        spefs = [source.read_text() for source in arguments.spef]
+        done = f"{arguments.cell} {gate}, {arguments.clock_pin} moved from net {old} to {net}, the net of {arguments.instance}/{arguments.pin}"
     else:
         other_instance, _, other_pin = arguments.to.rpartition("/")
         text, old, net = rewire_netlist(text, arguments.instance, arguments.pin, other_instance, other_pin)

@@ -97,38 +97,53 @@ proc clock_reach {port_name} {
 }
 
 
+# the muxes of the gate's own clock whose functional input its output drives
+proc fed_muxes {gate_name} {
+  set gate [dict get $::gates $gate_name]
+  set output [get_pins -of_objects [get_cells $gate_name] -filter "direction == output"]
+  set fed {}
+  foreach net [get_nets -of_objects $output] {
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      dict for {mux_name mux} $::muxes {
+        if {[get_full_name $load] eq [dict get $mux functional] && [dict get $mux clock] eq [dict get $gate clock]} {
+          lappend fed $mux_name
+        }
+      }
+    }
+  }
+  return $fed
+}
+
 proc lib_name {pin} {
   return [get_property [get_property $pin liberty_port] name]
 }
 
 # clock muxes: cells at which the test clock and a functional clock arrive on two inputs; their other input selects.
-# clock gates: the library's clock gates on a functional clock's way.
+# clock gates: the library's clock gates. Those on a functional clock's way ahead of the muxes, where tclk does not
+# reach them, are the controllers' gates; those that tclk reaches too sit behind the muxes and are counted apart.
 set test_port $env(SELECT_TEST_CLOCK)
 set test_reach [clock_reach $test_port]
 set muxes {}
 set gates {}
+set behind [dict create]
 foreach port_name $env(SELECT_FUNCTIONAL_CLOCKS) {
   set reach [clock_reach $port_name]
   set found_muxes 0
-  set found_gates 0
+  set ahead {}
   dict for {pin_name _} $reach {
-    if {[dict exists $test_reach $pin_name]} {
-      continue
-    }
     set pin [get_pins $pin_name]
     set instance [get_cells -of_objects $pin]
     set instance_name [get_full_name $instance]
     if {[get_property $instance is_clock_gate]} {
-      if {[dict exists $gates $instance_name]} {
-        continue
+      if {[dict exists $test_reach $pin_name]} {
+        dict set behind $instance_name $port_name
+      } elseif {![dict exists $gates $instance_name]} {
+        dict set gates $instance_name [dict create clock $port_name clock_pin $pin_name]
+        lappend ahead $instance_name
       }
-      set enables [get_pins -of_objects $instance -filter "direction == input"]
-      set enables [lsearch -all -inline -not -exact [lmap one $enables {get_full_name $one}] $pin_name]
-      if {[llength $enables] != 1} {
-        stop "clock gate $instance_name has [llength $enables] enable inputs"
-      }
-      dict set gates $instance_name [dict create clock $port_name clock_pin $pin_name enable [lindex $enables 0]]
-      incr found_gates
+      continue
+    }
+    if {[dict exists $test_reach $pin_name]} {
       continue
     }
     set test_inputs {}
@@ -155,32 +170,39 @@ foreach port_name $env(SELECT_FUNCTIONAL_CLOCKS) {
     incr found_muxes
   }
   # each functional clock has its own controller: one gate, then one mux that tclk joins
-  if {$found_muxes != 1 || $found_gates != 1} {
-    stop "clock $port_name passes $found_gates clock gates and $found_muxes clock muxes, expected one of each"
+  if {$found_muxes != 1 || [llength $ahead] < 1} {
+    stop "clock $port_name passes [llength $ahead] clock gates and $found_muxes clock muxes, expected one of each"
+  }
+  # a second gate ahead of the mux clocks registers that tclk never reaches, so they do not shift
+  if {[llength $ahead] > 1} {
+    foreach gate_name $ahead {
+      if {![llength [fed_muxes $gate_name]]} {
+        stop "clock gate $gate_name is on the way of $port_name ahead of its clock mux, where $test_port does not reach\
+          it, and feeds no clock mux's functional input"
+      }
+    }
   }
 }
 # a second query, by the library alone: every clock gate of the design must be on some functional clock's way
 foreach instance [get_cells -hierarchical -filter "is_clock_gate == true"] {
-  if {![dict exists $gates [get_full_name $instance]]} {
-    stop "clock gate [get_full_name $instance] is on no functional clock's way and is not reported"
+  set instance_name [get_full_name $instance]
+  if {![dict exists $gates $instance_name] && ![dict exists $behind $instance_name]} {
+    stop "clock gate $instance_name is on no functional clock's way and is not reported"
   }
 }
-# each gate must feed one mux, its own clock's, at the mux's functional input
+# each controller gate must feed one mux, its own clock's, at the mux's functional input, and has one enable; the
+# enables of the gates behind the muxes are sign-off's gating checks
 dict for {gate_name gate} $gates {
-  set output [get_pins -of_objects [get_cells $gate_name] -filter "direction == output"]
-  set fed {}
-  foreach net [get_nets -of_objects $output] {
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      dict for {mux_name mux} $muxes {
-        if {[get_full_name $load] eq [dict get $mux functional] && [dict get $mux clock] eq [dict get $gate clock]} {
-          lappend fed $mux_name
-        }
-      }
-    }
-  }
+  set fed [fed_muxes $gate_name]
   if {[llength $fed] != 1} {
     stop "clock gate $gate_name feeds [llength $fed] clock muxes of [dict get $gate clock] at their functional input, expected one"
   }
+  set enables [get_pins -of_objects [get_cells $gate_name] -filter "direction == input"]
+  set enables [lsearch -all -inline -not -exact [lmap one $enables {get_full_name $one}] [dict get $gate clock_pin]]
+  if {[llength $enables] != 1} {
+    stop "clock gate $gate_name has [llength $enables] enable inputs"
+  }
+  dict set gates $gate_name enable [lindex $enables 0]
   dict set muxes [lindex $fed 0] gate $gate_name
 }
 dict for {mux_name mux} $muxes {
@@ -190,6 +212,12 @@ dict for {mux_name mux} $muxes {
 }
 
 say "select timing $tag: [dict size $muxes] clock muxes and [dict size $gates] clock gates found from the clock ports"
+set behind_counts [dict create]
+dict for {gate_name port_name} $behind {
+  dict incr behind_counts $port_name
+}
+say "  [dict size $behind] clock gates behind the muxes[expr {[dict size $behind] ? " ([join [lmap {port_name count} \
+  $behind_counts {set _ "$count on $port_name"}] {, }])" : ""}], counted apart; their enables are left to sign-off's gating checks"
 dict for {mux_name mux} $muxes {
   say "  mux $mux_name: [dict get $mux clock] at [lib_name [get_pins [dict get $mux functional]]] from gate [dict get $mux gate],\
     $test_port at [lib_name [get_pins [dict get $mux test]]], select [lib_name [get_pins [dict get $mux select]]]"
