@@ -29,15 +29,20 @@ def reference(name, pin):
 
 
 # walk the tree from the controller through buffers and inverters to the deepest rising-edge flop clock pin
+# The walk stops at clock gates, so the leaf is a free sink. After reset and four shift cycles every valid is 0 and
+# every gate is closed in capture, so a leaf behind a gate would see no capture pulse (design review R25).
 def deepest_leaf(instances, loads, net):
     best = None
+    gates = 0
     frontier = [(net, 0, 0)]
     seen = {net}
     while frontier:
         net, depth, inversions = frontier.pop(0)
         for name, pin in loads.get(net, []):
             cell, pins = instances[name]
-            if pin == "CLK" and "Q" in pins and inversions % 2 == 0:
+            if pin == "CLK" and "GCLK" in pins:
+                gates += 1
+            elif pin == "CLK" and "Q" in pins and inversions % 2 == 0:
                 if best is None or depth > best[0]:
                     best = (depth, name)
             elif pin == "A" and BUFFER.match(cell):
@@ -45,7 +50,7 @@ def deepest_leaf(instances, loads, net):
                 if output and output not in seen:
                     seen.add(output)
                     frontier.append((output, depth + 1, inversions + cell.startswith("sg13g2_inv_")))
-    return best
+    return best, gates
 
 
 def main():
@@ -69,11 +74,12 @@ def main():
         output = instances[mux][1].get("X")
         if not output:
             sys.exit(f"{arguments.netlist}: {mux} has no output X")
-        leaf = deepest_leaf(instances, loads, output)
+        leaf, gates = deepest_leaf(instances, loads, output)
         if leaf is None:
-            sys.exit(f"{arguments.netlist}: no rising-edge flop on the tree of {mux}")
+            sys.exit(f"{arguments.netlist}: no rising-edge flop on the tree of {mux} ahead of its clock gates")
         depth, flop = leaf
-        print(f"{domain}: controller {mux}/X, leaf {flop}/CLK after {depth} buffers")
+        print(f"{domain}: controller {mux}/X, leaf {flop}/CLK after {depth} buffers, a free sink;"
+              f" {gates} clock gates on the tree not followed")
         lines.append(f"`define {domain.upper()}_CONTROLLER {reference(mux, 'X')}")
         lines.append(f"`define {domain.upper()}_LEAF {reference(flop, 'CLK')}")
         lines.append(f"`define {domain.upper()}_LEAF_DEPTH {depth}")

@@ -273,7 +273,10 @@ proc is_memory {pin_name} {
 # limits, the specification's; the clock slew limit only where a session sets it
 set skew_limit $env(MEASURE_SKEW_LIMIT)
 set lead_limit $env(MEASURE_LEAD_LIMIT)
-set slew_limit [expr {[info exists env(MEASURE_SLEW_LIMIT)] ? [string trim $env(MEASURE_SLEW_LIMIT)] : ""}]
+set slew_limit ""
+if {[info exists env(MEASURE_SLEW_LIMIT)]} {
+  set slew_limit [string trim $env(MEASURE_SLEW_LIMIT)]
+}
 
 proc pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -424,7 +427,8 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
     }
     set over [lmap row $gate_rows {expr {[lindex $row 5] > $slew_limit ? [lindex $row 0] : [continue]}}]
     if {[llength $over]} {
-      lappend faults "[llength $over] clock gate outputs over $slew_limit ns of slew, first [lindex $over 0]"
+      lappend faults "[counted [llength $over] "clock gate output" "clock gate outputs"] over $slew_limit ns of slew,\
+        first [lindex $over 0]"
     }
   }
   set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]

@@ -19,6 +19,10 @@ def escaped(name):
 def find_instance(text, name):
     pattern = re.compile(r"^ *\S+ +" + re.escape(escaped(name)) + r" *\(", re.MULTILINE)
     match = pattern.search(text)
+    # a writer may escape a plain name too
+    if not match:
+        plain = name.replace("\\", "")
+        match = re.compile(r"^ *\S+ +" + re.escape("\\" + plain + " ") + r" *\(", re.MULTILINE).search(text)
     if not match:
         sys.exit(f"instance {name} not found")
     end = text.index(");", match.end()) + 2
@@ -99,6 +103,51 @@ def swap_pins(text, arguments):
     return text
 
 
+INSTANCE = re.compile(r"^ *(\w+) +(\\\S+ |\w+) *\((.*?)\);", re.MULTILINE | re.DOTALL)
+
+
+# the first gate of a cell, in the netlist's order, whose output reaches flops of the chain map through buffers
+def chained_gate(text, cell, chained):
+    instances = {}
+    loads = {}
+    gates = []
+    for match in INSTANCE.finditer(text):
+        master, name, body = match.groups()
+        name = name.strip().replace("\\", "")
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        instances[name] = (master, pins)
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+        if master == cell:
+            gates.append(name)
+    for gate in gates:
+        flops = []
+        pending = [instances[gate][1].get("GCLK")]
+        while pending:
+            for name, pin in loads.get(pending.pop(), []):
+                master, pins = instances[name]
+                if pin == "CLK" and name in chained:
+                    flops.append(name)
+                elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
+                    pending.append(pins.get("X", pins.get("Y")))
+        if flops:
+            return gate, flops
+    sys.exit(f"no {cell} drives a flop of the chain map")
+
+
+def tie_gate_test(text, arguments):
+    chained = {}
+    for index, chain in enumerate(read_map(arguments.chains)):
+        for name, kind, _, _ in chain["members"]:
+            if kind == "flop":
+                chained[name.replace("\\", "")] = index
+    gate, flops = chained_gate(text, arguments.cell, chained)
+    text, old = set_pin(text, gate, arguments.pin, "1'b0")
+    found = " ".join(str(index) for index in sorted({chained[flop] for flop in flops}))
+    print(f"tie: {gate} {arguments.pin} {old} -> 1'b0, {len(flops)} flops behind it on chain {found}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -124,11 +173,16 @@ def main():
     swap.add_argument("--instance", required=True)
     swap.add_argument("--pins", required=True, nargs=2)
 
+    tie = faults.add_parser("tie-gate-test", help="tie a pin of the first clock gate whose flops are on a chain to 0")
+    tie.add_argument("--chains", required=True)
+    tie.add_argument("--cell", required=True)
+    tie.add_argument("--pin", required=True)
+
     arguments = parser.parse_args()
     with open(arguments.netlist) as source:
         text = source.read()
     edit = {"cut-link": cut_link, "swap-links": swap_links, "raw-select": raw_select, "drop-flop": drop_flop,
-            "swap-pins": swap_pins}
+            "swap-pins": swap_pins, "tie-gate-test": tie_gate_test}
     text = edit[arguments.fault](text, arguments)
     with open(arguments.out, "w") as result:
         result.write(text)
