@@ -37,6 +37,7 @@ include tools/s150.mk
 include tools/lp.mk
 include handoff_s150.mk
 include checks_s150.mk
+include checks_lp.mk
 include tests/eco/tests.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
