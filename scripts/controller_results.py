@@ -13,6 +13,19 @@ CONTROLLERS = (
 )
 PROBES = tuple(probe for controller in CONTROLLERS for probe in controller[2:])
 
+# release 1.3 gates register clocks of the 133 MHz grade behind both controllers' multiplexers
+RELEASE_1_3 = [
+    "Release 1.3",
+    "-----------",
+    "",
+    "Release 1.3 clocks registers of this grade through clock gates behind both controllers' multiplexers.",
+    "After reset and four shift cycles every valid is 0, so every gate is closed in capture, and a leaf behind a gate"
+    " would see no pulse.",
+    "The leaf probe of each controller is therefore a free sink, a flop with no clock gate between it and its"
+    " multiplexer.",
+    "Run: to be run.",
+]
+
 # the switch of the test protocol that opens each window of the bench
 SWITCHES = {
     "func after reset": "``rst_n`` rises in ``func``",
@@ -347,6 +360,8 @@ def page(sets, run_name, layout_commit, sclk_period_ns=7.5, title="Clock control
         rows = [[corner, f"``{probe}``", text, counts(sorted(set(numbers)))]
                 for (corner, probe, text), numbers in messages.items()]
         lines += table(["corner", "probe", "message", "runs"], rows)
+    if sclk_period_ns == 7.5:
+        lines += ["", *RELEASE_1_3]
     return "\n".join(lines).rstrip() + "\n"
 
 

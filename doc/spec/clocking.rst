@@ -247,3 +247,25 @@ clock, and each gate's enable against its clock, at slow and fast (Select
 timing of the clock controllers).
 Its narrowest margin in run r22 is 0.151 ns at fast, the falling select of
 ``u_occ_sclk`` after ``tclk`` falls at the multiplexer.
+
+Clock gates in release 1.3
+--------------------------
+
+Release 1.3 gates register clocks of the 133 MHz grade with ``sg13g2_slgcp_1``.
+Its pins are ``CLK``, ``GATE`` (the functional enable), ``SCE`` (the test enable) and ``GCLK``.
+Synthesis infers the gates in the column, at most 6 registers behind each.
+The top's RTL instantiates one gate per enable group through a wrapper, and the layout builds one clock buffer and a tree behind a gate with more than 6 registers.
+``SCE`` takes ``scan_en`` at every gate, so every gate is open in ``shift``.
+Every gate sits behind its controller's multiplexer, so ``tclk`` reaches it in ``shift``.
+``cclk`` registers stay free.
+
+The project's clock report walks each domain from its port through every gate, from ``CLK`` to ``GCLK``, and keeps for each sink the gates that it lies behind.
+Insertion delay, skew and slew are taken over all sinks, gated ones included, in every mode at slow and fast.
+Each session writes every gate's figures beside its report: the sinks behind it, the loads on its output, its own delay from ``CLK`` to ``GCLK`` and its output slew.
+The report gives the gate of widest output slew, of longest delay and of most loads.
+``make clock-report-typ`` runs the same sessions at the typical corner and holds the widest sink slew and every gate's output slew to sign-off's clock slew limit of 150 ps there (design review R23).
+
+The report fails before any timing is read on a gate that the walk enters at another pin than ``CLK``, since the sinks behind such a gate escape the walk and the count of clock pins alike.
+It also fails on a gate that no domain's walk passes, and on one with no sink behind it.
+``make clock-report-gate-bad`` runs a case of two gates (``tests/cases/clock_gates``), which must pass, and the same case with ``CLK`` and ``GATE`` of one gate swapped, which must fail on that gate.
+``make lp-checks`` runs the clock report on release 1.3's top with its four columns.

@@ -85,6 +85,15 @@ The first cuts the link into entry 200 of chain 1 (its scan input tied
 to 0).
 The second swaps the scan inputs of entries 100 and 105 of chain 3.
 
+Release 1.3 clocks most registers through clock gates (``sg13g2_slgcp_1``).
+Each gate's ``SCE`` takes ``scan_en``, so every gate is open in ``shift``
+and its registers shift with the chain.
+The same testbench and chain maps flush them.
+``make scan-flush-gate-bad`` ties ``SCE`` of one gate to 0 in a copy of the
+routed top: the first gate in the netlist whose flops are on a chain.
+Its flops then shift only where their functional enable opens the gate, and
+the flush must fail on that gate's chain.
+
 X check
 -------
 
@@ -123,6 +132,12 @@ one flop clock pin per domain.
 ``scripts/clock_probes.py`` finds that flop by following the controller's
 output through buffers and inverters to the deepest rising-edge flop, so
 that a routed netlist is observed at the end of its tree.
+The walk stops at clock gates, so the leaf is a free sink.
+After reset and four shift cycles every valid is 0, so every clock gate of
+release 1.3 is closed in capture, and a leaf behind a gate would see no
+capture pulse.
+The script prints the leaf and the number of gates on the tree that it does
+not follow.
 In the placed netlist the flop hangs on the controller's output net.
 
 Every high phase must be a whole functional or test pulse, within 1 ps of

@@ -34,6 +34,7 @@ A missing file, a crash and a missing verdict line fail the target.
      - ``build/bpr_acc_col``
 
 An ECO'd top with its own sign-off folder is checked with ``make select-timing TOP_SIGNOFF=build/signoff/bpr_top-eco``.
+Release 1.3's top is checked by ``make lp-checks``, which sets the top's and the column's folders.
 
 Cells found
 -----------
@@ -43,11 +44,17 @@ A walk from each of ``sclk``, ``cclk`` and ``tclk`` follows the netlist through 
 A clock mux is a cell at which ``tclk`` and a functional clock arrive on two different inputs.
 Its third input is its select.
 A clock gate is a cell that the library marks as a clock gate on a functional clock's way.
+A gate ahead of the muxes, where ``tclk`` does not reach it, is a controller's gate.
 Its other input is its enable.
+A gate that ``tclk`` reaches too sits behind a mux.
+Release 1.3 puts its register clock gates there, ``sg13g2_slgcp_1`` with the enable at ``GATE`` and ``scan_en`` at ``SCE``.
 
-The session fails unless each functional clock passes exactly one gate and then one mux.
-It fails unless every clock gate of the design, found by the library alone, is on a functional clock's way.
-It fails unless each gate feeds the functional input of its own clock's mux.
+The session fails unless each functional clock passes one mux and, ahead of it, one gate that feeds the mux's functional input.
+A second gate ahead of a mux fails for its own reason, since its registers never see ``tclk`` and do not shift.
+The session fails unless every clock gate of the design, found by the library alone, is on a functional clock's way, ahead of a mux or behind one.
+It fails unless each controller's gate feeds the functional input of its own clock's mux and has one enable.
+The gates behind the muxes are counted apart, and each session prints their number for each functional clock.
+Their enables are timed by sign-off's gating checks, not here.
 In run r22 the walk finds ``u_occ_sclk.u_mux.u_cell`` and ``u_occ_cclk.u_mux.u_cell`` (``sclk`` or ``cclk`` at ``A0``, ``tclk`` at ``A1``, select ``S``) and the gates ``u_occ_sclk.u_gate.u_cell`` and ``u_occ_cclk.u_gate.u_cell``.
 
 Contexts
@@ -140,12 +147,18 @@ Targets
    * - ``select-timing-bad``
      - plants two faults in copies of the netlist and its parasitics (``scripts/select_fault.py``) and expects both to fail
      - ``select-timing-bad: ... as expected``
+   * - ``select-timing-gate-ahead-bad``
+     - plants the third fault, a gate of the release's cell moved ahead of the ``sclk`` mux, and expects the ``func`` session at slow to fail on that gate
+     - ``select-timing-gate-ahead-bad: failed as expected``
 
 The first fault is that of run r16: an ``sg13g2_dlygate4sd3_1`` between the ``tclk`` net and ``A1`` of ``u_occ_cclk.u_mux.u_cell``.
 Its input takes the pin's place in the parasitics, and a stub of 5 ohm and 0.001 capacitance units of the file (1.12 fF at slow, 0.88 fF at fast) joins its output to the pin.
 The switch must fail at both corners at the ``cclk`` mux, and the held modes still pass.
 The second fault feeds ``A0`` of the ``cclk`` mux from the clock before its gate, which leaves the gate out of the mux's way.
 The ``func`` session at slow must fail and name the gate.
+The third fault needs a gate behind the muxes, so it runs on release 1.3's top (``make lp-checks``).
+It moves the clock pin of the netlist's first ``sg13g2_slgcp_1`` onto the net of ``A0`` of the ``sclk`` mux.
+The ``func`` session at slow must fail on that gate, as a second gate ahead of the mux, and not on the controller's gate.
 
 Run r22 on the release layout
 -----------------------------
