@@ -42,6 +42,8 @@ lp-checks:
 	$(call lp_check,clock-report-typ $(lp_top) $(lp_outputs)) \
 	$(call lp_check,clock-report-gate-bad $(lp_outputs)) \
 	$(call lp_check,flat-timing $(lp_top) $(lp_outputs)) \
+	$(call lp_check,scan-gated-chains $(lp_netlists) $(lp_outputs)) \
+	$(call lp_check,scan-gated-chains-bad $(lp_netlists) $(lp_outputs)) \
 	$(call lp_check,scan-flush $(lp_netlists) $(lp_outputs)) \
 	$(call lp_check,scan-flush-gate-bad $(lp_netlists) $(lp_outputs)) \
 	$(call lp_check,lp-src) \
@@ -95,6 +97,25 @@ clock-report-gate-bad:
 	grep '^FAIL clock report func slow: clock gate u_gate_buffered (sg13g2_slgcp_1): the sclk walk reaches it at GATE, which has no arc' \
 	  $(CLOCK_GATE_OUT)/swapped.rpt
 	@echo "clock-report-gate-bad: the good case passed and the swapped gate failed, as expected"
+
+# every flop behind a gate of the release's cell, at the top and in the column, is on a chain, so the flush shifts
+# through it; a column chain map without its first flop must fail
+SCAN_GATED_OUT = $(NETLIST_OUT)/scan_gated
+scan_gated = python3 scripts/scan_chains.py --chains $(TOP_CHAINS) --column-chains $(1) --include $(SCAN_GATED_OUT)/chains.svh \
+  --netlist $(TOP_NETLIST) --column-netlist $(COLUMN_NETLIST) --gate-cell $(LP_CLOCK_GATE)
+.PHONY: scan-gated-chains scan-gated-chains-bad
+scan-gated-chains:
+	mkdir -p $(SCAN_GATED_OUT)
+	$(call scan_gated,$(COLUMN_CHAINS)) | grep -E '^(top|column):'
+
+scan-gated-chains-bad:
+	mkdir -p $(SCAN_GATED_OUT)
+	awk 'NR == 1 { $$4 = $$4 - 1; print; next } NR > 2' $(COLUMN_CHAINS) > $(SCAN_GATED_OUT)/column_chains_short.txt
+	@if $(call scan_gated,$(SCAN_GATED_OUT)/column_chains_short.txt) > $(SCAN_GATED_OUT)/bad.log 2>&1; then \
+	  cat $(SCAN_GATED_OUT)/bad.log; echo "scan-gated-chains-bad: a gated flop off the chain passed"; exit 1; \
+	fi
+	grep '^FAIL scan chains: column: 1 flop behind a clock gate is on no chain' $(SCAN_GATED_OUT)/bad.log
+	@echo "scan-gated-chains-bad: failed as expected"
 
 # A copy of the routed top with SCE of one gate tied to 0: the first gate of the release's cell whose flops are on a
 # chain. Its flops shift only where the functional enable opens the gate, so the flush must fail on that chain.

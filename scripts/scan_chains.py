@@ -60,11 +60,56 @@ def rising_edges(edges):
     return time // 2
 
 
+INSTANCE = re.compile(r"^ *(\w+) +(\\\S+ |\w+) *\((.*?)\);", re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+# flops behind each clock gate of a cell, through buffers and inverters, by the netlist's wiring
+def gated_flops(path, cell):
+    instances = {}
+    loads = {}
+    with open(path) as netlist:
+        for match in INSTANCE.finditer(netlist.read()):
+            master, name, body = match.groups()
+            name = name.strip().replace("\\", "")
+            pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+            instances[name] = (master, pins)
+            for pin, net in pins.items():
+                loads.setdefault(net, []).append((name, pin))
+    gates = [name for name, (master, _) in instances.items() if master == cell]
+    flops = set()
+    for gate in gates:
+        pending = [instances[gate][1].get("GCLK")]
+        while pending:
+            for name, pin in loads.get(pending.pop(), []):
+                master, pins = instances[name]
+                if pin == "CLK" and "Q" in pins:
+                    flops.add(name)
+                elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
+                    pending.append(pins.get("X", pins.get("Y")))
+    return len(gates), flops
+
+
+def check_gated(label, path, cell, chain_map):
+    chained = {member[0].replace("\\", "") for chain in chain_map for member in chain["members"] if member[1] == "flop"}
+    gates, flops = gated_flops(path, cell)
+    missing = sorted(flops - chained)
+    print(f"{label}: {len(flops)} flops behind {gates} gates of {cell}, {len(flops) - len(missing)} of them on a chain")
+    if not flops:
+        sys.exit(f"FAIL scan chains: {label}: no flop behind a gate of {cell}")
+    if missing:
+        count = "1 flop behind a clock gate is" if len(missing) == 1 else f"{len(missing)} flops behind a clock gate are"
+        sys.exit(f"FAIL scan chains: {label}: {count} on no chain, first {missing[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True, help="the top's chain map")
     parser.add_argument("--column-chains", required=True, help="the column's chain map")
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--netlist", help="the top's netlist, whose gated flops must all be on a chain")
+    parser.add_argument("--column-netlist", help="the column's netlist, likewise")
+    parser.add_argument("--gate-cell", help="the clock gate cell whose flops are counted")
     arguments = parser.parse_args()
 
     top = read_map(arguments.chains)
@@ -74,6 +119,9 @@ def main():
     if len(column) != 1:
         sys.exit(f"{arguments.column_chains}: {len(column)} chains, expected 1")
     column_edges = edges_of(column[0], [])
+    if arguments.gate_cell:
+        check_gated("top", arguments.netlist, arguments.gate_cell, top)
+        check_gated("column", arguments.column_netlist, arguments.gate_cell, column)
 
     lengths = []
     latencies = []

@@ -89,6 +89,11 @@ Release 1.3 clocks most registers through clock gates (``sg13g2_slgcp_1``).
 Each gate's ``SCE`` takes ``scan_en``, so every gate is open in ``shift``
 and its registers shift with the chain.
 The same testbench and chain maps flush them.
+``make scan-gated-chains`` follows each gate's output through buffers and
+inverters in the top's and the column's netlists and fails unless every
+flop behind a gate is on a chain, or where a level has no such flop.
+``make scan-gated-chains-bad`` drops the first flop from a copy of the
+column's chain map, which must fail.
 ``make scan-flush-gate-bad`` ties ``SCE`` of one gate to 0 in a copy of the
 routed top: the first gate in the netlist whose flops are on a chain.
 Its flops then shift only where their functional enable opens the gate, and
