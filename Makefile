@@ -38,6 +38,7 @@ include tools/lp.mk
 include handoff_s150.mk
 include handoff_lp.mk
 include checks_s150.mk
+include checks_lp.mk
 include tests/eco/tests.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
