@@ -192,3 +192,40 @@ lp-cell-names-bad:
 	@! grep '^FAIL cell names: ' $(LP_CELL_NAMES_BAD_OUT)/check.log | grep -v -F -e ': $(S150_COLUMN): ' -e ': $(S150_COLUMN)_' \
 	  -e 'findings; list in' || { echo "lp-cell-names-bad: failed on another name too"; exit 1; }
 	@echo "lp-cell-names-bad: failed as expected"
+
+# The power table of the release's integration notes, from sign-off's report of each run: the top with its four
+# columns and the column, in the acquisition window that the limits set and over the whole workload run, each on the
+# layout of the build folder. A report that is not there leaves its cell "to be run"; name the run of each report that is.
+LP_POWER_TABLE := doc/integration/power_lp.rst
+LP_POWER_TOP_REPORT ?= build/signoff/$(LP_TOP)/report.json
+LP_POWER_TOP_RUN ?= unnamed
+LP_POWER_TOP_WHOLE_REPORT ?=
+LP_POWER_TOP_WHOLE_RUN ?= unnamed
+LP_POWER_COLUMN_REPORT ?= build/signoff/$(LP_COLUMN)/report.json
+LP_POWER_COLUMN_RUN ?= unnamed
+LP_POWER_COLUMN_WHOLE_REPORT ?=
+LP_POWER_COLUMN_WHOLE_RUN ?= unnamed
+.PHONY: lp-power-table lp-power-table-bad
+lp-power-table:
+	python3 scripts/lp_power_table.py --out $(LP_POWER_TABLE) \
+	  --def $(LP_TOP) build/$(LP_TOP)/final.def --def $(LP_COLUMN) build/$(LP_COLUMN)/final.def \
+	  --report $(LP_TOP) $(LP_POWER_TOP_RUN) '$(LP_POWER_TOP_REPORT)' \
+	  --report $(LP_TOP) $(LP_POWER_TOP_WHOLE_RUN) '$(LP_POWER_TOP_WHOLE_REPORT)' \
+	  --report $(LP_COLUMN) $(LP_POWER_COLUMN_RUN) '$(LP_POWER_COLUMN_REPORT)' \
+	  --report $(LP_COLUMN) $(LP_POWER_COLUMN_WHOLE_RUN) '$(LP_POWER_COLUMN_WHOLE_REPORT)'
+
+# a report whose power was taken at the fast corner must fail the table and write nothing
+LP_POWER_BAD := tests/cases/lp_power_table_bad
+LP_POWER_BAD_OUT := build/lp_power_table_bad
+lp-power-table-bad:
+	rm -rf $(LP_POWER_BAD_OUT)
+	mkdir -p $(LP_POWER_BAD_OUT)
+	@if python3 scripts/lp_power_table.py --out $(LP_POWER_BAD_OUT)/power_lp.rst --report $(LP_TOP) bad $(LP_POWER_BAD)/report.json \
+	    --def $(LP_TOP) $(LP_POWER_BAD)/final.def \
+	    2> $(LP_POWER_BAD_OUT)/table.log; then \
+	  echo "lp-power-table-bad: the fast corner's power passed"; exit 1; \
+	fi
+	grep -F 'FAIL lp power table: $(LP_POWER_BAD)/report.json: power in mode func at fast_1p32V_m40C, expected func at typ_1p20V_25C' \
+	  $(LP_POWER_BAD_OUT)/table.log
+	test ! -e $(LP_POWER_BAD_OUT)/power_lp.rst
+	@echo "lp-power-table-bad: failed as expected"

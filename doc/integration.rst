@@ -513,3 +513,114 @@ in the ``sclk`` window with one delay cell each.
 A faster tree at the corner is a setup failure of the ADC port, not a gain.
 The chip keeps the forwarded ``sclk``'s high time within the grade's range at the block's pin.
 The controller simulation of the grade is reported in the page Clock controller results, speed grade S150.
+
+Release 1.3, clock gating
+-------------------------
+
+Release 1.3 is release 1.1's function at the 133 MHz grade, ``sclk`` at 7.5 ns, with clock gates in the
+accumulator columns.
+Its levels are ``bpr_top_lp`` and ``bpr_acc_col_lp``.
+It is pin-compatible with release 1.1: the same outline, ports, pin shapes and pin order, so the chip takes it in
+release 1.1's slot.
+The top's sign-off configuration holds its ports, pin positions, pin order and outline against release 1.1's routed
+layout, with no exception.
+Every budget of the sections above holds for it unchanged.
+
+.. list-table:: Views of release 1.3 beside release 1.1's
+   :header-rows: 1
+
+   * - view
+     - release 1.1
+     - release 1.3
+   * - top cell (GDS, LEF, Liberty, netlist, SPEF)
+     - ``bpr_top``
+     - ``bpr_top_lp``
+   * - column cell inside the top
+     - ``bpr_acc_col``
+     - ``bpr_acc_col_lp``
+   * - built by
+     - ``make handoff`` into ``build/handoff/``
+     - ``make lp-handoff`` into ``build/handoff_lp/``
+   * - read back by
+     - ``make handoff-check``
+     - ``make lp-handoff-check``
+
+No view of release 1.3 shares a cell name with the views of release 1.1 or release 1.2 unless its content is equal
+(``make lp-cell-names``), so a chip library can hold all three.
+The hand-off renames the top ``bpr_top`` to ``bpr_top_lp`` on copies of the views, and fails if the old name is
+left in any of them.
+The column's module carries its cell name already.
+
+Clock gates
+~~~~~~~~~~~
+
+Each column clocks 344 of its 350 flops through 61 clock gates, ``sg13g2_slgcp_1``; the block holds 244.
+The top's own registers have no clock gate.
+Each gate's test enable ``SCE`` takes the block's ``scan_en``.
+``scan_en`` = 1 opens every gate, so in ``shift`` every flop of the columns takes every ``tclk`` edge.
+``scan_en`` = 1 outside ``shift`` opens every gate as well, and each gated register then loads on every clock edge
+whatever its enable.
+The chip's test controller holds ``scan_en`` low outside ``shift``: in ``func``, in ``capture`` and while
+``test_mode`` is 0.
+The gates' enables and test enables are timed inside the block by its sign-off; the Liberty has no arc for them.
+
+Power
+~~~~~
+
+The power is sign-off's, on the routed top with its four columns, in the bench's ``workload`` run at the typical
+corner in ``func``.
+The acquisition window is the specification's, 140.0 to 216.8 us of the run, five turns of steady acquisition.
+The specification's limit there is 63.4 mW, 80% of release 1.1's 79.31 mW in the same window.
+Release 1.1's top gives 64.31 mW over the whole run (run r33).
+The table gives each figure with the run that made it.
+
+.. include:: integration/power_lp.rst
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make lp-handoff`` builds the views of both levels in ``build/handoff_lp/``, as ``make s150-handoff`` builds the
+grade's:
+
+- ``bpr_top_lp.gds``, with the four columns inside, and ``bpr_acc_col_lp.gds``.
+- ``bpr_top_lp.lef`` and ``bpr_acc_col_lp.lef``, the abstracts.
+- ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``, each corner timed in a session of its own.
+- ``<level>.v``, the final netlist.
+- ``<level>_slow.spef`` with max RC and ``<level>_fast.spef`` with min RC.
+- ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_capture.sdc``.
+- ``manifest.tsv``: every file with its size in bytes and its SHA-256.
+
+The Liberty of each corner is written on the level's sign-off parasitics with sign-off's 5% derates, as the grade's
+is.
+The top takes the grade's margins: each delay arc 15 ps wider and each check 20 ps wider.
+The column takes 25 ps on both: with the grade's 10 ps and 15 ps its setup read up to 14 ps and its early
+clock-to-output up to 8 ps better than sign-off at slow, at registers behind clock gates and at a gate's enable.
+``make lp-liberty-vs-signoff`` holds each level's Liberty to its sign-off in every port group and mode at slow and
+fast.
+
+.. list-table:: Hand-off Liberty against sign-off, pessimism over every port group, check and mode at slow and fast
+   :header-rows: 1
+
+   * - level
+     - modes
+     - port groups and checks
+     - pessimism
+   * - ``bpr_top_lp``
+     - ``func``, ``capture``
+     - 96
+     - +0.007 to +0.030 ns
+   * - ``bpr_acc_col_lp``
+     - ``func``, ``capture``, ``shift``
+     - 144
+     - +0.001 to +0.053 ns
+
+The hand-off's column Liberty is not the column view that the top's layout and sign-off read, which keeps the
+grade's margins.
+
+The SPEF files are sign-off's extraction with one line changed: ``*DATE`` reads ``"00:00:00 Thursday January 1,
+1970"``, the Unix epoch, which stands for no date.
+Sign-off's extraction writes the time of its run there, so two hand-offs of one layout would differ in that line
+alone.
+With the fixed date a rebuild of the views repeats the SHA-256 of every file.
+``make lp-handoff-check`` reads the date line of each SPEF file back with the other views.
+Release 1.1's and release 1.2's SPEF files keep the extraction's date.

@@ -23,9 +23,10 @@ puts "handoff: $level $corner, parasitics of $spef"
 # the level's cell name.
 set model $views_dir/${module}_$corner.lib
 write_timing_model -library_name ${module}_$corner $model
-# the grade's margins (integration notes, Timing model check; runs r27 and r30)
-set check_margin [expr {$is_top ? 0.020 : 0.010}]
-set delay_margin 0.015
+# The top takes the grade's margins (runs r27 and r30). With them the column's setup read up to 14 ps and its early
+# clock-to-output up to 8 ps better than sign-off at slow, at registers behind clock gates and at a gate's enable.
+set check_margin [expr {$is_top ? 0.020 : 0.025}]
+set delay_margin [expr {$is_top ? 0.015 : 0.025}]
 set derates [sdc_derates [file dirname $sdc_copy]]
 set counts [write_model_margins $model [dict get $derates early] [dict get $derates late] $check_margin $delay_margin]
 puts "handoff: $level $corner, [dict get $counts clocked] delay arcs derated by [dict get $derates early] early and\
