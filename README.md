@@ -113,7 +113,8 @@ Weak points and checks left out:
 - The project's own checks leave out the typical corner, and the grade's controller bench takes its `sclk` period as a compile-time parameter, not a plusarg.
 - The grade's floorplan check and own checks need the grade's layout and run in `make signoff`, not in CI.
 - Run r33's `make signoff` ran the bench of 33b80e5, whose grade top took 43.8 s for its twelve runs, over the 40 s budget, because both `drops_clear` runs saturated the drop count; 5078d9f keeps that to one run (31.8 s in run r34's release run). No second clean `make signoff` ran on 5078d9f.
-- The hand-off's SPEF files carry the date of sign-off's extraction, so two hand-offs of one layout differ in that line.
+- The hand-off's SPEF files of releases 1.1 and 1.2 carry the date of sign-off's extraction, so two hand-offs of one layout differ in that line; release 1.3's carry a fixed date.
+- Release 1.3's column views that the top's layout and sign-off read keep the grade's 10 ps and 15 ps margins, under which the column's setup at gated registers read up to 14 ps better than the column's sign-off (run r38); the hand-off's column Liberty takes 25 ps. The top's paths into its columns are signed off on the narrower views.
 - The bank checks skip the four slots before the model's current one at the end of a run, forget a bank's words once scan or capture touches it, and check the two release edges of the `sclk` reset only through the in-reset check.
 
 ## Building and testing
@@ -160,6 +161,9 @@ by unit and by kind from a build's sign-off power checks (measurements page).
 named `bpr_top_s150`), `make s150-handoff-check` reads them back,
 `make s150-cell-names` compares their cell names with release 1.1's views and
 `make s150-liberty-vs-signoff` holds their Liberty to the grade's sign-off.
+`make lp-handoff` writes release 1.3's views to `build/handoff_lp/` (the top named `bpr_top_lp`, each SPEF dated at the Unix epoch so that a rebuild repeats every SHA-256), `make lp-handoff-check` reads them back,
+`make lp-cell-names` compares their cell names with the views of releases 1.1 and 1.2 and
+`make lp-liberty-vs-signoff` holds their Liberty to the release's sign-off; `make lp-power-table` writes the power table of the integration notes from sign-off's reports.
 `make handoff HANDOFF_TOP_BUILD=build/bpr_top_eco HANDOFF_SIGNOFF_TOP=build/signoff/bpr_top-eco`
 writes release 1.1's GDS, LEF, Liberty per corner, netlists, sign-off's SPEF
 at slow and fast, the SDC of each mode and a manifest to `build/handoff/`.
