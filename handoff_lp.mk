@@ -3,7 +3,7 @@
 
 # The release's views in build/handoff_lp, as the grade's in build/handoff_s150: the GDS of each level (the top's with
 # the four columns inside), abstracts, timing models per corner, each in a session of its own, on the level's sign-off
-# parasitics with sign-off's derates and the grade's margins, netlists, sign-off's SPEF at slow (max RC) and fast
+# parasitics with sign-off's derates and the margins of flow/lp/handoff.tcl, netlists, sign-off's SPEF at slow (max RC) and fast
 # (min RC), and the constraints of each mode. Sign-off and LVS run on the top's module name bpr_top, so the sessions
 # write the views under the module's name into build/handoff_lp_views, and the rename step copies them into the
 # hand-off folder with the top named bpr_top_lp. The column's module already carries its cell name, bpr_acc_col_lp.
