@@ -598,7 +598,7 @@ clock-to-output up to 8 ps better than sign-off at slow, at registers behind clo
 ``make lp-liberty-vs-signoff`` holds each level's Liberty to its sign-off in every port group and mode at slow and
 fast.
 
-.. list-table:: Hand-off Liberty against sign-off, pessimism over every port group, check and mode at slow and fast (run r38)
+.. list-table:: Hand-off Liberty against sign-off, pessimism over every port group, check and mode at slow and fast (run r50)
    :header-rows: 1
 
    * - level

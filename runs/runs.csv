@@ -61,5 +61,5 @@ r36_lp_first_layout,af68875,bpr_acc_col_lp,routed + views on release 1.1's RTL (
 r36_lp_first_layout,af68875,bpr_top_lp,routed + repair round + GDS on release 1.1's RTL (empty patch; no gate); starting utilization 52.92%,0.788,0.000,0.111,,0,0,,186361,
 r37_lp_column,work tree on e81fbfb,bpr_acc_col_lp,column load enables: 61 gates for 344 of 350 bits; whole sign-off FAIL (goals: power 5.420 mW against 5.21; record); banks 3.586 mW,0.163,0.000,0.164,,0,0,39646,186361,
 r37_lp_column,b59e28e,bpr_acc_col_lp,one buffer a gate (the tree builder had copied 17 gate buffers); sign-off slack and power only: 5.354 mW,0.559,0.000,0.160,,0,0,,186361,
-r38_lp_handoff,3bb619e,bpr_acc_col_lp,hand-off views on the r37 column (one buffer a gate); sign-off slack only; Liberty +0.001 to +0.053 ns with 25 ps margins,0.559,0.000,0.160,,0,0,,186361,
-r38_lp_handoff,3bb619e,bpr_top_lp,hand-off views of the first routed top built twice with equal manifests; read back; cell names against releases 1.1 and 1.2; Liberty +0.007 to +0.030 ns; frozen PASS,0.837,0.000,0.098,,0,0,,186361,
+r50_lp_handoff,3bb619e,bpr_acc_col_lp,hand-off views on the r37 column (one buffer a gate); sign-off slack only; Liberty +0.001 to +0.053 ns with 25 ps margins,0.559,0.000,0.160,,0,0,,186361,
+r50_lp_handoff,3bb619e,bpr_top_lp,hand-off views of the first routed top built twice with equal manifests; read back; cell names against releases 1.1 and 1.2; Liberty +0.007 to +0.030 ns; frozen PASS,0.837,0.000,0.098,,0,0,,186361,

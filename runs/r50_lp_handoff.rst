@@ -1,4 +1,4 @@
-r38_lp_handoff: release 1.3's hand-off views, on the first routed top
+r50_lp_handoff: release 1.3's hand-off views, on the first routed top
 =====================================================================
 
 The build folders of both levels are those of commit 30b249c: ``bpr_acc_col_lp`` routed with its load enables and

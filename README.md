@@ -114,7 +114,7 @@ Weak points and checks left out:
 - The grade's floorplan check and own checks need the grade's layout and run in `make signoff`, not in CI.
 - Run r33's `make signoff` ran the bench of 33b80e5, whose grade top took 43.8 s for its twelve runs, over the 40 s budget, because both `drops_clear` runs saturated the drop count; 5078d9f keeps that to one run (31.8 s in run r34's release run). No second clean `make signoff` ran on 5078d9f.
 - The hand-off's SPEF files of releases 1.1 and 1.2 carry the date of sign-off's extraction, so two hand-offs of one layout differ in that line; release 1.3's carry a fixed date.
-- Release 1.3's column views that the top's layout and sign-off read keep the grade's 10 ps and 15 ps margins, under which the column's setup at gated registers read up to 14 ps better than the column's sign-off (run r38); the hand-off's column Liberty takes 25 ps. The top's paths into its columns are signed off on the narrower views.
+- Release 1.3's column views that the top's layout and sign-off read keep the grade's 10 ps and 15 ps margins, under which the column's setup at gated registers read up to 14 ps better than the column's sign-off (run r50); the hand-off's column Liberty takes 25 ps. The top's paths into its columns are signed off on the narrower views.
 - The bank checks skip the four slots before the model's current one at the end of a run, forget a bank's words once scan or capture touches it, and check the two release edges of the `sclk` reset only through the in-reset check.
 
 ## Building and testing
