@@ -36,7 +36,9 @@ include tools/eco.mk
 include tools/s150.mk
 include tools/lp.mk
 include handoff_s150.mk
+include handoff_lp.mk
 include checks_s150.mk
+include checks_lp.mk
 include tests/eco/tests.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
@@ -66,6 +68,7 @@ ci:
 	$(MAKE) eco-held-check-bad
 	$(MAKE) eco-saturated-clear eco-saturated-clear-bad
 	$(MAKE) s150-src-bad s150-cell-names-bad s150-handoff-rename-bad s150-workload-bad
+	$(MAKE) lp-handoff-rename-bad lp-power-table-bad
 	$(MAKE) drops-clear-sweep-bad
 	$(MAKE) power-breakdown-bad
 	$(MAKE) survivor-proofs

@@ -59,3 +59,9 @@ r34_release_1_2_1,5078d9f,bpr_acc_col_s150,release sign-off PASS on the r33 buil
 r34_release_1_2_1,5078d9f,bpr_top_s150,release sign-off PASS on the r33 build; bench runs 31.8 s together; hand-off equal to r32's but SPEF dates; cell names and Liberty checked,0.105,0.000,0.108,,0,0,535540,186361,1065299.6
 r35_release_1_1_power_window,0eab4cd,bpr_acc_col,power check in release 1.3's window (140.0 to 216.8 us) on the r33 build: 6.523 mW (4.178 mW over the whole run),,,,,,,,,
 r35_release_1_1_power_window,0eab4cd,bpr_top-eco,power check in release 1.3's window on the r33 build: 79.312 mW with four columns at 6.523 mW (64.307 mW over the whole run); load rates and gating plan priced at 15.60 mW,,,,,,,,,
+r36_lp_first_layout,af68875,bpr_acc_col_lp,routed + views on release 1.1's RTL (empty patch); 19 gates for 112 of 350 bits; registers dealt out to gates by place and a buffer behind 7 gates (typical gate slew 243 to 128 ps); power 6.311 mW,0.894,0.000,0.160,,0,0,,186361,
+r36_lp_first_layout,af68875,bpr_top_lp,routed + repair round + GDS on release 1.1's RTL (empty patch; no gate); starting utilization 52.92%,0.788,0.000,0.111,,0,0,,186361,
+r37_lp_column,work tree on e81fbfb,bpr_acc_col_lp,column load enables: 61 gates for 344 of 350 bits; whole sign-off FAIL (goals: power 5.420 mW against 5.21; record); banks 3.586 mW,0.163,0.000,0.164,,0,0,39646,186361,
+r37_lp_column,b59e28e,bpr_acc_col_lp,one buffer a gate (the tree builder had copied 17 gate buffers); sign-off slack and power only: 5.354 mW,0.559,0.000,0.160,,0,0,,186361,
+r50_lp_handoff,3bb619e,bpr_acc_col_lp,hand-off views on the r37 column (one buffer a gate); sign-off slack only; Liberty +0.001 to +0.053 ns with 25 ps margins,0.559,0.000,0.160,,0,0,,186361,
+r50_lp_handoff,3bb619e,bpr_top_lp,hand-off views of the first routed top built twice with equal manifests; read back; cell names against releases 1.1 and 1.2; Liberty +0.007 to +0.030 ns; frozen PASS,0.837,0.000,0.098,,0,0,,186361,
