@@ -22,6 +22,7 @@
     "top": "bpr_tb",
     "files": [
       "build/lp/src/rtl/bpr_clock_gate.sv",
+      "build/lp/src/rtl/bpr_clock_gate_test.sv",
       "build/lp/src/rtl/bpr_clock_mux.sv",
       "build/lp/src/rtl/bpr_sync2.sv",
       "build/lp/src/rtl/bpr_reset_sync.sv",

@@ -4,6 +4,7 @@
     "build/lp/src/rtl/bpr_pkg.sv",
     "build/lp/src/rtl/bpr_sram_256x64.sv",
     "build/lp/src/rtl/bpr_clock_gate.sv",
+    "build/lp/src/rtl/bpr_clock_gate_test.sv",
     "build/lp/src/rtl/bpr_clock_mux.sv",
     "build/lp/src/rtl/bpr_sync2.sv",
     "build/lp/src/rtl/bpr_reset_sync.sv",
