@@ -38,6 +38,7 @@ include tools/lp.mk
 include handoff_s150.mk
 include checks_s150.mk
 include tests/eco/tests.mk
+include tests/lp/tests.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
 
