@@ -111,3 +111,4 @@ The unit pages follow.
 .. include:: spec/measurements.rst
 .. include:: spec/select_timing.rst
 .. include:: spec/grade_s150.rst
+.. include:: spec/load_enables.rst
