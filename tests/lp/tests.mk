@@ -81,3 +81,9 @@ lp-lockstep-bad: lp-src
 	  grep -m1 'lockstep: outputs' $$log || { tail -5 $$log; echo "lp-lockstep-bad: $$log failed without a lockstep difference"; exit 1; }; \
 	done
 	@echo "lp-lockstep-bad: the late gated clock failed in both simulators"
+
+# mutant 12 of the top's draw, mom_sums without reset, proved to change no output of the gated feed and moment unit,
+# with a bad twin that must fail
+.PHONY: lp-survivor-proofs
+lp-survivor-proofs: lp-src
+	python3 tests/proofs/survivors.py build/proofs_lp --lp

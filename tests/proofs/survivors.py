@@ -5,6 +5,8 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RTL = ROOT / "rtl"
+# release 1.3's patched copy (make lp-src)
+LP_RTL = ROOT / "build" / "lp" / "src" / "rtl"
 HERE = pathlib.Path(__file__).resolve().parent
 
 
@@ -16,9 +18,9 @@ def edit(text, pairs):
     return text
 
 
-def with_probe(src, name, width, expr, pairs=()):
+def with_probe(src, name, width, expr, pairs=(), rtl=RTL):
     # the probe is the state the two copies must share
-    text = (RTL / src).read_text()
+    text = (rtl / src).read_text()
     text = edit(text, [("module " + src[:-3], "module " + name)] + list(pairs))
     head = text.index("\n);")
     text = text[:head] + f",\n  output logic [{width - 1}:0] probe" + text[head:]
@@ -102,7 +104,39 @@ JOBS = [
 ]
 
 
-def run(out, job):
+# Release 1.3: mutant 12 of its top's draw, mom_sums without reset, on the gated feed and moment unit. Every gated
+# register of the two keeps its own enable, which its gate's enable covers, so the proofs pass the clock through.
+def lp_sources(out):
+    if not (LP_RTL / "bpr_acc_feed.sv").exists():
+        sys.exit(f"PROOF ERROR: {LP_RTL} holds no bpr_acc_feed.sv; make lp-src writes it")
+    files = {
+        "feed_lp_a.sv": with_probe("bpr_acc_feed.sv", "feed_lp_a", 256, FEED_PROBE, rtl=LP_RTL),
+        "feed_lp_held.sv": with_probe("bpr_acc_feed.sv", "feed_lp_held", 256, FEED_PROBE, [(MOM_RESET, "")], rtl=LP_RTL),
+        "feed_lp_plain.sv": with_probe("bpr_acc_feed.sv", "feed_lp_plain", 256, FEED_PROBE, [
+            (MOM_RESET, ""), ("      mom_sums <= selected_sums;\n", ""),
+            ("\nendmodule", "\n  always_ff @(posedge clk) mom_sums <= selected_sums;\nendmodule")], rtl=LP_RTL),
+        # bad twin: mom_valid loses its reset too
+        "feed_lp_bad.sv": with_probe("bpr_acc_feed.sv", "feed_lp_bad", 256, FEED_PROBE, [
+            (MOM_RESET, ""), ("      mom_valid <= 1'b0;\n      mom_group", "      mom_group")], rtl=LP_RTL),
+        "mom_lp_p.sv": with_probe("bpr_moments.sv", "mom_lp_p", 1024,
+                                  MOM_STATE.replace("FINAL", " final_peak_val, final_peak_idx,"), rtl=LP_RTL),
+    }
+    for name, text in files.items():
+        (out / name).write_text(text)
+
+
+LP_FEED = ["feed_lp_a.sv", "mom_lp_p.sv", str(HERE / "clock_gate_pass.sv"), str(HERE / "feed_moments_miter_lp.sv")]
+LP_JOBS = [
+    ("lp_mom_sums_held", "feed_moments_miter_lp", "-DFEED_B=feed_lp_held", LP_FEED + ["feed_lp_held.sv"], "prove", 2,
+     False, "PASS"),
+    ("lp_mom_sums_plain", "feed_moments_miter_lp", "-DFEED_B=feed_lp_plain", LP_FEED + ["feed_lp_plain.sv"], "prove", 2,
+     False, "PASS"),
+    ("lp_mom_sums_bad", "feed_moments_miter_lp", "-DFEED_B=feed_lp_bad", LP_FEED + ["feed_lp_bad.sv"], "prove", 2,
+     False, "FAIL"),
+]
+
+
+def run(out, job, pkg=PKG):
     name, top, defines, files, mode, depth, multiclock, expected = job
     names = [pathlib.Path(f).name for f in files]
     sby = out / f"{name}.sby"
@@ -110,7 +144,7 @@ def run(out, job):
         "[options]", f"mode {mode}", f"depth {depth}", "multiclock on" if multiclock else "", "",
         "[engines]", "smtbmc yices", "",
         "[script]", f"read_slang {defines} --top {top} bpr_pkg.sv {' '.join(names)}", f"prep -top {top}", "",
-        "[files]", PKG] + [str(out / f) if "/" not in f else f for f in files]) + "\n")
+        "[files]", pkg] + [str(out / f) if "/" not in f else f for f in files]) + "\n")
     start = time.monotonic()
     result = subprocess.run(["sby", "-f", str(sby)], cwd=out, capture_output=True, text=True, timeout=600)
     seconds = time.monotonic() - start
@@ -126,10 +160,17 @@ def run(out, job):
 def main():
     out = pathlib.Path(sys.argv[1]).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    sources(out)
+    # --lp: release 1.3's proofs on its patched copy, else those of the frozen RTL
+    lp = sys.argv[2:] == ["--lp"]
+    if sys.argv[2:] and not lp:
+        sys.exit(f"PROOF ERROR: unknown arguments {sys.argv[2:]}")
+    if lp:
+        lp_sources(out)
+    else:
+        sources(out)
     wrong = 0
-    for job in JOBS:
-        status, seconds = run(out, job)
+    for job in LP_JOBS if lp else JOBS:
+        status, seconds = run(out, job, str(LP_RTL / "bpr_pkg.sv") if lp else PKG)
         ok = status == job[-1]
         wrong += not ok
         print(f"{'ok' if ok else 'WRONG'}  {job[0]}: {status} (expected {job[-1]}), {seconds:.1f} s")
