@@ -252,7 +252,7 @@ enable comes from flops of the same domain.
      - 29
      - 1
      - the acknowledge back
-     - once a round trip, about 3 ``sclk`` and 3 ``cclk`` cycles (Clock-domain crossings, Counters)
+     - once a round trip of the counter crossing, about 1 in 6 cycles
 
 The tenth stage of ``flight_slot``, which nothing read in release 1.1, is
 gone.
