@@ -40,6 +40,7 @@ include handoff_lp.mk
 include checks_s150.mk
 include checks_lp.mk
 include tests/eco/tests.mk
+include tests/lp/tests.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
 

@@ -114,3 +114,4 @@ The unit pages follow.
 .. include:: spec/select_timing.rst
 .. include:: spec/grade_s150.rst
 .. include:: spec/release_1_3.rst
+.. include:: spec/load_enables.rst
