@@ -48,6 +48,7 @@ lp-checks:
 	$(call lp_check,scan-flush-gate-bad $(lp_netlists) $(lp_outputs)) \
 	$(call lp_check,lp-src) \
 	$(call lp_check,xcheck $(lp_netlists) $(lp_outputs)) \
+	mkdir -p $(LP_CHECKS_OUT)/sdf; \
 	$(call lp_check,occ-final $(lp_top) $(lp_controllers) $(lp_outputs)) \
 	$(call lp_check,select-timing $(lp_top) $(lp_outputs)) \
 	$(call lp_check,select-timing-bad $(lp_top) $(lp_outputs)) \
