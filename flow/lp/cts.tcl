@@ -16,7 +16,7 @@ foreach cell [get_cells -quiet {*u_occ_*.u_gate.u_cell *u_occ_*.u_mux.u_cell}] {
 foreach cell [get_cells -quiet -filter "ref_name == $clock_gate_master" *] {
   set_dont_touch $cell
 }
-foreach cell [get_cells -quiet *clockgate*_buffer*] {
+foreach cell [get_cells -quiet clock_gate_buffer_*] {
   set_dont_touch $cell
 }
 source flow/port_buffers.tcl
@@ -32,14 +32,16 @@ foreach cell [get_cells -quiet -filter "ref_name == $clock_gate_master" *] {
     lappend leaf_gates [get_full_name $cell]
   }
 }
-# so is the one buffer that a gate drives where its registers spread
-foreach cell [get_cells -quiet *clockgate*_buffer*] {
-  lappend leaf_gates [get_full_name $cell]
+# so is the one buffer that a gate drives, where it drives eight registers or fewer
+foreach cell [get_cells -quiet clock_gate_buffer_*] {
+  if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]] <= 8} {
+    lappend leaf_gates [get_full_name $cell]
+  }
 }
 if {[llength $leaf_gates]} {
   set_cts_config -leaf_gates $leaf_gates
 }
-puts "clock: [llength $leaf_gates] clock gates of six registers or fewer and gate buffers are leaves of the tree"
+puts "clock: [llength $leaf_gates] clock gates and gate buffers are leaves of the tree"
 # The column's tree drives gates and a few free registers along its channel, where the eighth-size buffers the tree
 # builder chose took 0.320 mW of the column's 5.495 mW; quarter and half sizes take 0.234 mW.
 set tree_buffers [dict get {bpr_acc_col_lp {sg13g2_buf_2 sg13g2_buf_4} bpr_top_lp {}} $level]

@@ -115,7 +115,8 @@ dict for {key gates} $families {
 puts "clock gates: [dict size $families] enables, $regrouped gates regrouped by place, $moved registers moved to another gate"
 
 # The gate comes in one size, and at typical its output reaches the clock slew limit of 150 ps at about 35 fF. A gate
-# whose registers spread further drives one clock buffer in their middle, which drives them.
+# whose registers spread further, or that has more than six, drives one clock buffer in their middle. That buffer
+# drives a group of eight or fewer itself, and the tree of a larger group is built behind it.
 set gate_load_limit 0.030
 set buffered 0
 # the wires of ideal clock nets are priced only on propagated clocks
@@ -123,20 +124,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach inst [concat {*}[dict values $families]] {
   set loads [clock_loads $inst]
-  if {[llength $loads] > $gate_limit} {
-    continue
-  }
   set out [[$inst findITerm GCLK] getNet]
-  if {[get_property [get_nets [$out getName]] capacitance] <= $gate_load_limit} {
+  if {[llength $loads] <= $gate_limit && [get_property [get_nets [$out getName]] capacitance] <= $gate_load_limit} {
     continue
   }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [load_place $load] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set cell [expr {[llength $loads] > 8 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
   set stem [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [$out getName] -buffer_name ${stem}_buffer -net_name ${stem}_buffered
+  insert_buffer -buffer_cell $cell -net [$out getName] -buffer_name clock_gate_buffer_$stem -net_name ${stem}_buffered
   set buffer [lindex [lmap iterm [clock_loads $inst] {$iterm getInst}] 0]
-  lassign [$inst getLocation] x y
-  $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $buffer setLocation $x $y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
   incr buffered
 }
 unset_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "clock gates: $buffered gates drive a clock buffer for registers beyond [expr {round($gate_load_limit * 1000)}] fF"
+puts "clock gates: $buffered gates drive a clock buffer, for more than $gate_limit registers or registers beyond [expr {round($gate_load_limit * 1000)}] fF"
