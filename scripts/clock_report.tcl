@@ -206,10 +206,13 @@ foreach instance [get_cells -hierarchical -quiet -filter "is_clock_gate == true"
   }
   lappend gate_faults "clock gate $gate_name ([get_name [get_lib_cells -of_objects $instance]]) is on no domain's walk"
 }
+# a gate with nothing behind it hides no sink, so the figures are still taken, and the session fails at the end
+set idle_gates {}
 dict for {gate_name gate} $walked_gates {
   if {![dict exists $gate_sinks $gate_name]} {
-    lappend gate_faults "clock gate $gate_name ([dict get $gate cell]): the [dict get $gate domain] walk passes it and\
+    lappend idle_gates "clock gate $gate_name ([dict get $gate cell]): the [dict get $gate domain] walk passes it and\
       reaches no sink behind it"
+    dict set gate_sinks $gate_name {}
   }
 }
 if {[llength $short]} {
@@ -482,6 +485,10 @@ if {[llength $capture_patterns]} {
       incr failed
     }
   }
+}
+foreach idle $idle_gates {
+  say "FAIL clock report $tag: $idle"
+  incr failed
 }
 close $report
 close $gate_file
