@@ -88,7 +88,7 @@ clock-report-gate-bad:
 	mkdir -p $(CLOCK_GATE_OUT)
 	@$(call timer_run,$(call clock_gate_settings,$(CLOCK_GATE_CASE)/clock_gates.v,$(CLOCK_GATE_OUT)/good.rpt),scripts/clock_report.tcl,\
 	  $(CLOCK_GATE_OUT)/good.rpt,$(CLOCK_GATE_OUT)/good.log)
-	grep '^  clock gates: 2 gates walked from clock pin to output; 4 of the 5 sinks lie behind one;' $(CLOCK_GATE_OUT)/good.rpt
+	grep '^  clock gates: 2 gates walked from clock pin to output; 4 of the 5 sinks lie behind 2 leaf gates, 2 each, 1 behind none$$' $(CLOCK_GATE_OUT)/good.rpt
 	python3 scripts/netlist_fault.py --netlist $(CLOCK_GATE_CASE)/clock_gates.v --out $(CLOCK_GATE_OUT)/clock_gates_swapped.v \
 	  swap-pins --instance u_gate_buffered --pins CLK GATE
 	@if $(call timer_run,$(call clock_gate_settings,$(CLOCK_GATE_OUT)/clock_gates_swapped.v,$(CLOCK_GATE_OUT)/swapped.rpt),\

@@ -298,8 +298,9 @@ proc gate_lines {domain rows gated sink_count innermost} {
   }
   set sizes [lsort -integer [dict values $innermost]]
   set held [expr {[lindex $sizes 0] == [lindex $sizes end] ? [lindex $sizes 0] : "[lindex $sizes 0] to [lindex $sizes end]"}]
+  set leaves [expr {[dict size $innermost] ? "[counted [dict size $innermost] "leaf gate" "leaf gates"], $held each" : "no leaf gate"}]
   say "  clock gates: [counted [llength $rows] gate gates] walked from clock pin to output; $gated of the $sink_count\
-    sinks lie behind one; [counted [dict size $innermost] "innermost gate holds" "innermost gates hold"] $held sinks each"
+    sinks lie behind $leaves, [expr {$sink_count - $gated}] behind none"
   # the widest slew, the longest delay and the most loads, one line a gate
   set timed [lsearch -all -inline -not -exact -index 4 $rows -]
   set worst [dict create]
@@ -347,12 +348,19 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
   set arrivals {}
   set clock_counts [dict create]
   set unclocked {}
+  # a leaf gate has no gate behind it; the controllers' gates, which have, count no sink as gated
   set slews {}
   set gated 0
   set innermost [dict create]
+  set outer [dict create]
+  foreach {pin_name sink} $sinks {
+    foreach gate_name [lrange [lindex $sink 1] 0 end-1] {
+      dict set outer $gate_name 1
+    }
+  }
   foreach {pin_name sink} $sinks {
     lassign $sink parity gates
-    if {[llength $gates]} {
+    if {[llength $gates] && ![dict exists $outer [lindex $gates end]]} {
       incr gated
       dict incr innermost [lindex $gates end]
     }

@@ -260,6 +260,7 @@ Every gate sits behind its controller's multiplexer, so ``tclk`` reaches it in `
 ``cclk`` registers stay free.
 
 The project's clock report walks each domain from its port through every gate, from ``CLK`` to ``GCLK``, and keeps for each sink the gates that it lies behind.
+A leaf gate has no gate behind it, so the controllers' gates count no sink as gated.
 Insertion delay, skew and slew are taken over all sinks, gated ones included, in every mode at slow and fast.
 Each session writes every gate's figures beside its report: the sinks behind it, the loads on its output, its own delay from ``CLK`` to ``GCLK`` and its output slew.
 The report gives the gate of widest output slew, of longest delay and of most loads.
