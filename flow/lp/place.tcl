@@ -2,6 +2,10 @@ source flow/lp/settings.tcl
 read_db $build_dir/pdn.odb
 source_stage_sdc
 
+if {!$is_top} {
+  source flow/lp/column_regions.tcl
+}
+
 # the column's rows lie in its channel alone, so its cells sit denser
 set density [dict get {bpr_acc_col_lp 0.7 bpr_top_lp 0.62} $level]
 # the placer weights nets by timing but leaves the netlist alone; repair of slew, load and fanout runs once the
