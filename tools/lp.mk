@@ -74,7 +74,7 @@ pdn-$(1): floorplan-$(1)
 	  env $$(call lp_env,$(1)) $$(LAYOUT) flow/lp/pdn.tcl
 
 place-$(1): pdn-$(1)
-	@$$(STAGE) build/$(1)/place.stamp build/$(1)/place.log -- $$(LP_SETTINGS) flow/lp/place.tcl flow/lp/scan_stitch.tcl flow/lp/gate_groups.tcl flow/report_timing.tcl \
+	@$$(STAGE) build/$(1)/place.stamp build/$(1)/place.log -- $$(LP_SETTINGS) flow/lp/place.tcl flow/lp/column_regions.tcl flow/lp/scan_stitch.tcl flow/lp/gate_groups.tcl flow/report_timing.tcl \
 	  build/$(1)/pdn.odb $$(call lp_sdc_files,$(1)) $(if $(filter $(LP_TOP),$(1)),build/$$(LP_COLUMN)/scan_chains.txt) -- \
 	  env $$(call lp_env,$(1)) $$(LAYOUT) flow/lp/place.tcl
 	@cat build/$(1)/timing_placed.rpt
