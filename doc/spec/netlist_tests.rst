@@ -423,3 +423,28 @@ ones.
 No run at either corner shows a runt or a cut pulse.
 The Clock controller results page gives every run and window at both
 corners.
+
+Release 1.3's top
+~~~~~~~~~~~~~~~~~
+
+``make lp-checks`` runs the same checks on release 1.3's routed top and column.
+On the layout of commit 2443d83 (top netlist MD5 ``22421244``, column ``fe819008``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``scan-gated-chains``
+     - pass: 2,171 flops behind 40 gates at the top and 344 behind 61 gates in the column, all on a chain
+   * - ``scan-gated-chains-bad``
+     - fails as required: the column's first flop off its chain map
+   * - ``scan-flush``
+     - pass: 8 chains, 1,006 shift cycles, 2,307 bits compared
+   * - ``scan-flush-gate-bad``
+     - fails as required: ``SCE`` of ``u_acc_feed.u_mom_tag_gate.u_cell`` at 0, 30 flops on chain 4, mismatches on chain 4 from cycle 750
+   * - ``xcheck``
+     - pass on the RTL and on the netlist: 664 ``cclk`` cycles, 10 reads
+   * - ``occ-final``
+     - pass in all 7 runs at slow and at fast; the ``sclk`` leaf ``u_fir.in_tag[29]`` lies after 10 buffers with 40 gates on the tree not followed, the ``cclk`` leaf after 6 buffers
+
