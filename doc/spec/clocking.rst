@@ -271,9 +271,9 @@ It also fails on a gate that no domain's walk passes, and on one with no sink be
 ``make clock-report-gate-bad`` runs a case of two gates (``tests/cases/clock_gates``), which must pass, and the same case with ``CLK`` and ``GATE`` of one gate swapped, which must fail on that gate.
 ``make lp-checks`` runs the clock report on release 1.3's top with its four columns.
 
-On the layout of commit 2443d83 (top netlist MD5 ``22421244``, column ``fe819008``, sign-off's parasitics of both), the walk passes 285 gates on ``sclk``: the controller's, 40 at the top and 61 in each column.
+On the layout of commit 06f8b15 (top netlist MD5 ``97584941``, column ``fe819008``, sign-off's parasitics of both), the walk passes 284 gates on ``sclk``: the controller's, 39 at the top and 61 in each column.
 3,547 of the 5,266 ``sclk`` sinks lie behind 283 leaf gates, 4 to 128 sinks each, and every ``cclk`` sink is free.
-The count of clock pins equals the walk in every session.
+The count of clock pins equals the walk in every session, and every session passes.
 
 .. list-table::
    :header-rows: 1
@@ -285,35 +285,36 @@ The count of clock pins equals the walk in every session.
      - widest sink slew ``sclk`` (ns)
    * - ``func``, ``capture``
      - slow
-     - 2.411 / 0.368
-     - 1.927 / 0.295
+     - 2.442 / 0.256
+     - 2.024 / 0.326
      - 0.234
    * - ``func``, ``capture``
      - typical
-     - 1.574 / 0.268
-     - 1.271 / 0.223
+     - 1.558 / 0.165
+     - 1.330 / 0.250
      - 0.148
    * - ``func``, ``capture``
      - fast
-     - 1.097 / 0.214
-     - 0.892 / 0.169
+     - 1.072 / 0.136
+     - 0.935 / 0.196
      - 0.094
    * - ``shift``
      - slow
-     - 2.409 / 0.368
-     - 1.632 / 0.166
+     - 2.397 / 0.256
+     - 1.700 / 0.211
      - 0.234
    * - ``shift``
      - typical
-     - 1.568 / 0.268
-     - 1.049 / 0.120
+     - 1.525 / 0.165
+     - 1.083 / 0.117
      - 0.148
    * - ``shift``
      - fast
-     - 1.096 / 0.214
-     - 0.724 / 0.092
+     - 1.054 / 0.136
+     - 0.741 / 0.074
      - 0.094
 
 The widest gate output slew at typical is 0.147 ns, at ``u_acc_col3/clockgate$_53`` (6 sinks on its output, 0.202 ns from ``CLK`` to ``GCLK``), 3 ps under the limit.
-The top's gates each drive one clock buffer, with at most 0.044 ns of output slew at typical and 0.178 ns of delay at slow.
-Every session fails on ``u_tap_ctrl.g_flight[10].u_gate.u_cell``, whose ``GCLK`` drives nothing.
+The widest sink slew at typical, 0.148 ns, is at one of its flops.
+The top's gates each drive one clock buffer, with at most 0.035 ns of output slew at typical and 0.174 ns of delay at slow.
+The layout of commit 2443d83 had a 40th gate at the top, ``u_tap_ctrl.g_flight[10].u_gate.u_cell``, whose ``GCLK`` drove nothing, and every session failed on it.

@@ -428,7 +428,7 @@ Release 1.3's top
 ~~~~~~~~~~~~~~~~~
 
 ``make lp-checks`` runs the same checks on release 1.3's routed top and column.
-On the layout of commit 2443d83 (top netlist MD5 ``22421244``, column ``fe819008``):
+On the layout of commit 06f8b15 (top netlist MD5 ``97584941``, column ``fe819008``):
 
 .. list-table::
    :header-rows: 1
@@ -436,15 +436,14 @@ On the layout of commit 2443d83 (top netlist MD5 ``22421244``, column ``fe819008
    * - target
      - result
    * - ``scan-gated-chains``
-     - pass: 2,171 flops behind 40 gates at the top and 344 behind 61 gates in the column, all on a chain
+     - pass: 2,171 flops behind 39 gates at the top and 344 behind 61 gates in the column, all on a chain
    * - ``scan-gated-chains-bad``
      - fails as required: the column's first flop off its chain map
    * - ``scan-flush``
      - pass: 8 chains, 1,006 shift cycles, 2,307 bits compared
    * - ``scan-flush-gate-bad``
-     - fails as required: ``SCE`` of ``u_acc_feed.u_mom_tag_gate.u_cell`` at 0, 30 flops on chain 4, mismatches on chain 4 from cycle 750
+     - fails as required: ``SCE`` of ``u_acc_feed.u_mom_tag_gate.u_cell`` at 0, 30 flops on chains 4 and 5, 250 mismatches
    * - ``xcheck``
      - pass on the RTL and on the netlist: 664 ``cclk`` cycles, 10 reads
    * - ``occ-final``
-     - pass in all 7 runs at slow and at fast; the ``sclk`` leaf ``u_fir.in_tag[29]`` lies after 10 buffers with 40 gates on the tree not followed, the ``cclk`` leaf after 6 buffers
-
+     - pass in all 7 runs at slow and at fast; the ``sclk`` leaf ``u_front.align_data[12]`` lies after 11 buffers with 39 gates on the tree not followed, the ``cclk`` leaf after 6 buffers

@@ -293,8 +293,7 @@ Its netlist still has the delay cell ``cclk_shift_delay73331`` on ``A1`` of the 
 Release 1.3's top
 -----------------
 
-On the layout of commit 2443d83 (top netlist MD5 ``22421244``), with sign-off's parasitics, every session passes.
-Each session finds the two controllers' muxes and gates and counts 40 gates behind the muxes, all on ``sclk``.
-The thinnest select margin is the falling select of ``u_occ_sclk`` after ``tclk`` falls at ``A1``: 0.164 ns at fast against 0.034 ns, 0.491 ns at slow against 0.082 ns.
+On the layout of commit 06f8b15 (top netlist MD5 ``97584941``), with sign-off's parasitics, every session passes.
+Each session finds the two controllers' muxes and gates and counts 39 gates behind the muxes, all on ``sclk``.
+The thinnest select margin is the falling select of ``u_occ_sclk`` after ``tclk`` falls at ``A1``: 0.152 ns at fast against 0.026 ns, 0.451 ns at slow against 0.059 ns.
 ``select-timing-bad`` fails as it must, and the third fault, ``u_acc_feed.u_mom_tag_gate.u_cell`` moved ahead of the ``sclk`` mux, fails the ``func`` session at slow on that gate.
-
