@@ -206,10 +206,13 @@ foreach instance [get_cells -hierarchical -quiet -filter "is_clock_gate == true"
   }
   lappend gate_faults "clock gate $gate_name ([get_name [get_lib_cells -of_objects $instance]]) is on no domain's walk"
 }
+# a gate with nothing behind it hides no sink, so the figures are still taken, and the session fails at the end
+set idle_gates {}
 dict for {gate_name gate} $walked_gates {
   if {![dict exists $gate_sinks $gate_name]} {
-    lappend gate_faults "clock gate $gate_name ([dict get $gate cell]): the [dict get $gate domain] walk passes it and\
+    lappend idle_gates "clock gate $gate_name ([dict get $gate cell]): the [dict get $gate domain] walk passes it and\
       reaches no sink behind it"
+    dict set gate_sinks $gate_name {}
   }
 }
 if {[llength $short]} {
@@ -295,8 +298,9 @@ proc gate_lines {domain rows gated sink_count innermost} {
   }
   set sizes [lsort -integer [dict values $innermost]]
   set held [expr {[lindex $sizes 0] == [lindex $sizes end] ? [lindex $sizes 0] : "[lindex $sizes 0] to [lindex $sizes end]"}]
+  set leaves [expr {[dict size $innermost] ? "[counted [dict size $innermost] "leaf gate" "leaf gates"], $held each" : "no leaf gate"}]
   say "  clock gates: [counted [llength $rows] gate gates] walked from clock pin to output; $gated of the $sink_count\
-    sinks lie behind one; [counted [dict size $innermost] "innermost gate holds" "innermost gates hold"] $held sinks each"
+    sinks lie behind $leaves, [expr {$sink_count - $gated}] behind none"
   # the widest slew, the longest delay and the most loads, one line a gate
   set timed [lsearch -all -inline -not -exact -index 4 $rows -]
   set worst [dict create]
@@ -344,12 +348,19 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
   set arrivals {}
   set clock_counts [dict create]
   set unclocked {}
+  # a leaf gate has no gate behind it; the controllers' gates, which have, count no sink as gated
   set slews {}
   set gated 0
   set innermost [dict create]
+  set outer [dict create]
+  foreach {pin_name sink} $sinks {
+    foreach gate_name [lrange [lindex $sink 1] 0 end-1] {
+      dict set outer $gate_name 1
+    }
+  }
   foreach {pin_name sink} $sinks {
     lassign $sink parity gates
-    if {[llength $gates]} {
+    if {[llength $gates] && ![dict exists $outer [lindex $gates end]]} {
       incr gated
       dict incr innermost [lindex $gates end]
     }
@@ -482,6 +493,10 @@ if {[llength $capture_patterns]} {
       incr failed
     }
   }
+}
+foreach idle $idle_gates {
+  say "FAIL clock report $tag: $idle"
+  incr failed
 }
 close $report
 close $gate_file
