@@ -63,3 +63,5 @@ r37_lp_column,work tree on e81fbfb,bpr_acc_col_lp,column load enables: 61 gates 
 r37_lp_column,b59e28e,bpr_acc_col_lp,one buffer a gate (the tree builder had copied 17 gate buffers); sign-off slack and power only: 5.354 mW,0.559,0.000,0.160,,0,0,,186361,
 r38_lp_top_first,c72725f,bpr_top_lp,top with 40 instantiated gates (2171 of 4364 bits): routed + repair round + GDS; whole sign-off FAIL (levels: column FAIL; goals: power 63.612 mW against 63.4; record),0.180,0.000,0.102,,0,0,556610,186361,1065299.6
 r39_lp_top_second,851d3ff,bpr_top_lp,top on the column's views with the bins at the ports: whole sign-off FAIL (gatesim final test_modes: the bench's capture read of ID needs the register port idle after 36 shift cycles; levels; record); power 62.056 mW meets 63.4,0.598,0.000,0.035,,0,0,540971,186361,1065299.6
+r40_lp_open_signoff,9332954,bpr_acc_col_lp,whole sign-off OPEN on fab5a67 (goals: power 5.355 mW against 5.21; record),0.624,0.000,0.166,,0,0,38828,186361,
+r40_lp_open_signoff,9332954,bpr_top_lp,whole sign-off OPEN on fab5a67 (gatesim test_modes on the routed netlist; levels; record); power 62.543 mW meets 63.4,0.860,0.000,0.108,,0,0,543235,186361,1065299.6
