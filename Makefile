@@ -80,7 +80,7 @@ survivor-proofs:
 	python3 tests/proofs/survivors.py build/proofs
 
 # lock, design, bench, coverage and mutants of every level, then lock, design and bench of the ECO and of the 150 MHz
-# grade's two levels on their patched copies
+# grade's two levels on their patched copies, and of release 1.3's two levels on theirs
 bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/$$level; \
@@ -89,6 +89,10 @@ bench:
 	signoff run signoff/bpr_top_eco.toml --only lock,design,bench -j 8 --out $(CI_OUT)/bpr_top-eco
 	$(MAKE) s150-src
 	for config in $(S150_LEVELS); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench -j 8 --out $(CI_OUT)/$$config; \
+	done
+	$(MAKE) lp-src
+	for config in $(LP_LEVELS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench -j 8 --out $(CI_OUT)/$$config; \
 	done
 
@@ -121,20 +125,22 @@ check-floorplan: check-floorplan-bpr_acc_col check-floorplan-bpr_top
 
 equivalence: equivalence-bpr_top
 
-# every level to GDS, the ECO of release 1.1 on the top and both levels of the 150 MHz grade, the whole sign-off run
-# of each configuration, then the project's own checks on the ECO'd top and on the grade's top;
+# every level to GDS, the ECO of release 1.1 on the top, both levels of the 150 MHz grade and of release 1.3, the whole sign-off run
+# of each configuration, then the project's own checks on the ECO'd top, the grade's top and release 1.3's top;
 # SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_CORES = 8
 SIGNOFF_OPTIONS ?=
-SIGNOFF_CONFIGS := bpr_acc_col bpr_top bpr_top_eco bpr_acc_col_s150 bpr_top_s150
+SIGNOFF_CONFIGS := bpr_acc_col bpr_top bpr_top_eco bpr_acc_col_s150 bpr_top_s150 bpr_acc_col_lp bpr_top_lp
 ECO_SIGNOFF := build/signoff/bpr_top-eco
-signoff: final-bpr_acc_col final-bpr_top eco-final views-bpr_acc_col_s150 final-bpr_top_s150 s150-frozen-start s150-pin-table-check
+signoff: final-bpr_acc_col final-bpr_top eco-final views-bpr_acc_col_s150 final-bpr_top_s150 s150-frozen-start s150-pin-table-check \
+  views-bpr_acc_col_lp final-bpr_top_lp
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	done; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) s150-checks || status=1; \
+	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
 # The grade's pin compatibility is judged against release 1.1's routed layout. Its DEF names release 1.1's column,
