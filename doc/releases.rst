@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 1.3, clock gating of the 133 MHz grade (not released)
+--------------------------------------------------------------
+
+Release 1.3 is the 133 MHz grade with its register clocks gated, for 20% less
+power in acquisition (specification, Release 1.3).
+Its levels are ``bpr_acc_col_lp`` and ``bpr_top_lp``, pin-compatible with
+release 1.1.
+The RTL is release 1.1's with the load enable patch ``lp/load_enables.patch``,
+applied in a copy whose column module is named ``bpr_acc_col_lp``
+(specification, Load enables and clock gates).
+Synthesis infers 61 gates over 344 of the column's 350 flops, and the top
+instantiates 39 gates over 2,204 of its ``sclk`` flops.
+``cclk`` registers stay free.
+
+Run r40 signs off both levels on the RTL of commit fab5a67.
+Both end SIGNOFF OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r35)
+     - release 1.3 (r40)
+     - goal
+   * - power in the window, top with four columns
+     - 79.31 mW
+     - 62.543 mW
+     - at most 63.4 mW
+   * - power in the window, one column
+     - 6.52 mW
+     - 5.355 mW
+     - at most 5.21 mW
+
+The column's goal is open: its banks take 3.586 mW for accesses that the
+workload's one-turn window discards.
+The top's ``test_modes`` gate-level run is open: the locked bench expects the
+register port idle after 36 shift cycles, which the new chain 7 order does not
+give.
+No clean ``make signoff`` of the seven configurations has run, the release
+bars have not run, and the hand-off of run r50 comes from an earlier top.
+
 Release 1.2.1, the bench that answers release 1.2's surviving mutants
 ----------------------------------------------------------------------
 

@@ -13,6 +13,8 @@ hardened once and placed four times.
 It comes in two speed grades with the same outline and pins: release 1.1
 with `sclk` at 7.5 ns (133 MHz) and the grade S150 with `sclk` at 6.666 ns
 (150 MHz, levels `bpr_top_s150` and `bpr_acc_col_s150`).
+Release 1.3, in progress, is the 133 MHz grade with its register clocks
+gated (levels `bpr_top_lp` and `bpr_acc_col_lp`, same outline and pins).
 
 ![bpr_top routed, grade S150](doc/images/bpr_top_s150_routed.png)
 
@@ -22,9 +24,13 @@ Release 1.2 is the grade S150: release 1.1's function laid out anew at 6.666 ns,
 Release 1.2.1 signs both off again on a bench that answers every mutant that release 1.2's bench left alive (bank checks of the SRAM pins and stored words, and proofs), with the saturated drop count clear and the sweep's `cclk` period in the patched bench (`doc/releases.rst`).
 One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 33b80e5 into an empty build folder (run r33) gives SIGNOFF PASS for all five configurations: `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`; the project's own checks pass on the ECO'd top and on the grade's top in the same run, and every level's netlists, DEF and GDS are byte for byte those of run r31.
 `signoff run --release` passes on `bpr_acc_col`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150` on that build with the bench of commit 5078d9f (run r34), and the hand-off views of both releases, rebuilt from it, equal run r32's and release 1.1's file for file but for the date line of the SPEF files.
-`signoff/pending` is empty.
+`signoff/pending` holds release 1.3's open items only.
 Release 1.0 is the design of commit b4dd331 (runs r19 and r20).
-Release 1.3 gates the register clocks of the 133 MHz grade, as planned in the specification's Release 1.3 page; run r35 measures release 1.1 in its acquisition window, 79.31 mW with four columns and 6.52 mW a column (`func`, typical), against 64.31 mW and 4.18 mW over the whole workload run.
+**Release 1.3 (clock gating of the 133 MHz grade) is not signed off.**
+It gates the register clocks of the 133 MHz grade, as planned in the specification's Release 1.3 page; run r35 measures release 1.1 in its acquisition window, 79.31 mW with four columns and 6.52 mW a column (`func`, typical), against 64.31 mW and 4.18 mW over the whole workload run.
+The whole sign-off of both new levels on the RTL of commit fab5a67 and the stages of commit 9332954 (run r40) ends SIGNOFF OPEN: the top takes 62.543 mW in the window against its goal of 63.4 mW, the column 5.355 mW against 5.21 mW, and the top's `test_modes` gate-level run fails on the routed netlist (Open items); every other check passes.
+`make lp-checks` passes on that layout.
+No clean `make signoff` of the seven configurations has run yet, and `signoff run --release` has not run on the new levels.
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
 Release 1.1's RTL change is the patch in `eco/`, applied to a copy; the grade takes that copy with the column module renamed `bpr_acc_col_s150`.
@@ -68,6 +74,22 @@ The grade's targets are the specification's with `sclk` at 6.666 ns and a 45% to
 | column's mutants judged by the top's bench alone (release bars) | 85% / 70% | 26 / 15 (r32); release 1.2.1: 29 / 18 (r34) | 26 / 15 (r32); release 1.2.1: 29 / 18 (r34) | `signoff run --release` |
 | bench runs of the grade's top, together | at most 40 s | | 43.8 s in r33 (both `drops_clear` runs saturating the count); 31.8 s in r34 | sign-off `bench` |
 
+Release 1.3, in progress: run r40 on the RTL of commit fab5a67, sign-off figures of `bpr_top_lp` and `bpr_acc_col_lp` (SIGNOFF OPEN), and `make lp-checks` on the same layout (commit 06f8b15 of the layout scripts).
+
+| target | specification | release 1.3 (r40) | source |
+|---|---|---|---|
+| power in the acquisition window, top with four columns | at most 63.4 mW | 62.543 mW (release 1.1: 79.31 mW) | sign-off `power` |
+| power in the acquisition window, one column | at most 5.21 mW | 5.355 mW, open (release 1.1: 6.52 mW) | sign-off `power` of the column |
+| setup slack, slow / fast | not negative | +1.067 / +0.860 ns, column +0.624 / +1.658 ns | sign-off `slack` |
+| hold slack, slow / fast | not negative | +0.326 / +0.108 ns, column +0.455 / +0.166 ns | sign-off `slack` |
+| insertion delay `sclk` / `cclk`, controller included | at most 3.0 / 2.7 ns | 2.442 / 2.024 ns at slow, 1.072 / 0.935 ns at fast | `make lp-checks` (clock report) |
+| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.256 / 0.326 ns at slow, 0.136 / 0.196 ns at fast | `make lp-checks` (clock report) |
+| clock slew at typical, gate outputs included | at most 150 ps | 147.5 ps (column), 82.3 ps (top) | sign-off `clocks` |
+| static IR drop, top / column | at most 2% / 1% | 0.161% / 0.067% | sign-off `ir` |
+| starting utilization on release 1.1's outline | 52.5% to 53.5% | 53.19% | `make lp-checks` (floorplan check) |
+| pins and outline against release 1.1 | equal | equal | sign-off `frozen` of `bpr_top_lp` |
+| register bits behind a clock gate | | 3,547 of 5,764 over the top and four columns | `make lp-count` |
+
 ## Cells by level and unit
 
 Synthesis at NTAPS = 5 (run r04_sizing: 25,256, 27,543 and 30,105 cells over
@@ -92,7 +114,14 @@ SRAMs and column boxes.
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty: every check of all five configurations passes (runs r33 and r34).
+Every check of the five released configurations passes (runs r33 and r34).
+Release 1.3's open items stand in `signoff/pending` (run r40):
+
+- `bpr_acc_col_lp:goals:power_mw`: 5.355 mW against 5.21 mW in the window. The banks take 3.586 mW for reads and writes that the workload's one-turn window discards, and the shared bin bus from the feed changes every cycle. Three layout attempts (smaller tree buffers, the bin registers at the ports, an SRAM clock lead, undone) reached 5.355 mW; a 0.1 ns hold margin gave 5.339 mW and was undone. The rest needs an RTL change (no bank read in a window's first turn and no write in its last, or a held bin bus per column), which this release has not made.
+- `bpr_top_lp:gatesim:final/test=test_modes`: the locked bench reads `ID` in a `cclk` capture after 36 shift cycles and expects the register port idle; on the routed netlist chain 7 shifts ones into `u_reg_port.state` (seen in a netlist run with a probe), so the read is not taken. The synthesized netlist passes, and release 1.1's chain order passes by the values that reach the state flops. Not fixed: a chain order chosen for it, or a port that leaves a state without a pending request, was not tried.
+- `bpr_top_lp:levels:bpr_acc_col_lp` follows the column's open goal, and both `record` rows wait for a passing run.
+- `cclk` registers are not gated in release 1.3 (about 1 mW of the estimate), since `cclk`'s `shift` skew in release 1.1 left 0.070 ns for a gate's delay; the clock report on the new top gives 0.326 ns at slow in `func`, so gating them can be tried.
+- Release 1.3's hand-off (run r50) was built from an earlier routed top than run r40's and must be rebuilt.
 
 Weak points and checks left out:
 
@@ -130,7 +159,7 @@ The test command, which CI runs:
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants` of both levels, and `lock`, `design` and `bench` of `bpr_top-eco`,
-`bpr_acc_col_s150` and `bpr_top_s150` on their patched copies, the unit benches, synthesis and placement of both
+`bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp` and `bpr_top_lp` on their patched copies, the unit benches, synthesis and placement of both
 levels, the early sign-off of their constraints, the floorplan and scan
 check and its planted failure, the equivalence of the placed top with its
 RTL, the netlist tests with their planted faults, and the planted failures
