@@ -122,6 +122,7 @@ Release 1.3's open items stand in `signoff/pending` (run r40):
 - `bpr_top_lp:levels:bpr_acc_col_lp` follows the column's open goal, and both `record` rows wait for a passing run.
 - `cclk` registers are not gated in release 1.3 (about 1 mW of the estimate), since `cclk`'s `shift` skew in release 1.1 left 0.070 ns for a gate's delay; the clock report on the new top gives 0.326 ns at slow in `func`, so gating them can be tried.
 - Release 1.3's hand-off (run r50) was built from an earlier routed top than run r40's and must be rebuilt.
+- Release 1.3's bench runs take 39 s together at both new levels in CI (commit baf9ba7, a fresh clone), against the 40 s budget; the gated clocks add about 30% to the bench's simulation time.
 
 Weak points and checks left out:
 
