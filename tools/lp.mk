@@ -64,7 +64,7 @@ synth-$(1): lp-src
 
 floorplan-$(1): synth-$(1) $(if $(filter $(LP_TOP),$(1)),views-$(LP_COLUMN))
 	@$$(STAGE) build/$(1)/floorplan.stamp build/$(1)/floorplan.log -- $$(LP_SETTINGS) flow/lp/floorplan.tcl flow/lp/floorplan_$(1).tcl \
-	  flow/tracks.tcl flow/scan_replace.tcl flow/lp/gate_scan_enable.tcl build/$(1)/synth.v $$(call lp_sdc_files,$(1)) \
+	  flow/tracks.tcl flow/lp/scan_replace.tcl flow/lp/gate_scan_enable.tcl build/$(1)/synth.v $$(call lp_sdc_files,$(1)) \
 	  $(if $(filter $(LP_TOP),$(1)),flow/s150/release_1_1_pins.tcl $$(LP_COLUMN_LEF) $$(LP_COLUMN_LIBERTY) build/$$(LP_COLUMN)/cell_area.txt) -- \
 	  env $$(call lp_env,$(1)) $$(LAYOUT) flow/lp/floorplan.tcl
 	@grep -E '^(floorplan|scan):' build/$(1)/floorplan.log

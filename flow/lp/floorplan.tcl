@@ -60,7 +60,7 @@ foreach sram [$block getInsts] {
 }
 puts "floorplan: $blocked_rows rows beside the SRAMs blocked for their n-well"
 
-source flow/scan_replace.tcl
+source flow/lp/scan_replace.tcl
 source flow/lp/gate_scan_enable.tcl
 
 write_db $build_dir/floorplan.odb

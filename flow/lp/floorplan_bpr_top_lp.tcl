@@ -19,7 +19,13 @@ foreach inst [$block getInsts] {
   if {$name eq $column_cell} {
     continue
   }
-  if {[dict exists $scan_twin $name] && ![string match $unscanned_pattern [$inst getName]]} {
+  set plain 0
+  foreach pattern $unscanned_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set plain 1
+    }
+  }
+  if {[dict exists $scan_twin $name] && !$plain} {
     set master [[ord::get_db] findMaster [dict get $scan_twin $name]]
   }
   if {[$master isBlock]} {

@@ -52,6 +52,13 @@ set scan_twin [dict create \
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
 set unscanned_pattern {*u_occ_*}
+# Plain flops too: the register port's handshake (registered request, state, acknowledge) stays off the chains. In
+# shift the host holds reg_req low, so these flops, clocked by tclk with their functional inputs, bring the port back
+# to idle whatever the chains shifted, and a read in a cclk capture gets its acknowledge on the second capture edge.
+# On a chain they would take whatever the chain order shifts into them (release 1.3's first routed top left the
+# state at 11, where the port waits for the request to fall). The tester reaches them through reg_req.
+set unscanned_patterns [list $unscanned_pattern {*u_cclk_side.u_reg_port.req_q*} {*u_cclk_side.u_reg_port.state*} \
+  {*u_cclk_side.u_reg_port.reg_ack*}]
 
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
