@@ -554,8 +554,9 @@ The column's module carries its cell name already.
 Clock gates
 ~~~~~~~~~~~
 
-Each column clocks 344 of its 350 flops through 61 clock gates, ``sg13g2_slgcp_1``; the block holds 244.
-The top's own registers have no clock gate.
+Each column clocks 344 of its 350 flops through 61 clock gates, ``sg13g2_slgcp_1``; the four columns hold 244.
+The top clocks 2,204 of its ``sclk`` flops through 39 more gates of the same cell, instantiated in the RTL.
+The top's ``cclk`` registers have no clock gate.
 Each gate's test enable ``SCE`` takes the block's ``scan_en``.
 ``scan_en`` = 1 opens every gate, so in ``shift`` every flop of the columns takes every ``tclk`` edge.
 ``scan_en`` = 1 outside ``shift`` opens every gate as well, and each gated register then loads on every clock edge
@@ -563,6 +564,17 @@ whatever its enable.
 The chip's test controller holds ``scan_en`` low outside ``shift``: in ``func``, in ``capture`` and while
 ``test_mode`` is 0.
 The gates' enables and test enables are timed inside the block by its sign-off; the Liberty has no arc for them.
+
+Scan
+~~~~
+
+Release 1.3 keeps release 1.1's eight chains and their ports: seven in ``sclk``, one in ``cclk``.
+The register port's handshake flops (its registered request, its state and ``reg_ack``) are plain flops off the
+chains, as the clock controllers' flops are.
+In ``shift`` they take their functional inputs on every ``tclk`` edge.
+The tester holds ``reg_req`` low in ``shift``, so the port is idle when a capture starts, whatever the chains held.
+A read presented in a ``cclk`` capture is then acknowledged on the capture's second edge.
+The tester reaches these flops through ``reg_req``.
 
 Power
 ~~~~~

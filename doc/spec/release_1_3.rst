@@ -480,6 +480,14 @@ In ``shift`` every gate is open and every flop shifts.
 In ``capture`` each gate follows its functional enable, so the captured
 state is the functional one.
 The controller simulation watches a free sink, whose clock no gate holds.
+The register port's handshake flops (registered request, state and
+``reg_ack``) stay off the chains.
+In ``shift`` they take their functional inputs on every ``tclk`` edge, and
+``reg_req`` is low there, so the port is idle when a capture starts.
+On a chain they take what the chain order shifts into them: the first
+routed top's chain left the state at 11, where the port waits for the
+request to fall, and the locked bench's read of ``ID`` in a ``cclk``
+capture was not acknowledged (runs r39 and r40).
 
 Implementation
 --------------
