@@ -229,3 +229,32 @@ lp-power-table-bad:
 	  $(LP_POWER_BAD_OUT)/table.log
 	test ! -e $(LP_POWER_BAD_OUT)/power_lp.rst
 	@echo "lp-power-table-bad: failed as expected"
+
+# Sign-off's power check over the whole workload run, a run of its own for each level with its own --out, on
+# measurement configurations that scripts/whole_run_config.py writes from the levels' own (their limits fix the
+# window). The column runs first; the top reads the column's whole-run report in place of its sign-off report.
+LP_POWER_WHOLE_OUT ?= build/power_whole
+LP_POWER_WHOLE_CORES ?= 4
+.PHONY: lp-power-whole lp-power-whole-config-bad
+lp-power-whole: $(LP_HANDOFF_BUILD)
+	python3 scripts/whole_run_config.py --config signoff/$(LP_COLUMN).toml --out $(LP_POWER_WHOLE_OUT)/config
+	signoff run $(LP_POWER_WHOLE_OUT)/config/$(LP_COLUMN).toml --only power -j $(LP_POWER_WHOLE_CORES) --out $(LP_POWER_WHOLE_OUT)/$(LP_COLUMN)
+	python3 scripts/whole_run_config.py --config signoff/$(LP_TOP).toml --out $(LP_POWER_WHOLE_OUT)/config \
+	  --macro-report $(LP_COLUMN) $(LP_POWER_WHOLE_OUT)/$(LP_COLUMN)/report.json
+	signoff run $(LP_POWER_WHOLE_OUT)/config/$(LP_TOP).toml --only power -j $(LP_POWER_WHOLE_CORES) --out $(LP_POWER_WHOLE_OUT)/$(LP_TOP)
+
+# limits without a [power] table must fail the writer and write no configuration
+LP_POWER_WHOLE_BAD := build/power_whole_bad
+lp-power-whole-config-bad:
+	rm -rf $(LP_POWER_WHOLE_BAD) && mkdir -p $(LP_POWER_WHOLE_BAD)/signoff
+	awk '/^\[power\]/ { skip = 1; next } /^\[/ { skip = 0 } !skip' signoff/$(LP_COLUMN).limits.toml \
+	  > $(LP_POWER_WHOLE_BAD)/signoff/no_power.limits.toml
+	sed 's#^include = .*#include = "$(LP_POWER_WHOLE_BAD)/signoff/no_power.limits.toml"#' signoff/$(LP_COLUMN).toml \
+	  > $(LP_POWER_WHOLE_BAD)/signoff/no_power.toml
+	@if python3 scripts/whole_run_config.py --config $(LP_POWER_WHOLE_BAD)/signoff/no_power.toml \
+	    --out $(LP_POWER_WHOLE_BAD)/out 2> $(LP_POWER_WHOLE_BAD)/writer.log; then \
+	  echo "lp-power-whole-config-bad: limits without a [power] table passed"; exit 1; \
+	fi
+	grep -F 'FAIL whole-run config: $(LP_POWER_WHOLE_BAD)/signoff/no_power.limits.toml: no [power] table' $(LP_POWER_WHOLE_BAD)/writer.log
+	test ! -e $(LP_POWER_WHOLE_BAD)/out/no_power.toml
+	@echo "lp-power-whole-config-bad: failed as expected"
