@@ -232,15 +232,18 @@ lp-power-table-bad:
 
 # Sign-off's power check over the whole workload run, a run of its own for each level with its own --out, on
 # measurement configurations that scripts/whole_run_config.py writes from the levels' own (their limits fix the
-# window). The column runs first; the top reads the column's whole-run report in place of its sign-off report.
+# window). The column runs first. Sign-off counts a column by its report only where that is a whole sign-off, so the
+# top's configuration gives each column the column's whole-run figure as power.macro_mw (sign-off's note names it).
 LP_POWER_WHOLE_OUT ?= build/power_whole
 LP_POWER_WHOLE_CORES ?= 4
 .PHONY: lp-power-whole lp-power-whole-config-bad
 lp-power-whole: $(LP_HANDOFF_BUILD)
 	python3 scripts/whole_run_config.py --config signoff/$(LP_COLUMN).toml --out $(LP_POWER_WHOLE_OUT)/config
 	signoff run $(LP_POWER_WHOLE_OUT)/config/$(LP_COLUMN).toml --only power -j $(LP_POWER_WHOLE_CORES) --out $(LP_POWER_WHOLE_OUT)/$(LP_COLUMN)
+	column_mw=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
+	  $(LP_POWER_WHOLE_OUT)/$(LP_COLUMN)/report.json) && \
 	python3 scripts/whole_run_config.py --config signoff/$(LP_TOP).toml --out $(LP_POWER_WHOLE_OUT)/config \
-	  --macro-report $(LP_COLUMN) $(LP_POWER_WHOLE_OUT)/$(LP_COLUMN)/report.json
+	  --macro-report $(LP_COLUMN) $(LP_POWER_WHOLE_OUT)/$(LP_COLUMN)/report.json --macro-mw $(LP_COLUMN) $$column_mw
 	signoff run $(LP_POWER_WHOLE_OUT)/config/$(LP_TOP).toml --only power -j $(LP_POWER_WHOLE_CORES) --out $(LP_POWER_WHOLE_OUT)/$(LP_TOP)
 
 # limits without a [power] table must fail the writer and write no configuration

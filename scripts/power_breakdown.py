@@ -33,7 +33,7 @@ COLUMNS = ["u_acc_col0", "u_acc_col1", "u_acc_col2", "u_acc_col3"]
 # cells that the flow adds, by the names it gives them
 FLOW_ROWS = [
     ("clock tree buffers and delays",
-     re.compile(r"(clkbuf_.*|clone_\d+__\d+_|capture_clock_delay_\d+|tap_bank_clock_\d+|eco_clock_leaf_\d+)$")),
+     re.compile(r"(clkbuf_.*|clone_\d+__\d+_|capture_clock_delay_\d+|tap_bank_clock_\d+|eco_clock_leaf_\d+|clock_gate_buffer_\w+)$")),
     ("repair buffers", re.compile(r"(load_slew|fanout|rebuffer|max_length|max_cap|wire)\d+$|eco_join_buf_\d+$")),
     ("port buffers", re.compile(r"(input|output)\d+$|\w+_port_buffer\d+$")),
     ("hold buffers", re.compile(r"hold\d+$|u_occ_\w+_clock_delay\d+$")),
