@@ -69,7 +69,7 @@ ci:
 	$(MAKE) eco-held-check-bad
 	$(MAKE) eco-saturated-clear eco-saturated-clear-bad
 	$(MAKE) s150-src-bad s150-cell-names-bad s150-handoff-rename-bad s150-workload-bad
-	$(MAKE) lp-handoff-rename-bad lp-power-table-bad lp-power-whole-config-bad
+	$(MAKE) lp-handoff-rename-bad lp-power-table-bad lp-power-whole-config-bad lp-same-layout-bad
 	$(MAKE) drops-clear-sweep-bad
 	$(MAKE) power-breakdown-bad
 	$(MAKE) survivor-proofs

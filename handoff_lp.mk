@@ -30,7 +30,7 @@ lp_rename = $(if $(filter-out $(call lp_module,$(1)),$(1)),--rename $(call lp_mo
 
 .PHONY: lp-handoff
 lp-handoff: $(LP_HANDOFF_BUILD)
-	$(foreach level,$(LP_HANDOFF_LEVELS),cmp -s $(call lp_handoff_signoff,$(level))/layout/final.def build/$(level)/final.def || \
+	$(foreach level,$(LP_HANDOFF_LEVELS),python3 scripts/same_layout.py $(call lp_handoff_signoff,$(level))/layout/final.def build/$(level)/final.def || \
 	  { echo "lp-handoff: $(call lp_handoff_signoff,$(level)) signed off another layout than build/$(level)/final.def"; exit 1; }$(newline))
 	rm -rf $(LP_HANDOFF) $(LP_HANDOFF_VIEWS)
 	mkdir -p $(LP_HANDOFF) $(LP_HANDOFF_VIEWS)/logs
@@ -261,3 +261,17 @@ lp-power-whole-config-bad:
 	grep -F 'FAIL whole-run config: $(LP_POWER_WHOLE_BAD)/signoff/no_power.limits.toml: no [power] table' $(LP_POWER_WHOLE_BAD)/writer.log
 	test ! -e $(LP_POWER_WHOLE_BAD)/out/no_power.toml
 	@echo "lp-power-whole-config-bad: failed as expected"
+
+# sign-off's DEF lists a region's members in another order than the flow's; the hand-off takes the two as one layout
+# only where every other line is equal, so one moved cell must fail
+LP_SAME_LAYOUT_BAD := build/same_layout_bad
+.PHONY: lp-same-layout-bad
+lp-same-layout-bad: final-$(LP_COLUMN)
+	rm -rf $(LP_SAME_LAYOUT_BAD) && mkdir -p $(LP_SAME_LAYOUT_BAD)
+	awk '!done && /^    - y_bins_q.*PLACED \( [0-9]+ / { sub(/PLACED \( /, "PLACED ( 1000"); done = 1 } { print }' \
+	  build/$(LP_COLUMN)/final.def > $(LP_SAME_LAYOUT_BAD)/moved.def
+	@if python3 scripts/same_layout.py build/$(LP_COLUMN)/final.def $(LP_SAME_LAYOUT_BAD)/moved.def 2> $(LP_SAME_LAYOUT_BAD)/check.log; then \
+	  echo "lp-same-layout-bad: a moved cell passed"; exit 1; \
+	fi
+	grep -F 'FAIL same layout: build/$(LP_COLUMN)/final.def and $(LP_SAME_LAYOUT_BAD)/moved.def differ at line' $(LP_SAME_LAYOUT_BAD)/check.log
+	@echo "lp-same-layout-bad: failed as expected"

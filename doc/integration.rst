@@ -585,6 +585,10 @@ The acquisition window is the specification's, 140.0 to 216.8 us of the run, fiv
 The specification's limit there is 63.4 mW, 80% of release 1.1's 79.31 mW in the same window.
 Release 1.1's top gives 64.31 mW over the whole run (run r33).
 The table gives each figure with the run that made it.
+Over the whole run the top's configuration gives each column the column's own whole-run figure, 2.569 mW, as
+``power.macro_mw`` (``make lp-power-whole``).
+In the window release 1.3 takes 1.867 nJ a record, 2,560 records at one a slot period (run r42), against release
+1.1's 2.379 nJ.
 
 .. include:: integration/power_lp.rst
 

@@ -15,32 +15,45 @@ Synthesis infers 61 gates over 344 of the column's 350 flops, and the top
 instantiates 39 gates over 2,204 of its ``sclk`` flops.
 ``cclk`` registers stay free.
 
-Run r40 signs off both levels on the RTL of commit fab5a67.
-Both end SIGNOFF OPEN.
+The register port's handshake flops stay off the scan chains (run r41), so
+that a shift leaves the port idle.
+
+Run r42 builds and signs off all seven configurations with one
+``make signoff`` from a clean checkout of 0178d16; release 1.3's two levels
+end on the stale ``record`` rows of ``signoff/pending``, which run r43 removes
+(commit 5b740d6) before it signs them off again on the same build.
+Release 1.3 is open on the column's power goal alone.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1 (r35)
-     - release 1.3 (r40)
+     - release 1.1 (r35, r33)
+     - release 1.3 (r42, r44)
      - goal
    * - power in the window, top with four columns
      - 79.31 mW
-     - 62.543 mW
+     - 62.240 mW
      - at most 63.4 mW
    * - power in the window, one column
      - 6.52 mW
      - 5.355 mW
      - at most 5.21 mW
+   * - power over the whole workload run, top with four columns
+     - 64.31 mW
+     - 44.66 mW
+     -
+   * - energy a record in the window
+     - 2.379 nJ
+     - 1.867 nJ
+     -
 
-The column's goal is open: its banks take 3.586 mW for accesses that the
-workload's one-turn window discards.
-The top's ``test_modes`` gate-level run is open: the locked bench expects the
-register port idle after 36 shift cycles, which the new chain 7 order does not
-give.
-No clean ``make signoff`` of the seven configurations has run, the release
-bars have not run, and the hand-off of run r50 comes from an earlier top.
+The column's goal is open: its banks take 3.586 mW in both releases, for
+accesses that the locked bank checks require, so the goal asks 45% off the
+rest of the column and the release gives 40%.
+The release bars have not run on the new levels, since the open goal fails
+them.
+The hand-off views are rebuilt from run r42's layout and sign-off (run r44).
 
 Release 1.2.1, the bench that answers release 1.2's surviving mutants
 ----------------------------------------------------------------------

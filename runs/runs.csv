@@ -69,3 +69,7 @@ r40_lp_open_signoff,9332954,bpr_acc_col_lp,whole sign-off OPEN on fab5a67 (goals
 r40_lp_open_signoff,9332954,bpr_top_lp,whole sign-off OPEN on fab5a67 (gatesim test_modes on the routed netlist; levels; record); power 62.543 mW meets 63.4,0.860,0.000,0.108,,0,0,543235,186361,1065299.6
 r50_lp_handoff,3bb619e,bpr_acc_col_lp,hand-off views on the r37 column (one buffer a gate); sign-off slack only; Liberty +0.001 to +0.053 ns with 25 ps margins,0.559,0.000,0.160,,0,0,,186361,
 r50_lp_handoff,3bb619e,bpr_top_lp,hand-off views of the first routed top built twice with equal manifests; read back; cell names against releases 1.1 and 1.2; Liberty +0.007 to +0.030 ns; frozen PASS,0.837,0.000,0.098,,0,0,,186361,
+r41_lp_top_handshake,4df5b6d,bpr_top_lp,top laid out again with the register port's handshake flops off the chains (column stages run again with equal DEF); sign-off gatesim 22 of 23 with test_modes passing (the 23rd: its stale pending row),0.780,0.000,0.111,,0,0,540185,186361,38828
+r42_clean_signoff_seven,0178d16,bpr_acc_col_lp,make signoff from a clean checkout: seven configurations; five released PASS with run r33's SHA-256; column FAIL only on its stale record row (open: power 5.355 mW against 5.21),0.624,0.000,0.166,,0,0,38828,186361,
+r42_clean_signoff_seven,0178d16,bpr_top_lp,make signoff from a clean checkout: top FAIL only on its stale record row (open: levels); power 62.240 mW meets 63.4,0.821,0.000,0.111,,0,0,540185,186361,38828
+r43_lp_signoff_again,5b740d6,bpr_acc_col_lp,whole sign-off again on run r42's build with the record rows removed: OPEN on the power goal alone,0.624,0.000,0.166,,0,0,38828,186361,

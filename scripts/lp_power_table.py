@@ -68,7 +68,7 @@ def power_figure(path, level, layout):
         if columns:
             text += f", each ``{columns.group(1)}`` at {float(columns.group(2)):.3f} mW"
         elif note.startswith("the power of ") and "estimates" in note:
-            text += ", the columns by their Liberty alone (an estimate)"
+            text += ", the columns as their Liberty and ``power.macro_mw`` give them (an estimate)"
     return column, text
 
 

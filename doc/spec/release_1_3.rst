@@ -10,7 +10,8 @@ Release 1.1 stays as released and is built as before.
 Figures of release 1.1 on this page are from run r35 in the power window
 and from run r33 over the whole workload run, on release 1.1's routed
 build.
-Release 1.3's own figures are to be run.
+Release 1.3's figures are from run r42 in the window, on its routed build, and from run r44 over the whole
+workload run, on a build of the same layout (equal SHA-256 of every level's DEF, GDS and netlists).
 
 Levels and sources
 ------------------
@@ -130,24 +131,29 @@ Targets
      - 64.31 mW
      - 79.31 mW
      - at most 63.4 mW
-     - to be run
+     - 62.24 mW (met)
    * - top alone
      - 47.60 mW
      - 53.22 mW
      -
-     - to be run
+     - 40.82 mW
    * - one column
      - 4.18 mW
      - 6.52 mW
      - at most 5.21 mW
-     - to be run
+     - 5.355 mW (missed)
    * - energy a record, top with four columns
      - 4.794 nJ (3,584 records)
      - 2.379 nJ (2,560 records)
      -
-     - to be run
+     - 1.867 nJ (2,560 records)
 
 The goals are 80% of release 1.1's figures in the window.
+Over the whole workload run release 1.3 takes 44.66 mW with four columns and 2.569 mW a column, 3.329 nJ a
+record (run r44), against release 1.1's 64.31 mW and 4.18 mW.
+The column misses its goal by 0.145 mW: its banks take 3.586 mW in both releases, since the locked bank checks
+require every accumulator read and write that release 1.1 makes, so the goal asks 45% off the rest of the column
+and the release gives 40%.
 
 Release 1.1 in the window
 -------------------------
@@ -355,58 +361,69 @@ share at about 2 mW.
      - 0.0313
      - 0.0313
      - 5.32 mW
-     - to be run
+     - 6.08 mW with the row below: ``u_cclk_side`` 9.219 -> 3.140 mW
    * - ``u_cclk_side``, ``sclk`` side of the crossings, drop count
      - 208
      - 36
      - 0 to 0.167
      - 0.0005
      - 1.09 mW
-     - to be run
+     - in the row above
    * - ``bpr_acc_col_lp``, 4 copies
      - 4 x 331
      - 4 x 58
      - 0.125 to 0.25
      - 0.25
      - 6.07 mW
-     - to be run
+     - 4.67 mW: 26.091 -> 21.420 mW
    * - ``u_tap_ctrl``
      - 265
      - 49
      - 0 to 0.25
      - 0.25
      - 1.21 mW
-     - to be run
+     - 1.07 mW: 1.602 -> 0.536 mW
    * - ``u_moments``
      - 227
      - 40
      - 0.25
      - 0.25
      - 0.89 mW
-     - to be run
+     - 0.81 mW: 8.201 -> 7.388 mW
    * - ``u_lms``
      - 134
      - 23
      - 0.25
      - 0.25
      - 0.52 mW
-     - to be run
+     - 0.46 mW: 1.293 -> 0.829 mW
    * - ``u_record``
      - 128
      - 22
      - 0.25
      - 0.25
      - 0.50 mW
-     - to be run
+     - 0.43 mW: 0.796 -> 0.369 mW
    * - total
      - 3,310
      - 578
      -
      -
      - 15.60 mW, 19.7% of 79.31 mW
-     - to be run
+     - 13.52 mW in these units; 17.07 mW, 21.5%, over the block
 
 The registers alone give 15.60 mW against the 15.9 mW that the goal asks.
+The measured column gives each unit in the window of run r42 against run r35, by ``make power-breakdown``
+on each build's sign-off power checks; each column copy counts with its own run.
+The block saves 17.07 mW: 13.52 mW in these units, 3.09 mW in the clock tree (9.931 -> 6.842 mW) and 0.46 mW
+elsewhere (repair buffers, FIR and front end, feed).
+Each unit saves less than its expected figure, for one reason throughout: a gate takes 5.1 uW at typical on
+average (0.311 mW for a column's 61 gates, run r42), not the plan's 2.9 uW closed, since its clock pin switches in
+every cycle and its output in every cycle that it opens.
+The columns save 1.4 mW less than expected for that reason (0.31 mW a column in gates) and for the hold and input
+delay cells on their ports and scan paths (0.19 mW a column, run r40's power check of the same column layout);
+the 52 delay cells on the bin inputs take 0.097 mW of that, since the bin bus that the four columns share changes in
+every cycle.
 The tree behind the gates makes up the rest.
 The ungated ``sclk`` groups hold 0.74 mW more, and the ``cclk`` registers
 0.98 mW.

@@ -13,8 +13,10 @@ hardened once and placed four times.
 It comes in two speed grades with the same outline and pins: release 1.1
 with `sclk` at 7.5 ns (133 MHz) and the grade S150 with `sclk` at 6.666 ns
 (150 MHz, levels `bpr_top_s150` and `bpr_acc_col_s150`).
-Release 1.3, in progress, is the 133 MHz grade with its register clocks
+Release 1.3, not yet released, is the 133 MHz grade with its register clocks
 gated (levels `bpr_top_lp` and `bpr_acc_col_lp`, same outline and pins).
+
+![bpr_top_lp routed, release 1.3 (run r41)](doc/images/bpr_top_lp_routed.png)
 
 ![bpr_top routed, grade S150](doc/images/bpr_top_s150_routed.png)
 
@@ -26,11 +28,13 @@ One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 33b80e5 int
 `signoff run --release` passes on `bpr_acc_col`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150` on that build with the bench of commit 5078d9f (run r34), and the hand-off views of both releases, rebuilt from it, equal run r32's and release 1.1's file for file but for the date line of the SPEF files.
 `signoff/pending` holds release 1.3's open items only.
 Release 1.0 is the design of commit b4dd331 (runs r19 and r20).
-**Release 1.3 (clock gating of the 133 MHz grade) is not signed off.**
+**Release 1.3 (clock gating of the 133 MHz grade) is not released: it is open on the column's power goal alone.**
 It gates the register clocks of the 133 MHz grade, as planned in the specification's Release 1.3 page; run r35 measures release 1.1 in its acquisition window, 79.31 mW with four columns and 6.52 mW a column (`func`, typical), against 64.31 mW and 4.18 mW over the whole workload run.
-The whole sign-off of both new levels on the RTL of commit fab5a67 and the stages of commit 9332954 (run r40) ends SIGNOFF OPEN: the top takes 62.543 mW in the window against its goal of 63.4 mW, the column 5.355 mW against 5.21 mW, and the top's `test_modes` gate-level run fails on the routed netlist (Open items); every other check passes.
-`make lp-checks` passes on that layout.
-No clean `make signoff` of the seven configurations has run yet, and `signoff run --release` has not run on the new levels.
+One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 0178d16 into an empty build folder (run r42) builds and signs off all seven configurations: SIGNOFF PASS for `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`, whose `synth.v`, `final.def`, `final.gds` and `final.v` have run r33's SHA-256; `bpr_acc_col_lp` and `bpr_top_lp` end SIGNOFF FAIL on one item each, the stale `record` row of `signoff/pending` (with `--record` nothing fails under it), and are otherwise open only on the column's power goal and the top's `levels` item that follows it.
+Run r43 signs both new levels off again on the same build with the two stale rows removed (commit 5b740d6): RUN43_COLUMN; RUN43_TOP.
+The top takes 62.240 mW in the window against its goal of 63.4 mW (release 1.1: 79.31 mW), the column 5.355 mW against 5.21 mW (release 1.1: 6.52 mW); over the whole run 44.66 mW and 2.569 mW (run r44).
+The project's own checks on the three tops (`make eco-checks`, `make s150-checks`, `make lp-checks`) run in run r42's `make signoff`: OWNCHECKS.
+`signoff run --release` has not run on the new levels: with the column's power goal open it can't pass.
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
 Release 1.1's RTL change is the patch in `eco/`, applied to a copy; the grade takes that copy with the column module renamed `bpr_acc_col_s150`.
@@ -74,20 +78,24 @@ The grade's targets are the specification's with `sclk` at 6.666 ns and a 45% to
 | column's mutants judged by the top's bench alone (release bars) | 85% / 70% | 26 / 15 (r32); release 1.2.1: 29 / 18 (r34) | 26 / 15 (r32); release 1.2.1: 29 / 18 (r34) | `signoff run --release` |
 | bench runs of the grade's top, together | at most 40 s | | 43.8 s in r33 (both `drops_clear` runs saturating the count); 31.8 s in r34 | sign-off `bench` |
 
-Release 1.3, in progress: run r40 on the RTL of commit fab5a67, sign-off figures of `bpr_top_lp` and `bpr_acc_col_lp` (SIGNOFF OPEN), and `make lp-checks` on the same layout (commit 06f8b15 of the layout scripts).
+Release 1.3: run r42 from a clean checkout of 0178d16, sign-off figures of `bpr_top_lp` and `bpr_acc_col_lp` (layouts of run r41, byte for byte), recorded in `runs/signoff.csv`; the clock figures from `make lp-checks` in the same run.
 
-| target | specification | release 1.3 (r40) | source |
+| target | specification | release 1.3 (r42) | source |
 |---|---|---|---|
-| power in the acquisition window, top with four columns | at most 63.4 mW | 62.543 mW (release 1.1: 79.31 mW) | sign-off `power` |
+| power in the acquisition window, top with four columns | at most 63.4 mW | 62.240 mW (release 1.1: 79.31 mW); 1.867 nJ a record | sign-off `power` |
 | power in the acquisition window, one column | at most 5.21 mW | 5.355 mW, open (release 1.1: 6.52 mW) | sign-off `power` of the column |
-| setup slack, slow / fast | not negative | +1.067 / +0.860 ns, column +0.624 / +1.658 ns | sign-off `slack` |
-| hold slack, slow / fast | not negative | +0.326 / +0.108 ns, column +0.455 / +0.166 ns | sign-off `slack` |
-| insertion delay `sclk` / `cclk`, controller included | at most 3.0 / 2.7 ns | 2.442 / 2.024 ns at slow, 1.072 / 0.935 ns at fast | `make lp-checks` (clock report) |
-| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.256 / 0.326 ns at slow, 0.136 / 0.196 ns at fast | `make lp-checks` (clock report) |
-| clock slew at typical, gate outputs included | at most 150 ps | 147.5 ps (column), 82.3 ps (top) | sign-off `clocks` |
-| static IR drop, top / column | at most 2% / 1% | 0.161% / 0.067% | sign-off `ir` |
-| starting utilization on release 1.1's outline | 52.5% to 53.5% | 53.19% | `make lp-checks` (floorplan check) |
+| power over the whole workload run, top / column | | 44.66 / 2.569 mW (release 1.1: 64.31 / 4.18 mW), run r44 | `make lp-power-whole` |
+| setup slack, slow / fast | not negative | +0.909 / +0.821 ns, column +0.624 / +1.658 ns | sign-off `slack` |
+| hold slack, slow / fast | not negative | +0.331 / +0.111 ns, column +0.455 / +0.166 ns | sign-off `slack` |
+| insertion delay `sclk` / `cclk`, controller included | at most 3.0 / 2.7 ns | LPCLOCK_INS | `make lp-checks` (clock report) |
+| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | LPCLOCK_SKEW | `make lp-checks` (clock report) |
+| clock slew at typical, gate outputs included | at most 150 ps | 147.5 ps (column), 80.2 ps (top) | sign-off `clocks` |
+| static IR drop, top / column | at most 2% / 1% | 0.189% / 0.067% | sign-off `ir` |
+| starting utilization on release 1.1's outline | 52.5% to 53.5% | 53.19% | floorplan stage, `make lp-checks` (floorplan check) |
 | pins and outline against release 1.1 | equal | equal | sign-off `frozen` of `bpr_top_lp` |
+| coverage, lines and branches | 90% | 100% / 100% at both levels | sign-off `coverage` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 20 (survivor `u_acc_feed.mom_sums` without reset, proved by `make lp-survivor-proofs`), column 30 / 20 | sign-off `mutants` |
+| bench runs of the top, together | at most 40 s | 32.5 s | sign-off `bench` |
 | register bits behind a clock gate | | 3,547 of 5,764 over the top and four columns | `make lp-count` |
 
 ## Cells by level and unit
@@ -115,14 +123,14 @@ SRAMs and column boxes.
 ## Open items and known weaknesses
 
 Every check of the five released configurations passes (runs r33 and r34).
-Release 1.3's open items stand in `signoff/pending` (run r40):
+Release 1.3's open items stand in `signoff/pending` (runs r42 and r43):
 
-- `bpr_acc_col_lp:goals:power_mw`: 5.355 mW against 5.21 mW in the window. The banks take 3.586 mW for reads and writes that the workload's one-turn window discards, and the shared bin bus from the feed changes every cycle. Three layout attempts (smaller tree buffers, the bin registers at the ports, an SRAM clock lead, undone) reached 5.355 mW; a 0.1 ns hold margin gave 5.339 mW and was undone. The rest needs an RTL change (no bank read in a window's first turn and no write in its last, or a held bin bus per column), which this release has not made.
-- `bpr_top_lp:gatesim:final/test=test_modes`: the locked bench reads `ID` in a `cclk` capture after 36 shift cycles and expects the register port idle; on the routed netlist chain 7 shifts ones into `u_reg_port.state` (seen in a netlist run with a probe), so the read is not taken. The synthesized netlist passes, and release 1.1's chain order passes by the values that reach the state flops. Not fixed: a chain order chosen for it, or a port that leaves a state without a pending request, was not tried.
-- `bpr_top_lp:levels:bpr_acc_col_lp` follows the column's open goal, and both `record` rows wait for a passing run.
-- `cclk` registers are not gated in release 1.3 (about 1 mW of the estimate), since `cclk`'s `shift` skew in release 1.1 left 0.070 ns for a gate's delay; the clock report on the new top gives 0.326 ns at slow in `func`, so gating them can be tried.
-- Release 1.3's hand-off (run r50) was built from an earlier routed top than run r40's and must be rebuilt.
-- Release 1.3's bench runs take 39 s together at both new levels in CI (commit baf9ba7, a fresh clone), against the 40 s budget; the gated clocks add about 30% to the bench's simulation time.
+- `bpr_acc_col_lp:goals:power_mw`: 5.355 mW against 5.21 mW in the window, after three layout attempts (one buffer a gate, 5.420 -> 5.354 mW, run r37; the bin registers at the ports; a 0.1 ns hold margin, 5.339 mW, undone to keep the column's hold margin). What limits it: the banks take 3.586 mW in both releases, and the locked bank checks require every accumulator read and write that release 1.1 makes (each read its write three edges later, each write its read), so the goal asks 45% off the rest of the column (2.934 -> 1.624 mW) and the release gives 40% (1.769 mW). Of what is left, the gates take 0.31 mW and the hold and input delay cells 0.19 mW; the 52 delay cells on the bin inputs (0.097 mW) and the `y_bins_q` flops (0.237 mW) switch with the bin bus that the four columns share, which changes in every cycle while a column loads it one cycle in four. A bus held for each column is an RTL change at the top, not made in this release.
+- `bpr_top_lp:levels:bpr_acc_col_lp` follows the column's open goal.
+- The release bars (`signoff run --release`) have not run on the new levels, since the open goal fails them.
+- `cclk` registers are not gated in release 1.3 (about 1 mW of the estimate), since `cclk`'s `shift` skew in release 1.1 left 0.070 ns for a gate's delay; the clock report on the new top leaves room (LPCCLK_ROOM), so gating them can be tried.
+- The register port's handshake flops (`req_q`, `state`, `reg_ack`) are plain flops off the chains in release 1.3 (run r41), since on a chain they took what the chain order shifted into them and the locked bench's read of `ID` in a `cclk` capture failed (runs r39, r40). Four flops lose scan control and observation; the tester reaches them through `reg_req`.
+- Release 1.3's bench runs take 29.5 s at the column and 31.3 s at the top in CI (a fresh clone of 5c19272, HOME empty, passed in 12.5 minutes) and 33.5 s and 32.5 s in run r42, each under the 40 s budget.
 
 Weak points and checks left out:
 
@@ -174,15 +182,22 @@ that three surviving mutants change no output (`make survivor-proofs`, with
 a bad twin each).
 
 `make signoff` builds every level to GDS, the ECO of release 1.1 and both
-levels of the grade S150, runs the whole sign-off of `bpr_acc_col`,
-`bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`, then the
+levels of the grade S150 and of release 1.3, runs the whole sign-off of `bpr_acc_col`,
+`bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp` and `bpr_top_lp`, then the
 project's own checks on the ECO'd top (`make eco-checks`: clock report, flat
 timing, scan flush, four-state check, controller simulation at slow and fast,
 select timing and its planted fault, stricter antennas) and on the grade's
 top (`make s150-checks`: the same at 6.666 ns, with the ADC capture leaf's
 floor and ceiling, the columns planted as abstracts and left out, the
-floorplan and scan check and the workload at the grade's period);
+floorplan and scan check and the workload at the grade's period) and on
+release 1.3's top (`make lp-checks`: clock report through every clock gate at
+slow, typical and fast, flat timing, scan flush and every gated flop on a
+chain, four-state check, controller simulation with a free-sink probe, select
+timing with its three planted faults, stricter antennas, floorplan check);
 `SIGNOFF_OPTIONS=--record` records the figures.
+`make lp-power-whole` runs sign-off's power check of both release 1.3 levels
+over the whole workload run, each with its own `--out`, on configurations that
+`scripts/whole_run_config.py` writes without the window of their limits.
 `make drops-clear-sweep` runs the patched bench's `drops_clear` run with
 seeds 1 to 8 at 7.5 and 6.666 ns and checks that each sweep reaches a
 time-out and an answer (not in CI; about 15 minutes).
