@@ -555,7 +555,7 @@ Clock gates
 ~~~~~~~~~~~
 
 Each column clocks 344 of its 350 flops through 61 clock gates, ``sg13g2_slgcp_1``; the four columns hold 244.
-The top clocks 2,204 of its ``sclk`` flops through 39 more gates of the same cell, instantiated in the RTL.
+The top clocks 2,171 of its ``sclk`` flops through 39 more gates of the same cell, instantiated in the RTL (run r42).
 The top's ``cclk`` registers have no clock gate.
 Each gate's test enable ``SCE`` takes the block's ``scan_en``.
 ``scan_en`` = 1 opens every gate, so in ``shift`` every flop of the columns takes every ``tclk`` edge.

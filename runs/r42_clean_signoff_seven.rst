@@ -2,7 +2,7 @@ r42_clean_signoff_seven: make signoff of all seven configurations from a clean c
 ======================================================================================
 
 ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of 0178d16 (``/work/clean15``) into an empty build
-folder (``/var/cache/narwhal-bpr/clean16_build``), 15:10 to END_TIME UTC on December 24, 2026, exit EXIT_CODE.
+folder (``/var/cache/narwhal-bpr/clean16_build``), 15:10 to 17:49 UTC on December 24, 2026, exit 2, the status of the sign-off loop that the two stale ``record`` rows below set; no own check failed.
 An earlier start of the same checkout under ``/var/cache`` was stopped after its first sign-off, since that clone had
 no lock to compare (``lock`` read N/A); its stopped processes wrote into that build folder, so this run took a new
 empty one.
@@ -118,4 +118,19 @@ The top's differ from run r40's by the four flops of the register port's handsha
 Own checks
 ----------
 
-OWNCHECKS
+``make eco-checks``, ``make s150-checks`` and ``make lp-checks`` ran after the sign-offs in the same run; none failed
+(no failed target in the log, each planted fault failed as it must).
+On release 1.3's top:
+
+- Clock report through every gate, slow, typical and fast, every mode: 284 gates walked, 3,547 of 5,266 ``sclk``
+  sinks behind 283 leaf gates; ``sclk`` 1.945 to 2.340 ns at slow (skew 0.393 ns), 0.841 to 1.041 ns at fast
+  (0.200 ns); ``cclk`` 1.782 to 2.140 ns at slow (0.358 ns), 0.781 to 1.000 ns at fast (0.219 ns); widest gated sink
+  slew 0.234 ns at slow, at ``u_acc_col3/y_bins_q[2]``; the typical corner passes the 150 ps limit.
+- Flat timing with the four columns, every mode at slow and fast: pass; into the columns hold +0.458 ns at fast
+  (``col_rd_en`` into ``rd_en_q``), setup +1.677 ns at slow.
+- Scan: 2,171 top flops behind 39 gates and 344 column flops behind 61 gates, all on a chain; flush of 8 chains,
+  1,006 shift cycles, 2,311 bits; the gate with ``SCE`` at 0 fails the flush.
+- Four-state check after reset on RTL and netlist; controller simulation at slow and fast, 7 of 7 runs each, probe on
+  a free sink; select timing with its three planted faults; stricter antennas, no finding on either GDS; floorplan
+  check (start utilization 53.19%, chains 750/750/750/750/749/749/749 in ``sclk`` and 491 in ``cclk``).
+

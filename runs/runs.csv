@@ -73,3 +73,4 @@ r41_lp_top_handshake,4df5b6d,bpr_top_lp,top laid out again with the register por
 r42_clean_signoff_seven,0178d16,bpr_acc_col_lp,make signoff from a clean checkout: seven configurations; five released PASS with run r33's SHA-256; column FAIL only on its stale record row (open: power 5.355 mW against 5.21),0.624,0.000,0.166,,0,0,38828,186361,
 r42_clean_signoff_seven,0178d16,bpr_top_lp,make signoff from a clean checkout: top FAIL only on its stale record row (open: levels); power 62.240 mW meets 63.4,0.821,0.000,0.111,,0,0,540185,186361,38828
 r43_lp_signoff_again,5b740d6,bpr_acc_col_lp,whole sign-off again on run r42's build with the record rows removed: OPEN on the power goal alone,0.624,0.000,0.166,,0,0,38828,186361,
+r43_lp_signoff_again,5b740d6,bpr_top_lp,whole sign-off again on run r42's build with the record rows removed: OPEN on levels alone (the column's open goal),0.821,0.000,0.111,,0,0,540185,186361,38828

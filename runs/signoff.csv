@@ -14,6 +14,21 @@ bpr_acc_col,setup_slack_ns,0.857515
 bpr_acc_col,synth_cells,990
 bpr_acc_col,timed_endpoints,3798
 bpr_acc_col,wire_length_um,123778
+bpr_acc_col_lp,bench_fifo_headroom_records,7
+bpr_acc_col_lp,bench_fifo_records_outstanding,1
+bpr_acc_col_lp,bench_slot_period_cycles,4
+bpr_acc_col_lp,cell_area_um2,38828.2
+bpr_acc_col_lp,core_area_um2,60528.4
+bpr_acc_col_lp,die_area_um2,266325
+bpr_acc_col_lp,excepted_endpoints,0
+bpr_acc_col_lp,exceptions,3
+bpr_acc_col_lp,hold_slack_ns,0.166136
+bpr_acc_col_lp,period_ns,7.5
+bpr_acc_col_lp,power_mw,5.35514
+bpr_acc_col_lp,setup_slack_ns,0.624359
+bpr_acc_col_lp,synth_cells,798
+bpr_acc_col_lp,timed_endpoints,3981
+bpr_acc_col_lp,wire_length_um,133757
 bpr_acc_col_s150,bench_fifo_headroom_records,7
 bpr_acc_col_s150,bench_fifo_records_outstanding,1
 bpr_acc_col_s150,bench_slot_period_cycles,4
@@ -63,6 +78,23 @@ bpr_top-eco,setup_slack_ns,0.742774
 bpr_top-eco,synth_cells,26046
 bpr_top-eco,timed_endpoints,31959
 bpr_top-eco,wire_length_um,1.98894e+06
+bpr_top_lp,bench_fifo_headroom_records,7
+bpr_top_lp,bench_fifo_records_outstanding,1
+bpr_top_lp,bench_slot_period_cycles,4
+bpr_top_lp,cell_area_um2,540185
+bpr_top_lp,core_area_um2,2.87685e+06
+bpr_top_lp,die_area_um2,2.93014e+06
+bpr_top_lp,die_aspect,1.60007
+bpr_top_lp,excepted_endpoints,1508
+bpr_top_lp,exceptions,21
+bpr_top_lp,hold_slack_ns,0.110649
+bpr_top_lp,max_delays_ns,7.5
+bpr_top_lp,period_ns,7.5
+bpr_top_lp,power_mw,62.2397
+bpr_top_lp,setup_slack_ns,0.820973
+bpr_top_lp,synth_cells,26241
+bpr_top_lp,timed_endpoints,32064
+bpr_top_lp,wire_length_um,2.03592e+06
 bpr_top_s150,bench_fifo_headroom_records,7
 bpr_top_s150,bench_fifo_records_outstanding,1
 bpr_top_s150,bench_slot_period_cycles,4
