@@ -614,7 +614,7 @@ clock-to-output up to 8 ps better than sign-off at slow, at registers behind clo
 ``make lp-liberty-vs-signoff`` holds each level's Liberty to its sign-off in every port group and mode at slow and
 fast.
 
-.. list-table:: Hand-off Liberty against sign-off, pessimism over every port group, check and mode at slow and fast (run r50)
+.. list-table:: Hand-off Liberty against sign-off, pessimism over every port group, check and mode at slow and fast (run r44, against run r42's sign-off)
    :header-rows: 1
 
    * - level
@@ -624,11 +624,11 @@ fast.
    * - ``bpr_top_lp``
      - ``func``, ``capture``
      - 96
-     - +0.007 to +0.030 ns
+     - +0.005 to +0.032 ns
    * - ``bpr_acc_col_lp``
      - ``func``, ``capture``, ``shift``
      - 144
-     - +0.001 to +0.053 ns
+     - -0.002 to +0.057 ns
 
 The hand-off's column Liberty is not the column view that the top's layout and sign-off read, which keeps the
 grade's margins.
