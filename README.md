@@ -177,7 +177,7 @@ leaf case), flat timing, the two
 page generators, the ECO's held-route check, the grade's source copy, cell
 names, hand-off rename and workload verdict, the saturated-count clear
 test with its planted fault, the `drops_clear` sweep verdict's two
-planted logs, the power breakdown's four planted failures and the proofs
+planted logs, the power breakdown's four planted failures, release 1.3's hand-off rename, power table, whole-run configuration and layout guard planted failures and the proofs
 that three surviving mutants change no output (`make survivor-proofs`, with
 a bad twin each).
 
