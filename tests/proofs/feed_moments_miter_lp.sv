@@ -6,7 +6,7 @@ module feed_moments_miter_lp
   input logic [3:0] col_sum_valid, input logic [3:0][63:0] col_sum_bins
 );
   logic ms_a, mv_a, ms_b, mv_b; tag_t mt_a, mt_b; logic [1:0] mg_a, mg_b; logic [63:0] sums_a, sums_b;
-  logic [255:0] fp_a, fp_b;
+  logic [511:0] fp_a, fp_b;
   logic [1023:0] mp_a, mp_b;
   feed_lp_a a_feed (.clk, .rst_n, .scan_en(1'b0), .y_valid_early, .y_tag_early, .y_valid, .y_bins, .y_tag,
     .col_rd_en(), .col_rd_addr(), .col_rd_par(), .col_y_valid(), .col_y_bins(), .col_acc_first(), .col_acc_last(),

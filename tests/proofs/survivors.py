@@ -107,16 +107,17 @@ JOBS = [
 # Release 1.3: mutant 12 of its top's draw, mom_sums without reset, on the gated feed and moment unit. Every gated
 # register of the two keeps its own enable, which its gate's enable covers, so the proofs pass the clock through.
 def lp_sources(out):
+    # the feed's probe is 512 bits wide: release 1.3 gives each column its own 48-bit bins word (349 bits in all)
     if not (LP_RTL / "bpr_acc_feed.sv").exists():
         sys.exit(f"PROOF ERROR: {LP_RTL} holds no bpr_acc_feed.sv; make lp-src writes it")
     files = {
-        "feed_lp_a.sv": with_probe("bpr_acc_feed.sv", "feed_lp_a", 256, FEED_PROBE, rtl=LP_RTL),
-        "feed_lp_held.sv": with_probe("bpr_acc_feed.sv", "feed_lp_held", 256, FEED_PROBE, [(MOM_RESET, "")], rtl=LP_RTL),
-        "feed_lp_plain.sv": with_probe("bpr_acc_feed.sv", "feed_lp_plain", 256, FEED_PROBE, [
+        "feed_lp_a.sv": with_probe("bpr_acc_feed.sv", "feed_lp_a", 512, FEED_PROBE, rtl=LP_RTL),
+        "feed_lp_held.sv": with_probe("bpr_acc_feed.sv", "feed_lp_held", 512, FEED_PROBE, [(MOM_RESET, "")], rtl=LP_RTL),
+        "feed_lp_plain.sv": with_probe("bpr_acc_feed.sv", "feed_lp_plain", 512, FEED_PROBE, [
             (MOM_RESET, ""), ("      mom_sums <= selected_sums;\n", ""),
             ("\nendmodule", "\n  always_ff @(posedge clk) mom_sums <= selected_sums;\nendmodule")], rtl=LP_RTL),
         # bad twin: mom_valid loses its reset too
-        "feed_lp_bad.sv": with_probe("bpr_acc_feed.sv", "feed_lp_bad", 256, FEED_PROBE, [
+        "feed_lp_bad.sv": with_probe("bpr_acc_feed.sv", "feed_lp_bad", 512, FEED_PROBE, [
             (MOM_RESET, ""), ("      mom_valid <= 1'b0;\n      mom_group", "      mom_group")], rtl=LP_RTL),
         "mom_lp_p.sv": with_probe("bpr_moments.sv", "mom_lp_p", 1024,
                                   MOM_STATE.replace("FINAL", " final_peak_val, final_peak_idx,"), rtl=LP_RTL),
