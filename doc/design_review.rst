@@ -281,31 +281,31 @@ of the 133 MHz grade.
      - serious
      - The goals hold in five turns of steady acquisition, 140.0 to 216.8 us of the locked bench's workload run, at ``typ_1p20V_25C`` in ``func``: at most 63.4 mW for the top with four columns and 5.21 mW for one column, 80% of release 1.1 in the same window. Whole-run figures stand beside them.
      - ``make power-window-release-1-1`` on release 1.1's build; sign-off ``power`` and ``goals`` of ``bpr_top_lp`` and ``bpr_acc_col_lp``.
-     - top closed, column open: release 1.1 measured in the window, 79.31 mW and 6.52 mW (run r35); release 1.3 62.240 mW, goal met, and 5.355 mW a column, goal missed and pending (run r42); over the whole run 44.66 mW and 2.569 mW (run r44)
+     - closed: release 1.1 measured in the window, 79.31 mW and 6.52 mW (run r35); release 1.3 62.467 mW and 5.202 mW a column, both goals met, with one bins word held for each column (run r45; run r42 gave 62.240 mW and 5.355 mW); over the whole run 44.45 mW and 2.440 mW (run r46)
    * - R23
      - One ``sg13g2_slgcp_1`` driving eight scan flop clock pins breaks the 150 ps clock slew limit at typical. The cell comes in one size, and its output slew is 0.105 ns at 23.4 fF and 0.167 ns at 39.0 fF, where eight pins with their wire take 36 to 38 fF. The gate alone adds 0.29 to 0.36 ns at slow.
      - serious
      - A gate drives at most six clock pins, or one clock buffer for its group. The tree taps each gated branch earlier by the gate's delay, 0.3 to 0.4 ns alone and 0.5 to 0.65 ns with its buffer at slow. Release 1.1's ``sclk`` tree has that room: 2.180 ns of 3.0 ns insertion at slow, 0.244 ns of 0.6 ns skew.
      - Sign-off ``clocks`` (clock pin slew) and ``electrical`` of both release 1.3 levels; the clock report at slow and fast.
-     - closed: sign-off ``clocks`` and ``electrical`` pass at both levels (run r42): clock pin slew at typical 147.5 ps in the column (``y_bins_q[2]``, behind a gate of six pins) and 80.2 ps at the top; ``make lp-checks`` walks every gate at slow, typical and fast (run r42)
+     - closed: sign-off ``clocks`` and ``electrical`` pass at both levels (runs r42 and r45): clock pin slew at typical 147.5 ps in the column (``y_bins_q[2]``, behind a gate of six pins) and 84.7 ps at the top (run r45); ``make lp-checks`` walks every gate at slow, typical and fast (runs r42 and r45)
    * - R24
      - The select timing check stops at the first inferred gate. It finds the controllers' gates by the library's clock gate flag, skips pins that ``tclk`` also reaches, and demands that every library clock gate be among those found. Every register gate behind a controller's multiplexer fails that demand, and one that the walk does reach fails with "has 2 enable inputs".
      - serious
      - The controllers' gates are the gates that feed a multiplexer's functional input. Other gates are counted apart and their enables are left to sign-off's gating checks. A third bad case wires a gate ahead of a multiplexer.
      - ``make select-timing`` on release 1.3's routed top; ``make select-timing-bad`` with three cases.
-     - closed: ``make select-timing`` and ``make select-timing-bad`` with three cases pass on release 1.3's routed top in run r42's ``make lp-checks``
+     - closed: ``make select-timing`` and ``make select-timing-bad`` with three cases pass on release 1.3's routed top in runs r42's and r45's ``make lp-checks``
    * - R25
      - The controller simulation's probe sits on a sink behind a gate, which gives no pulse: every valid is 0 after reset and four shift cycles, so every gate stays closed in capture.
      - minor
      - The probe watches a free sink, whose clock no gate holds.
      - ``make occ-final`` on release 1.3's routed top at slow and fast.
-     - closed: ``make occ-final`` on release 1.3's routed top at slow and fast, probe on a free sink, 7 of 7 phasings (run r42's ``make lp-checks``)
+     - closed: ``make occ-final`` on release 1.3's routed top at slow and fast, probe on a free sink, 7 of 7 phasings (runs r42's and r45's ``make lp-checks``)
    * - R26
      - The starting utilization falls on the kept outline. Release 1.1 starts at 52.9%, and the FIFO alone trades the enable logic of 1,024 bits, about 18.1 um2 a bit, for 176 gates of 30.8 um2 at six pins a gate, about 13,100 um2 or 0.46 points of the 2.877 mm2 core.
      - minor
      - The utilization is reported as it comes. A start below 52.5% stands as a listed miss with its cause, and nothing pads the design.
      - The first synthesis count of both release 1.3 levels; the floorplan and scan check of the placed top.
-     - closed: 53.19% on release 1.1's outline (runs r41 and r42), no padding; the floorplan and scan check passes (run r42's ``make lp-checks``)
+     - closed: 53.19% on release 1.1's outline (runs r41 and r42) and 53.62% with the held bins words (run r45), no padding; the floorplan and scan check passes (runs r42's and r45's ``make lp-checks``)
    * - R27
      - Release 1.1's synthesis script bars both gate cells and keeps every register, so it can neither infer a gate nor keep an instantiated one.
      - minor

@@ -555,7 +555,7 @@ Clock gates
 ~~~~~~~~~~~
 
 Each column clocks 344 of its 350 flops through 61 clock gates, ``sg13g2_slgcp_1``; the four columns hold 244.
-The top clocks 2,171 of its ``sclk`` flops through 39 more gates of the same cell, instantiated in the RTL (run r42).
+The top clocks 2,363 of its ``sclk`` flops through 43 more gates of the same cell, instantiated in the RTL (run r45).
 The top's ``cclk`` registers have no clock gate.
 Each gate's test enable ``SCE`` takes the block's ``scan_en``.
 ``scan_en`` = 1 opens every gate, so in ``shift`` every flop of the columns takes every ``tclk`` edge.
@@ -585,9 +585,9 @@ The acquisition window is the specification's, 140.0 to 216.8 us of the run, fiv
 The specification's limit there is 63.4 mW, 80% of release 1.1's 79.31 mW in the same window.
 Release 1.1's top gives 64.31 mW over the whole run (run r33).
 The table gives each figure with the run that made it.
-Over the whole run the top's configuration gives each column the column's own whole-run figure, 2.569 mW, as
+Over the whole run the top's configuration gives each column the column's own whole-run figure, 2.440 mW, as
 ``power.macro_mw`` (``make lp-power-whole``).
-In the window release 1.3 takes 1.867 nJ a record, 2,560 records at one a slot period (run r42), against release
+In the window release 1.3 takes 1.874 nJ a record, 2,560 records at one a slot period (run r45), against release
 1.1's 2.379 nJ.
 
 .. include:: integration/power_lp.rst
@@ -614,7 +614,7 @@ clock-to-output up to 8 ps better than sign-off at slow, at registers behind clo
 ``make lp-liberty-vs-signoff`` holds each level's Liberty to its sign-off in every port group and mode at slow and
 fast.
 
-.. list-table:: Hand-off Liberty against sign-off, pessimism over every port group, check and mode at slow and fast (run r44, against run r42's sign-off)
+.. list-table:: Hand-off Liberty against sign-off, pessimism over every port group, check and mode at slow and fast (run r46, against run r45's sign-off)
    :header-rows: 1
 
    * - level
@@ -624,7 +624,7 @@ fast.
    * - ``bpr_top_lp``
      - ``func``, ``capture``
      - 96
-     - +0.005 to +0.032 ns
+     - +0.006 to +0.032 ns
    * - ``bpr_acc_col_lp``
      - ``func``, ``capture``, ``shift``
      - 144

@@ -74,3 +74,7 @@ r42_clean_signoff_seven,0178d16,bpr_acc_col_lp,make signoff from a clean checkou
 r42_clean_signoff_seven,0178d16,bpr_top_lp,make signoff from a clean checkout: top FAIL only on its stale record row (open: levels); power 62.240 mW meets 63.4,0.821,0.000,0.111,,0,0,540185,186361,38828
 r43_lp_signoff_again,5b740d6,bpr_acc_col_lp,whole sign-off again on run r42's build with the record rows removed: OPEN on the power goal alone,0.624,0.000,0.166,,0,0,38828,186361,
 r43_lp_signoff_again,5b740d6,bpr_top_lp,whole sign-off again on run r42's build with the record rows removed: OPEN on levels alone (the column's open goal),0.821,0.000,0.111,,0,0,540185,186361,38828
+r45_lp_held_bins_clean_signoff,04e6e77,bpr_acc_col_lp,make signoff from a clean checkout: seven configurations SIGNOFF PASS; column layout unchanged; power 5.202 mW meets 5.21 with each column's bins word held at the top,0.624,0.000,0.166,,0,0,38828,186361,
+r45_lp_held_bins_clean_signoff,04e6e77,bpr_top_lp,top laid out again with one bins word for each column (43 gates); SIGNOFF PASS; power 62.467 mW meets 63.4; released levels with run r33's SHA-256; own checks pass,0.770,0.000,0.109,,0,0,569887,186361,38828
+r46_lp_release_handoff,04e6e77,bpr_acc_col_lp,signoff run --release PASS (31 passed); whole-run power 2.440 mW; hand-off views rebuilt and read back,0.624,0.000,0.166,,0,0,38828,186361,
+r46_lp_release_handoff,04e6e77,bpr_top_lp,signoff run --release PASS (33 passed); whole-run power 44.45 mW; hand-off views rebuilt and read back; Liberty +0.006 to +0.032 ns,0.770,0.000,0.109,,0,0,569887,186361,38828

@@ -24,7 +24,7 @@ bpr_acc_col_lp,excepted_endpoints,0
 bpr_acc_col_lp,exceptions,3
 bpr_acc_col_lp,hold_slack_ns,0.166136
 bpr_acc_col_lp,period_ns,7.5
-bpr_acc_col_lp,power_mw,5.35514
+bpr_acc_col_lp,power_mw,5.20212
 bpr_acc_col_lp,setup_slack_ns,0.624359
 bpr_acc_col_lp,synth_cells,798
 bpr_acc_col_lp,timed_endpoints,3981
@@ -81,20 +81,20 @@ bpr_top-eco,wire_length_um,1.98894e+06
 bpr_top_lp,bench_fifo_headroom_records,7
 bpr_top_lp,bench_fifo_records_outstanding,1
 bpr_top_lp,bench_slot_period_cycles,4
-bpr_top_lp,cell_area_um2,540185
+bpr_top_lp,cell_area_um2,569887
 bpr_top_lp,core_area_um2,2.87685e+06
 bpr_top_lp,die_area_um2,2.93014e+06
 bpr_top_lp,die_aspect,1.60007
 bpr_top_lp,excepted_endpoints,1508
 bpr_top_lp,exceptions,21
-bpr_top_lp,hold_slack_ns,0.110649
+bpr_top_lp,hold_slack_ns,0.108821
 bpr_top_lp,max_delays_ns,7.5
 bpr_top_lp,period_ns,7.5
-bpr_top_lp,power_mw,62.2397
-bpr_top_lp,setup_slack_ns,0.820973
-bpr_top_lp,synth_cells,26241
-bpr_top_lp,timed_endpoints,32064
-bpr_top_lp,wire_length_um,2.03592e+06
+bpr_top_lp,power_mw,62.4666
+bpr_top_lp,setup_slack_ns,0.769889
+bpr_top_lp,synth_cells,26749
+bpr_top_lp,timed_endpoints,33084
+bpr_top_lp,wire_length_um,2.18877e+06
 bpr_top_s150,bench_fifo_headroom_records,7
 bpr_top_s150,bench_fifo_records_outstanding,1
 bpr_top_s150,bench_slot_period_cycles,4

@@ -11,6 +11,8 @@ The patch adds no stage and moves no latency.
 It changes no crossing's scheme and no stage of the tap loop.
 Every port of both levels keeps its value in every cycle where the
 specification defines it.
+A column's ``y_bins`` inputs are defined with its ``y_valid`` only, and the
+held bins words change them only then (run r45).
 
 A register that loads every cycle but is read only under a valid takes that
 valid as its enable.
@@ -181,6 +183,12 @@ enable comes from flops of the same domain.
      - 1
      - ``start_delay[3]``
      - 1 in 4 cycles
+   * - ``bpr_acc_feed``
+     - ``col_y_bins[j]``, one word for each column (release 1.1: one word for all four, loaded every cycle)
+     - 4 x 48
+     - 4
+     - column j's ``y_valid``: phase j of an open slot
+     - 1 in 4 cycles each
    * - ``bpr_lms``
      - ``taps``
      - 60
@@ -273,8 +281,8 @@ gone.
      - 239
      - 6
    * - ``bpr_acc_feed``
-     - 68
-     - 2
+     - 260
+     - 6
    * - ``bpr_lms``
      - 134
      - 2
@@ -291,8 +299,8 @@ gone.
      - 196
      - 4
    * - top
-     - 2,204
-     - 39
+     - 2,396
+     - 43
    * - each column, enables for inferred gates
      - 344
      -
@@ -315,8 +323,8 @@ Free registers
      - they run on the free clock before the controller's gate
    * - FIR sample window, its carry-save, sum and bin stages
      - every cycle
-   * - the feed's column outputs and ``mom_sums``
-     - every cycle: a column reads and takes bins in each cycle of a slot
+   * - the feed's column strobes, read address and flags, and ``mom_sums``
+     - every cycle: a column reads in each cycle of a slot
    * - moment unit delay line, group terms and running sums
      - every cycle on a window's last turn, which is every turn with a 1-turn window
    * - LMS running correlation

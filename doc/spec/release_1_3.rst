@@ -10,8 +10,10 @@ Release 1.1 stays as released and is built as before.
 Figures of release 1.1 on this page are from run r35 in the power window
 and from run r33 over the whole workload run, on release 1.1's routed
 build.
-Release 1.3's figures are from run r42 in the window, on its routed build, and from run r44 over the whole
-workload run, on a build of the same layout (equal SHA-256 of every level's DEF, GDS and netlists).
+Release 1.3's figures are from run r45 in the window, on its routed build, and from run r46 over the whole
+workload run, on the same build.
+The measured saving by unit below compares run r42's build (before the held bins words of run r45) with release 1.1;
+the Targets table gives run r45's.
 
 Levels and sources
 ------------------
@@ -131,29 +133,36 @@ Targets
      - 64.31 mW
      - 79.31 mW
      - at most 63.4 mW
-     - 62.24 mW (met)
+     - 62.47 mW (met)
    * - top alone
      - 47.60 mW
      - 53.22 mW
      -
-     - 40.82 mW
+     - 41.66 mW
    * - one column
      - 4.18 mW
      - 6.52 mW
      - at most 5.21 mW
-     - 5.355 mW (missed)
+     - 5.202 mW (met)
    * - energy a record, top with four columns
      - 4.794 nJ (3,584 records)
      - 2.379 nJ (2,560 records)
      -
-     - 1.867 nJ (2,560 records)
+     - 1.874 nJ (2,560 records)
 
 The goals are 80% of release 1.1's figures in the window.
-Over the whole workload run release 1.3 takes 44.66 mW with four columns and 2.569 mW a column, 3.329 nJ a
-record (run r44), against release 1.1's 64.31 mW and 4.18 mW.
-The column misses its goal by 0.145 mW: its banks take 3.586 mW in both releases, since the locked bank checks
-require every accumulator read and write that release 1.1 makes, so the goal asks 45% off the rest of the column
-and the release gives 40%.
+Over the whole workload run release 1.3 takes 44.45 mW with four columns and 2.440 mW a column, 3.314 nJ a
+record (run r46), against release 1.1's 64.31 mW and 4.18 mW.
+The column meets its goal by 8 uW.
+Its banks take 3.586 mW in both releases, since the locked bank checks require every accumulator read and write
+that release 1.1 makes, so the goal asks 45% off the rest of the column.
+Run r42's layout gave the column 5.355 mW, 0.145 mW over the goal.
+The feed's one bins word changed in every cycle while a column loads it one cycle in four, so each column's 48
+``y_bins_q`` flops (0.237 mW) and 50 input delay cells (0.096 mW) switched four times as often as it used them.
+Run r45 holds one bins word for each column, loaded with that column's ``y_valid`` behind a gate of its own: the
+flops take 0.155 mW and the delay cells 0.026 mW.
+The top's own logic takes 0.839 mW more for the four words, 0.38 mW of it in repair buffers on their wires, so the
+block takes 62.467 mW against run r42's 62.240 mW.
 
 Release 1.1 in the window
 -------------------------
@@ -422,8 +431,10 @@ average (0.311 mW for a column's 61 gates, run r42), not the plan's 2.9 uW close
 every cycle and its output in every cycle that it opens.
 The columns save 1.4 mW less than expected for that reason (0.31 mW a column in gates) and for the hold and input
 delay cells on their ports and scan paths (0.19 mW a column, run r40's power check of the same column layout);
-the 52 delay cells on the bin inputs take 0.097 mW of that, since the bin bus that the four columns share changes in
-every cycle.
+the 50 delay cells on the bin inputs take 0.096 mW of that, since the bin bus that the four columns shared changed
+in every cycle.
+Run r45's held bins words take that to 0.026 mW and the ``y_bins_q`` flops from 0.237 to 0.155 mW a column, and add
+0.839 mW at the top (Targets above).
 The tree behind the gates makes up the rest.
 The ungated ``sclk`` groups hold 0.74 mW more, and the ``cclk`` registers
 0.98 mW.
@@ -522,3 +533,4 @@ That is about 13,100 um2, 0.46 points of the 2.877 mm2 core.
 Release 1.1 starts at 52.9%.
 A start below 52.5% stands as a listed miss with its cause, and nothing
 pads the design.
+Release 1.3's top starts at 53.19% (run r42) and at 53.62% with the held bins words (run r45).

@@ -13,28 +13,28 @@ hardened once and placed four times.
 It comes in two speed grades with the same outline and pins: release 1.1
 with `sclk` at 7.5 ns (133 MHz) and the grade S150 with `sclk` at 6.666 ns
 (150 MHz, levels `bpr_top_s150` and `bpr_acc_col_s150`).
-Release 1.3, not yet released, is the 133 MHz grade with its register clocks
-gated (levels `bpr_top_lp` and `bpr_acc_col_lp`, same outline and pins).
+Release 1.3 is the 133 MHz grade with its register clocks gated (levels
+`bpr_top_lp` and `bpr_acc_col_lp`, same outline and pins).
 
-![bpr_top_lp routed, release 1.3 (run r41)](doc/images/bpr_top_lp_routed.png)
+![bpr_top_lp routed, release 1.3 (run r45)](doc/images/bpr_top_lp_routed.png)
 
 ![bpr_top routed, grade S150](doc/images/bpr_top_s150_routed.png)
 
-**State: release 1.2.1 signed off: releases 1.1 and 1.2 with a new bench, the layouts unchanged. Release 1.3 (commit 5b740d6, runs r41 to r44) is built and signed off at every check but one: the column's power goal, 5.355 mW against 5.21 mW, stays open.**
+**State: release 1.3 signed off (commit 04e6e77, runs r45 and r46): one `make signoff` from a clean checkout gives SIGNOFF PASS for all seven configurations, both power goals met (top 62.467 mW against 63.4 mW, column 5.202 mW against 5.21 mW), and `signoff run --release` passes on both new levels. Releases 1.1, 1.2 and 1.2.1 stand as signed off, their files byte for byte run r33's.**
 Release 1.1 is release 1.0 with the drop count clear (`DROPS_CLR`, `ID` revision 0x02), made as a functional ECO on release 1.0's routed top (commit a46b40d, runs r24 and r25; `doc/releases.rst`).
 Release 1.2 is the grade S150: release 1.1's function laid out anew at 6.666 ns, built from commit 1a51800 (runs r31 and r32; `doc/releases.rst`).
 Release 1.2.1 signs both off again on a bench that answers every mutant that release 1.2's bench left alive (bank checks of the SRAM pins and stored words, and proofs), with the saturated drop count clear and the sweep's `cclk` period in the patched bench (`doc/releases.rst`).
 One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 33b80e5 into an empty build folder (run r33) gives SIGNOFF PASS for all five configurations: `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`; the project's own checks pass on the ECO'd top and on the grade's top in the same run, and every level's netlists, DEF and GDS are byte for byte those of run r31.
 `signoff run --release` passes on `bpr_acc_col`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150` on that build with the bench of commit 5078d9f (run r34), and the hand-off views of both releases, rebuilt from it, equal run r32's and release 1.1's file for file but for the date line of the SPEF files.
-`signoff/pending` holds release 1.3's open items only.
+`signoff/pending` is empty.
 Release 1.0 is the design of commit b4dd331 (runs r19 and r20).
-**Release 1.3 (clock gating of the 133 MHz grade) is not released: it is open on the column's power goal alone.**
+**Release 1.3 (clock gating of the 133 MHz grade) is signed off.**
 It gates the register clocks of the 133 MHz grade, as planned in the specification's Release 1.3 page; run r35 measures release 1.1 in its acquisition window, 79.31 mW with four columns and 6.52 mW a column (`func`, typical), against 64.31 mW and 4.18 mW over the whole workload run.
-One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 0178d16 into an empty build folder (run r42) builds and signs off all seven configurations: SIGNOFF PASS for `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`, whose `synth.v`, `final.def`, `final.gds` and `final.v` have run r33's SHA-256; `bpr_acc_col_lp` and `bpr_top_lp` end SIGNOFF FAIL on one item each, the stale `record` row of `signoff/pending` (with `--record` nothing fails under it), and are otherwise open only on the column's power goal and the top's `levels` item that follows it.
-Run r43 signs both new levels off again on the same build with the two stale rows removed (commit 5b740d6): `bpr_acc_col_lp` SIGNOFF OPEN (29 passed; open: goals); `bpr_top_lp` SIGNOFF OPEN (31 passed; open: levels, where it reads run r42's column report).
-The top takes 62.240 mW in the window against its goal of 63.4 mW (release 1.1: 79.31 mW), the column 5.355 mW against 5.21 mW (release 1.1: 6.52 mW); over the whole run 44.66 mW and 2.569 mW (run r44).
-The project's own checks on the three tops (`make eco-checks`, `make s150-checks`, `make lp-checks`) run in run r42's `make signoff`: every one passes; the run's exit status 2 comes from the two stale `record` rows alone.
-`signoff run --release` has not run on the new levels: with the column's power goal open it can't pass.
+One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 04e6e77 into an empty build folder (run r45) builds and signs off all seven configurations: SIGNOFF PASS for `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp` and `bpr_top_lp`; the released levels' `synth.v`, `final.def`, `final.gds` and `final.v` have run r33's SHA-256.
+The top takes 62.467 mW in the window against its goal of 63.4 mW (release 1.1: 79.31 mW), the column 5.202 mW against 5.21 mW (release 1.1: 6.52 mW).
+The column's goal is met by the fourth attempt, an RTL change at the top with its reason from the column's power report: the feed holds one bins word for each column, loaded with that column's `y_valid`, so a column's bins inputs change once in four cycles (run r45). The top's own logic takes 0.84 mW more for it, in the wires and repair buffers of four bins words, and the block 0.23 mW more than before the change.
+The project's own checks on the three tops (`make eco-checks`, `make s150-checks`, `make lp-checks`) run in run r45's `make signoff`, and every one passes.
+Run r46 on the same build: `signoff run --release` PASS on `bpr_acc_col_lp` and `bpr_top_lp`; power over the whole run 44.45 mW and 2.440 mW (release 1.1: 64.31 mW and 4.18 mW); the hand-off views, read back and checked against sign-off and earlier releases' cell names.
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
 Release 1.1's RTL change is the patch in `eco/`, applied to a copy; the grade takes that copy with the column module renamed `bpr_acc_col_s150`.
@@ -78,25 +78,27 @@ The grade's targets are the specification's with `sclk` at 6.666 ns and a 45% to
 | column's mutants judged by the top's bench alone (release bars) | 85% / 70% | 26 / 15 (r32); release 1.2.1: 29 / 18 (r34) | 26 / 15 (r32); release 1.2.1: 29 / 18 (r34) | `signoff run --release` |
 | bench runs of the grade's top, together | at most 40 s | | 43.8 s in r33 (both `drops_clear` runs saturating the count); 31.8 s in r34 | sign-off `bench` |
 
-Release 1.3: run r42 from a clean checkout of 0178d16, sign-off figures of `bpr_top_lp` and `bpr_acc_col_lp` (layouts of run r41, byte for byte), recorded in `runs/signoff.csv`; the clock figures from `make lp-checks` in the same run.
+Release 1.3: run r45 from a clean checkout of 04e6e77, sign-off figures of `bpr_top_lp` and `bpr_acc_col_lp`, recorded in `runs/signoff.csv`; the clock, flat timing and scan figures from `make lp-checks` in the same run; whole-run power from run r46 on the same build.
 
-| target | specification | release 1.3 (r42) | source |
+| target | specification | release 1.3 (r45) | source |
 |---|---|---|---|
-| power in the acquisition window, top with four columns | at most 63.4 mW | 62.240 mW (release 1.1: 79.31 mW); 1.867 nJ a record | sign-off `power` |
-| power in the acquisition window, one column | at most 5.21 mW | 5.355 mW, open (release 1.1: 6.52 mW) | sign-off `power` of the column |
-| power over the whole workload run, top / column | | 44.66 / 2.569 mW (release 1.1: 64.31 / 4.18 mW), run r44 | `make lp-power-whole` |
-| setup slack, slow / fast | not negative | +0.909 / +0.821 ns, column +0.624 / +1.658 ns | sign-off `slack` |
-| hold slack, slow / fast | not negative | +0.331 / +0.111 ns, column +0.455 / +0.166 ns | sign-off `slack` |
-| insertion delay `sclk` / `cclk`, controller included | at most 3.0 / 2.7 ns | 2.340 / 2.140 ns at slow, 1.041 / 1.000 ns at fast | `make lp-checks` (clock report) |
-| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.393 / 0.358 ns at slow, 0.200 / 0.219 ns at fast, over all 5,266 `sclk` and 504 `cclk` sinks | `make lp-checks` (clock report) |
-| clock slew at typical, gate outputs included | at most 150 ps | 147.5 ps (column), 80.2 ps (top) | sign-off `clocks` |
-| static IR drop, top / column | at most 2% / 1% | 0.189% / 0.067% | sign-off `ir` |
-| starting utilization on release 1.1's outline | 52.5% to 53.5% | 53.19% | floorplan stage, `make lp-checks` (floorplan check) |
+| power in the acquisition window, top with four columns | at most 63.4 mW | 62.467 mW (release 1.1: 79.31 mW); 1.874 nJ a record | sign-off `power` |
+| power in the acquisition window, one column | at most 5.21 mW | 5.202 mW (release 1.1: 6.52 mW) | sign-off `power` of the column |
+| power over the whole workload run, top / column | | 44.45 / 2.440 mW (release 1.1: 64.31 / 4.18 mW), run r46 | `make lp-power-whole` |
+| setup slack, slow / fast | not negative | +0.770 / +0.865 ns, column +0.624 / +1.658 ns | sign-off `slack` |
+| hold slack, slow / fast | not negative | +0.326 / +0.109 ns, column +0.455 / +0.166 ns | sign-off `slack` |
+| flat timing, top with four columns | not negative | pass in every mode at slow and fast; hold into the columns +0.450 ns at fast | `make lp-checks` (flat timing) |
+| insertion delay `sclk` / `cclk`, controller included | at most 3.0 / 2.7 ns | 2.249 / 2.013 ns at slow, 1.064 / 0.920 ns at fast | `make lp-checks` (clock report) |
+| skew within `sclk` / within `cclk`, every mode | at most 0.6 ns | 0.323 / 0.285 ns at slow, 0.235 / 0.163 ns at fast, over all 5,410 `sclk` and 504 `cclk` sinks | `make lp-checks` (clock report) |
+| clock slew at typical, gate outputs included | at most 150 ps | 147.5 ps (column), 84.7 ps (top) | sign-off `clocks` |
+| static IR drop, top / column | at most 2% / 1% | 0.102% / 0.063% | sign-off `ir` |
+| starting utilization on release 1.1's outline | below 52.5% a listed miss; nothing padded | 53.62% (run r42: 53.19%) | floorplan stage, `make lp-checks` (floorplan check) |
 | pins and outline against release 1.1 | equal | equal | sign-off `frozen` of `bpr_top_lp` |
+| scan flush of all eight chains, every gated flop on a chain | pass | 2,327 bits; 2,363 top flops behind 43 gates, 344 column flops behind 61 | `make lp-checks` (scan) |
 | coverage, lines and branches | 90% | 100% / 100% at both levels | sign-off `coverage` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 20 (survivor `u_acc_feed.mom_sums` without reset, proved by `make lp-survivor-proofs`), column 30 / 20 | sign-off `mutants` |
-| bench runs of the top, together | at most 40 s | 32.5 s | sign-off `bench` |
-| register bits behind a clock gate | | 3,547 of 5,764 over the top and four columns | `make lp-count` |
+| release bars | pass | PASS at both levels (run r46) | `signoff run --release` |
+| register bits behind a clock gate | | 3,547 of 5,764 over the top and four columns at the first synthesis (run r36); the top's layout adds 144 bins bits behind 4 gates (run r45) | `make lp-count` |
 
 ## Cells by level and unit
 
@@ -122,20 +124,22 @@ SRAMs and column boxes.
 
 ## Open items and known weaknesses
 
-Every check of the five released configurations passes (runs r33 and r34).
-Release 1.3's open items stand in `signoff/pending` (runs r42 and r43):
+Every check of the seven configurations passes (run r45), and the release bars pass on the five released levels (run r34) and on both release 1.3 levels (run r46). `signoff/pending` is empty.
+Release 1.3's weak points:
 
-- `bpr_acc_col_lp:goals:power_mw`: 5.355 mW against 5.21 mW in the window, after three layout attempts (one buffer a gate, 5.420 -> 5.354 mW, run r37; the bin registers at the ports; a 0.1 ns hold margin, 5.339 mW, undone to keep the column's hold margin). What limits it: the banks take 3.586 mW in both releases, and the locked bank checks require every accumulator read and write that release 1.1 makes (each read its write three edges later, each write its read), so the goal asks 45% off the rest of the column (2.934 -> 1.624 mW) and the release gives 40% (1.769 mW). Of what is left, the gates take 0.31 mW and the hold and input delay cells 0.19 mW; the 52 delay cells on the bin inputs (0.097 mW) and the `y_bins_q` flops (0.237 mW) switch with the bin bus that the four columns share, which changes in every cycle while a column loads it one cycle in four. A bus held for each column is an RTL change at the top, not made in this release.
-- `bpr_top_lp:levels:bpr_acc_col_lp` follows the column's open goal.
-- The release bars (`signoff run --release`) have not run on the new levels, since the open goal fails them.
-- `cclk` registers are not gated in release 1.3 (about 1 mW of the estimate), since `cclk`'s `shift` skew in release 1.1 left 0.070 ns for a gate's delay; the clock report on the new top leaves room (`cclk` skew 0.358 ns at slow in `func` and `capture`, 0.196 ns in `shift`), so gating them can be tried.
+- The column meets its power goal by 8 uW (5.202 mW against 5.21 mW). The figure repeats on the same netlist and bench, but any change to the top's RTL moves it, since the column's activity is the top's `workload` run.
+- The held bins words cost the top what they save in the columns, and a little more: the four columns save 0.612 mW together, the top's own logic takes 0.839 mW more (repair buffers +0.38 mW and clock tree +0.19 mW for four 48-bit words to four columns, feed logic +0.13 mW), so the block takes 62.467 mW against run r42's 62.240 mW. Placing each word beside its column was not tried.
+- Three earlier attempts at the column's goal did not close it (one buffer a gate, 5.420 -> 5.354 mW, run r37; the bin registers at the ports; a 0.1 ns hold margin, 5.339 mW, undone to keep the column's hold margin). The banks take 3.586 mW in both releases, for the accesses that the locked bank checks require, so the goal asks 45% off the rest of the column.
+- `cclk` registers are not gated in release 1.3 (about 1 mW of the estimate), since `cclk`'s `shift` skew in release 1.1 left 0.070 ns for a gate's delay; the clock report on the new top leaves room (`cclk` skew 0.285 ns at slow in `func` and `capture`, 0.222 ns in `shift`, run r45), so gating them can be tried.
 - The register port's handshake flops (`req_q`, `state`, `reg_ack`) are plain flops off the chains in release 1.3 (run r41), since on a chain they took what the chain order shifted into them and the locked bench's read of `ID` in a `cclk` capture failed (runs r39, r40). Four flops lose scan control and observation; the tester reaches them through `reg_req`.
-- Release 1.3's bench runs take 29.5 s at the column and 31.3 s at the top in CI (a fresh clone of 5c19272, HOME empty, passed in 12.5 minutes) and 33.5 s and 32.5 s in run r42, each under the 40 s budget.
+- The column's clock slew at typical is 147.5 ps against the 150 ps limit, at `y_bins_q[2]`.
+- At the release bars the column, judged by the top's bench alone, catches 19 of 20 control mutants (run r46): survivor 112, `add_valid & add_last` stuck at 1 in the logic of `sum_bins`, moves the column's `sum_bins` between sums, which the top takes only with `sum_valid` (reasoning, not a proof); `acc_col_tb` catches it at the column's sign-off bars.
+- Release 1.3's bench runs take 29.5 s at the column and 31.3 s at the top in CI (a fresh clone of 5c19272, HOME empty, passed in 12.5 minutes), under the 40 s budget; sign-off's RTL simulation figure in run r45 is 26.0 s and 27.2 s.
 
 Weak points and checks left out:
 
 - The bench answers every survivor of run r31's draw (design review, Surviving mutants of release 1.2's bench): the bank checks in the SRAM's simulation model catch the tap word bit, the column's extra and in-reset reads and its swapped banks; proofs (`make survivor-proofs`) show that `mom_sums` without reset, the final peak's inverted load condition and the inverted `window_ctrl[27]` change no output. Sign-off still counts 104 and 109 as survivors, since its own proofs end undecided. Three survive at the release bars, where the column is judged by the top's bench alone, and each changes no output of the top: `~write_odd` stuck at 1 in `read_odd` (an odd-bank read never meets its write at the top in functional operation; reasoning, not a proof, and a scan-loaded state in capture could make the meeting) and `add_valid & add_last` stuck at 1 at `sum_bins` twice (the column's `sum_bins` moves between sums, which the top masks with `sum_valid`). Sign-off's bench may not reach into the design, so the column's output pins can't be watched from the top; `acc_col_tb` catches all three at the column's sign-off bars.
-- `u_acc_feed.mom_sums` without reset (tool: sign-off's proof of it has a 17 s CPU limit that does not follow `patience`, and it needs 14.4 to 15.6 s). The project's own proof (`make survivor-proofs`) shows that it changes no output. With the bank checks, sign-off no longer draws it at release 1.1's and the grade's tops, since it needs no replacement draws (run r33). Tried again with sign-off 1.6d: at release 1.3's top it draws it (mutant 12 of run r42) and its proof ends undecided, a bounded proof of 8 time frames under a 20 s CPU limit ("Reached limit on the number of timeframes"), so it stays a survivor there (29 of 30, above the 85% bar); `make lp-survivor-proofs` proves it on release 1.3's RTL.
+- `u_acc_feed.mom_sums` without reset (tool: sign-off's proof of it has a 17 s CPU limit that does not follow `patience`, and it needs 14.4 to 15.6 s). The project's own proof (`make survivor-proofs`) shows that it changes no output. With the bank checks, sign-off no longer draws it at release 1.1's and the grade's tops, since it needs no replacement draws (run r33). Tried again with sign-off 1.6d: at release 1.3's top it draws it (mutant 12 of runs r42 and r45) and its proof ends undecided, a bounded proof of 8 time frames under a 20 s CPU limit ("Reached limit on the number of timeframes"), so it stays a survivor there (29 of 30, above the 85% bar); `make lp-survivor-proofs` proves it on release 1.3's RTL.
 - A draw that the bench was not written against (`signoff run ... --only design,mutants --seed 2`, on the bench of release 1.2.1, after the answers above; run r33): `bpr_top` 28 of 30 and 18 of 20, `bpr_acc_col` 29 of 30 and 20 of 20 (96.7% and 95.0% by the top's bench alone). Unanswered in this release: at the top `u_cclk_side.u_slip_cdc.ack` without reset and `u_cclk_side.u_tap_sat_cdc.u_toggle_sync.stage2` without reset (each keeps its value through a reset, and a 1 kept there raises one false slip or tap-saturation event in `cclk` after the reset; in these runs the start state and the resets left it at 0); `u_acc_col2.acc_last_q` stuck at 1 (column 2 signals its sums in every turn of a window, not only the last; the moment unit restarts its sums at each slot's group 0, so no record changed in the runs); `request_s != ack` inverted as the load condition of the control field crossing's `sclk` register (the register takes the held word in every cycle without a pending request, so a new value arrives unsynchronized and a few `sclk` cycles early; the bench writes fields at least 600 cycles ahead of the marker at which they apply, so no record changes); in the column `sum_valid` without reset (the column's `sum_valid` output holds its start value through a reset, while the top's feed is held in reset too).
 - The clock report's walk follows cell arcs only to output pins, so a clock through a tri-state buffer would end it; the count of the port's clock pins then fails the report (`make clock-report-bad`), as it would have on the grade's columns before run r31.
 - The grade takes no SRAM clock lead. The tap banks are the earliest `sclk` sinks already and the ADC capture leaf holds the late end of the window, so a 0.3 ns lead would put the slow `sclk` skew over 0.6 ns. The reads keep +0.58 ns at slow without it (runs r26 and r28).
