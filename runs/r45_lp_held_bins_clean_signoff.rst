@@ -189,6 +189,21 @@ On release 1.3's top:
 - Stricter antennas: no finding on either GDS.
 - Floorplan check: start utilization 53.62%; chains 771/770/770/770/770/770/770 in ``sclk`` and 491 in ``cclk``.
 
+Release 1.3's own tests outside ``make signoff``
+--------------------------------------------------
+
+Run by hand in the project's build folder on commit 5db3776 (same RTL copy and netlists as this run), each exit 0:
+
+- ``make lp-lockstep`` and ``make lp-lockstep-four-state``: every run of the locked bench on the gated top and
+  release 1.1's top side by side, outputs equal at every falling clock edge in every mode; ``make lp-lockstep-bad``
+  fails as it must.
+- ``make lp-unit``: ``acc_col_tb``, ``acc_moments_tb``, ``cclk_side_tb``, ``front_tb``, ``occ_tb`` and
+  ``tap_loop_tb``, each UNIT PASS.
+- ``make lp-eqcheck``: both synthesized netlists EQUIVALENT to the patched RTL; ``make lp-eqcheck-bad`` (the
+  column's first gate held open) NOT-EQUIVALENT, as it must be.
+- ``make lp-count``: the top 2,363 of 4,508 register bits behind 43 gates; each column 344 of 350 behind 61.
+- ``make lp-survivor-proofs``: PROOFS PASS, the bad twin fails.
+
 Open after this run
 -------------------
 

@@ -98,7 +98,7 @@ Release 1.3: run r45 from a clean checkout of 04e6e77, sign-off figures of `bpr_
 | coverage, lines and branches | 90% | 100% / 100% at both levels | sign-off `coverage` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 20 (survivor `u_acc_feed.mom_sums` without reset, proved by `make lp-survivor-proofs`), column 30 / 20 | sign-off `mutants` |
 | release bars | pass | PASS at both levels (run r46) | `signoff run --release` |
-| register bits behind a clock gate | | 3,547 of 5,764 over the top and four columns at the first synthesis (run r36); the top's layout adds 144 bins bits behind 4 gates (run r45) | `make lp-count` |
+| register bits behind a clock gate | | 3,739 of 5,908 over the top (2,363 of 4,508 behind 43 gates) and four columns (344 of 350 behind 61 each), synthesis of commit 18bf523; run r42's: 3,547 of 5,764 | `make lp-count` |
 
 ## Cells by level and unit
 
@@ -134,7 +134,7 @@ Release 1.3's weak points:
 - The register port's handshake flops (`req_q`, `state`, `reg_ack`) are plain flops off the chains in release 1.3 (run r41), since on a chain they took what the chain order shifted into them and the locked bench's read of `ID` in a `cclk` capture failed (runs r39, r40). Four flops lose scan control and observation; the tester reaches them through `reg_req`.
 - The column's clock slew at typical is 147.5 ps against the 150 ps limit, at `y_bins_q[2]`.
 - At the release bars the column, judged by the top's bench alone, catches 19 of 20 control mutants (run r46): survivor 112, `add_valid & add_last` stuck at 1 in the logic of `sum_bins`, moves the column's `sum_bins` between sums, which the top takes only with `sum_valid` (reasoning, not a proof); `acc_col_tb` catches it at the column's sign-off bars.
-- Release 1.3's bench runs take 29.5 s at the column and 31.3 s at the top in CI (a fresh clone of 5c19272, HOME empty, passed in 12.5 minutes), under the 40 s budget; sign-off's RTL simulation figure in run r45 is 26.0 s and 27.2 s.
+- Release 1.3's bench runs take 29.5 s at the column and 31.3 s at the top in CI (a fresh clone of 5c19272, HOME empty, passed in 12.5 minutes), under the 40 s budget; sign-off's RTL simulation figure in run r45 is 26.0 s and 27.2 s. CI from a fresh clone of 5db3776 (HOME empty) passed in about 15 minutes.
 
 Weak points and checks left out:
 
