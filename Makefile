@@ -35,6 +35,8 @@ include tools/sim.mk
 include tools/eco.mk
 include tools/s150.mk
 include tools/lp.mk
+include tools/meco.mk
+include tools/sp.mk
 include handoff_s150.mk
 include handoff_lp.mk
 include checks_s150.mk
