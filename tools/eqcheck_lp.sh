@@ -2,12 +2,15 @@
 # usage: tools/eqcheck_lp.sh LEVEL NETLIST WORK [open-gate]
 # a release 1.3 netlist against the patched RTL, guided by the hints of its synthesis, with its clock gates proved
 # as enables; open-gate first ties the GATE pin of the netlist's first sg13g2_slgcp_1 high, a fault the proof must find
+# EQCHECK_SOURCE and EQCHECK_BUILD name another source copy and its synthesis folder (release 1.4.1's), and
+# EQCHECK_THREADS bounds the proof's threads
 set -e
 level=$1
 netlist=$2
 fault=$4
 lib=$PLATFORM_DIR/lib
-src=build/lp/src/rtl
+src=${EQCHECK_SOURCE:-build/lp/src}/rtl
+synthesis=${EQCHECK_BUILD:-build/$level}
 
 # eqcheck refuses paths through links and inputs in its own folder
 mkdir -p "$3"
@@ -66,9 +69,9 @@ clock_gates: as_enables
 constants: $constants
 reset: {rst_n: 0}
 reset_cycles: 4
-hints: ['$(readlink -f build/$level)/hints']
+hints: ['$(readlink -f "$synthesis")/hints']
 budget_wall_s: 1200
-threads: 8
+threads: ${EQCHECK_THREADS:-8}
 report_json: report.json
 JOB
 cd "$work"
