@@ -41,6 +41,7 @@ include handoff_s150.mk
 include handoff_lp.mk
 include checks_s150.mk
 include checks_lp.mk
+include checks_sp.mk
 include tests/eco/tests.mk
 include tests/lp/tests.mk
 

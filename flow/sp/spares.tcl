@@ -440,7 +440,7 @@ foreach inst $spare_insts {
 
 # Pin access (design review R29): a spare output has no net in the base, so the router may run Metal2 over it. A
 # Metal2 blockage of one Via1 pad on each open output keeps one landing free for an ECO: on the pin's largest Metal1
-# shape, on a Metal2 track where one crosses it. The router holds its spacing to the blockage, so the pad keeps its
+# shape that holds a whole Via1 cut, on a Metal2 track where one crosses it. The router holds its spacing to the blockage, so the pad keeps its
 # spacing too. Only that one pad is held, so that the tie nets still reach the inputs beside it. Inputs need none:
 # their tie net reaches each of them.
 set metal2 [[ord::get_db_tech] findLayer Metal2]
@@ -464,8 +464,10 @@ foreach inst $spare_insts {
         if {[[$shape getTechLayer] getName] ne "Metal1"} {
           continue
         }
-        set area [expr {([$shape xMax] - [$shape xMin]) * ([$shape yMax] - [$shape yMin])}]
-        if {$area > $best_area} {
+        set shape_width [expr {[$shape xMax] - [$shape xMin]}]
+        set shape_height [expr {[$shape yMax] - [$shape yMin]}]
+        set area [expr {$shape_width * $shape_height}]
+        if {$shape_width >= 2 * $cut_dbu && $shape_height >= 2 * $cut_dbu && $area > $best_area} {
           set best_area $area
           set y0 [expr {$flipped ? $height - [$shape yMax] : [$shape yMin]}]
           set y1 [expr {$flipped ? $height - [$shape yMin] : [$shape yMax]}]
@@ -473,6 +475,9 @@ foreach inst $spare_insts {
                          [expr {[$box xMin] + [$shape xMax]}] [expr {[$box yMin] + $y1}]]
         }
       }
+    }
+    if {$best eq ""} {
+      error "spares: [$inst getName]/[[$iterm getMTerm] getName] has no Metal1 shape that holds a Via1 cut"
     }
     lassign $best x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]

@@ -1,0 +1,96 @@
+# the project's own checks on release 1.4's spare base and release 1.4.1's metal-only change, as lp-checks runs them
+# on release 1.3's top; included by the project's Makefile after checks_lp.mk
+#
+# The spare levels reuse release 1.3's column build and constraints. Release 1.3's check that every flop behind a
+# gate is on a chain gives way to the spare scan check, which leaves a spare flop out only by its structure, and the
+# floorplan check counts the spares in the starting utilization. The spare pin access check joins them.
+
+SP_TOP_BUILD ?= build/$(SP_TOP)
+SP_TOP_SIGNOFF ?= build/signoff/$(SP_TOP)
+SP_CHECKS_OUT ?= build/sp_checks
+SP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+.PHONY: sp-checks sp-checks-run
+sp-checks:
+	$(MAKE) sp-checks-run LP_TOP_BUILD=$(SP_TOP_BUILD) LP_TOP_SIGNOFF=$(SP_TOP_SIGNOFF) LP_CHECKS_OUT=$(SP_CHECKS_OUT)
+
+sp-checks-run:
+	status=0; \
+	$(call lp_check,clock-report $(lp_top) $(lp_outputs)) \
+	$(call lp_check,clock-report-typ $(lp_top) $(lp_outputs)) \
+	$(call lp_check,clock-report-gate-bad $(lp_outputs)) \
+	$(call lp_check,flat-timing $(lp_top) $(lp_outputs)) \
+	$(call lp_check,spare-scan) \
+	$(call lp_check,spare-scan-bad) \
+	$(call lp_check,scan-flush $(lp_netlists) $(lp_outputs)) \
+	$(call lp_check,scan-flush-gate-bad $(lp_netlists) $(lp_outputs)) \
+	$(call lp_check,lp-src) \
+	$(call lp_check,xcheck $(lp_netlists) $(lp_outputs)) \
+	mkdir -p $(LP_CHECKS_OUT)/sdf; \
+	$(call lp_check,occ-final $(lp_top) $(lp_controllers) $(lp_outputs)) \
+	$(call lp_check,select-timing $(lp_top) $(lp_outputs)) \
+	$(call lp_check,select-timing-bad $(lp_top) $(lp_outputs)) \
+	$(call lp_check,select-timing-gate-ahead-bad $(lp_top) $(lp_outputs)) \
+	$(call lp_check,antenna-strict $(lp_antenna) $(lp_outputs)) \
+	$(call lp_check,check-floorplan-sp) \
+	$(call lp_check,spare-access) \
+	$(call lp_check,spare-access-bad) \
+	exit $$status
+
+# every scan flop is on a chain or takes no clock edge by its structure
+SP_SCAN_OUT = $(LP_CHECKS_OUT)/spare_scan
+spare_scan = python3 scripts/spare_scan.py --chains $(LP_TOP_BUILD)/scan_chains.txt --netlist $(1) --gate-cell $(LP_CLOCK_GATE)
+.PHONY: spare-scan spare-scan-bad
+spare-scan:
+	mkdir -p $(SP_SCAN_OUT)
+	$(call spare_scan,$(LP_TOP_BUILD)/final.v) > $(SP_SCAN_OUT)/spare_scan.txt || { cat $(SP_SCAN_OUT)/spare_scan.txt; exit 1; }
+	grep -E '^(top|PASS)' $(SP_SCAN_OUT)/spare_scan.txt
+
+# a spare gate opened by scan_en, and a spare flop on its gate's input clock, must each fail
+spare-scan-bad:
+	mkdir -p $(SP_SCAN_OUT)
+	for fault in open-gate clock-flop; do \
+	  python3 scripts/spare_fault.py $$fault --netlist $(LP_TOP_BUILD)/final.v --out $(SP_SCAN_OUT)/$$fault.v || exit 1; \
+	  if $(call spare_scan,$(SP_SCAN_OUT)/$$fault.v) > $(SP_SCAN_OUT)/$$fault.log 2>&1; then \
+	    echo "spare-scan-bad: $$fault passed"; exit 1; \
+	  fi; \
+	  grep '^FAIL spare scan: 1 clocked scan flop is on no chain' $(SP_SCAN_OUT)/$$fault.log || \
+	    { cat $(SP_SCAN_OUT)/$$fault.log; exit 1; }; \
+	done
+	@echo "spare-scan-bad: both faults failed as expected"
+
+# The floorplan check on the placed base: its starting utilization counts release 1.3's floorplan with the spares
+# added (make's copy of the floorplan DEF with the base's spare components), and release 1.3's alone beside it.
+SP_START_DEF = $(LP_CHECKS_OUT)/floorplan_spares.def
+sp_floorplan = python3 scripts/check_floorplan.py --level bpr_top --def $(LP_TOP_BUILD)/place_dp.def \
+  --start-def $(1) --column-start-def $(LP_COLUMN_BUILD)/floorplan.def \
+  $(CELL_LEFS) --lef $(LP_COLUMN_BUILD)/$(LP_COLUMN_CELL).lef --column-cell $(LP_COLUMN_CELL) \
+  --chains $(LP_TOP_BUILD)/scan_chains.txt --column-chains $(LP_COLUMN_BUILD)/scan_chains.txt --settings $(LP_SETTINGS)
+.PHONY: check-floorplan-sp
+check-floorplan-sp:
+	mkdir -p $(LP_CHECKS_OUT)
+	python3 scripts/spare_start_def.py --floorplan build/$(LP_TOP)/floorplan.def --placed $(LP_TOP_BUILD)/place_dp.def \
+	  --out $(SP_START_DEF)
+	@echo "without spares:"; $(call sp_floorplan,build/$(LP_TOP)/floorplan.def) | grep '^outline'
+	@echo "with spares:"; $(call sp_floorplan,$(SP_START_DEF))
+
+# every spare pin keeps a free access point on the routed DEF; a copy with one spare output covered must fail
+SP_ACCESS_OUT = $(LP_CHECKS_OUT)/spare_access
+.PHONY: spare-access spare-access-bad
+spare-access:
+	mkdir -p $(SP_ACCESS_OUT)
+	python3 scripts/spare_access.py check --def $(LP_TOP_BUILD)/final.def $(addprefix --lef ,$(SP_LEFS)) \
+	  > $(SP_ACCESS_OUT)/access.txt || { cat $(SP_ACCESS_OUT)/access.txt; exit 1; }
+	cat $(SP_ACCESS_OUT)/access.txt
+
+spare-access-bad:
+	mkdir -p $(SP_ACCESS_OUT)
+	pin=$$(grep -o -m1 'spare_[a-z0-9]*_nand2_1_0' $(LP_TOP_BUILD)/final.def)/Y; \
+	python3 scripts/spare_access.py cover --def $(LP_TOP_BUILD)/final.def $(addprefix --lef ,$(SP_LEFS)) --pin $$pin \
+	  --out $(SP_ACCESS_OUT)/covered.def; \
+	if python3 scripts/spare_access.py check --def $(SP_ACCESS_OUT)/covered.def $(addprefix --lef ,$(SP_LEFS)) \
+	    > $(SP_ACCESS_OUT)/covered.log 2>&1; then \
+	  echo "spare-access-bad: the covered pin passed"; exit 1; \
+	fi; \
+	grep "^  blocked: $$pin$$" $(SP_ACCESS_OUT)/covered.log
+	@echo "spare-access-bad: failed as expected"
