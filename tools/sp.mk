@@ -55,3 +55,81 @@ final-$(1): eco-$(1) final-$(LP_COLUMN)
 endef
 $(eval $(call sp_stages,$(SP_TRIAL),trial,$(SP_TRIAL_TILE_UM),0))
 $(eval $(call sp_stages,$(SP_TOP),base,$(SP_TILE_UM),$(SP_FILL)))
+
+# Release 1.4.1: the change made on the base's routed database in metal and via layers only. The plan takes base nets
+# that carry a needed function and the nearest spares (scripts/meco_delta.py); the netlist stage moves pins only
+# (flow/sp/meco.tcl); eqcheck proves that netlist equal to the patched RTL's synthesis before any route; the held route
+# routes the nets on changed pins with every other net held as fixed metal (flow/sp/meco_route.tcl), and the splice
+# and the held check of release 1.1's ECO (scripts/def_splice.py) keep every other wire as the base has it.
+MECO_BUILD := build/bpr_top_sp_meco
+MECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+meco_delta = python3 scripts/meco_delta.py --netlist build/$(SP_TOP)/final.v --def build/$(SP_TOP)/final.def \
+  --liberty $(MECO_LIBERTY) --chains build/$(SP_TOP)/scan_chains.txt
+meco_env = LEVEL=$(LP_TOP) BUILD_DIR=$(MECO_BUILD) NETLIST=$(MECO_BUILD)/eco.v SDC_FILE=$(call lp_sdc,$(LP_TOP)) THREADS=$(LP_THREADS)
+
+.PHONY: meco-plan meco-netlist meco-equivalence meco-equivalence-bad meco-route meco-final
+meco-plan: final-$(SP_TOP)
+	@$(STAGE) $(MECO_BUILD)/plan.stamp $(MECO_BUILD)/plan.log -- scripts/meco_delta.py scripts/netlist_logic.py \
+	  build/$(SP_TOP)/gds.stamp build/$(SP_TOP)/final.v build/$(SP_TOP)/final.def -- \
+	  sh -c 'mkdir -p $(MECO_BUILD) && $(meco_delta) --plan $(MECO_BUILD)/plan.txt --report $(MECO_BUILD)/delta.txt \
+	    --chains-out $(MECO_BUILD)/scan_chains.txt'
+	@cat $(MECO_BUILD)/delta.txt
+
+meco-netlist: meco-plan
+	@$(STAGE) $(MECO_BUILD)/netlist.stamp $(MECO_BUILD)/netlist.log -- $(LP_SETTINGS) flow/sp/meco.tcl $(MECO_BUILD)/plan.stamp \
+	  build/$(SP_TOP)/final.odb -- \
+	  env $(meco_env) BASE_DB=build/$(SP_TOP)/final.odb PLAN=$(MECO_BUILD)/plan.txt OUT_DIR=$(MECO_BUILD) \
+	    $(LAYOUT) flow/sp/meco.tcl
+	@grep -E '^meco:' $(MECO_BUILD)/netlist.log
+
+# before any route: the ECO'd netlist against the patched RTL's synthesis; a plan with the set gate's B1 on the wrong
+# reused net must fail
+meco_equivalence = EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(MECO_THREADS) tools/eqcheck_meco.sh $(1) $(MECO_SYNTH)/synth.v \
+  $(MECO_SRC) $(MECO_SYNTH)/hints $(2)
+meco-equivalence: meco-netlist meco-synth
+	$(call meco_equivalence,$(MECO_BUILD)/eco.v,build/meco_eco_eq/good) > build/meco_eco_eq_good.log 2>&1 || \
+	  { tail -5 build/meco_eco_eq_good.log; exit 1; }
+	grep Verdict build/meco_eco_eq_good.log
+
+MECO_BAD := build/meco_eco_eq/miswired
+meco-equivalence-bad: meco-plan meco-synth
+	mkdir -p $(MECO_BAD)
+	$(meco_delta) --miswire --plan $(MECO_BAD)/plan.txt --report $(MECO_BAD)/delta.txt --chains-out $(MECO_BAD)/scan_chains.txt \
+	  > /dev/null
+	env $(meco_env) OUT_DIR=$(MECO_BAD) BASE_DB=build/$(SP_TOP)/final.odb PLAN=$(MECO_BAD)/plan.txt \
+	  $(LAYOUT) flow/sp/meco.tcl > $(MECO_BAD)/netlist.log 2>&1 || { tail -5 $(MECO_BAD)/netlist.log; exit 1; }
+	@if $(call meco_equivalence,$(MECO_BAD)/eco.v,build/meco_eco_eq/bad) > build/meco_eco_eq_bad.log 2>&1; then \
+	  echo "meco-equivalence-bad: the miswired gate passed"; exit 1; \
+	fi
+	@grep 'Verdict: NOT-EQUIVALENT (exit 1)' build/meco_eco_eq_bad.log
+	@echo "meco-equivalence-bad: failed as expected"
+
+meco-route: meco-netlist
+	@$(STAGE) $(MECO_BUILD)/route.stamp $(MECO_BUILD)/route.log -- $(LP_SETTINGS) flow/sp/meco_route.tcl flow/sp/meco_read.tcl \
+	  scripts/def_splice.py $(MECO_BUILD)/netlist.stamp -- \
+	  sh -c 'env $(meco_env) ROUTE_DEF=$(MECO_BUILD)/eco_placed.def ROUTE_NETS=$(MECO_BUILD)/eco_nets.txt \
+	      ROUTED_DEF=$(MECO_BUILD)/eco_scratch.def ROUTE_DRC=$(MECO_BUILD)/eco_scratch_drc.rpt \
+	      $(LAYOUT) flow/sp/meco_route.tcl > $(MECO_BUILD)/eco_scratch.log 2>&1 || { tail -20 $(MECO_BUILD)/eco_scratch.log; exit 1; }; \
+	    grep "^meco route:" $(MECO_BUILD)/eco_scratch.log && \
+	    python3 scripts/def_splice.py splice --base $(MECO_BUILD)/eco_placed.def --routed $(MECO_BUILD)/eco_scratch.def \
+	      --nets $(MECO_BUILD)/eco_nets.txt --out $(MECO_BUILD)/eco_spliced.def && \
+	    env $(meco_env) SPLICED_DEF=$(MECO_BUILD)/eco_spliced.def OUT_BASE=$(MECO_BUILD)/eco_routed \
+	      $(LAYOUT) flow/sp/meco_read.tcl > $(MECO_BUILD)/eco_read.log 2>&1 && \
+	    python3 scripts/def_splice.py held --release build/$(SP_TOP)/final.def --layout $(MECO_BUILD)/eco_routed.def \
+	      --nets $(MECO_BUILD)/eco_nets.txt --report $(MECO_BUILD)/eco_held.rpt'
+	@cat $(MECO_BUILD)/route.log
+
+meco-final: meco-route
+	@$(STAGE) $(MECO_BUILD)/final.stamp $(MECO_BUILD)/final.log -- $(LP_SETTINGS) $(TIMED_STAGE) flow/sp/meco_final.tcl \
+	  $(MECO_BUILD)/route.stamp $(call lp_sdc_files,$(LP_TOP)) $(call lp_views_of,$(LP_TOP)) -- \
+	  sh -c 'env $(meco_env) ECO_DIR=$(MECO_BUILD) CORNERS="$(TIMED_CORNERS)" $(LAYOUT) flow/sp/meco_final.tcl && \
+	    python3 scripts/def_splice.py held --release build/$(SP_TOP)/final.def --layout $(MECO_BUILD)/final.def \
+	      --nets $(MECO_BUILD)/eco_nets.txt --report $(MECO_BUILD)/final_held.rpt && \
+	    grep -q "^antenna_violations 0$$" $(MECO_BUILD)/final_counts.txt && grep -q "^drc_violations 0$$" $(MECO_BUILD)/final_counts.txt && \
+	    grep -q "^wiring_faults 0$$" $(MECO_BUILD)/final_counts.txt'
+	@grep -E '^meco final:' $(MECO_BUILD)/final.log
+	@cat $(MECO_BUILD)/timing_final.rpt
+	@$(STAGE) $(MECO_BUILD)/gds.stamp $(MECO_BUILD)/gds.log -- flow/gds.py $(MECO_BUILD)/final.def $(call lp_gds_lefs,$(LP_TOP)) $(call lp_gds_cells,$(LP_TOP)) -- \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(MECO_BUILD)/final.def -rd out_file=$(MECO_BUILD)/final.gds -rd top_cell=bpr_top \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(call lp_gds_lefs,$(LP_TOP))" -rd gds_files="$(call lp_gds_cells,$(LP_TOP))"
+	@grep -E '^gds:' $(MECO_BUILD)/gds.log
