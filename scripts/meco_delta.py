@@ -98,7 +98,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--chains-out", required=True)
-    parser.add_argument("--miswire", action="store_true", help="bad case: the set gate's B1 on accept's wrong polarity")
+    parser.add_argument("--miswire", action="store_true", help="bad case: the set gate's B1 on the STATUS decode instead of not-accept")
     arguments = parser.parse_args()
 
     netlist = netlist_logic.Netlist(arguments.netlist, netlist_logic.read_liberty(arguments.liberty))
@@ -225,7 +225,7 @@ def main():
     sources.update({name: netlist.instances[flops[name]][1]["Q"] for name in names})
     sources.update({"ae": ae, "ae_n": ae_n, "old6": old6, "old8": old8})
     if arguments.miswire:
-        sources["not_accept"] = reused["read_load"]
+        sources["not_accept"] = reused["status_decode"]
 
     delta_cells = []
     for name, cell, inputs in DELTA:
