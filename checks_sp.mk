@@ -8,11 +8,26 @@
 SP_TOP_BUILD ?= build/$(SP_TOP)
 SP_TOP_SIGNOFF ?= build/signoff/$(SP_TOP)
 SP_CHECKS_OUT ?= build/sp_checks
+# the RTL that the four-state check reads, and the stage that makes its source copy
+SP_RTL_SOURCE ?= $(LP_SRC)/rtl
+SP_SOURCE_STAGE ?= lp-src
+# the placed build whose floorplan is checked (SP_FLOORPLAN, the level's own when empty): a metal-only change keeps
+# its base's
+SP_FLOORPLAN ?=
+SP_FLOORPLAN_BUILD ?= $(LP_TOP_BUILD)
 SP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: sp-checks sp-checks-run
 sp-checks:
-	$(MAKE) sp-checks-run LP_TOP_BUILD=$(SP_TOP_BUILD) LP_TOP_SIGNOFF=$(SP_TOP_SIGNOFF) LP_CHECKS_OUT=$(SP_CHECKS_OUT)
+	$(MAKE) sp-checks-run LP_TOP_BUILD=$(SP_TOP_BUILD) LP_TOP_SIGNOFF=$(SP_TOP_SIGNOFF) LP_CHECKS_OUT=$(SP_CHECKS_OUT) \
+	  LP_RTL_SOURCE=$(SP_RTL_SOURCE) SP_SOURCE_STAGE=$(SP_SOURCE_STAGE) \
+	  SP_FLOORPLAN_BUILD=$(if $(SP_FLOORPLAN),$(SP_FLOORPLAN),$(SP_TOP_BUILD))
+
+# the same checks on release 1.4.1's layout, its chain map with the new flop and the patched RTL
+.PHONY: meco-checks
+meco-checks:
+	$(MAKE) sp-checks SP_TOP_BUILD=$(MECO_BUILD) SP_TOP_SIGNOFF=build/signoff/bpr_top_sp_meco SP_CHECKS_OUT=build/meco_checks \
+	  SP_RTL_SOURCE=$(MECO_SRC)/rtl SP_SOURCE_STAGE=meco-src SP_FLOORPLAN=build/$(SP_TOP)
 
 sp-checks-run:
 	status=0; \
@@ -24,7 +39,7 @@ sp-checks-run:
 	$(call lp_check,spare-scan-bad) \
 	$(call lp_check,scan-flush $(lp_netlists) $(lp_outputs)) \
 	$(call lp_check,scan-flush-gate-bad $(lp_netlists) $(lp_outputs)) \
-	$(call lp_check,lp-src) \
+	$(call lp_check,$(SP_SOURCE_STAGE)) \
 	$(call lp_check,xcheck $(lp_netlists) $(lp_outputs)) \
 	mkdir -p $(LP_CHECKS_OUT)/sdf; \
 	$(call lp_check,occ-final $(lp_top) $(lp_controllers) $(lp_outputs)) \
@@ -62,14 +77,14 @@ spare-scan-bad:
 # The floorplan check on the placed base: its starting utilization counts release 1.3's floorplan with the spares
 # added (make's copy of the floorplan DEF with the base's spare components), and release 1.3's alone beside it.
 SP_START_DEF = $(LP_CHECKS_OUT)/floorplan_spares.def
-sp_floorplan = python3 scripts/check_floorplan.py --level bpr_top --def $(LP_TOP_BUILD)/place_dp.def \
+sp_floorplan = python3 scripts/check_floorplan.py --level bpr_top --def $(SP_FLOORPLAN_BUILD)/place_dp.def \
   --start-def $(1) --column-start-def $(LP_COLUMN_BUILD)/floorplan.def \
   $(CELL_LEFS) --lef $(LP_COLUMN_BUILD)/$(LP_COLUMN_CELL).lef --column-cell $(LP_COLUMN_CELL) \
-  --chains $(LP_TOP_BUILD)/scan_chains.txt --column-chains $(LP_COLUMN_BUILD)/scan_chains.txt --settings $(LP_SETTINGS)
+  --chains $(SP_FLOORPLAN_BUILD)/scan_chains.txt --column-chains $(LP_COLUMN_BUILD)/scan_chains.txt --settings $(LP_SETTINGS)
 .PHONY: check-floorplan-sp
 check-floorplan-sp:
 	mkdir -p $(LP_CHECKS_OUT)
-	python3 scripts/spare_start_def.py --floorplan build/$(LP_TOP)/floorplan.def --placed $(LP_TOP_BUILD)/place_dp.def \
+	python3 scripts/spare_start_def.py --floorplan build/$(LP_TOP)/floorplan.def --placed $(SP_FLOORPLAN_BUILD)/place_dp.def \
 	  --out $(SP_START_DEF)
 	@echo "without spares:"; $(call sp_floorplan,build/$(LP_TOP)/floorplan.def) | grep '^outline'
 	@echo "with spares:"; $(call sp_floorplan,$(SP_START_DEF))
