@@ -133,3 +133,14 @@ meco-final: meco-route
 	  $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(MECO_BUILD)/final.def -rd out_file=$(MECO_BUILD)/final.gds -rd top_cell=bpr_top \
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(call lp_gds_lefs,$(LP_TOP))" -rd gds_files="$(call lp_gds_cells,$(LP_TOP))"
 	@grep -E '^gds:' $(MECO_BUILD)/gds.log
+
+# the routed pictures of both releases: the base with its spare clusters marked, the change with its routed nets too
+.PHONY: sp-pictures
+sp-pictures: doc/images/$(SP_TOP)_routed.png doc/images/bpr_top_sp_meco_routed.png
+doc/images/$(SP_TOP)_routed.png: build/$(SP_TOP)/final.gds build/$(SP_TOP)/final.def scripts/spare_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/spare_picture.py --gds build/$(SP_TOP)/final.gds --def build/$(SP_TOP)/final.def --top bpr_top --out $@
+doc/images/bpr_top_sp_meco_routed.png: $(MECO_BUILD)/final.gds $(MECO_BUILD)/final.def $(MECO_BUILD)/eco_nets.txt scripts/spare_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(MECO_BUILD)/final.gds --def $(MECO_BUILD)/final.def --top bpr_top \
+	  --nets $(MECO_BUILD)/eco_nets.txt --out $@
