@@ -19,6 +19,8 @@ Rows R20 and R21 come from the review of the grade's first whole sign-off
 (run r29).
 Rows R22 to R27 come from the review of release 1.3's plan, the clock gating
 of the 133 MHz grade.
+Rows R28 to R31 come from the review of release 1.4's plan, spare cells and a
+metal-only ECO (release 1.4.1).
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +314,30 @@ of the 133 MHz grade.
      - The new levels take a synthesis script of their own. The column infers its gates, the top instantiates them where the controllers' gate and multiplexer block inference, and the first synthesis is counted before the floorplan.
      - The first synthesis count by level and unit, with the gates counted; sign-off ``size`` of both levels.
      - closed: ``make lp-count`` counts 3,547 of 5,764 register bits behind gates over the top and four columns; sign-off ``size`` passes at both levels (run r42)
+   * - R28
+     - The spares push the starting utilization out of the floorplan check's band. Release 1.3's top starts at 53.62% of the 2.877 mm2 core (run r45); sixty-five clusters of 274 um2 add 17,800 um2, 0.62 points: 54.24%, over the band of 52% to 54%.
+     - serious
+     - Clusters go only in 175 um tiles whose placed cells cover 30% of them, within 0.35 points of the core (10,069 um2, 33 clusters of 304.82 um2), and at least 4 lie within 150 um of the register port's centre. The starting utilization with spares is the release's figure, with the figure without them beside it.
+     - ``make check-floorplan-sp`` on the placed base; the spares stage's budget and port distance checks.
+     - closed: 32 clusters, 9,754.2 um2, 0.339 points; 53.96% with spares and 53.62% without, inside 52% to 54%; 7 clusters within 150 um of the register port's centre (the base's build)
+   * - R29
+     - The held route can shut in a spare's pins, and no cell may move. Every spare output is open in the base, so the router may run Metal2 over it; release 1.1's held route shut in pins on 33 of its 130 new cells (run r21) and moved 53 cells (run r23), and release 1.4.1 locks ``cells_moved`` at 0.
+     - serious
+     - Each open spare output gets a Metal2 routing blockage of one Via1 pad, 0.29 x 0.29 um, on its largest Metal1 shape that holds a whole Via1 cut, on a Metal2 track where one crosses it; inputs need none. A check of every spare pin on the routed base fails on a pin with no free Via1 landing. The ECO lifts the blockages over the outputs it uses and routes again the base nets on changed pins.
+     - ``make spare-access`` on the routed base; ``make spare-access-bad`` (a spare output under another net's Metal2); the ECO's held route, ``make meco-route``.
+     - closed: 544 spare cells and 1,760 signal pins, every one with a free access point (the check found 2, then 7 shut-in outputs before the present rule); ``make spare-access-bad`` fails on the covered output (the trial's layout); the held route of release 1.4.1 routes 37 nets with 0 router violations and 0 held nets changed
+   * - R30
+     - The new flop's clock, reset and scan enable nets have no free load, and no cell may be added. Release 1.1's ECO found no ``cclk`` leaf of fewer than 8 pins within 56.6 um of its new flops and added a leaf buffer (run r23), and its repair added 6 buffers on nets that the new flops pushed over the fanout limit of 8 (run r21); release 1.4.1 locks ``cells_added`` at 0.
+     - serious
+     - Spare flops take their domain's reset on ``RESET_B`` and ``scan_en`` on ``SCE`` in the base. Each cluster has a spare clock gate with ``GATE`` and ``SCE`` on its tie-low, a leaf of the tree like release 1.3's gates of six registers or fewer, so its flops are sinks of the built tree. The ECO opens the gate by moving ``GATE`` to the cluster's tie-high, and moves the sibling flop's clock pin to the tie-low.
+     - Sign-off ``electrical`` and ``clocks`` of release 1.4.1; the clock report with the new sink in every mode at slow and fast.
+     - open: release 1.4.1's plan opens ``spare_x05y02``'s gate by ``GATE`` alone, with no net over the fanout of 8 (``make meco-plan``); sign-off ``electrical`` and ``clocks`` of release 1.4.1 to be run in run r49
+   * - R31
+     - The fallback for the spare flops' clock fails a project check, and a trial on a placed database can't decide. A spare ``sg13g2_slgcp_1`` makes the project's scan check demand that its flops be on a chain, and spare flops are on none; a placed database runs only sign-off's early checks, which judge no spare register.
+     - serious
+     - The scan check leaves out a scan flop only by its wiring, never by name: its clock pin on a tie cell, or behind a gate whose ``GATE`` and ``SCE`` are on tie-low outputs; two bad cases. The trial is a routed layout of release 1.3's top with one cluster in each domain, one flop behind the closed gate and one with its clock pin tied, judged by the whole sign-off and the project's own checks before the full base.
+     - Run r47: the trial's whole sign-off and own checks; ``make spare-scan-bad`` (a spare gate's ``SCE`` on ``scan_en``; a spare flop on its gate's input clock).
+     - closed: run r47, 32 sign-off checks pass and ``record`` alone fails, having no row for a trial; ``equiv``, ``rtl``, ``structure``, ``clocks``, ``constrained`` and ``electrical`` pass with the spare registers; the scan check leaves out 4 flops by structure; 234 of 712 leaves hold 8 sinks and the nearest ungated ``sclk`` leaf lies 323 um from the north-strip cluster, so each cluster takes a gate; both bad cases fail with one clocked scan flop on no chain; on the base 4,546 scan flops, 4,482 on a chain, 64 behind closed gates
 
 Surviving mutants of release 1.2's bench
 ----------------------------------------

@@ -15,7 +15,10 @@ The block has two grades, release 1.1 with ``sclk`` at 133.33 MHz, whose
 figures the unit pages give, and the speed grade S150 at 150.02 MHz, which
 the grade's page describes.
 Release 1.3 gates the register clocks of the 133 MHz grade for less power in
-acquisition, and the last page describes it.
+acquisition, and its page and the load enables page describe it.
+Release 1.4 puts spare cells into release 1.3's top, and release 1.4.1 makes
+one register change on that base in metal and via layers only; the last page
+describes both.
 
 Levels
 ------
@@ -115,3 +118,4 @@ The unit pages follow.
 .. include:: spec/grade_s150.rst
 .. include:: spec/release_1_3.rst
 .. include:: spec/load_enables.rst
+.. include:: spec/release_1_4.rst
