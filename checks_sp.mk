@@ -1,5 +1,7 @@
 # the project's own checks on release 1.4's spare base and release 1.4.1's metal-only change, as lp-checks runs them
 # on release 1.3's top; included by the project's Makefile after checks_lp.mk
+# The clock report leaves out the sinks behind spare gates closed by tie cells (MEASURE_CLOSED_GATES=1, a setting that
+# release 1.3's checks do not give, so their reports are as before), with its bad case.
 #
 # The spare levels reuse release 1.3's column build and constraints. Release 1.3's check that every flop behind a
 # gate is on a chain gives way to the spare scan check, which leaves a spare flop out only by its structure, and the
@@ -19,7 +21,7 @@ SP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 
 .PHONY: sp-checks sp-checks-run
 sp-checks:
-	$(MAKE) sp-checks-run LP_TOP_BUILD=$(SP_TOP_BUILD) LP_TOP_SIGNOFF=$(SP_TOP_SIGNOFF) LP_CHECKS_OUT=$(SP_CHECKS_OUT) \
+	$(MAKE) sp-checks-run LP_TOP_BUILD=$(SP_TOP_BUILD) LP_TOP_SIGNOFF=$(SP_TOP_SIGNOFF) LP_CHECKS_OUT=$(SP_CHECKS_OUT) MEASURE_CLOSED_GATES=1 \
 	  LP_RTL_SOURCE=$(SP_RTL_SOURCE) SP_SOURCE_STAGE=$(SP_SOURCE_STAGE) \
 	  SP_FLOORPLAN_BUILD=$(if $(SP_FLOORPLAN),$(SP_FLOORPLAN),$(SP_TOP_BUILD))
 
@@ -34,6 +36,7 @@ sp-checks-run:
 	$(call lp_check,clock-report $(lp_top) $(lp_outputs)) \
 	$(call lp_check,clock-report-typ $(lp_top) $(lp_outputs)) \
 	$(call lp_check,clock-report-gate-bad $(lp_outputs)) \
+	$(call lp_check,clock-report-closed-bad $(lp_outputs)) \
 	$(call lp_check,flat-timing $(lp_top) $(lp_outputs)) \
 	$(call lp_check,spare-scan) \
 	$(call lp_check,spare-scan-bad) \
@@ -109,3 +112,21 @@ spare-access-bad:
 	fi; \
 	grep "^  blocked: $$pin$$" $(SP_ACCESS_OUT)/covered.log
 	@echo "spare-access-bad: failed as expected"
+
+# The clock report on a spare level leaves out the sinks behind gates closed by tie cells (MEASURE_CLOSED_GATES=1).
+# A case with one such gate must pass and list its sink; the same gate with SCE on scan_en, held at 0 by the case's
+# constraints, must fail on the unclocked sink, so that no gate closed otherwise than by ties is left out.
+CLOSED_GATE_OUT = $(MEASURE_OUT)/closed_gate_bad
+closed_gate_settings = MEASURE_CLOSED_GATES=1 $(call measure_settings,func,slow,closed_gates,$(CLOSED_GATE_OUT)/$(1).v,\
+  - $(CLOSED_GATE_OUT)/$(1).spef,$(CLOSED_GATE_OUT)/$(1).sdc,$(CLOSED_GATE_OUT)/$(1).rpt) MEASURE_DOMAINS="sclk clk 3.0" $(CLOCK_LIMITS)
+.PHONY: clock-report-closed-bad
+clock-report-closed-bad:
+	python3 scripts/closed_gate_case.py --out $(CLOSED_GATE_OUT)
+	@$(call timer_run,$(call closed_gate_settings,tied),scripts/clock_report.tcl,$(CLOSED_GATE_OUT)/tied.rpt,$(CLOSED_GATE_OUT)/tied.log)
+	grep '^  closed gates: 1 sinks behind gates with GATE and SCE on tie-low cells take no clock edge and are not timed, first spare/CLK$$' \
+	  $(CLOSED_GATE_OUT)/tied.rpt
+	@if $(call timer_run,$(call closed_gate_settings,held),scripts/clock_report.tcl,$(CLOSED_GATE_OUT)/held.rpt,$(CLOSED_GATE_OUT)/held.log); then \
+	  echo "clock-report-closed-bad: the gate held by case analysis passed"; exit 1; \
+	fi
+	grep '^FAIL clock sclk func slow: 1 sinks have no single clock, first spare/CLK$$' $(CLOSED_GATE_OUT)/held.rpt
+	@echo "clock-report-closed-bad: the tied gate passed and the held gate failed, as expected"

@@ -335,6 +335,26 @@ if {[info exists env(MEASURE_CAPTURE_PINS)] && [string trim $env(MEASURE_CAPTURE
 }
 set capture_sinks {}
 
+# A spare level's closed gates (MEASURE_CLOSED_GATES=1): a sink behind a clock gate whose GATE and SCE are both on
+# tie-low cells takes no clock edge by its structure, so it is listed apart and not timed. A gate held closed in any
+# other way, by case analysis on scan_en say, leaves its sinks unclocked, which fails. Without the setting every walked
+# sink needs one clock, as before.
+set closed_gates_apart [expr {[info exists env(MEASURE_CLOSED_GATES)] && $env(MEASURE_CLOSED_GATES) eq "1"}]
+proc closed_by_ties {gate_name} {
+  foreach pin_name {GATE SCE} {
+    set pin [get_pins -quiet $gate_name/$pin_name]
+    if {![llength $pin]} {
+      return 0
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1 ||
+        ![string match sg13g2_tielo [get_name [get_lib_cells -of_objects [get_cells -of_objects $drivers]]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set failed 0
 say [format "%-6s %-8s %-5s %-10s %6s %9s %9s %8s %9s  %s" domain mode corner clocks sinks max_ns min_ns skew_ns lead_ns verdict]
 
@@ -348,6 +368,7 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
   set arrivals {}
   set clock_counts [dict create]
   set unclocked {}
+  set held_closed {}
   # a leaf gate has no gate behind it; the controllers' gates, which have, count no sink as gated
   set slews {}
   set gated 0
@@ -367,6 +388,10 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
     set pin [get_pins $pin_name]
     lappend slews [list [pin_slew $pin] $pin_name]
     set clocks [get_property $pin clocks]
+    if {![llength $clocks] && $closed_gates_apart && [llength $gates] && [closed_by_ties [lindex $gates end]]} {
+      lappend held_closed $pin_name
+      continue
+    }
     if {[llength $clocks] != 1} {
       lappend unclocked $pin_name
       continue
@@ -383,6 +408,10 @@ foreach {domain port insertion_limit} $env(MEASURE_DOMAINS) {
         break
       }
     }
+  }
+  if {[llength $held_closed]} {
+    say "  closed gates: [llength $held_closed] sinks behind gates with GATE and SCE on tie-low cells take no clock edge\
+      and are not timed, first [lindex $held_closed 0]"
   }
   if {[llength $unclocked]} {
     say "FAIL clock $domain $tag: [llength $unclocked] sinks have no single clock, first [lindex $unclocked 0]"
