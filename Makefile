@@ -128,15 +128,16 @@ check-floorplan: check-floorplan-bpr_acc_col check-floorplan-bpr_top
 
 equivalence: equivalence-bpr_top
 
-# every level to GDS, the ECO of release 1.1 on the top, both levels of the 150 MHz grade and of release 1.3, the whole sign-off run
-# of each configuration, then the project's own checks on the ECO'd top, the grade's top and release 1.3's top;
+# every level to GDS, the ECO of release 1.1 on the top, both levels of the 150 MHz grade and of release 1.3, release
+# 1.4's spare base and release 1.4.1's metal-only change on it, the whole sign-off run of each configuration, then the
+# project's own checks on the ECO'd top, the grade's top, release 1.3's top and both spare tops;
 # SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_CORES = 8
 SIGNOFF_OPTIONS ?=
-SIGNOFF_CONFIGS := bpr_acc_col bpr_top bpr_top_eco bpr_acc_col_s150 bpr_top_s150 bpr_acc_col_lp bpr_top_lp
+SIGNOFF_CONFIGS := bpr_acc_col bpr_top bpr_top_eco bpr_acc_col_s150 bpr_top_s150 bpr_acc_col_lp bpr_top_lp bpr_top_sp bpr_top_sp_meco
 ECO_SIGNOFF := build/signoff/bpr_top-eco
 signoff: final-bpr_acc_col final-bpr_top eco-final views-bpr_acc_col_s150 final-bpr_top_s150 s150-frozen-start s150-pin-table-check \
-  views-bpr_acc_col_lp final-bpr_top_lp
+  views-bpr_acc_col_lp final-bpr_top_lp final-bpr_top_sp meco-final
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
@@ -144,6 +145,8 @@ signoff: final-bpr_acc_col final-bpr_top eco-final views-bpr_acc_col_s150 final-
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) s150-checks || status=1; \
 	$(MAKE) lp-checks || status=1; \
+	$(MAKE) sp-checks || status=1; \
+	$(MAKE) meco-checks || status=1; \
 	exit $$status
 
 # The grade's pin compatibility is judged against release 1.1's routed layout. Its DEF names release 1.1's column,

@@ -82,7 +82,7 @@ meco-netlist: meco-plan
 	    $(LAYOUT) flow/sp/meco.tcl
 	@grep -E '^meco:' $(MECO_BUILD)/netlist.log
 
-# before any route: the ECO'd netlist against the patched RTL's synthesis; a plan with the set gate's B1 on the wrong
+# before any route (meco-route waits for it): the ECO'd netlist against the patched RTL's synthesis; a plan with the set gate's B1 on the wrong
 # reused net must fail
 meco_equivalence = EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(MECO_THREADS) tools/eqcheck_meco.sh $(1) $(MECO_SYNTH)/synth.v \
   $(MECO_SRC) $(MECO_SYNTH)/hints $(2)
@@ -104,7 +104,7 @@ meco-equivalence-bad: meco-plan meco-synth
 	@grep 'Verdict: NOT-EQUIVALENT (exit 1)' build/meco_eco_eq_bad.log
 	@echo "meco-equivalence-bad: failed as expected"
 
-meco-route: meco-netlist
+meco-route: meco-netlist meco-equivalence
 	@$(STAGE) $(MECO_BUILD)/route.stamp $(MECO_BUILD)/route.log -- $(LP_SETTINGS) flow/sp/meco_route.tcl flow/sp/meco_read.tcl \
 	  scripts/def_splice.py $(MECO_BUILD)/netlist.stamp -- \
 	  sh -c 'env $(meco_env) ROUTE_DEF=$(MECO_BUILD)/eco_placed.def ROUTE_NETS=$(MECO_BUILD)/eco_nets.txt \
