@@ -144,3 +144,13 @@ doc/images/bpr_top_sp_meco_routed.png: $(MECO_BUILD)/final.gds $(MECO_BUILD)/fin
 	mkdir -p doc/images
 	$(PYTHON_EXE) scripts/spare_picture.py --gds $(MECO_BUILD)/final.gds --def $(MECO_BUILD)/final.def --top bpr_top \
 	  --nets $(MECO_BUILD)/eco_nets.txt --out $@
+
+# the spare maps of both releases, generated from their routed DEF for the integration notes
+.PHONY: sp-maps
+sp-maps: doc/integration/spare_map_1_4.rst doc/integration/spare_map_1_4_1.rst
+doc/integration/spare_map_1_4.rst: build/$(SP_TOP)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def build/$(SP_TOP)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --title "Spare map of release 1.4" --rst $@ --tsv build/$(SP_TOP)/spare_map.tsv
+doc/integration/spare_map_1_4_1.rst: $(MECO_BUILD)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(MECO_BUILD)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --title "Spare map after release 1.4.1" --rst $@ --tsv $(MECO_BUILD)/spare_map.tsv
