@@ -372,7 +372,7 @@ Every request is acknowledged within 70 ``cclk`` cycles.
    * - 0x00
      - ID
      - RO
-     - [31:16] 0x4250, [15:8] revision 0x02, [3:0] NTAPS
+     - [31:16] 0x4250, [15:8] revision 0x02 (0x03 in release 1.4.1), [3:0] NTAPS
    * - 0x04
      - CTRL
      - RW
@@ -384,7 +384,7 @@ Every request is acknowledged within 70 ``cclk`` cycles.
    * - 0x0C
      - STATUS
      - W1C, RO
-     - [0] slip, [1] tap_sat, [2] drop, [3] cmd_error, all write 1 to clear; [4] sclk_reset, [5] ctrl_pending, read only
+     - [0] slip, [1] tap_sat, [2] drop, [3] cmd_error, all write 1 to clear; [4] sclk_reset, [5] ctrl_pending, read only; [6] addr_error (0) in release 1.4.1, write 1 to clear
    * - 0x10
      - DROPS
      - RO
@@ -415,6 +415,7 @@ Every request is acknowledged within 70 ``cclk`` cycles.
      - write [0]: 1 clears the drop count, 0 changes nothing; reads 0
 
 Other addresses read 0, ignore writes and are acknowledged.
+Release 1.4.1 also flags such an access in ``STATUS.addr_error`` (below).
 Release 1.0 reads revision 0x01 in ``ID`` and has no ``DROPS_CLR``, so
 0x28 reads 0 and ignores writes there.
 Unused bits read 0.
@@ -427,6 +428,39 @@ not stored and read 0.
 not reached ``sclk``.
 ``DROPS`` and ``TURN`` are copies made in ``sclk`` and refreshed by a
 handshake, so they lag the ``sclk`` counts by a few cycles.
+
+Accesses outside the register map
+---------------------------------
+
+Release 1.4.1 sets ``STATUS.addr_error`` (bit 6) when the port takes a
+request, a read or a write, to an address that the register map does not list.
+The listed addresses are 0x00 to 0x28 in steps of 4, and all 8 address bits
+are compared, so 0x01, 0x29, 0x2C and 0xFC each set the bit.
+The access itself is unchanged: a read gives 0, a write changes nothing, and
+``reg_ack`` comes at the second rising ``cclk`` edge after ``reg_req`` rises,
+as for every access that is not a tap command or a clear.
+A request to a listed address leaves the bit as it is.
+A write of 1 to ``STATUS`` bit 6 clears it, and a write of 0 there keeps it.
+Writes of 1 to bits [3:0] clear only their own bits.
+Reset clears it.
+A clear and a new unlisted access never meet in one cycle, because each needs
+a request of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID`` revision
+     - ``STATUS`` bit 6
+   * - 1.0
+     - 0x01
+     - reads 0
+   * - 1.1 to 1.4, and the grade S150
+     - 0x02
+     - reads 0
+   * - 1.4.1
+     - 0x03
+     - ``addr_error``, write 1 to clear, reset 0
 
 Control fields
 --------------
