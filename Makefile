@@ -75,6 +75,7 @@ ci:
 	$(MAKE) lp-handoff-rename-bad lp-power-table-bad lp-power-whole-config-bad lp-same-layout-bad
 	$(MAKE) drops-clear-sweep-bad
 	$(MAKE) power-breakdown-bad
+	$(MAKE) sp-scripts-bad clock-report-closed-bad
 	$(MAKE) survivor-proofs
 
 # three surviving mutants of the top proved to change no output, each proof with a bad twin that must fail
@@ -83,7 +84,8 @@ survivor-proofs:
 	python3 tests/proofs/survivors.py build/proofs
 
 # lock, design, bench, coverage and mutants of every level, then lock, design and bench of the ECO and of the 150 MHz
-# grade's two levels on their patched copies, and of release 1.3's two levels on theirs
+# grade's two levels on their patched copies, of release 1.3's two levels on theirs, and of release 1.4's base and
+# release 1.4.1 on theirs
 bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/$$level; \
@@ -98,6 +100,9 @@ bench:
 	for config in $(LP_LEVELS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench -j 8 --out $(CI_OUT)/$$config; \
 	done
+	signoff run signoff/$(SP_TOP).toml --only lock,design,bench -j 8 --out $(CI_OUT)/$(SP_TOP)
+	$(MAKE) meco-src
+	signoff run signoff/bpr_top_sp_meco.toml --only lock,design,bench -j 8 --out $(CI_OUT)/bpr_top_sp_meco
 
 # unit benches, each of which ends on UNIT PASS
 unit:

@@ -130,3 +130,45 @@ clock-report-closed-bad:
 	fi
 	grep '^FAIL clock sclk func slow: 1 sinks have no single clock, first spare/CLK$$' $(CLOSED_GATE_OUT)/held.rpt
 	@echo "clock-report-closed-bad: the tied gate passed and the held gate failed, as expected"
+
+# The spare scripts' bad cases on a small case (scripts/spare_case.py), for CI, where no layout is built: the scan
+# check passes and fails on both faults, the access check passes and fails on a covered output, the spare map fails
+# on a cluster short of a cell, and the starting DEF fails on a floorplan without spares.
+SP_CASE_OUT := build/sp_case
+SP_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+.PHONY: sp-scripts-bad
+sp-scripts-bad:
+	python3 scripts/spare_case.py --lef $(SP_CELL_LEF) --out $(SP_CASE_OUT)
+	python3 scripts/spare_scan.py --chains $(SP_CASE_OUT)/chains.txt --netlist $(SP_CASE_OUT)/case.v --gate-cell $(LP_CLOCK_GATE) \
+	  | grep '^PASS spare scan'
+	for fault in open-gate clock-flop; do \
+	  python3 scripts/spare_fault.py $$fault --netlist $(SP_CASE_OUT)/case.v --out $(SP_CASE_OUT)/$$fault.v || exit 1; \
+	  if python3 scripts/spare_scan.py --chains $(SP_CASE_OUT)/chains.txt --netlist $(SP_CASE_OUT)/$$fault.v \
+	      --gate-cell $(LP_CLOCK_GATE) > $(SP_CASE_OUT)/$$fault.log 2>&1; then \
+	    echo "sp-scripts-bad: the $$fault case passed the scan check"; exit 1; \
+	  fi; \
+	  grep -E '^FAIL spare scan: [0-9]+ clocked scan flops? (is|are) on no chain' $(SP_CASE_OUT)/$$fault.log || exit 1; \
+	done
+	python3 scripts/spare_access.py check --def $(SP_CASE_OUT)/case.def $(addprefix --lef ,$(SP_LEFS)) | grep '^PASS spare access'
+	python3 scripts/spare_access.py cover --def $(SP_CASE_OUT)/case.def $(addprefix --lef ,$(SP_LEFS)) \
+	  --pin spare_x00y00_nand2_1_0/Y --out $(SP_CASE_OUT)/covered.def
+	@if python3 scripts/spare_access.py check --def $(SP_CASE_OUT)/covered.def $(addprefix --lef ,$(SP_LEFS)) \
+	    > $(SP_CASE_OUT)/covered.log 2>&1; then \
+	  echo "sp-scripts-bad: the covered output passed the access check"; exit 1; \
+	fi
+	grep '^  blocked: spare_x00y00_nand2_1_0/Y$$' $(SP_CASE_OUT)/covered.log
+	python3 scripts/spare_map.py --def $(SP_CASE_OUT)/case.def --lef $(SP_CELL_LEF) --title case --rst $(SP_CASE_OUT)/map.rst \
+	  --tsv $(SP_CASE_OUT)/map.tsv
+	@if python3 scripts/spare_map.py --def $(SP_CASE_OUT)/case_short.def --lef $(SP_CELL_LEF) --title case \
+	    --rst $(SP_CASE_OUT)/short.rst --tsv $(SP_CASE_OUT)/short.tsv > $(SP_CASE_OUT)/short.log 2>&1; then \
+	  echo "sp-scripts-bad: a cluster short of a cell passed the spare map"; exit 1; \
+	fi
+	grep '^FAIL spare map: spare_x00y00 holds .*, not the cluster mix$$' $(SP_CASE_OUT)/short.log
+	python3 scripts/spare_start_def.py --floorplan $(SP_CASE_OUT)/floorplan.def --placed $(SP_CASE_OUT)/case.def \
+	  --out $(SP_CASE_OUT)/start.def
+	@if python3 scripts/spare_start_def.py --floorplan $(SP_CASE_OUT)/floorplan.def --placed $(SP_CASE_OUT)/floorplan.def \
+	    --out $(SP_CASE_OUT)/none.def > $(SP_CASE_OUT)/none.log 2>&1; then \
+	  echo "sp-scripts-bad: a floorplan without spares passed"; exit 1; \
+	fi
+	grep '^spare start: no spare_ component' $(SP_CASE_OUT)/none.log
+	@echo "sp-scripts-bad: every case passed or failed as expected"
