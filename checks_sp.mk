@@ -17,19 +17,22 @@ SP_SOURCE_STAGE ?= lp-src
 # its base's
 SP_FLOORPLAN ?=
 SP_FLOORPLAN_BUILD ?= $(LP_TOP_BUILD)
+# checks that only a metal-only change has
+SP_EXTRA_CHECKS ?=
 SP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: sp-checks sp-checks-run
 sp-checks:
 	$(MAKE) sp-checks-run LP_TOP_BUILD=$(SP_TOP_BUILD) LP_TOP_SIGNOFF=$(SP_TOP_SIGNOFF) LP_CHECKS_OUT=$(SP_CHECKS_OUT) MEASURE_CLOSED_GATES=1 \
 	  LP_RTL_SOURCE=$(SP_RTL_SOURCE) SP_SOURCE_STAGE=$(SP_SOURCE_STAGE) \
-	  SP_FLOORPLAN_BUILD=$(if $(SP_FLOORPLAN),$(SP_FLOORPLAN),$(SP_TOP_BUILD))
+	  SP_FLOORPLAN_BUILD=$(if $(SP_FLOORPLAN),$(SP_FLOORPLAN),$(SP_TOP_BUILD)) SP_EXTRA_CHECKS="$(SP_EXTRA_CHECKS)"
 
 # the same checks on release 1.4.1's layout, its chain map with the new flop and the patched RTL
 .PHONY: meco-checks
 meco-checks:
 	$(MAKE) sp-checks SP_TOP_BUILD=$(MECO_BUILD) SP_TOP_SIGNOFF=build/signoff/bpr_top_sp_meco SP_CHECKS_OUT=build/meco_checks \
-	  SP_RTL_SOURCE=$(MECO_SRC)/rtl SP_SOURCE_STAGE=meco-src SP_FLOORPLAN=build/$(SP_TOP)
+	  SP_RTL_SOURCE=$(MECO_SRC)/rtl SP_SOURCE_STAGE=meco-src SP_FLOORPLAN=build/$(SP_TOP) \
+	  SP_EXTRA_CHECKS="changed-paths changed-paths-bad"
 
 sp-checks-run:
 	status=0; \
@@ -53,6 +56,7 @@ sp-checks-run:
 	$(call lp_check,check-floorplan-sp) \
 	$(call lp_check,spare-access) \
 	$(call lp_check,spare-access-bad) \
+	$(foreach check,$(SP_EXTRA_CHECKS),$(call lp_check,$(check) $(lp_top) $(lp_outputs))) \
 	exit $$status
 
 # every scan flop is on a chain or takes no clock edge by its structure
@@ -172,3 +176,28 @@ sp-scripts-bad:
 	fi
 	grep '^spare start: no spare_ component' $(SP_CASE_OUT)/none.log
 	@echo "sp-scripts-bad: every case passed or failed as expected"
+
+# the worst setup and hold path through every net that the metal-only change routed, in every mode at slow and fast
+CHANGED_NETS ?= $(MECO_BUILD)/eco_nets.txt
+.PHONY: changed-paths
+changed-paths:
+	mkdir -p $(MEASURE_OUT)/changed
+	rm -f $(MEASURE_OUT)/changed/failed
+	@$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
+	  $(call timer_run,$(call flat_settings,$(mode),$(corner),$(MEASURE_OUT)/changed/$(mode)_$(corner).rpt) MEASURE_NETS=$(CHANGED_NETS),\
+	  scripts/changed_paths.tcl,$(MEASURE_OUT)/changed/$(mode)_$(corner).rpt,$(MEASURE_OUT)/changed/$(mode)_$(corner).log) || \
+	  touch $(MEASURE_OUT)/changed/failed$(newline)))
+	@grep -h -E '^(PASS|FAIL) changed' $(MEASURE_OUT)/changed/*.rpt
+	test ! -e $(MEASURE_OUT)/changed/failed
+
+# a net list with a name that the netlist lacks must fail the session
+changed-paths-bad:
+	mkdir -p $(MEASURE_OUT)/changed_bad
+	{ head -3 $(CHANGED_NETS); echo meco_no_such_net; } > $(MEASURE_OUT)/changed_bad/nets.txt
+	@if $(call timer_run,$(call flat_settings,func,slow,$(MEASURE_OUT)/changed_bad/func_slow.rpt) \
+	    MEASURE_NETS=$(MEASURE_OUT)/changed_bad/nets.txt,scripts/changed_paths.tcl,$(MEASURE_OUT)/changed_bad/func_slow.rpt,\
+	    $(MEASURE_OUT)/changed_bad/func_slow.log); then \
+	  echo "changed-paths-bad: a missing net passed"; exit 1; \
+	fi
+	grep '^FAIL changed paths func slow: no net meco_no_such_net in the netlist' $(MEASURE_OUT)/changed_bad/func_slow.rpt
+	@echo "changed-paths-bad: failed as expected"
