@@ -66,11 +66,20 @@ SP_CHECKS_OUT=build/sp_trial_checks``:
 - spare scan check: 4,486 scan flops, 4,482 on a chain, 4 left out by structure (2 behind closed gates, 2 with the
   clock pin tied); both bad cases fail.
 - scan flush: SCAN FLUSH PASS, 8 chains, 2,327 bits; the ``SCE``-tied gate bad case fails.
-- four-state check, controller simulation (14 runs at slow and fast), select timing with its three bad cases, flat
-  timing with the four columns: pass.
+- four-state check, controller simulation (14 runs at slow and fast), flat timing with the four columns, stricter
+  antennas, floorplan check (53.64% with spares) and spare access with its bad case: pass.
+- select timing: FAIL in ``switch`` at slow, ``scan_en`` setup at the controllers' ``sel_q`` flops -2.928 ns (run r45:
+  +0.506 ns); its three bad cases fail as they must.
+  The spare flops' ``SCE`` loads change the ``scan_en`` tree that release 1.3's stages rebuild: the branch to ``sel_q``
+  runs through 16 single buffers (run r45: 7).
+  The base, with 64 spare flops on ``scan_en``, passes with +2.150 ns at slow and +2.682 ns at fast (run r48), so the
+  margin of this path follows the rebuilt tree's shape, not the count of loads; ``make sp-checks`` judges it on every
+  spare level.
 - clock report: FAIL in every mode and corner, ``1 sinks have no single clock`` in each domain, at the flop behind the
   closed gate (``spare_x06y03_sdfrbp_1_0``, ``spare_x09y08_sdfrbp_1_0``).
   The tied flops are no sinks of the walk and pass.
+  Run again with ``MEASURE_CLOSED_GATES=1`` (below): PASS in every mode at slow, fast and typical, one sink a domain
+  listed as behind a closed gate.
 
 Leaves
 ------
