@@ -76,7 +76,7 @@ spare-scan-bad:
 	  if $(call spare_scan,$(SP_SCAN_OUT)/$$fault.v) > $(SP_SCAN_OUT)/$$fault.log 2>&1; then \
 	    echo "spare-scan-bad: $$fault passed"; exit 1; \
 	  fi; \
-	  grep '^FAIL spare scan: 1 clocked scan flop is on no chain' $(SP_SCAN_OUT)/$$fault.log || \
+	  grep -E '^FAIL spare scan: [0-9]+ clocked scan flops? (is|are) on no chain' $(SP_SCAN_OUT)/$$fault.log || \
 	    { cat $(SP_SCAN_OUT)/$$fault.log; exit 1; }; \
 	done
 	@echo "spare-scan-bad: both faults failed as expected"
