@@ -48,11 +48,11 @@ Power 61.875 mW (``func``, typical, four columns), setup +0.866 ns, hold +0.103 
 What each check said of the spare registers:
 
 - ``equiv``: PASS, 4,510 of 4,510 registers' next states, 4,508 clocks and resets proved against release 1.3's
-  ``synth.v``; the spares do not disturb the proof.
+  ``synth.v``, the counts of run r45's release 1.3 top: the spare flops, whose outputs are open, are not among them.
 - ``rtl``: PASS against release 1.3's RTL.
 - ``structure``: PASS, no constant output, unread input or undriven net flagged.
-- ``clocks``: PASS; its tree count in ``func`` is 4,510 clock pins, the 4,508 design registers and the two gated spare
-  flops; the tied ones are not clock pins.
+- ``clocks``: PASS; its tree count in ``func`` is 4,510 clock pins, run r45's count, so no spare flop is counted,
+  neither behind the closed gate nor with the tied clock pin.
 - ``constrained``: PASS, with a note: the 4 spare flops' ``RESET_B`` are timed in no mode.
   The tie holds the closed gate's output, so no spare flop takes a clock edge in the timer.
 - ``electrical``: PASS; tie nets are constants, which the fanout check leaves out.

@@ -258,12 +258,13 @@ Run r47 judges the trial by the whole sign-off and the project's own checks, bef
    * - whole sign-off
      - 32 checks pass; ``record`` fails alone, since it holds no row for the trial's configuration
    * - ``equiv``, ``rtl``
-     - PASS: 4,510 of 4,510 registers proved against synthesis; the spares do not disturb the proof
+     - PASS: 4,510 of 4,510 registers proved against synthesis, release 1.3's count: the spare flops, whose outputs are
+       open, are not among them
    * - ``structure``
      - PASS: no constant output or unread input flagged
    * - ``clocks``
-     - PASS: 4,510 clock pins in ``func``, the 4,508 design registers and the 2 gated spare flops; the 2 tied spare
-       flops are not counted
+     - PASS: 4,510 clock pins in ``func``, release 1.3's count: no spare flop is counted, behind the closed gate or
+       with its clock pin tied
    * - ``constrained``
      - PASS, with a note: the 4 spare flops' ``RESET_B`` pins are timed in no mode, since case analysis holds their
        clocks constant (the closed gate's tie, or the tied clock pin)
