@@ -112,3 +112,20 @@ bpr_top_s150,setup_slack_ns,0.104743
 bpr_top_s150,synth_cells,26237
 bpr_top_s150,timed_endpoints,31959
 bpr_top_s150,wire_length_um,2.03876e+06
+bpr_top_sp,bench_fifo_headroom_records,7
+bpr_top_sp,bench_fifo_records_outstanding,1
+bpr_top_sp,bench_slot_period_cycles,4
+bpr_top_sp,cell_area_um2,568992
+bpr_top_sp,core_area_um2,2.87685e+06
+bpr_top_sp,die_area_um2,2.93014e+06
+bpr_top_sp,die_aspect,1.60007
+bpr_top_sp,excepted_endpoints,1508
+bpr_top_sp,exceptions,21
+bpr_top_sp,hold_slack_ns,0.108827
+bpr_top_sp,max_delays_ns,7.5
+bpr_top_sp,period_ns,7.5
+bpr_top_sp,power_mw,62.2995
+bpr_top_sp,setup_slack_ns,0.904543
+bpr_top_sp,synth_cells,26749
+bpr_top_sp,timed_endpoints,33084
+bpr_top_sp,wire_length_um,2.09133e+06
