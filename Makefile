@@ -44,6 +44,7 @@ include checks_lp.mk
 include checks_sp.mk
 include tests/eco/tests.mk
 include tests/lp/tests.mk
+include tests/meco/tests.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
 

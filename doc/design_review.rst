@@ -428,3 +428,33 @@ With the bank checks in place, sign-off no longer sets the top's column-bank mut
 draws, so ``mom_sums`` without reset is not in the top's release 1.2.1 draw; the proof stands for it, and so does the
 'tool:' finding that sign-off's own proof of it stops at a CPU limit of 17 s that patience does not raise.
 Mutants 104 and 109 stay survivors in sign-off's count, since its proofs end undecided.
+
+Surviving mutants of release 1.4.1's bench
+------------------------------------------
+
+Sign-off's mutant check of ``bpr_top_sp_meco`` on the patched RTL (commit
+e755395, ``--only mutants -j 4``, folder ``build/signoff_meco_mutants``)
+catches 28 of 30 drawn over all modules and 20 of 20 in control logic.
+Both survivors lie outside the change, and sign-off's own proof of each stops
+at its bound of 8 time frames.
+Release 1.3's top has the same two mutants in its draw; there sign-off proves
+mutant 11 equal in 1.8 s and replaces it, and only mutant 12 survives.
+``make meco-survivor-proofs`` proves both on the patched copy, each with a
+bad twin that must fail.
+
+.. list-table:: Answers
+   :header-rows: 1
+   :widths: 14 30 40 16
+
+   * - mutant
+     - what it changes
+     - answer
+     - run
+   * - 11: bit 4 of ``moved`` stuck at 0 in ``moved > TAP_MAX`` (``u_lms``)
+     - The comparison that saturates an updated tap at 2047 reads ``moved`` with bit 4 cleared.
+     - Proved. Clearing bit 4 lowers a value by 0 or 16, and a value above 2047 keeps a bit of weight 2048 or more, so the comparison gives the same answer for every value. The proof holds two copies of the LMS unit equal in their taps, running sums and outputs by induction, with the unit's clock gates passing the clock since each register keeps its own enable. The bad twin, bit 11 stuck at 0, turns 2048 into 0 and fails in its base case.
+     - proofs ``meco_lms_bit4`` (1.4 s), ``meco_lms_bit11``
+   * - 12: ``u_acc_feed.mom_sums`` never reset
+     - As in release 1.3, whose feed and moment unit the patch leaves unchanged.
+     - Proved on the patched copy by release 1.3's proofs, run from it.
+     - proofs ``lp_mom_sums_held`` (25.3 s), ``lp_mom_sums_plain`` (22.1 s), ``lp_mom_sums_bad``

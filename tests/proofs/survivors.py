@@ -5,8 +5,9 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RTL = ROOT / "rtl"
-# release 1.3's patched copy (make lp-src)
+# release 1.3's patched copy (make lp-src) and release 1.4.1's (make meco-src)
 LP_RTL = ROOT / "build" / "lp" / "src" / "rtl"
+MECO_RTL = ROOT / "build" / "meco" / "src" / "rtl"
 HERE = pathlib.Path(__file__).resolve().parent
 
 
@@ -106,21 +107,21 @@ JOBS = [
 
 # Release 1.3: mutant 12 of its top's draw, mom_sums without reset, on the gated feed and moment unit. Every gated
 # register of the two keeps its own enable, which its gate's enable covers, so the proofs pass the clock through.
-def lp_sources(out):
+def lp_sources(out, rtl=LP_RTL):
     # the feed's probe is 512 bits wide: release 1.3 gives each column its own 48-bit bins word (349 bits in all)
-    if not (LP_RTL / "bpr_acc_feed.sv").exists():
-        sys.exit(f"PROOF ERROR: {LP_RTL} holds no bpr_acc_feed.sv; make lp-src writes it")
+    if not (rtl / "bpr_acc_feed.sv").exists():
+        sys.exit(f"PROOF ERROR: {rtl} holds no bpr_acc_feed.sv; make lp-src or make meco-src writes it")
     files = {
-        "feed_lp_a.sv": with_probe("bpr_acc_feed.sv", "feed_lp_a", 512, FEED_PROBE, rtl=LP_RTL),
-        "feed_lp_held.sv": with_probe("bpr_acc_feed.sv", "feed_lp_held", 512, FEED_PROBE, [(MOM_RESET, "")], rtl=LP_RTL),
+        "feed_lp_a.sv": with_probe("bpr_acc_feed.sv", "feed_lp_a", 512, FEED_PROBE, rtl=rtl),
+        "feed_lp_held.sv": with_probe("bpr_acc_feed.sv", "feed_lp_held", 512, FEED_PROBE, [(MOM_RESET, "")], rtl=rtl),
         "feed_lp_plain.sv": with_probe("bpr_acc_feed.sv", "feed_lp_plain", 512, FEED_PROBE, [
             (MOM_RESET, ""), ("      mom_sums <= selected_sums;\n", ""),
-            ("\nendmodule", "\n  always_ff @(posedge clk) mom_sums <= selected_sums;\nendmodule")], rtl=LP_RTL),
+            ("\nendmodule", "\n  always_ff @(posedge clk) mom_sums <= selected_sums;\nendmodule")], rtl=rtl),
         # bad twin: mom_valid loses its reset too
         "feed_lp_bad.sv": with_probe("bpr_acc_feed.sv", "feed_lp_bad", 512, FEED_PROBE, [
-            (MOM_RESET, ""), ("      mom_valid <= 1'b0;\n      mom_group", "      mom_group")], rtl=LP_RTL),
+            (MOM_RESET, ""), ("      mom_valid <= 1'b0;\n      mom_group", "      mom_group")], rtl=rtl),
         "mom_lp_p.sv": with_probe("bpr_moments.sv", "mom_lp_p", 1024,
-                                  MOM_STATE.replace("FINAL", " final_peak_val, final_peak_idx,"), rtl=LP_RTL),
+                                  MOM_STATE.replace("FINAL", " final_peak_val, final_peak_idx,"), rtl=rtl),
     }
     for name, text in files.items():
         (out / name).write_text(text)
@@ -134,6 +135,40 @@ LP_JOBS = [
      False, "PASS"),
     ("lp_mom_sums_bad", "feed_moments_miter_lp", "-DFEED_B=feed_lp_bad", LP_FEED + ["feed_lp_bad.sv"], "prove", 2,
      False, "FAIL"),
+]
+
+
+# Release 1.4.1: mutant 11 of its top's draw, bit 4 of moved stuck at 0 at the comparison with TAP_MAX, on the LMS
+# unit, and mutant 12 on the patched copy as on release 1.3's. Clearing bit 4 can take a value at most 16 lower, and
+# a value above TAP_MAX (2047) keeps a bit of weight 2048 or more, so the comparison never changes; bit 11 stuck at 0
+# turns 2048 into 0 and is the bad twin.
+LMS_COMPARE = "      end else if (moved > TAP_MAX) begin\n"
+LMS_PROBE = "{taps[0], taps[1], taps[2], taps[3], taps[4], running[0], running[1], running[2], running[3], running[4]}"
+
+
+def lms_compare_bit(bit):
+    return ("      end else if (compared > TAP_MAX) begin\n",
+            [("    logic signed [TAP_W+1:0] moved;\n",
+              "    logic signed [TAP_W+1:0] moved;\n    logic signed [TAP_W+1:0] compared;\n"),
+             ("      if (k == CENTER) begin\n",
+              f"      compared = moved;\n      compared[{bit}] = 1'b0;\n      if (k == CENTER) begin\n")])
+
+
+def meco_sources(out):
+    lp_sources(out, MECO_RTL)
+    files = {"lms_a.sv": with_probe("bpr_lms.sv", "lms_a", 1024, LMS_PROBE, rtl=MECO_RTL)}
+    for name, bit in (("lms_bit4", 4), ("lms_bit11", 11)):
+        compare, pairs = lms_compare_bit(bit)
+        files[f"{name}.sv"] = with_probe("bpr_lms.sv", name, 1024, LMS_PROBE, pairs + [(LMS_COMPARE, compare)],
+                                         rtl=MECO_RTL)
+    for name, text in files.items():
+        (out / name).write_text(text)
+
+
+LMS = ["lms_a.sv", str(HERE / "clock_gate_pass.sv"), str(HERE / "lms_miter.sv")]
+MECO_JOBS = LP_JOBS + [
+    ("meco_lms_bit4", "lms_miter", "-DLMS_B=lms_bit4", LMS + ["lms_bit4.sv"], "prove", 2, False, "PASS"),
+    ("meco_lms_bit11", "lms_miter", "-DLMS_B=lms_bit11", LMS + ["lms_bit11.sv"], "prove", 8, False, "FAIL"),
 ]
 
 
@@ -161,17 +196,23 @@ def run(out, job, pkg=PKG):
 def main():
     out = pathlib.Path(sys.argv[1]).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    # --lp: release 1.3's proofs on its patched copy, else those of the frozen RTL
+    # --lp: release 1.3's proofs on its patched copy, --meco: release 1.4.1's on its own, else those of the frozen RTL
     lp = sys.argv[2:] == ["--lp"]
-    if sys.argv[2:] and not lp:
+    meco = sys.argv[2:] == ["--meco"]
+    if sys.argv[2:] and not (lp or meco):
         sys.exit(f"PROOF ERROR: unknown arguments {sys.argv[2:]}")
     if lp:
         lp_sources(out)
+        jobs, pkg = LP_JOBS, str(LP_RTL / "bpr_pkg.sv")
+    elif meco:
+        meco_sources(out)
+        jobs, pkg = MECO_JOBS, str(MECO_RTL / "bpr_pkg.sv")
     else:
         sources(out)
+        jobs, pkg = JOBS, PKG
     wrong = 0
-    for job in LP_JOBS if lp else JOBS:
-        status, seconds = run(out, job, str(LP_RTL / "bpr_pkg.sv") if lp else PKG)
+    for job in jobs:
+        status, seconds = run(out, job, pkg)
         ok = status == job[-1]
         wrong += not ok
         print(f"{'ok' if ok else 'WRONG'}  {job[0]}: {status} (expected {job[-1]}), {seconds:.1f} s")
