@@ -44,7 +44,7 @@ sp-checks-run:
 	$(call lp_check,spare-scan) \
 	$(call lp_check,spare-scan-bad) \
 	$(call lp_check,scan-flush $(lp_netlists) $(lp_outputs)) \
-	$(call lp_check,scan-flush-gate-bad $(lp_netlists) $(lp_outputs)) \
+	$(call lp_check,scan-flush-spare-gate-bad $(lp_netlists) $(lp_outputs)) \
 	$(call lp_check,$(SP_SOURCE_STAGE)) \
 	$(call lp_check,xcheck $(lp_netlists) $(lp_outputs)) \
 	mkdir -p $(LP_CHECKS_OUT)/sdf; \
@@ -201,3 +201,22 @@ changed-paths-bad:
 	fi
 	grep '^FAIL changed paths func slow: no net meco_no_such_net in the netlist' $(MEASURE_OUT)/changed_bad/func_slow.rpt
 	@echo "changed-paths-bad: failed as expected"
+
+# Release 1.3's flush bad case with SCE of one gate tied to 0, on a gate whose SCE is on no tie: release 1.3's own
+# choice, the first gate with chained flops, falls on release 1.4.1's opened spare gate, whose SCE sits on a tie and
+# whose GATE is high, so that no SCE fault closes it (make meco-checks, 00:31 on December 25, 2026: it passed).
+SCAN_SPARE_GATE_FAULT = $(NETLIST_OUT)/scan_flush_spare_gate
+.PHONY: scan-flush-spare-gate-bad
+scan-flush-spare-gate-bad:
+	mkdir -p $(SCAN_SPARE_GATE_FAULT)
+	python3 scripts/spare_fault.py tie-sce --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
+	  --out $(SCAN_SPARE_GATE_FAULT)/bpr_top_sce_low.v | tee $(SCAN_SPARE_GATE_FAULT)/fault.txt
+	$(call netlist_files,$(SCAN_SPARE_GATE_FAULT)/sim,$(SCAN_SPARE_GATE_FAULT)/bpr_top_sce_low.v $(COLUMN_NETLIST) $(NETLIST_TESTS)/scan_flush_tb.sv)
+	python3 scripts/scan_chains.py --chains $(TOP_CHAINS) --column-chains $(COLUMN_CHAINS) --include $(SCAN_SPARE_GATE_FAULT)/sim/chains.svh
+	chain=$$(sed -n 's/^tie: .* on chain \([0-9][0-9]*\).*/\1/p' $(SCAN_SPARE_GATE_FAULT)/fault.txt); test -n "$$chain"; \
+	if $(call simulate,$(SCAN_SPARE_GATE_FAULT)/sim/files.f,scan_flush_tb,$(SIM_SEED),$(SCAN_SPARE_GATE_FAULT)/sim/sim.log,$(SIM_ZERO_DELAY)); then \
+	  tail -30 $(SCAN_SPARE_GATE_FAULT)/sim/sim.log; echo "scan-flush-spare-gate-bad: the gate with SCE at 0 passed"; exit 1; \
+	fi; \
+	grep "^FAIL chain $$chain " $(SCAN_SPARE_GATE_FAULT)/sim/sim.log | head -3 || \
+	  { tail -30 $(SCAN_SPARE_GATE_FAULT)/sim/sim.log; echo "scan-flush-spare-gate-bad: failed without a mismatch on chain $$chain"; exit 1; }
+	@echo "scan-flush-spare-gate-bad: failed as expected"
