@@ -129,3 +129,20 @@ bpr_top_sp,setup_slack_ns,0.904543
 bpr_top_sp,synth_cells,26749
 bpr_top_sp,timed_endpoints,33084
 bpr_top_sp,wire_length_um,2.09133e+06
+bpr_top_sp_meco,bench_fifo_headroom_records,7
+bpr_top_sp_meco,bench_fifo_records_outstanding,1
+bpr_top_sp_meco,bench_slot_period_cycles,4
+bpr_top_sp_meco,cell_area_um2,568992
+bpr_top_sp_meco,core_area_um2,2.87685e+06
+bpr_top_sp_meco,die_area_um2,2.93014e+06
+bpr_top_sp_meco,die_aspect,1.60007
+bpr_top_sp_meco,excepted_endpoints,1508
+bpr_top_sp_meco,exceptions,21
+bpr_top_sp_meco,hold_slack_ns,0.108827
+bpr_top_sp_meco,max_delays_ns,7.5
+bpr_top_sp_meco,period_ns,7.5
+bpr_top_sp_meco,power_mw,62.3132
+bpr_top_sp_meco,setup_slack_ns,0.908178
+bpr_top_sp_meco,synth_cells,26859
+bpr_top_sp_meco,timed_endpoints,33091
+bpr_top_sp_meco,wire_length_um,2.09648e+06
