@@ -227,9 +227,32 @@ def main():
     if arguments.miswire:
         sources["not_accept"] = reused["status_decode"]
 
+    # Each gate takes the nearest unused spare of its type to the middle of its inputs' drivers and, for a gate whose
+    # output goes to a flop's D pin, that flop; gates are taken in the delta's order, so that a gate's delta inputs
+    # are placed before it. A reused net's driver may sit far from the port's centre (addr_q[7:6] and their decode sit
+    # at the north pins), so the middle of the port's flops would leave long wires on weak drivers.
+    sinks = {"next": new_flop, "bit6": flop(netlist, "reg_rdata[6]"), "bit8": flop(netlist, "reg_rdata[8]")}
+    placed_at = {"ae": places[new_flop], "ae_n": places[new_flop]}
+
+    def source_place(source):
+        if source in placed_at:
+            return placed_at[source]
+        net = sources[source]
+        if net in netlist.driver and netlist.driver[net][0] in places:
+            return places[netlist.driver[net][0]]
+        return None
+
     delta_cells = []
+    targets = {}
     for name, cell, inputs in DELTA:
-        inst = nearest(cell, centre)
+        points = [source_place(source) for source in inputs.values() if source != "tie_hi"]
+        points = [point for point in points if point is not None]
+        if name in sinks:
+            points.append(places[sinks[name]])
+        target = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) if points else centre
+        inst = nearest(cell, target)
+        targets[name] = target
+        placed_at[name] = places[inst]
         out = new_net(name)
         sources[name] = out
         for pin, source in inputs.items():
@@ -297,11 +320,14 @@ def main():
     report.append(f"Scan: {new_flop} joins the cclk chain before {next_member}.")
     report.append(f"Register port centre: ({centre[0]:.1f}, {centre[1]:.1f}) um.")
     report.append("")
-    report.append("Delta cell by cell (function, spare, tile, distance from the port's centre):")
-    for name, cell, inst in delta_cells + [("addr_error", "sdfrbp_1", new_flop)]:
+    report.append("Delta cell by cell (function, spare, tile, distance from the middle of its inputs and sink):")
+    for name, cell, inst in delta_cells:
         match = NAME.match(inst)
         report.append(f"  {name}: {cell} {inst} tile ({int(match.group(2))}, {int(match.group(3))}), "
-                      f"{math.dist(places[inst], centre):.1f} um")
+                      f"{math.dist(places[inst], targets[name]):.1f} um")
+    match = NAME.match(new_flop)
+    report.append(f"  addr_error: sdfrbp_1 {new_flop} tile ({int(match.group(2))}, {int(match.group(3))}), "
+                  f"{math.dist(places[new_flop], centre):.1f} um from the register port's centre")
     report.append("")
     report.append(f"Pins rewired: {len(plan)}; new nets: {len(new_nets)}.")
     left = Counter({cell: len(names_left) for cell, names_left in spares.items()})

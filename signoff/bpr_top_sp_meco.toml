@@ -19,11 +19,11 @@ start = "build/bpr_top_sp/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "release 1.4.1 is made in metal and via layers only on release 1.4's routed database, in its slot in the chip"
 
-# The change's own count, before any sign-off run: the held check of its route (make meco-route, eco_held.rpt) gives
-# 21 nets of the base routed again and 16 nets new, 37 nets on changed pins; no other net may be routed again.
+# The change's own count, before its sign-off run: the held check of its route (make meco-route, eco_held.rpt) gives
+# 24 nets of the base routed again and 16 nets new, 40 nets on changed pins; no other net may be routed again.
 [[goal]]
 figure = "nets_rerouted"
-max = 37.0
+max = 40.0
 
 # modes, the main one first
 [[mode]]
