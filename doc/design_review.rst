@@ -325,13 +325,13 @@ metal-only ECO (release 1.4.1).
      - serious
      - Each open spare output gets a Metal2 routing blockage of one Via1 pad, 0.29 x 0.29 um, on its largest Metal1 shape that holds a whole Via1 cut, on a Metal2 track where one crosses it; inputs need none. A check of every spare pin on the routed base fails on a pin with no free Via1 landing. The ECO lifts the blockages over the outputs it uses and routes again the base nets on changed pins.
      - ``make spare-access`` on the routed base; ``make spare-access-bad`` (a spare output under another net's Metal2); the ECO's held route, ``make meco-route``.
-     - closed: 544 spare cells and 1,760 signal pins, every one with a free access point (the check found 2, then 7 shut-in outputs before the present rule); ``make spare-access-bad`` fails on the covered output (the trial's layout); the held route of release 1.4.1 routes 37 nets with 0 router violations and 0 held nets changed
+     - closed: 544 spare cells and 1,760 signal pins, every one with a free access point (the check found 2, then 7 shut-in outputs before the present rule); ``make spare-access-bad`` fails on the covered output (the trial's layout); the held route of release 1.4.1 routes 40 nets with 0 router violations and 0 held nets changed
    * - R30
      - The new flop's clock, reset and scan enable nets have no free load, and no cell may be added. Release 1.1's ECO found no ``cclk`` leaf of fewer than 8 pins within 56.6 um of its new flops and added a leaf buffer (run r23), and its repair added 6 buffers on nets that the new flops pushed over the fanout limit of 8 (run r21); release 1.4.1 locks ``cells_added`` at 0.
      - serious
-     - Spare flops take their domain's reset on ``RESET_B`` and ``scan_en`` on ``SCE`` in the base. Each cluster has a spare clock gate with ``GATE`` and ``SCE`` on its tie-low, a leaf of the tree like release 1.3's gates of six registers or fewer, so its flops are sinks of the built tree. The ECO opens the gate by moving ``GATE`` to the cluster's tie-high, and moves the sibling flop's clock pin to the tie-low.
+     - Spare flops take their domain's reset on ``RESET_B`` and ``scan_en`` on ``SCE`` in the base. Each cluster has a spare clock gate with ``GATE`` and ``SCE`` on its tie-low, a leaf of the tree like release 1.3's gates of six registers or fewer, so the gate is a sink of the built tree, reached earlier by its own delay, and its flops hang on a routed clock net from it. The ECO opens the gate by moving ``GATE`` to the cluster's tie-high, and moves the sibling flop's clock pin to the tie-low.
      - Sign-off ``electrical`` and ``clocks`` of release 1.4.1; the clock report with the new sink in every mode at slow and fast.
-     - open: release 1.4.1's plan opens ``spare_x05y02``'s gate by ``GATE`` alone, with no net over the fanout of 8 (``make meco-plan``); sign-off ``electrical`` and ``clocks`` of release 1.4.1 to be run in run r49
+     - closed: release 1.4.1 opens ``spare_x05y02``'s gate by ``GATE`` alone, no net over the fanout of 8 (``make meco-plan``), 0 cells added; run r49's sign-off of release 1.4.1 passes ``electrical`` (fanout at most 8 everywhere) and ``clocks`` (4,511 clock pins, the base's and the new flop), and its clock report times the new flop among 517 ``cclk`` sinks in every mode at slow, fast and typical (``make meco-checks``)
    * - R31
      - The fallback for the spare flops' clock fails a project check, and a trial on a placed database can't decide. A spare ``sg13g2_slgcp_1`` makes the project's scan check demand that its flops be on a chain, and spare flops are on none; a placed database runs only sign-off's early checks, which judge no spare register.
      - serious

@@ -121,7 +121,9 @@ Every spare instance and every tie net is marked do-not-touch, so that repair le
 The closed gate holds both flops' clocks in the base: its ``GATE`` and ``SCE`` are on the tie-low.
 A gate that drives six registers or fewer is a leaf of release 1.3's clock tree, and so is each spare gate.
 The tree reaches a leaf gate earlier by the gate's own delay, as it reaches release 1.3's gates.
-The spare flops are therefore sinks of the built tree in the base.
+The gate's clock pin is therefore a timed sink of the built tree in the base, and its flops hang on a routed clock net
+from its output.
+While the gate is closed the timers see a constant there, so the spare flops take no clock edge and are not timed.
 An ECO opens a gate by moving its ``GATE`` to the cluster's tie-high, a data pin.
 
 Placement of the clusters
@@ -281,7 +283,7 @@ A tied clock pin would have to move onto a far leaf or onto a leaf reserved for 
 
 Each cluster therefore has a spare clock gate, with ``GATE`` and ``SCE`` on its tie-low.
 The gate is a leaf of the tree, as release 1.3's gates of six registers or fewer are.
-Its flops are sinks of the built tree in the base.
+Its clock pin is a sink of the built tree in the base, and its flops' clock net from its output is routed.
 An ECO opens the gate by moving ``GATE`` to the cluster's tie-high, a data pin; no clock net gains a load.
 A cluster's gate costs 30.84 um2, and about 2.9 uW of clock power while closed at 133.3 MHz.
 Sign-off's ``power`` check of each level holds the top with its four columns, spares included, to the 63.4 mW goal.
@@ -363,7 +365,7 @@ Each stage is a target of ``tools/sp.mk``.
    * - ``meco-netlist``
      - ``flow/sp/meco.tcl``
      - Moves pins as the plan gives them. No cell changes master, place or orientation, and the stage fails if one
-       does. Lifts the blockages over the 16 spare outputs now used. 50 pins moved, 16 nets created, 37 nets to route.
+       does. Lifts the blockages over the 16 spare outputs now used. 50 pins moved, 16 nets created, 40 nets to route.
    * - ``meco-equivalence``
      - ``tools/eqcheck_meco.sh``
      - Proves the ECO'd netlist equal to the patched RTL's synthesis, before any route: EQUIVALENT.
@@ -372,7 +374,7 @@ Each stage is a target of ``tools/sp.mk``.
      - The same proof on a plan with the set gate's ``B1`` on the ``STATUS`` decode: NOT-EQUIVALENT, as it must be.
    * - ``meco-route``
      - ``flow/sp/meco_route.tcl``, ``scripts/def_splice.py``
-     - Routes the 37 nets with every other net held as fixed metal, antennas bridged in metal. Splices their wiring
+     - Routes the 40 nets with every other net held as fixed metal, antennas bridged in metal. Splices their wiring
        into the base's layout and compares every other net with the base's routed DEF (Layout, ECO of release 1.1).
    * - ``meco-final``
      - ``flow/sp/meco_final.tcl``, ``scripts/def_splice.py``
@@ -413,7 +415,15 @@ The new flop's next state is ``set | (addr_error & ~(status_clear & wdata_q[6]))
 ``reg_rdata[6]``'s ``D`` gains ``read_load & status_decode & addr_error``, and ``reg_rdata[8]``'s ``D`` gains
 ``read_id``.
 The delta is 14 gates: 3 ``a21oi_1``, 4 ``inv_1``, 1 ``mux2_1``, 3 ``nand2_1`` and 3 ``nor2_1``.
-Each is the nearest unused spare of its type to the register port.
+Each takes the nearest unused spare of its type to the middle of its inputs' drivers and, for a gate that drives a
+flop's ``D`` pin, that flop (commit 4d2e494); the gates are taken in the delta's order, so a gate's delta inputs are
+placed before it.
+The register port's flops are spread: ``addr_q[7:4]`` and their decode sit at the north pins, the rest of the port
+230 to 900 um south.
+Run r49 took each gate's spare nearest the port's centre; the reused ``a67_zero`` decode then drove 860 um from the
+north to its ``nand2``, the layout's worst slew, 2.39 ns at slow against 2.507 ns.
+With the inputs' middle the 14 gates lie in six clusters of tile column 5, rows 2 to 6, and the worst slew is an SRAM
+pin's 0.326 ns.
 
 .. list-table:: Delta gates and their spares (``make meco-plan``)
    :header-rows: 1
@@ -423,28 +433,28 @@ Each is the nearest unused spare of its type to the register port.
      - spare
    * - ``low_hi``
      - ``~(a3 & a2 | a4)``
-     - ``spare_x05y02_a21oi_1_0``
+     - ``spare_x05y05_a21oi_1_0``
    * - ``upper_ok``
      - ``a5 ? low_hi : 1``
-     - ``spare_x05y02_mux2_1_0``
+     - ``spare_x05y06_mux2_1_0``
    * - ``outer_nz``
      - ``a0 | a1 | a6 | a7``
-     - ``spare_x05y02_nand2_1_1``
+     - ``spare_x05y05_nand2_1_0``
    * - ``outer_zero``
      - ``~outer_nz``
-     - ``spare_x05y02_inv_1_1``
+     - ``spare_x05y05_inv_1_0``
    * - ``set``
      - ``~(outer_zero & upper_ok | not_accept)``
-     - ``spare_x04y02_a21oi_1_0``
+     - ``spare_x05y04_a21oi_1_0``
    * - ``keep_n``
      - ``~(status_clear & wdata_q[6])``
-     - ``spare_x05y02_nand2_1_0``
+     - ``spare_x05y02_nand2_1_1``
    * - ``next_n``
      - ``~(addr_error & keep_n | set)``
      - ``spare_x05y03_a21oi_1_0``
    * - ``next``
      - ``~next_n``, the new flop's ``D``
-     - ``spare_x05y02_inv_1_0``
+     - ``spare_x05y02_inv_1_1``
    * - ``status_read_n``
      - ``~(read_load & status_decode)``
      - ``spare_x05y03_nand2_1_1``
@@ -453,16 +463,16 @@ Each is the nearest unused spare of its type to the register port.
      - ``spare_x05y02_nor2_1_1``
    * - ``bit6_n``
      - ``~(old D of reg_rdata[6] | bit6_term)``
-     - ``spare_x05y02_nor2_1_0``
+     - ``spare_x05y03_nor2_1_0``
    * - ``bit6``
      - ``~bit6_n``, ``reg_rdata[6]``'s ``D``
-     - ``spare_x05y03_inv_1_1``
+     - ``spare_x05y03_inv_1_0``
    * - ``bit8_n``
      - ``~(old D of reg_rdata[8] | read_id)``
      - ``spare_x05y03_nor2_1_1``
    * - ``bit8``
      - ``~bit8_n``, ``reg_rdata[8]``'s ``D``
-     - ``spare_x05y03_inv_1_0``
+     - ``spare_x05y03_inv_1_1``
 
 The new flop is ``spare_x05y02_sdfrbp_1_1``, a ``cclk`` spare 4.0 um from the register port's centre.
 The plan measures from the mean of the port's flops' placement origins, (942.6, 468.4) um, not their centres.
@@ -483,19 +493,19 @@ Every other net becomes special, with its shapes as special wires, so the router
 No cell moves: a pin that the router can't reach fails the stage.
 Antennas are bridged in metal, never by a diode.
 
-.. list-table:: Held route of release 1.4.1
+.. list-table:: Held route of release 1.4.1 (commit 4d2e494's mapping; run r49's, on the port's centre: 37 nets, 21 of the base's)
    :header-rows: 1
 
    * - figure
      - value
    * - nets routed
-     - 37: 21 base nets routed again, 16 nets new
+     - 40: 24 base nets routed again, 16 nets new
    * - jumpers from the global route's antenna repair
      - 2, on 2 nets
    * - router violations
      - 0
    * - base nets held byte for byte
-     - 33,483
+     - 33,480
    * - held nets changed
      - 0
    * - antenna, DRC and wiring faults (``meco-final``)
