@@ -1,6 +1,54 @@
 Releases
 ========
 
+Releases 1.4 and 1.4.1, spare cells and a metal-only change
+-----------------------------------------------------------
+
+Release 1.4 (``bpr_top_sp``) is release 1.3's top with 32 spare cell clusters in its base layers: a new base, the same
+logic and the same pins (specification, Release 1.4 and release 1.4.1).
+Its ``synth.v`` is release 1.3's byte for byte, since the spares are added in layout after release 1.3's placement,
+and eqcheck proves its routed netlist equal to release 1.3's synthesis.
+The column is release 1.3's ``bpr_acc_col_lp``, unchanged.
+The spare flops' clock scheme, a closed spare clock gate per cluster, was chosen by a routed trial with one cluster in
+each domain (run r47).
+
+Release 1.4.1 (``bpr_top_sp_meco``) adds ``STATUS`` [6] ``addr_error`` and ``ID`` revision 0x03 (interface page) on
+release 1.4's routed database in metal and via layers only: 14 spare gates and one spare flop, seven base nets reused,
+50 pins moved, 40 nets routed (24 of the base's, 16 new), no cell added, removed, moved or resized.
+Its RTL and bench are release 1.3's with the patch ``meco/addr_error.patch``.
+
+Run r47 is the spare clock trial, run r48 lays out and signs off the base, and run r49 the first metal-only change,
+whose spares were the nearest to the register port's centre.
+Commit 4d2e494 takes each gate's spare by the middle of its inputs' drivers, after run r49's worst slew at the
+delta's ``nand2``; that layout is signed off in part (``--only electrical,frozen,goals``), and in whole by run r51.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``bpr_top_sp`` (r48)
+     - ``bpr_top_sp_meco`` (r49)
+   * - whole sign-off
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+   * - power in the window, top with four columns (goal 63.4 mW)
+     - 62.299 mW
+     - 62.313 mW
+   * - worst setup / hold slack, every mode and corner
+     - +0.905 / +0.109 ns
+     - +0.908 / +0.109 ns
+   * - ``frozen``
+     - ports, pins, pin order, outline equal to release 1.1's
+     - base layers, ports, pins, pin order, outline equal to release 1.4's; 0 cells added, removed, moved or resized;
+       37 nets routed again (goal 37)
+   * - own checks
+     - ``make sp-checks``: every check passes
+     - ``make meco-checks``: every check passes but release 1.3's flush fault, replaced by
+       ``scan-flush-spare-gate-bad``
+   * - release bars
+     - not run
+     - not run
+
 Release 1.3, clock gating of the 133 MHz grade
 -----------------------------------------------
 

@@ -10,36 +10,29 @@ two-beat records on a 64-bit AXI4-Stream in the `cclk` domain.
 It has two levels: `bpr_top` and the accumulator column `bpr_acc_col`,
 hardened once and placed four times.
 
-It comes in two speed grades with the same outline and pins: release 1.1
-with `sclk` at 7.5 ns (133 MHz) and the grade S150 with `sclk` at 6.666 ns
-(150 MHz, levels `bpr_top_s150` and `bpr_acc_col_s150`).
-Release 1.3 is the 133 MHz grade with its register clocks gated (levels
-`bpr_top_lp` and `bpr_acc_col_lp`, same outline and pins).
+## Releases
+
+| release | levels | what changed | commit | runs | state |
+|---|---|---|---|---|---|
+| 1.0 | `bpr_top`, `bpr_acc_col` | the design | b4dd331 | r19, r20 | signed off |
+| 1.1 | `bpr_top-eco` (configuration `bpr_top_eco`), `bpr_acc_col` | drop count clear `DROPS_CLR` and `ID` revision 0x02, a functional ECO on release 1.0's routed top | a46b40d | r24, r25 | signed off |
+| 1.2 | `bpr_top_s150`, `bpr_acc_col_s150` | speed grade S150, `sclk` at 6.666 ns (150 MHz), a new layout with release 1.1's outline and pins | 1a51800 | r31, r32 | signed off |
+| 1.2.1 | releases 1.1 and 1.2 | a bench that answers release 1.2's surviving mutants; layouts byte for byte as before | 33b80e5 (bench 5078d9f) | r33, r34 | signed off |
+| 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off |
+| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | 47ee47a (layout) | r47, r48 | whole sign-off PASS (r48); release bars and hand-off open |
+| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | 4767bbf (r49); 4d2e494 (present mapping) | r49 | whole sign-off PASS on the first mapping (r49); the present mapping signed off in part; release bars and hand-off open |
+
+Each release's commit, figures and runs are on the releases page (`doc/releases.rst`).
+**State:** releases 1.0 to 1.3 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). Release 1.4's base and release 1.4.1's first metal-only change each end SIGNOFF PASS (runs r48 and r49, on the working build); one `make signoff` of all nine configurations from a clean checkout (run r51) and the release bars of both new levels are open.
+
+![bpr_top_sp_meco routed, release 1.4.1 (run r49): spare clusters in red, the change's nets in yellow](doc/images/bpr_top_sp_meco_routed.png)
 
 ![bpr_top_lp routed, release 1.3 (run r45)](doc/images/bpr_top_lp_routed.png)
 
-![bpr_top routed, grade S150](doc/images/bpr_top_s150_routed.png)
-
-**State: release 1.3 signed off (commit 04e6e77, runs r45 and r46): one `make signoff` from a clean checkout gives SIGNOFF PASS for all seven configurations, both power goals met (top 62.467 mW against 63.4 mW, column 5.202 mW against 5.21 mW), and `signoff run --release` passes on both new levels. Releases 1.1, 1.2 and 1.2.1 stand as signed off, their files byte for byte run r33's.**
-Release 1.1 is release 1.0 with the drop count clear (`DROPS_CLR`, `ID` revision 0x02), made as a functional ECO on release 1.0's routed top (commit a46b40d, runs r24 and r25; `doc/releases.rst`).
-Release 1.2 is the grade S150: release 1.1's function laid out anew at 6.666 ns, built from commit 1a51800 (runs r31 and r32; `doc/releases.rst`).
-Release 1.2.1 signs both off again on a bench that answers every mutant that release 1.2's bench left alive (bank checks of the SRAM pins and stored words, and proofs), with the saturated drop count clear and the sweep's `cclk` period in the patched bench (`doc/releases.rst`).
-One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 33b80e5 into an empty build folder (run r33) gives SIGNOFF PASS for all five configurations: `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150`; the project's own checks pass on the ECO'd top and on the grade's top in the same run, and every level's netlists, DEF and GDS are byte for byte those of run r31.
-`signoff run --release` passes on `bpr_acc_col`, `bpr_top-eco`, `bpr_acc_col_s150` and `bpr_top_s150` on that build with the bench of commit 5078d9f (run r34), and the hand-off views of both releases, rebuilt from it, equal run r32's and release 1.1's file for file but for the date line of the SPEF files.
-`signoff/pending` is empty.
-Release 1.0 is the design of commit b4dd331 (runs r19 and r20).
-**Release 1.3 (clock gating of the 133 MHz grade) is signed off.**
-It gates the register clocks of the 133 MHz grade, as planned in the specification's Release 1.3 page; run r35 measures release 1.1 in its acquisition window, 79.31 mW with four columns and 6.52 mW a column (`func`, typical), against 64.31 mW and 4.18 mW over the whole workload run.
-One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 04e6e77 into an empty build folder (run r45) builds and signs off all seven configurations: SIGNOFF PASS for `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp` and `bpr_top_lp`; the released levels' `synth.v`, `final.def`, `final.gds` and `final.v` have run r33's SHA-256.
-The top takes 62.467 mW in the window against its goal of 63.4 mW (release 1.1: 79.31 mW), the column 5.202 mW against 5.21 mW (release 1.1: 6.52 mW).
-The column's goal is met by the fourth attempt, an RTL change at the top with its reason from the column's power report: the feed holds one bins word for each column, loaded with that column's `y_valid`, so a column's bins inputs change once in four cycles (run r45). The top's own logic takes 0.84 mW more for it, in the wires and repair buffers of four bins words, and the block 0.23 mW more than before the change.
-The project's own checks on the three tops (`make eco-checks`, `make s150-checks`, `make lp-checks`) run in run r45's `make signoff`, and every one passes.
-Run r46 on the same build: `signoff run --release` PASS on `bpr_acc_col_lp` and `bpr_top_lp`; power over the whole run 44.45 mW and 2.440 mW (release 1.1: 64.31 mW and 4.18 mW); the hand-off views, read back and checked against sign-off and earlier releases' cell names.
-
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
-Release 1.1's RTL change is the patch in `eco/`, applied to a copy; the grade takes that copy with the column module renamed `bpr_acc_col_s150`.
-From there on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+Each later release's RTL change is a patch applied to a copy: release 1.1's in `eco/`, release 1.3's in `lp/`, release
+1.4.1's in `meco/`; the grade S150 and release 1.3 rename the column module in their copies.
+From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -100,6 +93,33 @@ Release 1.3: run r45 from a clean checkout of 04e6e77, sign-off figures of `bpr_
 | release bars | pass | PASS at both levels (run r46) | `signoff run --release` |
 | register bits behind a clock gate | | 3,739 of 5,908 over the top (2,363 of 4,508 behind 43 gates) and four columns (344 of 350 behind 61 each), synthesis of commit 18bf523; run r42's: 3,547 of 5,764 | `make lp-count` |
 
+Releases 1.4 and 1.4.1: runs r47 (trial), r48 (base) and r49 (the first metal-only change), sign-off figures of
+`bpr_top_sp` and `bpr_top_sp_meco` with their four `bpr_acc_col_lp` columns (release 1.3's, unchanged), and `make
+sp-checks` / `make meco-checks` on the same builds. Release 1.4.1's present mapping (commit 4d2e494) is signed off only
+in part (`--only electrical,frozen,goals`); its whole sign-off is run r51's.
+
+| target | specification | release 1.4 (r48) | release 1.4.1 (r49) | source |
+|---|---|---|---|---|
+| power in the acquisition window, top with four columns | at most 63.4 mW | 62.299 mW | 62.313 mW | sign-off `power` |
+| setup slack, every mode, slow / fast | not negative | +1.128 / +0.905 ns | +0.908 ns worst | sign-off `slack` |
+| hold slack, every mode, slow / fast | not negative | +0.325 / +0.109 ns | +0.109 ns worst | sign-off `slack` |
+| static IR drop, top | at most 2% | 0.096% | 0.096% | sign-off `ir` |
+| pins and outline against release 1.1 / against release 1.4 | equal | equal | equal, base layers equal | sign-off `frozen` |
+| spare budget | at most 0.35 points of the core | 0.339 points, 32 clusters of 17 cells | 16 cells used, 464 free | spares stage, `make sp-maps` |
+| starting utilization, band 52% to 54% | within the band | 53.96% with spares, 53.62% without | the base's | `make check-floorplan-sp` |
+| clusters within 150 um of the register port's flops | at least 4 | 7 | | spares stage |
+| spare pins with a free `Via1` landing on the routed base | all | 1,760 of 1,760 | | `make spare-access` |
+| cells added, removed, moved, resized by the change | 0 | | 0, 0, 0, 0 | sign-off `frozen`, goals |
+| nets routed again by the change | the change's own count | | 37 of 37 (r49); 40 of 40 on commit 4d2e494's mapping | sign-off `frozen`, goal |
+| ECO'd netlist against the patched RTL's synthesis, before any route | equal | | EQUIVALENT; the miswired plan NOT-EQUIVALENT | `make meco-equivalence` |
+| delta | 10 to 20 gates and 1 flop | | 14 gates, 1 flop, 7 base nets reused | `make meco-plan` |
+| insertion delay `sclk` / `cclk`, slow | at most 3.0 / 2.7 ns | 2.497 / 2.123 ns | 2.508 / 2.125 ns | clock report |
+| skew within `sclk` / `cclk`, every mode, slow | at most 0.6 ns | 0.416 / 0.388 ns | 0.417 / 0.386 ns | clock report |
+| scan flush of all eight chains | pass | 2,327 bits | chain 7 of 492 flops, the new one shifting | `make scan-flush` |
+| coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | sign-off `coverage` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 | 28 / 20 (survivors 11 and 12 proved by `make meco-survivor-proofs`) | sign-off `mutants` |
+| release bars | pass | not run | not run | `signoff run --release` |
+
 ## Cells by level and unit
 
 Synthesis at NTAPS = 5 (run r04_sizing: 25,256, 27,543 and 30,105 cells over
@@ -124,7 +144,30 @@ SRAMs and column boxes.
 
 ## Open items and known weaknesses
 
-Every check of the seven configurations passes (run r45), and the release bars pass on the five released levels (run r34) and on both release 1.3 levels (run r46). `signoff/pending` is empty.
+`signoff/pending` is empty.
+Releases 1.4 and 1.4.1:
+
+- Open: `signoff run --release` on `bpr_top_sp` and `bpr_top_sp_meco`; their hand-off views, read back, with the cell
+  names against earlier views.
+- Open until run r51 ends: one `make signoff` of nine configurations from a clean checkout of commit 4d2e494's flow;
+  release 1.4.1's present mapping has its whole sign-off there.
+- The first metal-only change (run r49) took each delta gate's spare nearest the register port's centre; the reused
+  `addr_q[7:6]` decode then drove 860 um from the north pins to its gate, the layout's worst slew (2.39 ns at slow
+  against 2.507 ns). Commit 4d2e494 maps each gate by the middle of its inputs' drivers; that spreads the 14 gates over
+  six clusters and routes 24 base nets again instead of 21, mostly the clusters' tie nets.
+- The register port's flops are spread from the south spine to the north pins (`addr_q[7:4]` at the north), so the
+  change's nets run 200 to 900 um whatever the mapping.
+- The trial's select timing failed (`scan_en` at the controllers' select flops, -2.928 ns at slow, run r47): release
+  1.3's stages rebuild the `scan_en` tree from its loads, and the spare flops' `SCE` loads changed it. The base passes
+  with +2.150 ns; every spare level's `make sp-checks` judges it, and a new base can move it.
+- Spare flops behind closed gates are not timed in the base: sign-off notes their resets as timed in no mode, and the
+  project's clock report leaves them out by structure (`MEASURE_CLOSED_GATES=1`, a setting that only the spare levels
+  give). An opened gate's flop is timed from then on (release 1.4.1's new flop).
+- `tools/eqcheck_lp.sh` and `scripts/clock_report.tcl`, release 1.3's scripts, take settings for the new levels; their
+  defaults leave release 1.3's runs as they were (`make lp-eqcheck` EQUIVALENT on release 1.3's netlist).
+- The trial's layout was not built again after the blockage rule of commit 47ee47a, which moves some of its pads.
+- The column carries no spares; a change inside it needs a new base.
+
 Release 1.3's weak points:
 
 - The column meets its power goal by 8 uW (5.202 mW against 5.21 mW). The figure repeats on the same netlist and bench, but any change to the top's RTL moves it, since the column's activity is the top's `workload` run.
@@ -172,7 +215,7 @@ The test command, which CI runs:
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants` of both levels, and `lock`, `design` and `bench` of `bpr_top-eco`,
-`bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp` and `bpr_top_lp` on their patched copies, the unit benches, synthesis and placement of both
+`bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp`, `bpr_top_lp`, `bpr_top_sp` and `bpr_top_sp_meco` on their patched copies, the unit benches, synthesis and placement of both
 levels, the early sign-off of their constraints, the floorplan and scan
 check and its planted failure, the equivalence of the placed top with its
 RTL, the netlist tests with their planted faults, and the planted failures
@@ -181,9 +224,10 @@ leaf case), flat timing, the two
 page generators, the ECO's held-route check, the grade's source copy, cell
 names, hand-off rename and workload verdict, the saturated-count clear
 test with its planted fault, the `drops_clear` sweep verdict's two
-planted logs, the power breakdown's four planted failures, release 1.3's hand-off rename, power table, whole-run configuration and layout guard planted failures and the proofs
+planted logs, the power breakdown's four planted failures, release 1.3's hand-off rename, power table, whole-run configuration and layout guard planted failures, the spare scripts' bad cases on a small generated case and the clock report's closed-gate case (`make sp-scripts-bad clock-report-closed-bad`), and the proofs
 that three surviving mutants change no output (`make survivor-proofs`, with
 a bad twin each).
+Not in CI, since they need the routed layouts: the spare access, scan, flush and select bad cases on the layouts and the metal-only change's miswired proof (`make sp-checks`, `make meco-checks`, `make meco-equivalence-bad`, all run by `make signoff`).
 
 `make signoff` builds every level to GDS, the ECO of release 1.1 and both
 levels of the grade S150 and of release 1.3, runs the whole sign-off of `bpr_acc_col`,
@@ -228,9 +272,9 @@ and `make liberty-vs-signoff` holds the Liberty to the level's sign-off.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, unit by unit, with clocking, floorplan, layout and measurements.
+- `doc/specification.rst`: the plan, unit by unit, with clocking, floorplan, layout and measurements, and a page for each later release (release 1.3; releases 1.4 and 1.4.1).
 - `doc/interface.rst`: ports, modes, resets, registers and records.
-- `doc/integration.rst`: notes for the chip's integration, with tables generated by `make integration-tables`.
+- `doc/integration.rst`: notes for the chip's integration, with tables generated by `make integration-tables`, and the spare maps of releases 1.4 and 1.4.1 (`make sp-maps`).
 - `doc/controller_results.rst`: the clock controllers on the routed netlist with its delays at slow and fast, generated by `make controller-results` from the logs of `make occ-final`; `doc/controller_results_s150.rst` the same for the grade (`make s150-controller-results`).
 - `doc/design_review.rst`: the review table.
 - `doc/releases.rst`: each release with its commit, figures and runs.
