@@ -39,6 +39,7 @@ include tools/meco.mk
 include tools/sp.mk
 include handoff_s150.mk
 include handoff_lp.mk
+include handoff_sp.mk
 include checks_s150.mk
 include checks_lp.mk
 include checks_sp.mk
