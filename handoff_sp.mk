@@ -1,5 +1,6 @@
 # hand-off views of release 1.4 (bpr_top_sp, the spare base) and release 1.4.1 (bpr_top_sp_meco, the metal-only
-# change); included by the project's Makefile after handoff_lp.mk
+# change), their read-back, the cell names against the views of releases 1.1 to 1.3 and of each other, and each top's
+# Liberty against its sign-off; included by the project's Makefile after handoff_lp.mk
 
 # The views of both releases in build/handoff_sp, as release 1.3's in build/handoff_lp: each top's GDS with the four
 # columns inside, abstract, timing models per corner, each in a session of its own, on the level's sign-off
@@ -131,3 +132,150 @@ sp-handoff-inputs-bad:
 	grep -F 'FAIL signoff inputs: build/$(SP_MECO)/final.def is not among the inputs of $(SP_HANDOFF_SIGNOFF_BASE)/report.json' \
 	  $(SP_INPUTS_BAD_OUT)/unread.log
 	@echo "sp-handoff-inputs-bad: both failed as expected"
+
+# The read-back of the views, as lp-handoff-check reads release 1.3's: the link of each level at each corner, each
+# mode's constraints, the abstract under the release's cell name, the GDS, the manifest and the date line of each SPEF
+# file, for the column and each top in the folder, and the column linked inside each top; every check runs, then any
+# failure fails the target.
+SP_HANDOFF_CHECK_OUT := build/handoff_sp_check
+SP_CHECK_LEVELS = $(LP_COLUMN) $(SP_HANDOFF_LEVELS)
+sp_is_top = $(filter $(SP_LEVELS),$(1))
+sp_inner_lefs = $(KIT_LEF) $(if $(call sp_is_top,$(1)),$(2)/$(LP_COLUMN).lef)
+sp_inner_liberty = $(call kit_liberty,$(3)) $(if $(call sp_is_top,$(1)),$(2)/$(LP_COLUMN)_$(3).lib)
+sp_link_settings = CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_NETLIST=$(3)/$(1).v CHECK_REPORT=$(strip $(4)) \
+  CHECK_LEFS="$(call sp_inner_lefs,$(1),$(3)) $(3)/$(1).lef" \
+  CHECK_LIBERTY="$(call sp_inner_liberty,$(1),$(3),$(2)) $(3)/$(1)_$(2).lib" $(5)
+
+# the ADC inputs count from the sclk pin in func and capture, and tclk is held there (integration notes, Clocks)
+sp_top_mode = $(and $(call sp_is_top,$(1)),$(filter func capture,$(2)))
+sp_sdc_pin_timed = $(if $(call sp_top_mode,$(1),$(2)),adc_data* adc_rev)
+sp_sdc_untimed = $(if $(call sp_top_mode,$(1),$(2)),u_occ_*.dom_q*/D u_occ_*.u_dom_sync.stage1*/D)
+sp_sdc_settings = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_SDC=$(strip $(4)) CHECK_REPORT=$(strip $(5)) CHECK_NETLIST=$(3)/$(1).v \
+  CHECK_SPEF=$(3)/$(1)_slow.spef CHECK_LEFS="$(call sp_inner_lefs,$(1),$(3))" \
+  CHECK_LIBERTY="$(call sp_inner_liberty,$(1),$(3),slow)" \
+  CHECK_PIN_TIMED="$(call sp_sdc_pin_timed,$(1),$(2))" CHECK_UNTIMED="$(call sp_sdc_untimed,$(1),$(2))"
+sp_gds_holds = --holds RM_IHPSG13_1P_256x64_c2_bm_bist=$(if $(call sp_is_top,$(1)),10 --holds $(LP_COLUMN)=4,2)
+sp_spef_files = $(foreach level,$(SP_CHECK_LEVELS),$(foreach corner,$(LP_SPEF_CORNERS),$(SP_HANDOFF)/$(level)_$(corner).spef))
+
+# command, log: one check, whose failure is recorded and does not stop the others
+sp_handoff_run = ( status=0; $(1) > $(strip $(2)) 2>&1 || status=$$?; grep -h -E '^(PASS|FAIL)' $(2) || tail -5 $(2); \
+  [ $$status -eq 0 ] || { echo "failed: $(2)"; touch $(SP_HANDOFF_CHECK_OUT)/failed; } )
+
+.PHONY: sp-handoff-check
+sp-handoff-check:
+	rm -rf $(SP_HANDOFF_CHECK_OUT)
+	mkdir -p $(SP_HANDOFF_CHECK_OUT)
+	@$(call sp_handoff_run,python3 scripts/handoff_manifest.py verify $(SP_HANDOFF),$(SP_HANDOFF_CHECK_OUT)/manifest.log)
+	@$(call sp_handoff_run,python3 scripts/spef_date.py verify --date "$(LP_SPEF_DATE)" $(sp_spef_files),$(SP_HANDOFF_CHECK_OUT)/spef_date.log)
+	@$(foreach level,$(SP_CHECK_LEVELS),\
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call sp_handoff_run,env $(call sp_link_settings,$(level),$(corner),$(SP_HANDOFF),\
+	    $(SP_HANDOFF_CHECK_OUT)/link_$(level)_$(corner).rpt) $(TIMER) scripts/handoff_link_check.tcl,\
+	    $(SP_HANDOFF_CHECK_OUT)/link_$(level)_$(corner).log)$(newline))\
+	  $(foreach mode,$(HANDOFF_MODES),$(call sp_handoff_run,env $(call sp_sdc_settings,$(level),$(mode),$(SP_HANDOFF),\
+	    $(SP_HANDOFF)/$(level)_$(mode).sdc,$(SP_HANDOFF_CHECK_OUT)/sdc_$(level)_$(mode).rpt) $(TIMER) scripts/handoff_sdc_check.tcl,\
+	    $(SP_HANDOFF_CHECK_OUT)/sdc_$(level)_$(mode).log)$(newline))\
+	  $(call sp_handoff_run,python3 scripts/check_abstract_sp.py --level $(level) --lef $(SP_HANDOFF)/$(level).lef,\
+	    $(SP_HANDOFF_CHECK_OUT)/abstract_$(level).log)$(newline)\
+	  $(call sp_handoff_run,$(PYTHON_EXE) scripts/check_gds.py --level $(level) --gds $(SP_HANDOFF)/$(level).gds --layers $(KIT_LAYERS) \
+	    --lef $(SP_HANDOFF)/$(level).lef $(call sp_gds_holds,$(level)),$(SP_HANDOFF_CHECK_OUT)/gds_$(level).log)$(newline))
+	@$(foreach level,$(SP_HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call sp_handoff_run,env $(call sp_link_settings,$(LP_COLUMN),$(corner),$(SP_HANDOFF),\
+	  $(SP_HANDOFF_CHECK_OUT)/link_$(LP_COLUMN)_in_$(level)_$(corner).rpt,CHECK_USER_NETLIST=$(SP_HANDOFF)/$(level).v CHECK_USER_TOP=$(level)) \
+	  $(TIMER) scripts/handoff_link_check.tcl,$(SP_HANDOFF_CHECK_OUT)/link_$(LP_COLUMN)_in_$(level)_$(corner).log)$(newline)))
+	test ! -e $(SP_HANDOFF_CHECK_OUT)/failed
+	@echo "sp-handoff-check: every view of $(SP_CHECK_LEVELS) read back"
+
+# The release's abstract check is seen to fail on a copy of the top's abstract whose macro keeps release 1.3's name.
+SP_HANDOFF_BAD := $(SP_HANDOFF_CHECK_OUT)_bad
+SP_BAD_LEVEL ?= $(firstword $(SP_HANDOFF_LEVELS))
+.PHONY: sp-handoff-check-bad
+sp-handoff-check-bad:
+	rm -rf $(SP_HANDOFF_BAD)
+	mkdir -p $(SP_HANDOFF_BAD)
+	sed -e 's/^MACRO $(SP_BAD_LEVEL)$$/MACRO $(LP_TOP)/' -e 's/^END $(SP_BAD_LEVEL)$$/END $(LP_TOP)/' \
+	  $(SP_HANDOFF)/$(SP_BAD_LEVEL).lef > $(SP_HANDOFF_BAD)/$(SP_BAD_LEVEL).lef
+	@if python3 scripts/check_abstract_sp.py --level $(SP_BAD_LEVEL) --lef $(SP_HANDOFF_BAD)/$(SP_BAD_LEVEL).lef \
+	    > $(SP_HANDOFF_BAD)/abstract.log 2>&1; then \
+	  cat $(SP_HANDOFF_BAD)/abstract.log; echo "sp-handoff-check-bad: release 1.3's top name passed"; exit 1; \
+	fi
+	grep -F 'FAIL abstract $(SP_BAD_LEVEL): macro is $(LP_TOP), expected $(SP_BAD_LEVEL)' $(SP_HANDOFF_BAD)/abstract.log
+	@! grep -v -F 'macro is $(LP_TOP)' $(SP_HANDOFF_BAD)/abstract.log | grep '^FAIL abstract $(SP_BAD_LEVEL): [^0-9]' || \
+	  { echo "sp-handoff-check-bad: the abstract failed for another reason too"; exit 1; }
+	@echo "sp-handoff-check-bad: failed as expected"
+
+# No cell name of the new views may stand in the views of release 1.1, 1.2 or 1.3 for other content, and the two new
+# releases hold each other to the same rule: bpr_top_sp and bpr_top_sp_meco are different cells, and the kit's cells
+# and the column that both hold must be equal. Each release's views are a folder of links into the hand-off folder:
+# its top's views and the column's. Each earlier release's folder must stand; a missing one fails. Every comparison
+# runs, then any failure fails the target; the two releases are compared where both are handed off.
+SP_RELEASE_1_1_VIEWS ?= build/handoff
+SP_RELEASE_1_2_VIEWS ?= build/handoff_s150
+SP_RELEASE_1_3_VIEWS ?= build/handoff_lp
+SP_CELL_NAMES_OUT := build/sp_cell_names
+sp_release_label = release $(if $(filter $(SP_TOP),$(1)),1.4,1.4.1)
+sp_release_views = $(SP_CELL_NAMES_OUT)/$(1)
+# folder, label, against folder, against label, list
+sp_cell_names = $(PYTHON_EXE) scripts/check_cell_names.py --grade $(1) --grade-label "$(2)" --release $(3) --release-label "$(4)" --list $(5)
+.PHONY: sp-cell-names sp-cell-names-bad
+sp-cell-names:
+	rm -rf $(SP_CELL_NAMES_OUT)
+	$(foreach level,$(SP_HANDOFF_LEVELS),mkdir -p $(call sp_release_views,$(level)) && \
+	  for view in $(call sp_level_views,$(level)) $(call sp_level_views,$(LP_COLUMN)); do \
+	    test -f $(SP_HANDOFF)/$$view || { echo "sp-cell-names: no $(SP_HANDOFF)/$$view"; exit 1; }; \
+	    ln -s $(abspath $(SP_HANDOFF))/$$view $(call sp_release_views,$(level))/$$view; \
+	  done$(newline))
+	status=0; \
+	$(foreach level,$(SP_HANDOFF_LEVELS),\
+	  $(foreach release,1_1 1_2 1_3,\
+	    $(call sp_cell_names,$(call sp_release_views,$(level)),$(call sp_release_label,$(level)),$(SP_RELEASE_$(release)_VIEWS),$(strip \
+	      release $(subst _,.,$(release))),$(SP_CELL_NAMES_OUT)/$(level)_release_$(release).tsv) || status=1;)) \
+	$(if $(filter $(SP_TOP),$(SP_HANDOFF_LEVELS)),$(if $(filter $(SP_MECO),$(SP_HANDOFF_LEVELS)),\
+	  $(call sp_cell_names,$(call sp_release_views,$(SP_MECO)),release 1.4.1,$(call sp_release_views,$(SP_TOP)),release 1.4,\
+	    $(SP_CELL_NAMES_OUT)/$(SP_MECO)_release_1_4.tsv) || status=1;)) \
+	[ $$status -eq 0 ]
+
+# Release 1.3's top views handed off under release 1.4's name, as a hand-off that gave release 1.3's top the new name
+# would give them, must fail against release 1.4's views on that name in every view that defines it; the kit's cells
+# and the column, equal on both sides, pass.
+SP_CELL_NAMES_BAD_OUT := build/sp_cell_names_bad
+sp-cell-names-bad:
+	rm -rf $(SP_CELL_NAMES_BAD_OUT)
+	mkdir -p $(SP_CELL_NAMES_BAD_OUT)/top
+	for view in $(call sp_level_views,$(LP_TOP)); do cp $(SP_RELEASE_1_3_VIEWS)/$$view $(SP_CELL_NAMES_BAD_OUT)/top/; done
+	$(PYTHON_EXE) scripts/handoff_rename.py --views $(SP_CELL_NAMES_BAD_OUT)/top --out $(SP_CELL_NAMES_BAD_OUT)/views \
+	  --rename $(LP_TOP)=$(SP_TOP) > $(SP_CELL_NAMES_BAD_OUT)/rename.log
+	for view in $(call sp_level_views,$(LP_COLUMN)); do ln -s $(abspath $(SP_HANDOFF))/$$view $(SP_CELL_NAMES_BAD_OUT)/views/$$view; done
+	@if $(call sp_cell_names,$(SP_CELL_NAMES_BAD_OUT)/views,release 1.4.1,$(call sp_release_views,$(SP_TOP)),release 1.4,\
+	    $(SP_CELL_NAMES_BAD_OUT)/names.tsv) > $(SP_CELL_NAMES_BAD_OUT)/check.log 2>&1; then \
+	  cat $(SP_CELL_NAMES_BAD_OUT)/check.log; echo "sp-cell-names-bad: release 1.3's top under release 1.4's name passed"; exit 1; \
+	fi
+	grep -F 'FAIL cell names: $(SP_TOP): GDS cell of $(SP_CELL_NAMES_BAD_OUT)/views/$(SP_TOP).gds differs' $(SP_CELL_NAMES_BAD_OUT)/check.log
+	grep -F 'FAIL cell names: $(SP_TOP): LEF macro of $(SP_CELL_NAMES_BAD_OUT)/views/$(SP_TOP).lef differs' $(SP_CELL_NAMES_BAD_OUT)/check.log
+	grep -F 'FAIL cell names: $(SP_TOP): Verilog module of $(SP_CELL_NAMES_BAD_OUT)/views/$(SP_TOP).v differs' $(SP_CELL_NAMES_BAD_OUT)/check.log
+	grep -F 'FAIL cell names: $(SP_TOP): Liberty cell of $(SP_CELL_NAMES_BAD_OUT)/views/$(SP_TOP)_' $(SP_CELL_NAMES_BAD_OUT)/check.log
+	@! grep '^FAIL cell names: ' $(SP_CELL_NAMES_BAD_OUT)/check.log | grep -v -F -e ': $(SP_TOP): ' -e ': $(SP_TOP)_' \
+	  -e 'findings; list in' || { echo "sp-cell-names-bad: failed on another name too"; exit 1; }
+	@if $(call sp_cell_names,$(call sp_release_views,$(SP_TOP)),release 1.4,$(SP_CELL_NAMES_BAD_OUT)/absent,release 1.1,\
+	    $(SP_CELL_NAMES_BAD_OUT)/absent.tsv) > $(SP_CELL_NAMES_BAD_OUT)/absent.log 2>&1; then \
+	  cat $(SP_CELL_NAMES_BAD_OUT)/absent.log; echo "sp-cell-names-bad: a missing views folder passed"; exit 1; \
+	fi
+	grep -F 'FAIL cell names: could not run: release 1.1: no folder $(SP_CELL_NAMES_BAD_OUT)/absent' $(SP_CELL_NAMES_BAD_OUT)/absent.log
+	@echo "sp-cell-names-bad: both failed as expected"
+
+# Each new top's hand-off Liberty against its sign-off, as lp-liberty-vs-signoff holds release 1.3's: the worst path
+# of each port group and data edge at slow and fast in func and capture. A Liberty more than 5 ps better than
+# sign-off anywhere fails. The column's Liberty is release 1.3's, held to the column's sign-off by lp-liberty-vs-signoff.
+SP_SIGNOFF_SLACK_BASE ?= $(SP_HANDOFF_SIGNOFF_BASE)
+SP_SIGNOFF_SLACK_MECO ?= $(SP_HANDOFF_SIGNOFF_MECO)
+SP_LIBERTY_COMPARE_OUT := build/liberty_vs_signoff_sp
+sp_liberty_signoff = $(if $(filter $(SP_TOP),$(1)),$(SP_SIGNOFF_SLACK_BASE),$(SP_SIGNOFF_SLACK_MECO))
+.PHONY: sp-liberty-vs-signoff
+sp-liberty-vs-signoff:
+	rm -rf $(SP_LIBERTY_COMPARE_OUT)
+	mkdir -p $(SP_LIBERTY_COMPARE_OUT)
+	status=0; \
+	$(foreach level,$(SP_HANDOFF_LEVELS),\
+	  $(call liberty_compare,$(level),$(call sp_liberty_signoff,$(level)),$(SP_HANDOFF),$(LIBERTY_TOP_MODES),\
+	    $(SP_LIBERTY_COMPARE_OUT)/$(level)) > $(SP_LIBERTY_COMPARE_OUT)/$(level).md || status=1; \
+	  cat $(SP_LIBERTY_COMPARE_OUT)/$(level).md;) \
+	[ $$status -eq 0 ]
