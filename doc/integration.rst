@@ -698,3 +698,47 @@ The next change follows release 1.4.1's stages, on release 1.4.1's routed databa
 The used spare outputs lose their ``Metal2`` blockage in step 4, so that the route reaches them.
 Every spare pin of release 1.4's base keeps a free ``Via1`` landing (``make spare-access``), so no base net had to be
 routed again to free a pin in release 1.4.1.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make sp-handoff`` builds the views of both releases in ``build/handoff_sp/``, as ``make lp-handoff`` builds release
+1.3's:
+
+- ``bpr_top_sp`` and ``bpr_top_sp_meco``: the GDS with the four columns inside, the abstract, the Liberty at slow,
+  typical and fast, the netlist, the SPEF at slow (max RC) and fast (min RC) dated at the Unix epoch, and the SDC of
+  each mode.
+- ``bpr_acc_col_lp``: release 1.3's column views under release 1.3's name, equal byte for byte to release 1.3's.
+- ``manifest.tsv``: every file with its size in bytes and its SHA-256.
+
+Each top's Liberty is written on its own sign-off parasitics with release 1.3's derates and top margins.
+The hand-off renames the top ``bpr_top`` to ``bpr_top_sp`` or ``bpr_top_sp_meco`` on copies of the views.
+It stops where a sign-off read another layout than the build's or another column than the one handed off.
+It stops where release 1.4.1's sign-off started from another base than the release 1.4 handed off.
+``make sp-handoff-check`` reads every view back, the column linked in each top.
+``make sp-cell-names`` compares the cell names with the views of releases 1.1, 1.2 and 1.3, and release 1.4.1's with
+release 1.4's.
+``make sp-liberty-vs-signoff`` holds each top's Liberty to its sign-off.
+
+Run r52 handed off release 1.4 (``make sp-handoff SP_HANDOFF_LEVELS=bpr_top_sp``) on run r48's layout and sign-off:
+
+- Views: 22 files. A second hand-off, and one that wrote the column's views afresh, gave every file the same SHA-256.
+- Read back: every view of ``bpr_acc_col_lp`` and ``bpr_top_sp``, and the column linked in the top at slow, typical
+  and fast.
+- Cell names: 209 names shared with release 1.1, 205 with release 1.2 and 214 with release 1.3, each with equal
+  content.
+- Liberty against sign-off: +0.005 to +0.032 ns of pessimism over 96 port groups and checks in ``func`` and
+  ``capture`` at slow and fast; the least, +0.005 ns, is the ADC setup at slow.
+
+The views of the earlier releases were built for run r52 by their own targets, with no layout run.
+Release 1.1's, from this build's sign-off folders, have run r34's SHA-256 but for the ``*DATE`` line of the four SPEF
+files.
+Release 1.2's, from run r33's sign-off folders, have run r34's SHA-256.
+Release 1.3's, from run r45's sign-off folders, have run r46's SHA-256.
+
+Release 1.4.1 is not handed off yet.
+Its present layout (commit 4d2e494's mapping) has its whole sign-off in run r51; run r49 signed off the first mapping.
+Once run r51 ends, ``make sp-handoff sp-handoff-check sp-cell-names sp-liberty-vs-signoff`` hands off both releases,
+with ``SP_HANDOFF_BUILD_MECO`` and ``SP_HANDOFF_SIGNOFF_MECO`` naming run r51's build and sign-off folders of
+``bpr_top_sp_meco`` (``SP_BUILD_ROOT`` names a whole build).
+The comparison of release 1.4.1's cell names with release 1.4's runs then.

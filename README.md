@@ -263,6 +263,8 @@ named `bpr_top_s150`), `make s150-handoff-check` reads them back,
 `make lp-handoff` writes release 1.3's views to `build/handoff_lp/` (the top named `bpr_top_lp`, each SPEF dated at the Unix epoch so that a rebuild repeats every SHA-256), `make lp-handoff-check` reads them back,
 `make lp-cell-names` compares their cell names with the views of releases 1.1 and 1.2 and
 `make lp-liberty-vs-signoff` holds their Liberty to the release's sign-off; `make lp-power-table` writes the power table of the integration notes from sign-off's reports.
+`make sp-handoff` writes the views of releases 1.4 and 1.4.1 to `build/handoff_sp/` (tops named `bpr_top_sp` and `bpr_top_sp_meco` with release 1.3's column; `SP_HANDOFF_LEVELS` picks levels, `SP_BUILD_ROOT` or `SP_HANDOFF_BUILD_MECO` and `SP_HANDOFF_SIGNOFF_MECO` name another build's folders), `make sp-handoff-check` reads them back,
+`make sp-cell-names` compares their cell names with the views of releases 1.1 to 1.3 and with each other, `make sp-liberty-vs-signoff` holds each top's Liberty to its sign-off, and `make sp-handoff-inputs-bad sp-handoff-check-bad sp-cell-names-bad` see the new checks fail on planted faults.
 `make handoff HANDOFF_TOP_BUILD=build/bpr_top_eco HANDOFF_SIGNOFF_TOP=build/signoff/bpr_top-eco`
 writes release 1.1's GDS, LEF, Liberty per corner, netlists, sign-off's SPEF
 at slow and fast, the SDC of each mode and a manifest to `build/handoff/`.
