@@ -78,3 +78,7 @@ r45_lp_held_bins_clean_signoff,04e6e77,bpr_acc_col_lp,make signoff from a clean 
 r45_lp_held_bins_clean_signoff,04e6e77,bpr_top_lp,top laid out again with one bins word for each column (43 gates); SIGNOFF PASS; power 62.467 mW meets 63.4; released levels with run r33's SHA-256; own checks pass,0.770,0.000,0.109,,0,0,569887,186361,38828
 r46_lp_release_handoff,04e6e77,bpr_acc_col_lp,signoff run --release PASS (31 passed); whole-run power 2.440 mW; hand-off views rebuilt and read back,0.624,0.000,0.166,,0,0,38828,186361,
 r46_lp_release_handoff,04e6e77,bpr_top_lp,signoff run --release PASS (33 passed); whole-run power 44.45 mW; hand-off views rebuilt and read back; Liberty +0.006 to +0.032 ns,0.770,0.000,0.109,,0,0,569887,186361,38828
+r47_sp_spare_clock_trial,55aa410,bpr_top_sp,spare clock trial: release 1.3's top with one cluster a domain (flop behind a closed gate and flop with its clock tied in each); whole sign-off FAIL on record alone (no row for a trial); clock report and select timing fail (closed-gate sinks; scan_en tree); a spare gate per cluster chosen,0.866,0.000,0.103,,0,0,556960,186361,38828
+r48_sp_base,47ee47a,bpr_top_sp,32 spare clusters (0.339 points; 53.96% start with spares) added after release 1.3's placement; SIGNOFF PASS; power 62.299 mW meets 63.4; own checks pass; netlist equal to release 1.3's synthesis,0.905,0.000,0.109,,0,0,568992,186361,38828
+r49_meco_metal_only,4767bbf,bpr_top_sp_meco,STATUS.addr_error and ID 0x03 in metal and via layers only: 14 spare gates and 1 spare flop; 37 nets routed; SIGNOFF PASS (cells added/removed/moved/resized 0); power 62.313 mW; worst slew at the delta's nand2 led to commit 4d2e494's mapping,0.908,0.000,0.109,,0,0,568992,186361,38828
+r52_sp_handoff,22dc974,bpr_top_sp,hand-off views of release 1.4 from run r48's build and sign-off; read back; 209/205/214 cell names shared with releases 1.1/1.2/1.3 each equal; Liberty +0.005 to +0.032 ns,0.905,0.000,0.109,,0,0,568992,186361,38828
