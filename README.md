@@ -19,7 +19,7 @@ hardened once and placed four times.
 | 1.2 | `bpr_top_s150`, `bpr_acc_col_s150` | speed grade S150, `sclk` at 6.666 ns (150 MHz), a new layout with release 1.1's outline and pins | 1a51800 | r31, r32 | signed off |
 | 1.2.1 | releases 1.1 and 1.2 | a bench that answers release 1.2's surviving mutants; layouts byte for byte as before | 33b80e5 (bench 5078d9f) | r33, r34 | signed off |
 | 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off |
-| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | 47ee47a (layout) | r47, r48 | whole sign-off PASS (r48); release bars and hand-off open |
+| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | 47ee47a (layout) | r47, r48, r52 | whole sign-off PASS (r48); hand-off views read back (r52); release bars open |
 | 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | 4767bbf (r49); 4d2e494 (present mapping) | r49 | whole sign-off PASS on the first mapping (r49); the present mapping signed off in part; release bars and hand-off open |
 
 Each release's commit, figures and runs are on the releases page (`doc/releases.rst`).
@@ -147,8 +147,8 @@ SRAMs and column boxes.
 `signoff/pending` is empty.
 Releases 1.4 and 1.4.1:
 
-- Open: `signoff run --release` on `bpr_top_sp` and `bpr_top_sp_meco`; their hand-off views, read back, with the cell
-  names against earlier views.
+- Open: `signoff run --release` on `bpr_top_sp` and `bpr_top_sp_meco`; release 1.4.1's hand-off views (release 1.4's
+  are read back, run r52).
 - Open until run r51 ends: one `make signoff` of nine configurations from a clean checkout of commit 4d2e494's flow;
   release 1.4.1's present mapping has its whole sign-off there.
 - The first metal-only change (run r49) took each delta gate's spare nearest the register port's centre; the reused
