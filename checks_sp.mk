@@ -137,7 +137,8 @@ clock-report-closed-bad:
 
 # The spare scripts' bad cases on a small case (scripts/spare_case.py), for CI, where no layout is built: the scan
 # check passes and fails on both faults, the access check passes and fails on a covered output, the spare map fails
-# on a cluster short of a cell, and the starting DEF fails on a floorplan without spares.
+# on a cluster short of a cell, the starting DEF fails on a floorplan without spares, and the two report tables fail
+# on a report without a path and on a missing report.
 SP_CASE_OUT := build/sp_case
 SP_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 .PHONY: sp-scripts-bad
@@ -175,6 +176,16 @@ sp-scripts-bad:
 	  echo "sp-scripts-bad: a floorplan without spares passed"; exit 1; \
 	fi
 	grep '^spare start: no spare_ component' $(SP_CASE_OUT)/none.log
+	mkdir -p $(SP_CASE_OUT)/signoff/timing/func/slow_1p08V_125C $(SP_CASE_OUT)/changed
+	printf 'no path here\n' > $(SP_CASE_OUT)/signoff/timing/func/slow_1p08V_125C/setup.rpt
+	@if python3 scripts/worst_paths.py --signoff $(SP_CASE_OUT)/signoff --title case > $(SP_CASE_OUT)/worst.log 2>&1; then \
+	  echo "sp-scripts-bad: a report without a path passed the worst-path table"; exit 1; \
+	fi
+	grep '^worst paths: no path in $(SP_CASE_OUT)/signoff/timing/func/slow_1p08V_125C/setup.rpt' $(SP_CASE_OUT)/worst.log
+	@if python3 scripts/changed_paths_table.py --reports $(SP_CASE_OUT)/changed --title case > $(SP_CASE_OUT)/changed.log 2>&1; then \
+	  echo "sp-scripts-bad: a missing changed-paths report passed"; exit 1; \
+	fi
+	grep '^changed paths table: missing report $(SP_CASE_OUT)/changed/func_slow.rpt' $(SP_CASE_OUT)/changed.log
 	@echo "sp-scripts-bad: every case passed or failed as expected"
 
 # the worst setup and hold path through every net that the metal-only change routed, in every mode at slow and fast

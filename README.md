@@ -227,7 +227,7 @@ test with its planted fault, the `drops_clear` sweep verdict's two
 planted logs, the power breakdown's four planted failures, release 1.3's hand-off rename, power table, whole-run configuration and layout guard planted failures, the spare scripts' bad cases on a small generated case and the clock report's closed-gate case (`make sp-scripts-bad clock-report-closed-bad`), and the proofs
 that three surviving mutants change no output (`make survivor-proofs`, with
 a bad twin each).
-Not in CI, since they need the routed layouts: the spare access, scan, flush and select bad cases on the layouts and the metal-only change's miswired proof (`make sp-checks`, `make meco-checks`, `make meco-equivalence-bad`, all run by `make signoff`).
+Not in CI, since they need the routed layouts or the hand-off views: the spare access, scan, flush and select bad cases on the layouts, the changed-paths bad case and the metal-only change's miswired proof (`make sp-checks`, `make meco-checks`, `make meco-equivalence-bad`, all run by `make signoff`), and the hand-off's bad cases (`make sp-handoff-check-bad sp-handoff-inputs-bad sp-cell-names-bad`, run r52).
 
 `make signoff` builds every level to GDS, the ECO of release 1.1 and both
 levels of the grade S150 and of release 1.3, runs the whole sign-off of `bpr_acc_col`,
