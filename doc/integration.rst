@@ -736,9 +736,16 @@ files.
 Release 1.2's, from run r33's sign-off folders, have run r34's SHA-256.
 Release 1.3's, from run r45's sign-off folders, have run r46's SHA-256.
 
-Release 1.4.1 is not handed off yet.
-Its present layout (commit 4d2e494's mapping) has its whole sign-off in run r51; run r49 signed off the first mapping.
-Once run r51 ends, ``make sp-handoff sp-handoff-check sp-cell-names sp-liberty-vs-signoff`` hands off both releases,
-with ``SP_HANDOFF_BUILD_MECO`` and ``SP_HANDOFF_SIGNOFF_MECO`` naming run r51's build and sign-off folders of
-``bpr_top_sp_meco`` (``SP_BUILD_ROOT`` names a whole build).
-The comparison of release 1.4.1's cell names with release 1.4's runs then.
+Run r53 handed off both releases (``make sp-handoff sp-handoff-check sp-cell-names sp-liberty-vs-signoff`` with
+``SP_HANDOFF_BUILD_MECO`` and ``SP_HANDOFF_SIGNOFF_MECO`` naming run r51's build and sign-off folders of
+``bpr_top_sp_meco``; release 1.4 from the main build, whose layout equals run r51's byte for byte):
+
+- Views: 33 files; the manifest and the six SPEF date lines read back.
+- Guards: each sign-off's DEF is its build's layout; release 1.4's sign-off read the 6 column files handed off, release
+  1.4.1's the same 6 and release 1.4's base.
+- Read back: every view of the column and both tops, each top linked at slow, typical and fast with 198 ports, the
+  column linked in each top.
+- Cell names: release 1.4.1 shares 209 names with release 1.1, 205 with release 1.2, 214 with release 1.3 and 219 with
+  release 1.4, each with equal content; release 1.4's figures are run r52's again.
+- Liberty against sign-off: +0.005 to +0.032 ns of pessimism over 96 port groups and checks in ``func`` and
+  ``capture`` at slow and fast, for each top.

@@ -20,31 +20,37 @@ Its RTL and bench are release 1.3's with the patch ``meco/addr_error.patch``.
 Run r47 is the spare clock trial, run r48 lays out and signs off the base, and run r49 the first metal-only change,
 whose spares were the nearest to the register port's centre.
 Commit 4d2e494 takes each gate's spare by the middle of its inputs' drivers, after run r49's worst slew at the
-delta's ``nand2``; that layout is signed off in part (``--only electrical,frozen,goals``), and in whole by run r51.
+delta's ``nand2`` (2.39 ns at slow against 2.507 ns).
+Run r51, one ``make signoff`` of nine configurations from a clean checkout of 4d2e494, signs off both new levels and
+gives the released levels' files with run r45's SHA-256; ``bpr_top_lp`` failed there on three planted-fault runs that
+did not compile in sign-off's copies of the project, and passes its faults 8 of 8 on a rerun on the same build.
+Runs r52 and r53 hand off both releases.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - ``bpr_top_sp`` (r48)
-     - ``bpr_top_sp_meco`` (r49)
+     - ``bpr_top_sp`` (r48, r51)
+     - ``bpr_top_sp_meco`` (r51; r49 on the first mapping)
    * - whole sign-off
      - SIGNOFF PASS, 32 checks
      - SIGNOFF PASS, 32 checks
    * - power in the window, top with four columns (goal 63.4 mW)
      - 62.299 mW
-     - 62.313 mW
+     - 62.309 mW (r49: 62.313 mW)
    * - worst setup / hold slack, every mode and corner
      - +0.905 / +0.109 ns
-     - +0.908 / +0.109 ns
+     - +0.905 / +0.109 ns
    * - ``frozen``
      - ports, pins, pin order, outline equal to release 1.1's
      - base layers, ports, pins, pin order, outline equal to release 1.4's; 0 cells added, removed, moved or resized;
-       37 nets routed again (goal 37)
+       40 nets routed again (goal 40; r49: 37 of 37)
    * - own checks
      - ``make sp-checks``: every check passes
-     - ``make meco-checks``: every check passes but release 1.3's flush fault, replaced by
-       ``scan-flush-spare-gate-bad``
+     - ``make meco-checks``: every check passes
+   * - hand-off views, read back
+     - run r52, r53
+     - run r53
    * - release bars
      - not run
      - not run

@@ -82,3 +82,6 @@ r47_sp_spare_clock_trial,55aa410,bpr_top_sp,spare clock trial: release 1.3's top
 r48_sp_base,47ee47a,bpr_top_sp,32 spare clusters (0.339 points; 53.96% start with spares) added after release 1.3's placement; SIGNOFF PASS; power 62.299 mW meets 63.4; own checks pass; netlist equal to release 1.3's synthesis,0.905,0.000,0.109,,0,0,568992,186361,38828
 r49_meco_metal_only,4767bbf,bpr_top_sp_meco,STATUS.addr_error and ID 0x03 in metal and via layers only: 14 spare gates and 1 spare flop; 37 nets routed; SIGNOFF PASS (cells added/removed/moved/resized 0); power 62.313 mW; worst slew at the delta's nand2 led to commit 4d2e494's mapping,0.908,0.000,0.109,,0,0,568992,186361,38828
 r52_sp_handoff,22dc974,bpr_top_sp,hand-off views of release 1.4 from run r48's build and sign-off; read back; 209/205/214 cell names shared with releases 1.1/1.2/1.3 each equal; Liberty +0.005 to +0.032 ns,0.905,0.000,0.109,,0,0,568992,186361,38828
+r51_clean_signoff_nine,4d2e494,bpr_top_sp,make signoff of nine configurations from a clean checkout: eight SIGNOFF PASS; bpr_top_lp FAIL on 3 fault runs that did not compile (disk full under sign-off's copies; faults 8 of 8 on a rerun); released files with run r45's SHA-256; own checks of five tops pass,0.905,0.000,0.109,,0,0,568992,186361,38828
+r51_clean_signoff_nine,4d2e494,bpr_top_sp_meco,release 1.4.1 with the inputs-middle mapping: SIGNOFF PASS; frozen base layers; cells added/removed/moved/resized 0; nets_rerouted 40; power 62.309 mW; worst slew the SRAM's 0.326 ns,0.905,0.000,0.109,,0,0,568992,186361,38828
+r53_sp_handoff_both,4d2e494,bpr_top_sp_meco,hand-off views of releases 1.4 and 1.4.1 (run r51's meco build and sign-off); read back; 1.4.1 shares 209/205/214/219 names with 1.1/1.2/1.3/1.4 each equal; Liberty +0.005 to +0.032 ns,0.905,0.000,0.109,,0,0,568992,186361,38828

@@ -141,8 +141,8 @@ bpr_top_sp_meco,exceptions,21
 bpr_top_sp_meco,hold_slack_ns,0.108827
 bpr_top_sp_meco,max_delays_ns,7.5
 bpr_top_sp_meco,period_ns,7.5
-bpr_top_sp_meco,power_mw,62.3132
-bpr_top_sp_meco,setup_slack_ns,0.908178
+bpr_top_sp_meco,power_mw,62.3089
+bpr_top_sp_meco,setup_slack_ns,0.904621
 bpr_top_sp_meco,synth_cells,26859
 bpr_top_sp_meco,timed_endpoints,33091
-bpr_top_sp_meco,wire_length_um,2.09648e+06
+bpr_top_sp_meco,wire_length_um,2.09634e+06

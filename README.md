@@ -19,11 +19,11 @@ hardened once and placed four times.
 | 1.2 | `bpr_top_s150`, `bpr_acc_col_s150` | speed grade S150, `sclk` at 6.666 ns (150 MHz), a new layout with release 1.1's outline and pins | 1a51800 | r31, r32 | signed off |
 | 1.2.1 | releases 1.1 and 1.2 | a bench that answers release 1.2's surviving mutants; layouts byte for byte as before | 33b80e5 (bench 5078d9f) | r33, r34 | signed off |
 | 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off |
-| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | 47ee47a (layout) | r47, r48, r52 | whole sign-off PASS (r48); hand-off views read back (r52); release bars open |
-| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | 4767bbf (r49); 4d2e494 (present mapping) | r49 | whole sign-off PASS on the first mapping (r49); the present mapping signed off in part; release bars and hand-off open |
+| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | 4d2e494 | r47, r48, r51, r52, r53 | whole sign-off PASS (r48, r51); own checks pass (r51); hand-off views read back (r52, r53); release bars open |
+| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | 4d2e494 | r49, r51, r53 | whole sign-off PASS (r51; run r49 on the first mapping); own checks pass (r51); hand-off views read back (r53); release bars open |
 
 Each release's commit, figures and runs are on the releases page (`doc/releases.rst`).
-**State:** releases 1.0 to 1.3 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). Release 1.4's base and release 1.4.1's first metal-only change each end SIGNOFF PASS (runs r48 and r49, on the working build); one `make signoff` of all nine configurations from a clean checkout (run r51) and the release bars of both new levels are open.
+**State:** releases 1.0 to 1.3 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). Releases 1.4 and 1.4.1 are built from commit 4d2e494: one `make signoff` of nine configurations from a clean checkout (run r51) gives SIGNOFF PASS for eight, the released levels' files with run r45's SHA-256, and every own check of the five tops passing; `bpr_top_lp` failed there on three planted-fault runs that did not compile in sign-off's copies of the project (no message; the disk held 24 GB free for several copies of about 3 GB), and passes its faults check 8 of 8 on a rerun on the same build, so one clean run with nine passes is still open. The release bars of both new levels are open. `signoff/pending` is empty.
 
 ![bpr_top_sp_meco routed, release 1.4.1 (run r49): spare clusters in red, the change's nets in yellow](doc/images/bpr_top_sp_meco_routed.png)
 
@@ -95,13 +95,13 @@ Release 1.3: run r45 from a clean checkout of 04e6e77, sign-off figures of `bpr_
 
 Releases 1.4 and 1.4.1: runs r47 (trial), r48 (base) and r49 (the first metal-only change), sign-off figures of
 `bpr_top_sp` and `bpr_top_sp_meco` with their four `bpr_acc_col_lp` columns (release 1.3's, unchanged), and `make
-sp-checks` / `make meco-checks` on the same builds. Release 1.4.1's present mapping (commit 4d2e494) is signed off only
-in part (`--only electrical,frozen,goals`); its whole sign-off is run r51's.
+sp-checks` / `make meco-checks` on the same builds. Run r51 gives the base's figures again on a layout equal byte for
+byte; release 1.4.1's present mapping (commit 4d2e494) is run r51's column.
 
-| target | specification | release 1.4 (r48) | release 1.4.1 (r49) | source |
+| target | specification | release 1.4 (r48, r51) | release 1.4.1 (r49; r51) | source |
 |---|---|---|---|---|
-| power in the acquisition window, top with four columns | at most 63.4 mW | 62.299 mW | 62.313 mW | sign-off `power` |
-| setup slack, every mode, slow / fast | not negative | +1.128 / +0.905 ns | +0.908 ns worst | sign-off `slack` |
+| power in the acquisition window, top with four columns | at most 63.4 mW | 62.299 mW | 62.313 mW; 62.309 mW | sign-off `power` |
+| setup slack, every mode, slow / fast | not negative | +1.128 / +0.905 ns | +0.908 ns worst; +0.905 ns worst | sign-off `slack` |
 | hold slack, every mode, slow / fast | not negative | +0.325 / +0.109 ns | +0.109 ns worst | sign-off `slack` |
 | static IR drop, top | at most 2% | 0.096% | 0.096% | sign-off `ir` |
 | pins and outline against release 1.1 / against release 1.4 | equal | equal | equal, base layers equal | sign-off `frozen` |
@@ -110,14 +110,16 @@ in part (`--only electrical,frozen,goals`); its whole sign-off is run r51's.
 | clusters within 150 um of the register port's flops | at least 4 | 7 | | spares stage |
 | spare pins with a free `Via1` landing on the routed base | all | 1,760 of 1,760 | | `make spare-access` |
 | cells added, removed, moved, resized by the change | 0 | | 0, 0, 0, 0 | sign-off `frozen`, goals |
-| nets routed again by the change | the change's own count | | 37 of 37 (r49); 40 of 40 on commit 4d2e494's mapping | sign-off `frozen`, goal |
+| nets routed again by the change | the change's own count | | 37 of 37; 40 of 40 | sign-off `frozen`, goal |
 | ECO'd netlist against the patched RTL's synthesis, before any route | equal | | EQUIVALENT; the miswired plan NOT-EQUIVALENT | `make meco-equivalence` |
 | delta | 10 to 20 gates and 1 flop | | 14 gates, 1 flop, 7 base nets reused | `make meco-plan` |
-| insertion delay `sclk` / `cclk`, slow | at most 3.0 / 2.7 ns | 2.497 / 2.123 ns | 2.508 / 2.125 ns | clock report |
+| insertion delay `sclk` / `cclk`, slow | at most 3.0 / 2.7 ns | 2.497 / 2.123 ns | 2.508 / 2.125 ns; 2.497 / 2.124 ns | clock report |
 | skew within `sclk` / `cclk`, every mode, slow | at most 0.6 ns | 0.416 / 0.388 ns | 0.417 / 0.386 ns | clock report |
 | scan flush of all eight chains | pass | 2,327 bits | chain 7 of 492 flops, the new one shifting | `make scan-flush` |
 | coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | sign-off `coverage` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 | 28 / 20 (survivors 11 and 12 proved by `make meco-survivor-proofs`) | sign-off `mutants` |
+| worst slew at slow | Liberty's limits | an SRAM pin, 0.326 ns | 2.39 of 2.507 ns at the delta's `nand2`; the SRAM's 0.326 ns | sign-off `electrical` |
+| hand-off Liberty against sign-off | at most 5 ps better | +0.005 to +0.032 ns (r52) | +0.005 to +0.032 ns (r53) | `make sp-liberty-vs-signoff` |
 | release bars | pass | not run | not run | `signoff run --release` |
 
 ## Cells by level and unit
@@ -147,10 +149,12 @@ SRAMs and column boxes.
 `signoff/pending` is empty.
 Releases 1.4 and 1.4.1:
 
-- Open: `signoff run --release` on `bpr_top_sp` and `bpr_top_sp_meco`; release 1.4.1's hand-off views (release 1.4's
-  are read back, run r52).
-- Open until run r51 ends: one `make signoff` of nine configurations from a clean checkout of commit 4d2e494's flow;
-  release 1.4.1's present mapping has its whole sign-off there.
+- Open: `signoff run --release` on `bpr_top_sp` and `bpr_top_sp_meco`.
+- Open: one `make signoff` with nine passes. Run r51 from a clean checkout of 4d2e494 passed eight; `bpr_top_lp` failed
+  on three planted-fault runs whose copies of the project did not compile (the disk held 24 GB free for several 3 GB
+  copies side by side); its faults pass 8 of 8 on a rerun with 66 GB free, and every other figure is run r45's.
+- Run r51's own checks ran as each top's sign-off ended, side by side with the later sign-offs, not in `make signoff`'s
+  own sequence, which was stopped after its nine sign-offs.
 - The first metal-only change (run r49) took each delta gate's spare nearest the register port's centre; the reused
   `addr_q[7:6]` decode then drove 860 um from the north pins to its gate, the layout's worst slew (2.39 ns at slow
   against 2.507 ns). Commit 4d2e494 maps each gate by the middle of its inputs' drivers; that spreads the 14 gates over
