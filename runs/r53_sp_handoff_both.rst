@@ -1,5 +1,5 @@
 r53_sp_handoff_both: hand-off views of releases 1.4 and 1.4.1
-============================================================
+=============================================================
 
 ``make sp-handoff sp-handoff-check sp-cell-names sp-liberty-vs-signoff SP_HANDOFF_BUILD=
 SP_HANDOFF_BUILD_MECO=/var/cache/narwhal-bpr/clean18_build/bpr_top_sp_meco
