@@ -171,6 +171,8 @@ Releases 1.4 and 1.4.1:
   defaults leave release 1.3's runs as they were (`make lp-eqcheck` EQUIVALENT on release 1.3's netlist).
 - The trial's layout was not built again after the blockage rule of commit 47ee47a, which moves some of its pads.
 - The column carries no spares; a change inside it needs a new base.
+- CI from a fresh clone of ddcaf1b (HOME empty) passed in about 15 minutes; later commits change only documents and run
+  records.
 
 Release 1.3's weak points:
 
