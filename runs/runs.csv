@@ -85,3 +85,4 @@ r52_sp_handoff,22dc974,bpr_top_sp,hand-off views of release 1.4 from run r48's b
 r51_clean_signoff_nine,4d2e494,bpr_top_sp,make signoff of nine configurations from a clean checkout: eight SIGNOFF PASS; bpr_top_lp FAIL on 3 fault runs that did not compile (disk full under sign-off's copies; faults 8 of 8 on a rerun); released files with run r45's SHA-256; own checks of five tops pass,0.905,0.000,0.109,,0,0,568992,186361,38828
 r51_clean_signoff_nine,4d2e494,bpr_top_sp_meco,release 1.4.1 with the inputs-middle mapping: SIGNOFF PASS; frozen base layers; cells added/removed/moved/resized 0; nets_rerouted 40; power 62.309 mW; worst slew the SRAM's 0.326 ns,0.905,0.000,0.109,,0,0,568992,186361,38828
 r53_sp_handoff_both,4d2e494,bpr_top_sp_meco,hand-off views of releases 1.4 and 1.4.1 (run r51's meco build and sign-off); read back; 1.4.1 shares 209/205/214/219 names with 1.1/1.2/1.3/1.4 each equal; Liberty +0.005 to +0.032 ns,0.905,0.000,0.109,,0,0,568992,186361,38828
+r54_sp_release,4d2e494,bpr_top_sp,signoff run --release PASS (33 passed); release-bar mutants 29/30 and 20/20; record 19 of 19,0.905,0.000,0.109,,0,0,568992,186361,38828
