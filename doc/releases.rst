@@ -24,7 +24,7 @@ delta's ``nand2`` (2.39 ns at slow against 2.507 ns).
 Run r51, one ``make signoff`` of nine configurations from a clean checkout of 4d2e494, signs off both new levels and
 gives the released levels' files with run r45's SHA-256; ``bpr_top_lp`` failed there on three planted-fault runs that
 did not compile in sign-off's copies of the project, and passes its faults 8 of 8 on a rerun on the same build.
-Runs r52 and r53 hand off both releases, and run r54 passes release 1.4's release bars.
+Runs r52 and r53 hand off both releases; runs r54 and r55 pass the release bars of releases 1.4 and 1.4.1.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ Runs r52 and r53 hand off both releases, and run r54 passes release 1.4's releas
      - run r53
    * - release bars
      - PASS, 33 checks; mutants 29 of 30 and 20 of 20 (r54)
-     - not run
+     - PASS, 33 checks; mutants 28 of 30 and 20 of 20, survivors 11 and 12 proved; faults 18 of 18 (r55)
 
 Release 1.3, clock gating of the 133 MHz grade
 -----------------------------------------------

@@ -86,3 +86,4 @@ r51_clean_signoff_nine,4d2e494,bpr_top_sp,make signoff of nine configurations fr
 r51_clean_signoff_nine,4d2e494,bpr_top_sp_meco,release 1.4.1 with the inputs-middle mapping: SIGNOFF PASS; frozen base layers; cells added/removed/moved/resized 0; nets_rerouted 40; power 62.309 mW; worst slew the SRAM's 0.326 ns,0.905,0.000,0.109,,0,0,568992,186361,38828
 r53_sp_handoff_both,4d2e494,bpr_top_sp_meco,hand-off views of releases 1.4 and 1.4.1 (run r51's meco build and sign-off); read back; 1.4.1 shares 209/205/214/219 names with 1.1/1.2/1.3/1.4 each equal; Liberty +0.005 to +0.032 ns,0.905,0.000,0.109,,0,0,568992,186361,38828
 r54_sp_release,4d2e494,bpr_top_sp,signoff run --release PASS (33 passed); release-bar mutants 29/30 and 20/20; record 19 of 19,0.905,0.000,0.109,,0,0,568992,186361,38828
+r55_meco_release,a7aa25b,bpr_top_sp_meco,signoff run --release PASS (33 passed); release-bar mutants 28/30 and 20/20 (survivors 11 and 12 proved); faults 18/18; record 19 of 19,0.905,0.000,0.109,,0,0,568992,186361,38828

@@ -20,10 +20,10 @@ hardened once and placed four times.
 | 1.2.1 | releases 1.1 and 1.2 | a bench that answers release 1.2's surviving mutants; layouts byte for byte as before | 33b80e5 (bench 5078d9f) | r33, r34 | signed off |
 | 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off |
 | 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | 4d2e494 | r47, r48, r51, r52, r53, r54 | whole sign-off PASS (r48, r51); own checks pass (r51); hand-off views read back (r52, r53); release bars PASS (r54) |
-| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | 4d2e494 | r49, r51, r53 | whole sign-off PASS (r51; run r49 on the first mapping); own checks pass (r51); hand-off views read back (r53); release bars open |
+| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | 4d2e494 | r49, r51, r53, r55 | whole sign-off PASS (r51; run r49 on the first mapping); own checks pass (r51); hand-off views read back (r53); release bars PASS (r55) |
 
 Each release's commit, figures and runs are on the releases page (`doc/releases.rst`).
-**State:** releases 1.0 to 1.3 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). Releases 1.4 and 1.4.1 are built from commit 4d2e494: one `make signoff` of nine configurations from a clean checkout (run r51) gives SIGNOFF PASS for eight, the released levels' files with run r45's SHA-256, and every own check of the five tops passing; `bpr_top_lp` failed there on three planted-fault runs that did not compile in sign-off's copies of the project (no message; the disk held 24 GB free for several copies of about 3 GB), and passes its faults check 8 of 8 on a rerun on the same build, so one clean run with nine passes is still open. `signoff run --release` passes on `bpr_top_sp` (run r54); on `bpr_top_sp_meco` it is open. `signoff/pending` is empty.
+**State:** releases 1.0 to 1.3 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). Releases 1.4 and 1.4.1 are built from commit 4d2e494: one `make signoff` of nine configurations from a clean checkout (run r51) gives SIGNOFF PASS for eight, the released levels' files with run r45's SHA-256, and every own check of the five tops passing; `bpr_top_lp` failed there on three planted-fault runs that did not compile in sign-off's copies of the project (no message; the disk held 24 GB free for several copies of about 3 GB), and passes its faults check 8 of 8 on a rerun on the same build, so one clean run with nine passes is still open. `signoff run --release` passes on `bpr_top_sp` (run r54) and on `bpr_top_sp_meco` (run r55). `signoff/pending` is empty.
 
 ![bpr_top_sp_meco routed, release 1.4.1 (run r49): spare clusters in red, the change's nets in yellow](doc/images/bpr_top_sp_meco_routed.png)
 
@@ -120,7 +120,7 @@ byte; release 1.4.1's present mapping (commit 4d2e494) is run r51's column.
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 | 28 / 20 (survivors 11 and 12 proved by `make meco-survivor-proofs`) | sign-off `mutants` |
 | worst slew at slow | Liberty's limits | an SRAM pin, 0.326 ns | 2.39 of 2.507 ns at the delta's `nand2`; the SRAM's 0.326 ns | sign-off `electrical` |
 | hand-off Liberty against sign-off | at most 5 ps better | +0.005 to +0.032 ns (r52) | +0.005 to +0.032 ns (r53) | `make sp-liberty-vs-signoff` |
-| release bars | pass | PASS, mutants 29 / 20 (r54) | not run | `signoff run --release` |
+| release bars | pass | PASS, mutants 29 / 20 (r54) | PASS, mutants 28 / 20, faults 18 of 18 (r55) | `signoff run --release` |
 
 ## Cells by level and unit
 
@@ -149,7 +149,6 @@ SRAMs and column boxes.
 `signoff/pending` is empty.
 Releases 1.4 and 1.4.1:
 
-- Open: `signoff run --release` on `bpr_top_sp_meco` (`bpr_top_sp` passes, run r54).
 - Open: one `make signoff` with nine passes. Run r51 from a clean checkout of 4d2e494 passed eight; `bpr_top_lp` failed
   on three planted-fault runs whose copies of the project did not compile (the disk held 24 GB free for several 3 GB
   copies side by side); its faults pass 8 of 8 on a rerun with 66 GB free, and every other figure is run r45's.
