@@ -25,13 +25,16 @@ Run r51, one ``make signoff`` of nine configurations from a clean checkout of 4d
 gives the released levels' files with run r45's SHA-256; ``bpr_top_lp`` failed there on three planted-fault runs that
 did not compile in sign-off's copies of the project, and passes its faults 8 of 8 on a rerun on the same build.
 Runs r52 and r53 hand off both releases; runs r54 and r55 pass the release bars of releases 1.4 and 1.4.1.
+Run r56, one ``make signoff`` from a clean checkout of a7aa25b, ends with SIGNOFF PASS for all nine configurations and
+the own checks of the five tops passing in its own sequence (exit 0); every released level's files have run r45's
+SHA-256, and both new levels' files run r51's.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - ``bpr_top_sp`` (r48, r51)
-     - ``bpr_top_sp_meco`` (r51; r49 on the first mapping)
+     - ``bpr_top_sp`` (r48, r51, r56)
+     - ``bpr_top_sp_meco`` (r51, r56; r49 on the first mapping)
    * - whole sign-off
      - SIGNOFF PASS, 32 checks
      - SIGNOFF PASS, 32 checks

@@ -87,3 +87,6 @@ r51_clean_signoff_nine,4d2e494,bpr_top_sp_meco,release 1.4.1 with the inputs-mid
 r53_sp_handoff_both,4d2e494,bpr_top_sp_meco,hand-off views of releases 1.4 and 1.4.1 (run r51's meco build and sign-off); read back; 1.4.1 shares 209/205/214/219 names with 1.1/1.2/1.3/1.4 each equal; Liberty +0.005 to +0.032 ns,0.905,0.000,0.109,,0,0,568992,186361,38828
 r54_sp_release,4d2e494,bpr_top_sp,signoff run --release PASS (33 passed); release-bar mutants 29/30 and 20/20; record 19 of 19,0.905,0.000,0.109,,0,0,568992,186361,38828
 r55_meco_release,a7aa25b,bpr_top_sp_meco,signoff run --release PASS (33 passed); release-bar mutants 28/30 and 20/20 (survivors 11 and 12 proved); faults 18/18; record 19 of 19,0.905,0.000,0.109,,0,0,568992,186361,38828
+r56_clean_signoff_nine,a7aa25b,bpr_top_lp,make signoff of nine configurations from a clean checkout: nine SIGNOFF PASS (bpr_top_lp faults 8 of 8); own checks of five tops pass in make signoff's own sequence; released files with run r45's SHA-256; exit 0,0.770,0.000,0.109,,0,0,569887,186361,38828
+r56_clean_signoff_nine,a7aa25b,bpr_top_sp,release 1.4 in the same run: SIGNOFF PASS; files equal run r51's; make sp-checks passes,0.905,0.000,0.109,,0,0,568992,186361,38828
+r56_clean_signoff_nine,a7aa25b,bpr_top_sp_meco,release 1.4.1 in the same run: SIGNOFF PASS; files equal run r51's; make meco-checks passes,0.905,0.000,0.109,,0,0,568992,186361,38828

@@ -19,13 +19,13 @@ hardened once and placed four times.
 | 1.2 | `bpr_top_s150`, `bpr_acc_col_s150` | speed grade S150, `sclk` at 6.666 ns (150 MHz), a new layout with release 1.1's outline and pins | 1a51800 | r31, r32 | signed off |
 | 1.2.1 | releases 1.1 and 1.2 | a bench that answers release 1.2's surviving mutants; layouts byte for byte as before | 33b80e5 (bench 5078d9f) | r33, r34 | signed off |
 | 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off |
-| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | 4d2e494 | r47, r48, r51, r52, r53, r54 | whole sign-off PASS (r48, r51); own checks pass (r51); hand-off views read back (r52, r53); release bars PASS (r54) |
-| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | 4d2e494 | r49, r51, r53, r55 | whole sign-off PASS (r51; run r49 on the first mapping); own checks pass (r51); hand-off views read back (r53); release bars PASS (r55) |
+| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | a7aa25b (layout files of 4d2e494) | r47, r48, r51, r52, r53, r54, r56 | signed off: whole sign-off PASS in one clean `make signoff` of nine configurations with the own checks (r56); hand-off views read back (r52, r53); release bars PASS (r54) |
+| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | a7aa25b (layout files of 4d2e494) | r49, r51, r53, r55, r56 | signed off: whole sign-off PASS in the same `make signoff` with the own checks (r56; run r49 on the first mapping); hand-off views read back (r53); release bars PASS (r55) |
 
 Each release's commit, figures and runs are on the releases page (`doc/releases.rst`).
-**State:** releases 1.0 to 1.3 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). Releases 1.4 and 1.4.1 are built from commit 4d2e494: one `make signoff` of nine configurations from a clean checkout (run r51) gives SIGNOFF PASS for eight, the released levels' files with run r45's SHA-256, and every own check of the five tops passing; `bpr_top_lp` failed there on three planted-fault runs that did not compile in sign-off's copies of the project (no message; the disk held 24 GB free for several copies of about 3 GB), and passes its faults check 8 of 8 on a rerun on the same build, so one clean run with nine passes is still open. `signoff run --release` passes on `bpr_top_sp` (run r54) and on `bpr_top_sp_meco` (run r55). `signoff/pending` is empty.
+**State:** releases 1.0 to 1.4.1 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). One `make signoff` from a clean checkout of a7aa25b (run r56) gives SIGNOFF PASS for all nine configurations, runs the own checks of the five tops in its own sequence with every check passing, and exits 0; the released levels' `synth.v`, `final.def`, `final.gds` and `final.v` have run r45's SHA-256, and releases 1.4's and 1.4.1's files run r51's, which are commit 4d2e494's layouts. `signoff run --release` passes on `bpr_top_sp` (run r54) and on `bpr_top_sp_meco` (run r55). CI from a fresh clone of cacd32d (HOME empty) passed in about 12 minutes. `signoff/pending` is empty.
 
-![bpr_top_sp_meco routed, release 1.4.1 (run r49): spare clusters in red, the change's nets in yellow](doc/images/bpr_top_sp_meco_routed.png)
+![bpr_top_sp_meco routed, release 1.4.1 (commit 4d2e494's mapping, the layout of runs r51 and r56, `make sp-pictures`): spare clusters in red, the 40 nets of the change in yellow](doc/images/bpr_top_sp_meco_routed.png)
 
 ![bpr_top_lp routed, release 1.3 (run r45)](doc/images/bpr_top_lp_routed.png)
 
@@ -96,7 +96,8 @@ Release 1.3: run r45 from a clean checkout of 04e6e77, sign-off figures of `bpr_
 Releases 1.4 and 1.4.1: runs r47 (trial), r48 (base) and r49 (the first metal-only change), sign-off figures of
 `bpr_top_sp` and `bpr_top_sp_meco` with their four `bpr_acc_col_lp` columns (release 1.3's, unchanged), and `make
 sp-checks` / `make meco-checks` on the same builds. Run r51 gives the base's figures again on a layout equal byte for
-byte; release 1.4.1's present mapping (commit 4d2e494) is run r51's column.
+byte; release 1.4.1's present mapping (commit 4d2e494) is run r51's column. Run r56, the clean `make signoff` of
+a7aa25b, gives every figure of run r51's column again on the same files.
 
 | target | specification | release 1.4 (r48, r51) | release 1.4.1 (r49; r51) | source |
 |---|---|---|---|---|
@@ -149,11 +150,12 @@ SRAMs and column boxes.
 `signoff/pending` is empty.
 Releases 1.4 and 1.4.1:
 
-- Open: one `make signoff` with nine passes. Run r51 from a clean checkout of 4d2e494 passed eight; `bpr_top_lp` failed
-  on three planted-fault runs whose copies of the project did not compile (the disk held 24 GB free for several 3 GB
-  copies side by side); its faults pass 8 of 8 on a rerun with 66 GB free, and every other figure is run r45's.
-- Run r51's own checks ran as each top's sign-off ended, side by side with the later sign-offs, not in `make signoff`'s
-  own sequence, which was stopped after its nine sign-offs.
+- Run r56's start overlapped two other runs: run r55's `--release` of `bpr_top_sp_meco` on the main build, for about
+  ten minutes beside the loop's first two sign-offs, and CI's `--only` runs. Its files and figures equal run r51's.
+- Run r51 (commit 4d2e494) passed eight of nine: `bpr_top_lp` failed on three planted-fault runs whose copies of the
+  project did not compile with 24 GB free on the disk; run r56 with 59 GB free caught 8 of 8. Sign-off copies the
+  project once a fault, about 3 GB each and several at once, so the disk needs room for several copies (how many run
+  at once was not measured).
 - The first metal-only change (run r49) took each delta gate's spare nearest the register port's centre; the reused
   `addr_q[7:6]` decode then drove 860 um from the north pins to its gate, the layout's worst slew (2.39 ns at slow
   against 2.507 ns). Commit 4d2e494 maps each gate by the middle of its inputs' drivers; that spreads the 14 gates over
@@ -170,8 +172,8 @@ Releases 1.4 and 1.4.1:
   defaults leave release 1.3's runs as they were (`make lp-eqcheck` EQUIVALENT on release 1.3's netlist).
 - The trial's layout was not built again after the blockage rule of commit 47ee47a, which moves some of its pads.
 - The column carries no spares; a change inside it needs a new base.
-- CI from a fresh clone of ddcaf1b (HOME empty) passed in about 15 minutes; later commits change only documents and run
-  records.
+- CI from a fresh clone of cacd32d (HOME empty) passed in about 12 minutes (05:07 to 05:19, beside run r56's sign-off
+  loop); later commits change only documents and run records.
 
 Release 1.3's weak points:
 
