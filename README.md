@@ -236,9 +236,10 @@ that three surviving mutants change no output (`make survivor-proofs`, with
 a bad twin each).
 Not in CI, since they need the routed layouts or the hand-off views: the spare access, scan, flush and select bad cases on the layouts, the changed-paths bad case and the metal-only change's miswired proof (`make sp-checks`, `make meco-checks`, `make meco-equivalence-bad`, all run by `make signoff`), and the hand-off's bad cases (`make sp-handoff-check-bad sp-handoff-inputs-bad sp-cell-names-bad`, run r52).
 
-`make signoff` builds every level to GDS, the ECO of release 1.1 and both
-levels of the grade S150 and of release 1.3, runs the whole sign-off of `bpr_acc_col`,
-`bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp` and `bpr_top_lp`, then the
+`make signoff` builds every level to GDS, the ECO of release 1.1, both
+levels of the grade S150 and of release 1.3, release 1.4's base and release 1.4.1's metal-only change, runs the whole
+sign-off of `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp`,
+`bpr_top_lp`, `bpr_top_sp` and `bpr_top_sp_meco` one at a time, then the
 project's own checks on the ECO'd top (`make eco-checks`: clock report, flat
 timing, scan flush, four-state check, controller simulation at slow and fast,
 select timing and its planted fault, stricter antennas) and on the grade's
@@ -248,8 +249,15 @@ floorplan and scan check and the workload at the grade's period) and on
 release 1.3's top (`make lp-checks`: clock report through every clock gate at
 slow, typical and fast, flat timing, scan flush and every gated flop on a
 chain, four-state check, controller simulation with a free-sink probe, select
-timing with its three planted faults, stricter antennas, floorplan check);
+timing with its three planted faults, stricter antennas, floorplan check)
+and on the tops of releases 1.4 and 1.4.1 (`make sp-checks`: release 1.3's checks with the closed spare gates left out
+by structure, spare scan and spare access with their bad cases, the closed-gate and spare gate bad cases of the
+clock report and the flush, and the spare floorplan check; `make meco-checks`: the
+same with the new flop counted, and every changed path's slack in every mode at slow and fast);
 `SIGNOFF_OPTIONS=--record` records the figures.
+From a clean checkout it took 3 hours 10 minutes on 8 cores (run r56); sign-off copies the project, about 3 GB, for
+each planted fault, several at once, so the disk needs room for those copies beside the build (run r51's faults failed
+with 24 GB free, run r56's passed with 59 GB).
 `make lp-power-whole` runs sign-off's power check of both release 1.3 levels
 over the whole workload run, each with its own `--out`, on configurations that
 `scripts/whole_run_config.py` writes without the window of their limits.
