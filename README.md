@@ -23,7 +23,7 @@ hardened once and placed four times.
 | 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | a7aa25b (layout files of 4d2e494) | r49, r51, r53, r55, r56 | signed off: whole sign-off PASS in the same `make signoff` with the own checks (r56; run r49 on the first mapping); hand-off views read back (r53); release bars PASS (r55) |
 
 Each release's commit, figures and runs are on the releases page (`doc/releases.rst`).
-**State:** releases 1.0 to 1.4.1 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). One `make signoff` from a clean checkout of a7aa25b (run r56) gives SIGNOFF PASS for all nine configurations, runs the own checks of the five tops in its own sequence with every check passing, and exits 0; the released levels' `synth.v`, `final.def`, `final.gds` and `final.v` have run r45's SHA-256, and releases 1.4's and 1.4.1's files run r51's, which are commit 4d2e494's layouts. `signoff run --release` passes on `bpr_top_sp` (run r54) and on `bpr_top_sp_meco` (run r55). CI from a fresh clone of cacd32d (HOME empty) passed in about 12 minutes. `signoff/pending` is empty.
+**State:** releases 1.0 to 1.4.1 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). One `make signoff` from a clean checkout of a7aa25b (run r56) gives SIGNOFF PASS for all nine configurations, runs the own checks of the five tops in its own sequence with every check passing, and exits 0; the released levels' `synth.v`, `final.def`, `final.gds` and `final.v` have run r45's SHA-256, and releases 1.4's and 1.4.1's files run r51's, which are commit 4d2e494's layouts. `signoff run --release` passes on `bpr_top_sp` (run r54) and on `bpr_top_sp_meco` (run r55). CI from a fresh clone of 3f4b929 (HOME empty) passed in about 10 minutes. `signoff/pending` is empty.
 
 ![bpr_top_sp_meco routed, release 1.4.1 (commit 4d2e494's mapping, the layout of runs r51 and r56, `make sp-pictures`): spare clusters in red, the 40 nets of the change in yellow](doc/images/bpr_top_sp_meco_routed.png)
 
@@ -173,7 +173,8 @@ Releases 1.4 and 1.4.1:
 - The trial's layout was not built again after the blockage rule of commit 47ee47a, which moves some of its pads.
 - The column carries no spares; a change inside it needs a new base.
 - CI from a fresh clone of cacd32d (HOME empty) passed in about 12 minutes (05:07 to 05:19, beside run r56's sign-off
-  loop); later commits change only documents and run records.
+  loop), and from a fresh clone of 3f4b929 in about 10 minutes (08:05 to 08:15, alone); later commits change only the
+  README.
 
 Release 1.3's weak points:
 
