@@ -177,8 +177,9 @@ While ``cclk`` is in reset, ``reg_ack`` and ``m_axis_tvalid`` stay 0.
 While ``sclk`` is in reset, the ADC inputs are ignored, and a ``TAP_CMD``
 is acknowledged at once with ``STATUS.cmd_error`` set.
 A reset of either side empties the record FIFO.
-A request on the register port is taken in the first ``cclk`` cycle after
-its reset ends.
+A request held through a reset counts as one that rose in the first ``cclk``
+cycle after the reset ends, so an ordinary access is acknowledged at the
+fourth rising ``cclk`` edge after ``rst_n`` rises.
 
 ADC stream and slots
 --------------------
@@ -198,10 +199,11 @@ resynchronizing one), and a marker held for two cycles gives one.
 Each error sets ``STATUS.slip``.
 
 Records are formed only while a window is open.
-A window opens at a marker when ``CTRL.run`` is 1, and lasts ``win_len``
-turns.
+A window opens at a turn start when ``CTRL.run`` is 1, and lasts
+``win_len`` turns.
 Windows follow each other without a gap while ``run`` stays 1.
-When ``run`` is 0 at a marker, the window in progress ends without records.
+When ``run`` is 0 at a turn start, the window in progress ends without
+records.
 
 Windows cut by a resynchronization
 ----------------------------------
@@ -234,7 +236,7 @@ accumulator accesses meet in these cases:
    * - s other than 0, p = 1
      - 0 to 3 of slot s
      - the cut turn adds bins 0 to 3 of the next turn's slot 0 to them in place of slot s's own bins, and writes slot 0's bins alone when the cut turn is the window's first
-   * - a second resynchronization within eight cycles
+   * - a second resynchronization eight cycles or fewer after the first
      - all of slot 0
      - not defined until a window's first turn writes them again
 
@@ -404,7 +406,7 @@ Every request is acknowledged within 70 ``cclk`` cycles.
    * - 0x20
      - TAP_CMD
      - WO, RO
-     - write [0]: 1 writes {TAP_HI, TAP_LO} to slot TAP_SLOT, 0 reads slot TAP_SLOT into TAP_LO and TAP_HI; read [0] last command was a write, [1] last command failed
+     - write [0]: 1 writes {TAP_HI, TAP_LO} to slot TAP_SLOT, 0 reads slot TAP_SLOT into TAP_LO and TAP_HI; read [0] last command was a write (0), [1] last command failed (0)
    * - 0x24
      - TURN
      - RO
@@ -419,8 +421,9 @@ Release 1.4.1 also flags such an access in ``STATUS.addr_error`` (below).
 Release 1.0 reads revision 0x01 in ``ID`` and has no ``DROPS_CLR``, so
 0x28 reads 0 and ignores writes there.
 Unused bits read 0.
-The tap word holds tap k in bits [12k+11:12k]; bits above the last tap are
-not stored and read 0.
+The tap word holds tap k in bits [12k+11:12k].
+``TAP_HI`` keeps all 32 bits as written; the bank stores bits [59:0], so a
+read command loads 0 into ``TAP_HI`` [31:28].
 
 ``STATUS.sclk_reset`` is 1 while the ``sclk`` domain is in reset as seen from
 ``cclk``.
@@ -469,8 +472,8 @@ Control fields
 A write made while an earlier value is still crossing replaces it, so the
 last value written always arrives.
 ``out_shift`` and ``win_len`` take effect when the next window opens.
-``mu``, ``lms_en`` and ``GUARD`` take effect at the next marker.
-A change of ``run`` from 0 to 1 opens a window at the next marker.
+``mu``, ``lms_en`` and ``GUARD`` take effect at the next turn start.
+A change of ``run`` from 0 to 1 opens a window at the next turn start.
 
 Tap commands
 ------------

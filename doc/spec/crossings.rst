@@ -65,6 +65,7 @@ stays in reset until that clock runs.
 After a reset every toggle and every acknowledge is 0 on both sides, so no
 crossing starts with a transfer in flight.
 A transfer that was in flight when the reset came is abandoned.
+A tap command in flight may or may not have been made in its bank.
 
 ``sclk`` reset state
 --------------------
@@ -230,7 +231,7 @@ so it can never end the wait.
    * - answer loaded with ``DROPS``
      - when the first snapshot taken after the clear's edge arrives
    * - ``reg_ack``, answered
-     - 8 to 12 in the ``drops_clear`` runs of ``build/so_eco_bench3`` and ``build/so_eco_bench4``
+     - 8 to 14 ``cclk`` cycles with ``sclk`` running
    * - ``reg_ack``, timed out
      - 66
 
@@ -245,8 +246,9 @@ Its answer leaves ``sclk`` with the next snapshot, at most one round trip of 3
 So ``sclk`` stopped after 1 edge gives a time-out, and ``sclk`` stopped after
 the edges in 5 ``cclk`` cycles and 7 more (14 at 7.5 ns, 15 at 6.666 ns) gives
 an answer.
-The ``drops_clear`` run's ``sclk``-stop sweep spans that range; in run r31 the
-last stop that timed out came after at most 11 edges at either period.
+The ``drops_clear`` run's ``sclk``-stop sweep spans these stops, from 1 edge to
+14 edges at an ``sclk`` period of 7.5 ns and to 15 edges at 6.666 ns; in run
+r31 the last stop that timed out came after at most 11 edges at either period.
 
 The timer is the tap command's.
 ``bpr_tapcmd_cdc`` keeps one wait flag for each user, ``waiting`` for a tap

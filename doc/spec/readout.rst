@@ -166,7 +166,9 @@ A clear's time-out also sets ``STATUS.cmd_error`` and leaves ``TAP_CMD`` [1].
 
 While ``cclk`` is in reset the input registers are cleared and ``reg_ack``
 stays 0.
-A request held at the end of the reset is taken in the first cycle after it.
+A request held through a reset counts as one that rose in the first ``cclk``
+cycle after the reset ends, so an ordinary access is acknowledged at the
+fourth rising ``cclk`` edge after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +180,13 @@ A request held at the end of the reset is taken in the first cycle after it.
    * - ``TAP_CMD`` write, refused
      - 2 ``cclk`` cycles
    * - ``TAP_CMD`` write, answered
-     - 5 ``cclk`` cycles and 4 ``sclk`` cycles, plus the tap loop's time from ``host_req`` to ``host_done``
+     - 5 ``cclk`` cycles and 4 ``sclk`` cycles, plus 4 to 6 ``sclk`` cycles from ``host_req`` to ``host_done``, more only in the cycles of a resynchronization
    * - ``TAP_CMD`` write, timed out
      - 66 ``cclk`` cycles
    * - ``DROPS_CLR`` write with bit 0 at 1, refused or with ``STATUS.sclk_reset`` at 1
      - 2 ``cclk`` cycles
    * - ``DROPS_CLR`` write with bit 0 at 1, answered
-     - 8 to 12 ``cclk`` cycles in the ``drops_clear`` runs of ``build/so_eco_bench3`` and ``build/so_eco_bench4``
+     - 8 to 14 ``cclk`` cycles with ``sclk`` running
    * - ``DROPS_CLR`` write with bit 0 at 1, timed out
      - 66 ``cclk`` cycles
 

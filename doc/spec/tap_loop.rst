@@ -114,7 +114,7 @@ Bin n of slot s is
   y[n] = sat12((sum over k = 0 .. NTAPS-1 of h_s[k] x[n-k]) >>> out_shift)
 
 with h 12-bit signed and x 8-bit signed.
-The sum is exact in 22 bits (``NTAPS`` = 4).
+The sum is exact in 23 bits (``NTAPS`` = 5).
 ``sat12`` clips to -2048 and 2047.
 ``out_shift`` is the slot's own field from ``smp_ctrl``.
 

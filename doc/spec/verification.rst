@@ -145,7 +145,7 @@ Runs
        Then ``m_axis_tready`` random at 60%, with every beat held until it is taken and every record checked.
      - FIFO depth, drop counting
    * - ``resets``
-     - A 40 ns reset in mid-traffic with a register request held from inside the reset, answered in the first cycle after it.
+     - A 40 ns reset in mid-traffic with a register request held from inside the reset, answered as one that rose in the first cycle after it.
        Register values after reset.
        A 40 ns reset at four offsets in a record transfer and at sixteen offsets in a tap command crossing, the tap word then old or new.
        Records after every reset.
@@ -179,7 +179,7 @@ Runs
        24 clears with ``sclk`` restarted 530 ns to 587.5 ns after ``reg_req`` in 2.5 ns steps: the run fails unless one is answered in the time-out's own cycle.
        24 clears each after a tap command pending after its time-out, made by a burst of 5 to 16 ``sclk`` edges that ends as the clear's wait starts, so that the tap's late answer lands in the wait: a timed-out clear must be acknowledged as late as a plain time-out, an answered one no later.
        With the ``sclk`` domain in reset: a clear acknowledged at once without ``STATUS.cmd_error``; then a clear 0 to 5 cycles after each of six resets.
-       A clear held in flight into a reset of both domains, of the ``sclk`` domain alone (``sclk`` stopped) and of the ``cclk`` domain alone (``cclk`` stopped, the ``sclk`` domain running out of reset), each 1, 4 and 7 cycles after ``reg_req``: taken in the first cycle after the ``cclk`` reset and acknowledged at once without ``STATUS.cmd_error``, ``DROPS`` 0, and the next clear answered.
+       A clear held in flight into a reset of both domains, of the ``sclk`` domain alone (``sclk`` stopped) and of the ``cclk`` domain alone (``cclk`` stopped, the ``sclk`` domain running out of reset), each 1, 4 and 7 cycles after ``reg_req``: counted as one that rose in the first cycle after the ``cclk`` reset and acknowledged at once without ``STATUS.cmd_error``, ``DROPS`` 0, and the next clear answered.
        Records and ``DROPS`` after the resets.
        Then the clear at a saturated count, in the ``drops_clear`` run with the test's own seed (a run given ``+seed`` says that it left it to that run): with ``m_axis_tready`` low every record is dropped, one per four ``sclk`` cycles, and ``DROPS`` is read every 8192 ``sclk`` cycles until it reads 65535 (after 32 reads at 7.5 ns and at 6.666 ns).
        1024 ``sclk`` cycles later ``DROPS`` still reads 65535, and a drop at the saturated count sets ``STATUS.drop`` again after it was cleared.
@@ -208,7 +208,7 @@ Not checked by the bench
    * - the 12-cycle write-back bound and the single pending write
      - They are inside the tap loop. The RTL's assertions check them in every run.
    * - sums that a resync leaves undefined
-     - The interface page leaves slot 0 open after two resyncs within eight cycles. Records with such a sum are loose. The ``markers`` run has none.
+     - After a second resynchronization eight cycles or fewer after the first, the interface description, section Windows cut by a resynchronization, leaves all of slot 0 not defined until a window's first turn writes it again. Records with such a sum are loose. The ``markers`` run has none.
    * - a read and a write of the odd bank in one cycle
      - Only a resync shortens the gap between two reads of a column, and the slot after the gap is always slot 0, in the even bank. The column's odd-bank collision logic is unreachable from the ports.
    * - a write-1-to-clear and a new event of the same bit in one cycle

@@ -202,7 +202,7 @@ Weak points and checks left out:
 - The clock multiplexer select check times the switch into and out of shift from the netlist and the protocol; the mux cell's own arcs and the asynchronous `test_mode` at the gates are not timed.
 - The capture count of the `test_modes` run is judged on the RTL and the synthesized netlist only; on the scan-stitched netlist shift loads the slot counter from the chains.
 - A drop in the clear's own `sclk` cycle is not seen at the ports; an RTL assertion and the unit testbench check it. A clear at a saturated count is checked at the ports by the patched bench's `drops_clear` runs, with drops stopped; in a drop's cycle, in mid-traffic and at a second saturation only by `make eco-saturated-clear`.
-- Two resyncs within eight cycles leave the records of their window undefined; such windows carry the slip flag.
+- A second resync eight cycles or fewer after the first leaves all bins of slot 0 not defined until a window's first turn writes them again (the interface page, Windows cut by a resynchronization).
 - The SRAM Liberty gives `A_DOUT` a capacitance limit that no cell meets; sign-off does not flag it.
 - The project's own checks leave out the typical corner, and the grade's controller bench takes its `sclk` period as a compile-time parameter, not a plusarg.
 - The grade's floorplan check and own checks need the grade's layout and run in `make signoff`, not in CI.
