@@ -37,6 +37,7 @@ include tools/s150.mk
 include tools/lp.mk
 include tools/meco.mk
 include tools/sp.mk
+include tools/fix.mk
 include handoff_s150.mk
 include handoff_lp.mk
 include handoff_sp.mk
@@ -46,6 +47,7 @@ include checks_sp.mk
 include tests/eco/tests.mk
 include tests/lp/tests.mk
 include tests/meco/tests.mk
+include tests/fix/tests.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
 
@@ -58,6 +60,12 @@ check-tools:
 ci:
 	$(MAKE) bench
 	$(MAKE) unit
+	$(MAKE) fix-unit
+	$(MAKE) fix-tests fix-tests-before
+	$(MAKE) fix-early
+	$(MAKE) fix-check-floorplan
+	$(MAKE) fix-eqcheck fix-eqcheck-bad
+	$(MAKE) fix-frozen-start-check fix-frozen-start-check-bad
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
@@ -71,7 +79,6 @@ ci:
 	$(MAKE) antenna-strict-bad
 	$(MAKE) controller-results-bad
 	$(MAKE) integration-tables-bad
-	$(MAKE) eco-held-check-bad
 	$(MAKE) eco-saturated-clear eco-saturated-clear-bad
 	$(MAKE) s150-src-bad s150-cell-names-bad s150-handoff-rename-bad s150-workload-bad
 	$(MAKE) lp-handoff-rename-bad lp-power-table-bad lp-power-whole-config-bad lp-same-layout-bad
@@ -85,15 +92,16 @@ ci:
 survivor-proofs:
 	python3 tests/proofs/survivors.py build/proofs
 
-# lock, design, bench, coverage and mutants of every level, then lock, design and bench of the ECO and of the 150 MHz
-# grade's two levels on their patched copies, of release 1.3's two levels on theirs, and of release 1.4's base and
-# release 1.4.1 on theirs
+# lock, design, bench, coverage and mutants of release 1.5's top, whose column is release 1.3's; lock, design, bench,
+# coverage and mutants of release 1.0's levels, and lock, design and bench of the 150 MHz grade's two levels, of
+# release 1.3's two levels and of release 1.4's base on their patched copies. The ECO of release 1.1 and the metal-only
+# change of release 1.4.1 are outside CI: their levels are built and checked at commit c573a0c.
 bench:
+	$(MAKE) fix-src
+	signoff run signoff/bpr_top_sp_fix.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/bpr_top_sp-fix
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/$$level; \
 	done
-	$(MAKE) eco-src
-	signoff run signoff/bpr_top_eco.toml --only lock,design,bench -j 8 --out $(CI_OUT)/bpr_top-eco
 	$(MAKE) s150-src
 	for config in $(S150_LEVELS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench -j 8 --out $(CI_OUT)/$$config; \
@@ -103,8 +111,6 @@ bench:
 	  signoff run signoff/$$config.toml --only lock,design,bench -j 8 --out $(CI_OUT)/$$config; \
 	done
 	signoff run signoff/$(SP_TOP).toml --only lock,design,bench -j 8 --out $(CI_OUT)/$(SP_TOP)
-	$(MAKE) meco-src
-	signoff run signoff/bpr_top_sp_meco.toml --only lock,design,bench -j 8 --out $(CI_OUT)/bpr_top_sp_meco
 
 # unit benches, each of which ends on UNIT PASS
 unit:
@@ -135,25 +141,18 @@ check-floorplan: check-floorplan-bpr_acc_col check-floorplan-bpr_top
 
 equivalence: equivalence-bpr_top
 
-# every level to GDS, the ECO of release 1.1 on the top, both levels of the 150 MHz grade and of release 1.3, release
-# 1.4's spare base and release 1.4.1's metal-only change on it, the whole sign-off run of each configuration, then the
-# project's own checks on the ECO'd top, the grade's top, release 1.3's top and both spare tops;
-# SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv
+# The hand-off: release 1.3's column and release 1.5's top to GDS, the whole sign-off run of each, one at a time, then
+# the project's own checks on the top; SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv. Every
+# earlier release's layouts, sign-off and own checks are made by make signoff at commit c573a0c.
 SIGNOFF_CORES = 8
 SIGNOFF_OPTIONS ?=
-SIGNOFF_CONFIGS := bpr_acc_col bpr_top bpr_top_eco bpr_acc_col_s150 bpr_top_s150 bpr_acc_col_lp bpr_top_lp bpr_top_sp bpr_top_sp_meco
-ECO_SIGNOFF := build/signoff/bpr_top-eco
-signoff: final-bpr_acc_col final-bpr_top eco-final views-bpr_acc_col_s150 final-bpr_top_s150 s150-frozen-start s150-pin-table-check \
-  views-bpr_acc_col_lp final-bpr_top_lp final-bpr_top_sp meco-final
+SIGNOFF_CONFIGS := bpr_acc_col_lp bpr_top_sp_fix
+signoff: views-bpr_acc_col_lp final-bpr_top_fix
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	done; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) s150-checks || status=1; \
-	$(MAKE) lp-checks || status=1; \
-	$(MAKE) sp-checks || status=1; \
-	$(MAKE) meco-checks || status=1; \
+	$(MAKE) fix-checks || status=1; \
 	exit $$status
 
 # The grade's pin compatibility is judged against release 1.1's routed layout. Its DEF names release 1.1's column,

@@ -17,6 +17,8 @@ SP_SOURCE_STAGE ?= lp-src
 # its base's
 SP_FLOORPLAN ?=
 SP_FLOORPLAN_BUILD ?= $(LP_TOP_BUILD)
+# the floorplan DEF of the placed database that the spares went into
+SP_BASE_FLOORPLAN ?= build/$(LP_TOP)/floorplan.def
 # checks that only a metal-only change has
 SP_EXTRA_CHECKS ?=
 SP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -25,7 +27,8 @@ SP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 sp-checks:
 	$(MAKE) sp-checks-run LP_TOP_BUILD=$(SP_TOP_BUILD) LP_TOP_SIGNOFF=$(SP_TOP_SIGNOFF) LP_CHECKS_OUT=$(SP_CHECKS_OUT) MEASURE_CLOSED_GATES=1 \
 	  LP_RTL_SOURCE=$(SP_RTL_SOURCE) SP_SOURCE_STAGE=$(SP_SOURCE_STAGE) \
-	  SP_FLOORPLAN_BUILD=$(if $(SP_FLOORPLAN),$(SP_FLOORPLAN),$(SP_TOP_BUILD)) SP_EXTRA_CHECKS="$(SP_EXTRA_CHECKS)"
+	  SP_FLOORPLAN_BUILD=$(if $(SP_FLOORPLAN),$(SP_FLOORPLAN),$(SP_TOP_BUILD)) SP_EXTRA_CHECKS="$(SP_EXTRA_CHECKS)" \
+	  SP_BASE_FLOORPLAN=$(SP_BASE_FLOORPLAN)
 
 # the same checks on release 1.4.1's layout, its chain map with the new flop and the patched RTL
 .PHONY: meco-checks
@@ -91,9 +94,9 @@ sp_floorplan = python3 scripts/check_floorplan.py --level bpr_top --def $(SP_FLO
 .PHONY: check-floorplan-sp
 check-floorplan-sp:
 	mkdir -p $(LP_CHECKS_OUT)
-	python3 scripts/spare_start_def.py --floorplan build/$(LP_TOP)/floorplan.def --placed $(SP_FLOORPLAN_BUILD)/place_dp.def \
+	python3 scripts/spare_start_def.py --floorplan $(SP_BASE_FLOORPLAN) --placed $(SP_FLOORPLAN_BUILD)/place_dp.def \
 	  --out $(SP_START_DEF)
-	@echo "without spares:"; $(call sp_floorplan,build/$(LP_TOP)/floorplan.def) | grep '^outline'
+	@echo "without spares:"; $(call sp_floorplan,$(SP_BASE_FLOORPLAN)) | grep '^outline'
 	@echo "with spares:"; $(call sp_floorplan,$(SP_START_DEF))
 
 # every spare pin keeps a free access point on the routed DEF; a copy with one spare output covered must fail

@@ -26,15 +26,27 @@ source flow/port_buffers.tcl
 set tree_skew [dict get {bpr_acc_col_lp 0.10 bpr_top_lp 0.25} $level]
 # A clock gate of six registers or fewer drives them itself: marked as a leaf, it takes no tree behind it, and the
 # tree reaches it earlier by its own delay.
+# A gate whose loads include a macro's clock pin is never a leaf: the banks' gate drives the tap banks and the four
+# columns, which lie across the die and take a tree.
+proc drives_macro {net_name} {
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set leaf_gates {}
 foreach cell [get_cells -quiet -filter "ref_name == $clock_gate_master" *] {
-  if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]] -filter "direction == input"]] <= 6} {
+  set out [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
+  if {[llength [get_pins -quiet -of_objects $out -filter "direction == input"]] <= 6 && ![drives_macro [get_full_name $out]]} {
     lappend leaf_gates [get_full_name $cell]
   }
 }
 # so is the one buffer that a gate drives, where it drives eight registers or fewer
 foreach cell [get_cells -quiet clock_gate_buffer_*] {
-  if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]] <= 8} {
+  set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  if {[llength [get_pins -quiet -of_objects $out -filter "direction == input"]] <= 8 && ![drives_macro [get_full_name $out]]} {
     lappend leaf_gates [get_full_name $cell]
   }
 }

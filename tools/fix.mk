@@ -1,0 +1,174 @@
+# release 1.5: release 1.4.1's source with the record tag rings and the bank reset (fix/record_tags_and_bank_reset.patch),
+# laid out anew as release 1.4's spare base is: release 1.3's stages to the placed database, release 1.4's spare
+# clusters, then release 1.3's clock tree, route and repair stages; included by the project's Makefile after tools/sp.mk
+#
+# The column is release 1.3's bpr_acc_col_lp, unchanged: the top drives its reset from the bank reset.
+
+FIX_PATCH := fix/record_tags_and_bank_reset.patch
+FIX_SRC := build/fix/src
+FIX_PLACE := bpr_top_fix_place
+FIX_TOP := bpr_top_fix
+FIX_SIGNOFF := build/signoff/bpr_top_sp-fix
+FIX_THREADS := 8
+fix_env = LEVEL=$(LP_TOP) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth.v SDC_FILE=$(call lp_sdc,$(LP_TOP)) THREADS=$(FIX_THREADS)
+
+# The frozen start of the top's pin compatibility: release 1.1's routed DEF (make eco-final, which is outside this
+# release's build) cut to its outline, rows and pins, committed; this target writes it again from such a build.
+.PHONY: fix-frozen-start
+fix-frozen-start: eco-final
+	python3 scripts/frozen_start.py --def $(ECO_BUILD)/final.def --out flow/fix/release_1_1_pins.def --drop-master bpr_acc_col \
+	  --pins-only --source "release 1.1's routed DEF (make eco-final)"
+
+# The committed start against the committed pin table that the floorplan places the pins by, both release 1.1's; a copy
+# of the start with one pin moved by 0.48 um must differ.
+.PHONY: fix-frozen-start-check fix-frozen-start-check-bad
+fix-frozen-start-check:
+	@mkdir -p build/fix_frozen
+	python3 scripts/pin_table.py --def flow/fix/release_1_1_pins.def --out build/fix_frozen/pins_table.tcl \
+	  --source "release 1.1's routed layout (make eco-final)"
+	diff flow/s150/release_1_1_pins.tcl build/fix_frozen/pins_table.tcl
+fix-frozen-start-check-bad:
+	@mkdir -p build/fix_frozen
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r'(- adc_data\[0\] .*?PLACED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1, flags=re.S); \
+	  sys.exit('no adc_data[0] pin to move') if count != 1 else open(sys.argv[2], 'w').write(text)" \
+	  flow/fix/release_1_1_pins.def build/fix_frozen/moved_pin.def
+	python3 scripts/pin_table.py --def build/fix_frozen/moved_pin.def --out build/fix_frozen/moved_pin_table.tcl \
+	  --source "release 1.1's routed layout (make eco-final)"
+	@if diff flow/s150/release_1_1_pins.tcl build/fix_frozen/moved_pin_table.tcl > build/fix_frozen/moved_pin.diff; then \
+	  echo "fix-frozen-start-check-bad: a moved pin passed"; exit 1; \
+	fi
+	@grep -c adc_data build/fix_frozen/moved_pin.diff
+	@echo "fix-frozen-start-check-bad: failed as expected"
+
+# release 1.4.1's source copy (meco-src) with the release's patch
+.PHONY: fix-src
+fix-src: meco-src
+	@$(STAGE) build/fix/src.stamp build/fix/src.log -- $(FIX_PATCH) build/meco/src.stamp -- \
+	  sh -c 'rm -rf $(FIX_SRC) && mkdir -p build/fix && cp -r $(MECO_SRC) $(FIX_SRC) && \
+	    patch -d $(FIX_SRC) -p1 --no-backup-if-mismatch < $(FIX_PATCH)'
+
+# the patch from an edited copy of release 1.4.1's sources in FIX_WORK
+FIX_WORK ?= build/fix_work
+FIX_PATCH_DIR := build/fix_patch
+.PHONY: fix-patch
+fix-patch: meco-src
+	rm -rf $(FIX_PATCH_DIR) && mkdir -p $(FIX_PATCH_DIR)/a/tests $(FIX_PATCH_DIR)/b/tests
+	cp -r $(MECO_SRC)/rtl $(MECO_SRC)/tb $(FIX_PATCH_DIR)/a/ && cp -r $(MECO_SRC)/tests/unit $(FIX_PATCH_DIR)/a/tests/
+	cp -r $(FIX_WORK)/rtl $(FIX_WORK)/tb $(FIX_PATCH_DIR)/b/ && cp -r $(FIX_WORK)/tests/unit $(FIX_PATCH_DIR)/b/tests/
+	{ echo 'release 1.5: record tag rings and the bank reset; written by make fix-patch from $(FIX_WORK) against release 1.4.1'; echo; \
+	  cd $(FIX_PATCH_DIR) && { diff -ruN a b || test $$? -eq 1; } | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/'; } > $(FIX_PATCH).new
+	mv $(FIX_PATCH).new $(FIX_PATCH)
+
+# the unit benches on the release's source copy; FIX_UNIT_BENCHES picks some by name
+FIX_UNIT_BENCHES ?= $(notdir $(basename $(UNIT_BENCHES)))
+.PHONY: fix-unit
+fix-unit: fix-src
+	$(MAKE) unit RTL_SOURCE=$(FIX_SRC)/rtl UNIT_BENCHES='$(addprefix $(FIX_SRC)/tests/unit/,$(addsuffix .sv,$(FIX_UNIT_BENCHES)))' \
+	  UNIT_OUT=build/fix_unit
+
+# The top to its placed database, by release 1.3's scripts and settings (LEVEL names release 1.3's top), with the
+# column's views of release 1.3's build.
+.PHONY: synth-$(FIX_PLACE) floorplan-$(FIX_PLACE) pdn-$(FIX_PLACE) place-$(FIX_PLACE)
+synth-$(FIX_PLACE): fix-src
+	@$(STAGE) build/$(FIX_PLACE)/synth.stamp build/$(FIX_PLACE)/synth.log -- $(LP_SYNTH) build/fix/src.stamp $(call lp_sdc_files,$(LP_TOP)) -- \
+	  env THREADS=$(FIX_THREADS) $(SYNTH) $(LP_SYNTH) bpr_top build/$(FIX_PLACE) $(FIX_SRC)/rtl $(call lp_sdc,$(LP_TOP))
+	@grep -E 'FLOW-040|SEQ-011' build/$(FIX_PLACE)/synth.log
+
+floorplan-$(FIX_PLACE): synth-$(FIX_PLACE) views-$(LP_COLUMN)
+	@$(STAGE) build/$(FIX_PLACE)/floorplan.stamp build/$(FIX_PLACE)/floorplan.log -- $(LP_SETTINGS) flow/lp/floorplan.tcl \
+	  flow/lp/floorplan_$(LP_TOP).tcl flow/tracks.tcl flow/lp/scan_replace.tcl flow/lp/gate_scan_enable.tcl \
+	  build/$(FIX_PLACE)/synth.v $(call lp_sdc_files,$(LP_TOP)) flow/s150/release_1_1_pins.tcl $(LP_COLUMN_LEF) \
+	  $(LP_COLUMN_LIBERTY) build/$(LP_COLUMN)/cell_area.txt -- \
+	  env $(call fix_env,$(FIX_PLACE)) $(LAYOUT) flow/lp/floorplan.tcl
+	@grep -E '^(floorplan|scan):' build/$(FIX_PLACE)/floorplan.log
+
+pdn-$(FIX_PLACE): floorplan-$(FIX_PLACE)
+	@$(STAGE) build/$(FIX_PLACE)/pdn.stamp build/$(FIX_PLACE)/pdn.log -- $(LP_SETTINGS) flow/lp/pdn.tcl build/$(FIX_PLACE)/floorplan.odb -- \
+	  env $(call fix_env,$(FIX_PLACE)) $(LAYOUT) flow/lp/pdn.tcl
+
+place-$(FIX_PLACE): pdn-$(FIX_PLACE)
+	@$(STAGE) build/$(FIX_PLACE)/place.stamp build/$(FIX_PLACE)/place.log -- $(LP_SETTINGS) flow/lp/place.tcl flow/lp/column_regions.tcl \
+	  flow/lp/scan_stitch.tcl flow/lp/gate_groups.tcl flow/report_timing.tcl build/$(FIX_PLACE)/pdn.odb $(call lp_sdc_files,$(LP_TOP)) \
+	  build/$(LP_COLUMN)/scan_chains.txt -- \
+	  env $(call fix_env,$(FIX_PLACE)) $(LAYOUT) flow/lp/place.tcl
+	@cat build/$(FIX_PLACE)/timing_placed.rpt
+
+# release 1.4's spare clusters on the placed database, then release 1.3's clock tree, route and repair stages
+.PHONY: spares-$(FIX_TOP) cts-$(FIX_TOP) route-$(FIX_TOP) eco-$(FIX_TOP) final-$(FIX_TOP)
+spares-$(FIX_TOP): place-$(FIX_PLACE)
+	@$(STAGE) build/$(FIX_TOP)/spares.stamp build/$(FIX_TOP)/spares.log -- $(LP_SETTINGS) $(SP_SPARES) build/$(FIX_PLACE)/place.stamp -- \
+	  sh -c 'mkdir -p build/$(FIX_TOP) && for file in $(SP_KEPT); do cp build/$(FIX_PLACE)/$$file build/$(FIX_TOP)/; done && \
+	    env $(call fix_env,$(FIX_TOP)) SPARE_START=build/$(FIX_PLACE)/place_dp.odb SPARE_PLAN=base SPARE_TILE_UM=$(SP_TILE_UM) \
+	      SPARE_FILL=$(SP_FILL) $(LAYOUT) $(SP_SPARES)'
+	@grep -E '^spares:' build/$(FIX_TOP)/spares.log
+
+cts-$(FIX_TOP): spares-$(FIX_TOP) views-$(LP_COLUMN)
+	@$(STAGE) build/$(FIX_TOP)/cts.stamp build/$(FIX_TOP)/cts.log -- $(LP_SETTINGS) $(TIMED_STAGE) flow/lp/cts.tcl flow/lp/clock_adjust.tcl \
+	  flow/fanout_trees.tcl flow/port_buffers.tcl flow/test_clock_branch.tcl build/$(FIX_TOP)/spares.stamp $(call lp_sdc_files,$(LP_TOP)) \
+	  $(call lp_views_of,$(LP_TOP)) -- \
+	  env $(call fix_env,$(FIX_TOP)) CORNERS="$(TIMED_CORNERS)" $(LAYOUT) flow/lp/cts.tcl
+	@cat build/$(FIX_TOP)/timing_cts.rpt
+
+route-$(FIX_TOP): cts-$(FIX_TOP)
+	@$(STAGE) build/$(FIX_TOP)/route.stamp build/$(FIX_TOP)/route.log -- $(LP_SETTINGS) $(TIMED_STAGE) flow/lp/route.tcl \
+	  flow/s150/column_antennas.tcl build/$(FIX_TOP)/cts.stamp $(call lp_sdc_files,$(LP_TOP)) $(call lp_views_of,$(LP_TOP)) -- \
+	  env $(call fix_env,$(FIX_TOP)) CORNERS="$(TIMED_CORNERS)" $(LAYOUT) flow/lp/route.tcl
+	@grep -E '^route:' build/$(FIX_TOP)/route.log
+	@cat build/$(FIX_TOP)/timing_route.rpt
+
+eco-$(FIX_TOP): route-$(FIX_TOP)
+	@$(STAGE) build/$(FIX_TOP)/eco.stamp build/$(FIX_TOP)/eco.log -- $(LP_SETTINGS) $(TIMED_STAGE) flow/lp/eco.tcl \
+	  build/$(FIX_TOP)/route.stamp $(call lp_sdc_files,$(LP_TOP)) $(call lp_views_of,$(LP_TOP)) -- \
+	  env $(call fix_env,$(FIX_TOP)) CORNERS="$(TIMED_CORNERS)" $(LAYOUT) flow/lp/eco.tcl
+	@grep -E '^eco:' build/$(FIX_TOP)/eco.log
+	@cat build/$(FIX_TOP)/timing_eco.rpt
+
+final-$(FIX_TOP): eco-$(FIX_TOP) final-$(LP_COLUMN)
+	@$(STAGE) build/$(FIX_TOP)/gds.stamp build/$(FIX_TOP)/gds.log -- flow/gds.py build/$(FIX_TOP)/final.def $(call lp_gds_lefs,$(LP_TOP)) \
+	  $(call lp_gds_cells,$(LP_TOP)) -- \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd def_file=build/$(FIX_TOP)/final.def -rd out_file=build/$(FIX_TOP)/final.gds -rd top_cell=bpr_top \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(call lp_gds_lefs,$(LP_TOP))" -rd gds_files="$(call lp_gds_cells,$(LP_TOP))"
+	@grep -E '^gds:' build/$(FIX_TOP)/gds.log
+
+# constraints and taps of each placed level, as CI runs them on the levels of the hand-off
+.PHONY: fix-early
+fix-early: place-$(LP_COLUMN) place-$(FIX_PLACE)
+	signoff run signoff/$(LP_COLUMN).toml --early build/$(LP_COLUMN)/place_gp.def --out $(CI_OUT)/$(LP_COLUMN).early
+	signoff run signoff/bpr_top_sp_fix.toml --early build/$(FIX_PLACE)/place_gp.def --out $(CI_OUT)/bpr_top_sp-fix.early
+
+# the placed levels held to the floorplan and scan targets by release 1.3's floorplan check, before the spares
+.PHONY: fix-check-floorplan
+fix-check-floorplan: place-$(LP_COLUMN) place-$(FIX_PLACE)
+	$(MAKE) check-floorplan-lp LP_TOP_BUILD=build/$(FIX_PLACE)
+
+# the top's synthesized netlist against the release's RTL, with the hints of its own synthesis; a copy whose first
+# clock gate is held open must fail
+fix_eqcheck = EQCHECK="$(EQCHECK)" EQCHECK_SOURCE=$(FIX_SRC) EQCHECK_BUILD=build/$(FIX_PLACE) EQCHECK_THREADS=4 \
+  tools/eqcheck_lp.sh $(LP_TOP) build/$(FIX_PLACE)/synth.v $(1) $(2)
+.PHONY: fix-eqcheck fix-eqcheck-bad
+fix-eqcheck: synth-$(FIX_PLACE)
+	@mkdir -p build/fix_eq
+	$(call fix_eqcheck,build/fix_eq/good) > build/fix_eq_good.log 2>&1 || { tail -5 build/fix_eq_good.log; exit 1; }
+	grep Verdict build/fix_eq_good.log
+fix-eqcheck-bad: synth-$(FIX_PLACE)
+	@mkdir -p build/fix_eq
+	@if $(call fix_eqcheck,build/fix_eq/bad,open-gate) > build/fix_eq_bad.log 2>&1; then \
+	  echo "fix-eqcheck-bad: the open gate passed"; exit 1; \
+	fi
+	@grep 'Verdict: NOT-EQUIVALENT (exit 1)' build/fix_eq_bad.log
+	@echo "fix-eqcheck-bad: failed as expected"
+
+# the project's own checks on the release's top: release 1.4's spare checks, on this layout, its sign-off's parasitics,
+# the release's RTL and its own placed database before the spares
+.PHONY: fix-checks
+fix-checks:
+	$(MAKE) sp-checks SP_TOP_BUILD=build/$(FIX_TOP) SP_TOP_SIGNOFF=$(FIX_SIGNOFF) SP_CHECKS_OUT=build/fix_checks \
+	  SP_RTL_SOURCE=$(FIX_SRC)/rtl SP_SOURCE_STAGE=fix-src SP_BASE_FLOORPLAN=build/$(FIX_PLACE)/floorplan.def
+
+# the routed picture, from the DEF that sign-off reads
+.PHONY: fix-picture
+fix-picture: doc/images/bpr_top_sp_fix_routed.png
+doc/images/bpr_top_sp_fix_routed.png: build/$(FIX_TOP)/final.gds build/$(FIX_TOP)/final.def scripts/spare_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/spare_picture.py --gds build/$(FIX_TOP)/final.gds --def build/$(FIX_TOP)/final.def --top bpr_top --out $@
