@@ -172,6 +172,13 @@ Each domain leaves reset two edges of its own clock after ``rst_n`` rises.
 A domain whose clock is stopped stays in reset until its clock runs.
 The tap banks and accumulator banks keep their contents through a reset.
 The taps in force after a reset are those last written.
+The banks take no clock edge from the first ``sclk`` edge after ``rst_n``
+falls until the ``sclk`` domain leaves reset, and their pins move only at
+``sclk`` edges, so a write-back or tap command due at the reset is made
+whole or not at all.
+Releases 1.0 to 1.4.1 do not hold a bank word written within about 1.0 ns
+before or 1.4 ns after the fall of ``rst_n`` (slow corner): that word is
+not defined.
 
 While ``cclk`` is in reset, ``reg_ack`` and ``m_axis_tvalid`` stay 0.
 While ``sclk`` is in reset, the ADC inputs are ignored, and a ``TAP_CMD``
@@ -340,6 +347,12 @@ Record format
      - a tap saturated in this window
    * - 3
      - the host wrote taps in this window
+
+Flags 2 and 3 cover the pulses from the window's first turn start on, so a
+window whose first turn a resynchronization cuts to 1 to 3 cycles carries
+none of the window before.
+Releases 1.0 to 1.4.1 carry flags 2 and 3 of the window before into every
+record of such a window.
 
 A slip found at a window's closing marker can no longer flag that window's
 records, which have already left.

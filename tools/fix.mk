@@ -144,8 +144,10 @@ fix-check-floorplan: place-$(LP_COLUMN) place-$(FIX_PLACE)
 
 # the top's synthesized netlist against the release's RTL, with the hints of its own synthesis; a copy whose first
 # clock gate is held open must fail
+# The bank reset's two flops have no reset of their own: they take the domain's reset as data, so that the bank reset
+# asserts at an edge. Both designs take them as chosen after the reset, which the pass line names.
 fix_eqcheck = EQCHECK="$(EQCHECK)" EQCHECK_SOURCE=$(FIX_SRC) EQCHECK_BUILD=build/$(FIX_PLACE) EQCHECK_THREADS=4 \
-  tools/eqcheck_lp.sh $(LP_TOP) build/$(FIX_PLACE)/synth.v $(1) $(2)
+  EQCHECK_EXTRA="unset_registers: chosen_after_reset" tools/eqcheck_lp.sh $(LP_TOP) build/$(FIX_PLACE)/synth.v $(1) $(2)
 .PHONY: fix-eqcheck fix-eqcheck-bad
 fix-eqcheck: synth-$(FIX_PLACE)
 	@mkdir -p build/fix_eq
