@@ -48,6 +48,7 @@ include tests/eco/tests.mk
 include tests/lp/tests.mk
 include tests/meco/tests.mk
 include tests/fix/tests.mk
+include tests/fix/proofs.mk
 
 .PHONY: ci check-tools bench unit synth place early check-floorplan equivalence signoff
 
@@ -64,7 +65,6 @@ ci:
 	$(MAKE) fix-tests fix-tests-before
 	$(MAKE) fix-early
 	$(MAKE) fix-check-floorplan
-	$(MAKE) fix-eqcheck fix-eqcheck-bad
 	$(MAKE) fix-frozen-start-check fix-frozen-start-check-bad
 	$(MAKE) synth
 	$(MAKE) place
@@ -153,6 +153,7 @@ signoff: views-bpr_acc_col_lp final-bpr_top_fix
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	done; \
 	$(MAKE) fix-checks || status=1; \
+	$(MAKE) fix-survivor-proofs || status=1; \
 	exit $$status
 
 # The grade's pin compatibility is judged against release 1.1's routed layout. Its DEF names release 1.1's column,

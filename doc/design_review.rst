@@ -21,6 +21,8 @@ Rows R22 to R27 come from the review of release 1.3's plan, the clock gating
 of the 133 MHz grade.
 Rows R28 to R31 come from the review of release 1.4's plan, spare cells and a
 metal-only ECO (release 1.4.1).
+Rows R32 to R37 come from working release 1.5's two mends through the bench,
+the layout and sign-off (runs r57 and r58).
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +340,42 @@ metal-only ECO (release 1.4.1).
      - The scan check leaves out a scan flop only by its wiring, never by name: its clock pin on a tie cell, or behind a gate whose ``GATE`` and ``SCE`` are on tie-low outputs; two bad cases. The trial is a routed layout of release 1.3's top with one cluster in each domain, one flop behind the closed gate and one with its clock pin tied, judged by the whole sign-off and the project's own checks before the full base.
      - Run r47: the trial's whole sign-off and own checks; ``make spare-scan-bad`` (a spare gate's ``SCE`` on ``scan_en``; a spare flop on its gate's input clock).
      - closed: run r47, 32 sign-off checks pass and ``record`` alone fails, having no row for a trial; ``equiv``, ``rtl``, ``structure``, ``clocks``, ``constrained`` and ``electrical`` pass with the spare registers; the scan check leaves out 4 flops by structure; 234 of 712 leaves hold 8 sinks and the nearest ungated ``sclk`` leaf lies 323 um from the north-strip cluster, so each cluster takes a gate; both bad cases fail with one clocked scan flop on no chain; on the base 4,546 scan flops, 4,482 on a chain, 64 behind closed gates
+   * - R32
+     - The plain mend fails the bench: the bank reset as the domain's reset through two flops keeps the pin drivers running for two edges into a reset, and the bench's bank watch sees ``A_MEN`` at 1 at an edge while ``rst_n`` is low (4 of 17 runs, run r57). No design can both hold a bank's pins through an edge that ``rst_n`` falls just before and keep that edge idle, unless the edge does not reach the bank.
+     - serious
+     - The banks run on a clock gate whose enable is the domain's reset: it passes no edge from the first ``sclk`` edge after ``rst_n`` falls. The pin drivers clear at the second edge, while the banks take none.
+     - The bench of ``bpr_top_sp-fix``; ``bank_reset_tb``.
+     - closed: the bench passes 17 of 17 and ``bank_reset_tb`` finds no pin change in a window over 175 resets (run r58); where ``rst_n`` falls within the gate's own setup and hold window, about 0.3 ns at slow, the first edge may pass, and takes steady pins
+   * - R33
+     - ``bank_reset_tb`` judged a pin change only at the next bank edge and skipped gaps of more than 1.5 periods, so a gated clock hid a change in the last edge's hold window: the slot counter's bank outputs on the domain's reset passed it.
+     - serious
+     - Each edge's hold window is judged when it closes, whether or not another edge follows.
+     - The planted fault ``fix/faults/tap_strobe_on_domain_reset.patch``.
+     - closed: the fault fails ``bank_reset_tb`` with 26 changes in hold windows, and sign-off's ``faults`` check catches it (runs r57 and r58)
+   * - R34
+     - Release 1.3's clock tree takes a gate buffer of eight pins or fewer as a leaf; the banks' gate drives six macro clock pins across the die, so it got no tree: ``A_CLK`` slew 2.594 ns at slow and ``sclk`` latency up to 4.249 ns (run r57).
+     - serious
+     - A gate or gate buffer that drives a macro's clock pin is no leaf.
+     - Sign-off ``electrical`` and ``clocks`` of ``bpr_top_sp-fix``.
+     - closed: both pass on the layouts after the change (runs r57's layout 2 and r58)
+   * - R35
+     - A bank reset low from power-up acts in simulation only at a clock edge, and the gate, closed through the whole reset, gave the columns none: the gate-level simulation at seed 2 left reset with a column's start state (12 of 24 runs, run r57).
+     - serious
+     - The gate opens again once the bank reset has held the pin drivers clear for a cycle (a third flop), so the banks take edges with their pins at rest until the domain leaves reset.
+     - Sign-off ``gatesim`` of ``bpr_top_sp-fix``.
+     - closed: run r58
+   * - R36
+     - The record tags need entries for every start that the feed's four cycles and the moment unit's eight hold at once. One resynchronization gives at most two starts in four cycles and three in eight; a second one eight cycles or fewer after the first gives more, and the interface leaves that window's slot 0 not defined.
+     - minor
+     - Two entries in the feed and three in the moment unit; a third start within a delay overwrites an entry and the read and write orders stay matched.
+     - ``short_first_turn_tb`` at first turns of 1, 2 and 3 cycles; the fault ``fix/faults/moment_tags_one_entry.patch``.
+     - closed: ``make fix-tests`` and sign-off's ``faults`` (runs r57 and r58)
+   * - R37
+     - The mends add 79 registers and their multiplexers (4,587 against release 1.3's 4,508), 0.28 points of the core: the top starts at 53.90% without spares and 54.24% with release 1.4's 32 clusters, over the floorplan check's band of 52% to 54%. On the first layout's placement a stricter tile rule (45% fill, 18 clusters) still starts at 54.08%, and a stricter one leaves no cluster within 150 um of the register port.
+     - minor
+     - The spare plan stays release 1.4's, and the start with spares stands as a listed miss with its cause.
+     - ``make check-floorplan-sp`` in ``make fix-checks``.
+     - open: listed miss, 54.24% with spares (run r58)
 
 Surviving mutants of release 1.2's bench
 ----------------------------------------
@@ -458,3 +496,30 @@ bad twin that must fail.
      - As in release 1.3, whose feed and moment unit the patch leaves unchanged.
      - Proved on the patched copy by release 1.3's proofs, run from it.
      - proofs ``lp_mom_sums_held`` (25.3 s), ``lp_mom_sums_plain`` (22.1 s), ``lp_mom_sums_bad``
+
+Surviving mutants of release 1.5's bench
+----------------------------------------
+
+Sign-off's mutant check of ``bpr_top_sp-fix`` (run r58) catches 28 of 30 drawn over all modules and 20 of 20 in
+control logic.
+
+.. list-table:: Answers
+   :header-rows: 1
+   :widths: 14 30 40 16
+
+   * - mutant
+     - what it changes
+     - answer
+     - run
+   * - 13: ``u_acc_feed.mom_sums`` never reset
+     - As in releases 1.3 and 1.4.1; the feed and moment unit now hold their tags in rings.
+     - Proved on release 1.5's source, with the rings' entries and pointers in the proofs' shared state and the moment
+       unit's pointers held to their three entries by an assertion that the same induction proves.
+     - proofs ``fix_mom_sums_held``, ``fix_mom_sums_plain``, ``fix_mom_sums_bad`` (``make fix-survivor-proofs``)
+   * - 20: ``u_rst_bank.stage3`` stuck at 1
+     - The banks' gate stays closed through the whole reset. In silicon the pin drivers' asynchronous clear holds
+       them cleared as well; in simulation a bank reset low from power-up reaches the columns only at a clock edge,
+       which a start state of zeros, the bench's, hides.
+     - ``bank_clock_tb`` checks the banks' clock edge by edge and fails on the mutation with no bank edge from E4; the
+       planted fault ``fix/faults/bank_gate_stays_closed.patch`` makes sign-off's ``faults`` check show it.
+     - ``make fix-tests``; sign-off ``faults``

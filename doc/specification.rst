@@ -17,8 +17,11 @@ the grade's page describes.
 Release 1.3 gates the register clocks of the 133 MHz grade for less power in
 acquisition, and its page and the load enables page describe it.
 Release 1.4 puts spare cells into release 1.3's top, and release 1.4.1 makes
-one register change on that base in metal and via layers only; the last page
+one register change on that base in metal and via layers only; their page
 describes both.
+Release 1.5 mends two defects of every earlier release, the record flags of a
+window whose first turn is cut short and the bank words written at a reset,
+and lays release 1.4.1's top out anew; the last page describes it.
 
 Levels
 ------
@@ -119,3 +122,4 @@ The unit pages follow.
 .. include:: spec/release_1_3.rst
 .. include:: spec/load_enables.rst
 .. include:: spec/release_1_4.rst
+.. include:: spec/release_1_5.rst

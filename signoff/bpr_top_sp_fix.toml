@@ -225,3 +225,10 @@ says = "inside the hold window"
 patch = "fix/faults/bank_clock_free.patch"
 build = "make fix-src"
 fails = "bench"
+
+# release 1.5's banks' gate, which opens again once the bank reset holds; bank_clock_tb checks it edge by edge
+[[fault]]
+patch = "fix/faults/bank_gate_stays_closed.patch"
+build = "make fix-src"
+command = "make fix-tests FIX_TESTS=bank_clock_tb"
+says = "gave 0 bank edges"

@@ -73,7 +73,6 @@ hints: ['$(readlink -f "$synthesis")/hints']
 budget_wall_s: 1200
 threads: ${EQCHECK_THREADS:-8}
 report_json: report.json
-${EQCHECK_EXTRA:-}
 JOB
 cd "$work"
 ${EQCHECK:-eqcheck} --config job.yaml

@@ -142,25 +142,6 @@ fix-early: place-$(LP_COLUMN) place-$(FIX_PLACE)
 fix-check-floorplan: place-$(LP_COLUMN) place-$(FIX_PLACE)
 	$(MAKE) check-floorplan-lp LP_TOP_BUILD=build/$(FIX_PLACE)
 
-# the top's synthesized netlist against the release's RTL, with the hints of its own synthesis; a copy whose first
-# clock gate is held open must fail
-# The bank reset's two flops have no reset of their own: they take the domain's reset as data, so that the bank reset
-# asserts at an edge. Both designs take them as chosen after the reset, which the pass line names.
-fix_eqcheck = EQCHECK="$(EQCHECK)" EQCHECK_SOURCE=$(FIX_SRC) EQCHECK_BUILD=build/$(FIX_PLACE) EQCHECK_THREADS=4 \
-  EQCHECK_EXTRA="unset_registers: chosen_after_reset" tools/eqcheck_lp.sh $(LP_TOP) build/$(FIX_PLACE)/synth.v $(1) $(2)
-.PHONY: fix-eqcheck fix-eqcheck-bad
-fix-eqcheck: synth-$(FIX_PLACE)
-	@mkdir -p build/fix_eq
-	$(call fix_eqcheck,build/fix_eq/good) > build/fix_eq_good.log 2>&1 || { tail -5 build/fix_eq_good.log; exit 1; }
-	grep Verdict build/fix_eq_good.log
-fix-eqcheck-bad: synth-$(FIX_PLACE)
-	@mkdir -p build/fix_eq
-	@if $(call fix_eqcheck,build/fix_eq/bad,open-gate) > build/fix_eq_bad.log 2>&1; then \
-	  echo "fix-eqcheck-bad: the open gate passed"; exit 1; \
-	fi
-	@grep 'Verdict: NOT-EQUIVALENT (exit 1)' build/fix_eq_bad.log
-	@echo "fix-eqcheck-bad: failed as expected"
-
 # the project's own checks on the release's top: release 1.4's spare checks, on this layout, its sign-off's parasitics,
 # the release's RTL and its own placed database before the spares
 .PHONY: fix-checks

@@ -57,7 +57,13 @@ All feed outputs to the columns come from flops.
 The feed takes the sums of the column that shows ``sum_valid`` into its own
 flops and passes them to the moment unit with the column number as the
 group.
-It holds the tag of the slot's phase 0 and passes it with group 0.
+It holds the tag of the slot's phase 0 and passes it with group 0, four
+cycles later.
+Release 1.5 holds each slot start's tag in an entry of its own, two in the
+feed and three in the moment unit, so a slot that a resynchronization cuts
+to 1 to 3 cycles keeps its tag; releases 1.0 to 1.4.1 hold one tag in the
+feed and two in the moment unit, and the next slot start takes the cut
+slot's (the Release 1.5 page).
 A slot start goes to the moment unit for every slot with ``win_open`` set,
 on every turn, so that the record unit sees each window begin.
 

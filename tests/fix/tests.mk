@@ -1,9 +1,10 @@
-# Release 1.5's two tests on the top's RTL: record flags after a window whose first turn a resynchronization cuts to 1
-# to 3 cycles (short_first_turn_tb), and the bank pins when rst_n falls at each phase around a bank write
-# (bank_reset_tb). Each passes on the release's source and fails on release 1.4.1's, with the defect's own message.
-# Included by the project's Makefile.
+# Release 1.5's tests on the top's RTL: record flags after a window whose first turn a resynchronization cuts to 1 to
+# 3 cycles (short_first_turn_tb), and the bank pins when rst_n falls at each phase around a bank write
+# (bank_reset_tb), each of which passes on the release's source and fails on release 1.4.1's with the defect's own
+# message; and the bank reset and the banks' clock edge by edge (bank_clock_tb), which answers a surviving mutant of
+# the bank reset. Included by the project's Makefile.
 
-FIX_TESTS := short_first_turn_tb bank_reset_tb
+FIX_TESTS := short_first_turn_tb bank_reset_tb bank_clock_tb
 FIX_TEST_OUT := build/fix_tests
 
 # bench, RTL folder, output folder: build and run one bench; its log is OUT/run.log
@@ -15,12 +16,10 @@ fix_test_run = rm -rf $(3) && mkdir -p $(3) && \
 
 .PHONY: fix-tests fix-tests-before
 fix-tests: fix-src
-	for bench in $(FIX_TESTS); do \
-	  out=$(FIX_TEST_OUT)/fix/$$bench; \
-	  $(call fix_test_run,$$bench,$(FIX_SRC)/rtl,$$out) || { tail -20 $$out/run.log; exit 1; }; \
-	  grep -q '^UNIT PASS' $$out/run.log || { tail -20 $$out/run.log; echo "$$bench: no UNIT PASS"; exit 1; }; \
-	  echo "$$bench: UNIT PASS on release 1.5's source"; \
-	done
+	$(foreach bench,$(FIX_TESTS),out=$(FIX_TEST_OUT)/fix/$(bench); \
+	  $(call fix_test_run,$(bench),$(FIX_SRC)/rtl,$$out) || { tail -20 $$out/run.log; exit 1; }; \
+	  grep -q '^UNIT PASS' $$out/run.log || { tail -20 $$out/run.log; echo "$(bench): no UNIT PASS"; exit 1; }; \
+	  echo "$(bench): UNIT PASS on release 1.5's source";$(newline))
 
 # On release 1.4.1's source each bench must fail, and by the defect: flag 3 or 2 in window N+1's records for each
 # first turn of 1 to 3 cycles and neither control case, and bank pin changes inside the macro's window.

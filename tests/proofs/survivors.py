@@ -5,9 +5,10 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RTL = ROOT / "rtl"
-# release 1.3's patched copy (make lp-src) and release 1.4.1's (make meco-src)
+# release 1.3's patched copy (make lp-src), release 1.4.1's (make meco-src) and release 1.5's (make fix-src)
 LP_RTL = ROOT / "build" / "lp" / "src" / "rtl"
 MECO_RTL = ROOT / "build" / "meco" / "src" / "rtl"
+FIX_RTL = ROOT / "build" / "fix" / "src" / "rtl"
 HERE = pathlib.Path(__file__).resolve().parent
 
 
@@ -107,21 +108,22 @@ JOBS = [
 
 # Release 1.3: mutant 12 of its top's draw, mom_sums without reset, on the gated feed and moment unit. Every gated
 # register of the two keeps its own enable, which its gate's enable covers, so the proofs pass the clock through.
-def lp_sources(out, rtl=LP_RTL):
+def lp_sources(out, rtl=LP_RTL, feed_probe=FEED_PROBE, mom_state=MOM_STATE, mom_pairs=()):
     # the feed's probe is 512 bits wide: release 1.3 gives each column its own 48-bit bins word (349 bits in all)
     if not (rtl / "bpr_acc_feed.sv").exists():
         sys.exit(f"PROOF ERROR: {rtl} holds no bpr_acc_feed.sv; make lp-src or make meco-src writes it")
     files = {
-        "feed_lp_a.sv": with_probe("bpr_acc_feed.sv", "feed_lp_a", 512, FEED_PROBE, rtl=rtl),
-        "feed_lp_held.sv": with_probe("bpr_acc_feed.sv", "feed_lp_held", 512, FEED_PROBE, [(MOM_RESET, "")], rtl=rtl),
-        "feed_lp_plain.sv": with_probe("bpr_acc_feed.sv", "feed_lp_plain", 512, FEED_PROBE, [
+        "feed_lp_a.sv": with_probe("bpr_acc_feed.sv", "feed_lp_a", 512, feed_probe, rtl=rtl),
+        "feed_lp_held.sv": with_probe("bpr_acc_feed.sv", "feed_lp_held", 512, feed_probe, [(MOM_RESET, "")], rtl=rtl),
+        "feed_lp_plain.sv": with_probe("bpr_acc_feed.sv", "feed_lp_plain", 512, feed_probe, [
             (MOM_RESET, ""), ("      mom_sums <= selected_sums;\n", ""),
             ("\nendmodule", "\n  always_ff @(posedge clk) mom_sums <= selected_sums;\nendmodule")], rtl=rtl),
         # bad twin: mom_valid loses its reset too
-        "feed_lp_bad.sv": with_probe("bpr_acc_feed.sv", "feed_lp_bad", 512, FEED_PROBE, [
+        "feed_lp_bad.sv": with_probe("bpr_acc_feed.sv", "feed_lp_bad", 512, feed_probe, [
             (MOM_RESET, ""), ("      mom_valid <= 1'b0;\n      mom_group", "      mom_group")], rtl=rtl),
         "mom_lp_p.sv": with_probe("bpr_moments.sv", "mom_lp_p", 1024,
-                                  MOM_STATE.replace("FINAL", " final_peak_val, final_peak_idx,"), rtl=rtl),
+                                  mom_state.replace("FINAL", " final_peak_val, final_peak_idx,"), mom_pairs,
+                                  rtl=rtl),
     }
     for name, text in files.items():
         (out / name).write_text(text)
@@ -154,21 +156,61 @@ def lms_compare_bit(bit):
               f"      compared = moved;\n      compared[{bit}] = 1'b0;\n      if (k == CENTER) begin\n")])
 
 
-def meco_sources(out):
-    lp_sources(out, MECO_RTL)
-    files = {"lms_a.sv": with_probe("bpr_lms.sv", "lms_a", 1024, LMS_PROBE, rtl=MECO_RTL)}
+def lms_sources(out, rtl):
+    files = {"lms_a.sv": with_probe("bpr_lms.sv", "lms_a", 1024, LMS_PROBE, rtl=rtl)}
     for name, bit in (("lms_bit4", 4), ("lms_bit11", 11)):
         compare, pairs = lms_compare_bit(bit)
         files[f"{name}.sv"] = with_probe("bpr_lms.sv", name, 1024, LMS_PROBE, pairs + [(LMS_COMPARE, compare)],
-                                         rtl=MECO_RTL)
+                                         rtl=rtl)
     for name, text in files.items():
         (out / name).write_text(text)
+
+
+def meco_sources(out):
+    lp_sources(out, MECO_RTL)
+    lms_sources(out, MECO_RTL)
 
 
 LMS = ["lms_a.sv", str(HERE / "clock_gate_pass.sv"), str(HERE / "lms_miter.sv")]
 MECO_JOBS = LP_JOBS + [
     ("meco_lms_bit4", "lms_miter", "-DLMS_B=lms_bit4", LMS + ["lms_bit4.sv"], "prove", 2, False, "PASS"),
     ("meco_lms_bit11", "lms_miter", "-DLMS_B=lms_bit11", LMS + ["lms_bit11.sv"], "prove", 8, False, "FAIL"),
+]
+
+
+# Release 1.5: the same two survivors of its top's draw, 12 (bit 4 of moved) and 13 (mom_sums without reset), on its
+# patched copy. Its LMS unit is release 1.4.1's. A tag ring (bpr_tag_ring) holds the feed's slot tags (u_slot_tags, 2
+# entries) and the moment unit's tags (u_tags, 3 entries) in place of slot_tag, tag_first and tag_second. The probes
+# name each ring's entries and pointers through the instance: read_slang flattens the ring into its parent and binds
+# the names to the ring's own flops. Each ring entry keeps its own load enable, so the proofs pass the clock through
+# its gate as in release 1.3's.
+FIX_SLOT_TAGS = "u_slot_tags.entry[0], u_slot_tags.entry[1], u_slot_tags.write_ptr, u_slot_tags.read_ptr"
+FIX_TAGS = "u_tags.entry[0], u_tags.entry[1], u_tags.entry[2], u_tags.write_ptr, u_tags.read_ptr"
+FIX_FEED_PROBE = edit(FEED_PROBE, [(" slot_tag,", f" {FIX_SLOT_TAGS},")])
+FIX_MOM_STATE = edit(MOM_STATE, [(" tag_first, tag_second,", f" {FIX_TAGS},")])
+# The moment unit's ring has 3 entries behind 2-bit pointers. A pointer at 3 reads past the entries, which gives each
+# copy a free tag, so the induction needs the pointers' range: both copies assert it, and the proof proves it.
+FIX_MOM_PAIRS = [("\nendmodule", "\n  always_comb assert ((u_tags.write_ptr <= 2'd2) && (u_tags.read_ptr <= 2'd2));"
+                                  "\nendmodule")]
+
+
+def fix_sources(out):
+    if not (FIX_RTL / "bpr_tag_ring.sv").exists():
+        sys.exit(f"PROOF ERROR: {FIX_RTL} holds no bpr_tag_ring.sv; make fix-src writes it")
+    lp_sources(out, FIX_RTL, FIX_FEED_PROBE, FIX_MOM_STATE, FIX_MOM_PAIRS)
+    lms_sources(out, FIX_RTL)
+
+
+FIX_FEED = LP_FEED + [str(FIX_RTL / "bpr_tag_ring.sv")]
+FIX_JOBS = [
+    ("fix_mom_sums_held", "feed_moments_miter_lp", "-DFEED_B=feed_lp_held", FIX_FEED + ["feed_lp_held.sv"], "prove",
+     2, False, "PASS"),
+    ("fix_mom_sums_plain", "feed_moments_miter_lp", "-DFEED_B=feed_lp_plain", FIX_FEED + ["feed_lp_plain.sv"], "prove",
+     2, False, "PASS"),
+    ("fix_mom_sums_bad", "feed_moments_miter_lp", "-DFEED_B=feed_lp_bad", FIX_FEED + ["feed_lp_bad.sv"], "prove", 2,
+     False, "FAIL"),
+    ("fix_lms_bit4", "lms_miter", "-DLMS_B=lms_bit4", LMS + ["lms_bit4.sv"], "prove", 2, False, "PASS"),
+    ("fix_lms_bit11", "lms_miter", "-DLMS_B=lms_bit11", LMS + ["lms_bit11.sv"], "prove", 8, False, "FAIL"),
 ]
 
 
@@ -196,10 +238,12 @@ def run(out, job, pkg=PKG):
 def main():
     out = pathlib.Path(sys.argv[1]).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    # --lp: release 1.3's proofs on its patched copy, --meco: release 1.4.1's on its own, else those of the frozen RTL
+    # --lp: release 1.3's proofs on its patched copy, --meco: release 1.4.1's on its own, --fix: release 1.5's on its
+    # own, else those of the frozen RTL
     lp = sys.argv[2:] == ["--lp"]
     meco = sys.argv[2:] == ["--meco"]
-    if sys.argv[2:] and not (lp or meco):
+    fix = sys.argv[2:] == ["--fix"]
+    if sys.argv[2:] and not (lp or meco or fix):
         sys.exit(f"PROOF ERROR: unknown arguments {sys.argv[2:]}")
     if lp:
         lp_sources(out)
@@ -207,6 +251,9 @@ def main():
     elif meco:
         meco_sources(out)
         jobs, pkg = MECO_JOBS, str(MECO_RTL / "bpr_pkg.sv")
+    elif fix:
+        fix_sources(out)
+        jobs, pkg = FIX_JOBS, str(FIX_RTL / "bpr_pkg.sv")
     else:
         sources(out)
         jobs, pkg = JOBS, PKG

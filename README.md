@@ -221,44 +221,41 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
-`mutants` of both levels, and `lock`, `design` and `bench` of `bpr_top-eco`,
-`bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp`, `bpr_top_lp`, `bpr_top_sp` and `bpr_top_sp_meco` on their patched copies, the unit benches, synthesis and placement of both
-levels, the early sign-off of their constraints, the floorplan and scan
-check and its planted failure, the equivalence of the placed top with its
-RTL, the netlist tests with their planted faults, and the planted failures
-of the clock report (with a sink its walk misses and the grade's capture
-leaf case), flat timing, the two
-page generators, the ECO's held-route check, the grade's source copy, cell
-names, hand-off rename and workload verdict, the saturated-count clear
-test with its planted fault, the `drops_clear` sweep verdict's two
-planted logs, the power breakdown's four planted failures, release 1.3's hand-off rename, power table, whole-run configuration and layout guard planted failures, the spare scripts' bad cases on a small generated case and the clock report's closed-gate case (`make sp-scripts-bad clock-report-closed-bad`), and the proofs
-that three surviving mutants change no output (`make survivor-proofs`, with
-a bad twin each).
-Not in CI, since they need the routed layouts or the hand-off views: the spare access, scan, flush and select bad cases on the layouts, the changed-paths bad case and the metal-only change's miswired proof (`make sp-checks`, `make meco-checks`, `make meco-equivalence-bad`, all run by `make signoff`), and the hand-off's bad cases (`make sp-handoff-check-bad sp-handoff-inputs-bad sp-cell-names-bad`, run r52).
+It runs, for the hand-off (release 1.5): the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` of
+`bpr_top_sp-fix` on its patched copy, the unit benches on its source (`make fix-unit`), the release's two tests and
+their failure on release 1.4.1's source (`make fix-tests fix-tests-before`), placement of both levels and the early
+sign-off of their constraints (`make fix-early`), the floorplan and scan check of both placed levels
+(`make fix-check-floorplan`), and the frozen start against the pin table with a moved pin
+(`make fix-frozen-start-check fix-frozen-start-check-bad`).
+It keeps the checks of the project's scripts and of the earlier releases' RTL: `lock`, `design`, `bench`, `coverage`
+and `mutants` of release 1.0's two levels, `lock`, `design` and `bench` of `bpr_acc_col_s150`, `bpr_top_s150`,
+`bpr_acc_col_lp`, `bpr_top_lp` and `bpr_top_sp` on their patched copies, the unit benches of release 1.0's RTL,
+synthesis and placement of release 1.0's levels with their early sign-off, floorplan and scan check and its planted
+failure, the equivalence of release 1.0's placed top with its RTL, the netlist tests with their planted faults, and
+the planted failures of the clock report (with a sink its walk misses and the grade's capture leaf case), flat
+timing, the two page generators, the grade's source copy, cell names, hand-off rename and workload verdict, the
+saturated-count clear test with its planted fault, the `drops_clear` sweep verdict's two planted logs, the power
+breakdown's four planted failures, release 1.3's hand-off rename, power table, whole-run configuration and layout
+guard planted failures, the spare scripts' bad cases on a small generated case and the clock report's closed-gate case
+(`make sp-scripts-bad clock-report-closed-bad`), and the proofs that three surviving mutants of release 1.0's top
+change no output (`make survivor-proofs`, with a bad twin each).
+Not in CI, since they need the routed layout or its sign-off: release 1.5's own checks (`make fix-checks`: release
+1.4's spare checks with their bad cases on the layout) and the proofs of its top's surviving mutants
+(`make fix-survivor-proofs`), both run by `make signoff`.
 
-`make signoff` builds every level to GDS, the ECO of release 1.1, both
-levels of the grade S150 and of release 1.3, release 1.4's base and release 1.4.1's metal-only change, runs the whole
-sign-off of `bpr_acc_col`, `bpr_top`, `bpr_top-eco`, `bpr_acc_col_s150`, `bpr_top_s150`, `bpr_acc_col_lp`,
-`bpr_top_lp`, `bpr_top_sp` and `bpr_top_sp_meco` one at a time, then the
-project's own checks on the ECO'd top (`make eco-checks`: clock report, flat
-timing, scan flush, four-state check, controller simulation at slow and fast,
-select timing and its planted fault, stricter antennas) and on the grade's
-top (`make s150-checks`: the same at 6.666 ns, with the ADC capture leaf's
-floor and ceiling, the columns planted as abstracts and left out, the
-floorplan and scan check and the workload at the grade's period) and on
-release 1.3's top (`make lp-checks`: clock report through every clock gate at
-slow, typical and fast, flat timing, scan flush and every gated flop on a
-chain, four-state check, controller simulation with a free-sink probe, select
-timing with its three planted faults, stricter antennas, floorplan check)
-and on the tops of releases 1.4 and 1.4.1 (`make sp-checks`: release 1.3's checks with the closed spare gates left out
-by structure, spare scan and spare access with their bad cases, the closed-gate and spare gate bad cases of the
-clock report and the flush, and the spare floorplan check; `make meco-checks`: the
-same with the new flop counted, and every changed path's slack in every mode at slow and fast);
-`SIGNOFF_OPTIONS=--record` records the figures.
-From a clean checkout it took 3 hours 10 minutes on 8 cores (run r56); sign-off copies the project, about 3 GB, for
-each planted fault, several at once, so the disk needs room for those copies beside the build (run r51's faults failed
-with 24 GB free, run r56's passed with 59 GB).
+Release 1.1's ECO (`tools/eco.mk`'s layout stages, `make eco-final`, its held-route check and `make eco-checks`) and
+release 1.4.1's metal-only change (`make meco-plan` to `make meco-final`, `make meco-checks`,
+`make meco-equivalence`, `make meco-survivor-proofs`) stay in the tree, outside `make signoff` and CI: release 1.5's
+layout needs neither. They run at commit c573a0c, where `make signoff` builds and signs off releases 1.0 to 1.4.1
+(run r56). The RTL patches of releases 1.1, 1.3 and 1.4.1 (`eco/drops_clear.patch`, `lp/load_enables.patch`,
+`meco/addr_error.patch`) stay in the build: release 1.5's source is made from them.
+
+`make signoff` builds release 1.3's column and release 1.5's top to GDS, runs the whole sign-off of `bpr_acc_col_lp`
+and `bpr_top_sp-fix` one at a time, then the project's own checks on the top (`make fix-checks`: clock report through
+every clock gate at slow, typical and fast with the closed spare gates left out by structure, flat timing, spare
+scan and its bad cases, scan flush of all eight chains, four-state check, controller simulation, select timing with
+its planted faults, stricter antennas, the spare floorplan check and spare pin access with its bad case) and the
+proofs of the top's surviving mutants; `SIGNOFF_OPTIONS=--record` records the figures.
 `make lp-power-whole` runs sign-off's power check of both release 1.3 levels
 over the whole workload run, each with its own `--out`, on configurations that
 `scripts/whole_run_config.py` writes without the window of their limits.
