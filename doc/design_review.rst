@@ -345,7 +345,7 @@ the layout and sign-off (runs r57 and r58).
      - serious
      - The banks run on a clock gate whose enable is the domain's reset: it passes no edge from the first ``sclk`` edge after ``rst_n`` falls. The pin drivers clear at the second edge, while the banks take none.
      - The bench of ``bpr_top_sp-fix``; ``bank_reset_tb``.
-     - closed: the bench passes 17 of 17 and ``bank_reset_tb`` finds no pin change in a window over 175 resets (run r58); where ``rst_n`` falls within the gate's own setup and hold window, about 0.3 ns at slow, the first edge may pass, and takes steady pins
+     - closed: the bench passes 17 of 17 and ``bank_reset_tb`` finds no pin change in a window over 175 resets (run r58); where ``rst_n`` falls within the gate's own setup and hold window, some 0.1 ns wide at slow, the first edge may pass, and takes steady pins
    * - R33
      - ``bank_reset_tb`` judged a pin change only at the next bank edge and skipped gaps of more than 1.5 periods, so a gated clock hid a change in the last edge's hold window: the slot counter's bank outputs on the domain's reset passed it.
      - serious

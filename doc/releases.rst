@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.5, the record tags and the bank reset
+-----------------------------------------------
+
+Release 1.5 (``bpr_top_sp-fix``) is release 1.4.1's function with two defects of every earlier release mended
+(specification, Release 1.5): the record flags 2 and 3 of a window whose first turn is cut to 1 to 3 cycles, and the
+bank words written at a reset.
+Its RTL and bench are release 1.4.1's with the patch ``fix/record_tags_and_bank_reset.patch``.
+Its top is laid out anew with release 1.4's spare plan; the column is release 1.3's ``bpr_acc_col_lp``, whose files
+keep run r45's SHA-256.
+Releases 1.0 to 1.4.1 carry both defects.
+
+Run r57 holds the first two top layouts, whose sign-off failed on the banks' clock tree and on the gate-level
+simulation from a random start; run r58 lays out and signs off the top that answers both, and runs its own checks;
+run r59 is one ``make signoff`` from a clean checkout.
+The top's files::
+
+    bpr_top_fix/synth.v          642875227e5ff81385fcd6495c9cc3a41c07444c95c8b0e5f5df4e471896858e
+    bpr_top_fix/final.def        59f89d505d69172928fe75ac6483d40c9d71f26bf2284c7676c22f2f17a39369
+    bpr_top_fix/final.gds        7e04c1d507a3d8d89af21942bd53f0507fa4444312253bcc954d5a438fea1e27
+    bpr_top_fix/final.v          c8742cc5dc77765126c28ae9a3cb5d4dee0007ee362c82ac83d232ffdd540f8c
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``bpr_top_sp-fix`` (r58)
+   * - whole sign-off
+     - SIGNOFF PASS, 32 checks
+   * - power in the acquisition window, with four columns
+     - 61.835 mW (goal 63.4 mW)
+   * - worst setup / hold slack, every mode and corner
+     - +0.800 ns (fast) / +0.109 ns (fast)
+   * - static IR drop
+     - 0.088%
+   * - mutants, all / control
+     - 28 of 30 / 20 of 20
+   * - faults
+     - 21 of 21
+   * - own checks (``make fix-checks``)
+     - every check passes but the spare floorplan check: 54.24% with spares against the 52% to 54% band
+
+Release 1.5 has no hand-off views yet.
+``signoff run --release`` passes (run r60): 33 checks, mutants 28 of 30 and 20 of 20 by the top's bench, faults 22
+of 22, record 19 of 19.
+
 Releases 1.4 and 1.4.1, spare cells and a metal-only change
 -----------------------------------------------------------
 

@@ -90,3 +90,7 @@ r55_meco_release,a7aa25b,bpr_top_sp_meco,signoff run --release PASS (33 passed);
 r56_clean_signoff_nine,a7aa25b,bpr_top_lp,make signoff of nine configurations from a clean checkout: nine SIGNOFF PASS (bpr_top_lp faults 8 of 8); own checks of five tops pass in make signoff's own sequence; released files with run r45's SHA-256; exit 0,0.770,0.000,0.109,,0,0,569887,186361,38828
 r56_clean_signoff_nine,a7aa25b,bpr_top_sp,release 1.4 in the same run: SIGNOFF PASS; files equal run r51's; make sp-checks passes,0.905,0.000,0.109,,0,0,568992,186361,38828
 r56_clean_signoff_nine,a7aa25b,bpr_top_sp_meco,release 1.4.1 in the same run: SIGNOFF PASS; files equal run r51's; make meco-checks passes,0.905,0.000,0.109,,0,0,568992,186361,38828
+r57_fix_first_layouts,1de3e33,bpr_top_sp-fix,release 1.5's first top layouts and whole sign-off: FAIL on electrical (banks' gate buffer a leaf: A_CLK slew 2.594 ns) and clocks (shift port skew 1.532 ns) and gatesim (seed 2: columns left reset with their start state); faults 21/21; mutants pass; led to the no-leaf rule and the gate that opens again once the bank reset holds,0.325,0.000,0.107,,0,0,586000,186361,38828
+r58_fix_signoff,25aa542,bpr_top_sp-fix,release 1.5's top: SIGNOFF PASS (32 passed); power 61.835 mW; make fix-checks passes but the spare floorplan check (54.24% with spares; band 52% to 54%),0.800,0.000,0.109,,0,0,580380,186361,38828
+r59_clean_signoff_fix,1a6e21e,bpr_top_sp-fix,make signoff from a clean checkout: SIGNOFF PASS for bpr_acc_col_lp and bpr_top_sp-fix; files and figures equal run r58's; own checks as in r58 (the spare floorplan check fails); survivor proofs pass; exit 2,0.800,0.000,0.109,,0,0,580380,186361,38828
+r60_fix_release,1a6e21e,bpr_top_sp-fix,signoff run --release PASS (33 passed); release-bar mutants 28/30 and 20/20; faults 22/22; record 19 of 19,0.800,0.000,0.109,,0,0,580380,186361,38828

@@ -5,7 +5,7 @@ Release 1.5 mends two defects that every earlier release carries, and lays the t
 Its function is release 1.4.1's: release 1.3's clock gating, ``DROPS_CLR``, ``STATUS.addr_error`` and ``ID`` revision
 0x03.
 It keeps release 1.1's slot in the chip and pins, release 1.3's clocks and column, and release 1.4's spare cluster plan.
-The figures on this page are from run r57.
+The figures on this page are from runs r57 and r58; run r59 gives them again from a clean checkout.
 
 .. list-table:: The two defects, in releases 1.0 to 1.4.1
    :header-rows: 1
@@ -119,7 +119,8 @@ an ``sclk`` edge.
 
 A bank pin therefore moves only after an ``sclk`` edge, by paths that static timing times, and never while a bank
 takes an edge, whenever ``rst_n`` falls.
-Where ``rst_n`` falls within the gate's setup and hold window at E1, about 0.3 ns around the edge at slow, E1 may pass
+Where ``rst_n`` falls within the gate's setup and hold window at E1, some 0.1 ns wide and up to 0.7 ns before the edge
+at slow by the cell's Liberty, E1 may pass
 or not; if it passes, it takes the last access, whose pins are still steady, whole.
 So every bank word holds the last word written to it, and a tap command or write-back due at the reset is made whole
 or not at all.
@@ -168,8 +169,8 @@ Checks
        reset fail ``bank_reset_tb``; a banks' clock that runs through the reset fails the bench's bank watch; a gate
        that stays closed through the whole reset fails ``bank_clock_tb``
    * - ``make fix-survivor-proofs``
-     - the top's two surviving mutants change no output: bit 4 of ``moved`` at the comparison with ``TAP_MAX``, and
-       ``mom_sums`` without reset, with the tag rings' entries and pointers in the proofs' shared state; each with a
-       bad twin
+     - two surviving mutants of the top change no output: ``mom_sums`` without reset (runs r57 and r58), with the tag
+       rings' entries and pointers in the proofs' shared state, and bit 4 of ``moved`` at the comparison with
+       ``TAP_MAX`` (run r57; sign-off proves it in run r58); each with a bad twin
    * - ``make fix-checks``
      - release 1.4's own checks of a spare base, on this layout

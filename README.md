@@ -9,32 +9,74 @@ turns in ten SRAMs, forms charge, moments, peak and width per slot, and sends
 two-beat records on a 64-bit AXI4-Stream in the `cclk` domain.
 It has two levels: `bpr_top` and the accumulator column `bpr_acc_col`,
 hardened once and placed four times.
+The hand-off is release 1.5: release 1.4.1's function with two defects mended, laid out anew.
 
 ## Releases
 
 | release | levels | what changed | commit | runs | state |
 |---|---|---|---|---|---|
-| 1.0 | `bpr_top`, `bpr_acc_col` | the design | b4dd331 | r19, r20 | signed off |
-| 1.1 | `bpr_top-eco` (configuration `bpr_top_eco`), `bpr_acc_col` | drop count clear `DROPS_CLR` and `ID` revision 0x02, a functional ECO on release 1.0's routed top | a46b40d | r24, r25 | signed off |
-| 1.2 | `bpr_top_s150`, `bpr_acc_col_s150` | speed grade S150, `sclk` at 6.666 ns (150 MHz), a new layout with release 1.1's outline and pins | 1a51800 | r31, r32 | signed off |
-| 1.2.1 | releases 1.1 and 1.2 | a bench that answers release 1.2's surviving mutants; layouts byte for byte as before | 33b80e5 (bench 5078d9f) | r33, r34 | signed off |
-| 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off |
-| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | a7aa25b (layout files of 4d2e494) | r47, r48, r51, r52, r53, r54, r56 | signed off: whole sign-off PASS in one clean `make signoff` of nine configurations with the own checks (r56); hand-off views read back (r52, r53); release bars PASS (r54) |
-| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | a7aa25b (layout files of 4d2e494) | r49, r51, r53, r55, r56 | signed off: whole sign-off PASS in the same `make signoff` with the own checks (r56; run r49 on the first mapping); hand-off views read back (r53); release bars PASS (r55) |
+| 1.0 | `bpr_top`, `bpr_acc_col` | the design | b4dd331 | r19, r20 | signed off; carries both defects below |
+| 1.1 | `bpr_top-eco` (configuration `bpr_top_eco`), `bpr_acc_col` | drop count clear `DROPS_CLR` and `ID` revision 0x02, a functional ECO on release 1.0's routed top | a46b40d | r24, r25 | signed off; carries both defects |
+| 1.2 | `bpr_top_s150`, `bpr_acc_col_s150` | speed grade S150, `sclk` at 6.666 ns (150 MHz), a new layout with release 1.1's outline and pins | 1a51800 | r31, r32 | signed off; carries both defects |
+| 1.2.1 | releases 1.1 and 1.2 | a bench that answers release 1.2's surviving mutants; layouts byte for byte as before | 33b80e5 (bench 5078d9f) | r33, r34 | signed off; carries both defects |
+| 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off; carries both defects |
+| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | a7aa25b (layout files of 4d2e494) | r47, r48, r51 to r54, r56 | signed off (r56; release bars r54); carries both defects |
+| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | a7aa25b (layout files of 4d2e494) | r49, r51, r53, r55, r56 | signed off (r56; release bars r55); carries both defects |
+| 1.5 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.4.1's function with the record tag rings and the bank reset, a new top layout with release 1.4's spares, release 1.1's outline and pins; `ID` revision 0x03 as release 1.4.1 | 1a6e21e | r57, r58, r59, r60 | signed off (r59); spare floorplan band a listed miss; release bars PASS (r60) |
 
+The two defects (the specification's Release 1.5 page): every record of a window whose first turn a resynchronization
+cuts to 1 to 3 `sclk` cycles carries flags 2 and 3 of the window before; and `rst_n` falling within about 1.0 ns
+before or 1.4 ns after the `sclk` edge of a bank write (slow corner) leaves that tap or accumulator word undefined.
 Each release's commit, figures and runs are on the releases page (`doc/releases.rst`).
-**State:** releases 1.0 to 1.4.1 stand as signed off (release 1.3: commit 04e6e77, runs r45 and r46). One `make signoff` from a clean checkout of a7aa25b (run r56) gives SIGNOFF PASS for all nine configurations, runs the own checks of the five tops in its own sequence with every check passing, and exits 0; the released levels' `synth.v`, `final.def`, `final.gds` and `final.v` have run r45's SHA-256, and releases 1.4's and 1.4.1's files run r51's, which are commit 4d2e494's layouts. `signoff run --release` passes on `bpr_top_sp` (run r54) and on `bpr_top_sp_meco` (run r55). CI from a fresh clone of 3f4b929 (HOME empty) passed in about 10 minutes. `signoff/pending` is empty.
 
-![bpr_top_sp_meco routed, release 1.4.1 (commit 4d2e494's mapping, the layout of runs r51 and r56, `make sp-pictures`): spare clusters in red, the 40 nets of the change in yellow](doc/images/bpr_top_sp_meco_routed.png)
+**State:** release 1.5 is signed off: one `make signoff` from a clean checkout of 1a6e21e (run
+r59, 42 minutes on 8 cores) gives SIGNOFF PASS for `bpr_acc_col_lp` and `bpr_top_sp-fix`, proves two surviving
+mutants of the top equal (`make fix-survivor-proofs`), and runs the top's own checks, which all pass but the spare floorplan check: the start with
+spares is 54.24% against the band of 52% to 54%, a listed miss, so `make signoff` exits 2. Both levels' files equal
+run r58's byte for byte, and the column's run r45's. The two defect tests fail on release 1.4.1's source and pass on
+release 1.5's. `signoff run --release` passes on `bpr_top_sp-fix` (run r60: 33 checks, mutants 28 of 30 and 20 of 20, faults 22 of 22). CI from a fresh clone of 1a6e21e (HOME empty) passed in 19 minutes. Releases 1.0 to 1.4.1 stand as signed off at commit c573a0c (run r56) and
+carry both defects. `signoff/pending` is empty.
 
-![bpr_top_lp routed, release 1.3 (run r45)](doc/images/bpr_top_lp_routed.png)
+![bpr_top_sp-fix routed, release 1.5 (the layout of runs r58 and r59, `make fix-picture`): spare clusters in red](doc/images/bpr_top_sp_fix_routed.png)
+
+![bpr_top_sp_meco routed, release 1.4.1 (commit 4d2e494's mapping, the layout of runs r51 and r56): spare clusters in red, the 40 nets of the change in yellow](doc/images/bpr_top_sp_meco_routed.png)
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
 Each later release's RTL change is a patch applied to a copy: release 1.1's in `eco/`, release 1.3's in `lp/`, release
-1.4.1's in `meco/`; the grade S150 and release 1.3 rename the column module in their copies.
+1.4.1's in `meco/`, release 1.5's in `fix/`; the grade S150 and release 1.3 rename the column module in their copies.
 From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
+
+Release 1.5: run r58 on the main build (commit 25aa542's source), sign-off figures of `bpr_top_sp-fix`, recorded in
+`runs/signoff.csv`, and `make fix-checks` on the same build; its column is release 1.3's, signed off again in run r57
+with its recorded figures. Run r59, one `make signoff` from a clean checkout of 1a6e21e, gives the same files
+byte for byte and every figure again.
+
+| target | specification | release 1.5 (r58) | source |
+|---|---|---|---|
+| record flags 2 and 3 of a window whose first turn is cut to 1 to 3 cycles | 0 | 0 in all 512 records, flag 1 in all, after a tap write and after a clipped update (release 1.4.1: flag 3 or 2 in 512 of 512) | `short_first_turn_tb`, `make fix-tests`, `make fix-tests-before` |
+| bank pin changes within 1.0 ns before or 1.4 ns after a bank edge when `rst_n` falls | none | none over 175 resets on all ten banks (release 1.4.1: 1,899) | `bank_reset_tb` |
+| no bank access at an edge while `rst_n` is low | none | none | sign-off `bench` (bank watch), `bank_clock_tb` |
+| power in the acquisition window, top with four columns | at most 63.4 mW | 61.835 mW (release 1.4.1, r51: 62.309 mW) | sign-off `power` |
+| power in the acquisition window, one column | at most 5.21 mW | 5.202 mW (release 1.3's column, r57) | sign-off `power` of the column |
+| setup slack, every mode, slow / fast | not negative | +0.981 / +0.800 ns | sign-off `slack` |
+| hold slack, every mode, slow / fast | not negative | +0.326 / +0.109 ns | sign-off `slack` |
+| flat timing, top with four columns | not negative | pass in every mode at slow and fast | `make fix-checks` |
+| insertion delay `sclk` / `cclk`, slow | at most 3.0 / 2.7 ns | 2.622 / 2.109 ns | `make fix-checks` (clock report) |
+| skew within `sclk` / `cclk`, every mode, slow | at most 0.6 ns | 0.268 / 0.387 ns (`cclk` in `shift`), over 5,540 and 517 sinks | `make fix-checks` (clock report) |
+| clock slew at typical | at most 150 ps | 80.6 ps | sign-off `clocks` |
+| static IR drop, top | at most 2% | 0.088% | sign-off `ir` |
+| pins and outline against release 1.1 | equal | equal | sign-off `frozen` |
+| starting utilization, band 52% to 54% | within the band | 53.90% without spares, 54.24% with them: listed miss | `make fix-checks` (`check-floorplan-sp`) |
+| spare clusters | at most 0.35 points of the core | 32 clusters, 0.339 points, release 1.4's plan | spares stage |
+| scan flush of all eight chains | pass | 2,344 bits | `make fix-checks` |
+| coverage, lines and branches | 90% | 100% / 100% | sign-off `coverage` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20 (survivors answered: design review) | sign-off `mutants` |
+| planted faults | every one caught | 21 of 21, the release's three among them; 22 of 22 with its fourth (r60) | sign-off `faults` |
+| gate-level simulation, synthesized and routed, four start states | pass | 24 of 24 | sign-off `gatesim` |
+| release bars | pass | PASS, mutants 28 / 20, faults 22 of 22 (r60) | `signoff run --release` |
+
 
 Release 1.1: run r24 on commit a46b40d, sign-off figures of `bpr_top-eco` and `bpr_acc_col` and the project's own checks on the ECO'd top.
 Grade S150: run r31 on commit 1a51800, sign-off figures of `bpr_top_s150` and `bpr_acc_col_s150`, recorded in `runs/signoff.csv` (run r33 on commit 33b80e5 gives every one of them again, on layouts equal byte for byte), and `make s150-checks` on the same build (the grade's layout is run r29's: its column GDS, both netlists and both LEF views are byte for byte those of run r29's hand-off, and every recorded sign-off figure is equal).
@@ -148,6 +190,37 @@ SRAMs and column boxes.
 ## Open items and known weaknesses
 
 `signoff/pending` is empty.
+Release 1.5:
+
+- The starting utilization with spares, 54.24%, is over the floorplan check's band of 52% to 54%, so `make fix-checks`
+  and `make signoff` end with that one failure (design review R37). The mends add 79 registers and their
+  multiplexers; release 1.4's spare plan stays. On the first layout's placement a 45% tile fill gave 18 clusters and
+  54.08%, still over, and 55% or more left no cluster within 150 um of the register port, where the spares stage needs 4.
+- Where `rst_n` falls within the banks' clock gate's setup and hold window, some 0.1 ns wide and up to 0.7 ns
+  before an `sclk` edge at slow by the cell's Liberty, that edge may pass or not, and a gate latch that settles late could give the banks a short clock pulse. The bank
+  pins are steady at that edge. No check covers the pulse.
+- After a reset made while `sclk` is stopped, the domain releases at the second edge after `sclk` runs again, while
+  the bank reset clears the pin drivers at that edge: the banks' next edge comes one cycle later, over the drivers'
+  clear arcs, which static timing does not time.
+- The bank reset releases two `sclk` edges after the domain, so the tap banks' first read after a reset comes two
+  cycles later; no port shows it (the specification's Release 1.5 page).
+- A probe from a random start (Verilator, `--x-initial unique`, seed 2) stopped at 4 ns on the tap loop's assertion
+  `update_matches_read`, before any reset: the tap loop's assertions take the bank reset as their disable, which falls
+  two edges after `rst_n`. Not in CI.
+- `ID` reads revision 0x03, as release 1.4.1, so a host can't tell the two apart by `ID`.
+- The project's eqcheck of the release's synthesized top against its RTL ended INCONCLUSIVE twice (872 s and 849 s);
+  sign-off's `rtl` check proves the synthesis against the RTL and `equiv` the layout against the synthesis (run r58).
+- Sign-off's mutant draw leaves `u_rst_bank.stage3` stuck at 1 alive: the bench starts from zeros. `bank_clock_tb`
+  catches it, and a planted fault shows that.
+- The committed frozen start (`flow/fix/release_1_1_pins.def`) is cut from release 1.1's routed DEF, which only
+  commit c573a0c's build makes; CI holds it to the committed pin table.
+- Release 1.5 has no hand-off views: `make sp-handoff` writes release 1.4's and 1.4.1's and was not extended to it.
+- The flat timing check passes when the sign-off report it compares with is missing, printing "no report" (run r58,
+  whose own checks started before the sign-off had written it); it should fail. Run r59 compared: equal.
+- CI from a fresh clone of 1a6e21e (19:02 to 19:21 UTC) overlapped the last three minutes of run r59's own checks and
+  the first four minutes of run r60's release run; CI makes `--only` runs. Later commits change documents and run
+  records only.
+
 Releases 1.4 and 1.4.1:
 
 - Run r56's start overlapped two other runs: run r55's `--release` of `bpr_top_sp_meco` on the main build, for about
@@ -256,6 +329,10 @@ every clock gate at slow, typical and fast with the closed spare gates left out 
 scan and its bad cases, scan flush of all eight chains, four-state check, controller simulation, select timing with
 its planted faults, stricter antennas, the spare floorplan check and spare pin access with its bad case) and the
 proofs of the top's surviving mutants; `SIGNOFF_OPTIONS=--record` records the figures.
+From a clean checkout it took 42 minutes on 8 cores (run r59).
+`make fix-picture` and `make fix-map` write release 1.5's routed picture and the spare map of the integration notes
+from the routed DEF; `make fix-frozen-start` writes the committed frozen start again from a build of release 1.1
+(commit c573a0c's `make eco-final`).
 `make lp-power-whole` runs sign-off's power check of both release 1.3 levels
 over the whole workload run, each with its own `--out`, on configurations that
 `scripts/whole_run_config.py` writes without the window of their limits.
@@ -287,9 +364,9 @@ and `make liberty-vs-signoff` holds the Liberty to the level's sign-off.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, unit by unit, with clocking, floorplan, layout and measurements, and a page for each later release (release 1.3; releases 1.4 and 1.4.1).
+- `doc/specification.rst`: the plan, unit by unit, with clocking, floorplan, layout and measurements, and a page for each later release (release 1.3; releases 1.4 and 1.4.1; release 1.5).
 - `doc/interface.rst`: ports, modes, resets, registers and records.
-- `doc/integration.rst`: notes for the chip's integration, with tables generated by `make integration-tables`, and the spare maps of releases 1.4 and 1.4.1 (`make sp-maps`).
+- `doc/integration.rst`: notes for the chip's integration, with tables generated by `make integration-tables`, the spare maps of releases 1.4 and 1.4.1 (`make sp-maps`) and of release 1.5 (`make fix-map`).
 - `doc/controller_results.rst`: the clock controllers on the routed netlist with its delays at slow and fast, generated by `make controller-results` from the logs of `make occ-final`; `doc/controller_results_s150.rst` the same for the grade (`make s150-controller-results`).
 - `doc/design_review.rst`: the review table.
 - `doc/releases.rst`: each release with its commit, figures and runs.
