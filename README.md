@@ -34,7 +34,7 @@ r59, 42 minutes on 8 cores) gives SIGNOFF PASS for `bpr_acc_col_lp` and `bpr_top
 mutants of the top equal (`make fix-survivor-proofs`), and runs the top's own checks, which all pass but the spare floorplan check: the start with
 spares is 54.24% against the band of 52% to 54%, a listed miss, so `make signoff` exits 2. Both levels' files equal
 run r58's byte for byte, and the column's run r45's. The two defect tests fail on release 1.4.1's source and pass on
-release 1.5's. `signoff run --release` passes on `bpr_top_sp-fix` (run r60: 33 checks, mutants 28 of 30 and 20 of 20, faults 22 of 22). CI from a fresh clone of 1a6e21e (HOME empty) passed in 19 minutes. Releases 1.0 to 1.4.1 stand as signed off at commit c573a0c (run r56) and
+release 1.5's. `signoff run --release` passes on `bpr_top_sp-fix` (run r60: 33 checks, mutants 28 of 30 and 20 of 20, faults 22 of 22). CI from fresh clones (HOME empty) passed in 19 minutes on 1a6e21e and on d9c518f, alone. Releases 1.0 to 1.4.1 stand as signed off at commit c573a0c (run r56) and
 carry both defects. `signoff/pending` is empty.
 
 ![bpr_top_sp-fix routed, release 1.5 (the layout of runs r58 and r59, `make fix-picture`): spare clusters in red](doc/images/bpr_top_sp_fix_routed.png)
@@ -218,8 +218,8 @@ Release 1.5:
 - The flat timing check passes when the sign-off report it compares with is missing, printing "no report" (run r58,
   whose own checks started before the sign-off had written it); it should fail. Run r59 compared: equal.
 - CI from a fresh clone of 1a6e21e (19:02 to 19:21 UTC) overlapped the last three minutes of run r59's own checks and
-  the first four minutes of run r60's release run; CI makes `--only` runs. Later commits change documents and run
-  records only.
+  the first four minutes of run r60's release run; CI makes `--only` runs. CI from a fresh clone of d9c518f ran alone
+  (19:40 to 19:59 UTC); later commits change the README only.
 
 Releases 1.4 and 1.4.1:
 
@@ -278,7 +278,7 @@ Weak points and checks left out:
 - A second resync eight cycles or fewer after the first leaves all bins of slot 0 not defined until a window's first turn writes them again (the interface page, Windows cut by a resynchronization).
 - The SRAM Liberty gives `A_DOUT` a capacitance limit that no cell meets; sign-off does not flag it.
 - The project's own checks leave out the typical corner, and the grade's controller bench takes its `sclk` period as a compile-time parameter, not a plusarg.
-- The grade's floorplan check and own checks need the grade's layout and run in `make signoff`, not in CI.
+- The grade's floorplan check and own checks need the grade's layout and run in `make signoff` at commit c573a0c, not in CI.
 - Run r33's `make signoff` ran the bench of 33b80e5, whose grade top took 43.8 s for its twelve runs, over the 40 s budget, because both `drops_clear` runs saturated the drop count; 5078d9f keeps that to one run (31.8 s in run r34's release run). No second clean `make signoff` ran on 5078d9f.
 - The hand-off's SPEF files of releases 1.1 and 1.2 carry the date of sign-off's extraction, so two hand-offs of one layout differ in that line; release 1.3's carry a fixed date.
 - Release 1.3's column views that the top's layout and sign-off read keep the grade's 10 ps and 15 ps margins, under which the column's setup at gated registers read up to 14 ps better than the column's sign-off (run r50); the hand-off's column Liberty takes 25 ps. The top's paths into its columns are signed off on the narrower views.
