@@ -62,9 +62,9 @@ ci:
 	$(MAKE) bench
 	$(MAKE) unit
 	$(MAKE) fix-unit
-	$(MAKE) fix-tests fix-tests-before
+	$(MAKE) fix-tests fix-tests-before fix-tests-before-1-5
 	$(MAKE) fix-early
-	$(MAKE) fix-check-floorplan
+	$(MAKE) fix-check-floorplan fix-check-floorplan-pending-bad
 	$(MAKE) fix-frozen-start-check fix-frozen-start-check-bad
 	$(MAKE) synth
 	$(MAKE) place
@@ -154,6 +154,11 @@ signoff: views-bpr_acc_col_lp final-bpr_top_fix
 	done; \
 	$(MAKE) fix-checks || status=1; \
 	$(MAKE) fix-survivor-proofs || status=1; \
+	rows=$$(grep -c -v -E '^[[:space:]]*(#|$$)' signoff/pending); \
+	if [ "$$rows" != 0 ]; then \
+	  echo "make signoff: $$rows open rows in signoff/pending, so the design is not signed off:"; \
+	  grep -v -E '^[[:space:]]*(#|$$)' signoff/pending | cut -d' ' -f1; status=1; \
+	fi; \
 	exit $$status
 
 # The grade's pin compatibility is judged against release 1.1's routed layout. Its DEF names release 1.1's column,

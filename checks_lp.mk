@@ -156,7 +156,9 @@ select-timing-gate-ahead-bad:
 	  { echo "select-timing-gate-ahead-bad: failed at the controller's gate"; exit 1; }
 	@echo "select-timing-gate-ahead-bad: failed as expected"
 
-# floorplan and scan targets on the release's placed levels, with its column cell and settings; both levels run
+# floorplan and scan targets on the release's placed levels, with its column cell and settings; both levels run. A
+# caller may hold the top's utilization miss to a pending row (LP_TOP_FLOORPLAN_PENDING = --pending FILE --key KEY).
+LP_TOP_FLOORPLAN_PENDING ?=
 .PHONY: check-floorplan-lp
 check-floorplan-lp:
 	status=0; \
@@ -167,7 +169,7 @@ check-floorplan-lp:
 	  --start-def $(LP_TOP_BUILD)/floorplan.def --column-start-def $(LP_COLUMN_BUILD)/floorplan.def \
 	  $(CELL_LEFS) --lef $(LP_COLUMN_BUILD)/$(LP_COLUMN_CELL).lef --column-cell $(LP_COLUMN_CELL) \
 	  --chains $(LP_TOP_BUILD)/scan_chains.txt --column-chains $(LP_COLUMN_BUILD)/scan_chains.txt \
-	  --settings $(LP_SETTINGS) || status=1; \
+	  --settings $(LP_SETTINGS) $(LP_TOP_FLOORPLAN_PENDING) || status=1; \
 	exit $$status
 
 # The release's hand-off Liberty against its sign-off, as s150-liberty-vs-signoff holds the grade's: the worst path of

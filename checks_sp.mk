@@ -91,13 +91,15 @@ sp_floorplan = python3 scripts/check_floorplan.py --level bpr_top --def $(SP_FLO
   --start-def $(1) --column-start-def $(LP_COLUMN_BUILD)/floorplan.def \
   $(CELL_LEFS) --lef $(LP_COLUMN_BUILD)/$(LP_COLUMN_CELL).lef --column-cell $(LP_COLUMN_CELL) \
   --chains $(SP_FLOORPLAN_BUILD)/scan_chains.txt --column-chains $(LP_COLUMN_BUILD)/scan_chains.txt --settings $(LP_SETTINGS)
+# a caller may hold the utilization miss with spares to a pending row (SP_FLOORPLAN_PENDING = --pending FILE --key KEY)
+SP_FLOORPLAN_PENDING ?=
 .PHONY: check-floorplan-sp
 check-floorplan-sp:
 	mkdir -p $(LP_CHECKS_OUT)
 	python3 scripts/spare_start_def.py --floorplan $(SP_BASE_FLOORPLAN) --placed $(SP_FLOORPLAN_BUILD)/place_dp.def \
 	  --out $(SP_START_DEF)
 	@echo "without spares:"; $(call sp_floorplan,$(SP_BASE_FLOORPLAN)) | grep '^outline'
-	@echo "with spares:"; $(call sp_floorplan,$(SP_START_DEF))
+	@echo "with spares:"; $(call sp_floorplan,$(SP_START_DEF)) $(SP_FLOORPLAN_PENDING)
 
 # every spare pin keeps a free access point on the routed DEF; a copy with one spare output covered must fail
 SP_ACCESS_OUT = $(LP_CHECKS_OUT)/spare_access

@@ -172,13 +172,20 @@ Each domain leaves reset two edges of its own clock after ``rst_n`` rises.
 A domain whose clock is stopped stays in reset until its clock runs.
 The tap banks and accumulator banks keep their contents through a reset.
 The taps in force after a reset are those last written.
-The banks take no clock edge from the first ``sclk`` edge after ``rst_n``
-falls until the ``sclk`` domain leaves reset, and their pins move only at
-``sclk`` edges, so a write-back or tap command due at the reset is made
-whole or not at all.
+The first ``sclk`` edge after ``rst_n`` falls reaches the banks and
+makes the last access of the pipeline that the reset cuts, whole.
+The second and third edges do not reach them, and from the fourth edge until
+the ``sclk`` domain leaves reset they take edges with no access.
+Their pins move only after ``sclk`` edges, and the clock gate's enable only
+after ``sclk`` edges too, so a write-back or tap command due at the reset is
+made whole or not at all.
 Releases 1.0 to 1.4.1 do not hold a bank word written within about 1.0 ns
 before or 1.4 ns after the fall of ``rst_n`` (slow corner): that word is
 not defined.
+In release 1.5 the banks' clock gate takes the fall of ``rst_n`` on its
+enable without synchronization: a fall inside the gate's setup and hold
+window before an ``sclk`` edge can make that edge reach the banks late, when
+their pins are changing, and the word written then is not defined.
 
 While ``cclk`` is in reset, ``reg_ack`` and ``m_axis_tvalid`` stay 0.
 While ``sclk`` is in reset, the ADC inputs are ignored, and a ``TAP_CMD``
@@ -261,6 +268,12 @@ whole, from the sums as the rules above leave them.
 A window whose last turn is cut sends no records for slots s to 511, and a
 window whose last turn is a single cycle sends none.
 The flag table below gives flag 1 of these records.
+Release 1.5 does not send the record of the last whole slot of such a
+window, s-1, when a resynchronization cuts slot s after p cycles and the next
+one follows q cycles later with p + q at most 3 (a marker held for two or three
+cycles, or two markers two or three cycles apart): in its place comes a record
+labelled slot 0 of a later window, with that window's flags, before that
+window's last turn.
 
 Processing
 ----------

@@ -21,7 +21,10 @@ one register change on that base in metal and via layers only; their page
 describes both.
 Release 1.5 mends two defects of every earlier release, the record flags of a
 window whose first turn is cut short and the bank words written at a reset,
-and lays release 1.4.1's top out anew; the last page describes it.
+and lays release 1.4.1's top out anew.
+Release 1.5.1 mends two defects of release 1.5, a record lost when
+resynchronizations come close together and the banks' clock gate's enable,
+and lays the top out anew; the last page describes both.
 
 Levels
 ------

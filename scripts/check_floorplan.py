@@ -202,7 +202,8 @@ def check_outline(level, design, start, sizes, blocks, column_start, failures):
         utilization = (cells + macros) / core
         failures.check(column_start is not None, "utilization: the column's floorplan DEF is needed for the start utilization")
         failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                       f"utilization: {utilization:.3f} at start, the target is {UTILIZATION} within {UTILIZATION_TOLERANCE}")
+                       f"utilization: {utilization:.3f} at start ({100.0 * utilization:.2f}%), the target is {UTILIZATION} "
+                       f"within {UTILIZATION_TOLERANCE}")
         print(f"outline: {width:.2f} x {height:.2f} um, aspect {aspect:.4f}, start utilization {utilization:.4f}")
     else:
         failures.check(abs(width - 800.0) <= 20.0 and abs(height - 330.0) <= 10.0,
@@ -417,7 +418,11 @@ def main():
     parser.add_argument("--column-chains", help="the column's chain map")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--column-cell", default="bpr_acc_col", help="the column's cell name in the top")
+    parser.add_argument("--pending", help="the pending list: a row under --key lists this level's utilization miss")
+    parser.add_argument("--key", help="this check's key in the pending list")
     args = parser.parse_args()
+    if (args.pending is None) != (args.key is None):
+        parser.error("--pending and --key go together")
     COLUMN_CELL[0] = args.column_cell
 
     failures = Failures()
@@ -447,8 +452,44 @@ def main():
             except (OSError, KeyError, ValueError, TypeError, IndexError) as error:
                 failures.check(False, f"{name}: check could not run: {error!r}")
 
+    # A utilization miss listed in the pending list under this check's key, with this run's figure, is open: printed,
+    # and not a failure. A row under which this run has no utilization miss, or whose figure is not this run's, fails.
+    listed = []
+    if args.pending is not None:
+        rows = {}
+        try:
+            for number, line in enumerate(open(args.pending), 1):
+                text = line.strip()
+                if not text or text.startswith("#"):
+                    continue
+                fields = text.split(None, 1)
+                if len(fields) != 2:
+                    failures.check(False, f"pending: line {number} of {args.pending} has a key and no reason")
+                    continue
+                rows[fields[0]] = fields[1]
+        except OSError as error:
+            failures.check(False, f"pending: check could not run: {error!r}")
+        row = rows.get(args.key)
+        misses = [m for m in failures.items if m.startswith("utilization: ") and " at start (" in m]
+        if row is not None:
+            if not misses:
+                failures.check(False, f"pending: the row under {args.key} lists a utilization miss that this run does not "
+                                      f"have; the row must go")
+            for message in misses:
+                figure = re.search(r"\(([\d.]+%)\)", message).group(1)
+                if figure in row:
+                    failures.items.remove(message)
+                    listed.append(f"{message}; listed in {args.pending} under {args.key}: {row}")
+                else:
+                    failures.check(False, f"pending: the row under {args.key} does not give this run's figure {figure}")
+
+    for message in listed:
+        print("OPEN " + message)
     for message in failures.items:
         print("FAIL " + message)
+    if not failures.items and listed:
+        print(f"check_floorplan {args.level}: OPEN ({len(listed)} listed miss)")
+        return 0
     if failures.items:
         print(f"check_floorplan {args.level}: FAIL ({len(failures.items)})")
         return 1

@@ -1,5 +1,6 @@
-# Release 1.5: release 1.4.1's logic with the record tag rings and the bank reset (the release's patch on release 1.4.1's
-# source), laid out anew with release 1.4's spare clusters and release 1.3's column (make final-bpr_top_fix).
+# Release 1.5.1: release 1.4.1's logic with the record tag rings and the bank reset (release 1.5's patch on release
+# 1.4.1's source, then release 1.5.1's), laid out anew with release 1.4's spare clusters and release 1.3's column
+# (make final-bpr_top_fix).
 include = "signoff/bpr_top_sp.limits.toml"
 name = "bpr_top_sp-fix"
 design = "designs/bpr_top_sp_fix.json"
@@ -18,7 +19,7 @@ gds = "build/bpr_top_fix/final.gds"
 [frozen]
 start = "flow/fix/release_1_1_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 takes release 1.4.1's slot in the chip, which is release 1.1's: its outline, ports, pin positions and pin order are release 1.1's"
+reason = "release 1.5.1 takes release 1.4.1's slot in the chip, which is release 1.1's: its outline, ports, pin positions and pin order are release 1.1's"
 
 # modes, the main one first
 [[mode]]
@@ -206,12 +207,13 @@ patch = "meco/faults/odd_address_acknowledged_late.patch"
 build = "make fix-src"
 fails = "bench:run/test=addr_error"
 
-# release 1.5's record tag rings, which short_first_turn_tb checks at the ports after a window whose first turn is cut
+# release 1.5.1's record tag rings, which resync_records_tb checks at the ports after windows closed by resynchronizations
+# that come close together
 [[fault]]
-patch = "fix/faults/moment_tags_one_entry.patch"
+patch = "fix/faults/moment_tags_three_entries.patch"
 build = "make fix-src"
-command = "make fix-tests FIX_TESTS=short_first_turn_tb"
-says = "UNIT FAIL"
+command = "make fix-tests FIX_TESTS=resync_records_tb"
+says = "is slot 0 win_seq"
 
 # release 1.5's bank reset, which bank_reset_tb checks at every bank pin when rst_n falls around a bank write
 [[fault]]
@@ -220,15 +222,31 @@ build = "make fix-src"
 command = "make fix-tests FIX_TESTS=bank_reset_tb"
 says = "inside the hold window"
 
-# release 1.5's banks' clock gate, which the bench's bank watch checks: no bank access while rst_n is low
+# the banks' clock gate, which the bench's bank watch checks: no bank access at an edge while rst_n is low, but the
+# first edge after its fall
 [[fault]]
 patch = "fix/faults/bank_clock_free.patch"
 build = "make fix-src"
 fails = "bench"
 
-# release 1.5's banks' gate, which opens again once the bank reset holds; bank_clock_tb checks it edge by edge
+# the banks' gate, which opens again once the bank reset holds; bank_clock_tb checks it edge by edge
 [[fault]]
 patch = "fix/faults/bank_gate_stays_closed.patch"
 build = "make fix-src"
 command = "make fix-tests FIX_TESTS=bank_clock_tb"
 says = "gave 0 bank edges"
+
+# release 1.5.1's gate enable from the bank reset's flops, which bank_gate_tb checks at each phase of a reset's fall
+[[fault]]
+patch = "fix/faults/gate_enable_on_domain_reset.patch"
+build = "make fix-src"
+command = "make fix-tests FIX_TESTS=bank_gate_tb"
+says = "off a rising edge of its clock"
+
+# survivor 14 of release 1.5.1's draw, bit 20 of the moment unit's fourth tag entry inverted, which tag_ring_tb catches
+# at the ring's read
+[[fault]]
+patch = "fix/faults/moment_tag_entry_bit_inverted.patch"
+build = "make fix-src"
+command = "make fix-tests FIX_TESTS=tag_ring_tb"
+says = "moment ring read at cycle"

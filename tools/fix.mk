@@ -1,15 +1,23 @@
-# release 1.5: release 1.4.1's source with the record tag rings and the bank reset (fix/record_tags_and_bank_reset.patch),
-# laid out anew as release 1.4's spare base is: release 1.3's stages to the placed database, release 1.4's spare
-# clusters, then release 1.3's clock tree, route and repair stages; included by the project's Makefile after tools/sp.mk
+# release 1.5: release 1.4.1's source with the record tag rings and the bank reset (fix/record_tags_and_bank_reset.patch);
+# release 1.5.1: release 1.5's source with tag rings as deep as their delays and the banks' clock gate enabled from the
+# bank reset's flops (fix/tag_ring_depth_and_gate_enable.patch). Release 1.5.1 is laid out anew as release 1.4's spare
+# base is: release 1.3's stages to the placed database, release 1.4's spare clusters, then release 1.3's clock tree,
+# route and repair stages; included by the project's Makefile after tools/sp.mk
 #
 # The column is release 1.3's bpr_acc_col_lp, unchanged: the top drives its reset from the bank reset.
 
-FIX_PATCH := fix/record_tags_and_bank_reset.patch
+FIX15_PATCH := fix/record_tags_and_bank_reset.patch
+FIX15_SRC := build/fix/src15
+FIX_PATCH := fix/tag_ring_depth_and_gate_enable.patch
 FIX_SRC := build/fix/src
 FIX_PLACE := bpr_top_fix_place
 FIX_TOP := bpr_top_fix
 FIX_SIGNOFF := build/signoff/bpr_top_sp-fix
 FIX_THREADS := 8
+# Release 1.4's tile rule, at a fill of 0.32 in place of 0.30: with the 4 and 8 tag entries the placed top has 34 tiles
+# at 30% fill or more, whose 510 spares take 10,364 um2, over the budget of 0.35 points of the core (10,069 um2); at
+# 32% it has 30, five of them within 150 um of the register port (at least 4 needed).
+FIX_SPARE_FILL := 0.32
 fix_env = LEVEL=$(LP_TOP) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth.v SDC_FILE=$(call lp_sdc,$(LP_TOP)) THREADS=$(FIX_THREADS)
 
 # The frozen start of the top's pin compatibility: release 1.1's routed DEF (make eco-final, which is outside this
@@ -41,24 +49,36 @@ fix-frozen-start-check-bad:
 	@grep -c adc_data build/fix_frozen/moved_pin.diff
 	@echo "fix-frozen-start-check-bad: failed as expected"
 
-# release 1.4.1's source copy (meco-src) with the release's patch
-.PHONY: fix-src
-fix-src: meco-src
-	@$(STAGE) build/fix/src.stamp build/fix/src.log -- $(FIX_PATCH) build/meco/src.stamp -- \
-	  sh -c 'rm -rf $(FIX_SRC) && mkdir -p build/fix && cp -r $(MECO_SRC) $(FIX_SRC) && \
+# release 1.5's source: release 1.4.1's source copy (meco-src) with release 1.5's patch
+.PHONY: fix-src15 fix-src
+fix-src15: meco-src
+	@$(STAGE) build/fix/src15.stamp build/fix/src15.log -- $(FIX15_PATCH) build/meco/src.stamp -- \
+	  sh -c 'rm -rf $(FIX15_SRC) && mkdir -p build/fix && cp -r $(MECO_SRC) $(FIX15_SRC) && \
+	    patch -d $(FIX15_SRC) -p1 --no-backup-if-mismatch < $(FIX15_PATCH)'
+
+# release 1.5.1's source, the hand-off's: release 1.5's with release 1.5.1's patch
+fix-src: fix-src15
+	@$(STAGE) build/fix/src.stamp build/fix/src.log -- $(FIX_PATCH) build/fix/src15.stamp -- \
+	  sh -c 'rm -rf $(FIX_SRC) && cp -r $(FIX15_SRC) $(FIX_SRC) && \
 	    patch -d $(FIX_SRC) -p1 --no-backup-if-mismatch < $(FIX_PATCH)'
 
-# the patch from an edited copy of release 1.4.1's sources in FIX_WORK
-FIX_WORK ?= build/fix_work
+# each patch from an edited copy of the sources before it: release 1.5's from FIX15_WORK against release 1.4.1's,
+# release 1.5.1's from FIX_WORK against release 1.5's
+FIX15_WORK ?= build/fix_work
+FIX_WORK ?= build/fix151_work
 FIX_PATCH_DIR := build/fix_patch
-.PHONY: fix-patch
-fix-patch: meco-src
-	rm -rf $(FIX_PATCH_DIR) && mkdir -p $(FIX_PATCH_DIR)/a/tests $(FIX_PATCH_DIR)/b/tests
-	cp -r $(MECO_SRC)/rtl $(MECO_SRC)/tb $(FIX_PATCH_DIR)/a/ && cp -r $(MECO_SRC)/tests/unit $(FIX_PATCH_DIR)/a/tests/
-	cp -r $(FIX_WORK)/rtl $(FIX_WORK)/tb $(FIX_PATCH_DIR)/b/ && cp -r $(FIX_WORK)/tests/unit $(FIX_PATCH_DIR)/b/tests/
-	{ echo 'release 1.5: record tag rings and the bank reset; written by make fix-patch from $(FIX_WORK) against release 1.4.1'; echo; \
-	  cd $(FIX_PATCH_DIR) && { diff -ruN a b || test $$? -eq 1; } | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/'; } > $(FIX_PATCH).new
-	mv $(FIX_PATCH).new $(FIX_PATCH)
+# before, after, patch, title, target, name of the source before
+fix_patch_write = rm -rf $(FIX_PATCH_DIR) && mkdir -p $(FIX_PATCH_DIR)/a/tests $(FIX_PATCH_DIR)/b/tests && \
+  cp -r $(1)/rtl $(1)/tb $(FIX_PATCH_DIR)/a/ && cp -r $(1)/tests/unit $(FIX_PATCH_DIR)/a/tests/ && \
+  cp -r $(2)/rtl $(2)/tb $(FIX_PATCH_DIR)/b/ && cp -r $(2)/tests/unit $(FIX_PATCH_DIR)/b/tests/ && \
+  { echo '$(4); written by make $(5) from $(2) against $(6)'; echo; \
+    (cd $(FIX_PATCH_DIR) && { diff -ruN a b || test $$? -eq 1; }) | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/'; } > $(3).new && \
+  mv $(3).new $(3)
+.PHONY: fix15-patch fix-patch
+fix15-patch: meco-src
+	$(call fix_patch_write,$(MECO_SRC),$(FIX15_WORK),$(FIX15_PATCH),release 1.5: record tag rings and the bank reset,fix15-patch,release 1.4.1)
+fix-patch: fix-src15
+	$(call fix_patch_write,$(FIX15_SRC),$(FIX_WORK),$(FIX_PATCH),release 1.5.1: tag rings as deep as their delays and the banks' clock gate enabled from the bank reset's flops,fix-patch,release 1.5)
 
 # the unit benches on the release's source copy; FIX_UNIT_BENCHES picks some by name
 FIX_UNIT_BENCHES ?= $(notdir $(basename $(UNIT_BENCHES)))
@@ -100,7 +120,7 @@ spares-$(FIX_TOP): place-$(FIX_PLACE)
 	@$(STAGE) build/$(FIX_TOP)/spares.stamp build/$(FIX_TOP)/spares.log -- $(LP_SETTINGS) $(SP_SPARES) build/$(FIX_PLACE)/place.stamp -- \
 	  sh -c 'mkdir -p build/$(FIX_TOP) && for file in $(SP_KEPT); do cp build/$(FIX_PLACE)/$$file build/$(FIX_TOP)/; done && \
 	    env $(call fix_env,$(FIX_TOP)) SPARE_START=build/$(FIX_PLACE)/place_dp.odb SPARE_PLAN=base SPARE_TILE_UM=$(SP_TILE_UM) \
-	      SPARE_FILL=$(SP_FILL) $(LAYOUT) $(SP_SPARES)'
+	      SPARE_FILL=$(FIX_SPARE_FILL) $(LAYOUT) $(SP_SPARES)'
 	@grep -E '^spares:' build/$(FIX_TOP)/spares.log
 
 cts-$(FIX_TOP): spares-$(FIX_TOP) views-$(LP_COLUMN)
@@ -140,14 +160,42 @@ fix-early: place-$(LP_COLUMN) place-$(FIX_PLACE)
 # the placed levels held to the floorplan and scan targets by release 1.3's floorplan check, before the spares
 .PHONY: fix-check-floorplan
 fix-check-floorplan: place-$(LP_COLUMN) place-$(FIX_PLACE)
-	$(MAKE) check-floorplan-lp LP_TOP_BUILD=build/$(FIX_PLACE)
+	$(MAKE) check-floorplan-lp LP_TOP_BUILD=build/$(FIX_PLACE) LP_TOP_FLOORPLAN_PENDING='--pending signoff/pending --key fix-check-floorplan'
+
+# The pending rule of the floorplan check, on bad inputs: the top's miss with no row, a row with another figure, and a
+# row under the column's check, which has no miss; each must fail.
+FIX_PENDING_BAD := build/fix_pending_bad
+fix_top_floorplan = python3 scripts/check_floorplan.py --level bpr_top --def build/$(FIX_PLACE)/place_dp.def \
+  --start-def build/$(FIX_PLACE)/floorplan.def --column-start-def $(LP_COLUMN_BUILD)/floorplan.def $(CELL_LEFS) \
+  --lef $(LP_COLUMN_BUILD)/$(LP_COLUMN_CELL).lef --column-cell $(LP_COLUMN_CELL) --chains build/$(FIX_PLACE)/scan_chains.txt \
+  --column-chains $(LP_COLUMN_BUILD)/scan_chains.txt --settings $(LP_SETTINGS)
+.PHONY: fix-check-floorplan-pending-bad
+fix-check-floorplan-pending-bad: place-$(LP_COLUMN) place-$(FIX_PLACE)
+	rm -rf $(FIX_PENDING_BAD) && mkdir -p $(FIX_PENDING_BAD)
+	grep -v '^fix-check-floorplan ' signoff/pending > $(FIX_PENDING_BAD)/no_row || true
+	sed -E '/^fix-check-floorplan /s/[0-9]+\.[0-9]+%/99.99%/g' signoff/pending > $(FIX_PENDING_BAD)/other_figure
+	grep -q '^fix-check-floorplan .*99\.99%' $(FIX_PENDING_BAD)/other_figure
+	{ cat signoff/pending; echo 'column-floorplan a miss that the column does not have, 53.00%'; } > $(FIX_PENDING_BAD)/column_row
+	@if $(fix_top_floorplan) --pending $(FIX_PENDING_BAD)/no_row --key fix-check-floorplan > $(FIX_PENDING_BAD)/no_row.log; then \
+	  echo "fix-check-floorplan-pending-bad: the miss passed without its row"; exit 1; fi
+	grep '^FAIL utilization: ' $(FIX_PENDING_BAD)/no_row.log
+	@if $(fix_top_floorplan) --pending $(FIX_PENDING_BAD)/other_figure --key fix-check-floorplan > $(FIX_PENDING_BAD)/other_figure.log; then \
+	  echo "fix-check-floorplan-pending-bad: a row with another figure passed"; exit 1; fi
+	grep "^FAIL pending: the row under fix-check-floorplan does not give this run's figure" $(FIX_PENDING_BAD)/other_figure.log
+	@if python3 scripts/check_floorplan.py --level bpr_acc_col --def $(LP_COLUMN_BUILD)/place_dp.def \
+	  --start-def $(LP_COLUMN_BUILD)/floorplan.def $(CELL_LEFS) --chains $(LP_COLUMN_BUILD)/scan_chains.txt \
+	  --settings $(LP_SETTINGS) --pending $(FIX_PENDING_BAD)/column_row --key column-floorplan > $(FIX_PENDING_BAD)/column_row.log; then \
+	  echo "fix-check-floorplan-pending-bad: a row without a miss passed"; exit 1; fi
+	grep '^FAIL pending: the row under column-floorplan lists a utilization miss that this run does not have' $(FIX_PENDING_BAD)/column_row.log
+	@echo "fix-check-floorplan-pending-bad: failed as expected on all three"
 
 # the project's own checks on the release's top: release 1.4's spare checks, on this layout, its sign-off's parasitics,
 # the release's RTL and its own placed database before the spares
 .PHONY: fix-checks
 fix-checks:
 	$(MAKE) sp-checks SP_TOP_BUILD=build/$(FIX_TOP) SP_TOP_SIGNOFF=$(FIX_SIGNOFF) SP_CHECKS_OUT=build/fix_checks \
-	  SP_RTL_SOURCE=$(FIX_SRC)/rtl SP_SOURCE_STAGE=fix-src SP_BASE_FLOORPLAN=build/$(FIX_PLACE)/floorplan.def
+	  SP_RTL_SOURCE=$(FIX_SRC)/rtl SP_SOURCE_STAGE=fix-src SP_BASE_FLOORPLAN=build/$(FIX_PLACE)/floorplan.def \
+	  SP_FLOORPLAN_PENDING='--pending signoff/pending --key check-floorplan-sp'
 
 # the routed picture, from the DEF that sign-off reads
 .PHONY: fix-picture

@@ -59,11 +59,13 @@ flops and passes them to the moment unit with the column number as the
 group.
 It holds the tag of the slot's phase 0 and passes it with group 0, four
 cycles later.
-Release 1.5 holds each slot start's tag in an entry of its own, two in the
-feed and three in the moment unit, so a slot that a resynchronization cuts
-to 1 to 3 cycles keeps its tag; releases 1.0 to 1.4.1 hold one tag in the
-feed and two in the moment unit, and the next slot start takes the cut
-slot's (the Release 1.5 page).
+Release 1.5.1 holds each slot start's tag in an entry of its own, four in
+the feed and eight in the moment unit, one for each cycle of their delays,
+since a marker held high gives a slot start in every cycle.
+Release 1.5 holds two and three, so a third slot start within the moment
+unit's delay overwrites a tag that still waits; releases 1.0 to 1.4.1 hold
+one tag in the feed and two in the moment unit, and the next slot start
+takes a cut slot's (the Release 1.5 page).
 A slot start goes to the moment unit for every slot with ``win_open`` set,
 on every turn, so that the record unit sees each window begin.
 

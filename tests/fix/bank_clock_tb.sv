@@ -1,11 +1,12 @@
 `timescale 1ns / 1ps
 
 // The bank reset and the banks' clock (bpr_bank_reset), edge by edge, as the specification's Release 1.5 page gives
-// them. E1 is the first clock edge after the domain's reset falls.
-// - No bank edge at E1, E2 and E3; the bank reset falls after E2 and not before.
+// them for release 1.5.1. E1 is the first clock edge after the domain's reset falls.
+// - A bank edge at E1, none at E2 and E3; the bank reset falls after E2 and not before.
 // - A bank edge at every clock edge from E4 while the domain's reset holds.
 // - The bank reset rises after the second edge after the domain's reset rises, and not before.
-// - In test mode the bank reset is released and every edge reaches the banks; scan_en opens the gate.
+// - In test mode the bank reset is released and every edge reaches the banks, even where the domain's reset falls;
+//   scan_en opens the gate.
 // The domain's reset falls at swept phases inside the cycle, asynchronously, and rises just after an edge.
 module bank_clock_tb;
   timeunit 1ns;
@@ -62,7 +63,7 @@ module bank_clock_tb;
     @(posedge clk);
     #(phase_ns);
     rst_sync_n = 1'b0;
-    edge_check(1, 1'b0, 1'b1, label);
+    edge_check(1, 1'b1, 1'b1, label);
     edge_check(2, 1'b0, 1'b0, label);
     edge_check(3, 1'b0, 1'b0, label);
     for (int k = 4; k <= hold_edges; k++)
@@ -86,10 +87,16 @@ module bank_clock_tb;
       fail("the bank reset does not release after the power-up reset");
     for (int phase = 1; phase < 15; phase++)
       reset_at(0.5 * phase, 4 + phase % 5);
-    // test mode holds the domain's reset released, and with it the bank reset, at once
+    // test mode holds the bank reset released and the gate open at once, even where the domain's reset falls
     test_mode = 1'b1;
     for (int k = 1; k <= 6; k++)
       edge_check(k, 1'b1, 1'b1, "test mode");
+    rst_sync_n = 1'b0;
+    for (int k = 1; k <= 6; k++)
+      edge_check(k, 1'b1, 1'b1, "test mode with the domain's reset low");
+    rst_sync_n = 1'b1;
+    repeat (4) @(posedge clk);
+    #0.5;
     test_mode = 1'b0;
     repeat (4) @(posedge clk);
     // scan_en opens the gate even while the domain's reset would close it
@@ -99,6 +106,7 @@ module bank_clock_tb;
     rst_sync_n = 1'b0;
     edge_check(1, 1'b1, 1'b1, "scan_en with the domain's reset falling");
     edge_check(2, 1'b1, 1'b0, "scan_en with the domain's reset falling");
+    edge_check(3, 1'b1, 1'b0, "scan_en with the domain's reset falling");
     scan_en = 1'b0;
     rst_sync_n = 1'b1;
     if (errors != 0)

@@ -1,3 +1,7 @@
+// the moment unit's probe width: 1,024 bits unless a proof defines another
+`ifndef MOM_PROBE_W
+`define MOM_PROBE_W 1024
+`endif
 module feed_moments_miter_lp
   import bpr_pkg::*;
 (
@@ -7,7 +11,7 @@ module feed_moments_miter_lp
 );
   logic ms_a, mv_a, ms_b, mv_b; tag_t mt_a, mt_b; logic [1:0] mg_a, mg_b; logic [63:0] sums_a, sums_b;
   logic [511:0] fp_a, fp_b;
-  logic [1023:0] mp_a, mp_b;
+  logic [`MOM_PROBE_W-1:0] mp_a, mp_b;
   feed_lp_a a_feed (.clk, .rst_n, .scan_en(1'b0), .y_valid_early, .y_tag_early, .y_valid, .y_bins, .y_tag,
     .col_rd_en(), .col_rd_addr(), .col_rd_par(), .col_y_valid(), .col_y_bins(), .col_acc_first(), .col_acc_last(),
     .col_sum_valid, .col_sum_bins, .mom_start(ms_a), .mom_tag(mt_a), .mom_valid(mv_a), .mom_group(mg_a), .mom_sums(sums_a), .probe(fp_a));

@@ -5,7 +5,7 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RTL = ROOT / "rtl"
-# release 1.3's patched copy (make lp-src), release 1.4.1's (make meco-src) and release 1.5's (make fix-src)
+# release 1.3's patched copy (make lp-src), release 1.4.1's (make meco-src) and release 1.5.1's (make fix-src)
 LP_RTL = ROOT / "build" / "lp" / "src" / "rtl"
 MECO_RTL = ROOT / "build" / "meco" / "src" / "rtl"
 FIX_RTL = ROOT / "build" / "fix" / "src" / "rtl"
@@ -108,7 +108,7 @@ JOBS = [
 
 # Release 1.3: mutant 12 of its top's draw, mom_sums without reset, on the gated feed and moment unit. Every gated
 # register of the two keeps its own enable, which its gate's enable covers, so the proofs pass the clock through.
-def lp_sources(out, rtl=LP_RTL, feed_probe=FEED_PROBE, mom_state=MOM_STATE, mom_pairs=()):
+def lp_sources(out, rtl=LP_RTL, feed_probe=FEED_PROBE, mom_state=MOM_STATE, mom_pairs=(), mom_width=1024):
     # the feed's probe is 512 bits wide: release 1.3 gives each column its own 48-bit bins word (349 bits in all)
     if not (rtl / "bpr_acc_feed.sv").exists():
         sys.exit(f"PROOF ERROR: {rtl} holds no bpr_acc_feed.sv; make lp-src or make meco-src writes it")
@@ -121,7 +121,7 @@ def lp_sources(out, rtl=LP_RTL, feed_probe=FEED_PROBE, mom_state=MOM_STATE, mom_
         # bad twin: mom_valid loses its reset too
         "feed_lp_bad.sv": with_probe("bpr_acc_feed.sv", "feed_lp_bad", 512, feed_probe, [
             (MOM_RESET, ""), ("      mom_valid <= 1'b0;\n      mom_group", "      mom_group")], rtl=rtl),
-        "mom_lp_p.sv": with_probe("bpr_moments.sv", "mom_lp_p", 1024,
+        "mom_lp_p.sv": with_probe("bpr_moments.sv", "mom_lp_p", mom_width,
                                   mom_state.replace("FINAL", " final_peak_val, final_peak_idx,"), mom_pairs,
                                   rtl=rtl),
     }
@@ -178,36 +178,37 @@ MECO_JOBS = LP_JOBS + [
 ]
 
 
-# Release 1.5: the same two survivors of its top's draw, 12 (bit 4 of moved) and 13 (mom_sums without reset), on its
-# patched copy. Its LMS unit is release 1.4.1's. A tag ring (bpr_tag_ring) holds the feed's slot tags (u_slot_tags, 2
-# entries) and the moment unit's tags (u_tags, 3 entries) in place of slot_tag, tag_first and tag_second. The probes
-# name each ring's entries and pointers through the instance: read_slang flattens the ring into its parent and binds
-# the names to the ring's own flops. Each ring entry keeps its own load enable, so the proofs pass the clock through
-# its gate as in release 1.3's.
-FIX_SLOT_TAGS = "u_slot_tags.entry[0], u_slot_tags.entry[1], u_slot_tags.write_ptr, u_slot_tags.read_ptr"
-FIX_TAGS = "u_tags.entry[0], u_tags.entry[1], u_tags.entry[2], u_tags.write_ptr, u_tags.read_ptr"
+# Release 1.5.1: the same two survivors of its top's draw, 12 (bit 4 of moved) and 13 (mom_sums without reset), on its
+# patched copy (release 1.5's patch, then release 1.5.1's). Its LMS unit is release 1.4.1's. A tag ring (bpr_tag_ring)
+# holds the feed's slot tags (u_slot_tags, 4 entries) and the moment unit's tags (u_tags, 8 entries) in place of
+# slot_tag, tag_first and tag_second. The probes name each ring's entries and pointers through the instance: read_slang
+# flattens the ring into its parent and binds the names to the ring's own flops. Each ring entry keeps its own load
+# enable, so the proofs pass the clock through its gate as in release 1.3's. Both rings' pointers take every value of
+# their width (2 and 3 bits), so no pointer reads past the entries and the induction needs no range assertion.
+FIX_SLOT_TAGS = ", ".join([f"u_slot_tags.entry[{k}]" for k in range(4)] + ["u_slot_tags.write_ptr", "u_slot_tags.read_ptr"])
+FIX_TAGS = ", ".join([f"u_tags.entry[{k}]" for k in range(8)] + ["u_tags.write_ptr", "u_tags.read_ptr"])
 FIX_FEED_PROBE = edit(FEED_PROBE, [(" slot_tag,", f" {FIX_SLOT_TAGS},")])
 FIX_MOM_STATE = edit(MOM_STATE, [(" tag_first, tag_second,", f" {FIX_TAGS},")])
-# The moment unit's ring has 3 entries behind 2-bit pointers. A pointer at 3 reads past the entries, which gives each
-# copy a free tag, so the induction needs the pointers' range: both copies assert it, and the proof proves it.
-FIX_MOM_PAIRS = [("\nendmodule", "\n  always_comb assert ((u_tags.write_ptr <= 2'd2) && (u_tags.read_ptr <= 2'd2));"
-                                  "\nendmodule")]
+FIX_MOM_PAIRS = []
+# The moment unit's state is 807 bits without its ring and 1,085 with it: wider than the miter's 1,024-bit probe, which
+# would drop its first bits, so release 1.5.1's probe and miter are 2,048 bits wide (FIX_MOM_WIDTH, MOM_PROBE_W).
+FIX_MOM_WIDTH = 2048
 
 
 def fix_sources(out):
     if not (FIX_RTL / "bpr_tag_ring.sv").exists():
         sys.exit(f"PROOF ERROR: {FIX_RTL} holds no bpr_tag_ring.sv; make fix-src writes it")
-    lp_sources(out, FIX_RTL, FIX_FEED_PROBE, FIX_MOM_STATE, FIX_MOM_PAIRS)
+    lp_sources(out, FIX_RTL, FIX_FEED_PROBE, FIX_MOM_STATE, FIX_MOM_PAIRS, FIX_MOM_WIDTH)
     lms_sources(out, FIX_RTL)
 
 
 FIX_FEED = LP_FEED + [str(FIX_RTL / "bpr_tag_ring.sv")]
 FIX_JOBS = [
-    ("fix_mom_sums_held", "feed_moments_miter_lp", "-DFEED_B=feed_lp_held", FIX_FEED + ["feed_lp_held.sv"], "prove",
+    ("fix_mom_sums_held", "feed_moments_miter_lp", f"-DFEED_B=feed_lp_held -DMOM_PROBE_W={FIX_MOM_WIDTH}", FIX_FEED + ["feed_lp_held.sv"], "prove",
      2, False, "PASS"),
-    ("fix_mom_sums_plain", "feed_moments_miter_lp", "-DFEED_B=feed_lp_plain", FIX_FEED + ["feed_lp_plain.sv"], "prove",
+    ("fix_mom_sums_plain", "feed_moments_miter_lp", f"-DFEED_B=feed_lp_plain -DMOM_PROBE_W={FIX_MOM_WIDTH}", FIX_FEED + ["feed_lp_plain.sv"], "prove",
      2, False, "PASS"),
-    ("fix_mom_sums_bad", "feed_moments_miter_lp", "-DFEED_B=feed_lp_bad", FIX_FEED + ["feed_lp_bad.sv"], "prove", 2,
+    ("fix_mom_sums_bad", "feed_moments_miter_lp", f"-DFEED_B=feed_lp_bad -DMOM_PROBE_W={FIX_MOM_WIDTH}", FIX_FEED + ["feed_lp_bad.sv"], "prove", 2,
      False, "FAIL"),
     ("fix_lms_bit4", "lms_miter", "-DLMS_B=lms_bit4", LMS + ["lms_bit4.sv"], "prove", 2, False, "PASS"),
     ("fix_lms_bit11", "lms_miter", "-DLMS_B=lms_bit11", LMS + ["lms_bit11.sv"], "prove", 8, False, "FAIL"),
@@ -238,7 +239,7 @@ def run(out, job, pkg=PKG):
 def main():
     out = pathlib.Path(sys.argv[1]).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    # --lp: release 1.3's proofs on its patched copy, --meco: release 1.4.1's on its own, --fix: release 1.5's on its
+    # --lp: release 1.3's proofs on its patched copy, --meco: release 1.4.1's on its own, --fix: release 1.5.1's on its
     # own, else those of the frozen RTL
     lp = sys.argv[2:] == ["--lp"]
     meco = sys.argv[2:] == ["--meco"]
