@@ -22,7 +22,8 @@ of the 133 MHz grade.
 Rows R28 to R31 come from the review of release 1.4's plan, spare cells and a
 metal-only ECO (release 1.4.1).
 Rows R32 to R37 come from working release 1.5's two mends through the bench,
-the layout and sign-off (runs r57 and r58).
+the layout and sign-off (runs r57 and r58), and rows R38 to R41 from release
+1.5.1's (run r61).
 
 .. list-table::
    :header-rows: 1
@@ -365,17 +366,41 @@ the layout and sign-off (runs r57 and r58).
      - Sign-off ``gatesim`` of ``bpr_top_sp-fix``.
      - closed: run r58
    * - R36
-     - The record tags need entries for every start that the feed's four cycles and the moment unit's eight hold at once. One resynchronization gives at most two starts in four cycles and three in eight; a second one eight cycles or fewer after the first gives more, and the interface leaves that window's slot 0 not defined.
+     - The record tags need entries for every start that the feed's four cycles and the moment unit's eight hold at once. One resynchronization gives at most two starts in four cycles and three in eight; release 1.5 sized the rings to that.
      - minor
-     - Two entries in the feed and three in the moment unit; a third start within a delay overwrites an entry and the read and write orders stay matched.
-     - ``short_first_turn_tb`` at first turns of 1, 2 and 3 cycles; the fault ``fix/faults/moment_tags_one_entry.patch``.
-     - closed: ``make fix-tests`` and sign-off's ``faults`` (runs r57 and r58)
+     - Superseded by R38.
+     - ``short_first_turn_tb`` at first turns of 1, 2 and 3 cycles.
+     - closed: ``make fix-tests`` (run r61)
    * - R37
-     - The mends add 79 registers and their multiplexers (4,587 against release 1.3's 4,508), 0.28 points of the core: the top starts at 53.90% without spares and 54.24% with release 1.4's 32 clusters, over the floorplan check's band of 52% to 54%. On the first layout's placement a stricter tile rule (45% fill, 18 clusters) still starts at 54.08%, and a stricter one leaves no cluster within 150 um of the register port.
+     - Release 1.1's outline is kept for pin compatibility, so every register that a mend adds raises the starting utilization. Release 1.5's mends add 79 registers (53.90% without spares), release 1.5.1's tag entries 210 more flops: the placed top starts at 54.58% without spares and 54.90% with its 30 clusters, over the floorplan check's band of 52% to 54%.
      - minor
-     - The spare plan stays release 1.4's, and the start with spares stands as a listed miss with its cause.
-     - ``make check-floorplan-sp`` in ``make fix-checks``.
-     - open: listed miss, 54.24% with spares (run r58)
+     - None within the outline: the misses stand in ``signoff/pending`` under ``fix-check-floorplan`` and ``check-floorplan-sp`` with their figures, and the checks fail on a missing row or a stale figure.
+     - ``make fix-check-floorplan``, ``make check-floorplan-sp`` in ``make fix-checks``; ``make fix-check-floorplan-pending-bad``.
+     - open: listed misses, 54.58% and 54.90% (run r61)
+   * - R38
+     - A marker held high resynchronizes the counter in every cycle, so a slot start can come in every cycle: up to four starts wait in the feed's delay and eight in the moment unit's. With release 1.5's two and three entries a third start within the moment unit's delay overwrites a waiting tag, and the closing window's last whole slot's record is replaced by a later window's slot 0 (a marker held for 2 or 3 cycles, on time or early, and the issue's case at ``win_len`` 3).
+     - serious
+     - Each ring has as many entries as its delay has cycles: 4 in the feed, 8 in the moment unit.
+     - ``resync_records_tb`` (11 cases); ``make fix-tests-before-1-5``; the fault ``fix/faults/moment_tags_three_entries.patch``.
+     - closed: the bench fails 6 of 11 cases on release 1.5 and passes all on release 1.5.1 (run r61). A feed with three entries changes no record in the bench's cases, since the entry that it loses belongs to a cut slot: no test fails on it.
+   * - R39
+     - Release 1.5's banks' gate took the domain's reset on its enable, so a fall of ``rst_n`` inside the latch's setup and hold window let the first edge reach the banks late while their pins moved.
+     - serious
+     - The gate's enable is ``test_mode | stage1 | ~stage3``, from the bank reset's ``sclk`` flops: E1 passes whole with the last access, E2 and E3 are blocked while the pin drivers clear, E4 on. The locked bench's bank watch takes the first edge after a fall of ``rst_n`` as the cut pipeline's last access.
+     - ``bank_gate_tb`` (rst_n falling at 76 phases of the cycle), ``bank_clock_tb``, ``bank_reset_tb``; the fault ``fix/faults/gate_enable_on_domain_reset.patch``.
+     - closed: ``bank_gate_tb`` sees the enable move off a clock edge at all 76 phases on release 1.5 and at none on release 1.5.1 (run r61)
+   * - R40
+     - With release 1.5.1's placement release 1.4's tile rule (30% fill) gives 34 clusters, 510 spares of 10,364 um2, over the budget of 0.35 points of the core (10,069 um2): the spares stage stops.
+     - minor
+     - The tile rule takes tiles at 32% fill or more: 30 clusters, 0.318 points, five within 150 um of the register port.
+     - The spares stage's budget and register port checks.
+     - closed: run r61
+   * - R41
+     - The survivor proofs compare the moment unit's state through a 1,024-bit probe; with the 8-entry ring that state is 1,085 bits, so its first bits dropped out of the comparison and the induction failed.
+     - minor
+     - Release 1.5.1's proofs use a 2,048-bit probe.
+     - ``make fix-survivor-proofs``.
+     - closed: both proofs pass and the bad twin fails (run r61). No check holds a probe's width to its state's.
 
 Surviving mutants of release 1.2's bench
 ----------------------------------------
@@ -497,11 +522,12 @@ bad twin that must fail.
      - Proved on the patched copy by release 1.3's proofs, run from it.
      - proofs ``lp_mom_sums_held`` (25.3 s), ``lp_mom_sums_plain`` (22.1 s), ``lp_mom_sums_bad``
 
-Surviving mutants of release 1.5's bench
-----------------------------------------
+Surviving mutants of release 1.5.1's bench
+------------------------------------------
 
-Sign-off's mutant check of ``bpr_top_sp-fix`` (run r58) catches 28 of 30 drawn over all modules and 20 of 20 in
-control logic.
+Sign-off's mutant check of ``bpr_top_sp-fix`` (run r61) catches 26 of 30 drawn over all modules and 20 of 20 in
+control logic. Survivor 12, bit 4 of ``moved`` at the comparison with ``TAP_MAX``, is release 1.4.1's and is proved
+equal by ``fix_lms_bit4`` (``make fix-survivor-proofs``), as for release 1.4.1 above.
 
 .. list-table:: Answers
    :header-rows: 1
@@ -512,14 +538,22 @@ control logic.
      - answer
      - run
    * - 13: ``u_acc_feed.mom_sums`` never reset
-     - As in releases 1.3 and 1.4.1; the feed and moment unit now hold their tags in rings.
-     - Proved on release 1.5's source, with the rings' entries and pointers in the proofs' shared state and the moment
-       unit's pointers held to their three entries by an assertion that the same induction proves.
+     - As in releases 1.3 and 1.4.1; the feed and moment unit hold their tags in rings.
+     - Proved on release 1.5.1's source, with the rings' entries and pointers in the proofs' shared state, through a
+       2,048-bit probe of the moment unit.
      - proofs ``fix_mom_sums_held``, ``fix_mom_sums_plain``, ``fix_mom_sums_bad`` (``make fix-survivor-proofs``)
+   * - 14: ``u_moments.u_tags.entry[122]`` inverted
+     - Bit 20, ``acc_first``, of the moment unit's fourth tag entry. The entry takes one slot start in eight; the
+       bench's runs give no failing record with it, and why was not worked out.
+     - ``tag_ring_tb`` checks every read of both rings against the tag written its delay before, for runs of starts in
+       every cycle and sparser ones, with every bit of every entry read as 0 and as 1; it fails on the mutation. The
+       planted fault ``fix/faults/moment_tag_entry_bit_inverted.patch`` makes sign-off's ``faults`` check show it.
+       No bench at the ports fails on it: whether it changes a record in some marker pattern is not shown.
+     - ``make fix-tests``; sign-off ``faults``
    * - 20: ``u_rst_bank.stage3`` stuck at 1
-     - The banks' gate stays closed through the whole reset. In silicon the pin drivers' asynchronous clear holds
-       them cleared as well; in simulation a bank reset low from power-up reaches the columns only at a clock edge,
-       which a start state of zeros, the bench's, hides.
+     - The banks' gate stays closed after E1 through the whole reset. In silicon the pin drivers' asynchronous clear
+       holds them cleared as well; in simulation a bank reset low from power-up reaches the columns only at a clock
+       edge, which a start state of zeros, the bench's, hides.
      - ``bank_clock_tb`` checks the banks' clock edge by edge and fails on the mutation with no bank edge from E4; the
        planted fault ``fix/faults/bank_gate_stays_closed.patch`` makes sign-off's ``faults`` check show it.
      - ``make fix-tests``; sign-off ``faults``

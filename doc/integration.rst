@@ -750,24 +750,28 @@ Run r53 handed off both releases (``make sp-handoff sp-handoff-check sp-cell-nam
 - Liberty against sign-off: +0.005 to +0.032 ns of pessimism over 96 port groups and checks in ``func`` and
   ``capture`` at slow and fast, for each top.
 
-Release 1.5: the record tags and the bank reset
------------------------------------------------
+Release 1.5.1: the record tags and the bank reset
+-------------------------------------------------
 
-Release 1.5 (``bpr_top_sp-fix``) is release 1.4.1's function with two defects mended (specification, Release 1.5),
-laid out anew: every layer is new, so a chip that holds release 1.4 or 1.4.1 takes release 1.5 as a full set of masks.
+Release 1.5.1 (``bpr_top_sp-fix``) is release 1.4.1's function with four defects mended (specification, Releases 1.5
+and 1.5.1), laid out anew: every layer is new, so a chip that holds release 1.4, 1.4.1 or 1.5 takes release 1.5.1 as a
+full set of masks.
 It takes release 1.1's slot in the chip: outline, ports, pin shapes and pin order are release 1.1's (sign-off
 ``frozen`` of ``bpr_top_sp-fix`` against release 1.1's routed DEF, cut to its outline, rows and pins).
 It holds four ``bpr_acc_col_lp`` columns from release 1.3's build, unchanged.
-Its ports, clocks, modes and port budgets are release 1.4.1's; its ``ID`` reads revision 0x03, as release 1.4.1's.
+Its ports, clocks, modes and port budgets are release 1.4.1's; its ``ID`` reads revision 0x03, as release 1.4.1's
+and 1.5's.
 
-Inside the block the tap banks and the columns take the banks' clock and the bank reset (specification, Release
-1.5): after ``rst_n`` falls the banks take no edge until the bank reset has held their pin drivers clear for a cycle,
-and the tap banks' first read after a reset comes two ``sclk`` cycles after the domain leaves reset.
+Inside the block the tap banks and the columns take the banks' clock and the bank reset (specification, Releases 1.5
+and 1.5.1): after ``rst_n`` falls the banks take the first ``sclk`` edge, which makes the access in flight whole, no
+edge at the second and third, and edges with no access from the fourth; the tap banks' first read after a reset
+comes two ``sclk`` cycles after the domain leaves reset.
 At the block's ports reset behaves as in release 1.4.1 (interface page, Resets).
 
-It carries release 1.4's spare plan, 32 clusters placed anew on its own placement:
+It carries release 1.4's spare plan with a cluster in every tile that its cells cover to 32% or more, 30 clusters
+placed on its own placement:
 
-.. include:: integration/spare_map_1_5.rst
+.. include:: integration/spare_map_1_5_1.rst
 
-A metal-only change on release 1.5 follows release 1.4.1's stages with release 1.5's routed database as its base.
-Release 1.5 has no hand-off views yet.
+A metal-only change on release 1.5.1 follows release 1.4.1's stages with release 1.5.1's routed database as its base.
+Release 1.5.1 has no hand-off views yet.

@@ -206,7 +206,7 @@ doc/images/bpr_top_sp_fix_routed.png: build/$(FIX_TOP)/final.gds build/$(FIX_TOP
 
 # the spare map of the integration notes, from the routed DEF
 .PHONY: fix-map
-fix-map: doc/integration/spare_map_1_5.rst
-doc/integration/spare_map_1_5.rst: build/$(FIX_TOP)/final.def scripts/spare_map.py
+fix-map: doc/integration/spare_map_1_5_1.rst
+doc/integration/spare_map_1_5_1.rst: build/$(FIX_TOP)/final.def scripts/spare_map.py
 	python3 scripts/spare_map.py --def build/$(FIX_TOP)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --title "Spare map of release 1.5" --rst $@ --tsv build/$(FIX_TOP)/spare_map.tsv
+	  --title "Spare map of release 1.5.1" --rst $@ --tsv build/$(FIX_TOP)/spare_map.tsv
