@@ -98,7 +98,8 @@ check-floorplan-sp:
 	mkdir -p $(LP_CHECKS_OUT)
 	python3 scripts/spare_start_def.py --floorplan $(SP_BASE_FLOORPLAN) --placed $(SP_FLOORPLAN_BUILD)/place_dp.def \
 	  --out $(SP_START_DEF)
-	@echo "without spares:"; $(call sp_floorplan,$(SP_BASE_FLOORPLAN)) | grep '^outline'
+	@echo "without spares (its figure only; the placed level's own floorplan check judges it):"; \
+	  { $(call sp_floorplan,$(SP_BASE_FLOORPLAN)) || true; } | grep '^outline'
 	@echo "with spares:"; $(call sp_floorplan,$(SP_START_DEF)) $(SP_FLOORPLAN_PENDING)
 
 # every spare pin keeps a free access point on the routed DEF; a copy with one spare output covered must fail

@@ -1,16 +1,63 @@
 Releases
 ========
 
+Release 1.5.1, the tag rings' depth and the banks' gate enable
+--------------------------------------------------------------
+
+Release 1.5.1 (``bpr_top_sp-fix``) is release 1.5 with two defects of release 1.5's mends mended (specification,
+Releases 1.5 and 1.5.1): a record lost when resynchronizations come close together, and the banks' clock gate taking
+the fall of ``rst_n`` on its enable.
+Its RTL is release 1.5's with the patch ``fix/tag_ring_depth_and_gate_enable.patch``: tag rings of 4 and 8 entries,
+and the gate's enable from the bank reset's flops. Its bench takes the locked bench's bank watch.
+Its top is laid out anew with release 1.4's spare plan at a 32% tile fill; the column is release 1.3's
+``bpr_acc_col_lp``, whose files keep run r45's SHA-256.
+Releases 1.0 to 1.4.1 carry release 1.5's two defects; release 1.5 carries release 1.5.1's two.
+
+Run r61 lays out and signs off the top on the main build and runs its own checks. The top's files::
+
+    bpr_top_fix/synth.v          0182d60b584cd7a684b1158f2d636b6e2c1ead58a588a0f23d99164de34d2ffa
+    bpr_top_fix/final.def        7538eafcf527b0ebc38cf889611ba0c8caeec216292fe9a20e752670988d6924
+    bpr_top_fix/final.gds        bc7deb303b3c90fb987e2d985ef60e8bf99acbbec4e8a091fcc68818e22d297d
+    bpr_top_fix/final.v          33d728ca8a6f4ef6ede263d9f34dce654e0478a510382d4f510c91e2b6f66af6
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``bpr_top_sp-fix`` (r61)
+   * - whole sign-off
+     - 32 checks pass; ``record`` fails on the figures that the mends move (cells 28,128 against 27,203 recorded)
+   * - power in the acquisition window, with four columns
+     - 62.578 mW (goal 63.4 mW)
+   * - worst setup / hold slack, every mode and corner
+     - +0.928 ns (fast) / +0.108 ns (fast); +1.039 / +0.322 ns at slow
+   * - static IR drop
+     - 0.110%
+   * - registers, cells
+     - 4,801 registers (release 1.5: 4,587), 28,128 cells
+   * - mutants, all / control
+     - 26 of 30 / 20 of 20
+   * - faults
+     - 23 of 23
+   * - own checks (``make fix-checks``)
+     - see run r61's record
+   * - starting utilization without / with spares
+     - 54.58% / 54.90%, listed misses against the 52% to 54% band
+
+Release 1.5.1 has no hand-off views yet.
+
 Release 1.5, the record tags and the bank reset
 -----------------------------------------------
 
-Release 1.5 (``bpr_top_sp-fix``) is release 1.4.1's function with two defects of every earlier release mended
+Release 1.5 (``bpr_top_sp-fix`` at commit 1a6e21e) is release 1.4.1's function with two defects of every earlier
+release mended
 (specification, Release 1.5): the record flags 2 and 3 of a window whose first turn is cut to 1 to 3 cycles, and the
 bank words written at a reset.
 Its RTL and bench are release 1.4.1's with the patch ``fix/record_tags_and_bank_reset.patch``.
 Its top is laid out anew with release 1.4's spare plan; the column is release 1.3's ``bpr_acc_col_lp``, whose files
 keep run r45's SHA-256.
-Releases 1.0 to 1.4.1 carry both defects.
+Releases 1.0 to 1.4.1 carry both defects. Release 1.5 carries two defects of its own, which release 1.5.1 mends; its
+files and figures below are those of commit 1a6e21e.
 
 Run r57 holds the first two top layouts, whose sign-off failed on the banks' clock tree and on the gate-level
 simulation from a random start; run r58 lays out and signs off the top that answers both, and runs its own checks;

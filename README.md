@@ -9,24 +9,31 @@ turns in ten SRAMs, forms charge, moments, peak and width per slot, and sends
 two-beat records on a 64-bit AXI4-Stream in the `cclk` domain.
 It has two levels: `bpr_top` and the accumulator column `bpr_acc_col`,
 hardened once and placed four times.
-The hand-off is release 1.5: release 1.4.1's function with two defects mended, laid out anew.
+The hand-off is release 1.5.1: release 1.4.1's function with four defects mended, laid out anew. It is not signed
+off: its starting utilization is over the floorplan check's band (Open items).
 
 ## Releases
 
 | release | levels | what changed | commit | runs | state |
 |---|---|---|---|---|---|
-| 1.0 | `bpr_top`, `bpr_acc_col` | the design | b4dd331 | r19, r20 | signed off; carries both defects below |
-| 1.1 | `bpr_top-eco` (configuration `bpr_top_eco`), `bpr_acc_col` | drop count clear `DROPS_CLR` and `ID` revision 0x02, a functional ECO on release 1.0's routed top | a46b40d | r24, r25 | signed off; carries both defects |
-| 1.2 | `bpr_top_s150`, `bpr_acc_col_s150` | speed grade S150, `sclk` at 6.666 ns (150 MHz), a new layout with release 1.1's outline and pins | 1a51800 | r31, r32 | signed off; carries both defects |
-| 1.2.1 | releases 1.1 and 1.2 | a bench that answers release 1.2's surviving mutants; layouts byte for byte as before | 33b80e5 (bench 5078d9f) | r33, r34 | signed off; carries both defects |
-| 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off; carries both defects |
-| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | a7aa25b (layout files of 4d2e494) | r47, r48, r51 to r54, r56 | signed off (r56; release bars r54); carries both defects |
-| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | a7aa25b (layout files of 4d2e494) | r49, r51, r53, r55, r56 | signed off (r56; release bars r55); carries both defects |
-| 1.5 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.4.1's function with the record tag rings and the bank reset, a new top layout with release 1.4's spares, release 1.1's outline and pins; `ID` revision 0x03 as release 1.4.1 | 1a6e21e | r57, r58, r59, r60 | signed off (r59); spare floorplan band a listed miss; release bars PASS (r60) |
+| 1.0 | `bpr_top`, `bpr_acc_col` | the design | b4dd331 | r19, r20 | signed off; carries the two defects that release 1.5 mends |
+| 1.1 | `bpr_top-eco` (configuration `bpr_top_eco`), `bpr_acc_col` | drop count clear `DROPS_CLR` and `ID` revision 0x02, a functional ECO on release 1.0's routed top | a46b40d | r24, r25 | signed off; carries the two defects that release 1.5 mends |
+| 1.2 | `bpr_top_s150`, `bpr_acc_col_s150` | speed grade S150, `sclk` at 6.666 ns (150 MHz), a new layout with release 1.1's outline and pins | 1a51800 | r31, r32 | signed off; carries the two defects that release 1.5 mends |
+| 1.2.1 | releases 1.1 and 1.2 | a bench that answers release 1.2's surviving mutants; layouts byte for byte as before | 33b80e5 (bench 5078d9f) | r33, r34 | signed off; carries the two defects that release 1.5 mends |
+| 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off; carries the two defects that release 1.5 mends |
+| 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | a7aa25b (layout files of 4d2e494) | r47, r48, r51 to r54, r56 | signed off (r56; release bars r54); carries the two defects that release 1.5 mends |
+| 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | a7aa25b (layout files of 4d2e494) | r49, r51, r53, r55, r56 | signed off (r56; release bars r55); carries the two defects that release 1.5 mends |
+| 1.5 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.4.1's function with the record tag rings and the bank reset, a new top layout with release 1.4's spares, release 1.1's outline and pins; `ID` revision 0x03 as release 1.4.1 | 1a6e21e | r57, r58, r59, r60 | not signed off: starting utilization with spares 54.24% over the band (52% to 54%), not listed in `signoff/pending` then; sign-off PASS (r59), release bars PASS (r60); carries both defects of release 1.5.1 |
+| 1.5.1 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.5 with tag rings as deep as their delays and the banks' gate enabled from the bank reset's flops, a new top layout | this commit | r61, r62 | not signed off: starting utilization 54.58% without spares and 54.90% with them, over the band, both in `signoff/pending` |
 
-The two defects (the specification's Release 1.5 page): every record of a window whose first turn a resynchronization
-cuts to 1 to 3 `sclk` cycles carries flags 2 and 3 of the window before; and `rst_n` falling within about 1.0 ns
-before or 1.4 ns after the `sclk` edge of a bank write (slow corner) leaves that tap or accumulator word undefined.
+The two defects of releases 1.0 to 1.4.1, mended by release 1.5 (the specification's page of releases 1.5 and 1.5.1):
+every record of a window whose first turn a resynchronization cuts to 1 to 3 `sclk` cycles carries flags 2 and 3 of
+the window before; and `rst_n` falling within about 1.0 ns before or 1.4 ns after the `sclk` edge of a bank write
+(slow corner) leaves that tap or accumulator word undefined.
+The two defects of release 1.5, mended by release 1.5.1: when a resynchronization cuts a slot after p cycles and the
+next follows q cycles later with p + q at most 3, the closing window's last whole slot's record is replaced by a later
+window's slot 0; and the banks' clock gate takes the fall of `rst_n` on its enable unsynchronized, so a fall inside
+its latch's window can bring a bank edge late while the pins change, leaving that word undefined.
 Each release's commit, figures and runs are on the releases page (`doc/releases.rst`).
 
 **State:** release 1.5 is signed off: one `make signoff` from a clean checkout of 1a6e21e (run
