@@ -132,20 +132,20 @@ bpr_top_sp,wire_length_um,2.09133e+06
 bpr_top_sp-fix,bench_fifo_headroom_records,7
 bpr_top_sp-fix,bench_fifo_records_outstanding,1
 bpr_top_sp-fix,bench_slot_period_cycles,4
-bpr_top_sp-fix,cell_area_um2,580376
+bpr_top_sp-fix,cell_area_um2,600677
 bpr_top_sp-fix,core_area_um2,2.87685e+06
 bpr_top_sp-fix,die_area_um2,2.93014e+06
 bpr_top_sp-fix,die_aspect,1.60007
-bpr_top_sp-fix,excepted_endpoints,1514
+bpr_top_sp-fix,excepted_endpoints,1508
 bpr_top_sp-fix,exceptions,21
-bpr_top_sp-fix,hold_slack_ns,0.109017
+bpr_top_sp-fix,hold_slack_ns,0.107879
 bpr_top_sp-fix,max_delays_ns,7.5
 bpr_top_sp-fix,period_ns,7.5
-bpr_top_sp-fix,power_mw,61.8348
-bpr_top_sp-fix,setup_slack_ns,0.800024
-bpr_top_sp-fix,synth_cells,27203
-bpr_top_sp-fix,timed_endpoints,33642
-bpr_top_sp-fix,wire_length_um,2.10225e+06
+bpr_top_sp-fix,power_mw,62.5782
+bpr_top_sp-fix,setup_slack_ns,0.928301
+bpr_top_sp-fix,synth_cells,28128
+bpr_top_sp-fix,timed_endpoints,35158
+bpr_top_sp-fix,wire_length_um,2.21962e+06
 bpr_top_sp_meco,bench_fifo_headroom_records,7
 bpr_top_sp_meco,bench_fifo_records_outstanding,1
 bpr_top_sp_meco,bench_slot_period_cycles,4

@@ -23,7 +23,7 @@ off: its starting utilization is over the floorplan check's band (Open items).
 | 1.3 | `bpr_top_lp`, `bpr_acc_col_lp` | register clock gating of the 133 MHz grade, a new layout with release 1.1's outline and pins | 04e6e77 | r45, r46 | signed off; carries the two defects that release 1.5 mends |
 | 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | a7aa25b (layout files of 4d2e494) | r47, r48, r51 to r54, r56 | signed off (r56; release bars r54); carries the two defects that release 1.5 mends |
 | 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | a7aa25b (layout files of 4d2e494) | r49, r51, r53, r55, r56 | signed off (r56; release bars r55); carries the two defects that release 1.5 mends |
-| 1.5 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.4.1's function with the record tag rings and the bank reset, a new top layout with release 1.4's spares, release 1.1's outline and pins; `ID` revision 0x03 as release 1.4.1 | 1a6e21e | r57, r58, r59, r60 | not signed off: starting utilization with spares 54.24% over the band (52% to 54%), not listed in `signoff/pending` then; sign-off PASS (r59), release bars PASS (r60); carries both defects of release 1.5.1 |
+| 1.5 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.4.1's function with the record tag rings and the bank reset, a new top layout with release 1.4's spares, release 1.1's outline and pins; `ID` revision 0x03 as release 1.4.1 | 1a6e21e | r57, r58, r59, r60 | not signed off: starting utilization with spares 54.24%, over the floorplan check's band of 52% to 54% (sign-off PASS r59, release bars PASS r60); carries the two defects that release 1.5.1 mends |
 | 1.5.1 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.5 with tag rings as deep as their delays and the banks' gate enabled from the bank reset's flops, a new top layout | this commit | r61, r62 | not signed off: starting utilization 54.58% without spares and 54.90% with them, over the band, both in `signoff/pending` |
 
 The two defects of releases 1.0 to 1.4.1, mended by release 1.5 (the specification's page of releases 1.5 and 1.5.1):
@@ -50,40 +50,40 @@ carry both defects. `signoff/pending` is empty.
 
 The RTL is frozen at commit cd52f48, the last change to `rtl/`.
 Each later release's RTL change is a patch applied to a copy: release 1.1's in `eco/`, release 1.3's in `lp/`, release
-1.4.1's in `meco/`, release 1.5's in `fix/`; the grade S150 and release 1.3 rename the column module in their copies.
+1.4.1's in `meco/`, releases 1.5's and 1.5.1's in `fix/`; the grade S150 and release 1.3 rename the column module in their copies.
 From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Release 1.5: run r58 on the main build (commit 25aa542's source), sign-off figures of `bpr_top_sp-fix`, recorded in
-`runs/signoff.csv`, and `make fix-checks` on the same build; its column is release 1.3's, signed off again in run r57
-with its recorded figures. Run r59, one `make signoff` from a clean checkout of 1a6e21e, gives the same files
-byte for byte and every figure again.
+Release 1.5.1: run r61 on the main build (commit ebc96d6's source), sign-off figures of `bpr_top_sp-fix` and `make
+fix-checks` on the same build; its column is release 1.3's, signed off again in run r62 with its recorded figures.
+Run r62, one `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout, gives the same files byte for byte and
+records the figures in `runs/signoff.csv`.
 
-| target | specification | release 1.5 (r58) | source |
+| target | specification | release 1.5.1 (r61) | source |
 |---|---|---|---|
-| record flags 2 and 3 of a window whose first turn is cut to 1 to 3 cycles | 0 | 0 in all 512 records, flag 1 in all, after a tap write and after a clipped update (release 1.4.1: flag 3 or 2 in 512 of 512) | `short_first_turn_tb`, `make fix-tests`, `make fix-tests-before` |
+| the closing window's whole slots' records when resynchronizations come close together | all, in slot order, with their own labels | all, in 11 of 11 cases (release 1.5: a record lost in 6 of 11) | `resync_records_tb`, `make fix-tests`, `make fix-tests-before-1-5` |
+| moves of the banks' gate enable off an `sclk` edge when `rst_n` falls | none | none at 76 phases of the cycle (release 1.5: 76 of 76) | `bank_gate_tb` |
+| record flags 2 and 3 of a window whose first turn is cut to 1 to 3 cycles | 0 | 0 in all 512 records, flag 1 in all, after a tap write and after a clipped update (release 1.4.1: flag 3 or 2 in 512 of 512) | `short_first_turn_tb`, `make fix-tests-before` |
 | bank pin changes within 1.0 ns before or 1.4 ns after a bank edge when `rst_n` falls | none | none over 175 resets on all ten banks (release 1.4.1: 1,899) | `bank_reset_tb` |
-| no bank access at an edge while `rst_n` is low | none | none | sign-off `bench` (bank watch), `bank_clock_tb` |
-| power in the acquisition window, top with four columns | at most 63.4 mW | 61.835 mW (release 1.4.1, r51: 62.309 mW) | sign-off `power` |
-| power in the acquisition window, one column | at most 5.21 mW | 5.202 mW (release 1.3's column, r57) | sign-off `power` of the column |
-| setup slack, every mode, slow / fast | not negative | +0.981 / +0.800 ns | sign-off `slack` |
-| hold slack, every mode, slow / fast | not negative | +0.326 / +0.109 ns | sign-off `slack` |
+| bank access at an edge while `rst_n` is low, but the first edge after its fall | none | none | sign-off `bench` (the locked bank watch), `bank_clock_tb`, `bank_gate_tb` |
+| power in the acquisition window, top with four columns | at most 63.4 mW | 62.578 mW (release 1.5, r58: 61.835 mW) | sign-off `power` |
+| power in the acquisition window, one column | at most 5.21 mW | 5.202 mW (release 1.3's column) | sign-off `power` of the column |
+| setup slack, every mode, slow / fast | not negative | +1.039 / +0.928 ns | sign-off `slack` |
+| hold slack, every mode, slow / fast | not negative | +0.322 / +0.108 ns | sign-off `slack` |
 | flat timing, top with four columns | not negative | pass in every mode at slow and fast | `make fix-checks` |
-| insertion delay `sclk` / `cclk`, slow | at most 3.0 / 2.7 ns | 2.622 / 2.109 ns | `make fix-checks` (clock report) |
-| skew within `sclk` / `cclk`, every mode, slow | at most 0.6 ns | 0.268 / 0.387 ns (`cclk` in `shift`), over 5,540 and 517 sinks | `make fix-checks` (clock report) |
-| clock slew at typical | at most 150 ps | 80.6 ps | sign-off `clocks` |
-| static IR drop, top | at most 2% | 0.088% | sign-off `ir` |
+| insertion delay `sclk` / `cclk`, slow | at most 3.0 / 2.7 ns | 2.568 / 2.084 ns | `make fix-checks` (clock report) |
+| skew within `sclk` / `cclk`, every mode, slow | at most 0.6 ns | 0.293 / 0.314 ns, over 5,750 and 517 sinks | `make fix-checks` (clock report) |
+| clock slew at typical | at most 150 ps | 101.7 ps | sign-off `clocks` |
+| static IR drop, top | at most 2% | 0.110% | sign-off `ir` |
 | pins and outline against release 1.1 | equal | equal | sign-off `frozen` |
-| starting utilization, band 52% to 54% | within the band | 53.90% without spares, 54.24% with them: listed miss | `make fix-checks` (`check-floorplan-sp`) |
-| spare clusters | at most 0.35 points of the core | 32 clusters, 0.339 points, release 1.4's plan | spares stage |
-| scan flush of all eight chains | pass | 2,344 bits | `make fix-checks` |
+| starting utilization, band 52% to 54% | within the band | 54.58% without spares, 54.90% with them: both listed misses in `signoff/pending` | `make fix-check-floorplan`, `make fix-checks` (`check-floorplan-sp`) |
+| spare clusters | at most 0.35 points of the core | 30 clusters, 0.318 points, five within 150 um of the register port | spares stage |
+| scan flush of all eight chains | pass | 2,370 bits | `make fix-checks` |
 | coverage, lines and branches | 90% | 100% / 100% | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20 (survivors answered: design review) | sign-off `mutants` |
-| planted faults | every one caught | 21 of 21, the release's three among them; 22 of 22 with its fourth (r60) | sign-off `faults` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 (survivors answered: design review) | sign-off `mutants` |
+| planted faults | every one caught | 23 of 23 (r61); 24 with survivor 14's | sign-off `faults` |
 | gate-level simulation, synthesized and routed, four start states | pass | 24 of 24 | sign-off `gatesim` |
-| release bars | pass | PASS, mutants 28 / 20, faults 22 of 22 (r60) | `signoff run --release` |
-
 
 Release 1.1: run r24 on commit a46b40d, sign-off figures of `bpr_top-eco` and `bpr_acc_col` and the project's own checks on the ECO'd top.
 Grade S150: run r31 on commit 1a51800, sign-off figures of `bpr_top_s150` and `bpr_acc_col_s150`, recorded in `runs/signoff.csv` (run r33 on commit 33b80e5 gives every one of them again, on layouts equal byte for byte), and `make s150-checks` on the same build (the grade's layout is run r29's: its column GDS, both netlists and both LEF views are byte for byte those of run r29's hand-off, and every recorded sign-off figure is equal).
@@ -196,37 +196,43 @@ SRAMs and column boxes.
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty.
-Release 1.5:
+`signoff/pending` holds two rows, the project's own floorplan check on the placed top without spares
+(`fix-check-floorplan`) and with them (`check-floorplan-sp`); each check fails on a missing row, a row with another
+figure or a row without a miss, and `make signoff` exits 1 while any row stands.
+Release 1.5.1 is not signed off:
 
-- The starting utilization with spares, 54.24%, is over the floorplan check's band of 52% to 54%, so `make fix-checks`
-  and `make signoff` end with that one failure (design review R37). The mends add 79 registers and their
-  multiplexers; release 1.4's spare plan stays. On the first layout's placement a 45% tile fill gave 18 clusters and
-  54.08%, still over, and 55% or more left no cluster within 150 um of the register port, where the spares stage needs 4.
-- Where `rst_n` falls within the banks' clock gate's setup and hold window, some 0.1 ns wide and up to 0.7 ns
-  before an `sclk` edge at slow by the cell's Liberty, that edge may pass or not, and a gate latch that settles late could give the banks a short clock pulse. The bank
-  pins are steady at that edge. No check covers the pulse.
-- After a reset made while `sclk` is stopped, the domain releases at the second edge after `sclk` runs again, while
-  the bank reset clears the pin drivers at that edge: the banks' next edge comes one cycle later, over the drivers'
-  clear arcs, which static timing does not time.
+- The placed top starts at 54.58% without spares and 54.90% with its 30 clusters, over the floorplan check's band of
+  52% to 54% (design review R37). Release 1.1's outline is kept for pin compatibility, and the mends add registers:
+  release 1.5's 79, release 1.5.1's tag entries 210 flops more (4,801 registers against release 1.3's 4,508). No spare
+  plan can bring the start into the band, since the top without spares is over it. Release 1.5 was called signed off
+  while its start with spares (54.24%) was over the band and had no row in `signoff/pending`; it was not signed off.
+- The spare tile rule takes tiles at 32% fill, not release 1.4's 30%, which gives 34 clusters over the budget of
+  0.35 points on this placement (R40).
+- The pin drivers' clear after E2 reaches the bank pins over asynchronous clear arcs, which static timing does not
+  time; the next bank edge is E4, two cycles later.
 - The bank reset releases two `sclk` edges after the domain, so the tap banks' first read after a reset comes two
-  cycles later; no port shows it (the specification's Release 1.5 page).
-- A probe from a random start (Verilator, `--x-initial unique`, seed 2) stopped at 4 ns on the tap loop's assertion
-  `update_matches_read`, before any reset: the tap loop's assertions take the bank reset as their disable, which falls
-  two edges after `rst_n`. Not in CI.
-- `ID` reads revision 0x03, as release 1.4.1, so a host can't tell the two apart by `ID`.
-- The project's eqcheck of the release's synthesized top against its RTL ended INCONCLUSIVE twice (872 s and 849 s);
-  sign-off's `rtl` check proves the synthesis against the RTL and `equiv` the layout against the synthesis (run r58).
-- Sign-off's mutant draw leaves `u_rst_bank.stage3` stuck at 1 alive: the bench starts from zeros. `bank_clock_tb`
-  catches it, and a planted fault shows that.
+  cycles later; no port shows it (the specification's page of releases 1.5 and 1.5.1).
+- A probe from a random start (Verilator, `--x-initial unique`, seed 2, on release 1.5's source) stopped at 4 ns on the
+  tap loop's assertion `update_matches_read`, before any reset: the tap loop's assertions take the bank reset as their
+  disable, which falls two edges after `rst_n`. Not run on release 1.5.1; not in CI.
+- `ID` reads revision 0x03, as releases 1.4.1 and 1.5, so a host can't tell the three apart by `ID`.
+- The project's eqcheck of release 1.5's synthesized top against its RTL ended INCONCLUSIVE twice; it was not run on
+  release 1.5.1. Sign-off's `rtl` check proves the synthesis against the RTL and `equiv` the layout against the
+  synthesis (run r61).
+- Sign-off's mutant draw leaves 4 of 30 alive (26 of 30, at the bar). Survivors 12 and 13 are proved equal
+  (`make fix-survivor-proofs`); survivor 20 (`u_rst_bank.stage3` stuck at 1) fails `bank_clock_tb` and survivor 14 (an
+  inverted bit of the moment ring's fourth entry) fails `tag_ring_tb`, each shown by a planted fault. No bench at the
+  ports fails on survivor 14.
+- A feed ring of three entries changes no record in `resync_records_tb`'s cases (the entry it loses belongs to a cut
+  slot), so no test holds the feed's fourth entry; it is sized by the delay.
+- The proofs' probes are sized by hand: release 1.5.1's moment unit state is 1,085 bits, and a 1,024-bit probe dropped
+  its first bits until the proofs failed; no check holds a probe's width to its state's.
 - The committed frozen start (`flow/fix/release_1_1_pins.def`) is cut from release 1.1's routed DEF, which only
   commit c573a0c's build makes; CI holds it to the committed pin table.
-- Release 1.5 has no hand-off views: `make sp-handoff` writes release 1.4's and 1.4.1's and was not extended to it.
-- The flat timing check passes when the sign-off report it compares with is missing, printing "no report" (run r58,
-  whose own checks started before the sign-off had written it); it should fail. Run r59 compared: equal.
-- CI from a fresh clone of 1a6e21e (19:02 to 19:21 UTC) overlapped the last three minutes of run r59's own checks and
-  the first four minutes of run r60's release run; CI makes `--only` runs. CI from a fresh clone of d9c518f ran alone
-  (19:40 to 19:59 UTC); later commits change the README only.
+- Releases 1.5 and 1.5.1 have no hand-off views: `make sp-handoff` writes release 1.4's and 1.4.1's and was not
+  extended to them.
+- The flat timing check passes when the sign-off report it compares with is missing, printing "no report"; it should
+  fail.
 
 Releases 1.4 and 1.4.1:
 
@@ -301,12 +307,13 @@ The test command, which CI runs:
 
     make ci
 
-It runs, for the hand-off (release 1.5): the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` of
-`bpr_top_sp-fix` on its patched copy, the unit benches on its source (`make fix-unit`), the release's two tests and
-their failure on release 1.4.1's source (`make fix-tests fix-tests-before`), placement of both levels and the early
-sign-off of their constraints (`make fix-early`), the floorplan and scan check of both placed levels
-(`make fix-check-floorplan`), and the frozen start against the pin table with a moved pin
-(`make fix-frozen-start-check fix-frozen-start-check-bad`).
+It runs, for the hand-off (release 1.5.1): the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` of
+`bpr_top_sp-fix` on its patched copy, the unit benches on its source (`make fix-unit`), the six tests of releases 1.5
+and 1.5.1 with the failure of release 1.5's two on release 1.4.1's source and of release 1.5.1's two on release 1.5's
+(`make fix-tests fix-tests-before fix-tests-before-1-5`), placement of both levels and the early sign-off of their
+constraints (`make fix-early`), the floorplan and scan check of both placed levels with the top's listed utilization
+miss, and that rule's three bad cases (`make fix-check-floorplan fix-check-floorplan-pending-bad`), and the frozen
+start against the pin table with a moved pin (`make fix-frozen-start-check fix-frozen-start-check-bad`).
 It keeps the checks of the project's scripts and of the earlier releases' RTL: `lock`, `design`, `bench`, `coverage`
 and `mutants` of release 1.0's two levels, `lock`, `design` and `bench` of `bpr_acc_col_s150`, `bpr_top_s150`,
 `bpr_acc_col_lp`, `bpr_top_lp` and `bpr_top_sp` on their patched copies, the unit benches of release 1.0's RTL,
@@ -319,25 +326,26 @@ breakdown's four planted failures, release 1.3's hand-off rename, power table, w
 guard planted failures, the spare scripts' bad cases on a small generated case and the clock report's closed-gate case
 (`make sp-scripts-bad clock-report-closed-bad`), and the proofs that three surviving mutants of release 1.0's top
 change no output (`make survivor-proofs`, with a bad twin each).
-Not in CI, since they need the routed layout or its sign-off: release 1.5's own checks (`make fix-checks`: release
+Not in CI, since they need the routed layout or its sign-off: release 1.5.1's own checks (`make fix-checks`: release
 1.4's spare checks with their bad cases on the layout) and the proofs of its top's surviving mutants
 (`make fix-survivor-proofs`), both run by `make signoff`.
 
 Release 1.1's ECO (`tools/eco.mk`'s layout stages, `make eco-final`, its held-route check and `make eco-checks`) and
 release 1.4.1's metal-only change (`make meco-plan` to `make meco-final`, `make meco-checks`,
-`make meco-equivalence`, `make meco-survivor-proofs`) stay in the tree, outside `make signoff` and CI: release 1.5's
+`make meco-equivalence`, `make meco-survivor-proofs`) stay in the tree, outside `make signoff` and CI: release 1.5.1's
 layout needs neither. They run at commit c573a0c, where `make signoff` builds and signs off releases 1.0 to 1.4.1
 (run r56). The RTL patches of releases 1.1, 1.3 and 1.4.1 (`eco/drops_clear.patch`, `lp/load_enables.patch`,
-`meco/addr_error.patch`) stay in the build: release 1.5's source is made from them.
+`meco/addr_error.patch`) and release 1.5's (`fix/record_tags_and_bank_reset.patch`) stay in the build: release
+1.5.1's source is made from them and its own patch, `fix/tag_ring_depth_and_gate_enable.patch`.
 
-`make signoff` builds release 1.3's column and release 1.5's top to GDS, runs the whole sign-off of `bpr_acc_col_lp`
+`make signoff` builds release 1.3's column and release 1.5.1's top to GDS, runs the whole sign-off of `bpr_acc_col_lp`
 and `bpr_top_sp-fix` one at a time, then the project's own checks on the top (`make fix-checks`: clock report through
 every clock gate at slow, typical and fast with the closed spare gates left out by structure, flat timing, spare
 scan and its bad cases, scan flush of all eight chains, four-state check, controller simulation, select timing with
 its planted faults, stricter antennas, the spare floorplan check and spare pin access with its bad case) and the
-proofs of the top's surviving mutants; `SIGNOFF_OPTIONS=--record` records the figures.
-From a clean checkout it took 42 minutes on 8 cores (run r59).
-`make fix-picture` and `make fix-map` write release 1.5's routed picture and the spare map of the integration notes
+proofs of the top's surviving mutants; `SIGNOFF_OPTIONS=--record` records the figures. It exits 1 while
+`signoff/pending` holds a row, naming the rows: the design is signed off only when every check passes with none.
+`make fix-picture` and `make fix-map` write release 1.5.1's routed picture and the spare map of the integration notes
 from the routed DEF; `make fix-frozen-start` writes the committed frozen start again from a build of release 1.1
 (commit c573a0c's `make eco-final`).
 `make lp-power-whole` runs sign-off's power check of both release 1.3 levels
@@ -371,9 +379,9 @@ and `make liberty-vs-signoff` holds the Liberty to the level's sign-off.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, unit by unit, with clocking, floorplan, layout and measurements, and a page for each later release (release 1.3; releases 1.4 and 1.4.1; release 1.5).
+- `doc/specification.rst`: the plan, unit by unit, with clocking, floorplan, layout and measurements, and a page for each later release (release 1.3; releases 1.4 and 1.4.1; releases 1.5 and 1.5.1).
 - `doc/interface.rst`: ports, modes, resets, registers and records.
-- `doc/integration.rst`: notes for the chip's integration, with tables generated by `make integration-tables`, the spare maps of releases 1.4 and 1.4.1 (`make sp-maps`) and of release 1.5 (`make fix-map`).
+- `doc/integration.rst`: notes for the chip's integration, with tables generated by `make integration-tables`, the spare maps of releases 1.4 and 1.4.1 (`make sp-maps`) and of release 1.5.1 (`make fix-map`).
 - `doc/controller_results.rst`: the clock controllers on the routed netlist with its delays at slow and fast, generated by `make controller-results` from the logs of `make occ-final`; `doc/controller_results_s150.rst` the same for the grade (`make s150-controller-results`).
 - `doc/design_review.rst`: the review table.
 - `doc/releases.rst`: each release with its commit, figures and runs.
