@@ -36,15 +36,17 @@ window's slot 0; and the banks' clock gate takes the fall of `rst_n` on its enab
 its latch's window can bring a bank edge late while the pins change, leaving that word undefined.
 Each release's commit, figures and runs are on the releases page (`doc/releases.rst`).
 
-**State:** release 1.5 is signed off: one `make signoff` from a clean checkout of 1a6e21e (run
-r59, 42 minutes on 8 cores) gives SIGNOFF PASS for `bpr_acc_col_lp` and `bpr_top_sp-fix`, proves two surviving
-mutants of the top equal (`make fix-survivor-proofs`), and runs the top's own checks, which all pass but the spare floorplan check: the start with
-spares is 54.24% against the band of 52% to 54%, a listed miss, so `make signoff` exits 2. Both levels' files equal
-run r58's byte for byte, and the column's run r45's. The two defect tests fail on release 1.4.1's source and pass on
-release 1.5's. `signoff run --release` passes on `bpr_top_sp-fix` (run r60: 33 checks, mutants 28 of 30 and 20 of 20, faults 22 of 22). CI from fresh clones (HOME empty) passed in 19 minutes on 1a6e21e and on d9c518f, alone. Releases 1.0 to 1.4.1 stand as signed off at commit c573a0c (run r56) and
-carry both defects. `signoff/pending` is empty.
+**State:** release 1.5.1 is not signed off, since the project's floorplan check fails on the top's starting
+utilization: 54.58% without spares and 54.90% with them, against the band of 52% to 54%, on release 1.1's kept
+outline; both misses stand in `signoff/pending` with their figures (Open items). Everything else passes. One
+`make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 27d26b3 (run r62) gives SIGNOFF PASS for
+`bpr_acc_col_lp` and `bpr_top_sp-fix` (faults 24 of 24) and records the top's moved figures; its files equal run
+r61's byte for byte, and the column's run r45's. The tests of both defects fail on release 1.5's source and pass on
+release 1.5.1's (`make fix-tests-before-1-5`, `make fix-tests`). Release 1.5 (commit 1a6e21e) was not signed off
+either: its start with spares, 54.24%, was over the band. Releases 1.0 to 1.4.1 stand as signed off at commit c573a0c
+(run r56).
 
-![bpr_top_sp-fix routed, release 1.5 (the layout of runs r58 and r59, `make fix-picture`): spare clusters in red](doc/images/bpr_top_sp_fix_routed.png)
+![bpr_top_sp-fix routed, release 1.5.1 (the layout of runs r61 and r62, `make fix-picture`): spare clusters in red](doc/images/bpr_top_sp_fix_routed.png)
 
 ![bpr_top_sp_meco routed, release 1.4.1 (commit 4d2e494's mapping, the layout of runs r51 and r56): spare clusters in red, the 40 nets of the change in yellow](doc/images/bpr_top_sp_meco_routed.png)
 
