@@ -13,7 +13,11 @@ Its top is laid out anew with release 1.4's spare plan at a 32% tile fill; the c
 ``bpr_acc_col_lp``, whose files keep run r45's SHA-256.
 Releases 1.0 to 1.4.1 carry release 1.5's two defects; release 1.5 carries release 1.5.1's two.
 
-Run r61 lays out and signs off the top on the main build and runs its own checks. The top's files::
+Run r61 lays out and signs off the top on the main build and runs its own checks; run r62, one ``make signoff
+SIGNOFF_OPTIONS=--record`` from a clean checkout of 27d26b3, records the moved figures; run r63, one ``make signoff``
+from a clean checkout of c79006b, gives SIGNOFF PASS at both levels with ``record`` passing, the own checks passing
+with the spare floorplan check open under its row, and the survivor proofs; it fails only on the two rows of
+``signoff/pending``. The top's files, equal in all three runs::
 
     bpr_top_fix/synth.v          0182d60b584cd7a684b1158f2d636b6e2c1ead58a588a0f23d99164de34d2ffa
     bpr_top_fix/final.def        7538eafcf527b0ebc38cf889611ba0c8caeec216292fe9a20e752670988d6924
@@ -26,7 +30,8 @@ Run r61 lays out and signs off the top on the main build and runs its own checks
    * - check
      - ``bpr_top_sp-fix`` (r61)
    * - whole sign-off
-     - 32 checks pass; ``record`` fails on the figures that the mends move (cells 28,128 against 27,203 recorded)
+     - 32 checks pass; ``record`` fails on the figures that the mends move (cells 28,128 against 27,203 recorded);
+       SIGNOFF PASS in runs r62 (recording) and r63
    * - power in the acquisition window, with four columns
      - 62.578 mW (goal 63.4 mW)
    * - worst setup / hold slack, every mode and corner
@@ -38,9 +43,9 @@ Run r61 lays out and signs off the top on the main build and runs its own checks
    * - mutants, all / control
      - 26 of 30 / 20 of 20
    * - faults
-     - 23 of 23
+     - 23 of 23; 24 of 24 in runs r62 and r63, survivor 14's among them
    * - own checks (``make fix-checks``)
-     - see run r61's record
+     - every check passes; the spare floorplan check is open under its row (run r63)
    * - starting utilization without / with spares
      - 54.58% / 54.90%, listed misses against the 52% to 54% band
 

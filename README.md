@@ -24,7 +24,7 @@ off: its starting utilization is over the floorplan check's band (Open items).
 | 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | a7aa25b (layout files of 4d2e494) | r47, r48, r51 to r54, r56 | signed off (r56; release bars r54); carries the two defects that release 1.5 mends |
 | 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | a7aa25b (layout files of 4d2e494) | r49, r51, r53, r55, r56 | signed off (r56; release bars r55); carries the two defects that release 1.5 mends |
 | 1.5 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.4.1's function with the record tag rings and the bank reset, a new top layout with release 1.4's spares, release 1.1's outline and pins; `ID` revision 0x03 as release 1.4.1 | 1a6e21e | r57, r58, r59, r60 | not signed off: starting utilization with spares 54.24%, over the floorplan check's band of 52% to 54% (sign-off PASS r59, release bars PASS r60); carries the two defects that release 1.5.1 mends |
-| 1.5.1 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.5 with tag rings as deep as their delays and the banks' gate enabled from the bank reset's flops, a new top layout | this commit | r61, r62 | not signed off: starting utilization 54.58% without spares and 54.90% with them, over the band, both in `signoff/pending` |
+| 1.5.1 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.5 with tag rings as deep as their delays and the banks' gate enabled from the bank reset's flops, a new top layout | c79006b (layout files of ebc96d6) | r61, r62, r63 | not signed off: starting utilization 54.58% without spares and 54.90% with them, over the band, both in `signoff/pending` |
 
 The two defects of releases 1.0 to 1.4.1, mended by release 1.5 (the specification's page of releases 1.5 and 1.5.1):
 every record of a window whose first turn a resynchronization cuts to 1 to 3 `sclk` cycles carries flags 2 and 3 of
@@ -39,9 +39,11 @@ Each release's commit, figures and runs are on the releases page (`doc/releases.
 **State:** release 1.5.1 is not signed off, since the project's floorplan check fails on the top's starting
 utilization: 54.58% without spares and 54.90% with them, against the band of 52% to 54%, on release 1.1's kept
 outline; both misses stand in `signoff/pending` with their figures (Open items). Everything else passes. One
-`make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 27d26b3 (run r62) gives SIGNOFF PASS for
-`bpr_acc_col_lp` and `bpr_top_sp-fix` (faults 24 of 24) and records the top's moved figures; its files equal run
-r61's byte for byte, and the column's run r45's. The tests of both defects fail on release 1.5's source and pass on
+`make signoff` from a clean checkout of c79006b (run r63, 42 minutes on 8 cores) gives SIGNOFF PASS for
+`bpr_acc_col_lp` and `bpr_top_sp-fix` (32 checks, faults 24 of 24, record 19 of 19), passes the top's own checks with
+the spare floorplan check OPEN under its row, proves two surviving mutants of the top equal, and fails only on the
+two rows of `signoff/pending`. Its files equal run r61's byte for byte, and the column's run r45's; run r62, the same
+from 27d26b3 with `SIGNOFF_OPTIONS=--record`, recorded the top's moved figures. The tests of both defects fail on release 1.5's source and pass on
 release 1.5.1's (`make fix-tests-before-1-5`, `make fix-tests`). Release 1.5 (commit 1a6e21e) was not signed off
 either: its start with spares, 54.24%, was over the band. Releases 1.0 to 1.4.1 stand as signed off at commit c573a0c
 (run r56).
@@ -58,9 +60,10 @@ From there on an RTL change needs a reason from a report, a review or a failing 
 ## Targets and results
 
 Release 1.5.1: run r61 on the main build (commit ebc96d6's source), sign-off figures of `bpr_top_sp-fix` and `make
-fix-checks` on the same build; its column is release 1.3's, signed off again in run r62 with its recorded figures.
-Run r62, one `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout, gives the same files byte for byte and
-records the figures in `runs/signoff.csv`.
+fix-checks` on the same build; its column is release 1.3's, signed off again in runs r62 and r63 with its recorded
+figures. Run r62, one `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout, gives the same files byte for
+byte and records the figures in `runs/signoff.csv`; run r63, one `make signoff` from a clean checkout of c79006b,
+gives them again with `record` passing and the own checks' figures equal.
 
 | target | specification | release 1.5.1 (r61) | source |
 |---|---|---|---|
@@ -84,7 +87,7 @@ records the figures in `runs/signoff.csv`.
 | scan flush of all eight chains | pass | 2,370 bits | `make fix-checks` |
 | coverage, lines and branches | 90% | 100% / 100% | sign-off `coverage` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 (survivors answered: design review) | sign-off `mutants` |
-| planted faults | every one caught | 23 of 23 (r61); 24 with survivor 14's | sign-off `faults` |
+| planted faults | every one caught | 24 of 24, survivor 14's among them (r62, r63; r61: 23 of 23 before it) | sign-off `faults` |
 | gate-level simulation, synthesized and routed, four start states | pass | 24 of 24 | sign-off `gatesim` |
 
 Release 1.1: run r24 on commit a46b40d, sign-off figures of `bpr_top-eco` and `bpr_acc_col` and the project's own checks on the ECO'd top.
@@ -200,7 +203,7 @@ SRAMs and column boxes.
 
 `signoff/pending` holds two rows, the project's own floorplan check on the placed top without spares
 (`fix-check-floorplan`) and with them (`check-floorplan-sp`); each check fails on a missing row, a row with another
-figure or a row without a miss, and `make signoff` exits 1 while any row stands.
+figure or a row without a miss, and `make signoff` fails (make exits 2) while any row stands.
 Release 1.5.1 is not signed off:
 
 - The placed top starts at 54.58% without spares and 54.90% with its 30 clusters, over the floorplan check's band of
@@ -345,7 +348,7 @@ and `bpr_top_sp-fix` one at a time, then the project's own checks on the top (`m
 every clock gate at slow, typical and fast with the closed spare gates left out by structure, flat timing, spare
 scan and its bad cases, scan flush of all eight chains, four-state check, controller simulation, select timing with
 its planted faults, stricter antennas, the spare floorplan check and spare pin access with its bad case) and the
-proofs of the top's surviving mutants; `SIGNOFF_OPTIONS=--record` records the figures. It exits 1 while
+proofs of the top's surviving mutants; `SIGNOFF_OPTIONS=--record` records the figures. It fails (make exits 2) while
 `signoff/pending` holds a row, naming the rows: the design is signed off only when every check passes with none.
 `make fix-picture` and `make fix-map` write release 1.5.1's routed picture and the spare map of the integration notes
 from the routed DEF; `make fix-frozen-start` writes the committed frozen start again from a build of release 1.1
