@@ -50,6 +50,8 @@ with the spare floorplan check open under its row, and the survivor proofs; it f
      - 54.58% / 54.90%, listed misses against the 52% to 54% band
 
 Release 1.5.1 has no hand-off views yet.
+``signoff run --release`` passes (run r64): 32 checks, mutants 26 of 30 and 20 of 20 by the top's bench, faults 24 of
+24, record 19 of 19.
 
 Release 1.5, the record tags and the bank reset
 -----------------------------------------------

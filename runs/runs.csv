@@ -97,3 +97,4 @@ r60_fix_release,1a6e21e,bpr_top_sp-fix,signoff run --release PASS (33 passed); r
 r61_fix151_layout_signoff,ebc96d6,bpr_top_sp-fix,release 1.5.1's top: 32 sign-off checks pass and record fails on the moved figures; power 62.578 mW; spares at 32% fill (30% gave 34 clusters over the budget); own checks pass but check-floorplan-sp (stopped on the no-spares line); starts 54.58% without spares and 54.90% with them,0.928,0.000,0.108,,0,0,600677,186361,38828
 r62_clean_signoff_fix151,27d26b3,bpr_acc_col_lp bpr_top_sp-fix,make signoff --record from a clean checkout: SIGNOFF PASS at both levels; faults 24 of 24; files equal run r61's; own checks pass but check-floorplan-sp (no-spares line); proofs pass; two pending rows so exit 2,0.928,0.000,0.108,,0,0,600677,186361,38828
 r63_clean_signoff_fix151,c79006b,bpr_acc_col_lp bpr_top_sp-fix,make signoff from a clean checkout: SIGNOFF PASS at both levels with record; faults 24 of 24; own checks pass with check-floorplan-sp OPEN under its row; proofs pass; two pending rows so exit 2,0.928,0.000,0.108,,0,0,600677,186361,38828
+r64_fix151_release,c79006b,bpr_top_sp-fix,signoff run --release PASS (32 passed); release-bar mutants 26 of 30 and 20 of 20; faults 24 of 24; record 19 of 19,0.928,0.000,0.108,,0,0,600677,186361,38828

@@ -24,7 +24,7 @@ off: its starting utilization is over the floorplan check's band (Open items).
 | 1.4 | `bpr_top_sp` with `bpr_acc_col_lp` | release 1.3's top with 32 spare cell clusters in its base layers, logic and pins unchanged | a7aa25b (layout files of 4d2e494) | r47, r48, r51 to r54, r56 | signed off (r56; release bars r54); carries the two defects that release 1.5 mends |
 | 1.4.1 | `bpr_top_sp_meco` with `bpr_acc_col_lp` | `STATUS` [6] `addr_error` and `ID` revision 0x03, made in metal and via layers only on release 1.4's routed database | a7aa25b (layout files of 4d2e494) | r49, r51, r53, r55, r56 | signed off (r56; release bars r55); carries the two defects that release 1.5 mends |
 | 1.5 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.4.1's function with the record tag rings and the bank reset, a new top layout with release 1.4's spares, release 1.1's outline and pins; `ID` revision 0x03 as release 1.4.1 | 1a6e21e | r57, r58, r59, r60 | not signed off: starting utilization with spares 54.24%, over the floorplan check's band of 52% to 54% (sign-off PASS r59, release bars PASS r60); carries the two defects that release 1.5.1 mends |
-| 1.5.1 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.5 with tag rings as deep as their delays and the banks' gate enabled from the bank reset's flops, a new top layout | c79006b (layout files of ebc96d6) | r61, r62, r63 | not signed off: starting utilization 54.58% without spares and 54.90% with them, over the band, both in `signoff/pending` |
+| 1.5.1 | `bpr_top_sp-fix` (configuration `bpr_top_sp_fix`) with `bpr_acc_col_lp` | release 1.5 with tag rings as deep as their delays and the banks' gate enabled from the bank reset's flops, a new top layout | c79006b (layout files of ebc96d6) | r61 to r64 | not signed off: starting utilization 54.58% without spares and 54.90% with them, over the band, both in `signoff/pending` |
 
 The two defects of releases 1.0 to 1.4.1, mended by release 1.5 (the specification's page of releases 1.5 and 1.5.1):
 every record of a window whose first turn a resynchronization cuts to 1 to 3 `sclk` cycles carries flags 2 and 3 of
@@ -42,7 +42,8 @@ outline; both misses stand in `signoff/pending` with their figures (Open items).
 `make signoff` from a clean checkout of c79006b (run r63, 42 minutes on 8 cores) gives SIGNOFF PASS for
 `bpr_acc_col_lp` and `bpr_top_sp-fix` (32 checks, faults 24 of 24, record 19 of 19), passes the top's own checks with
 the spare floorplan check OPEN under its row, proves two surviving mutants of the top equal, and fails only on the
-two rows of `signoff/pending`. Its files equal run r61's byte for byte, and the column's run r45's; run r62, the same
+two rows of `signoff/pending`. `signoff run --release` passes on `bpr_top_sp-fix` in the same build (run r64: 32
+checks, mutants 26 of 30 and 20 of 20, faults 24 of 24). Its files equal run r61's byte for byte, and the column's run r45's; run r62, the same
 from 27d26b3 with `SIGNOFF_OPTIONS=--record`, recorded the top's moved figures. The tests of both defects fail on release 1.5's source and pass on
 release 1.5.1's (`make fix-tests-before-1-5`, `make fix-tests`). Release 1.5 (commit 1a6e21e) was not signed off
 either: its start with spares, 54.24%, was over the band. Releases 1.0 to 1.4.1 stand as signed off at commit c573a0c
@@ -86,7 +87,7 @@ gives them again with `record` passing and the own checks' figures equal.
 | spare clusters | at most 0.35 points of the core | 30 clusters, 0.318 points, five within 150 um of the register port | spares stage |
 | scan flush of all eight chains | pass | 2,370 bits | `make fix-checks` |
 | coverage, lines and branches | 90% | 100% / 100% | sign-off `coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 (survivors answered: design review) | sign-off `mutants` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 (survivors answered: design review); release bars 26 / 20 (r64) | sign-off `mutants`, `signoff run --release` |
 | planted faults | every one caught | 24 of 24, survivor 14's among them (r62, r63; r61: 23 of 23 before it) | sign-off `faults` |
 | gate-level simulation, synthesized and routed, four start states | pass | 24 of 24 | sign-off `gatesim` |
 
