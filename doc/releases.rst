@@ -64,7 +64,8 @@ Its RTL and bench are release 1.4.1's with the patch ``fix/record_tags_and_bank_
 Its top is laid out anew with release 1.4's spare plan; the column is release 1.3's ``bpr_acc_col_lp``, whose files
 keep run r45's SHA-256.
 Releases 1.0 to 1.4.1 carry both defects. Release 1.5 carries two defects of its own, which release 1.5.1 mends; its
-files and figures below are those of commit 1a6e21e.
+files and figures below are those of commit 1a6e21e. Release 1.5 is not signed off: its start with spares, 54.24%,
+is over the floorplan check's band of 52% to 54%.
 
 Run r57 holds the first two top layouts, whose sign-off failed on the banks' clock tree and on the gate-level
 simulation from a random start; run r58 lays out and signs off the top that answers both, and runs its own checks;

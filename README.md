@@ -43,13 +43,14 @@ outline; both misses stand in `signoff/pending` with their figures (Open items).
 `bpr_acc_col_lp` and `bpr_top_sp-fix` (32 checks, faults 24 of 24, record 19 of 19), passes the top's own checks with
 the spare floorplan check OPEN under its row, proves two surviving mutants of the top equal, and fails only on the
 two rows of `signoff/pending`. `signoff run --release` passes on `bpr_top_sp-fix` in the same build (run r64: 32
-checks, mutants 26 of 30 and 20 of 20, faults 24 of 24). Its files equal run r61's byte for byte, and the column's run r45's; run r62, the same
-from 27d26b3 with `SIGNOFF_OPTIONS=--record`, recorded the top's moved figures. The tests of both defects fail on release 1.5's source and pass on
+checks, mutants 26 of 30 and 20 of 20, faults 24 of 24). The top's files are the same byte for byte in runs r61 to
+r63, and the column's are run r45's; run r62, a clean `make signoff` of 27d26b3 with `SIGNOFF_OPTIONS=--record`,
+recorded the top's moved figures. The tests of both defects fail on release 1.5's source and pass on
 release 1.5.1's (`make fix-tests-before-1-5`, `make fix-tests`). Release 1.5 (commit 1a6e21e) was not signed off
 either: its start with spares, 54.24%, was over the band. Releases 1.0 to 1.4.1 stand as signed off at commit c573a0c
 (run r56).
 
-![bpr_top_sp-fix routed, release 1.5.1 (the layout of runs r61 and r62, `make fix-picture`): spare clusters in red](doc/images/bpr_top_sp_fix_routed.png)
+![bpr_top_sp-fix routed, release 1.5.1 (the layout of runs r61 to r64, `make fix-picture`): spare clusters in red](doc/images/bpr_top_sp_fix_routed.png)
 
 ![bpr_top_sp_meco routed, release 1.4.1 (commit 4d2e494's mapping, the layout of runs r51 and r56): spare clusters in red, the 40 nets of the change in yellow](doc/images/bpr_top_sp_meco_routed.png)
 
