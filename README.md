@@ -46,7 +46,8 @@ two rows of `signoff/pending`. `signoff run --release` passes on `bpr_top_sp-fix
 checks, mutants 26 of 30 and 20 of 20, faults 24 of 24). The top's files are the same byte for byte in runs r61 to
 r63, and the column's are run r45's; run r62, a clean `make signoff` of 27d26b3 with `SIGNOFF_OPTIONS=--record`,
 recorded the top's moved figures. The tests of both defects fail on release 1.5's source and pass on
-release 1.5.1's (`make fix-tests-before-1-5`, `make fix-tests`). Release 1.5 (commit 1a6e21e) was not signed off
+release 1.5.1's (`make fix-tests-before-1-5`, `make fix-tests`). CI from a fresh clone of bac7237 (HOME empty) passed
+in 19 minutes (00:10 to 00:29 UTC on December 26), alone on the machine; later commits change documents only. Release 1.5 (commit 1a6e21e) was not signed off
 either: its start with spares, 54.24%, was over the band. Releases 1.0 to 1.4.1 stand as signed off at commit c573a0c
 (run r56).
 
