@@ -378,7 +378,7 @@ the layout and sign-off (runs r57 and r58), and rows R38 to R41 from release
      - ``make fix-check-floorplan``, ``make check-floorplan-sp`` in ``make fix-checks``; ``make fix-check-floorplan-pending-bad``.
      - open: listed misses, 54.58% and 54.90% (run r61)
    * - R38
-     - A marker held high resynchronizes the counter in every cycle, so a slot start can come in every cycle: up to four starts wait in the feed's delay and eight in the moment unit's. With release 1.5's two and three entries a third start within the moment unit's delay overwrites a waiting tag, and the closing window's last whole slot's record is replaced by a later window's slot 0 (a marker held for 2 or 3 cycles, on time or early, and the issue's case at ``win_len`` 3).
+     - A marker held high resynchronizes the counter in every cycle, so a slot start can come in every cycle: up to four starts wait in the feed's delay and eight in the moment unit's. With release 1.5's two and three entries a third start within the moment unit's delay overwrites a waiting tag, and the closing window's last whole slot's record is replaced by a later window's slot 0 (a marker held for 2 or 3 cycles, on time or early, and markers at M + 2046 and M + 2047 at ``win_len`` 3).
      - serious
      - Each ring has as many entries as its delay has cycles: 4 in the feed, 8 in the moment unit.
      - ``resync_records_tb`` (11 cases); ``make fix-tests-before-1-5``; the fault ``fix/faults/moment_tags_three_entries.patch``.
